@@ -1,0 +1,40 @@
+// Binary counter crossing as Gray code
+module natron_gray_sync #(
+  parameter int WIDTH = 8
+) (
+  input  logic             src_clk,
+  input  logic             src_rst_n,
+  input  logic [WIDTH-1:0] src_count,
+  input  logic             dst_clk,
+  input  logic             dst_rst_n,
+  output logic [WIDTH-1:0] dst_count
+);
+
+  logic [WIDTH-1:0] gray_src;
+  logic [WIDTH-1:0] gray_dst;
+
+  // Register the Gray code in the source domain
+  always_ff @(posedge src_clk) begin
+    if (!src_rst_n) begin
+      gray_src <= '0;
+    end else begin
+      gray_src <= src_count ^ (src_count >> 1);
+    end
+  end
+
+  natron_sync #(.WIDTH(WIDTH)) u_sync (
+    .clk   (dst_clk),
+    .rst_n (dst_rst_n),
+    .d     (gray_src),
+    .q     (gray_dst)
+  );
+
+  // Convert back to binary
+  always_comb begin
+    dst_count[WIDTH-1] = gray_dst[WIDTH-1];
+    for (int i = WIDTH - 2; i >= 0; i--) begin
+      dst_count[i] = dst_count[i+1] ^ gray_dst[i];
+    end
+  end
+
+endmodule

@@ -1,0 +1,26 @@
+// Reset synchronizer
+module natron_rst_sync (
+  input  logic clk,
+  input  logic arst_n,
+  input  logic scan_mode,
+  output logic rst_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  // Assert asynchronously, release on the second edge
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // Hold the domain out of reset during scan shift
+  assign rst_n = stage2 | scan_mode;
+
+endmodule
