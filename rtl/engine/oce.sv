@@ -1,0 +1,245 @@
+// Ordering and credit engine
+module oce
+  import natron_pkg::*;
+  import bundle_pkg::*;
+(
+  input  logic     clk,
+  input  logic     rst_n,
+  input  logic     enable,
+  input  oce_in_t  oce_in,
+  output oce_out_t oce_out,
+  output logic     busy
+);
+
+  // Transmit state
+  logic [3:0][7:0]  class_count;
+  logic [3:0][7:0]  class_count_prev;
+  logic [7:0]       posted_picked;
+  logic [2:0][7:0]  consumed_hdr;
+  logic [2:0][11:0] consumed_data;
+  logic [3:0]       rr_after;
+  oce_out_t         decision;
+
+  tx_head_t [7:0]   heads;
+  logic [3:0]       turn_first;
+  logic [3:0]       turn_second;
+  logic [7:0]       slot_turn;
+  logic [2:0][7:0]  hdr_room;
+  logic [2:0]       hdr_ok;
+  logic [2:0][11:0] data_avail;
+  logic [7:0][11:0] data_sum;
+  logic [7:0]       data_ok;
+  logic [7:0]       order_ok;
+  logic [7:0]       slot_ready;
+  logic [3:0]       class_ready;
+  logic             pick_allowed;
+  logic [3:0]       eligible;
+  logic [3:0]       eligible_after;
+  logic [3:0]       grant;
+  logic             pick_valid;
+  logic [1:0]       pick_class;
+  logic [7:0]       slot_grant;
+  logic [2:0]       type_taken;
+  logic [2:0][11:0] data_chosen;
+  logic             posted_entry_done;
+
+  assign heads = oce_in.tx_heads;
+
+  // Find the candidate head of each class
+  // Slot 2c holds head number tx_head_seq[c] and slot 2c+1 the one after it. The count minus one is kept
+  // in its own register so that both matches are plain compares.
+  for (genvar c = 0; c < 4; c++) begin : g_class
+    assign turn_first[c]      = class_count[c] == oce_in.tx_head_seq[8*c +: 8];
+    assign turn_second[c]     = class_count_prev[c] == oce_in.tx_head_seq[8*c +: 8];
+    assign slot_turn[2*c]     = turn_first[c];
+    assign slot_turn[2*c + 1] = turn_second[c];
+    assign class_ready[c]     = (turn_first[c] & slot_ready[2*c]) | (turn_second[c] & slot_ready[2*c + 1]);
+  end
+
+  // Check header credits, one per TLP
+  // limit - (consumed + 1) is limit + ~consumed.
+  for (genvar t = 0; t < 3; t++) begin : g_type
+    assign hdr_room[t]   = oce_in.limit_hdr[t] + ~consumed_hdr[t];
+    assign hdr_ok[t]     = oce_in.infinite_hdr[t] | (hdr_room[t] <= 8'd128);
+  end
+
+  // Subtract consumed from limit for data, with the upper half ready for either borrow
+  // This subtraction starts the longest path of the pick, so it is split by hand into a carry-select form.
+  for (genvar t = 0; t < 3; t++) begin : g_avail
+    logic [6:0] low;
+    logic [5:0] high;
+    logic [5:0] high_borrow;
+
+    assign low         = {1'b0, oce_in.limit_data[t][5:0]} - {1'b0, consumed_data[t][5:0]};
+    assign high        = oce_in.limit_data[t][11:6] - consumed_data[t][11:6];
+    assign high_borrow = oce_in.limit_data[t][11:6] + ~consumed_data[t][11:6];
+    assign data_avail[t] = {low[6] ? high_borrow : high, low[5:0]};
+  end
+
+  // Check data credits and ordering for every head slot
+  // A head needs at most 31 data credits, so (avail - need) mod 4096 <= 2048 reduces to avail in
+  // [need, need + 2048], which takes only 5-bit compares after the one subtraction per type.
+  for (genvar s = 0; s < 8; s++) begin : g_slot
+    localparam int TYPE = class_type(s / 2);
+
+    logic [11:0] avail;
+    logic [4:0]  need;
+
+    assign avail       = data_avail[TYPE];
+    assign need        = heads[s].data_credits;
+    assign data_sum[s] = consumed_data[TYPE] + 12'(need);
+    assign data_ok[s]  = oce_in.infinite_data[TYPE]
+                       | (~avail[11] & ((avail[10:5] != 6'd0) | (avail[4:0] >= need)))
+                       | ((avail[11:5] == 7'b1000000) & (avail[4:0] <= need));
+
+    // Hold an ordered head until every posted entry enqueued before it is picked
+    if (s / 2 == int'(CLASS_P)) begin : g_posted
+      assign order_ok[s] = 1'b1;
+    end else begin : g_ordered
+      logic [7:0] posted_gap;
+
+      assign posted_gap  = posted_picked - heads[s].posted_tag;
+      assign order_ok[s] = ~heads[s].ordered | ~posted_gap[7];
+    end
+
+    assign slot_ready[s] = heads[s].valid & hdr_ok[TYPE] & data_ok[s] & order_ok[s];
+  end
+
+  // Pick nothing while the link is down or the transmit queues are in reset
+  assign pick_allowed = oce_in.link_up & ~oce_in.link_down & ~oce_in.fab_reset;
+  assign eligible     = class_ready & {4{pick_allowed}};
+
+  // Grant round robin, starting at the class after the last pick
+  // rr_after marks the classes above the last pick. The lowest eligible class among them wins, otherwise the
+  // lowest eligible class of all, so the order P, NP, CPL, UR is rotated to start after the last grant.
+  function automatic logic [3:0] any_below(input logic [3:0] request);
+    return {request[2] | request[1] | request[0], request[1] | request[0], request[0], 1'b0};
+  endfunction
+
+  assign eligible_after = eligible & rr_after;
+  assign grant          = (|eligible_after) ? eligible_after & ~any_below(eligible_after)
+                                            : eligible & ~any_below(eligible);
+
+  assign pick_valid = |grant;
+  assign pick_class = {grant[3] | grant[2], grant[3] | grant[1]};
+  assign slot_grant = {{2{grant[3]}}, {2{grant[2]}}, {2{grant[1]}}, {2{grant[0]}}} & slot_turn;
+
+  // Select the new consumed data count of each type
+  always_comb begin
+    for (int t = 0; t < 3; t++) begin
+      type_taken[t]  = 1'b0;
+      data_chosen[t] = '0;
+      for (int s = 0; s < 8; s++) begin
+        if (class_type(s / 2) == t) begin
+          type_taken[t]  = type_taken[t] | slot_grant[s];
+          data_chosen[t] = data_chosen[t] | ({12{slot_grant[s]}} & data_sum[s]);
+        end
+      end
+    end
+  end
+
+  // Count a posted entry when its last TLP is picked
+  assign posted_entry_done = (slot_grant[0] & heads[0].posted_tag[0]) | (slot_grant[1] & heads[1].posted_tag[0]);
+
+  // Release received heads behind retired posted writes
+  logic [7:0] np_gap;
+  logic [7:0] cpl_gap;
+  logic       np_release;
+  logic       cpl_release;
+
+  assign np_gap      = oce_in.posted_retired - oce_in.np_pend_tag;
+  assign cpl_gap     = oce_in.posted_retired - oce_in.cpl_pend_tag;
+  assign np_release  = oce_in.np_pend_valid & (oce_in.np_pend_seq == decision.rel_np_count)
+                     & (~oce_in.np_pend_ordered | ~np_gap[7]);
+  assign cpl_release = oce_in.cpl_pend_valid & (oce_in.cpl_pend_seq == decision.rel_cpl_count)
+                     & (~oce_in.cpl_pend_ordered | ~cpl_gap[7]);
+
+  // Compute allocated receive credits
+  logic [7:0]  alloc_ph;
+  logic [11:0] alloc_pd;
+  logic [7:0]  alloc_nph;
+  logic [11:0] alloc_npd;
+  logic        alloc_changed;
+
+  assign alloc_ph      = oce_in.cr_ph + 8'(RX_PH_CAP) - oce_in.occ_ph;
+  assign alloc_pd      = oce_in.cr_pd + 12'(RX_PD_CAP) - oce_in.occ_pd;
+  assign alloc_nph     = oce_in.cr_nph + 8'(RX_NPH_CAP) - oce_in.occ_nph;
+  assign alloc_npd     = oce_in.cr_npd + 12'(RX_NPD_CAP) - oce_in.occ_npd;
+  assign alloc_changed = {alloc_ph, alloc_pd, alloc_nph, alloc_npd}
+                      != {decision.alloc_ph, decision.alloc_pd, decision.alloc_nph, decision.alloc_npd};
+
+  // Update the state in enabled cycles only
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      class_count      <= '0;
+      class_count_prev <= '1;
+      posted_picked    <= '0;
+      consumed_hdr     <= '0;
+      consumed_data    <= '0;
+      rr_after         <= '0;
+      decision         <= OCE_OUT_RESET;
+    end else if (enable) begin
+      for (int c = 0; c < 4; c++) begin
+        if (oce_in.link_down || oce_in.fab_reset) begin
+          class_count[c]      <= '0;
+          class_count_prev[c] <= '1;
+        end else if (grant[c]) begin
+          class_count[c]      <= class_count[c] + 8'd1;
+          class_count_prev[c] <= class_count[c];
+        end
+      end
+
+      if (oce_in.link_down || oce_in.fab_reset) begin
+        posted_picked <= '0;
+      end else if (posted_entry_done) begin
+        posted_picked <= posted_picked + 8'd1;
+      end
+
+      for (int t = 0; t < 3; t++) begin
+        if (oce_in.link_down) begin
+          consumed_hdr[t]  <= '0;
+          consumed_data[t] <= '0;
+        end else if (type_taken[t]) begin
+          consumed_hdr[t]  <= consumed_hdr[t] + 8'd1;
+          consumed_data[t] <= data_chosen[t];
+        end
+      end
+
+      if (pick_valid) begin
+        rr_after <= any_below(grant);
+      end
+
+      decision.pick_valid <= pick_valid;
+      decision.pick_class <= pick_class;
+
+      if (np_release) begin
+        decision.rel_np_count <= decision.rel_np_count + 8'd1;
+      end
+
+      if (cpl_release) begin
+        decision.rel_cpl_count <= decision.rel_cpl_count + 8'd1;
+      end
+
+      decision.alloc_ph  <= alloc_ph;
+      decision.alloc_pd  <= alloc_pd;
+      decision.alloc_nph <= alloc_nph;
+      decision.alloc_npd <= alloc_npd;
+    end
+  end
+
+  assign oce_out = decision;
+
+  // Stay clocked while work is waiting or a decision is still in the output register
+  logic head_valid;
+
+  always_comb begin
+    head_valid = 1'b0;
+    for (int s = 0; s < 8; s++) begin
+      head_valid = head_valid | heads[s].valid;
+    end
+  end
+
+  assign busy = head_valid | oce_in.np_pend_valid | oce_in.cpl_pend_valid | alloc_changed | decision.pick_valid
+              | oce_in.link_down | oce_in.fab_reset;
+
+endmodule
