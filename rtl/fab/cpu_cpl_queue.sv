@@ -1,0 +1,545 @@
+// CPU-read completion queue
+module cpu_cpl_queue #(
+  parameter int CPU_QUEUE_DEPTH = 4
+) (
+  // Link side, rx region
+  input  logic         clk_rx,
+  input  logic         tl_rst_n,
+  input  logic         fab_rst_tl_n,
+  input  logic         rx_clk_en,
+  output logic         cplq_wake,
+  input  logic         cplq_wr_valid,
+  output logic         cplq_wr_ready,
+  input  logic [127:0] cplq_wr_data,
+  input  logic [7:0]   cplq_wr_tag,
+  input  logic [2:0]   cplq_wr_status,
+  input  logic         cplq_wr_poisoned,
+  input  logic         cplq_wr_first,
+  input  logic         cplq_wr_last,
+  input  logic [3:0]   cplq_wr_dw_count,
+  input  logic [7:0]   cplq_wr_posted_tag,
+  input  logic         cplq_wr_ordered,
+  output logic         cpl_pend_valid,
+  output logic [7:0]   cpl_pend_seq,
+  output logic [7:0]   cpl_pend_tag,
+  output logic         cpl_pend_ordered,
+  input  logic [7:0]   rel_cpl_count,
+  input  logic [2:0]   inj_queue,
+  input  logic         inj_double,
+  input  logic         inj_toggle_tl,
+
+  // Fabric side
+  input  logic         clk_fab,
+  input  logic         fab_rst_n,
+  input  logic         tl_rst_fab_n,
+  input  logic         resv_valid,
+  input  logic [2:0]   resv_tag,
+  input  logic [3:0]   resv_beats,
+  input  logic [5:0]   resv_dw,
+  input  logic [7:0]   expire_mask,
+  input  logic [7:0]   want_mask,
+  output logic [3:0]   free_beats,
+  output logic         cpl_valid,
+  input  logic         cpl_ready,
+  output logic [2:0]   cpl_tag,
+  output logic [127:0] cpl_data,
+  output logic [2:0]   cpl_dw_count,
+  output logic         cpl_err,
+  output logic         cpl_end,
+  output logic         cpl_fail,
+  output logic         tag_idle_valid,
+  output logic [2:0]   tag_idle_tag,
+  output logic         ev_single,
+  output logic         ev_double,
+  output logic         ev_unexpected,
+  output logic         ev_ur,
+  output logic         ev_ca
+);
+
+  import natron_pkg::*;
+
+  localparam int DEPTH   = CPU_QUEUE_DEPTH;
+  localparam int PW      = $clog2(DEPTH);
+  localparam int META_W  = 19;
+  localparam int MCHK_W  = 6;
+  localparam int DCHK_W  = 9;
+
+  // Meta word: {trunc, dw_count, last, first, poisoned, status, tag}
+  typedef struct packed {
+    logic       trunc;
+    logic [3:0] dw_count;
+    logic       last;
+    logic       first;
+    logic       poisoned;
+    logic [2:0] status;
+    logic [7:0] tag;
+  } meta_t;
+
+  function automatic logic [PW:0] to_gray(input logic [PW:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [PW:0] from_gray(input logic [PW:0] value);
+    logic [PW:0] result;
+    result[PW] = value[PW];
+    for (int i = PW - 1; i >= 0; i--) begin
+      result[i] = result[i+1] ^ value[i];
+    end
+    return result;
+  endfunction
+
+  // Storage, written on clk_rx and read on clk_fab behind the published pointer
+  logic [127:0]        data_mem  [DEPTH];
+  logic [DCHK_W-1:0]   dchk_mem  [DEPTH];
+  logic [META_W-1:0]   meta_mem  [DEPTH];
+  logic [MCHK_W-1:0]   mchk_mem  [DEPTH];
+
+  // Link-side end
+
+  logic              tl_ok;
+  logic [PW:0]       rd_gray_fab_out;
+  logic [PW:0]       wr_ptr;
+  logic [PW:0]       pub_ptr;
+  logic [PW:0]       pub_gray;
+  logic [PW:0]       rd_gray_tl;
+  logic [PW:0]       rd_seen;
+  logic [7:0]        pend_seq;
+  logic [PW:0]       tlp_beats;
+  logic              dropping;
+  logic              idle_tail;
+  logic [DEPTH-1:0]  tl_last;
+  logic [7:0]        tl_posted_tag [DEPTH];
+  logic [DEPTH-1:0]  tl_ordered;
+  logic              inj_seen;
+  logic              inj_armed;
+
+  logic              queue_full;
+  logic              write_beat;
+  logic              drop_beat;
+  logic [PW:0]       tlp_beats_next;
+  logic              truncate;
+  logic              tlp_found;
+  logic [PW:0]       tlp_end;
+  logic [PW:0]       unpublished;
+  logic              publish;
+  logic              inj_request;
+  logic [127:0]      inj_mask;
+  logic [DCHK_W-1:0] wr_dchk;
+  logic [META_W-1:0] wr_meta;
+  logic [MCHK_W-1:0] wr_mchk;
+  logic              tl_busy;
+
+  assign tl_ok = tl_rst_n & fab_rst_tl_n;
+
+  natron_sync #(.WIDTH(PW + 1)) u_rd_sync (
+    .clk   (clk_rx),
+    .rst_n (tl_ok),
+    .d     (rd_gray_fab_out),
+    .q     (rd_gray_tl)
+  );
+
+  assign rd_seen    = from_gray(rd_gray_tl);
+  assign queue_full = ((wr_ptr - rd_seen) == (PW + 1)'(DEPTH));
+
+  // Cut a completion longer than the queue at the queue size and drop its rest, because it could never be published whole
+  assign cplq_wr_ready = tl_ok & (dropping | ~queue_full);
+  assign write_beat    = cplq_wr_valid & cplq_wr_ready & ~dropping;
+  assign drop_beat     = cplq_wr_valid & cplq_wr_ready & dropping;
+  assign tlp_beats_next = cplq_wr_first ? (PW + 1)'(1) : tlp_beats + 1'b1;
+  assign truncate       = ~cplq_wr_last & (tlp_beats_next == (PW + 1)'(DEPTH));
+
+  // Encode data and meta
+  natron_ecc_enc #(.DATA_W(128), .CHECK_W(DCHK_W)) u_data_enc (
+    .data  (cplq_wr_data),
+    .check (wr_dchk)
+  );
+
+  assign wr_meta = {truncate, cplq_wr_dw_count, cplq_wr_last | truncate, cplq_wr_first,
+                    cplq_wr_poisoned, cplq_wr_status, cplq_wr_tag};
+
+  natron_ecc_enc #(.DATA_W(META_W), .CHECK_W(MCHK_W)) u_meta_enc (
+    .data  (wr_meta),
+    .check (wr_mchk)
+  );
+
+  // Arm an injection on each toggle change that names this queue
+  assign inj_request = (inj_toggle_tl != inj_seen) & (inj_queue == ECCQ_CPU_CPL);
+  assign inj_mask    = {126'd0, inj_armed & inj_double, inj_armed};
+
+  // Find the end of the oldest unpublished completion
+  assign unpublished = wr_ptr - pub_ptr;
+
+  always_comb begin
+    tlp_found = 1'b0;
+    tlp_end   = pub_ptr;
+    for (int i = DEPTH - 1; i >= 0; i--) begin
+      if ((PW + 1)'(i) < unpublished && tl_last[PW'(pub_ptr[PW-1:0] + PW'(i))]) begin
+        tlp_found = 1'b1;
+        tlp_end   = pub_ptr + (PW + 1)'(i);
+      end
+    end
+  end
+
+  // Publish once the engine's release count has passed the oldest sequence number
+  assign publish = tlp_found & (rel_cpl_count != pend_seq);
+
+  always_ff @(posedge clk_rx) begin
+    if (!tl_ok) begin
+      wr_ptr    <= '0;
+      pub_ptr   <= '0;
+      pub_gray  <= '0;
+      pend_seq  <= '0;
+      tlp_beats <= '0;
+      dropping  <= 1'b0;
+      idle_tail <= 1'b1;
+      tl_last   <= '0;
+      inj_seen  <= inj_toggle_tl;
+      inj_armed <= 1'b0;
+    end else begin
+      pub_gray  <= to_gray(pub_ptr);
+      idle_tail <= tl_busy;
+      inj_seen  <= inj_toggle_tl;
+
+      if (inj_request) begin
+        inj_armed <= 1'b1;
+      end else if (write_beat) begin
+        inj_armed <= 1'b0;
+      end
+
+      if (write_beat) begin
+        wr_ptr                    <= wr_ptr + 1'b1;
+        tlp_beats                 <= tlp_beats_next;
+        dropping                  <= truncate;
+        tl_last[wr_ptr[PW-1:0]]   <= cplq_wr_last | truncate;
+      end else if (drop_beat && cplq_wr_last) begin
+        dropping <= 1'b0;
+      end
+
+      if (publish) begin
+        pub_ptr  <= tlp_end + 1'b1;
+        pend_seq <= pend_seq + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_rx) begin
+    if (write_beat) begin
+      data_mem[wr_ptr[PW-1:0]]      <= cplq_wr_data ^ inj_mask;
+      dchk_mem[wr_ptr[PW-1:0]]      <= wr_dchk;
+      meta_mem[wr_ptr[PW-1:0]]      <= wr_meta;
+      mchk_mem[wr_ptr[PW-1:0]]      <= wr_mchk;
+      tl_posted_tag[wr_ptr[PW-1:0]] <= cplq_wr_posted_tag;
+      tl_ordered[wr_ptr[PW-1:0]]    <= cplq_wr_ordered;
+    end
+  end
+
+  // Keep the region clocked while entries wait or the read pointer can still move
+  assign tl_busy   = (wr_ptr != rd_seen) | dropping | cplq_wr_valid;
+  assign cplq_wake = ~tl_ok | tl_busy | idle_tail;
+
+  assign cpl_pend_valid   = tlp_found & tl_ok & rx_clk_en;
+  assign cpl_pend_seq     = pend_seq;
+  assign cpl_pend_tag     = tl_posted_tag[pub_ptr[PW-1:0]];
+  assign cpl_pend_ordered = tl_ordered[pub_ptr[PW-1:0]];
+
+  // Fabric end
+
+  localparam logic [1:0] TAG_IDLE  = 2'd0;
+  localparam logic [1:0] TAG_LIVE  = 2'd1;
+  localparam logic [1:0] TAG_DRAIN = 2'd2;
+  localparam logic [1:0] TAG_LATE  = 2'd3;
+
+  localparam logic [2:0] ST_PICK   = 3'd0;
+  localparam logic [2:0] ST_READ   = 3'd1;
+  localparam logic [2:0] ST_DECODE = 3'd2;
+  localparam logic [2:0] ST_PROC   = 3'd3;
+  localparam logic [2:0] ST_OUT    = 3'd4;
+
+  logic               fab_ok;
+  logic [PW:0]        pub_gray_fab;
+  logic [PW:0]        pub_seen;
+  logic [PW:0]        pub_vis;
+  logic [PW:0]        rd_ptr;
+  logic [DEPTH-1:0]   consumed;
+  logic [DEPTH-1:0]   charged;
+  meta_t              meta_q     [DEPTH];
+  logic [DEPTH-1:0]   meta_single;
+  logic [DEPTH-1:0]   meta_double;
+  logic [1:0]         tag_state  [8];
+  logic [5:0]         dw_left    [8];
+  logic [3:0]         beats_left [8];
+  logic [2:0]         state;
+  logic [PW-1:0]      sel;
+  logic [127:0]       raw_data;
+  logic [DCHK_W-1:0]  raw_check;
+  meta_t              cur_meta;
+  logic               cur_meta_single;
+  logic               cur_meta_double;
+  logic [127:0]       fixed_data;
+  logic [127:0]       cur_data_fixed;
+  logic               data_single;
+  logic               data_double;
+  logic               cur_data_single;
+  logic               cur_data_double;
+
+  logic               pick_found;
+  logic [PW-1:0]      pick_slot;
+  logic [PW:0]        visible;
+  logic               free_slot;
+  logic [5:0]         committed;
+  logic [2:0]         ptag;
+  logic               ptag_known;
+  logic [1:0]         pstate;
+  logic               over_data;
+  logic               proc_fail;
+  logic [5:0]         dw_after;
+  logic               proc_end;
+
+  assign fab_ok = fab_rst_n & tl_rst_fab_n;
+
+  natron_sync #(.WIDTH(PW + 1)) u_pub_sync (
+    .clk   (clk_fab),
+    .rst_n (fab_ok),
+    .d     (pub_gray),
+    .q     (pub_gray_fab)
+  );
+
+  assign pub_seen = from_gray(pub_gray_fab);
+
+  // Decode each slot's meta word a cycle before the slot becomes visible
+  for (genvar s = 0; s < DEPTH; s++) begin : g_meta
+    logic [META_W-1:0] meta_fixed;
+    logic              single_err;
+    logic              double_err;
+
+    natron_ecc_dec #(.DATA_W(META_W), .CHECK_W(MCHK_W)) u_meta_dec (
+      .data       (meta_mem[s]),
+      .check      (mchk_mem[s]),
+      .data_out   (meta_fixed),
+      .single_err (single_err),
+      .double_err (double_err)
+    );
+
+    always_ff @(posedge clk_fab) begin
+      meta_q[s]      <= meta_fixed;
+      meta_single[s] <= single_err;
+      meta_double[s] <= double_err;
+    end
+  end
+
+  // Pick the oldest visible beat that is wanted or must be thrown away
+  assign visible = pub_vis - rd_ptr;
+
+  always_comb begin
+    pick_found = 1'b0;
+    pick_slot  = '0;
+    for (int i = DEPTH - 1; i >= 0; i--) begin
+      logic [PW-1:0] slot;
+      logic [7:0]    tag;
+      logic          live;
+      slot = rd_ptr[PW-1:0] + PW'(i);
+      tag  = meta_q[slot].tag;
+      live = (tag[7:3] == 5'd0) && (tag_state[tag[2:0]] == TAG_LIVE);
+      if ((PW + 1)'(i) < visible && !consumed[slot] &&
+          (meta_double[slot] || !live || want_mask[tag[2:0]])) begin
+        pick_found = 1'b1;
+        pick_slot  = slot;
+      end
+    end
+  end
+
+  // Free consumed slots in order while the picker is idle
+  assign free_slot = (state == ST_PICK) & (rd_ptr != pub_vis) & consumed[rd_ptr[PW-1:0]];
+
+  // Correct the selected beat
+  natron_ecc_dec #(.DATA_W(128), .CHECK_W(DCHK_W)) u_data_dec (
+    .data       (raw_data),
+    .check      (raw_check),
+    .data_out   (fixed_data),
+    .single_err (data_single),
+    .double_err (data_double)
+  );
+
+  // Judge the beat against its tag
+  assign ptag       = cur_meta.tag[2:0];
+  assign ptag_known = (cur_meta.tag[7:3] == 5'd0) & ~cur_meta_double;
+  assign pstate     = ptag_known ? tag_state[ptag] : TAG_IDLE;
+  assign over_data  = {2'b00, cur_meta.dw_count} > dw_left[ptag];
+  assign dw_after   = dw_left[ptag] - {2'b00, cur_meta.dw_count};
+  assign proc_fail  = cur_meta.trunc | (cur_meta.status != 3'd0) | over_data;
+  assign proc_end   = ~proc_fail & (dw_after == 6'd0);
+
+  always_ff @(posedge clk_fab) begin
+    if (!fab_ok) begin
+      pub_vis   <= '0;
+      rd_ptr    <= '0;
+      rd_gray_fab_out <= '0;
+      consumed  <= '0;
+      charged   <= '0;
+      state     <= ST_PICK;
+      sel       <= '0;
+      cpl_valid <= 1'b0;
+      tag_idle_valid <= 1'b0;
+      ev_single <= 1'b0;
+      ev_double <= 1'b0;
+      ev_unexpected <= 1'b0;
+      ev_ur     <= 1'b0;
+      ev_ca     <= 1'b0;
+      for (int t = 0; t < 8; t++) begin
+        tag_state[t]  <= TAG_IDLE;
+        dw_left[t]    <= '0;
+        beats_left[t] <= '0;
+      end
+    end else begin
+      pub_vis         <= pub_seen;
+      rd_gray_fab_out <= to_gray(rd_ptr);
+      tag_idle_valid  <= 1'b0;
+      ev_single       <= 1'b0;
+      ev_double       <= 1'b0;
+      ev_unexpected   <= 1'b0;
+      ev_ur           <= 1'b0;
+      ev_ca           <= 1'b0;
+
+      if (free_slot) begin
+        consumed[rd_ptr[PW-1:0]] <= 1'b0;
+        charged[rd_ptr[PW-1:0]]  <= 1'b0;
+        rd_ptr <= rd_ptr + 1'b1;
+      end
+
+      case (state)
+        ST_PICK: begin
+          if (pick_found && !free_slot) begin
+            sel   <= pick_slot;
+            state <= ST_READ;
+          end
+        end
+
+        ST_READ: begin
+          consumed[sel] <= 1'b1;
+          state         <= ST_DECODE;
+        end
+
+        ST_DECODE: begin
+          state <= ST_PROC;
+        end
+
+        ST_PROC: begin
+          ev_single <= cur_meta_single | cur_data_single;
+          ev_double <= cur_meta_double | cur_data_double;
+          state     <= ST_PICK;
+
+          case (pstate)
+            TAG_LIVE: begin
+              if (beats_left[ptag] != 4'd0) begin
+                beats_left[ptag] <= beats_left[ptag] - 1'b1;
+                charged[sel]     <= 1'b1;
+              end
+              dw_left[ptag] <= dw_after;
+              cpl_tag       <= ptag;
+              cpl_data      <= cur_data_fixed;
+              cpl_dw_count  <= cur_meta.dw_count[2:0];
+              cpl_err       <= cur_meta.poisoned | cur_data_double;
+              cpl_end       <= proc_end;
+              cpl_fail      <= proc_fail;
+              cpl_valid     <= 1'b1;
+              state         <= ST_OUT;
+              ev_unexpected <= cur_meta.trunc | (over_data & (cur_meta.status == 3'd0));
+              ev_ur         <= cur_meta.first & (cur_meta.status == 3'b001);
+              ev_ca         <= cur_meta.first & (cur_meta.status == 3'b100);
+              if (proc_fail || proc_end) begin
+                beats_left[ptag] <= '0;
+                tag_state[ptag]  <= cur_meta.last ? TAG_IDLE : TAG_DRAIN;
+                tag_idle_valid   <= cur_meta.last;
+                tag_idle_tag     <= ptag;
+              end
+            end
+
+            TAG_DRAIN: begin
+              if (cur_meta.last) begin
+                tag_state[ptag] <= TAG_IDLE;
+                tag_idle_valid  <= 1'b1;
+                tag_idle_tag    <= ptag;
+              end
+              ev_unexpected <= cur_meta.dw_count != 4'd0;
+            end
+
+            TAG_LATE: begin
+              if (cur_meta.last) begin
+                tag_state[ptag] <= TAG_IDLE;
+                tag_idle_valid  <= 1'b1;
+                tag_idle_tag    <= ptag;
+              end
+              ev_unexpected <= cur_meta.first;
+            end
+
+            default: begin
+              ev_unexpected <= cur_meta.first & ~cur_meta_double;
+            end
+          endcase
+        end
+
+        ST_OUT: begin
+          if (cpl_ready) begin
+            cpl_valid <= 1'b0;
+            state     <= ST_PICK;
+          end
+        end
+
+        default: begin
+          state <= ST_PICK;
+        end
+      endcase
+
+      // Report no idle tag that a new reservation takes in the same cycle
+      if (state == ST_PROC && resv_valid && resv_tag == ptag) begin
+        tag_idle_valid <= 1'b0;
+      end
+
+      // A timeout or a link failure turns a live tag late and returns its space
+      for (int t = 0; t < 8; t++) begin
+        if (expire_mask[t] && tag_state[t] == TAG_LIVE) begin
+          tag_state[t]  <= TAG_LATE;
+          beats_left[t] <= '0;
+        end
+      end
+
+      // A new reservation overrides whatever the tag held
+      if (resv_valid) begin
+        tag_state[resv_tag]  <= TAG_LIVE;
+        dw_left[resv_tag]    <= resv_dw;
+        beats_left[resv_tag] <= resv_beats;
+      end
+    end
+  end
+
+  // Read and decode stages of the selected beat
+
+  always_ff @(posedge clk_fab) begin
+    if (state == ST_READ) begin
+      raw_data        <= data_mem[sel];
+      raw_check       <= dchk_mem[sel];
+      cur_meta        <= meta_q[sel];
+      cur_meta_single <= meta_single[sel];
+      cur_meta_double <= meta_double[sel];
+    end
+    if (state == ST_DECODE) begin
+      cur_data_fixed  <= fixed_data;
+      cur_data_single <= data_single;
+      cur_data_double <= data_double;
+    end
+  end
+
+  // Space left for new reservations
+  always_comb begin
+    committed = '0;
+    for (int t = 0; t < 8; t++) begin
+      committed = committed + {2'b00, beats_left[t]};
+    end
+    for (int s = 0; s < DEPTH; s++) begin
+      committed = committed + {5'd0, charged[s]};
+    end
+  end
+
+  assign free_beats = (committed >= 6'(DEPTH)) ? 4'd0 : 4'(6'(DEPTH) - committed);
+
+endmodule
