@@ -1,0 +1,57 @@
+# Natron-TL layout settings for OpenROAD-flow-scripts
+
+NATRON_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+NATRON_BUILD ?= $(NATRON_ROOT)/build/natron_tl
+export NATRON_FLOW_DIR = $(NATRON_ROOT)/flow
+
+# Design
+export PLATFORM = asap7
+export DESIGN_NAME = natron_tl
+export DESIGN_NICKNAME = natron_tl
+export VERILOG_FILES = $(NATRON_ROOT)/rtl/natron_tl.sv
+export SYNTH_NETLIST_FILES = $(NATRON_BUILD)/synth/natron_tl.v
+export SDC_FILE = $(NATRON_ROOT)/constraints/natron_tl.func.sdc
+export WORK_HOME = $(NATRON_BUILD)/orfs
+
+# Libraries
+# LVT is the base threshold. SLVT is loaded for the repair steps only, which swap thresholds on late paths.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+# The plain flop with Q has no scan twin, and the scan swap maps DFFHQN onto SDFH.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
+
+# Floorplan
+# The outline holds the first synthesis at 54% utilization, with the east and west sides 1.3 times the
+# others (flow/outline.tcl prints these figures for a netlist).
+export DIE_AREA = 0 0 141.642 183.600
+export CORE_AREA = 1.080 1.080 140.562 182.520
+export FOOTPRINT_TCL = $(NATRON_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(NATRON_ROOT)/flow/floorplan.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Macros
+export MACRO_PLACEMENT_TCL = $(NATRON_ROOT)/flow/macro_place.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# Power grid
+export PDN_TCL = $(NATRON_ROOT)/flow/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.64
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx3_ASAP7_75t_L
+export POST_GLOBAL_PLACE_TCL = $(NATRON_ROOT)/flow/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(NATRON_ROOT)/flow/fence_buffers.tcl
+export POST_DETAIL_PLACE_TCL = $(NATRON_ROOT)/flow/place_done.tcl
+export TNS_END_PERCENT = 100
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
