@@ -1,0 +1,245 @@
+Clocks, resets and scan
+=======================
+
+The block has two functional clocks, ``tl_clk`` for the link side and ``fab_clk`` for the fabric side, which
+are asynchronous to each other, and ``scan_clk`` for scan shift. Every crossing between ``tl_clk`` and
+``fab_clk`` goes through a wrapper in ``rtl/common`` (a two-flop synchronizer, a Gray-coded counter, a toggle
+pulse crossing or a reset synchronizer) or through a queue whose pointers cross in Gray code.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 30 22 22
+
+   * - Clock
+     - Period
+     - Enters
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``tl_clk``
+     - 1176.4 ps
+     - middle of the east edge
+     - 35.3 ps (3%)
+     - 8 ps
+   * - ``fab_clk``
+     - 1000 ps
+     - middle of the west edge
+     - 30 ps (3%)
+     - 8 ps
+   * - ``scan_clk``
+     - 10 ns
+     - south edge, shift only
+     - 300 ps (3%)
+     - 8 ps
+
+The two modes are ``func`` (``scan_mode`` and ``scan_en`` held at 0 by case analysis) and ``shift`` (both
+held at 1). Setup is checked at the slow corner and hold at the slow and fast corners, with a derate of 5% on
+cells and nets and 10% on the register files, whose view is typical only. Figures that rest on the register
+file views are therefore estimates.
+
+
+Link clock and its regional gates
+---------------------------------
+
+``tl_clk`` passes through a clock mux at its pin, which selects ``scan_clk`` while ``scan_mode`` is 1. A trunk
+of placed buffers then runs west along the gap between the two engine fences and ends at five taps: four
+regional gates and one ungated branch buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Tap
+     - Clocks
+     - Place
+   * - ``rg_rx``
+     - ``rx_checker``, the tl ends of the receive queues, the write end of the CPU-read completion queue and
+       of the UR completion queue
+     - north-east, beside the receive logic
+   * - ``rg_tx``
+     - ``tx_framer``, the tl ends of the transmit queues and of the MMIO write queue
+     - south-east, beside the framer
+   * - ``rg_oce_p``
+     - ``u_oce_primary``
+     - north side of the fence gap
+   * - ``rg_oce_s``
+     - ``u_oce_shadow`` and the shadow's input delay line
+     - south side of the fence gap
+   * - ``rb_free``
+     - synchronizers, reset synchronizers, the gates' enable flops, the flow-control sampler, the compare
+       and commit registers, and the holding registers of pulse inputs
+     - middle of the fence gap
+
+At least 90% of the ``tl_clk`` flops sit behind a regional gate. The clock tree tool builds only the local
+trees below the five taps, all to the same leaf target, and the trunk is built by the floorplan script.
+
+.. _latency-plan:
+
+Latency plan
+~~~~~~~~~~~~
+
+The trunk arrival is the delay from the ``tl_clk`` pin to the tap's clock input, and the leaf insertion is
+the delay from the pin to the clock pins of the flops and register files below the tap. All figures are at
+SS. The measured trunk arrival must lie within 20 ps of the plan, and every leaf must be within the limit of
+350 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 16 19 19
+
+   * - Tap
+     - Planned trunk arrival
+     - Planned leaf insertion
+     - Limit
+     - Measured trunk arrival
+     - Measured leaf insertion
+   * - ``rg_rx``
+     - 120 ps
+     - 270 ps
+     - 350 ps
+     - not yet measured
+     - not yet measured
+   * - ``rg_tx``
+     - 120 ps
+     - 270 ps
+     - 350 ps
+     - not yet measured
+     - not yet measured
+   * - ``rg_oce_p``
+     - 120 ps
+     - 270 ps
+     - 350 ps
+     - not yet measured
+     - not yet measured
+   * - ``rg_oce_s``
+     - 120 ps
+     - 270 ps
+     - 350 ps
+     - not yet measured
+     - not yet measured
+   * - ``rb_free``
+     - 120 ps
+     - 270 ps
+     - 350 ps
+     - not yet measured
+     - not yet measured
+
+Every tap has the same planned arrival, so the local trees all build to 150 ps and the skew between gated and
+ungated flops stays within the 80 ps limit. The registers of each ``dl_*`` interface sit on leaves within
+30 ps of each other, because the port budgets count from their mean arrival.
+
+Gate enables
+~~~~~~~~~~~~
+
+Each regional gate is an ICG behind ``natron_region_gate``, whose enable flop sits on ``rb_free`` beside the
+gate. The enable flop launches at full leaf insertion (270 ps) and the gate captures high on the trunk
+(120 ps), so the enable path loses 150 ps of its cycle. With the setup uncertainty that leaves
+1176 - 150 - 35 = 991 ps before the ICG's own setup, about 950 ps in all.
+
+You compute each region's wake one cycle early, from registered state of the region and its pending inputs,
+and keep it at 1 for at least one cycle after the region goes idle. The enable flop registers it, so the
+region gets a clock edge at the end of cycle k only if its wake was 1 in cycle k - 1. The rules are:
+
+* The wake is ORed with the region's synchronized reset, so a gated region is clocked through its reset.
+* Every valid or ready output of a gated region that goes to another region is ANDed with the region's clock
+  enable, so no handshake completes at an edge that one side does not see.
+* Every input of a gated region is held until the region takes it, or is a level or a counter. A pulse input
+  is first captured by a holding register on ``rb_free``.
+* Both engine gates stay open while any transmit class head or receive pending head is valid.
+* ``rg_tx`` is opened by the compare cycle of a transmit pick (``tx_commit_wake``), so that the commit of the
+  next cycle meets an open gate.
+* The primary's clock enable travels down the delay line with its inputs, and the shadow loads its state
+  only in cycles whose delayed primary enable is 1. The shadow gate stays open in every cycle in which the
+  primary gate is open and in the two cycles after, so that the delay line shifts each clocked primary cycle
+  through. The two engines then see exactly the same sequence of clocked cycles, two cycles apart.
+
+The last three rules come from the pipeline model (see the specification, Model results).
+
+Fabric clock
+------------
+
+``fab_clk`` passes through its own clock mux at the west edge and feeds one tree with at most 80 ps of skew
+and at most 350 ps of insertion. The clock pins of the register files are hung on the register tree of
+their side, not on a separate macro tree, so that their interface registers see the same arrival.
+
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Path
+     - Budget at SS
+   * - ``dl_*`` input to its first register
+     - 1176 - 765 - 35 = 376 ps, setup included
+   * - Register to ``dl_*`` output
+     - 376 ps, clock to output included
+   * - AXI input to register, register to AXI output, register to ``irq_*``
+     - 1000 - 450 - 30 = 520 ps
+   * - Any input to any output
+     - None. Every handshake goes through a registered skid buffer.
+   * - Regional gate enable
+     - about 950 ps
+   * - Register file read to register
+     - 218 ps clock to output, plus 10% derate. ECC is decoded in the next stage.
+
+Port budgets count from the mean clock arrival at the port registers. Minimum input and output delays are
+0 ps. In ``shift`` every port is held to 40% of the ``scan_clk`` period. Crossings between the two clocks and
+the asynchronous reset paths are bounded by ``set_max_delay -ignore_clock_latency`` of at most 1.0 ns, with
+``set_false_path -hold``.
+
+
+Resets
+------
+
+Each domain has a reset synchronizer with asynchronous assertion and release on the second clock edge. Every
+other flop resets synchronously, because no ASAP7 scan flop has an asynchronous reset. Each reset must be
+held for at least 4 cycles of its own clock. Every ready and valid output is ANDed with the inverse of its
+domain's asynchronously asserted reset, so no port completes a handshake at the edge that starts a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Synchronized reset
+     - Clock
+     - Resets
+   * - ``tl_rst_n`` (from ``tl_rst_n``)
+     - ``tl_clk``
+     - Every link-side flop, including the lockstep error and the flow-control limits
+   * - ``fab_rst_n`` (from ``fab_rst_n``)
+     - ``fab_clk``
+     - Every fabric-side flop, including the configuration space and port control registers
+   * - ``fab_rst_tl_n`` (from ``fab_rst_n``)
+     - ``tl_clk``
+     - The tl end of every crossing queue, the engine's transmit class counts, and the regional gates'
+       reset term
+   * - ``tl_rst_fab_n`` (from ``tl_rst_n``)
+     - ``fab_clk``
+     - The fabric end of every crossing queue, and the fabric side's link-down behaviour
+
+A queue end is reset by the AND of its own domain's reset and the far domain's reset brought into its clock,
+and accepts again only after both are released. The discarded entries' credits are returned. What each reset
+alone does at the ports is given in the Natron-TL interface specification, Reset of one domain.
+
+The far-domain reset asserts asynchronously into flops that reset synchronously, so the flops of one queue
+end can clear one edge apart. This is an open case of the Design review (R3).
+
+In ``shift`` the synchronized resets are held inactive by ``scan_mode``.
+
+
+Scan
+----
+
+Scan uses eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``. Chains 0 to 4 hold ``tl_clk`` flops and
+chains 5 to 7 hold ``fab_clk`` flops, balanced by count within each domain, and no chain mixes domains. The
+scan flops are swapped in after the floorplan and the chains are stitched by location after global
+placement. The reset synchronizers' flops have asynchronous resets and stay outside the chains, and no chain
+ends on the first stage of a synchronizer.
+
+``scan_en`` drives the scan enable of every scan flop and the test enable of every regional gate, so that
+every gate passes the clock during shift. ``scan_mode`` selects ``scan_clk`` in both clock muxes, holds the
+synchronized resets inactive and opens the AND gate on each ``scan_out``, which is 0 in ``func``. The ASAP7
+scan flop has only a QN output, so each chain inverts its data at every stage. A pattern shifted through a
+chain of n flops comes out inverted when n is odd.

@@ -1,0 +1,189 @@
+Design review
+=============
+
+The plan was reviewed before design work, from the requirements and the plan alone, by working concrete
+cases through it: ordinary traffic, limits, errors, mode changes, and the area, timing, clock and power
+budgets. Every finding came with a case that fails. The plan was then fixed, and the table gives each finding
+with its fix and the test or run that covers it. Testbench runs are named by their ``+test`` value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - Writes W1 to W8, then Assert_INTA, then a 512-byte read. A message makes no AXI write, so counting
+       retirements by write response never retires it and the read waits forever. Retiring it at dequeue
+       raises ``irq_intx[0]`` before W1 to W8 have their responses.
+     - high
+     - A message takes effect when every earlier posted write has its response, and retires then in the same
+       count as writes.
+     - Run ``ordering`` (B held 200 cycles after W8, ``irq_intx[0]`` after the eighth response, read
+       completes). Ordering model.
+   * - O2
+     - An aligned 512-byte read at RCB 64 B gives 8 completions of 5 beats, 20 cycles per 256 bytes. A head
+       replaced only after its commit adds idle cycles.
+     - high
+     - Completions as large as Max_Payload_Size allows, split only where the address or Max_Payload_Size
+       forces it. Two prefetched heads per class. The next TLP starts in the cycle after the last beat.
+     - ``dma_read_cycles`` at most 17 in run ``workload``. Run ``dma`` checks the completion count per
+       request at RCB 64 and 128 B.
+   * - O3
+     - From closed gates the engine's own enable costs two cycles, ``rg_tx`` waking on its flags two more
+       and a register in the fence gap one more, so the first beat leaves in cycle 8 or 9.
+     - high
+     - The pick reads the ``dl_fc_*`` registers directly, both engine gates stay open while a class head is
+       valid, ``rg_tx`` opens from the compare cycle, and no register stands in the gap. The first beat
+       leaves in cycle 5.
+     - ``tx_latency_cycles`` at most 7 in run ``latency``, from closed gates and busy, per class. Pipeline
+       model.
+   * - O4
+     - A 256-byte write at offset 4 realigned to its address takes 17 rows for 16 credits. Returning rows
+       as credits overruns the partner's window after about 1,900 writes. Returning credits by Length
+       overfills the 128 rows.
+     - high
+     - Posted payload is packed in TLP order from the start of a row, so rows equal credits, and the fabric
+       side rotates each beat to its address lanes.
+     - Run ``workload`` (offset 0 and 4 at full credit) and run ``dma`` (offset 0xC, 8 bytes), with rows in
+       use never above 128 and advertised credit never ahead of free rows.
+   * - O5
+     - WSTRB 16'h0F0F as one 3 DW write either overwrites DW1 or is malformed.
+     - medium
+     - A beat with non-contiguous strobes becomes one TLP per 64-bit half.
+     - Run ``cpu`` with WSTRB 0x0F0F, 0x5555 and 0x8001, checked by the partner's TLP rules and the memory
+       image.
+   * - L1
+     - 32 reads answered with UR, or 32 discarded vendor messages, use up every header credit when credits
+       return only as the fabric side frees space. The link then stalls for good. Queue contents discarded by
+       a reset leak data credits.
+     - high
+     - The engine returns the credits of every TLP that leaves the receive path, however it leaves.
+     - Run ``credits`` (three times the header credits of UR'd reads and of unsupported messages, then a
+       fabric reset with 40 rows queued, then a 256-byte write and read, and ``dl_rxfc_*`` equal to
+       capacity plus what the partner consumed).
+   * - L2
+     - After a fabric reset the write pointer is 0 while the tl read pointer is 3, so the queue looks
+       non-empty and a write is sent twice. A receive read pointer jumping from 60 to 0 returns too many
+       credits.
+     - high
+     - Each reset is brought into the other domain and resets the far end of every crossing queue. The
+       discarded credits return, and each end accepts again only after both resets are released.
+     - Run ``resets``: each reset at 16 phases against the other clock, drained and with 40 rows queued,
+       nothing sent twice, credits exact, and an access in the first cycle after release.
+   * - L3
+     - Gated flops reset only when their gate pulses, so from power-up the gated regions stay unknown. A
+       ready that is reset synchronously is still 1 at the edge that starts a reset.
+     - high
+     - Each enable is ORed with the region's synchronized reset, a reset lasts at least 4 cycles, and every
+       ready and valid output is ANDed with the asynchronously asserted reset.
+     - Four-state simulation from all X with 4 reset cycles, no control output unknown. Run ``resets`` holds
+       valid on every input channel across each reset, with no handshake during reset.
+   * - L4
+     - A double-bit error in a header's Length misframes every later completion, and the DMA master has no
+       SLVERR to return for a corrupt write address.
+     - high
+     - A rule per queue: header dropped with its rows skipped and credits returned, transmit payload
+       poisoned, receive payload written with WSTRB 0, CPU-read completion answered with SLVERR, MMIO write
+       dropped, each logged.
+     - Run ``ecc``: double-bit errors in the length and address fields of each header queue and in one beat
+       of each payload queue, the next three TLPs exact, no corrupt ``m_axi`` address, AER bits set.
+   * - L5
+     - After a lockstep mismatch, with a CPU read in flight and the MMIO queue full, the completion's
+       release is a commit that never comes, so the AXI slave stalls and the handler cannot read AER.
+     - medium
+     - A mismatch puts the fabric side into link-down behaviour until ``tl_rst_n``: SLVERR for every request
+       that needs the link, reserved space released, own registers accessible.
+     - Run ``lockstep``: every AXI transaction ends within 64 ``fab_clk`` cycles, AER reads back the error,
+       traffic resumes after ``tl_rst_n`` with an access in the first cycle after release.
+   * - B1
+     - The transmit direction cannot move 256 bytes in 17 cycles, for completions as in O2, and a 256-byte
+       CPU write as one TLP per beat takes 32 beats.
+     - high
+     - As O2 for completions. The 17-cycle rate is a DMA figure, because the MMIO queue depth does not
+       affect DMA throughput, so CPU write bursts are not changed.
+     - As O2.
+   * - B2
+     - A 29 um middle band needs three 8.36 um macro columns in each half. They abut with every pin edge
+       facing another macro's back, and all traffic must cross on M6.
+     - high
+     - Macros in rows along the north and south core edges, back to back in pairs, with shared pin channels
+       of at least 14 um that hold tapped rows.
+     - The floorplan check in CI (row positions, orientations, channel widths), global routing overflow near
+       the macros, the sign-off tap rule.
+   * - B3
+     - Flops hung on the trunk at about 120 ps against gated leaves at 270 ps give 150 ps of skew against
+       the 80 ps limit, hold padding on every commit bit, and port registers outside the sign-off window.
+     - high
+     - An ungated branch buffer, ``rb_free``, built to the same leaf target as the gates and placed in the
+       latency plan. The registers of each ``dl_*`` interface sit on leaves within 30 ps of each other.
+     - Sign-off timing in both modes at SS and FF, the latency-plan and skew script, the sign-off
+       port-register check.
+   * - B4
+     - The latency table left out gate wake-up and the payload read. From closed gates the first beat came
+       in cycle 7 to 9, and a completion's first payload row adds a RAM read and an ECC stage.
+     - high
+     - As O3, and a completion's first payload row is prefetched and corrected with its header.
+     - As O3, with a completion case.
+   * - B5
+     - M6 and M8 both run horizontal, so without M7 straps the M1 to M6 grid and every macro's M4 supply
+       pins float apart from the M9 pins.
+     - high
+     - M7 straps between M6 and M8, with via cut pitches that the deck accepts, and their share of M7
+       tracks budgeted.
+     - ``check_power_grid`` on VDD and VSS in the CI flow. Sign-off IR drop at most 2.5% per rail with bump
+       sources on M9 and the stated macro powers.
+
+
+Later review
+------------
+
+A later review of the same kind found the cases below. Each stays open until its fix and a covering test are
+in place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 46 36 12
+
+   * - ID
+     - Failing case
+     - Direction of the fix
+     - Status
+   * - R1
+     - A double-bit error in completion payload beyond the first row is found after the header has left with
+       EP = 0, because only the first payload row is prefetched and checked.
+     - Check every row of a completion before its header leaves, or end the TLP so that the partner
+       discards it.
+     - open
+   * - R2
+     - A reset of one domain cuts off a burst that the other, live domain has started, so WLAST never comes
+       on ``m_axi`` or ``dl_tx_eop`` never comes on ``dl_tx``.
+     - The live domain finishes every burst it has started, with WSTRB 0 on ``m_axi``. On ``dl_tx`` the
+       header has already left, so the TLP is finished with zero data and an uncorrectable internal error is
+       logged, because the bus has no way to nullify a TLP.
+     - open
+   * - R3
+     - The far-domain reset asserts asynchronously into flops that reset synchronously, so some flops of a
+       queue end clear at one edge and others at the next.
+     - Bring the far-domain reset into each domain as a synchronous level, asserted and released on the
+       domain's own clock edges.
+     - open
+   * - R4
+     - A later posted write, such as an MSI, can overtake DMA data on the AXI master when the two go to
+       different targets.
+     - Issue every strongly ordered write with one AWID, and require the fabric to make same-ID writes
+       observable in issue order across targets.
+     - open
+   * - R5
+     - Credit counts and queued requests survive a link-down without ``tl_rst_n``, so the new link starts
+       with stale allocations and old requests.
+     - Clear the receive credit counters and the queues when ``dl_link_up`` falls, as a link-side reset
+       does.
+     - open
+   * - R6
+     - A CPU read that gets no completion hangs the AXI slave.
+     - A completion timeout per outstanding read, set by ``PCR_CPL_TIMEOUT``, ending the read with SLVERR.
+     - open

@@ -1,0 +1,921 @@
+Natron-TL interface specification
+=================================
+
+This document gives everything that is seen at the ports of ``natron_tl``: the signals, the TLPs that cross
+the data link layer interface, the AXI transactions, the address map, the configuration space and the port
+control registers. It also gives the outcome wherever two requests meet on one address or resource, and what
+each reset does on its own. You can build a testbench from it without reading the RTL.
+
+The block has one parameter, ``CPU_QUEUE_DEPTH`` (2, 4 or 8, default 4), which sets the depth of the MMIO
+write queue and the CPU-read completion queue and the largest read TLP the CPU side sends.
+
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Port
+     - Dir
+     - Function
+   * - ``tl_clk``
+     - in
+     - Link-side clock, 850 MHz. Every ``dl_*`` port is synchronous to it.
+   * - ``tl_rst_n``
+     - in
+     - Link-side reset, active low, asynchronous assertion. Hold it low for at least 4 ``tl_clk`` cycles.
+   * - ``fab_clk``
+     - in
+     - Fabric clock, 1.0 GHz, asynchronous to ``tl_clk``. Every ``s_axi_*``, ``m_axi_*`` and ``irq_*`` port is
+       synchronous to it.
+   * - ``fab_rst_n``
+     - in
+     - Fabric reset, active low, asynchronous assertion. Hold it low for at least 4 ``fab_clk`` cycles.
+   * - ``scan_clk``
+     - in
+     - Scan shift clock, 100 MHz. Used only while ``scan_mode`` is 1.
+   * - ``scan_mode``
+     - in
+     - 1 selects ``scan_clk`` for both domains, holds the synchronized resets inactive and opens the scan
+       outputs. Tie to 0 in functional mode.
+   * - ``scan_en``
+     - in
+     - Scan shift enable for the scan flops and the regional gates' test enables. Tie to 0 in functional mode.
+   * - ``scan_in[7:0]``
+     - in
+     - Chain inputs. Chains 0 to 4 hold ``tl_clk`` flops and chains 5 to 7 hold ``fab_clk`` flops.
+   * - ``scan_out[7:0]``
+     - out
+     - Chain outputs. Held at 0 while ``scan_mode`` is 0.
+
+The inverted chain polarity, the chain lengths and the shift procedure are given in Clocks, resets and scan.
+
+
+Data link layer interface
+-------------------------
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``dl_rx_valid``
+     - in
+     - 1
+     - A receive beat is offered.
+   * - ``dl_rx_ready``
+     - out
+     - 1
+     - The block takes the beat at this edge if ``dl_rx_valid`` is 1. Registered, with no path from any input.
+   * - ``dl_rx_data``
+     - in
+     - 128
+     - DW0 to DW3 of the beat, DWn in bits [32n+31:32n].
+   * - ``dl_rx_sop``
+     - in
+     - 1
+     - First beat of a TLP.
+   * - ``dl_rx_eop``
+     - in
+     - 1
+     - Last beat of a TLP.
+   * - ``dl_rx_keep``
+     - in
+     - 4
+     - ``keep[n]`` marks DWn valid. 4'b1111 on every beat but the last, and contiguous from DW0 on the last.
+   * - ``dl_tx_valid``
+     - out
+     - 1
+     - A transmit beat is offered. Registered.
+   * - ``dl_tx_ready``
+     - in
+     - 1
+     - The data link layer takes the beat at this edge if ``dl_tx_valid`` is 1.
+   * - ``dl_tx_data``
+     - out
+     - 128
+     - DW0 to DW3 of the beat, as on the receive side.
+   * - ``dl_tx_sop``
+     - out
+     - 1
+     - First beat of a TLP.
+   * - ``dl_tx_eop``
+     - out
+     - 1
+     - Last beat of a TLP.
+   * - ``dl_tx_keep``
+     - out
+     - 4
+     - Valid DWs, as on the receive side.
+   * - ``dl_fc_valid``
+     - in
+     - 1
+     - One-cycle pulse carrying a flow-control value from the link partner.
+   * - ``dl_fc_type``
+     - in
+     - 2
+     - 0 posted, 1 non-posted, 2 completion, 3 reserved (the pulse is ignored).
+   * - ``dl_fc_hdr``
+     - in
+     - 8
+     - Header credit value.
+   * - ``dl_fc_data``
+     - in
+     - 12
+     - Data credit value, in units of 16 bytes.
+   * - ``dl_link_up``
+     - in
+     - 1
+     - Level. 0 while the link is being trained or is down.
+   * - ``dl_rxfc_ph``
+     - out
+     - 8
+     - Posted header credits allocated by the port (CREDITS_ALLOCATED), for the data link layer's UpdateFC.
+   * - ``dl_rxfc_pd``
+     - out
+     - 12
+     - Posted data credits allocated.
+   * - ``dl_rxfc_nph``
+     - out
+     - 8
+     - Non-posted header credits allocated.
+   * - ``dl_rxfc_npd``
+     - out
+     - 12
+     - Non-posted data credits allocated.
+
+A beat moves at every ``tl_clk`` edge at which valid and ready are both 1. Once ``dl_tx_valid`` is 1, it and
+the beat stay unchanged until the beat is taken. The block needs the same from the data link layer on
+``dl_rx``. Every ``dl_*`` input goes straight into a register and every output comes from one.
+
+TLP format on the bus
+~~~~~~~~~~~~~~~~~~~~~
+
+A header DW holds its fields at the bit positions of the PCI Express Base Specification (Transaction Layer
+Protocol), so bit 31 of DW0 is Fmt[2] and Length is DW0[9:0]. A payload DW holds its bytes little-endian, so
+the byte at the lowest address is in bits [7:0]. With a 3DW header the payload starts at DW3 of the first
+beat. With a 4DW header the first beat holds only the header and the payload starts at DW0 of the second
+beat. A received TLP with TD = 1 carries one digest DW after the payload, which is accepted and discarded
+without an ECRC check. The block sends no digest (TD = 0).
+
+A 256-byte MWr with a 3DW header is 17 beats. The block takes such writes back to back at one beat per cycle,
+and sends completions back to back with the next TLP starting in the cycle after the last beat of the one
+before.
+
+Received TLPs
+~~~~~~~~~~~~~
+
+Every received TLP takes exactly one of the outcomes below. "Credits return" means that the TLP's credits
+reappear in ``dl_rxfc_*`` without any action by the fabric side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Received TLP
+     - Outcome
+   * - MWr, 32- or 64-bit address, Bus Master Enable 1
+     - Queued as posted. Written on ``m_axi`` as INCR bursts of 16-byte beats at the TLP's address, with
+       WSTRB from the byte enables. Credits return when the header and rows are freed.
+   * - MWr with Bus Master Enable 0
+     - Dropped, unsupported request logged, credits return.
+   * - MWr with EP = 1
+     - Dropped, poisoned TLP logged, credits return.
+   * - MRd, Bus Master Enable 1
+     - Queued as non-posted and released behind earlier posted writes. Read on ``m_axi`` and answered with
+       CplD TLPs.
+   * - MRd with Bus Master Enable 0
+     - Answered with a Cpl of status UR, unsupported request logged, credits return.
+   * - Assert_INTA to Assert_INTD, Deassert_INTA to Deassert_INTD
+     - Queued as posted. Sets or clears ``irq_intx[n]`` when every earlier posted write has its response.
+   * - ERR_COR, ERR_NONFATAL, ERR_FATAL
+     - Queued as posted. Sets the matching Root Error Status bit and records the requester ID in Error
+       Source Identification when every earlier posted write has its response.
+   * - Vendor-defined message type 1
+     - Discarded without a log, credits return.
+   * - Any other message
+     - Discarded, unsupported request logged, credits return.
+   * - CplD or Cpl for an outstanding CPU read or configuration request
+     - Written into the CPU-read completion queue and returned on ``s_axi`` when every earlier posted write
+       has its response (unless the completion has RO set).
+   * - Completion with an unknown tag or more data than the request
+     - Dropped, unexpected completion logged.
+   * - IORd, IOWr, CfgRd0/1, CfgWr0/1, any other non-posted request
+     - Answered with a Cpl of status UR (completer ID 16'h0000, the request's requester ID, tag, TC and
+       attributes, Byte Count 4, Lower Address 0), unsupported request logged, credits return. The block
+       stops taking beats while the UR completion queue is full.
+   * - Malformed TLP
+     - Dropped whole, malformed TLP logged, credits return.
+
+A TLP is malformed when any of these holds: the payload DW count differs from Length (a TD digest DW is
+allowed), Length exceeds Max_Payload_Size (128 B, or 256 B when Device Control selects 256 B), Fmt and Type
+are reserved, an MRd or MWr crosses a 4 KB boundary, Length is 1 and Last DW BE is not 0, Length is more than
+1 and either byte enable is 0, or a new ``sop`` arrives before ``eop``.
+
+Transmitted TLPs
+~~~~~~~~~~~~~~~~
+
+Every transmitted TLP has TC 0, TD 0, EP 0 unless stated, AT 0 and TH 0. The requester and completer ID of
+the port is 16'h0000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - TLP
+     - Fields
+   * - MWr
+     - 3DW below 4 GB, 4DW at or above. One per AXI write beat with enabled bytes, or two (one per 64-bit
+       half, lower half first) when the strobes are not contiguous. Length and First/Last DW BE cover exactly
+       the enabled bytes, and the data is DW-aligned. Attr 0, tag 0.
+   * - MRd
+     - 3DW below 4 GB, 4DW at or above. At most ``CPU_QUEUE_DEPTH`` x 16 bytes, never across 4 KB. Tag from
+       0 to 7. Attr 0.
+   * - CfgRd0, CfgWr0, CfgRd1, CfgWr1
+     - Length 1, Last DW BE 0, First DW BE from the AXI strobes or size, bus, device, function and register
+       from the ECAM address. Tag from 0 to 7.
+   * - CplD for a DMA read
+     - As large as Max_Payload_Size allows, split only where the request's start address or Max_Payload_Size
+       forces it, at an address aligned to the Read Completion Boundary (64 B, or 128 B when Link Control
+       sets RCB). Byte Count and Lower Address per the PCI Express Base Specification. The request's
+       requester ID, tag, TC and attributes. EP = 1 when a double-bit error is found in the payload row read
+       with the header.
+   * - Cpl with status CA
+     - Sent when the AXI read for a DMA read returns SLVERR or DECERR. It ends the request, and no CplD for
+       that request follows it.
+   * - Cpl with status UR
+     - As in Received TLPs.
+
+Flow control
+~~~~~~~~~~~~
+
+While ``dl_link_up`` is 0, a ``dl_fc_valid`` pulse is an InitFC value for its type. A field of 0 makes that
+credit type infinite, and any other value is the initial limit. Once ``dl_link_up`` is 1, a pulse is an
+UpdateFC and gives the new limit for its type. An UpdateFC for an infinite type is ignored. When
+``dl_link_up`` falls, every limit is cleared and the consumed counts restart at 0, so nothing is sent until
+the next InitFC. No TLP is sent while ``dl_link_up`` is 0. A link-down by itself neither sends nor discards
+the TLPs already queued, and the testbench must not depend on their fate, which is an open case of the
+Design review (R5). A TLP that was committed before the link went down and is sent after it came back counts
+against the new limits.
+
+A TLP of a type is sent only when ``(limit - (consumed + required)) mod 2^N <= 2^(N-1)`` for its header and
+for its data, with N = 8 for headers and N = 12 for data. A TLP needs one header credit, and ceil(bytes/16)
+data credits. Configuration writes need one NP data credit. UR and CA completions need one completion
+header credit and no data credit.
+
+``dl_rxfc_*`` carry ``received + capacity - occupancy`` for each type, modulo 2^8 for headers and 2^12 for
+data. The capacities are 32 posted headers, 128 posted data credits, 32 non-posted headers and 2 non-posted
+data credits. Completion credits are advertised as infinite, which the data link layer does by sending 0 at
+InitFC. After ``tl_rst_n`` each output equals its capacity. The outputs change only through the lockstep
+commit register, a few cycles after the queue change, so a testbench compares them once traffic has been
+idle for 16 cycles.
+
+
+CPU slave
+---------
+
+Ports
+~~~~~
+
+The CPU slave is AXI4 with 4-bit IDs, 64-bit addresses and 128-bit data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``s_axi_awid``
+     - in
+     - 4
+     - Write ID, returned on ``s_axi_bid``.
+   * - ``s_axi_awaddr``
+     - in
+     - 64
+     - Write address.
+   * - ``s_axi_awlen``
+     - in
+     - 8
+     - Beats minus one.
+   * - ``s_axi_awsize``
+     - in
+     - 3
+     - Bytes per beat, 1 to 16.
+   * - ``s_axi_awburst``
+     - in
+     - 2
+     - FIXED, INCR or WRAP.
+   * - ``s_axi_awlock``
+     - in
+     - 1
+     - Ignored. An exclusive write is a normal write and never gets EXOKAY.
+   * - ``s_axi_awcache``
+     - in
+     - 4
+     - Ignored.
+   * - ``s_axi_awprot``
+     - in
+     - 3
+     - Ignored.
+   * - ``s_axi_awvalid``, ``s_axi_awready``
+     - in, out
+     - 1, 1
+     - Write address handshake.
+   * - ``s_axi_wdata``
+     - in
+     - 128
+     - Write data.
+   * - ``s_axi_wstrb``
+     - in
+     - 16
+     - Byte strobes. A beat with WSTRB 0 makes no TLP.
+   * - ``s_axi_wlast``
+     - in
+     - 1
+     - Last beat of the burst.
+   * - ``s_axi_wvalid``, ``s_axi_wready``
+     - in, out
+     - 1, 1
+     - Write data handshake.
+   * - ``s_axi_bid``
+     - out
+     - 4
+     - Write response ID.
+   * - ``s_axi_bresp``
+     - out
+     - 2
+     - Write response, see Responses.
+   * - ``s_axi_bvalid``, ``s_axi_bready``
+     - out, in
+     - 1, 1
+     - Write response handshake.
+   * - ``s_axi_arid`` to ``s_axi_arprot``
+     - in
+     - as AW
+     - Read address, with the same meaning as the write address signals.
+   * - ``s_axi_arvalid``, ``s_axi_arready``
+     - in, out
+     - 1, 1
+     - Read address handshake.
+   * - ``s_axi_rid``
+     - out
+     - 4
+     - Read data ID.
+   * - ``s_axi_rdata``
+     - out
+     - 128
+     - Read data on the byte lanes of each beat's address. Lanes outside the beat's bytes carry no defined
+       value.
+   * - ``s_axi_rresp``
+     - out
+     - 2
+     - Read response, per beat.
+   * - ``s_axi_rlast``
+     - out
+     - 1
+     - Last beat of the burst.
+   * - ``s_axi_rvalid``, ``s_axi_rready``
+     - out, in
+     - 1, 1
+     - Read data handshake.
+
+Every channel passes through a registered skid buffer, so no output depends combinationally on an input.
+
+Address map
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Address
+     - Target
+   * - 0x0000_0000_0000_0000 to 0x0000_0000_0000_0FFF
+     - Port control registers.
+   * - 0x0000_0000_1000_0000 to 0x0000_0000_1FFF_FFFF
+     - Configuration (ECAM) window. addr[27:20] bus, [19:15] device, [14:12] function, [11:2] register DW.
+   * - Inside the memory window (Memory Base to Memory Limit), or the prefetchable window (Prefetchable Base
+       to Prefetchable Limit with their upper 32 bits), with Memory Space Enable set
+     - Memory TLPs to the link.
+   * - Any other address
+     - DECERR. Reads return zeros.
+
+The windows have 1 MB granularity. The port control registers and the ECAM window take precedence over the
+memory windows. Inside the ECAM window, the target depends on the bus number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - ECAM access
+     - Target
+   * - Bus 0, device 0, function 0
+     - The port's own Type 1 configuration space, served locally without a TLP.
+   * - Bus = Secondary Bus Number, device 0
+     - CfgRd0 or CfgWr0 on the link.
+   * - Bus = Secondary Bus Number, device 1 to 31
+     - Reads return all ones, writes are dropped, response OKAY.
+   * - Secondary Bus Number < bus <= Subordinate Bus Number
+     - CfgRd1 or CfgWr1 on the link.
+   * - Any other bus
+     - Reads return all ones, writes are dropped, response OKAY.
+
+A configuration or port control register access must be a single beat of 4 bytes or less within one DW. Any
+other access there ends with SLVERR and has no effect.
+
+Writes
+~~~~~~
+
+Every beat with at least one strobe set becomes an MWr TLP (two when its strobes are not contiguous) covering
+the beat's enabled bytes at the beat's address. The beats of a burst enter the MMIO write queue in order, and
+B is returned once the last TLP of the burst has been accepted into that queue. That is posted semantics, so
+an OKAY response means that the data will reach the link, not that it has.
+
+Reads
+~~~~~
+
+A read burst in the memory windows is split into MRd TLPs of at most ``CPU_QUEUE_DEPTH`` beats, none of
+which crosses 4 KB. Each MRd is sent only after space for its whole completion has been reserved in the
+CPU-read completion queue. At most 8 reads and configuration requests are outstanding on the link (tags 0 to
+7). R beats are returned in the order the read bursts were accepted, whatever their IDs, and each beat carries
+its own response.
+
+Each outstanding read has a completion timer of ``PCR_CPL_TIMEOUT`` x 1024 ``fab_clk`` cycles. When it
+expires the read ends with SLVERR, the completion timeout status bit is set, its reserved space is released
+and its tag stays out of use until a late completion for it has been discarded or one more timeout period has
+passed.
+
+Responses
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Case
+     - BRESP
+     - RRESP
+   * - Accepted into the MMIO write queue, or read completed successfully
+     - OKAY
+     - OKAY
+   * - Port control register or own configuration space access
+     - OKAY
+     - OKAY
+   * - ECAM access with no target (see Address map)
+     - OKAY, dropped
+     - OKAY, all ones
+   * - Configuration access wider than 4 bytes, more than one beat, or across a DW
+     - SLVERR
+     - SLVERR
+   * - Address outside every window, or Memory Space Enable 0
+     - DECERR
+     - DECERR, data 0
+   * - Link not usable (``PCR_STATUS[3]`` = 0) for a request that needs the link
+     - SLVERR
+     - SLVERR
+   * - Completion with status UR or CA, poisoned completion data, or a double-bit error in the CPU-read
+       completion queue
+     - SLVERR (configuration write)
+     - SLVERR
+   * - Completion timeout
+     - SLVERR (configuration write)
+     - SLVERR
+
+A configuration write to the link waits for its completion before B is returned. A CPU read that needs the
+link and finds it unusable, or that is outstanding when the link becomes unusable, ends with SLVERR within
+64 ``fab_clk`` cycles.
+
+
+DMA master
+----------
+
+Ports
+~~~~~
+
+The DMA master is AXI4 with 4-bit IDs, 64-bit addresses and 128-bit data. Its signals have the usual AXI4
+meanings. The fixed values are listed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Signal
+     - Value
+   * - ``m_axi_awid``, ``m_axi_arid``
+     - 0 for every request
+   * - ``m_axi_awsize``, ``m_axi_arsize``
+     - 4 (16-byte beats)
+   * - ``m_axi_awburst``, ``m_axi_arburst``
+     - INCR
+   * - ``m_axi_awlock``, ``m_axi_arlock``
+     - 0
+   * - ``m_axi_awcache``, ``m_axi_arcache``
+     - 4'b0011 (bufferable, modifiable)
+   * - ``m_axi_awprot``, ``m_axi_arprot``
+     - 3'b010 (unprivileged, non-secure, data)
+   * - ``m_axi_bready``, ``m_axi_rready``
+     - Registered. The block may hold them low.
+
+Writes
+~~~~~~
+
+A posted MWr becomes one INCR burst of 16-byte beats, or two when it meets a 4 KB boundary. The first beat
+is at the TLP's address rounded down to 16 bytes, and WSTRB enables exactly the bytes that the TLP's Length and
+byte enables cover. Writes are issued without waiting for earlier responses. A write retires when the
+response to its last burst returns. BRESP is not checked. Every write uses ID 0, so the fabric must make same-ID writes observable in
+issue order, also when they go to different targets.
+
+Reads
+~~~~~
+
+A released MRd becomes one INCR burst, or two when it meets a 4 KB boundary. Its data returns to the link as
+completions in request order. A read whose data comes back with SLVERR or DECERR is ended with a Cpl of
+status CA.
+
+The block never issues an AR for a non-posted request, and never returns CPU read data, until every posted
+write received before it has its response, unless the request has RO set.
+
+
+Interrupts
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - Port
+     - Dir
+     - Function
+   * - ``irq_intx[3:0]``
+     - out
+     - Level per INTx line. Set by Assert_INTx and cleared by Deassert_INTx, each taking effect when every
+       earlier posted write has its response. Cleared by a link-side reset and by ``fab_rst_n``.
+   * - ``irq_err``
+     - out
+     - Level. 1 while Root Error Status has a reporting bit set whose enable is set in Root Error Command,
+       or while the lockstep error is set.
+
+
+Configuration space
+-------------------
+
+The port's own Type 1 configuration space is reached through the ECAM window at bus 0, device 0, function 0.
+Every register resets with ``fab_rst_n``. Registers not listed read 0 and ignore writes. RW1C bits clear where
+a 1 is written.
+
+Type 1 header
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 12 48
+
+   * - Offset
+     - Register
+     - Access
+     - Contents
+   * - 0x00
+     - Vendor ID, Device ID
+     - RO
+     - 0x1E5C, 0x7201
+   * - 0x04
+     - Command, Status
+     - RW, RO
+     - Command [1] Memory Space Enable, [2] Bus Master Enable, [6] Parity Error Response, [8] SERR# Enable,
+       [10] Interrupt Disable, reset 0. Status reads 0x0010 (Capabilities List).
+   * - 0x08
+     - Revision ID, Class Code
+     - RO
+     - 0x00, 0x060400
+   * - 0x0C
+     - Cache Line Size, Header Type
+     - RW, RO
+     - Cache Line Size is stored and has no effect. Header Type 0x01.
+   * - 0x18
+     - Primary, Secondary, Subordinate Bus Number
+     - RW
+     - Bytes 0 to 2. Secondary Latency Timer reads 0.
+   * - 0x1C
+     - I/O Base and Limit, Secondary Status
+     - RO, RW1C
+     - I/O window not implemented, reads 0. Secondary Status [15:12] error bits are RW1C.
+   * - 0x20
+     - Memory Base, Memory Limit
+     - RW
+     - Bits [15:4] of each hold address bits [31:20].
+   * - 0x24
+     - Prefetchable Memory Base and Limit
+     - RW
+     - Bits [15:4] of each hold address bits [31:20]. Bits [3:0] read 1 (64-bit addressing).
+   * - 0x28, 0x2C
+     - Prefetchable Base and Limit Upper 32 Bits
+     - RW
+     - Address bits [63:32].
+   * - 0x34
+     - Capabilities Pointer
+     - RO
+     - 0x40
+   * - 0x3C
+     - Interrupt Line, Interrupt Pin, Bridge Control
+     - RW
+     - Interrupt Line is stored. Interrupt Pin reads 0. Bridge Control bits [0], [1] and [6] are stored
+       and have no effect.
+
+No BARs are implemented. A memory window is open when its base is at or below its limit.
+
+PCI Express capability
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 12 48
+
+   * - Offset
+     - Register
+     - Access
+     - Contents
+   * - 0x40
+     - Capability ID, Next, PCI Express Capabilities
+     - RO
+     - ID 0x10, next 0x00, version 2, device/port type Root Port (4)
+   * - 0x44
+     - Device Capabilities
+     - RO
+     - Max_Payload_Size Supported 256 B, Role-Based Error Reporting 1
+   * - 0x48
+     - Device Control, Device Status
+     - RW, RW1C
+     - Control [7:5] Max_Payload_Size (000 128 B, 001 256 B, larger values act as 256 B), [4] Enable Relaxed
+       Ordering, [11] Enable No Snoop, [14:12] Max_Read_Request_Size, reset 0x2810. Status [3:0] error
+       detected bits, RW1C.
+   * - 0x4C
+     - Link Capabilities
+     - RO
+     - 0x0010_0044: Max Link Speed 16 GT/s, Max Link Width x4, Data Link Layer Link Active Reporting
+   * - 0x50
+     - Link Control, Link Status
+     - RW, RO
+     - Control [3] Read Completion Boundary (0 64 B, 1 128 B), with [4], [6] and [7] stored. Status [3:0]
+       Current Link Speed reads 4 (16 GT/s), [9:4] Negotiated Link Width reads 4 while the link is up and 0
+       while it is down, and [13] Data Link Layer Link Active follows ``dl_link_up``.
+   * - 0x5C
+     - Root Control
+     - RW
+     - [0] System Error on Correctable, [1] on Non-Fatal, [2] on Fatal
+   * - 0x6C
+     - Device Capabilities 2
+     - RO
+     - 0x0000_001E. The timeout itself is set by ``PCR_CPL_TIMEOUT``.
+   * - 0x70
+     - Link Control 2
+     - RW
+     - Target Link Speed, stored for the data link layer
+
+AER extended capability
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 12 48
+
+   * - Offset
+     - Register
+     - Access
+     - Contents
+   * - 0x100
+     - Extended capability header
+     - RO
+     - ID 0x0001, version 2, next 0x000
+   * - 0x104
+     - Uncorrectable Error Status
+     - RW1C
+     - [12] poisoned TLP, [14] completion timeout, [16] unexpected completion, [18] malformed TLP, [20]
+       unsupported request, [22] uncorrectable internal error
+   * - 0x108
+     - Uncorrectable Error Mask
+     - RW
+     - Same bits, reset 0x0040_0000 (internal error masked). A masked error is not reported but still sets
+       its status bit.
+   * - 0x10C
+     - Uncorrectable Error Severity
+     - RW
+     - Same bits, 1 is fatal. Reset 0x0044_0000 (malformed TLP and internal error fatal).
+   * - 0x110
+     - Correctable Error Status
+     - RW1C
+     - [14] corrected internal error
+   * - 0x114
+     - Correctable Error Mask
+     - RW
+     - Same bit.
+   * - 0x118
+     - Advanced Error Capabilities and Control
+     - RO
+     - First Error Pointer
+   * - 0x11C to 0x128
+     - Header Log
+     - RO
+     - Reads 0.
+   * - 0x12C
+     - Root Error Command
+     - RW
+     - [0] correctable, [1] non-fatal, [2] fatal reporting enables
+   * - 0x130
+     - Root Error Status
+     - RW1C
+     - [0] ERR_COR received, [1] multiple, [2] ERR_FATAL/NONFATAL received, [3] multiple, [4] first
+       uncorrectable fatal, [5] non-fatal received, [6] fatal received
+   * - 0x134
+     - Error Source Identification
+     - RO
+     - [15:0] ERR_COR source, [31:16] ERR_FATAL/NONFATAL source
+
+Errors that the block finds itself (a malformed or unsupported TLP, an unexpected completion, a poisoned TLP,
+a completion timeout, an ECC error or a lockstep mismatch) set their status bit in AER and, when unmasked,
+the matching Root Error Status bit with source ID 16'h0000, as a root port reports its own errors.
+
+
+Port control registers
+----------------------
+
+The registers are 32 bits wide, little-endian, on ``fab_clk``, and reset with ``fab_rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 8 62
+
+   * - Offset
+     - Name
+     - Access
+     - Bits
+   * - 0x000
+     - ``PCR_ID``
+     - RO
+     - 32'h4E54_4C01
+   * - 0x004
+     - ``PCR_STATUS``
+     - RO
+     - [0] link up (``dl_link_up`` synchronized, and the link side out of reset), [1] link-side reset active,
+       [2] lockstep error, [3] link usable (link up, no lockstep error, link side out of reset)
+   * - 0x010
+     - ``PCR_ECC_INJECT``
+     - RW
+     - [2:0] queue (0 receive payload, 1 receive header, 2 transmit payload, 3 transmit header, 4 MMIO
+       write, 5 CPU-read completion, 6 UR completion), [8] 1 double-bit, 0 single-bit, [31] arm. Writing 1
+       to [31] arms one injection, and the bit clears itself when the injection is applied to the next word
+       written into that queue. A single-bit injection flips data bit 0 of that word, a double-bit
+       injection flips data bits 0 and 1.
+   * - 0x014
+     - ``PCR_LOCKSTEP_INJECT``
+     - RW
+     - [0] Writing 1 inverts one bit of the shadow engine's input for one cycle, which causes exactly one
+       mismatch. Clears itself.
+   * - 0x018
+     - ``PCR_ECC_CORRECTED``
+     - RO
+     - [15:0] corrected single-bit errors, saturating
+   * - 0x01C
+     - ``PCR_ECC_UNCORRECTED``
+     - RO
+     - [15:0] double-bit errors, saturating
+   * - 0x020
+     - ``PCR_CPL_TIMEOUT``
+     - RW
+     - [15:0] completion timeout in units of 1024 ``fab_clk`` cycles. Reset 1000 (about 1 ms). 0 disables
+       the timeout.
+
+Other offsets below 0x1000 read 0 and ignore writes.
+
+
+Where requests meet
+-------------------
+
+Ordinary ordering follows the PCI Express Base Specification (Transaction Ordering). Within the block, the
+cases below are where two requests can meet on one address, queue, counter or cycle. Each row gives the
+outcome, or says that the order is free, in which case the testbench must accept either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Meeting
+     - Outcome
+   * - CPU write and CPU read to the same device address, read issued after the write's B
+     - The MRd leaves after the MWr TLPs of that write, and the read returns the written data.
+   * - CPU write and CPU read to the same address, read issued before the write's B
+     - The order is free, as on AXI.
+   * - CPU write beats of one burst with non-contiguous strobes
+     - The lower-half TLP leaves before the upper-half TLP, and both before any later beat.
+   * - DMA write and DMA read to the same host address, read received after the write
+     - The AR is issued only after the write's B, and the completion carries the written data (unless the
+       read has RO set, when the order is free).
+   * - DMA write, then a completion for a CPU read
+     - R data is returned only after the write's B (unless the completion has RO set).
+   * - DMA write, then Assert_INTx or ERR_* message
+     - ``irq_intx`` or Root Error Status changes only after the write's B.
+   * - A DMA read completion (or UR completion) and an MMIO write queued together
+     - The completion leaves after every MMIO write enqueued before it (unless RO is set on the completion).
+   * - A non-posted request blocked on credit and a completion ready to go
+     - The completion passes the non-posted request.
+   * - An MMIO write and a blocked non-posted request or completion
+     - The write passes them.
+   * - A flow-control update offered in the same cycle that the engine picks a TLP of that type
+     - A pick uses the limit registered at the edge before it, so that pick uses the old limit and the next
+       one uses the new limit.
+   * - Two classes eligible in the same cycle
+     - Round robin from the class after the last one picked, in the order P, NP, CPL, UR.
+   * - A CPU read and a DMA read completion arriving on the fabric side in the same cycle
+     - The order is free. They use different queues.
+   * - A late completion for a read that timed out
+     - Dropped and logged as an unexpected completion, and the tag is reused only afterwards.
+   * - ``PCR_ECC_INJECT`` armed while words are being written into the chosen queue
+     - The injection applies to exactly one word. Which word, among those written in the 8 cycles of the
+       queue's write clock after the register write, is free.
+   * - ``PCR_ECC_INJECT`` or ``PCR_LOCKSTEP_INJECT`` written again within 16 ``fab_clk`` cycles
+     - The two requests may cancel. Write once, then confirm with ``PCR_ECC_CORRECTED``,
+       ``PCR_ECC_UNCORRECTED`` or ``PCR_STATUS[2]``.
+   * - UR completion queue full while another unsupported request arrives
+     - ``dl_rx_ready`` stays 0 until an entry frees, and no TLP is dropped.
+   * - A queue full on one side while the other side enters reset
+     - The queue's contents are discarded at both ends, their credits return, and each end accepts again
+       only after both resets are released.
+
+Reset of one domain
+-------------------
+
+Both resets assert asynchronously and release synchronously to their own clock. In the edge at which a reset
+asserts, no port of that domain completes a handshake, because every ready and valid output is ANDed with the
+asynchronously asserted reset. Each reset is also brought into the other domain, where it resets the far end of
+every crossing queue. The tables give what each reset alone does while the other domain keeps running.
+
+Link-side reset (``tl_rst_n`` low, ``fab_rst_n`` high)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Port or state
+     - Behaviour
+   * - ``dl_rx_ready``, ``dl_tx_valid``
+     - 0 from the asserting edge until the first cycle after release. A TLP on ``dl_tx`` is cut off, and the
+       data link layer must discard it.
+   * - ``dl_rxfc_*``
+     - Equal to the capacities.
+   * - Flow-control limits, lockstep error
+     - Cleared.
+   * - ``s_axi``
+     - Stays live. Every request that needs the link ends with SLVERR, including outstanding reads, whose
+       reserved space is released. Port control registers and the configuration space stay accessible.
+       ``PCR_STATUS[1]`` reads 1.
+   * - MMIO writes already acknowledged
+     - Discarded.
+   * - ``m_axi``
+     - Stays live. Bursts whose address has been issued must be finished, with WSTRB 0 on beats whose data
+       was discarded (Design review, R2). Responses are taken and not counted.
+   * - ``irq_intx``
+     - Cleared.
+
+Fabric reset (``fab_rst_n`` low, ``tl_rst_n`` high)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Port or state
+     - Behaviour
+   * - ``s_axi`` and ``m_axi`` ready and valid outputs
+     - 0 from the asserting edge until the first cycle after release.
+   * - ``irq_intx``, ``irq_err``
+     - 0.
+   * - Configuration space and port control registers
+     - Reset, so Memory Space Enable and Bus Master Enable are 0 after release.
+   * - ``dl_rx``
+     - Keeps taking beats. Every received TLP is dropped and its credits return, so the link never stalls.
+       Non-posted requests are not answered.
+   * - ``dl_tx``
+     - A TLP already started is finished so that the link's framing holds, with zeros in place of the data
+       that was discarded. Its header has already left with EP = 0, so the partner takes the zeros as data
+       (Design review, R2). Queued TLPs are discarded and nothing new is sent until the fabric side is out
+       of reset.
+   * - ``dl_rxfc_*``
+     - Return to the capacities once the discarded queue contents are counted out.
+   * - Transmit credits
+     - None is lost. After release the port can send as many TLPs as the partner's limits allow, including
+       the credits of TLPs that were picked but discarded before they started.
+   * - Lockstep error, flow-control limits
+     - Kept.
+
+After either reset ends, an access in the first cycle gets the outcome of the normal tables above. A CPU
+request that needs the link gets SLVERR until ``PCR_STATUS[3]`` reads 1.

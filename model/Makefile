@@ -1,0 +1,65 @@
+# Natron-TL Murphi models
+
+MODEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD ?= $(abspath $(MODEL_DIR)/../build/model)
+THREADS ?= 4
+RUMUR ?= rumur
+CC ?= cc
+CFLAGS ?= -std=gnu11 -O2 -mcx16
+LDLIBS := -lpthread
+
+MODELS := natron_ordering natron_pipeline
+
+# Run a verifier and print its verdict; a second argument of 1 expects a deadlock
+define run_model
+	@echo "model $(1): checking"
+	@$(BUILD)/$(1) > $(BUILD)/$(1).log 2>&1; status=$$?; \
+	  grep -A2 '^State Space Explored' $(BUILD)/$(1).log | grep states | sed 's/^\s*/model $(1): /'; \
+	  if [ "$(2)" = 1 ]; then \
+	    if grep -q 'deadlock' $(BUILD)/$(1).log; then \
+	      echo "model $(1): deadlock found as expected, trace in $(BUILD)/$(1).log"; \
+	    else \
+	      echo "model $(1): FAILED, no deadlock found"; exit 1; \
+	    fi; \
+	  elif [ $$status -eq 0 ] && grep -q 'No error found' $(BUILD)/$(1).log; then \
+	    echo "model $(1): no error"; \
+	  else \
+	    grep -m1 -i 'failed\|deadlock\|error:' $(BUILD)/$(1).log | sed 's/^\s*/model $(1): /'; \
+	    echo "model $(1): FAILED, trace in $(BUILD)/$(1).log"; exit 1; \
+	  fi
+endef
+
+.PHONY: model wrap clean
+.DELETE_ON_ERROR:
+
+model: $(addprefix $(BUILD)/,$(MODELS))
+	$(call run_model,natron_ordering)
+	$(call run_model,natron_pipeline)
+
+# Reproduce the transmit tag wrap with the posted counts cut to 2 bits
+wrap: $(BUILD)/natron_ordering_wrap
+	$(call run_model,natron_ordering_wrap,1)
+
+# The ordering model ends in a quiescent state, so a state with no enabled rule is a deadlock
+$(BUILD)/natron_ordering.c: $(MODEL_DIR)/natron_ordering.m | $(BUILD)
+	$(RUMUR) --quiet --threads $(THREADS) --deadlock-detection stuck --output $@ $<
+
+$(BUILD)/natron_ordering_wrap.m: $(MODEL_DIR)/natron_ordering.m | $(BUILD)
+	sed -e 's/^\(  TX_COUNT_MOD  *\): 8;/\1: 4;/' -e 's/^\(  TX_COUNT_HALF *\): 4;/\1: 2;/' $< > $@
+
+$(BUILD)/natron_ordering_wrap.c: $(BUILD)/natron_ordering_wrap.m
+	$(RUMUR) --quiet --threads $(THREADS) --deadlock-detection stuck --output $@ $<
+
+# The pipeline model is clocked, so a state whose every rule leaves it unchanged is a deadlock
+$(BUILD)/natron_pipeline.c: $(MODEL_DIR)/natron_pipeline.m | $(BUILD)
+	$(RUMUR) --quiet --threads $(THREADS) --deadlock-detection stuttering --output $@ $<
+
+$(BUILD)/%: $(BUILD)/%.c
+	$(CC) $(CFLAGS) -o $@ $< $(LDLIBS)
+
+$(BUILD):
+	mkdir -p $@
+
+clean:
+	rm -f $(foreach name,$(MODELS) natron_ordering_wrap,$(BUILD)/$(name) $(BUILD)/$(name).c $(BUILD)/$(name).log) \
+	  $(BUILD)/natron_ordering_wrap.m
