@@ -1,0 +1,210 @@
+// Transmit completion payload queue
+module tx_payload_queue (
+  // Fabric write end
+  input  logic          clk_fab,
+  input  logic          fab_end_rst_n,
+  input  logic          wr_valid,
+  input  logic [127:0]  wr_data,
+  input  logic          wr_eot,
+  input  logic          wr_commit,
+  input  logic          wr_rewind,
+  output logic [7:0]    free_rows,
+  input  logic          inj_arm,
+  input  logic          inj_double,
+
+  // Link read end
+  input  logic          clk_tx,
+  input  logic          clk_tl_free,
+  input  logic          tl_end_rst_n,
+  output logic          row_valid,
+  input  logic          row_pop,
+  output logic [127:0]  row_data,
+  output logic          row_eot,
+  output logic          row_double,
+  output logic          pending,
+  output logic          single_err,
+  output logic          double_err
+);
+
+  localparam int CODE_W     = 129;
+  localparam int FIFO_DEPTH = 4;
+
+  // Rows are written ahead of the published pointer until the completion is committed
+  logic [7:0]   wr_ptr;
+  logic [7:0]   wr_ptr_published;
+  logic [7:0]   rd_ptr_fab;
+  logic [8:0]   wr_check;
+  logic [191:0] wr_word;
+  logic         inj_pending;
+  logic         inj_pending_double;
+
+  assign free_rows = 8'd128 - (wr_ptr - rd_ptr_fab);
+
+  natron_ecc_enc #(
+    .DATA_W  (CODE_W),
+    .CHECK_W (9)
+  ) u_enc (
+    .data  ({wr_eot, wr_data}),
+    .check (wr_check)
+  );
+
+  assign wr_word = {54'd0, wr_eot, wr_check,
+                    wr_data ^ {126'd0, inj_pending & inj_pending_double, inj_pending}};
+
+  always_ff @(posedge clk_fab) begin
+    if (!fab_end_rst_n) begin
+      inj_pending        <= 1'b0;
+      inj_pending_double <= 1'b0;
+    end else if (inj_arm) begin
+      inj_pending        <= 1'b1;
+      inj_pending_double <= inj_double;
+    end else if (wr_valid) begin
+      inj_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_fab) begin
+    if (!fab_end_rst_n) begin
+      wr_ptr           <= '0;
+      wr_ptr_published <= '0;
+    end else if (wr_rewind) begin
+      wr_ptr <= wr_ptr_published;
+    end else begin
+      if (wr_valid) begin
+        wr_ptr <= wr_ptr + 1'b1;
+      end
+      if (wr_commit) begin
+        wr_ptr_published <= wr_ptr + {7'd0, wr_valid};
+      end
+    end
+  end
+
+  // Payload RAM, three macros side by side
+  logic         ram_ren;
+  logic [6:0]   ram_raddr;
+  logic [191:0] ram_rdata;
+
+  for (genvar i = 0; i < 3; i++) begin : g_ram
+    natron_ram_128x64 u_ram (
+      .wclk  (clk_fab),
+      .wen   (wr_valid),
+      .waddr (wr_ptr[6:0]),
+      .wdata (wr_word[64*i +: 64]),
+      .rclk  (clk_tx),
+      .ren   (ram_ren),
+      .raddr (ram_raddr),
+      .rdata (ram_rdata[64*i +: 64])
+    );
+  end
+
+  // Pointer crossings
+  logic [7:0] wr_ptr_tl;
+  logic [7:0] rd_ptr;
+
+  natron_gray_sync #(.WIDTH(8)) u_wr_sync (
+    .src_clk   (clk_fab),
+    .src_rst_n (fab_end_rst_n),
+    .src_count (wr_ptr_published),
+    .dst_clk   (clk_tl_free),
+    .dst_rst_n (tl_end_rst_n),
+    .dst_count (wr_ptr_tl)
+  );
+
+  natron_gray_sync #(.WIDTH(8)) u_rd_sync (
+    .src_clk   (clk_tx),
+    .src_rst_n (tl_end_rst_n),
+    .src_count (rd_ptr),
+    .dst_clk   (clk_fab),
+    .dst_rst_n (fab_end_rst_n),
+    .dst_count (rd_ptr_fab)
+  );
+
+  // Read rows in order while the row FIFO has room for them
+  logic       issue_valid;
+  logic       raw_valid;
+  logic [2:0] fifo_count;
+  logic [2:0] reserved;
+  logic       issue;
+
+  assign reserved  = fifo_count + {2'd0, issue_valid} + {2'd0, raw_valid};
+  assign issue     = (wr_ptr_tl != rd_ptr) & (reserved < 3'(FIFO_DEPTH));
+  assign ram_ren   = issue;
+  assign ram_raddr = rd_ptr[6:0];
+
+  always_ff @(posedge clk_tx) begin
+    if (!tl_end_rst_n) begin
+      rd_ptr      <= '0;
+      issue_valid <= 1'b0;
+      raw_valid   <= 1'b0;
+    end else begin
+      if (issue) begin
+        rd_ptr <= rd_ptr + 1'b1;
+      end
+      issue_valid <= issue;
+      raw_valid   <= issue_valid;
+    end
+  end
+
+  // Register the macro output before correction
+  logic [CODE_W-1:0] raw_word;
+  logic [8:0]        raw_check;
+
+  always_ff @(posedge clk_tx) begin
+    if (issue_valid) begin
+      raw_word  <= {ram_rdata[137], ram_rdata[127:0]};
+      raw_check <= ram_rdata[136:128];
+    end
+  end
+
+  logic [CODE_W-1:0] fixed_word;
+  logic              fixed_single;
+  logic              fixed_double;
+
+  natron_ecc_dec #(
+    .DATA_W  (CODE_W),
+    .CHECK_W (9)
+  ) u_dec (
+    .data       (raw_word),
+    .check      (raw_check),
+    .data_out   (fixed_word),
+    .single_err (fixed_single),
+    .double_err (fixed_double)
+  );
+
+  // Corrected row FIFO
+  logic [CODE_W:0] fifo_row [FIFO_DEPTH];
+  logic [1:0]      fifo_wr_index;
+  logic [1:0]      fifo_rd_index;
+
+  always_ff @(posedge clk_tx) begin
+    if (!tl_end_rst_n) begin
+      fifo_count    <= '0;
+      fifo_wr_index <= '0;
+      fifo_rd_index <= '0;
+      single_err    <= 1'b0;
+      double_err    <= 1'b0;
+    end else begin
+      if (raw_valid) begin
+        fifo_wr_index <= fifo_wr_index + 1'b1;
+      end
+      if (row_pop) begin
+        fifo_rd_index <= fifo_rd_index + 1'b1;
+      end
+      fifo_count <= fifo_count + {2'd0, raw_valid} - {2'd0, row_pop};
+      single_err <= raw_valid & fixed_single;
+      double_err <= raw_valid & fixed_double;
+    end
+  end
+
+  always_ff @(posedge clk_tx) begin
+    if (raw_valid) begin
+      fifo_row[fifo_wr_index] <= {fixed_double, fixed_word};
+    end
+  end
+
+  assign row_valid                       = (fifo_count != '0);
+  assign {row_double, row_eot, row_data} = fifo_row[fifo_rd_index];
+
+  assign pending = issue | issue_valid | raw_valid | single_err | double_err;
+
+endmodule
