@@ -28,8 +28,8 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* D
 # Floorplan
 # The outline holds the first synthesis at 54% utilization, with the east and west sides 1.3 times the
 # others (flow/outline.tcl prints these figures for a netlist).
-export DIE_AREA = 0 0 141.642 183.600
-export CORE_AREA = 1.080 1.080 140.562 182.520
+export DIE_AREA = 0 0 138.996 179.820
+export CORE_AREA = 1.080 1.080 137.916 178.740
 export FOOTPRINT_TCL = $(NATRON_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(NATRON_ROOT)/flow/floorplan.tcl
 export IO_PLACER_H = M4

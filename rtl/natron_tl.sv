@@ -1,6 +1,6 @@
 // Natron-TL transaction layer top
 module natron_tl #(
-  parameter int CPU_QUEUE_DEPTH = 4
+  parameter int CPU_QUEUE_DEPTH = 2
 ) (
   // Clocks, resets and test
   input  logic         tl_clk,
