@@ -20,6 +20,15 @@ module oce
   logic [3:0]       rr_after;
   oce_out_t         decision;
 
+  // Give-back state
+  logic [3:0][1:0]  head_index_seen;
+  logic [7:0][4:0]  head_credits_seen;
+  logic [3:0][1:0]  uncharged;
+  logic             fab_reset_seen;
+  logic             give_back;
+  logic [2:0][7:0]  consumed_hdr_kept;
+  logic [2:0][11:0] consumed_data_kept;
+
   tx_head_t [7:0]   heads;
   logic [3:0]       turn_first;
   logic [3:0]       turn_second;
@@ -105,8 +114,8 @@ module oce
     assign slot_ready[s] = heads[s].valid & hdr_ok[TYPE] & data_ok[s] & order_ok[s];
   end
 
-  // Pick nothing while the link is down or the transmit queues are in reset
-  assign pick_allowed = oce_in.link_up & ~oce_in.link_down & ~oce_in.fab_reset;
+  // Pick nothing while the link is down, the transmit queues are in reset or credits are being given back
+  assign pick_allowed = oce_in.link_up & ~oce_in.link_down & ~oce_in.fab_reset & ~give_back;
   assign eligible     = class_ready & {4{pick_allowed}};
 
   // Grant round robin, starting at the class after the last pick
@@ -141,6 +150,39 @@ module oce
   // Count a posted entry when its last TLP is picked
   assign posted_entry_done = (slot_grant[0] & heads[0].posted_tag[0]) | (slot_grant[1] & heads[1].posted_tag[0]);
 
+  // Count the picks of each class that have not started
+  // A class never has more than two, so the low two bits of each count are enough. The picks made before
+  // the last link-down are the oldest of them, and their credits were cleared with the consumed counts.
+  logic [3:0][1:0] waiting_now;
+  logic [3:0][1:0] waiting_seen;
+  logic [7:0]      slot_discarded;
+
+  for (genvar c = 0; c < 4; c++) begin : g_waiting
+    assign waiting_now[c]  = class_count[c][1:0] - oce_in.tx_head_seq[8*c +: 2];
+    assign waiting_seen[c] = class_count[c][1:0] - head_index_seen[c];
+
+    // Mark the picks that a fabric reset discards with their credits still consumed
+    assign slot_discarded[2*c]     = (waiting_seen[c] != 2'd0) & (uncharged[c] == 2'd0);
+    assign slot_discarded[2*c + 1] = waiting_seen[c][1] & (uncharged[c] != 2'd2);
+  end
+
+  // Add up the credits to give back for each type
+  logic [2:0][2:0] return_hdr;
+  logic [2:0][6:0] return_data;
+
+  always_comb begin
+    for (int t = 0; t < 3; t++) begin
+      return_hdr[t]  = '0;
+      return_data[t] = '0;
+      for (int s = 0; s < 8; s++) begin
+        if (class_type(s / 2) == t && slot_discarded[s]) begin
+          return_hdr[t]  = return_hdr[t] + 3'd1;
+          return_data[t] = return_data[t] + 7'(head_credits_seen[s]);
+        end
+      end
+    end
+  end
+
   // Release received heads behind retired posted writes
   logic [7:0] np_gap;
   logic [7:0] cpl_gap;
@@ -171,16 +213,22 @@ module oce
   // Update the state in enabled cycles only
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      class_count      <= '0;
-      class_count_prev <= '1;
-      posted_picked    <= '0;
-      consumed_hdr     <= '0;
-      consumed_data    <= '0;
-      rr_after         <= '0;
-      decision         <= OCE_OUT_RESET;
+      class_count        <= '0;
+      class_count_prev   <= '1;
+      posted_picked      <= '0;
+      consumed_hdr       <= '0;
+      consumed_data      <= '0;
+      head_index_seen    <= '0;
+      uncharged          <= '0;
+      fab_reset_seen     <= 1'b0;
+      give_back          <= 1'b0;
+      consumed_hdr_kept  <= '0;
+      consumed_data_kept <= '0;
+      rr_after           <= '0;
+      decision           <= OCE_OUT_RESET;
     end else if (enable) begin
       for (int c = 0; c < 4; c++) begin
-        if (oce_in.link_down || oce_in.fab_reset) begin
+        if (oce_in.fab_reset) begin
           class_count[c]      <= '0;
           class_count_prev[c] <= '1;
         end else if (grant[c]) begin
@@ -189,19 +237,48 @@ module oce
         end
       end
 
-      if (oce_in.link_down || oce_in.fab_reset) begin
+      if (oce_in.fab_reset) begin
         posted_picked <= '0;
       end else if (posted_entry_done) begin
         posted_picked <= posted_picked + 8'd1;
       end
 
+      // Track the head indices and the picks whose credits a link-down cleared
+      for (int c = 0; c < 4; c++) begin
+        if (oce_in.fab_reset) begin
+          head_index_seen[c] <= '0;
+          uncharged[c]       <= '0;
+        end else begin
+          head_index_seen[c] <= oce_in.tx_head_seq[8*c +: 2];
+          if (oce_in.link_down || waiting_now[c] < uncharged[c]) begin
+            uncharged[c] <= waiting_now[c];
+          end
+        end
+      end
+
+      // Stage the counts without the discarded picks in the first cycle of a fabric reset
+      // They are loaded in the next cycle, and the counts cannot move in between because neither cycle
+      // picks. A link-down clears the counts instead.
+      fab_reset_seen <= oce_in.fab_reset;
+      give_back      <= oce_in.fab_reset & ~fab_reset_seen & ~oce_in.link_down;
       for (int t = 0; t < 3; t++) begin
-        if (oce_in.link_down) begin
-          consumed_hdr[t]  <= '0;
-          consumed_data[t] <= '0;
-        end else if (type_taken[t]) begin
+        consumed_hdr_kept[t]  <= consumed_hdr[t] - 8'(return_hdr[t]);
+        consumed_data_kept[t] <= consumed_data[t] - 12'(return_data[t]);
+      end
+
+      // Update the consumed counts
+      // The pick's update is the outer choice and the give-back loads a register, so that neither adds
+      // to the pick loop. No pick is made in a cycle that clears or gives back.
+      for (int t = 0; t < 3; t++) begin
+        if (type_taken[t]) begin
           consumed_hdr[t]  <= consumed_hdr[t] + 8'd1;
           consumed_data[t] <= data_chosen[t];
+        end else if (oce_in.link_down) begin
+          consumed_hdr[t]  <= '0;
+          consumed_data[t] <= '0;
+        end else if (give_back) begin
+          consumed_hdr[t]  <= consumed_hdr_kept[t];
+          consumed_data[t] <= consumed_data_kept[t];
         end
       end
 
@@ -229,6 +306,15 @@ module oce
 
   assign oce_out = decision;
 
+  // Keep the data credits of the two heads of each class, as seen outside a fabric reset
+  always_ff @(posedge clk) begin
+    if (enable && !oce_in.fab_reset) begin
+      for (int s = 0; s < 8; s++) begin
+        head_credits_seen[s] <= heads[s].data_credits;
+      end
+    end
+  end
+
   // Stay clocked while work is waiting or a decision is still in the output register
   logic head_valid;
 
@@ -240,6 +326,6 @@ module oce
   end
 
   assign busy = head_valid | oce_in.np_pend_valid | oce_in.cpl_pend_valid | alloc_changed | decision.pick_valid
-              | oce_in.link_down | oce_in.fab_reset;
+              | oce_in.link_down | oce_in.fab_reset | give_back;
 
 endmodule

@@ -135,9 +135,15 @@ module engine_tb;
     .events              (events)
   );
 
-  // Transmit queue model: two heads per class, advanced by each commit
+  // Transmit queue model: two heads per class, advanced as committed TLPs start
   int         total [4];
   int         committed [4];
+  int         started [4];
+  int         charged_from [4];
+  bit         hold_starts [4];
+  int         dropped_commits;
+  int         squashed_picks;
+  int         started_at_reset;
   logic [4:0] q_credits [4][DEPTH];
   logic       q_ordered [4][DEPTH];
   logic [7:0] q_tag [4][DEPTH];
@@ -157,10 +163,10 @@ module engine_tb;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      tx_head_seq[8*c +: 8] = 8'(committed[c]);
+      tx_head_seq[8*c +: 8] = 8'(started[c]);
       for (int k = 0; k < 2; k++) begin
         int index;
-        index = committed[c] + k;
+        index = started[c] + k;
         tx_heads[2*c + k].valid        = index < total[c];
         tx_heads[2*c + k].data_credits = q_credits[c][index % DEPTH];
         tx_heads[2*c + k].ordered      = q_ordered[c][index % DEPTH];
@@ -186,8 +192,11 @@ module engine_tb;
   endfunction
 
   // Check every commit against the ordering and credit rules
+  // A commit that meets the transmit queues in reset is dropped there.
   always @(posedge clk) begin
-    if (tl_rst_n && commit_valid) begin
+    if (tl_rst_n && !fab_rst_tl_n && commit_valid) begin
+      dropped_commits++;
+    end else if (tl_rst_n && commit_valid) begin
       int c;
       int index;
       int t;
@@ -225,6 +234,60 @@ module engine_tb;
       last_commit_cycle[c] = cycle;
     end
   end
+
+  // Count picks dropped before the commit register because of a fabric reset
+  always @(posedge clk) begin
+    if (tl_rst_n && u_engine.u_lockstep.primary_out_d2.pick_valid && u_engine.u_lockstep.squash
+        && !u_engine.u_lockstep.lockstep_err) begin
+      squashed_picks++;
+    end
+  end
+
+  // Start committed TLPs at once, one per class and cycle, unless a stalled link holds them
+  always @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      int target;
+      target = committed[c] + int'(tl_rst_n && fab_rst_tl_n && commit_valid && int'(commit_class) == c);
+      if (fab_rst_tl_n && !hold_starts[c] && started[c] < target) begin
+        started[c] <= started[c] + 1;
+      end
+    end
+  end
+
+  // Clear the partner's counts on link-down, leaving the picks not yet started uncharged
+  task automatic model_link_down();
+    for (int t = 0; t < 3; t++) begin
+      consumed_hdr[t]  = 0;
+      consumed_data[t] = 0;
+    end
+    for (int c = 0; c < 4; c++) begin
+      charged_from[c] = committed[c];
+    end
+  endtask
+
+  // Empty the queues on a fabric reset, taking back the charged TLPs that never started
+  function automatic int model_fabric_reset();
+    int discarded;
+    discarded        = 0;
+    started_at_reset = 0;
+    for (int c = 0; c < 4; c++) begin
+      int t;
+      t = fc_type(c);
+      started_at_reset += started[c];
+      for (int i = (started[c] > charged_from[c]) ? started[c] : charged_from[c]; i < committed[c]; i++) begin
+        consumed_hdr[t]  -= 1;
+        consumed_data[t] -= int'(q_credits[c][i % DEPTH]);
+        discarded++;
+      end
+      total[c]        = 0;
+      committed[c]    = 0;
+      started[c]      = 0;
+      charged_from[c] = 0;
+    end
+    posted_enqueued  = 0;
+    posted_committed = 0;
+    return discarded;
+  endfunction
 
   // Never see a mismatch outside the injection test
   bit expect_error = 1'b0;
@@ -298,6 +361,32 @@ module engine_tb;
     end
   endtask
 
+  // Compare both engines' consumed counts with the partner model
+  task automatic check_consumed(input string when);
+    for (int t = 0; t < 3; t++) begin
+      check(u_engine.u_oce_primary.consumed_hdr[t] == 8'(consumed_hdr[t])
+            && u_engine.u_oce_shadow.consumed_hdr[t] == 8'(consumed_hdr[t]),
+            $sformatf("%s: type %0d header credits consumed %0d, %0d in the shadow, expected %0d", when, t,
+                      u_engine.u_oce_primary.consumed_hdr[t], u_engine.u_oce_shadow.consumed_hdr[t],
+                      $unsigned(8'(consumed_hdr[t]))));
+      check(u_engine.u_oce_primary.consumed_data[t] == 12'(consumed_data[t])
+            && u_engine.u_oce_shadow.consumed_data[t] == 12'(consumed_data[t]),
+            $sformatf("%s: type %0d data credits consumed %0d, %0d in the shadow, expected %0d", when, t,
+                      u_engine.u_oce_primary.consumed_data[t], u_engine.u_oce_shadow.consumed_data[t],
+                      $unsigned(12'(consumed_data[t]))));
+    end
+  endtask
+
+  // Assert the fabric reset for a few cycles and follow it in the model
+  task automatic fabric_reset(output int discarded);
+    fab_rst_tl_n <= 1'b0;
+    step(1);
+    discarded = model_fabric_reset();
+    step(5);
+    fab_rst_tl_n <= 1'b1;
+    step(3);
+  endtask
+
   task automatic start(input int p_hdr, input int p_data, input int np_hdr, input int np_data,
                        input int cpl_hdr, input int cpl_data);
     tl_rst_n     <= 1'b0;
@@ -307,8 +396,13 @@ module engine_tb;
     for (int c = 0; c < 4; c++) begin
       total[c]        = 0;
       committed[c]    = 0;
+      started[c]      = 0;
+      charged_from[c] = 0;
+      hold_starts[c]  = 1'b0;
       commit_count[c] = 0;
     end
+    dropped_commits = 0;
+    squashed_picks  = 0;
     for (int t = 0; t < 3; t++) begin
       consumed_hdr[t]  = 0;
       consumed_data[t] = 0;
@@ -598,49 +692,172 @@ module engine_tb;
     np_total = 0;
   endtask
 
-  // Link down clears consumed credits, a fabric reset clears the class counts
+  // Link down clears the partner's credits and keeps the head indices
   task automatic test_link_down();
-    $display("[%0d] link down and fabric reset", cycle);
+    int discarded;
+    $display("[%0d] link down with head indices above 0", cycle);
     start(5, 0, 0, 0, 0, 0);
-    for (int i = 0; i < 8; i++) begin
+
+    // Six posted entries, a relaxed request, a request ordered behind all six, two more entries
+    for (int i = 0; i < 6; i++) begin
       enqueue(0, 0, 1'b0, 1'b1);
     end
+    enqueue(1, 0, 1'b0, 1'b0);
+    enqueue(1, 0, 1'b1, 1'b0);
+    enqueue(0, 0, 1'b0, 1'b1);
+    enqueue(0, 0, 1'b0, 1'b1);
     wait_quiet();
-    check(commit_count[0] == 5, "five posted TLPs before link down");
+    check(commit_count[0] == 5, $sformatf("five posted TLPs before link down, %0d sent", commit_count[0]));
+    check(commit_count[1] == 1, "relaxed request sent, ordered one waits for the sixth posted entry");
 
-    // The transmit queues restart with the link
+    // Take InitFC while the link is down and send nothing
     dl_link_up <= 1'b0;
     step(1);
-    total[0]        = 0;
-    committed[0]    = 0;
-    consumed_hdr[0] = 0;
-    posted_enqueued = 0;
-    posted_committed = 0;
+    model_link_down();
     step(5);
     send_fc(0, 3, 0);
+    send_fc(1, 0, 0);
+    send_fc(2, 0, 0);
+    step(20);
+    check(commit_count[0] == 5 && commit_count[1] == 1, "nothing picked while the link is down");
+
+    // Resume at the same head indices
     dl_link_up <= 1'b1;
-    for (int i = 0; i < 8; i++) begin
-      enqueue(0, 0, 1'b0, 1'b1);
-    end
     wait_quiet();
-    check(commit_count[0] == 8, "three posted TLPs after InitFC 3");
+    check(commit_count[0] == 8, $sformatf("three posted TLPs after InitFC 3, %0d sent in all", commit_count[0]));
+    check(commit_count[1] == 2, "ordered request follows the sixth posted entry");
+    check_consumed("after link up");
 
     // A fabric reset empties the queues and restarts their numbering
-    fab_rst_tl_n <= 1'b0;
-    step(1);
-    total[0]        = 0;
-    committed[0]    = 0;
-    posted_enqueued = 0;
-    posted_committed = 0;
-    step(6);
-    fab_rst_tl_n <= 1'b1;
-    step(3);
+    fabric_reset(discarded);
     send_fc(0, 6, 0);
     for (int i = 0; i < 8; i++) begin
       enqueue(0, 0, 1'b0, 1'b1);
     end
     wait_quiet();
-    check(commit_count[0] == 11, "three more posted TLPs after the fabric reset");
+    check(commit_count[0] == 11, $sformatf("three more posted TLPs after the fabric reset, %0d in all",
+                                           commit_count[0]));
+    check_consumed("after the fabric reset");
+  endtask
+
+  // A fabric reset gives back the credits of picks whose TLPs never started
+  task automatic test_give_back();
+    int discarded;
+    $display("[%0d] fabric reset with picks that never started", cycle);
+    start(6, 100, 4, 3, 6, 40);
+    for (int c = 0; c < 4; c++) begin
+      hold_starts[c] = 1'b1;
+    end
+    for (int i = 0; i < 4; i++) begin
+      enqueue(0, 9, 1'b0, 1'b1);
+    end
+    for (int i = 0; i < 3; i++) begin
+      enqueue(1, 1, 1'b0, 1'b0);
+      enqueue(2, 13, 1'b0, 1'b0);
+    end
+    enqueue(3, 0, 1'b0, 1'b0);
+    enqueue(3, 0, 1'b0, 1'b0);
+    wait_quiet();
+    for (int c = 0; c < 4; c++) begin
+      check(commit_count[c] == 2, $sformatf("class %0d: two picks wait, %0d committed", c, commit_count[c]));
+    end
+
+    // Start one posted TLP, so its credits stay consumed
+    hold_starts[0] = 1'b0;
+    step(1);
+    hold_starts[0] = 1'b1;
+    wait_quiet();
+    check(started[0] == 1 && commit_count[0] == 3, "one posted TLP started and a third picked");
+    check_consumed("before the fabric reset");
+
+    fabric_reset(discarded);
+    $display("  %0d picks discarded with their credits", discarded);
+    check(discarded == 8, $sformatf("eight picks discarded, model found %0d", discarded));
+    check_consumed("after the fabric reset");
+
+    // Send up to the partner's limits again
+    for (int c = 0; c < 4; c++) begin
+      hold_starts[c] = 1'b0;
+      commit_count[c] = 0;
+    end
+    for (int i = 0; i < 8; i++) begin
+      enqueue(0, 9, 1'b0, 1'b1);
+    end
+    for (int i = 0; i < 4; i++) begin
+      enqueue(1, 1, 1'b0, 1'b0);
+      enqueue(2, 13, 1'b0, 1'b0);
+    end
+    wait_quiet();
+    check(commit_count[0] == 5, $sformatf("five posted TLPs within 6 headers, %0d sent", commit_count[0]));
+    check(commit_count[1] == 3, $sformatf("three requests within 3 data credits, %0d sent", commit_count[1]));
+    check(commit_count[2] == 3, $sformatf("three completions within 40 data credits, %0d sent",
+                                          commit_count[2]));
+    check_consumed("after sending again");
+  endtask
+
+  // Fabric reset at each cycle after a burst of picks, with completions held
+  task automatic test_give_back_window();
+    int discarded;
+    int dropped;
+    int squashed;
+    $display("[%0d] fabric reset at each cycle of a pick burst", cycle);
+    dropped  = 0;
+    squashed = 0;
+    for (int offset = 0; offset < 10; offset++) begin
+      start(1, 50, 1, 0, 1, 60);
+      hold_starts[2] = 1'b1;
+      for (int i = 0; i < 4; i++) begin
+        for (int c = 0; c < 4; c++) begin
+          enqueue(c, (c == 0) ? 5 : (c == 2) ? 7 : 0, 1'b0, 1'b1);
+        end
+      end
+      wait_quiet();
+      send_fc(0, 5, 50);
+      send_fc(2, 5, 60);
+      step(offset);
+      fabric_reset(discarded);
+      wait_quiet();
+      check_consumed($sformatf("fabric reset %0d cycles after the UpdateFC", offset));
+      $display("  offset %0d: %0d started, %0d discarded, %0d dropped at the queue, %0d squashed", offset,
+               started_at_reset, discarded, dropped_commits, squashed_picks);
+      dropped  += dropped_commits;
+      squashed += squashed_picks;
+    end
+    check(dropped > 0, "some commits met the queues in reset");
+    check(squashed > 0, "some picks were squashed before the commit register");
+  endtask
+
+  // Picks made before a link-down keep no credit to give back
+  task automatic test_give_back_after_link_down();
+    int discarded;
+    $display("[%0d] fabric reset after a link-down with picks waiting", cycle);
+    start(4, 40, 0, 0, 0, 0);
+    hold_starts[0] = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      enqueue(0, 5, 1'b0, 1'b1);
+    end
+    wait_quiet();
+    check(commit_count[0] == 2, "two posted picks wait");
+
+    dl_link_up <= 1'b0;
+    step(1);
+    model_link_down();
+    step(5);
+    send_fc(0, 4, 40);
+    dl_link_up <= 1'b1;
+    step(5);
+
+    // Start one old pick, so one new pick joins the remaining old one
+    hold_starts[0] = 1'b0;
+    step(1);
+    hold_starts[0] = 1'b1;
+    wait_quiet();
+    check(started[0] == 1 && commit_count[0] == 3, "one old pick started and one new pick made");
+    check_consumed("after link up");
+
+    fabric_reset(discarded);
+    check(discarded == 1, $sformatf("one charged pick discarded, model found %0d", discarded));
+    check_consumed("after the fabric reset");
   endtask
 
   // Raise a limit while the partner's window stays within half the counter range
@@ -657,9 +874,14 @@ module engine_tb;
   // Random traffic with random extra shadow cycles: no mismatch, every rule held
   task automatic test_random(input int run_cycles);
     int enqueued;
-    $display("[%0d] random traffic with extra shadow cycles", cycle);
+    int resets;
+    int discarded;
+    int discarded_total;
+    $display("[%0d] random traffic with extra shadow cycles and fabric resets", cycle);
     start(8, 40, 4, 20, 6, 30);
-    enqueued = 0;
+    enqueued        = 0;
+    resets          = 0;
+    discarded_total = 0;
     for (int n = 0; n < run_cycles; n++) begin
       // Run the second half on the design's own enables alone
       stress_gates = n < run_cycles / 2;
@@ -691,6 +913,14 @@ module engine_tb;
         np_ordered[np_total] = 1'($urandom_range(1, 0));
         np_total++;
       end
+
+      // Reset the fabric side now and then, which empties the queues
+      if ($urandom_range(999, 0) == 0) begin
+        fabric_reset(discarded);
+        resets++;
+        discarded_total += discarded;
+        enqueued = 0;
+      end
       step(1);
     end
 
@@ -708,8 +938,11 @@ module engine_tb;
       check(committed[c] == total[c], $sformatf("class %0d: %0d of %0d sent", c, committed[c], total[c]));
     end
     check(int'(rel_np_count) == np_total, $sformatf("%0d of %0d requests released", rel_np_count, np_total));
-    $display("  sent %0d, %0d, %0d, %0d; released %0d", committed[0], committed[1], committed[2], committed[3],
-             rel_np_count);
+    check_consumed("after random traffic");
+    $display("  sent %0d, %0d, %0d, %0d across %0d fabric resets; released %0d", commit_count[0],
+             commit_count[1], commit_count[2], commit_count[3], resets, rel_np_count);
+    $display("  %0d commits dropped at the queues, %0d picks squashed, %0d committed TLPs discarded",
+             dropped_commits, squashed_picks, discarded_total);
     rx_cr_pd       <= '0;
     rx_occ_ph      <= '0;
     posted_retired <= '0;
@@ -726,6 +959,9 @@ module engine_tb;
     test_latency();
     test_release();
     test_link_down();
+    test_give_back();
+    test_give_back_window();
+    test_give_back_after_link_down();
     test_injection(1'b0);
     test_injection(1'b1);
     test_random(20000);
