@@ -736,31 +736,32 @@ module natron_tl #(
   );
 
   // Error events into the fabric side
+  // Either reset clears both ends of each toggle, so the two ends restart equal and no reset reads as an event.
   for (genvar i = 0; i < 8; i++) begin : g_event_sync
     natron_pulse_sync u_rx_event (
       .src_clk   (clk_rx),
-      .src_rst_n (tl_rst_sync_n),
+      .src_rst_n (tl_region_rst_n),
       .src_pulse (rx_events[i]),
       .dst_clk   (fab_clk_root),
-      .dst_rst_n (fab_rst_sync_n),
+      .dst_rst_n (fab_rst_sync_n & tl_rst_fab_n),
       .dst_pulse (rx_events_fab[i])
     );
 
     natron_pulse_sync u_tx_event (
       .src_clk   (clk_tx),
-      .src_rst_n (tl_rst_sync_n),
+      .src_rst_n (tl_region_rst_n),
       .src_pulse (tx_events[i]),
       .dst_clk   (fab_clk_root),
-      .dst_rst_n (fab_rst_sync_n),
+      .dst_rst_n (fab_rst_sync_n & tl_rst_fab_n),
       .dst_pulse (tx_events_fab[i])
     );
 
     natron_pulse_sync u_engine_event (
       .src_clk   (clk_tl_free),
-      .src_rst_n (tl_rst_sync_n),
+      .src_rst_n (tl_region_rst_n),
       .src_pulse (engine_events[i]),
       .dst_clk   (fab_clk_root),
-      .dst_rst_n (fab_rst_sync_n),
+      .dst_rst_n (fab_rst_sync_n & tl_rst_fab_n),
       .dst_pulse (engine_events_fab[i])
     );
   end
