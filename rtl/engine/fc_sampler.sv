@@ -23,15 +23,26 @@ module fc_sampler (
 
   // Sample the ports straight into the limit registers
   // A fall of dl_link_up clears every type first, so an InitFC in the same cycle still lands.
+  // An InitFC is taken even in reset. The synchronized reset is released two cycles after tl_rst_n, and the
+  // data link layer may send its first InitFC in the first cycle after tl_rst_n rises.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      link_up       <= 1'b0;
-      link_down     <= 1'b0;
-      fc_update     <= 1'b0;
-      limit_hdr     <= '0;
-      limit_data    <= '0;
-      infinite_hdr  <= '0;
-      infinite_data <= '0;
+      link_up   <= 1'b0;
+      link_down <= 1'b0;
+      fc_update <= 1'b0;
+      for (int t = 0; t < 3; t++) begin
+        if (dl_fc_valid && !dl_link_up && dl_fc_type == 2'(t)) begin
+          limit_hdr[t]     <= dl_fc_hdr;
+          limit_data[t]    <= dl_fc_data;
+          infinite_hdr[t]  <= dl_fc_hdr == 8'd0;
+          infinite_data[t] <= dl_fc_data == 12'd0;
+        end else begin
+          limit_hdr[t]     <= '0;
+          limit_data[t]    <= '0;
+          infinite_hdr[t]  <= 1'b0;
+          infinite_data[t] <= 1'b0;
+        end
+      end
     end else begin
       link_up   <= dl_link_up;
       fc_update <= dl_fc_valid;

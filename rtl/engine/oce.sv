@@ -23,6 +23,7 @@ module oce
   // Give-back state
   logic [3:0][1:0]  head_index_seen;
   logic [7:0][4:0]  head_credits_seen;
+  logic [7:0]       head_void_seen;
   logic [3:0][1:0]  uncharged;
   logic             fab_reset_seen;
   logic             give_back;
@@ -39,6 +40,7 @@ module oce
   logic [7:0][11:0] data_sum;
   logic [7:0]       data_ok;
   logic [7:0]       order_ok;
+  logic [7:0]       slot_void;
   logic [7:0]       slot_ready;
   logic [3:0]       class_ready;
   logic             pick_allowed;
@@ -102,16 +104,21 @@ module oce
                        | ((avail[11:5] == 7'b1000000) & (avail[4:0] <= need));
 
     // Hold an ordered head until every posted entry enqueued before it is picked
+    // A posted head marked ordered stands for a dropped MMIO entry. It sends nothing and spends no
+    // credit, and is picked only so that the entry is counted.
     if (s / 2 == int'(CLASS_P)) begin : g_posted
-      assign order_ok[s] = 1'b1;
+      assign order_ok[s]  = 1'b1;
+      assign slot_void[s] = heads[s].ordered;
     end else begin : g_ordered
       logic [7:0] posted_gap;
 
-      assign posted_gap  = posted_picked - heads[s].posted_tag;
-      assign order_ok[s] = ~heads[s].ordered | ~posted_gap[7];
+      assign posted_gap   = posted_picked - heads[s].posted_tag;
+      assign order_ok[s]  = ~heads[s].ordered | ~posted_gap[7];
+      assign slot_void[s] = 1'b0;
     end
 
-    assign slot_ready[s] = heads[s].valid & hdr_ok[TYPE] & data_ok[s] & order_ok[s];
+    assign slot_ready[s] = (heads[s].valid & ~slot_void[s] & hdr_ok[TYPE] & data_ok[s] & order_ok[s])
+                         | (heads[s].valid & slot_void[s]);
   end
 
   // Pick nothing while the link is down, the transmit queues are in reset or credits are being given back
@@ -140,7 +147,7 @@ module oce
       data_chosen[t] = '0;
       for (int s = 0; s < 8; s++) begin
         if (class_type(s / 2) == t) begin
-          type_taken[t]  = type_taken[t] | slot_grant[s];
+          type_taken[t]  = type_taken[t] | (slot_grant[s] & ~slot_void[s]);
           data_chosen[t] = data_chosen[t] | ({12{slot_grant[s]}} & data_sum[s]);
         end
       end
@@ -175,7 +182,7 @@ module oce
       return_hdr[t]  = '0;
       return_data[t] = '0;
       for (int s = 0; s < 8; s++) begin
-        if (class_type(s / 2) == t && slot_discarded[s]) begin
+        if (class_type(s / 2) == t && slot_discarded[s] && !head_void_seen[s]) begin
           return_hdr[t]  = return_hdr[t] + 3'd1;
           return_data[t] = return_data[t] + 7'(head_credits_seen[s]);
         end
@@ -311,6 +318,7 @@ module oce
     if (enable && !oce_in.fab_reset) begin
       for (int s = 0; s < 8; s++) begin
         head_credits_seen[s] <= heads[s].data_credits;
+        head_void_seen[s]    <= slot_void[s];
       end
     end
   end

@@ -158,27 +158,53 @@ module axi_slave #(
     end
   endfunction
 
-  // Bursts never cross 4 KB, so only the page offset moves
+  // Step to the next beat address
+  // An INCR burst that runs past a 4 KB page, which AXI does not allow, carries into the page number so that
+  // every TLP still goes to the beat's own address.
   function automatic logic [63:0] next_addr(input logic [63:0] addr, input logic [2:0] size,
                                             input logic [1:0] burst, input logic [7:0] len);
     logic [11:0] offset;
     logic [11:0] aligned;
     logic [11:0] step;
     logic [11:0] wrap_mask;
+    logic [12:0] incr;
     step      = 12'd1 << size;
     offset    = addr[11:0];
     aligned   = offset & ~(step - 12'd1);
     wrap_mask = 12'(({4'd0, len} + 12'd1) << size) - 12'd1;
+    incr      = {1'b0, aligned} + {1'b0, step};
     case (burst)
       2'b00:   return addr;
       2'b10:   return {addr[63:12], (offset & ~wrap_mask) | ((aligned + step) & wrap_mask)};
-      default: return {addr[63:12], aligned + step};
+      default: return {addr[63:12] + 52'(incr[12]), incr[11:0]};
     endcase
   endfunction
 
+  // Step a FIXED or WRAP burst, which stays in its page
+  function automatic logic [63:0] next_wrap_addr(input logic [63:0] addr, input logic [2:0] size,
+                                                 input logic [1:0] burst, input logic [7:0] len);
+    logic [11:0] offset;
+    logic [11:0] step;
+    logic [11:0] wrap_mask;
+    step      = 12'd1 << size;
+    offset    = addr[11:0];
+    wrap_mask = 12'(({4'd0, len} + 12'd1) << size) - 12'd1;
+    if (burst == 2'b10) begin
+      return {addr[63:12], (offset & ~wrap_mask) | (((offset & ~(step - 12'd1)) + step) & wrap_mask)};
+    end
+    return addr;
+  endfunction
+
   // Small single-DW register and configuration accesses only
+  // The beat's bytes must also stay inside one DW, so its address must be aligned to its size.
   function automatic logic single_dw(input axreq_t request);
-    return (request.len == 8'd0) && (request.size <= 3'd2);
+    logic aligned;
+    case (request.size)
+      3'd0:    aligned = 1'b1;
+      3'd1:    aligned = ~request.addr[0];
+      default: aligned = request.addr[1:0] == 2'd0;
+    endcase
+    return (request.len == 8'd0) && (request.size <= 3'd2) && aligned;
   endfunction
 
   // Request channels: skid buffer, then a registered decode stage
@@ -554,13 +580,13 @@ module axi_slave #(
             end else if (w_needs_link && !link_usable) begin
               wmode <= WM_SINK;
               wresp <= RESP_SLVERR;
-            end else if (awd_area == AREA_NODEV) begin
-              wmode <= WM_SINK;
             end else if (awd_area == AREA_MEM) begin
               wmode <= WM_MMIO;
             end else if (!single_dw(awd)) begin
               wmode <= WM_SINK;
               wresp <= RESP_SLVERR;
+            end else if (awd_area == AREA_NODEV) begin
+              wmode <= WM_SINK;
             end else if (awd_area == AREA_PCR || awd_area == AREA_OWN) begin
               wmode <= WM_REG;
             end else begin
@@ -795,7 +821,7 @@ module axi_slave #(
         rlocal_resp <= RESP_DECERR;
         rlocal_data <= 32'd0;
       end else if (ard_area == AREA_NODEV) begin
-        rlocal_resp <= (ard.len == 8'd0 && ard.size <= 3'd2) ? RESP_OKAY : RESP_SLVERR;
+        rlocal_resp <= single_dw(ard) ? RESP_OKAY : RESP_SLVERR;
         rlocal_data <= 32'hFFFF_FFFF;
       end else begin
         rlocal_resp <= RESP_SLVERR;
@@ -814,7 +840,7 @@ module axi_slave #(
       c_beats    <= chunk_beats;
       c_aligned  <= aligned;
       c_start    <= raddr;
-      c_next     <= next_addr(raddr, rreq.size, rreq.burst, rreq.len);
+      c_next     <= next_wrap_addr(raddr, rreq.size, rreq.burst, rreq.len);
       c_final    <= (chunk_beats == rleft);
     end
     if (rs == RS_SHAPE) begin
@@ -826,7 +852,7 @@ module axi_slave #(
       c_first_be <= 4'hF << raddr[1:0];
       c_last_be  <= 4'hF >> (2'd3 - c_end[1:0]);
       if (rreq.burst == 2'b01) begin
-        c_next <= {raddr[63:12], c_end + 12'd1};
+        c_next <= {raddr[63:12] + 52'(&c_end), c_end + 12'd1};
       end
     end
     if (rd_grant) begin

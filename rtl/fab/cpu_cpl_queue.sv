@@ -183,12 +183,13 @@ module cpu_cpl_queue #(
   // Publish once the engine's release count has passed the oldest sequence number
   assign publish = tlp_found & (rel_cpl_count != pend_seq);
 
+  // The release index follows the engine's count, which a fabric reset leaves as it is
   always_ff @(posedge clk_rx) begin
     if (!tl_ok) begin
       wr_ptr    <= '0;
       pub_ptr   <= '0;
       pub_gray  <= '0;
-      pend_seq  <= '0;
+      pend_seq  <= rel_cpl_count;
       tlp_beats <= '0;
       dropping  <= 1'b0;
       idle_tail <= 1'b1;

@@ -59,7 +59,7 @@ module tx_framer (
 
   // Posted heads: one MWr per head, built from the MMIO entry
 
-  localparam int P_W = 209;
+  localparam int P_W = 210;
 
   logic           p_valid0;
   logic           p_valid1;
@@ -90,6 +90,7 @@ module tx_framer (
     logic [127:0] beat1;
     logic [3:0]   keep1;
     logic         two_beats;
+    logic         void_head;
 
     for (int i = 0; i < 4; i++) begin
       dw_enabled[i] = |mmio_be[4*i +: 4];
@@ -104,9 +105,11 @@ module tx_framer (
     length     = 3'd1;
     first_be   = 4'd0;
     last_be    = 4'd0;
+    void_head  = mmio_double || (mmio_be == 16'd0);
 
-    if (mmio_double || mmio_be == 16'd0) begin
-      // Zero-length write keeps the entry count and the credits exact
+    if (void_head) begin
+      // A dropped entry still becomes a head, marked ordered and without credits, so that the
+      // engine counts it and releases the requests stamped behind it
       first_dw = 2'd0;
       length   = 3'd1;
     end else if (use_half) begin
@@ -135,7 +138,7 @@ module tx_framer (
 
     address = {mmio_addr[63:4], first_dw};
     is_4dw  = (address[63:32] != 32'd0);
-    payload = (mmio_double || mmio_be == 16'd0) ? 128'd0 : mmio_data >> {first_dw, 5'd0};
+    payload = void_head ? 128'd0 : mmio_data >> {first_dw, 5'd0};
 
     if (is_4dw) begin
       beat0     = {address[31:2], 2'b00, address[63:32]};
@@ -158,7 +161,8 @@ module tx_framer (
       endcase
     end
 
-    p_push_data = {last_tlp, keep1[3:1], two_beats, beat1, beat0, is_4dw, length, last_be, first_be};
+    p_push_data = {void_head, last_tlp, keep1[3:1], two_beats, beat1, beat0, is_4dw, length, last_be,
+                   first_be};
     mmio_pop    = p_push & last_tlp;
   end
 
@@ -318,8 +322,10 @@ module tx_framer (
   logic [7:0] head_seq [4];
 
   always_comb begin
-    tx_heads[0] = '{valid: p_valid0, data_credits: 5'd1, ordered: 1'b0, posted_tag: {7'd0, p_data0[208]}};
-    tx_heads[1] = '{valid: p_valid1, data_credits: 5'd1, ordered: 1'b0, posted_tag: {7'd0, p_data1[208]}};
+    tx_heads[0] = '{valid: p_valid0, data_credits: {4'd0, ~p_data0[209]}, ordered: p_data0[209],
+                    posted_tag: {7'd0, p_data0[208]}};
+    tx_heads[1] = '{valid: p_valid1, data_credits: {4'd0, ~p_data1[209]}, ordered: p_data1[209],
+                    posted_tag: {7'd0, p_data1[208]}};
     tx_heads[2] = '{valid: np_valid0, data_credits: {4'd0, np_data0[129]}, ordered: 1'b1, posted_tag: np_data0[137:130]};
     tx_heads[3] = '{valid: np_valid1, data_credits: {4'd0, np_data1[129]}, ordered: 1'b1, posted_tag: np_data1[137:130]};
     tx_heads[4] = '{valid: cpl_valid0 & (cpl_data0[113:111] == 3'd0), data_credits: cpl_data0[101:97],
@@ -443,7 +449,7 @@ module tx_framer (
         beat_valid = 1'b1;
       end
     end else if (start) begin
-      beat_valid = 1'b1;
+      beat_valid = ~((start_class == CLASS_P) & p_data0[209]);
       beat_sop   = 1'b1;
       case (start_class)
         CLASS_P: begin

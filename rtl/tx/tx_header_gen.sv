@@ -194,7 +194,7 @@ module tx_header_gen (
     end
   end
 
-  // Size of the next completion: up to the last RCB boundary within MPS
+  // Size of the next completion: the rest if it fits in MPS, else up to the last RCB boundary within MPS
   logic [10:0] mps_dw;
   logic [10:0] rcb_mask;
   logic [10:0] boundary_dw;
@@ -206,7 +206,7 @@ module tx_header_gen (
   assign rcb_mask    = cfg_rcb_128 ? 11'h7E0 : 11'h7F0;
   assign boundary_dw = (cur_dw + mps_dw) & rcb_mask;
   assign span_dw     = boundary_dw - cur_dw;
-  assign next_len    = (remain_dw < span_dw) ? remain_dw : span_dw;
+  assign next_len    = (remain_dw <= mps_dw) ? remain_dw : span_dw;
   assign next_lines  = (next_len + {9'd0, cur_dw[1:0]} + 11'd3) >> 2;
 
   // Rows are the beats shifted down by the first completion's DW offset

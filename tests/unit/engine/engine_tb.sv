@@ -146,6 +146,7 @@ module engine_tb;
   int         started_at_reset;
   logic [4:0] q_credits [4][DEPTH];
   logic       q_ordered [4][DEPTH];
+  bit         q_void [4][DEPTH];
   logic [7:0] q_tag [4][DEPTH];
   int         posted_enqueued;
   int         posted_committed;
@@ -169,7 +170,7 @@ module engine_tb;
         index = started[c] + k;
         tx_heads[2*c + k].valid        = index < total[c];
         tx_heads[2*c + k].data_credits = q_credits[c][index % DEPTH];
-        tx_heads[2*c + k].ordered      = q_ordered[c][index % DEPTH];
+        tx_heads[2*c + k].ordered      = (c == 0) ? q_void[c][index % DEPTH] : q_ordered[c][index % DEPTH];
         tx_heads[2*c + k].posted_tag   = q_tag[c][index % DEPTH];
       end
     end
@@ -180,11 +181,24 @@ module engine_tb;
     index = total[c] % DEPTH;
     q_credits[c][index] = 5'(credits);
     q_ordered[c][index] = ordered;
+    q_void[c][index]    = 1'b0;
     q_tag[c][index]     = (c == 0) ? 8'(last) : 8'(posted_enqueued);
     total[c]++;
     if (c == 0 && last) begin
       posted_enqueued++;
     end
+  endtask
+
+  // A dropped MMIO entry: a posted head marked ordered, with no credits
+  task automatic enqueue_void();
+    int index;
+    index = total[0] % DEPTH;
+    q_credits[0][index] = 5'd0;
+    q_ordered[0][index] = 1'b0;
+    q_void[0][index]    = 1'b1;
+    q_tag[0][index]     = 8'd1;
+    total[0]++;
+    posted_enqueued++;
   endtask
 
   function automatic int fc_type(input int c);
@@ -218,8 +232,10 @@ module engine_tb;
         failures++;
       end
 
-      consumed_hdr[t]  = consumed_hdr[t] + 1;
-      consumed_data[t] = consumed_data[t] + int'(q_credits[c][index]);
+      if (!(c == 0 && q_void[c][index])) begin
+        consumed_hdr[t]  = consumed_hdr[t] + 1;
+        consumed_data[t] = consumed_data[t] + int'(q_credits[c][index]);
+      end
       if (!infinite_hdr[t] && ((limit_hdr[t] - consumed_hdr[t]) & 255) > 128) begin
         $error("type %0d header credit overrun", t);
         failures++;
@@ -275,8 +291,10 @@ module engine_tb;
       t = fc_type(c);
       started_at_reset += started[c];
       for (int i = (started[c] > charged_from[c]) ? started[c] : charged_from[c]; i < committed[c]; i++) begin
-        consumed_hdr[t]  -= 1;
-        consumed_data[t] -= int'(q_credits[c][i % DEPTH]);
+        if (!(c == 0 && q_void[c][i % DEPTH])) begin
+          consumed_hdr[t]  -= 1;
+          consumed_data[t] -= int'(q_credits[c][i % DEPTH]);
+        end
         discarded++;
       end
       total[c]        = 0;
@@ -526,6 +544,23 @@ module engine_tb;
     send_fc(1, 2, 0);
     wait_quiet();
     check(commit_count[1] == 2, "request after its UpdateFC");
+  endtask
+
+  // A dropped MMIO entry is counted without credit and releases the requests behind it
+  task automatic test_void_entry();
+    $display("[%0d] dropped posted entry", cycle);
+    start(1, 0, 1, 0, 0, 0);
+    enqueue(0, 1, 1'b0, 1'b1);
+    enqueue_void();
+    enqueue(1, 0, 1'b1, 1'b0);
+    enqueue(0, 1, 1'b0, 1'b1);
+    wait_quiet();
+    check(commit_count[0] == 2, $sformatf("posted TLP and dropped entry: %0d picked", commit_count[0]));
+    check(commit_count[1] == 1, "ordered request behind the dropped entry");
+
+    send_fc(0, 2, 0);
+    wait_quiet();
+    check(commit_count[0] == 3, "next posted TLP takes the returned credit");
   endtask
 
   // Classes share the link in turn
@@ -955,6 +990,7 @@ module engine_tb;
     test_header_wrap();
     test_data_wrap();
     test_ordering();
+    test_void_entry();
     test_round_robin();
     test_latency();
     test_release();

@@ -198,7 +198,16 @@ module tb_tx_path #(
         head = (picked[pick_cls] == tx_head_seq[8*pick_cls +: 8]) ? tx_heads[2*pick_cls] : tx_heads[2*pick_cls+1];
         picked[pick_cls] <= picked[pick_cls] + 1'b1;
         pick_cycle.push_back(cycle);
-        pick_info[pick_cls].push_back(head);
+        // A posted head marked ordered is a dropped entry, which closes its entry and sends nothing
+        if (pick_cls == CLASS_P && head.ordered) begin
+          if (head.data_credits != 5'd0) begin
+            $error("dropped posted entry with %0d data credits", head.data_credits);
+            errors++;
+          end
+          if (head.posted_tag[0]) entries_closed++;
+        end else begin
+          pick_info[pick_cls].push_back(head);
+        end
         if (check_tags && pick_cls != CLASS_P && head.posted_tag != 8'(mmio_entries)) begin
           $error("class %0d head stamped %0d, want %0d", pick_cls, head.posted_tag, 8'(mmio_entries));
           errors++;
@@ -322,7 +331,7 @@ module tb_tx_path #(
     for (int i = 0; i < 16; i++) if (be[i]) begin if (first < 0) first = i; last = i; end
     contiguous = (first >= 0) && ($countones(be) == last - first + 1);
     if (be == 0) begin
-      expect_mwr(line, 1, 4'd0, 4'd0, data, 0);
+      // No TLP for a beat without strobes
     end else if (contiguous) begin
       int f;
       int l;
@@ -376,8 +385,8 @@ module tb_tx_path #(
     while (remain > 0) begin
       int n;
       dw_list_t tlp;
-      n = ((cur + mps) / rcb) * rcb - cur;
-      if (n > remain) n = remain;
+      // The rest goes whole if it fits in MPS, else the completion ends at the last RCB boundary within MPS
+      n = (remain <= mps) ? remain : ((cur + mps) / rcb) * rcb - cur;
       if (fail_dw >= 0 && fail_dw < cur + n - addr[11:2]) begin
         tlp.push_back({3'b000, 5'b01010, 24'd0});
         tlp.push_back({16'h0000, 3'b100, 1'b0, 12'(bytes)});
@@ -652,7 +661,6 @@ module tb_tx_path #(
     check_drained("payload double");
     inject(ECCQ_MMIO, 1'b1);
     mmio_write(64'h0000_0000_8000_0100, 16'hFFFF, 128'h1, 1'b0);
-    expect_mmio(64'h0000_0000_8000_0100, 16'h0000, 128'h0);
     check_drained("mmio double");
     // A dropped completion header must not shift the rows of the next one
     inject(ECCQ_TX_HEADER, 1'b1);
