@@ -90,7 +90,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=cpu",
+      "+test=dma",
+      "+test=ordering",
+      "+test=credits",
+      "+test=errors",
+      "+test=ecc",
+      "+test=lockstep",
+      "+test=resets",
+      "+test=linkdown",
+      "+test=mixed"
     ]
   },
   "spec": "doc/index.rst",

@@ -1,0 +1,2125 @@
+// Natron-TL top-level testbench
+`timescale 1ns / 1ps
+
+module natron_tl_tb;
+  import tlp_pkg::*;
+  import natron_ref_model::*;
+
+  // Run options
+  string  test_name       = "cpu";
+  int     seed            = 1;
+  real    tl_period       = 1.1764;
+  real    fab_period      = 1.0;
+  longint watchdog_cycles = 60000;
+
+  // Clocks, resets and test pins
+  logic tl_clk    = 0;
+  logic fab_clk   = 0;
+  logic scan_clk  = 0;
+  logic tl_rst_n  = 0;
+  logic fab_rst_n = 0;
+  logic scan_mode = 0;
+  logic scan_en   = 0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  // Data link interface
+  logic         dl_rx_valid;
+  logic         dl_rx_ready;
+  logic [127:0] dl_rx_data;
+  logic         dl_rx_sop;
+  logic         dl_rx_eop;
+  logic [3:0]   dl_rx_keep;
+  logic         dl_tx_valid;
+  logic         dl_tx_ready;
+  logic [127:0] dl_tx_data;
+  logic         dl_tx_sop;
+  logic         dl_tx_eop;
+  logic [3:0]   dl_tx_keep;
+  logic         dl_fc_valid;
+  logic [1:0]   dl_fc_type;
+  logic [7:0]   dl_fc_hdr;
+  logic [11:0]  dl_fc_data;
+  logic         dl_link_up;
+  logic [7:0]   dl_rxfc_ph;
+  logic [11:0]  dl_rxfc_pd;
+  logic [7:0]   dl_rxfc_nph;
+  logic [11:0]  dl_rxfc_npd;
+
+  // CPU slave
+  logic [3:0]   s_axi_awid;
+  logic [63:0]  s_axi_awaddr;
+  logic [7:0]   s_axi_awlen;
+  logic [2:0]   s_axi_awsize;
+  logic [1:0]   s_axi_awburst;
+  logic         s_axi_awlock  = 0;
+  logic [3:0]   s_axi_awcache = '0;
+  logic [2:0]   s_axi_awprot  = '0;
+  logic         s_axi_awvalid;
+  logic         s_axi_awready;
+  logic [127:0] s_axi_wdata;
+  logic [15:0]  s_axi_wstrb;
+  logic         s_axi_wlast;
+  logic         s_axi_wvalid;
+  logic         s_axi_wready;
+  logic [3:0]   s_axi_bid;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready;
+  logic [3:0]   s_axi_arid;
+  logic [63:0]  s_axi_araddr;
+  logic [7:0]   s_axi_arlen;
+  logic [2:0]   s_axi_arsize;
+  logic [1:0]   s_axi_arburst;
+  logic         s_axi_arlock  = 0;
+  logic [3:0]   s_axi_arcache = '0;
+  logic [2:0]   s_axi_arprot  = '0;
+  logic         s_axi_arvalid;
+  logic         s_axi_arready;
+  logic [3:0]   s_axi_rid;
+  logic [127:0] s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+  logic         s_axi_rlast;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready;
+
+  // DMA master
+  logic [3:0]   m_axi_awid;
+  logic [63:0]  m_axi_awaddr;
+  logic [7:0]   m_axi_awlen;
+  logic [2:0]   m_axi_awsize;
+  logic [1:0]   m_axi_awburst;
+  logic         m_axi_awlock;
+  logic [3:0]   m_axi_awcache;
+  logic [2:0]   m_axi_awprot;
+  logic         m_axi_awvalid;
+  logic         m_axi_awready;
+  logic [127:0] m_axi_wdata;
+  logic [15:0]  m_axi_wstrb;
+  logic         m_axi_wlast;
+  logic         m_axi_wvalid;
+  logic         m_axi_wready;
+  logic [3:0]   m_axi_bid;
+  logic [1:0]   m_axi_bresp;
+  logic         m_axi_bvalid;
+  logic         m_axi_bready;
+  logic [3:0]   m_axi_arid;
+  logic [63:0]  m_axi_araddr;
+  logic [7:0]   m_axi_arlen;
+  logic [2:0]   m_axi_arsize;
+  logic [1:0]   m_axi_arburst;
+  logic         m_axi_arlock;
+  logic [3:0]   m_axi_arcache;
+  logic [2:0]   m_axi_arprot;
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [3:0]   m_axi_rid;
+  logic [127:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+
+  logic [3:0]   irq_intx;
+  logic         irq_err;
+
+  natron_tl dut (.*);
+
+  link_partner u_partner (
+    .clk         (tl_clk),
+    .rst_n       (tl_rst_n),
+    .dl_rx_valid (dl_rx_valid),
+    .dl_rx_ready (dl_rx_ready),
+    .dl_rx_data  (dl_rx_data),
+    .dl_rx_sop   (dl_rx_sop),
+    .dl_rx_eop   (dl_rx_eop),
+    .dl_rx_keep  (dl_rx_keep),
+    .dl_tx_valid (dl_tx_valid),
+    .dl_tx_ready (dl_tx_ready),
+    .dl_tx_data  (dl_tx_data),
+    .dl_tx_sop   (dl_tx_sop),
+    .dl_tx_eop   (dl_tx_eop),
+    .dl_tx_keep  (dl_tx_keep),
+    .dl_fc_valid (dl_fc_valid),
+    .dl_fc_type  (dl_fc_type),
+    .dl_fc_hdr   (dl_fc_hdr),
+    .dl_fc_data  (dl_fc_data),
+    .dl_link_up  (dl_link_up),
+    .dl_rxfc_ph  (dl_rxfc_ph),
+    .dl_rxfc_pd  (dl_rxfc_pd),
+    .dl_rxfc_nph (dl_rxfc_nph),
+    .dl_rxfc_npd (dl_rxfc_npd)
+  );
+
+  axi_cpu_master u_cpu (
+    .clk           (fab_clk),
+    .rst_n         (fab_rst_n),
+    .s_axi_awid    (s_axi_awid),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awlen   (s_axi_awlen),
+    .s_axi_awsize  (s_axi_awsize),
+    .s_axi_awburst (s_axi_awburst),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wlast   (s_axi_wlast),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bid     (s_axi_bid),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_arid    (s_axi_arid),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arlen   (s_axi_arlen),
+    .s_axi_arsize  (s_axi_arsize),
+    .s_axi_arburst (s_axi_arburst),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rid     (s_axi_rid),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rlast   (s_axi_rlast),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready)
+  );
+
+  axi_memory u_mem (
+    .clk           (fab_clk),
+    .rst_n         (fab_rst_n),
+    .m_axi_awid    (m_axi_awid),
+    .m_axi_awaddr  (m_axi_awaddr),
+    .m_axi_awlen   (m_axi_awlen),
+    .m_axi_awsize  (m_axi_awsize),
+    .m_axi_awburst (m_axi_awburst),
+    .m_axi_awlock  (m_axi_awlock),
+    .m_axi_awcache (m_axi_awcache),
+    .m_axi_awprot  (m_axi_awprot),
+    .m_axi_awvalid (m_axi_awvalid),
+    .m_axi_awready (m_axi_awready),
+    .m_axi_wdata   (m_axi_wdata),
+    .m_axi_wstrb   (m_axi_wstrb),
+    .m_axi_wlast   (m_axi_wlast),
+    .m_axi_wvalid  (m_axi_wvalid),
+    .m_axi_wready  (m_axi_wready),
+    .m_axi_bid     (m_axi_bid),
+    .m_axi_bresp   (m_axi_bresp),
+    .m_axi_bvalid  (m_axi_bvalid),
+    .m_axi_bready  (m_axi_bready),
+    .m_axi_arid    (m_axi_arid),
+    .m_axi_araddr  (m_axi_araddr),
+    .m_axi_arlen   (m_axi_arlen),
+    .m_axi_arsize  (m_axi_arsize),
+    .m_axi_arburst (m_axi_arburst),
+    .m_axi_arlock  (m_axi_arlock),
+    .m_axi_arcache (m_axi_arcache),
+    .m_axi_arprot  (m_axi_arprot),
+    .m_axi_arvalid (m_axi_arvalid),
+    .m_axi_arready (m_axi_arready),
+    .m_axi_rid     (m_axi_rid),
+    .m_axi_rdata   (m_axi_rdata),
+    .m_axi_rresp   (m_axi_rresp),
+    .m_axi_rlast   (m_axi_rlast),
+    .m_axi_rvalid  (m_axi_rvalid),
+    .m_axi_rready  (m_axi_rready)
+  );
+
+  // Receive buffer capacities in credits
+  localparam int RX_PH_CAP  = 32;
+  localparam int RX_PD_CAP  = 128;
+  localparam int RX_NPH_CAP = 32;
+  localparam int RX_NPD_CAP = 2;
+
+  // Port rules on every channel
+  logic tl_armed  = 0;
+  logic fab_armed = 0;
+
+  stream_check #(.CTRL(6), .WIDTH(134), .NAME("dl_tx")) u_chk_dl_tx (
+    .clk (tl_clk), .rst_n (tl_rst_n), .armed (tl_armed), .valid (dl_tx_valid), .ready (dl_tx_ready),
+    .payload ({dl_tx_data, dl_tx_sop, dl_tx_eop, dl_tx_keep}),
+    .control ({dl_tx_sop, dl_tx_eop, dl_tx_keep})
+  );
+
+  stream_check #(.WIDTH(1), .NAME("dl_rx"), .OUTPUT(0)) u_chk_dl_rx (
+    .clk (tl_clk), .rst_n (tl_rst_n), .armed (tl_armed), .valid (dl_rx_valid), .ready (dl_rx_ready),
+    .payload (1'b0),
+    .control (1'b0)
+  );
+
+  stream_check #(.WIDTH(1), .NAME("s_axi AW"), .OUTPUT(0)) u_chk_s_aw (
+    .clk (fab_clk), .rst_n (fab_rst_n), .armed (fab_armed), .valid (s_axi_awvalid), .ready (s_axi_awready),
+    .payload (1'b0),
+    .control (1'b0)
+  );
+
+  stream_check #(.WIDTH(1), .NAME("s_axi W"), .OUTPUT(0)) u_chk_s_w (
+    .clk (fab_clk), .rst_n (fab_rst_n), .armed (fab_armed), .valid (s_axi_wvalid), .ready (s_axi_wready),
+    .payload (1'b0),
+    .control (1'b0)
+  );
+
+  stream_check #(.WIDTH(1), .NAME("s_axi AR"), .OUTPUT(0)) u_chk_s_ar (
+    .clk (fab_clk), .rst_n (fab_rst_n), .armed (fab_armed), .valid (s_axi_arvalid), .ready (s_axi_arready),
+    .payload (1'b0),
+    .control (1'b0)
+  );
+
+  stream_check #(.CTRL(6), .WIDTH(6), .NAME("s_axi B")) u_chk_s_b (
+    .clk (fab_clk), .rst_n (fab_rst_n), .armed (fab_armed), .valid (s_axi_bvalid), .ready (s_axi_bready),
+    .payload ({s_axi_bid, s_axi_bresp}),
+    .control ({s_axi_bid, s_axi_bresp})
+  );
+
+  stream_check #(.CTRL(7), .WIDTH(135), .NAME("s_axi R")) u_chk_s_r (
+    .clk (fab_clk), .rst_n (fab_rst_n), .armed (fab_armed), .valid (s_axi_rvalid), .ready (s_axi_rready),
+    .payload ({s_axi_rid, s_axi_rdata, s_axi_rresp, s_axi_rlast}),
+    .control ({s_axi_rid, s_axi_rresp, s_axi_rlast})
+  );
+
+  stream_check #(.CTRL(89), .WIDTH(89), .NAME("m_axi AW")) u_chk_m_aw (
+    .clk (fab_clk), .rst_n (fab_rst_n), .armed (fab_armed), .valid (m_axi_awvalid), .ready (m_axi_awready),
+    .payload ({m_axi_awid, m_axi_awaddr, m_axi_awlen, m_axi_awsize, m_axi_awburst, m_axi_awlock, m_axi_awcache, m_axi_awprot}),
+    .control ({m_axi_awid, m_axi_awaddr, m_axi_awlen, m_axi_awsize, m_axi_awburst, m_axi_awlock, m_axi_awcache, m_axi_awprot})
+  );
+
+  stream_check #(.CTRL(17), .WIDTH(145), .NAME("m_axi W")) u_chk_m_w (
+    .clk (fab_clk), .rst_n (fab_rst_n), .armed (fab_armed), .valid (m_axi_wvalid), .ready (m_axi_wready),
+    .payload ({m_axi_wdata, m_axi_wstrb, m_axi_wlast}),
+    .control ({m_axi_wstrb, m_axi_wlast})
+  );
+
+  stream_check #(.CTRL(89), .WIDTH(89), .NAME("m_axi AR")) u_chk_m_ar (
+    .clk (fab_clk), .rst_n (fab_rst_n), .armed (fab_armed), .valid (m_axi_arvalid), .ready (m_axi_arready),
+    .payload ({m_axi_arid, m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst, m_axi_arlock, m_axi_arcache, m_axi_arprot}),
+    .control ({m_axi_arid, m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst, m_axi_arlock, m_axi_arcache, m_axi_arprot})
+  );
+
+  stream_check #(.WIDTH(1), .NAME("m_axi B"), .OUTPUT(0)) u_chk_m_b (
+    .clk (fab_clk), .rst_n (fab_rst_n), .armed (fab_armed), .valid (m_axi_bvalid), .ready (m_axi_bready),
+    .payload (1'b0),
+    .control (1'b0)
+  );
+
+  stream_check #(.WIDTH(1), .NAME("m_axi R"), .OUTPUT(0)) u_chk_m_r (
+    .clk (fab_clk), .rst_n (fab_rst_n), .armed (fab_armed), .valid (m_axi_rvalid), .ready (m_axi_rready),
+    .payload (1'b0),
+    .control (1'b0)
+  );
+
+  // Count cycles between rising edges so every block reads a stable value
+  always @(negedge tl_clk) tl_cycle++;
+  always @(negedge fab_clk) fab_cycle++;
+
+  // Clocks
+  initial begin
+    automatic string s;
+    if ($value$plusargs("test=%s", s)) test_name = s;
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("period_ns=%s", s)) tl_period = s.atoreal();
+    if ($value$plusargs("fab_period_ns=%s", s)) fab_period = s.atoreal();
+    keep_going = $test$plusargs("keep_going");
+    u_partner.trace = $test$plusargs("trace");
+    debug_retire    = $test$plusargs("debug_retire");
+    fork
+      forever #(tl_period / 2.0) tl_clk = ~tl_clk;
+      begin
+        #(fab_period / 3.0);
+        forever #(fab_period / 2.0) fab_clk = ~fab_clk;
+      end
+    join_none
+  end
+
+  // Watchdog
+  always @(posedge tl_clk) begin
+    if (tl_cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: %s still running after %0d tl_clk cycles", test_name, tl_cycle));
+      end_run();
+    end
+  end
+
+  // Control outputs known after reset, scan outputs quiet
+  always @(posedge tl_clk) begin
+    if (tl_armed && tl_rst_n) begin
+      if ($isunknown({dl_rx_ready, dl_tx_valid, dl_rxfc_ph, dl_rxfc_pd, dl_rxfc_nph, dl_rxfc_npd})) begin
+        fail("link-side control output unknown after reset");
+      end
+      if (scan_out !== 8'd0) fail($sformatf("scan_out %b in functional mode", scan_out));
+    end
+  end
+
+  always @(posedge fab_clk) begin
+    if (fab_armed && fab_rst_n) begin
+      if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid,
+                      m_axi_awvalid, m_axi_wvalid, m_axi_arvalid, m_axi_bready, m_axi_rready, irq_intx, irq_err})) begin
+        fail("fabric-side control output unknown after reset");
+      end
+    end
+  end
+
+  // Receive credits never run ahead of the port's buffers
+  always @(posedge tl_clk) begin
+    if (tl_armed && tl_rst_n && dl_link_up && u_partner.init_step < 0) begin
+      if (((int'(dl_rxfc_ph) - u_partner.rx_used[0]) & 8'hFF) > RX_PH_CAP ||
+          ((int'(dl_rxfc_pd) - u_partner.rx_used[1]) & 12'hFFF) > RX_PD_CAP ||
+          ((int'(dl_rxfc_nph) - u_partner.rx_used[2]) & 8'hFF) > RX_NPH_CAP ||
+          ((int'(dl_rxfc_npd) - u_partner.rx_used[3]) & 12'hFFF) > RX_NPD_CAP) begin
+        fail($sformatf("dl_rxfc %0d/%0d/%0d/%0d advertises more than the buffers hold (partner used %0d/%0d/%0d/%0d)",
+                       dl_rxfc_ph, dl_rxfc_pd, dl_rxfc_nph, dl_rxfc_npd, u_partner.rx_used[0], u_partner.rx_used[1],
+                       u_partner.rx_used[2], u_partner.rx_used[3]));
+      end
+    end
+  end
+
+  // Nothing passes a posted write on m_axi, s_axi R and the interrupts
+  typedef struct {
+    logic [3:0]  id;
+    logic [63:0] lo;
+    logic [63:0] hi;
+  } burst_range_t;
+
+  burst_range_t aw_track[$];
+  burst_range_t retire_q[$];
+  logic         ar_pending = 0;
+  logic [3:0]   irq_prev   = '0;
+  bit           stray_ok      = 0;
+  bit           intx_may_clear = 0;
+  bit           debug_retire   = 0;
+  longint       intx_rise_cycle [4];
+
+  always @(posedge fab_clk) begin
+    if (fab_armed && fab_rst_n) begin
+      if (m_axi_awvalid && m_axi_awready) begin
+        automatic burst_range_t b;
+        b.id = m_axi_awid;
+        b.lo = m_axi_awaddr & ~64'hF;
+        b.hi = ((m_axi_awaddr & ~64'((1 << m_axi_awsize) - 1)) + 64'((int'(m_axi_awlen) + 1) << m_axi_awsize) + 64'hF) & ~64'hF;
+        aw_track.push_back(b);
+      end
+      if (m_axi_bvalid && m_axi_bready) begin
+        automatic int i;
+        i = -1;
+        foreach (aw_track[j]) begin
+          if (i < 0 && aw_track[j].id == m_axi_bid) i = j;
+        end
+        if (i < 0) begin
+          fail($sformatf("m_axi: B accepted for ID %h with no burst outstanding", m_axi_bid));
+        end else begin
+          retire_q.push_back(aw_track[i]);
+          aw_track.delete(i);
+        end
+      end
+      if (m_axi_arvalid && !ar_pending) begin
+        if (debug_retire) note($sformatf("m_axi AR %h len %0d", m_axi_araddr, m_axi_arlen));
+        check_dma_ar(m_axi_araddr);
+      end
+      if (debug_retire && m_axi_awvalid && m_axi_awready) note($sformatf("m_axi AW %h len %0d", m_axi_awaddr, m_axi_awlen));
+      if (debug_retire && m_axi_bvalid && m_axi_bready) note("m_axi B");
+      ar_pending = m_axi_arvalid && !m_axi_arready;
+      for (int line = 0; line < 4; line++) begin
+        if (irq_intx[line] !== irq_prev[line]) begin
+          check_intx(line, irq_intx[line]);
+        end
+      end
+    end else begin
+      ar_pending = 0;
+      aw_track.delete();
+    end
+    irq_prev = irq_intx;
+  end
+
+  // Apply write responses between edges, so checks at an edge see only earlier responses
+  always @(negedge fab_clk) begin
+    while (retire_q.size() > 0) begin
+      if (debug_retire) note($sformatf("retire %h..%h, oldest posted %0d", retire_q[0].lo, retire_q[0].hi, oldest_posted()));
+      if (!posted_burst_done(retire_q[0].lo, retire_q[0].hi) && !stray_ok) begin
+        fail($sformatf("m_axi: write burst %h..%h matches no outstanding DMA write", retire_q[0].lo, retire_q[0].hi));
+      end
+      void'(retire_q.pop_front());
+    end
+  end
+
+  // Check one DMA read address against the posted writes before it
+  function automatic void check_dma_ar(logic [63:0] a);
+    dma_request best;
+    foreach (reads[t]) begin
+      if (a >= (reads[t].lo & ~64'hF) && a < reads[t].hi && (best == null || reads[t].index < best.index)) begin
+        if (!reads[t].ar_seen || best == null) best = reads[t];
+      end
+    end
+    if (best == null) begin
+      if (!stray_ok) fail($sformatf("m_axi: read of %h that no DMA read asked for", a));
+      return;
+    end
+    best.ar_seen = 1;
+    if (!best.attr[1] && !posted_done_before(best.index)) begin
+      fail($sformatf("m_axi: read for DMA read %0d (tag %h) at %h before the responses of posted write %0d (%h..%h, next %h)",
+                     best.index, best.tag, a, oldest_posted(), pend[0].lo, pend[0].hi, pend[0].next));
+    end
+  endfunction
+
+  // Check one interrupt change against the messages and posted writes before it
+  function automatic void check_intx(int line, logic level);
+    foreach (msgs[i]) begin
+      if (!msgs[i].applied && msgs[i].line == line) begin
+        if (msgs[i].level != level) begin
+          break;
+        end
+        msgs[i].applied = 1;
+        if (level) intx_rise_cycle[line] = fab_cycle;
+        if (!posted_done_before(msgs[i].index)) begin
+          fail($sformatf("irq_intx[%0d] changed to %0d before the responses of posted write %0d sent ahead of its message",
+                         line, level, oldest_posted()));
+        end
+        return;
+      end
+    end
+    if (!stray_ok && !(level == 0 && intx_may_clear)) begin
+      fail($sformatf("irq_intx[%0d] changed to %0d with no message asking for it", line, level));
+    end
+  endfunction
+
+  // CPU read data never passes posted writes received ahead of its completion
+  always @(posedge fab_clk) begin
+    if (fab_armed && fab_rst_n && s_axi_rvalid && s_axi_rready) begin
+      foreach (u_cpu.rd_out[i]) begin
+        if (u_cpu.rd_out[i].id == s_axi_rid) begin
+          automatic cpu_req r;
+          automatic longint key;
+          r   = u_cpu.rd_out[i];
+          key = longint'(r.num) * 4096 + r.beats_seen;
+          if (s_axi_rresp == RESP_OKAY && (r.target == D_MEM || r.target == D_CFG0 || r.target == D_CFG1)) begin
+            if (r.target != D_MEM) key = longint'(r.num) * 4096;
+            if (!cpl_index.exists(key)) begin
+              if (!stray_ok) fail($sformatf("s_axi: read %0d beat %0d returned OKAY before its completion was sent", r.num, r.beats_seen));
+            end else if (!posted_done_before(cpl_index[key])) begin
+              fail($sformatf("s_axi: read %0d beat %0d returned before the responses of posted write %0d sent ahead of its completion",
+                             r.num, r.beats_seen, oldest_posted()));
+            end
+          end
+          break;
+        end
+      end
+    end
+  end
+
+  // Address plan
+  localparam logic [63:0] MMIO32 = 64'h0000_0000_8000_0000;
+  localparam logic [63:0] MMIO64 = 64'h0000_0010_0000_0000;
+  localparam logic [63:0] HOST32 = 64'h0000_0000_4000_0000;
+  localparam logic [63:0] HOST64 = 64'h0000_0002_0000_0000;
+
+  logic [63:0] host_next32 = HOST32;
+  logic [63:0] host_next64 = HOST64;
+  int          next_tag    = 0;
+
+  // Fresh host addresses for one transfer, never crossing 4 KB
+  function automatic logic [63:0] host_alloc(int bytes, int offset, bit wide);
+    logic [63:0] a;
+    a = wide ? host_next64 : host_next32;
+    if (((a & 64'hFFF) + 64'(offset + bytes)) > 64'h1000) begin
+      a = (a + 64'h1000) & ~64'hFFF;
+    end
+    a = a + 64'(offset);
+    if (wide) host_next64 = (a + 64'(bytes) + 64'h3F) & ~64'h3F;
+    else host_next32 = (a + 64'(bytes) + 64'h3F) & ~64'h3F;
+    return a;
+  endfunction
+
+  function automatic logic [7:0] free_tag();
+    for (int i = 0; i < 256; i++) begin
+      logic [7:0] t;
+      t = 8'(next_tag + i);
+      if (!reads.exists(t)) begin
+        next_tag = next_tag + i + 1;
+        return t;
+      end
+    end
+    fail("bench ran out of DMA read tags");
+    return 8'd0;
+  endfunction
+
+  // DMA traffic from the link partner
+  function automatic tlp dma_write(logic [63:0] a, int bytes);
+    logic [7:0] data[$];
+    tlp         t;
+    for (int i = 0; i < bytes; i++) begin
+      data.push_back(8'($urandom));
+    end
+    t = make_mwr(a, data, 8'd0, 3'd0);
+    t.dw[1][31:16] = PARTNER_ID;
+    t.expect_write = 1;
+    u_partner.send(t);
+    return t;
+  endfunction
+
+  function automatic tlp dma_read(logic [63:0] a, int bytes);
+    logic [63:0] last;
+    int          len;
+    logic [3:0]  fbe;
+    logic [3:0]  lbe;
+    tlp          t;
+    last = a + 64'(bytes) - 1;
+    len  = int'(((last & ~64'h3) - (a & ~64'h3)) >> 2) + 1;
+    fbe  = 4'hF << a[1:0];
+    lbe  = 4'hF >> (2'd3 - last[1:0]);
+    if (len == 1) begin
+      fbe = fbe & lbe;
+      lbe = 4'h0;
+    end
+    t = make_mrd(a & ~64'h3, len, fbe, lbe, PARTNER_ID, free_tag(), 3'd0);
+    u_partner.send(t);
+    return t;
+  endfunction
+
+  function automatic tlp send_intx(int line, bit level);
+    tlp         t;
+    logic [31:0] none[$];
+    t = make_msg(level ? MSG_ASSERT_INTA + 8'(line) : MSG_DEASSERT_INTA + 8'(line), TYPE_MSG_LOC, none);
+    u_partner.send(t);
+    return t;
+  endfunction
+
+  // CPU access helpers
+  task automatic cpu_wr32(logic [63:0] a, logic [31:0] v, logic [1:0] exp_resp = RESP_OKAY);
+    logic [1:0] resp;
+    u_cpu.write32(a, v, resp);
+    if (resp != exp_resp) fail($sformatf("write of %h to %h got response %0d, expected %0d", v, a, resp, exp_resp));
+  endtask
+
+  task automatic cpu_rd32(logic [63:0] a, output logic [31:0] v);
+    logic [1:0] resp;
+    u_cpu.read32(a, v, resp);
+  endtask
+
+  task automatic cfg_wr(logic [11:0] off, logic [31:0] v);
+    cpu_wr32(ECAM_BASE + 64'(off), v);
+  endtask
+
+  task automatic cfg_rd(logic [11:0] off, output logic [31:0] v);
+    cpu_rd32(ECAM_BASE + 64'(off), v);
+  endtask
+
+  task automatic pcr_wr(logic [11:0] off, logic [31:0] v);
+    cpu_wr32(64'(off), v);
+  endtask
+
+  task automatic pcr_rd(logic [11:0] off, output logic [31:0] v);
+    cpu_rd32(64'(off), v);
+  endtask
+
+  function automatic cpu_req mmio_write(logic [63:0] a, logic [127:0] data[$], logic [15:0] strb[$], logic [3:0] id);
+    return u_cpu.post_write(a, data, strb, 4, id);
+  endfunction
+
+  function automatic cpu_req mmio_write_random(logic [63:0] a, int beats, logic [15:0] strb, logic [3:0] id);
+    logic [127:0] data[$];
+    logic [15:0]  strobes[$];
+    for (int b = 0; b < beats; b++) begin
+      data.push_back({$urandom, $urandom, $urandom, $urandom});
+      strobes.push_back(strb);
+    end
+    return u_cpu.post_write(a, data, strobes, 4, id);
+  endfunction
+
+  function automatic cpu_req mmio_read(logic [63:0] a, int beats, logic [3:0] id);
+    return u_cpu.post_read(a, beats - 1, 4, id);
+  endfunction
+
+  // Program the port's Type 1 header and capabilities
+  task automatic setup_port(int mps = 256, bit rcb128 = 0, bit ro = 0);
+    cfg_wr(CFG_BUS, 32'h0004_0100);
+    cfg_wr(CFG_MEM_WIN, 32'h8FF0_8000);
+    cfg_wr(CFG_PREF_WIN, 32'h0FF0_0000);
+    cfg_wr(CFG_PREF_BASE_UPPER, 32'h0000_0010);
+    cfg_wr(CFG_PREF_LIMIT_UPPER, 32'h0000_0010);
+    cfg_wr(CFG_DEV_CTRL, ((mps == 256) ? 32'h20 : 32'h00) | (ro ? 32'h10 : 32'h00));
+    cfg_wr(CFG_LINK_CTRL, rcb128 ? 32'h8 : 32'h0);
+    cfg_wr(AER_ROOT_CMD, 32'h7);
+    cfg_wr(CFG_COMMAND, 32'h0000_0006);
+  endtask
+
+  // Check the AER registers and counters, then clear them
+  task automatic check_aer(string where);
+    logic [31:0] unc;
+    logic [31:0] cor;
+    logic [31:0] v;
+    logic [31:0] known;
+    known = 32'h07FF_FFF0;
+    cfg_rd(AER_UNC_STATUS, unc);
+    cfg_rd(AER_COR_STATUS, cor);
+    if ((unc & unc_expect) != unc_expect || (unc & known & ~(unc_expect | unc_allow)) != 0) begin
+      fail($sformatf("%s: AER uncorrectable status %h, expected %h (may also hold %h)", where, unc, unc_expect, unc_allow));
+    end
+    if ((cor & cor_expect) != cor_expect || (cor & 32'h0000_F1C1 & ~(cor_expect | cor_allow)) != 0) begin
+      fail($sformatf("%s: AER correctable status %h, expected %h (may also hold %h)", where, cor, cor_expect, cor_allow));
+    end
+    pcr_rd(PCR_ECC_CORRECTED, v);
+    if (v[15:0] != 16'(ecc_corrected)) fail($sformatf("%s: PCR_ECC_CORRECTED %0d, expected %0d", where, v[15:0], ecc_corrected));
+    pcr_rd(PCR_ECC_UNCORRECTED, v);
+    if (v[15:0] != 16'(ecc_uncorrected)) fail($sformatf("%s: PCR_ECC_UNCORRECTED %0d, expected %0d", where, v[15:0], ecc_uncorrected));
+    cfg_wr(AER_UNC_STATUS, unc);
+    cfg_wr(AER_COR_STATUS, cor);
+    cfg_wr(AER_ROOT_STATUS, 32'h0000_007F);
+    clear_aer_expect();
+    note($sformatf("%s: AER %h/%h checked and cleared", where, unc, cor));
+  endtask
+
+  // irq_err follows Root Error Status under Root Error Command, or the lockstep error
+  task automatic check_irq_err(bit lockstep, string where);
+    logic [31:0] cmd;
+    logic [31:0] status;
+    bit          expect_level;
+    repeat (8) @(posedge fab_clk);
+    cfg_rd(AER_ROOT_CMD, cmd);
+    cfg_rd(AER_ROOT_STATUS, status);
+    repeat (8) @(posedge fab_clk);
+    expect_level = lockstep || (cmd[0] && status[0]) || (cmd[1] && status[5]) || (cmd[2] && status[6])
+                   || ((cmd[1] || cmd[2]) && status[2] && !status[5] && !status[6]);
+    if (irq_err !== expect_level) begin
+      fail($sformatf("%s: irq_err %b with Root Error Command %h, Status %h, lockstep %0d", where, irq_err, cmd, status, lockstep));
+    end
+  endtask
+
+  // Wait until no work is left anywhere, then check the images and credits
+  task automatic quiesce(string where, int max_cycles = 20000);
+    int quiet;
+    int waited;
+    quiet  = 0;
+    waited = 0;
+    while (quiet < 24) begin
+      @(posedge tl_clk);
+      waited++;
+      if (u_partner.rx_idle() && exp_p.size() == 0 && exp_np.size() == 0 && live_reads() == 0 && pend.size() == 0
+          && u_cpu.idle() && u_mem.idle() && !u_partner.tx_in_tlp && !dl_tx_valid && all_msgs_applied()) begin
+        quiet++;
+      end else begin
+        quiet = 0;
+      end
+      if (waited > max_cycles) begin
+        fail($sformatf("%s: still busy after %0d cycles: send queue %0d, answers %0d, expected posted %0d, non-posted %0d, DMA reads %0d, posted writes %0d, CPU idle %0d, memory idle %0d, messages applied %0d",
+                       where, max_cycles, u_partner.send_q.size(), u_partner.answers.size(), exp_p.size(), exp_np.size(),
+                       reads.size(), pend.size(), u_cpu.idle(), u_mem.idle(), all_msgs_applied()));
+        if (exp_p.size() > 0) note($sformatf("first expected posted TLP: %s", exp_p[0].describe()));
+        if (exp_np.size() > 0) note($sformatf("first expected non-posted TLP: %s", exp_np[0].describe()));
+        return;
+      end
+    end
+    drop_unsure_reads();
+    check_host_memory(where);
+    check_rx_credits(where);
+  endtask
+
+  function automatic int live_reads();
+    int n;
+    n = 0;
+    foreach (reads[t]) begin
+      if (!reads[t].unsure) n++;
+    end
+    return n;
+  endfunction
+
+  function automatic bit all_msgs_applied();
+    foreach (msgs[i]) begin
+      if (!msgs[i].applied) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic void check_host_memory(string where);
+    int bad;
+    bad = 0;
+    foreach (host_mem[a]) begin
+      if (!host_unsure.exists(a)) begin
+        if (!u_mem.mem.exists(a)) begin
+          if (bad++ < 4) fail($sformatf("%s: host byte %h never written, expected %h", where, a, host_mem[a]));
+        end else if (u_mem.mem[a] !== host_mem[a]) begin
+          if (bad++ < 4) fail($sformatf("%s: host byte %h is %h, expected %h", where, a, u_mem.mem[a], host_mem[a]));
+        end
+      end
+    end
+  endfunction
+
+  function automatic void check_rx_credits(string where);
+    logic [7:0]  ph;
+    logic [11:0] pd;
+    logic [7:0]  nph;
+    logic [11:0] npd;
+    ph  = 8'(RX_PH_CAP + u_partner.rx_used[0]);
+    pd  = 12'(RX_PD_CAP + u_partner.rx_used[1]);
+    nph = 8'(RX_NPH_CAP + u_partner.rx_used[2]);
+    npd = 12'(RX_NPD_CAP + u_partner.rx_used[3]);
+    if (dl_rxfc_ph !== ph || dl_rxfc_pd !== pd || dl_rxfc_nph !== nph || dl_rxfc_npd !== npd) begin
+      fail($sformatf("%s: dl_rxfc %0d/%0d/%0d/%0d at rest, expected capacity plus consumed %0d/%0d/%0d/%0d",
+                     where, dl_rxfc_ph, dl_rxfc_pd, dl_rxfc_nph, dl_rxfc_npd, ph, pd, nph, npd));
+    end
+  endfunction
+
+  // Resets and bring-up
+  task automatic wait_link_usable();
+    wait (dl_link_up === 1'b1);
+    link_unsure = 1;
+    repeat (16) @(posedge fab_clk);
+    link_usable = 1;
+    link_unsure = 0;
+  endtask
+
+  task automatic bring_up(int mps = 256, bit rcb128 = 0);
+    host_next32 = HOST32;
+    host_next64 = HOST64;
+    next_tag    = 0;
+    tl_rst_n  = 0;
+    fab_rst_n = 0;
+    repeat (8) @(posedge tl_clk);
+    #(0.3);
+    fab_rst_n = 1;
+    repeat (3) @(posedge tl_clk);
+    #(0.1);
+    tl_rst_n = 1;
+    @(posedge tl_clk);
+    tl_armed  = 1;
+    fab_armed = 1;
+    wait_link_usable();
+    setup_port(mps, rcb128);
+    clear_aer_expect();
+    note($sformatf("bring-up done: link up, MPS %0d, RCB %0d", mps, rcb_bytes()));
+  endtask
+
+  // Forget link-side state that a tl_clk reset discards
+  function automatic void on_tl_reset();
+    link_usable = 0;
+    link_unsure = 1;
+    maybe_until = tl_cycle;
+    posted_flush();
+    reads.delete();
+    foreach (exp_p[i]) maybe_tlps.push_back(exp_p[i]);
+    foreach (exp_np[i]) maybe_tlps.push_back(exp_np[i]);
+    exp_p.delete();
+    exp_np.delete();
+    foreach (msgs[i]) msgs[i].applied = 1;
+    intx_may_clear = 1;
+    foreach (u_cpu.rd_out[i]) u_cpu.rd_out[i].allow_slverr = 1;
+    foreach (u_cpu.wr_out[i]) u_cpu.wr_out[i].allow_slverr = 1;
+  endfunction
+
+  // Forget fabric-side state that a fab_clk reset discards
+  function automatic void on_fab_reset();
+    maybe_until = tl_cycle + 6;
+    foreach (u_partner.send_q[i]) u_partner.send_q[i].maybe = 1;
+    cfg_written.delete();
+    cpl_timeout     = 16'd1000;
+    ecc_corrected   = 0;
+    ecc_uncorrected = 0;
+    clear_aer_expect();
+    unc_allow = 32'h07FF_FFF0;
+    posted_flush();
+    foreach (reads[t]) begin
+      reads[t].unsure = 1;
+    end
+    foreach (exp_p[i]) maybe_tlps.push_back(exp_p[i]);
+    foreach (exp_np[i]) maybe_tlps.push_back(exp_np[i]);
+    exp_p.delete();
+    exp_np.delete();
+    foreach (msgs[i]) msgs[i].applied = 1;
+    intx_may_clear = 1;
+  endfunction
+
+  task automatic pulse_tl_reset(int cycles, real phase_ns);
+    @(posedge fab_clk);
+    #(phase_ns);
+    note($sformatf("tl_rst_n asserted for %0d cycles at %0.2f ns after a fab_clk edge", cycles, phase_ns));
+    tl_rst_n = 0;
+    on_tl_reset();
+    repeat (cycles + 1) @(posedge tl_clk);
+    #(phase_ns / 2.0);
+    tl_rst_n = 1;
+  endtask
+
+  task automatic pulse_fab_reset(int cycles, real phase_ns);
+    @(posedge tl_clk);
+    #(phase_ns);
+    note($sformatf("fab_rst_n asserted for %0d cycles at %0.2f ns after a tl_clk edge", cycles, phase_ns));
+    fab_rst_n = 0;
+    on_fab_reset();
+    repeat (cycles + 1) @(posedge fab_clk);
+    #(phase_ns / 2.0);
+    fab_rst_n = 1;
+  endtask
+
+  // Drop unsure DMA reads whose completions a reset took away
+  function automatic void drop_unsure_reads();
+    foreach (reads[t]) begin
+      if (reads[t].unsure) reads.delete(t);
+    end
+  endfunction
+
+  task automatic end_run();
+    note($sformatf("summary: dl_rx %0d TLPs, dl_tx %0d TLPs, CPU requests %0d (%0d cut by resets), DMA reads %0d in %0d completions, m_axi %0d write and %0d read bursts",
+                   u_partner.rx_tlps_accepted, u_partner.tx_tlps, u_cpu.completed, u_cpu.lost, dma_reads_done, dma_completions,
+                   u_mem.bursts_done, u_mem.reads_done));
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d checks failed", error_count);
+    end
+    $finish;
+  endtask
+
+  // Tests
+
+  // Sustained 256-byte DMA writes and reads with MPS 256
+  task automatic test_workload();
+    int  skip;
+    int  count;
+    int  total;
+    int  base;
+    real write_cycles;
+    real read_cycles;
+    watchdog_cycles = 30000;
+    skip  = 8;
+    count = 64;
+    total = skip + count + 8;
+    u_mem.b_delay = 8;
+    u_mem.r_delay = 12;
+    bring_up(256, 0);
+
+    // Stream posted writes at offsets 0 and 4
+    note($sformatf("workload: %0d DMA writes of 256 bytes at offsets 0 and 4", total));
+    base = u_partner.mwr_sop_cycles.size();
+    for (int i = 0; i < total; i++) begin
+      void'(dma_write(host_alloc(256, (i % 2) * 4, (i % 4) >= 2), 256));
+    end
+    while (u_partner.mwr_sop_cycles.size() < base + skip + count + 1) @(posedge tl_clk);
+    write_cycles = real'(u_partner.mwr_sop_cycles[base + skip + count] - u_partner.mwr_sop_cycles[base + skip]) / count;
+    quiesce("workload writes");
+
+    // Stream aligned reads
+    note($sformatf("workload: %0d DMA reads of 256 bytes", total));
+    base = u_partner.cpld_sop_cycles.size();
+    for (int i = 0; i < total; i++) begin
+      void'(dma_read(host_alloc(256, 0, i % 2), 256));
+    end
+    while (u_partner.cpld_sop_cycles.size() < base + skip + count + 1) @(posedge tl_clk);
+    read_cycles = real'(u_partner.cpld_sop_cycles[base + skip + count] - u_partner.cpld_sop_cycles[base + skip]) / count;
+    quiesce("workload reads");
+
+    // Run both directions and CPU writes together for activity
+    note("workload: writes, reads and MMIO writes together");
+    for (int i = 0; i < 24; i++) begin
+      void'(dma_write(host_alloc(256, (i % 2) * 4, 1), 256));
+      void'(dma_read(host_alloc(256, 0, 1), 256));
+      if (i % 4 == 0) void'(mmio_write_random(MMIO32 + 64'(64 * i), 1, 16'hFFFF, 4'h3));
+    end
+    quiesce("workload mixed");
+    check_aer("workload");
+
+    $display("FIGURE dma_write_cycles %0.2f", write_cycles);
+    $display("FIGURE dma_read_cycles %0.2f", read_cycles);
+  endtask
+
+  // Exhaust one class's header credits and leave one request blocked at its queue head
+  task automatic block_class(int cls, output cpu_req blocked);
+    int guard;
+    blocked = null;
+    u_partner.hold_class[cls] = 1;
+    guard = 0;
+    while (credit_ok(u_partner.dut_hdr[cls], u_partner.used_hdr[cls], 1, 8) && guard < 40) begin
+      int tlps_before;
+      tlps_before = u_partner.tx_tlps;
+      case (cls)
+        FC_P:  void'(mmio_write_random(MMIO32 + 64'(16 * guard), 1, 16'h000F, 4'h4));
+        FC_NP: void'(u_cpu.post_read(MMIO32 + 64'(16 * guard), 0, 2, 4'h5));
+        default: void'(dma_read(host_alloc(64, 0, 1), 64));
+      endcase
+      while (u_partner.tx_tlps == tlps_before) @(posedge tl_clk);
+      guard++;
+    end
+    case (cls)
+      FC_P:  blocked = mmio_write_random(MMIO32 + 64'h800, 1, 16'h000F, 4'h4);
+      FC_NP: blocked = u_cpu.post_read(MMIO32 + 64'h800, 0, 2, 4'h5);
+      default: void'(dma_read(host_alloc(64, 0, 1), 64));
+    endcase
+  endtask
+
+  // Measure one class from a blocked head to its first beat on dl_tx
+  task automatic measure_latency(int cls, bit busy, inout int worst);
+    cpu_req blocked;
+    int     waited;
+    string  names [3];
+    names = '{"P", "NP", "CPL"};
+    block_class(cls, blocked);
+
+    // Wait until only the blocked request is left, then let the port settle
+    waited = 0;
+    while (waited < 4000 && !(u_cpu.wr_out.size() + u_cpu.rd_out.size() + u_cpu.aw_q.size() + u_cpu.ar_q.size()
+                             <= ((cls == FC_NP) ? 1 : 0) && u_partner.answers.size() == 0 && u_partner.rx_idle())) begin
+      @(posedge tl_clk);
+      waited++;
+    end
+    if (busy) begin
+      for (int i = 0; i < 40; i++) void'(dma_write(host_alloc(256, 0, 1), 256));
+      repeat (200) @(posedge tl_clk);
+    end else begin
+      repeat (400) @(posedge tl_clk);
+    end
+
+    // Free one header and time the first beat
+    u_partner.lat_mark[cls]   = -1;
+    u_partner.lat_result[cls] = -1;
+    u_partner.lat_armed[cls]  = 1;
+    u_partner.release_held(cls, 1, 0);
+    waited = 0;
+    while (u_partner.lat_result[cls] < 0 && waited < 2000) begin
+      @(posedge tl_clk);
+      waited++;
+    end
+    if (u_partner.lat_result[cls] < 0) begin
+      fail($sformatf("latency: blocked %s header never left after its credit came back", names[cls]));
+    end else begin
+      note($sformatf("latency: %s from %s port: %0d cycles", names[cls], busy ? "a busy" : "an idle", u_partner.lat_result[cls]));
+      if (u_partner.lat_result[cls] > worst) worst = u_partner.lat_result[cls];
+    end
+
+    // Give back everything and drain
+    u_partner.hold_class[cls] = 0;
+    u_partner.release_held(cls, u_partner.held_hdr[cls], u_partner.held_data[cls]);
+    quiesce($sformatf("latency %s", names[cls]));
+  endtask
+
+  task automatic test_latency();
+    int worst;
+    watchdog_cycles = 40000;
+    worst = 0;
+    u_partner.init_hdr  = '{4, 4, 4};
+    u_partner.init_data = '{256, 64, 256};
+    bring_up(256, 0);
+    for (int busy = 0; busy < 2; busy++) begin
+      for (int cls = 0; cls < 3; cls++) begin
+        measure_latency(cls, busy != 0, worst);
+      end
+    end
+    check_aer("latency");
+    $display("FIGURE tx_latency_cycles %0d", worst);
+  endtask
+
+  // CPU accesses: registers, MMIO with strobes, reads, configuration, decode errors
+  task automatic test_cpu();
+    logic [31:0]  v;
+    logic [15:0]  strobes [12];
+    cpu_req       r;
+    cpu_req       batch[$];
+    logic [127:0] data[$];
+    logic [15:0]  strb[$];
+    logic [63:0]  cfg_offsets [11];
+    watchdog_cycles = 40000;
+    bring_up(256, 0);
+
+    // Port control registers
+    note("cpu: port control registers");
+    pcr_rd(PCR_ID, v);
+    pcr_rd(PCR_STATUS, v);
+    if (v[3:0] != 4'b1001) fail($sformatf("PCR_STATUS %h with the link up, expected link up and usable", v));
+    pcr_rd(PCR_CPL_TIMEOUT, v);
+    pcr_wr(PCR_CPL_TIMEOUT, 32'd500);
+    pcr_rd(PCR_CPL_TIMEOUT, v);
+    pcr_wr(PCR_CPL_TIMEOUT, 32'd1000);
+    pcr_rd(PCR_ECC_INJECT, v);
+    pcr_rd(PCR_LOCKSTEP_INJECT, v);
+
+    // Own configuration space
+    note("cpu: Type 1 header and capabilities");
+    for (int off = 0; off < 12'h68; off += 4) begin
+      cfg_rd(12'(off), v);
+    end
+    for (int off = 12'h100; off < 12'h138; off += 4) begin
+      cfg_rd(12'(off), v);
+    end
+
+    // MMIO writes with every strobe pattern
+    note("cpu: MMIO writes with sparse strobes");
+    strobes = '{16'hFFFF, 16'h0F0F, 16'h5555, 16'h8001, 16'h00F0, 16'h0FF0, 16'h1FF8, 16'h0180, 16'h0000, 16'hF000,
+                16'h3C3C, 16'h00FF};
+    foreach (strobes[i]) begin
+      batch.push_back(mmio_write_random(MMIO32 + 64'(16 * i), 1, strobes[i], 4'(i)));
+      batch.push_back(mmio_write_random(MMIO64 + 64'h100 + 64'(16 * i), 1, strobes[i], 4'(i)));
+    end
+    batch.push_back(mmio_write_random(MMIO32 + 64'h1000, 4, 16'hFFFF, 4'h2));
+    batch.push_back(mmio_write_random(MMIO64 + 64'h2000, 16, 16'hFFFF, 4'h3));
+    batch.push_back(mmio_write_random(MMIO32 + 64'h3000, 8, 16'hFFFF, 4'h4));
+    foreach (batch[i]) u_cpu.wait_done(batch[i]);
+    batch.delete();
+
+    // Reads back, full and narrow
+    note("cpu: MMIO reads");
+    for (int i = 0; i < 12; i++) begin
+      batch.push_back(mmio_read(MMIO32 + 64'(16 * i), 1, 4'(i)));
+      batch.push_back(mmio_read(MMIO64 + 64'h100 + 64'(16 * i), 1, 4'(i)));
+    end
+    batch.push_back(mmio_read(MMIO32 + 64'h1000, 4, 4'h5));
+    batch.push_back(mmio_read(MMIO64 + 64'h2000, 16, 4'h6));
+    batch.push_back(mmio_read(MMIO32 + 64'h3000, 8, 4'h7));
+    batch.push_back(mmio_read(MMIO32 + 64'h4000, 5, 4'h8));
+    batch.push_back(u_cpu.post_read(MMIO32 + 64'h24, 0, 2, 4'h9));
+    batch.push_back(u_cpu.post_read(MMIO32 + 64'h33, 0, 0, 4'h9));
+    batch.push_back(u_cpu.post_read(MMIO32 + 64'h48, 0, 3, 4'h9));
+    batch.push_back(u_cpu.post_read(MMIO64 + 64'h1002, 0, 1, 4'h9));
+    foreach (batch[i]) u_cpu.wait_done(batch[i]);
+    batch.delete();
+
+    // Configuration requests below the port
+    note("cpu: configuration type 0 and type 1");
+    cpu_wr32(ECAM_BASE + 64'h0010_0010, 32'h1234_5678);
+    cpu_wr32(ECAM_BASE + 64'h0010_1014, 32'h0BAD_F00D);
+    cpu_wr32(ECAM_BASE + 64'h0021_0104, 32'hCAFE_0001);
+    cpu_wr32(ECAM_BASE + 64'h0040_0008, 32'h5555_AAAA);
+    cpu_wr32(ECAM_BASE + 64'h0010_8000, 32'hFFFF_0000);
+    cpu_wr32(ECAM_BASE + 64'h0050_0000, 32'hFFFF_0000);
+    cpu_wr32(ECAM_BASE + 64'h0000_8000, 32'hFFFF_0000);
+    data.push_back(128'h0000_0000_00AB_0000_0000_0000_0000_0000);
+    strb.push_back(16'h0400);
+    r = u_cpu.post_write(ECAM_BASE + 64'h0010_0018, data, strb, 2, 4'h1);
+    u_cpu.wait_done(r);
+    cfg_offsets = '{64'h0010_0000, 64'h0010_0010, 64'h0010_1014, 64'h0010_0018, 64'h0021_0104, 64'h0040_0008,
+                    64'h0010_8000, 64'h0050_0000, 64'h0000_8000, 64'h0030_0FFC, 64'h0000_1000};
+    foreach (cfg_offsets[i]) begin
+      batch.push_back(u_cpu.post_read(ECAM_BASE + cfg_offsets[i], 0, 2, 4'hA));
+    end
+    foreach (batch[i]) u_cpu.wait_done(batch[i]);
+    batch.delete();
+
+    // Register and configuration accesses wider than a DW end with SLVERR
+    note("cpu: wide register and configuration accesses");
+    batch.push_back(u_cpu.post_read(64'(PCR_ID), 0, 3, 4'hB));
+    batch.push_back(u_cpu.post_read(ECAM_BASE, 1, 2, 4'hB));
+    batch.push_back(u_cpu.post_read(ECAM_BASE + 64'h0010_0002, 0, 2, 4'hB));
+    data.delete();
+    strb.delete();
+    data.push_back('1);
+    strb.push_back(16'h00FF);
+    batch.push_back(u_cpu.post_write(ECAM_BASE + 64'h18, data, strb, 3, 4'hB));
+    batch.push_back(u_cpu.post_write(64'(PCR_CPL_TIMEOUT), data, strb, 4, 4'hB));
+    foreach (batch[i]) u_cpu.wait_done(batch[i]);
+    batch.delete();
+
+    // Addresses outside every window, and with Memory Space Enable off
+    note("cpu: decode errors");
+    cpu_wr32(64'h0000_0000_9000_0000, 32'h1, RESP_DECERR);
+    cpu_wr32(64'h0000_0020_0000_0000, 32'h1, RESP_DECERR);
+    cpu_wr32(64'h0000_0000_2000_0000, 32'h1, RESP_DECERR);
+    batch.push_back(mmio_read(64'h0000_0000_9000_0000, 2, 4'h1));
+    batch.push_back(mmio_read(64'h0000_0011_0000_0000, 1, 4'h1));
+    foreach (batch[i]) u_cpu.wait_done(batch[i]);
+    batch.delete();
+    cfg_wr(CFG_COMMAND, 32'h0000_0004);
+    cpu_wr32(MMIO32, 32'h1, RESP_DECERR);
+    r = mmio_read(MMIO32, 1, 4'h1);
+    u_cpu.wait_done(r);
+    cfg_wr(CFG_COMMAND, 32'h0000_0006);
+
+    // Many requests outstanding behind slow completions
+    note("cpu: queues full behind slow completions");
+    u_partner.cpl_delay = 60;
+    u_cpu.gap_pct    = 20;
+    u_cpu.rready_pct = 70;
+    u_cpu.bready_pct = 70;
+    for (int i = 0; i < 16; i++) begin
+      batch.push_back(mmio_write_random(MMIO32 + 64'h5000 + 64'(64 * i), 2, 16'hFFFF, 4'(i)));
+      batch.push_back(mmio_read(MMIO32 + 64'h6000 + 64'(64 * i), 4, 4'(i)));
+    end
+    foreach (batch[i]) u_cpu.wait_done(batch[i]);
+    batch.delete();
+    for (int i = 0; i < 16; i++) begin
+      batch.push_back(mmio_read(MMIO32 + 64'h5000 + 64'(64 * i), 2, 4'(i)));
+    end
+    foreach (batch[i]) u_cpu.wait_done(batch[i]);
+    batch.delete();
+    u_partner.cpl_delay = 8;
+    u_cpu.gap_pct    = 0;
+    u_cpu.rready_pct = 100;
+    u_cpu.bready_pct = 100;
+
+    quiesce("cpu");
+    check_aer("cpu");
+    check_irq_err(0, "cpu");
+  endtask
+
+  // DMA writes and reads at every alignment, with RCB 64 and 128 and MPS 128 and 256
+  task automatic test_dma();
+    int          offsets [12];
+    int          sizes [12];
+    logic [63:0] written [$];
+    int          written_size [$];
+    watchdog_cycles = 50000;
+    bring_up(256, 0);
+
+    // Writes at every offset and size
+    note("dma: writes at every alignment");
+    offsets = '{0, 1, 2, 3, 4, 12, 0, 8, 0, 60, 0, 6};
+    sizes   = '{4, 1, 2, 5, 256, 8, 256, 100, 64, 200, 16, 250};
+    for (int i = 0; i < 12; i++) begin
+      logic [63:0] a;
+      a = host_alloc(sizes[i], offsets[i], i % 2);
+      void'(dma_write(a, sizes[i]));
+      written.push_back(a);
+      written_size.push_back(sizes[i]);
+    end
+    quiesce("dma writes");
+
+    // Reads at RCB 64, and reads of what was written
+    note("dma: reads with RCB 64");
+    void'(dma_read(host_alloc(512, 0, 1), 512));
+    void'(dma_read(host_alloc(512, 0, 0), 512));
+    void'(dma_read(host_alloc(300, 52, 1), 300));
+    void'(dma_read(host_alloc(4, 4, 1), 4));
+    void'(dma_read(host_alloc(1, 1, 1), 1));
+    void'(dma_read(host_alloc(10, 3, 0), 10));
+    void'(dma_read(host_alloc(128, 64, 1), 128));
+    void'(dma_read(host_alloc(260, 124, 1), 260));
+    foreach (written[i]) void'(dma_read(written[i], written_size[i]));
+    quiesce("dma reads RCB 64");
+
+    // Reads with RCB 128
+    note("dma: reads with RCB 128");
+    cfg_wr(CFG_LINK_CTRL, 32'h8);
+    void'(dma_read(host_alloc(512, 0, 1), 512));
+    void'(dma_read(host_alloc(300, 52, 1), 300));
+    void'(dma_read(host_alloc(400, 68, 0), 400));
+    void'(dma_read(host_alloc(256, 128, 1), 256));
+    quiesce("dma reads RCB 128");
+
+    // MPS 128
+    note("dma: MPS 128");
+    cfg_wr(CFG_DEV_CTRL, 32'h0);
+    cfg_wr(CFG_LINK_CTRL, 32'h0);
+    void'(dma_write(host_alloc(128, 0, 1), 128));
+    void'(dma_write(host_alloc(124, 4, 1), 124));
+    void'(dma_read(host_alloc(512, 0, 1), 512));
+    void'(dma_read(host_alloc(200, 36, 1), 200));
+    quiesce("dma MPS 128");
+    cfg_wr(CFG_DEV_CTRL, 32'h20);
+
+    // Backpressure on every side
+    note("dma: writes and reads under backpressure");
+    u_partner.tx_ready_pct = 60;
+    u_partner.rx_gap_pct   = 20;
+    u_mem.aw_ready_pct = 60;
+    u_mem.w_ready_pct  = 70;
+    u_mem.ar_ready_pct = 50;
+    u_mem.r_gap_pct    = 30;
+    u_mem.b_delay      = 30;
+    u_mem.r_delay      = 40;
+    for (int i = 0; i < 30; i++) begin
+      int size;
+      int offset;
+      offset = $urandom_range(63);
+      size   = 1 + $urandom_range(255 - offset % 4);
+      void'(dma_write(host_alloc(size, offset, i % 2), size));
+      size   = 1 + $urandom_range(511);
+      offset = $urandom_range(127);
+      void'(dma_read(host_alloc(size, offset, i % 3 != 0), size));
+    end
+    quiesce("dma backpressure", 40000);
+    check_aer("dma");
+  endtask
+
+  // Design review O1 and the other passing rules
+  task automatic test_ordering();
+    logic [63:0] area;
+    cpu_req      r;
+    int          waited;
+    int          np_before;
+    watchdog_cycles = 40000;
+    bring_up(256, 0);
+
+    // Send W1 to W8, Assert_INTA and a 512-byte read, holding the eighth response 200 cycles
+    note("ordering: eight writes, Assert_INTA and a 512-byte read, eighth response held");
+    area = host_alloc(512, 0, 1);
+    u_mem.slow_lo    = area + 64'(7 * 64);
+    u_mem.slow_hi    = area + 64'(8 * 64);
+    u_mem.slow_delay = 200;
+    u_mem.slow_b_cycle = -1;
+    for (int i = 0; i < 8; i++) begin
+      void'(dma_write(area + 64'(64 * i), 64));
+    end
+    void'(send_intx(0, 1));
+    void'(dma_read(area, 512));
+    waited = 0;
+    while (irq_intx[0] !== 1'b1 && waited < 4000) begin
+      @(posedge fab_clk);
+      waited++;
+    end
+    @(negedge fab_clk);
+    if (irq_intx[0] !== 1'b1) begin
+      fail("ordering: irq_intx[0] never rose");
+    end else if (u_mem.slow_b_cycle < 0 || intx_rise_cycle[0] <= u_mem.slow_b_cycle) begin
+      fail($sformatf("ordering: irq_intx[0] rose at fab cycle %0d, eighth write response at %0d", intx_rise_cycle[0], u_mem.slow_b_cycle));
+    end
+    quiesce("ordering O1");
+    u_mem.slow_delay = 0;
+    void'(send_intx(0, 0));
+    quiesce("ordering INTA off");
+
+    // Every INTx line up and down behind slow writes
+    note("ordering: INTB to INTD behind slow writes");
+    u_mem.b_delay = 60;
+    for (int line = 1; line < 4; line++) begin
+      void'(dma_write(host_alloc(128, 0, 1), 128));
+      void'(send_intx(line, 1));
+    end
+    quiesce("ordering INTx on");
+    if (irq_intx !== 4'b1110) fail($sformatf("ordering: irq_intx %b, expected 1110", irq_intx));
+    for (int line = 1; line < 4; line++) begin
+      void'(dma_write(host_alloc(64, 0, 0), 64));
+      void'(send_intx(line, 0));
+    end
+    quiesce("ordering INTx off");
+    if (irq_intx !== 4'b0000) fail($sformatf("ordering: irq_intx %b, expected 0000", irq_intx));
+
+    // A CPU read completion behind a slow posted write
+    note("ordering: CPU read completion behind a held write");
+    u_mem.b_delay    = 4;
+    u_partner.cpl_delay = 60;
+    np_before = u_partner.np_seen;
+    r = mmio_read(MMIO32 + 64'h100, 2, 4'h3);
+    while (u_partner.np_seen == np_before) @(posedge tl_clk);
+    area = host_alloc(256, 0, 1);
+    u_mem.slow_lo    = area;
+    u_mem.slow_hi    = area + 64'd256;
+    u_mem.slow_delay = 300;
+    u_mem.slow_b_cycle = -1;
+    void'(dma_write(area, 256));
+    u_cpu.wait_done(r);
+    if (u_mem.slow_b_cycle < 0 || r.done_cycle <= u_mem.slow_b_cycle) begin
+      fail($sformatf("ordering: CPU read ended at fab cycle %0d, before the held write response at %0d", r.done_cycle, u_mem.slow_b_cycle));
+    end
+    quiesce("ordering CPU read");
+    u_mem.slow_delay    = 0;
+    u_partner.cpl_delay = 8;
+
+    // An error message behind held writes
+    note("ordering: ERR_NONFATAL behind held writes");
+    u_mem.b_delay = 120;
+    void'(dma_write(host_alloc(256, 0, 1), 256));
+    begin
+      tlp          t;
+      logic [31:0] none[$];
+      t = make_msg(MSG_ERR_NONFATAL, TYPE_MSG_RC, none);
+      u_partner.send(t);
+    end
+    repeat (40) @(posedge fab_clk);
+    if (irq_err !== 1'b0) fail("ordering: irq_err rose before the earlier write had its response");
+    quiesce("ordering ERR_NONFATAL");
+    u_mem.b_delay = 4;
+    check_irq_err(0, "ordering ERR_NONFATAL");
+    check_aer("ordering");
+    check_irq_err(0, "ordering after clear");
+  endtask
+
+  // Design review L1: credits of dropped TLPs come back, and the counters wrap
+  task automatic test_credits();
+    tlp          t;
+    logic [31:0] none[$];
+    logic [31:0] data[$];
+    logic [63:0] a;
+    int          accepted;
+    watchdog_cycles = 60000;
+    u_partner.init_hdr  = '{32, 32, 16};
+    u_partner.init_data = '{1024, 64, 128};
+    bring_up(256, 0);
+
+    // Reads answered with UR, three times the header credits
+    note("credits: 96 reads answered with UR");
+    cfg_wr(CFG_COMMAND, 32'h0000_0002);
+    for (int i = 0; i < 96; i++) begin
+      t = dma_read(host_alloc(64, 0, 1), 64);
+      t.expect_ur = 1;
+    end
+    unc_expect[UNC_UNSUPPORTED] = 1;
+    quiesce("credits UR reads");
+    cfg_wr(CFG_COMMAND, 32'h0000_0006);
+
+    // Unsupported messages, three times the header credits
+    note("credits: 96 unsupported messages");
+    for (int i = 0; i < 96; i++) begin
+      t = make_msg(8'h55, TYPE_MSG_LOC, none);
+      t.expect_drop = 1;
+      u_partner.send(t);
+    end
+    quiesce("credits messages");
+    check_aer("credits unsupported");
+
+    // Fabric reset with 40 rows queued
+    note("credits: fabric reset with 40 payload rows queued");
+    u_mem.stall_aw = 1;
+    accepted = u_partner.rx_tlps_accepted;
+    void'(dma_write(host_alloc(256, 0, 1), 256));
+    void'(dma_write(host_alloc(256, 0, 1), 256));
+    void'(dma_write(host_alloc(128, 0, 1), 128));
+    while (u_partner.rx_tlps_accepted < accepted + 3) @(posedge tl_clk);
+    repeat (100) @(posedge tl_clk);
+    stray_ok = 1;
+    pulse_fab_reset(8, 0.37);
+    u_mem.stall_aw = 0;
+    repeat (20) @(posedge fab_clk);
+    setup_port(256, 0);
+    quiesce("credits after fabric reset");
+    stray_ok = 0;
+    check_aer("credits after fabric reset");
+
+    // A write and a read still complete
+    a = host_alloc(256, 0, 1);
+    void'(dma_write(a, 256));
+    void'(dma_read(a, 256));
+    quiesce("credits write and read");
+
+    // Wrap every counter
+    note("credits: 300 writes, reads and MMIO writes to wrap the counters");
+    for (int i = 0; i < 300; i++) begin
+      void'(dma_write(host_alloc(256, 0, i % 2), 256));
+      void'(dma_read(host_alloc(64, 0, 1), 64));
+      void'(mmio_write_random(MMIO32 + 64'(16 * (i % 256)), 1, 16'h00FF, 4'h1));
+      if (i % 20 == 19) begin
+        while (u_partner.send_q.size() > 20) @(posedge tl_clk);
+      end
+    end
+    quiesce("credits wrap", 40000);
+    check_aer("credits");
+  endtask
+
+  // Register a UR completion that a non-posted request must get
+  function automatic void expect_ur_completion(tlp t);
+    dma_request r;
+    r           = new();
+    r.tag       = t.tag();
+    r.lo        = 0;
+    r.hi        = 4;
+    r.next      = 0;
+    r.attr      = t.attr();
+    r.tc        = t.tc();
+    r.expect_ur = 1;
+    reads[r.tag] = r;
+  endfunction
+
+  // Malformed, unsupported, unexpected and poisoned TLPs
+  task automatic test_errors();
+    tlp          t;
+    logic [31:0] none[$];
+    logic [31:0] one[$];
+    logic [63:0] a;
+    cpu_req      r;
+    int          overrides [3];
+    watchdog_cycles = 40000;
+    bring_up(256, 0);
+    one.push_back(32'h1234_5678);
+
+    // Malformed writes: short payload, long payload, above MPS
+    note("errors: malformed writes");
+    t = dma_write(host_alloc(64, 0, 1), 64);
+    t.expect_write = 0;
+    repeat (8) void'(t.dw.pop_back());
+    t = dma_write(host_alloc(32, 0, 0), 32);
+    t.expect_write = 0;
+    repeat (4) t.dw.push_back(32'hDEAD_0000);
+    t = dma_write(host_alloc(512, 0, 1), 512);
+    t.expect_write = 0;
+    void'(dma_write(host_alloc(64, 0, 1), 64));
+    unc_expect[UNC_MALFORMED] = 1;
+    quiesce("errors malformed");
+    check_aer("errors malformed");
+
+    // A digest is accepted and discarded
+    note("errors: TLP digest");
+    t = dma_write(host_alloc(64, 4, 1), 64);
+    t.dw[0][15] = 1'b1;
+    t.dw.push_back(32'hECC0_FFEE);
+    quiesce("errors digest");
+    check_aer("errors digest");
+
+    // Unsupported requests get UR completions
+    note("errors: unsupported requests");
+    t = make_np(FMT_3DW, TYPE_IO, 32'h0000_1000, free_tag(), none);
+    expect_ur_completion(t);
+    u_partner.send(t);
+    t = make_np(FMT_3DW_DATA, TYPE_IO, 32'h0000_1004, free_tag(), one);
+    expect_ur_completion(t);
+    u_partner.send(t);
+    t = make_np(FMT_3DW, TYPE_CFG0, 32'h0100_0000, free_tag(), none);
+    expect_ur_completion(t);
+    u_partner.send(t);
+    t = make_np(FMT_3DW_DATA, 5'b01100, {HOST32[31:2] + 30'h100, 2'b00}, free_tag(), one);
+    expect_ur_completion(t);
+    u_partner.send(t);
+    unc_expect[UNC_UNSUPPORTED] = 1;
+    quiesce("errors unsupported requests");
+    check_aer("errors unsupported requests");
+
+    // Unsupported messages are dropped
+    note("errors: vendor and unknown messages");
+    t = make_msg(MSG_VENDOR0, TYPE_MSG_LOC, none);
+    t.expect_drop = 1;
+    u_partner.send(t);
+    t = make_msg(8'h55, TYPE_MSG_RC, none);
+    t.expect_drop = 1;
+    u_partner.send(t);
+    unc_expect[UNC_UNSUPPORTED] = 1;
+    quiesce("errors messages");
+    check_aer("errors messages");
+
+    // Unexpected completion
+    note("errors: unexpected completion");
+    t = make_cpl(PARTNER_ID, CPL_SC, 4, PORT_ID, 8'hEE, 7'd0, one);
+    u_partner.send(t);
+    unc_expect[UNC_UNEXP_CPL] = 1;
+    quiesce("errors unexpected completion");
+    check_aer("errors unexpected completion");
+
+    // Poisoned write is dropped
+    note("errors: poisoned write");
+    t = dma_write(host_alloc(64, 0, 1), 64);
+    t.expect_write = 0;
+    t.dw[0][14] = 1'b1;
+    unc_expect[UNC_POISONED] = 1;
+    quiesce("errors poisoned write");
+    check_aer("errors poisoned write");
+
+    // Poisoned, UR and CA completions end the CPU read with SLVERR
+    note("errors: CPU reads answered with poison, UR and CA");
+    overrides = '{u_partner.CO_POISON, u_partner.CO_UR, u_partner.CO_CA};
+    foreach (overrides[i]) begin
+      u_partner.cpl_override.push_back(overrides[i]);
+      r = mmio_read(MMIO32 + 64'h200 + 64'(16 * i), 1, 4'h2);
+      r.any_resp = 1;
+      u_cpu.wait_done(r);
+      if (r.resp != RESP_SLVERR) fail($sformatf("errors: CPU read answered with override %0d got %0d, expected SLVERR", overrides[i], r.resp));
+    end
+    unc_expect[UNC_POISONED] = 1;
+    unc_allow[UNC_UNSUPPORTED] = 1;
+    quiesce("errors completions");
+    check_aer("errors completions");
+
+    // Completion timeout, then the late completion is unexpected
+    note("errors: completion timeout");
+    pcr_wr(PCR_CPL_TIMEOUT, 32'd1);
+    u_partner.cpl_override.push_back(u_partner.CO_DROP);
+    r = mmio_read(MMIO32 + 64'h300, 1, 4'h3);
+    r.any_resp = 1;
+    u_cpu.wait_done(r);
+    if (r.resp != RESP_SLVERR) fail($sformatf("errors: timed-out read got %0d, expected SLVERR", r.resp));
+    if (r.done_cycle - r.accept_cycle < 1024) fail($sformatf("errors: read timed out after %0d cycles, before 1024", r.done_cycle - r.accept_cycle));
+    pcr_wr(PCR_CPL_TIMEOUT, 32'd1000);
+    unc_expect[UNC_CPL_TIMEOUT] = 1;
+    quiesce("errors timeout");
+    check_aer("errors timeout");
+
+    // Bus Master Enable off: writes dropped, reads answered with UR
+    note("errors: requests with Bus Master Enable off");
+    cfg_wr(CFG_COMMAND, 32'h0000_0002);
+    t = dma_write(host_alloc(64, 0, 1), 64);
+    t.expect_write = 0;
+    t = dma_read(host_alloc(64, 0, 1), 64);
+    t.expect_ur = 1;
+    unc_expect[UNC_UNSUPPORTED] = 1;
+    quiesce("errors BME off");
+    cfg_wr(CFG_COMMAND, 32'h0000_0006);
+    check_aer("errors BME off");
+
+    // More malformed forms: across 4 KB, a Last BE on one DW, an empty First BE
+    note("errors: malformed byte enables and a 4 KB crossing");
+    t = dma_write(host_alloc(4096, 4032, 1) , 128);
+    t.expect_write = 0;
+    t = dma_write(host_alloc(64, 0, 1), 4);
+    t.expect_write = 0;
+    t.dw[1][7:4] = 4'hF;
+    t = dma_write(host_alloc(64, 0, 1), 8);
+    t.expect_write = 0;
+    t.dw[1][3:0] = 4'h0;
+    unc_expect[UNC_MALFORMED] = 1;
+    quiesce("errors malformed forms");
+    check_aer("errors malformed forms");
+
+    // An AXI read error ends the DMA read with a CA completion
+    note("errors: DMA read answered with SLVERR on m_axi");
+    a = host_alloc(128, 0, 1);
+    u_mem.err_lo = a;
+    u_mem.err_hi = a + 64'd128;
+    t = dma_read(a, 128);
+    while (!reads.exists(t.tag())) @(posedge tl_clk);
+    reads[t.tag()].expect_ca = 1;
+    quiesce("errors CA");
+    u_mem.err_lo = '0;
+    u_mem.err_hi = '0;
+    check_aer("errors CA");
+
+    // A late completion after the timeout is unexpected
+    note("errors: late completion after a timeout");
+    pcr_wr(PCR_CPL_TIMEOUT, 32'd1);
+    u_partner.late_delay = 3000;
+    u_partner.cpl_override.push_back(u_partner.CO_LATE);
+    r = mmio_read(MMIO32 + 64'h340, 1, 4'h3);
+    r.any_resp = 1;
+    u_cpu.wait_done(r);
+    if (r.resp != RESP_SLVERR) fail($sformatf("errors: read before a late completion got %0d, expected SLVERR", r.resp));
+    unc_expect[UNC_CPL_TIMEOUT] = 1;
+    unc_expect[UNC_UNEXP_CPL]   = 1;
+    quiesce("errors late completion");
+    pcr_wr(PCR_CPL_TIMEOUT, 32'd1000);
+    check_aer("errors late completion");
+
+    // Traffic is still exact afterwards
+    a = host_alloc(256, 4, 1);
+    void'(dma_write(a, 256));
+    void'(dma_read(a, 256));
+    r = mmio_read(MMIO32 + 64'h400, 2, 4'h1);
+    u_cpu.wait_done(r);
+    quiesce("errors after");
+    check_aer("errors");
+  endtask
+
+  // Single and double errors in every queue
+  task automatic ecc_inject(int queue, bit double_bit);
+    pcr_wr(PCR_ECC_INJECT, 32'h8000_0000 | (double_bit ? 32'h100 : 32'h0) | 32'(queue));
+    repeat (8) @(posedge tl_clk);
+  endtask
+
+  task automatic ecc_case(int queue, bit double_bit);
+    string       names [7];
+    tlp          t;
+    logic [63:0] a;
+    cpu_req      r;
+    logic [31:0] none[$];
+    int          poisoned;
+    names = '{"rx payload", "rx header", "tx payload", "tx header", "MMIO write", "CPU-read completion", "UR completion"};
+    note($sformatf("ecc: %s error in the %s queue", double_bit ? "double" : "single", names[queue]));
+    ecc_inject(queue, double_bit);
+    poisoned = u_partner.poisoned_cpls;
+    case (queue)
+      0: begin
+        t = dma_write(host_alloc(64, 0, 1), 64);
+        if (double_bit) t.skip_bytes = 16;
+      end
+      1: begin
+        t = dma_write(host_alloc(64, 0, 1), 64);
+        if (double_bit) t.expect_write = 0;
+      end
+      2: begin
+        t = dma_read(host_alloc(64, 0, 1), 64);
+        while (!reads.exists(t.tag())) @(posedge tl_clk);
+        if (double_bit) reads[t.tag()].poison_ok = 1;
+      end
+      3: begin
+        t = dma_read(host_alloc(64, 0, 1), 64);
+        while (!reads.exists(t.tag())) @(posedge tl_clk);
+        if (double_bit) reads[t.tag()].unsure = 1;
+      end
+      4: begin
+        drop_next_mmio = double_bit;
+        r = mmio_write_random(MMIO32 + 64'h7000, 1, 16'hFFFF, 4'h1);
+        u_cpu.wait_done(r);
+      end
+      5: begin
+        r = mmio_read(MMIO32 + 64'h7100, 1, 4'h1);
+        if (double_bit) r.any_resp = 1;
+        u_cpu.wait_done(r);
+        if (double_bit && r.resp != RESP_SLVERR) fail($sformatf("ecc: read with a double error got %0d, expected SLVERR", r.resp));
+      end
+      default: begin
+        t = make_np(FMT_3DW, TYPE_IO, 32'h0000_2000, free_tag(), none);
+        expect_ur_completion(t);
+        if (double_bit) reads[t.tag()].unsure = 1;
+        u_partner.send(t);
+        unc_expect[UNC_UNSUPPORTED] = 1;
+      end
+    endcase
+    quiesce($sformatf("ecc %s", names[queue]));
+    if (queue == 2 && double_bit && u_partner.poisoned_cpls == poisoned) begin
+      fail("ecc: double error in transmit payload, but no completion was poisoned");
+    end
+    if (double_bit) begin
+      ecc_uncorrected++;
+      unc_expect[UNC_INTERNAL] = 1;
+    end else begin
+      ecc_corrected++;
+      cor_expect[COR_INTERNAL] = 1;
+    end
+    check_aer($sformatf("ecc %s %s", names[queue], double_bit ? "double" : "single"));
+
+    // The next three transfers are exact
+    for (int i = 0; i < 3; i++) begin
+      a = host_alloc(64, 0, 1);
+      void'(dma_write(a, 64));
+      void'(dma_read(a, 64));
+      r = mmio_write_random(MMIO32 + 64'h7200 + 64'(16 * i), 1, 16'hFFFF, 4'h2);
+      u_cpu.wait_done(r);
+      r = mmio_read(MMIO32 + 64'h7200 + 64'(16 * i), 1, 4'h2);
+      u_cpu.wait_done(r);
+    end
+    quiesce("ecc next three");
+  endtask
+
+  task automatic test_ecc();
+    watchdog_cycles = 60000;
+    bring_up(256, 0);
+    for (int queue = 0; queue < 7; queue++) begin
+      ecc_case(queue, 0);
+      ecc_case(queue, 1);
+    end
+    check_aer("ecc");
+  endtask
+
+  // Design review L5: a lockstep mismatch with a read in flight and the MMIO queue full
+  task automatic test_lockstep();
+    cpu_req      r;
+    cpu_req      after[$];
+    cpu_req      writes[$];
+    logic [31:0] v;
+    longint      inject_cycle;
+    int          tx_before;
+    int          np_before;
+    watchdog_cycles = 40000;
+    u_partner.init_hdr  = '{2, 32, 0};
+    u_partner.init_data = '{64, 64, 0};
+    bring_up(256, 0);
+
+    // A CPU read in flight, then posted credits held so MMIO writes fill the queue
+    note("lockstep: CPU read in flight and the MMIO queue full");
+    u_partner.cpl_hold = 1;
+    np_before = u_partner.np_seen;
+    r = mmio_read(MMIO32 + 64'h400, 1, 4'h2);
+    while (u_partner.np_seen == np_before) @(posedge tl_clk);
+    r.allow_slverr = 1;
+    u_partner.hold_class[FC_P] = 1;
+    for (int i = 0; i < 2 + CPU_QUEUE_DEPTH; i++) begin
+      writes.push_back(mmio_write_random(MMIO32 + 64'(16 * i), 1, 16'hFFFF, 4'h1));
+    end
+    foreach (writes[i]) u_cpu.wait_done(writes[i]);
+    repeat (20) @(posedge fab_clk);
+
+    // Inject the mismatch
+    tx_before = u_partner.tx_tlps;
+    link_unsure = 1;
+    pcr_wr(PCR_LOCKSTEP_INJECT, 32'h1);
+    inject_cycle = fab_cycle;
+    note("lockstep: mismatch injected");
+    u_cpu.wait_done(r);
+    if (r.resp != RESP_SLVERR) fail($sformatf("lockstep: read in flight ended with %0d, expected SLVERR", r.resp));
+    if (r.done_cycle - inject_cycle > 64) fail($sformatf("lockstep: read in flight ended %0d cycles after the mismatch", r.done_cycle - inject_cycle));
+    link_usable = 0;
+    link_unsure = 0;
+    maybe_tlps.delete();
+    exp_p.delete();
+    exp_np.delete();
+
+    // New requests end at once, own registers stay readable
+    after.push_back(mmio_write_random(MMIO32 + 64'h500, 1, 16'hFFFF, 4'h3));
+    after.push_back(mmio_read(MMIO32 + 64'h500, 1, 4'h3));
+    after.push_back(u_cpu.post_read(ECAM_BASE + 64'h0010_0000, 0, 2, 4'h4));
+    foreach (after[i]) begin
+      u_cpu.wait_done(after[i]);
+      if (after[i].done_cycle - after[i].accept_cycle > 64) begin
+        fail($sformatf("lockstep: request %0d after the mismatch took %0d cycles", i, after[i].done_cycle - after[i].accept_cycle));
+      end
+    end
+    pcr_rd(PCR_STATUS, v);
+    if (v[2] != 1'b1 || v[3] != 1'b0) fail($sformatf("lockstep: PCR_STATUS %h, expected the lockstep error and the link unusable", v));
+    if (irq_err !== 1'b1) fail("lockstep: irq_err low after the mismatch");
+    unc_expect[UNC_INTERNAL] = 1;
+    check_aer("lockstep");
+    check_irq_err(1, "lockstep");
+
+    // Return the credits and check that the stopped engine sends nothing
+    u_partner.hold_class[FC_P] = 0;
+    u_partner.release_held(FC_P, u_partner.held_hdr[FC_P], u_partner.held_data[FC_P]);
+    u_partner.cpl_hold = 0;
+    repeat (200) @(posedge tl_clk);
+    if (u_partner.tx_tlps > tx_before + 1) fail($sformatf("lockstep: %0d TLPs sent after the mismatch", u_partner.tx_tlps - tx_before));
+
+    // Clear it with tl_rst_n and access the port in the first cycle after release
+    note("lockstep: tl_rst_n and restart");
+    u_partner.auto_link = 0;
+    stray_ok = 1;
+    pulse_tl_reset(6, 0.2);
+    r = u_cpu.post_read(64'(PCR_STATUS), 0, 2, 4'h5);
+    after.delete();
+    after.push_back(mmio_read(MMIO32 + 64'h600, 1, 4'h6));
+    link_unsure = 0;
+    foreach (after[i]) u_cpu.wait_done(after[i]);
+    u_cpu.wait_done(r);
+    u_partner.auto_link = 1;
+    u_partner.start_link();
+    wait_link_usable();
+    repeat (50) @(posedge tl_clk);
+    maybe_tlps.delete();
+    u_partner.answers.delete();
+    stray_ok = 0;
+    pcr_rd(PCR_STATUS, v);
+    if (v[3:0] != 4'b1001) fail($sformatf("lockstep: PCR_STATUS %h after tl_rst_n, expected link up and usable", v));
+    unc_allow[UNC_UNEXP_CPL] = 1;
+    check_aer("lockstep after reset");
+    check_irq_err(0, "lockstep after reset");
+    begin
+      logic [63:0] a;
+      a = host_alloc(256, 0, 1);
+      void'(dma_write(a, 256));
+      void'(dma_read(a, 256));
+      r = mmio_write_random(MMIO32 + 64'h700, 1, 16'hFFFF, 4'h1);
+      u_cpu.wait_done(r);
+      r = mmio_read(MMIO32 + 64'h700, 1, 4'h1);
+      u_cpu.wait_done(r);
+    end
+    quiesce("lockstep restart");
+  endtask
+
+  // Background traffic for reset tests
+  task automatic start_traffic(int n);
+    for (int i = 0; i < n; i++) begin
+      void'(dma_write(host_alloc(128, (i % 2) * 4, 1), 128));
+      void'(dma_read(host_alloc(128, 0, 1), 128));
+      void'(mmio_write_random(MMIO32 + 64'h8000 + 64'(16 * i), 1, 16'hFFFF, 4'(i)));
+      void'(mmio_read(MMIO32 + 64'h9000 + 64'(16 * i), 1, 4'(i)));
+    end
+  endtask
+
+  // Each reset alone in mid-traffic, and an access in the first cycle after it
+  task automatic test_resets();
+    real         phases [4];
+    cpu_req      r;
+    cpu_req      w;
+    logic [31:0] v;
+    watchdog_cycles = 60000;
+    phases = '{0.0, 0.29, 0.58, 0.87};
+    bring_up(256, 0);
+
+    // Link-side reset, with InitFC in the first cycle after release on even phases
+    foreach (phases[p]) begin
+      bit fast;
+      int seen;
+      fast = (p % 2) == 0;
+      note($sformatf("resets: tl_rst_n in mid-traffic, phase %0.2f ns%s", phases[p], fast ? ", InitFC in the first cycle" : ""));
+      start_traffic(6);
+      repeat (40 + 7 * p) @(posedge tl_clk);
+      u_partner.auto_link  = fast;
+      u_partner.init_delay = 0;
+      stray_ok = 1;
+      pulse_tl_reset(4 + p, phases[p]);
+
+      // First fab_clk cycle after release: the link is not usable yet
+      link_unsure = fast;
+      r = mmio_read(MMIO32 + 64'h100, 1, 4'h7);
+      w = u_cpu.post_read(64'(PCR_ID), 0, 2, 4'h8);
+      u_cpu.wait_done(r);
+      u_cpu.wait_done(w);
+      if (!fast && !r.lost && r.resp != RESP_SLVERR) fail($sformatf("resets: MMIO read after tl_rst_n got %0d, expected SLVERR", r.resp));
+      if (!fast) begin
+        u_partner.auto_link = 1;
+        u_partner.start_link();
+      end
+      wait_link_usable();
+      u_partner.init_delay = 8;
+
+      // Check that every InitFC was taken by sending a posted write
+      repeat (100) @(posedge tl_clk);
+      drop_unsure_reads();
+      maybe_tlps.delete();
+      seen = u_partner.posted_seen;
+      w = mmio_write_random(MMIO32 + 64'hB00, 1, 16'h000F, 4'h1);
+      u_cpu.wait_done(w);
+      repeat (300) @(posedge tl_clk);
+      if (u_partner.posted_seen == seen) begin
+        fail("resets: no posted TLP leaves after tl_rst_n, so an InitFC sent right after release was lost");
+      end
+      quiesce_after_reset("resets tl_rst_n");
+    end
+
+    // Fabric-side reset
+    foreach (phases[p]) begin
+      note($sformatf("resets: fab_rst_n in mid-traffic, phase %0.2f ns", phases[p]));
+      start_traffic(6);
+      repeat (40 + 5 * p) @(posedge fab_clk);
+      stray_ok = 1;
+      r = u_cpu.post_read(64'(PCR_ID), 0, 2, 4'h9);
+      pulse_fab_reset(4 + p, phases[p]);
+
+      // First cycle after release: registers answer, memory space is disabled again
+      w = mmio_write_random(MMIO32 + 64'h200, 1, 16'hFFFF, 4'hA);
+      begin
+        tlp t;
+        t = dma_write(host_alloc(64, 0, 1), 64);
+        t.maybe = 1;
+        t = dma_read(host_alloc(64, 0, 1), 64);
+        t.maybe = 1;
+      end
+      u_cpu.wait_done(w);
+      u_cpu.wait_done(r);
+      if (w.resp != RESP_DECERR) fail($sformatf("resets: MMIO write after fab_rst_n got %0d, expected DECERR", w.resp));
+      if (!r.lost && (r.resp != RESP_OKAY || r.rdata[0][31:0] != PCR_ID_VALUE)) begin
+        fail($sformatf("resets: PCR_ID held across fab_rst_n read %h response %0d", r.rdata[0][31:0], r.resp));
+      end
+      repeat (20) @(posedge fab_clk);
+      setup_port(256, 0);
+      quiesce_after_reset("resets fab_rst_n");
+    end
+
+    check_aer("resets");
+  endtask
+
+  // Drain after a reset, then prove that traffic is exact again
+  task automatic quiesce_after_reset(string where);
+    logic [63:0] a;
+    cpu_req      r;
+    repeat (300) @(posedge tl_clk);
+    drop_unsure_reads();
+    maybe_tlps.delete();
+    quiesce({where, " drain"});
+    stray_ok = 0;
+    unc_allow = 32'h07FF_FFF0;
+    check_aer({where, " drain"});
+    a = host_alloc(256, 4, 1);
+    void'(dma_write(a, 256));
+    void'(dma_read(a, 256));
+    r = mmio_write_random(MMIO32 + 64'hA00, 1, 16'hFFFF, 4'h1);
+    u_cpu.wait_done(r);
+    r = mmio_read(MMIO32 + 64'hA00, 1, 4'h1);
+    u_cpu.wait_done(r);
+    quiesce({where, " traffic"});
+  endtask
+
+  // Link down and up: SLVERR while down, credits from the new InitFC
+  task automatic test_linkdown();
+    cpu_req      batch[$];
+    logic [31:0] v;
+    int          seen;
+    watchdog_cycles = 40000;
+    bring_up(256, 0);
+    start_traffic(4);
+    quiesce("linkdown before");
+
+    // Take the link down between TLPs
+    note("linkdown: link down");
+    u_partner.auto_link = 0;
+    u_partner.link_down();
+    while (dl_link_up) @(posedge tl_clk);
+    maybe_until = 64'h7FFF_FFFF_FFFF;
+    link_usable = 0;
+    link_unsure = 1;
+    repeat (16) @(posedge fab_clk);
+    link_unsure = 0;
+    batch.push_back(mmio_write_random(MMIO32 + 64'h100, 1, 16'hFFFF, 4'h1));
+    batch.push_back(mmio_read(MMIO32 + 64'h100, 2, 4'h2));
+    batch.push_back(u_cpu.post_read(ECAM_BASE + 64'h0010_0000, 0, 2, 4'h3));
+    batch.push_back(u_cpu.post_read(ECAM_BASE + 64'h0000_0000, 0, 2, 4'h3));
+    foreach (batch[i]) u_cpu.wait_done(batch[i]);
+    batch.delete();
+    pcr_rd(PCR_STATUS, v);
+    if (v[0] != 1'b0 || v[3] != 1'b0) fail($sformatf("linkdown: PCR_STATUS %h with the link down", v));
+
+    // Bring it up with smaller credits
+    note("linkdown: link up with new InitFC values");
+    u_partner.init_hdr  = '{3, 2, 0};
+    u_partner.init_data = '{32, 8, 0};
+    u_partner.hold_class[FC_P]  = 1;
+    u_partner.hold_class[FC_NP] = 1;
+    u_partner.start_link();
+    wait_link_usable();
+    seen = u_partner.posted_seen;
+    for (int i = 0; i < 6; i++) begin
+      batch.push_back(mmio_write_random(MMIO32 + 64'h200 + 64'(16 * i), 1, 16'hFFFF, 4'h4));
+    end
+    for (int i = 0; i < 4; i++) begin
+      batch.push_back(mmio_read(MMIO32 + 64'h300 + 64'(16 * i), 1, 4'(5 + i)));
+    end
+    repeat (400) @(posedge tl_clk);
+    if (u_partner.posted_seen - seen != 3) begin
+      fail($sformatf("linkdown: %0d posted TLPs sent against 3 header credits", u_partner.posted_seen - seen));
+    end
+    u_partner.hold_class[FC_P]  = 0;
+    u_partner.hold_class[FC_NP] = 0;
+    u_partner.release_held(FC_P, u_partner.held_hdr[FC_P], u_partner.held_data[FC_P]);
+    u_partner.release_held(FC_NP, u_partner.held_hdr[FC_NP], u_partner.held_data[FC_NP]);
+    foreach (batch[i]) u_cpu.wait_done(batch[i]);
+    start_traffic(4);
+    quiesce("linkdown after");
+    check_aer("linkdown");
+  endtask
+
+  // Random mix of every kind of traffic under random backpressure
+  bit intx_level [4];
+
+  task automatic test_mixed();
+    cpu_req batch[$];
+    void'($urandom(seed));
+    watchdog_cycles = 50000;
+    u_partner.init_hdr[FC_P]   = 8 + $urandom_range(24);
+    u_partner.init_hdr[FC_NP]  = 4 + $urandom_range(28);
+    u_partner.init_hdr[FC_CPL] = ($urandom_range(1) != 0) ? 0 : 8;
+    u_partner.init_data[FC_P]   = 64 + $urandom_range(512);
+    u_partner.init_data[FC_NP]  = 16 + $urandom_range(48);
+    u_partner.init_data[FC_CPL] = 128;
+    u_partner.drain_delay  = $urandom_range(40);
+    u_partner.tx_ready_pct = 50 + $urandom_range(50);
+    u_partner.rx_gap_pct   = $urandom_range(30);
+    u_partner.cpl_delay    = 4 + $urandom_range(60);
+    u_mem.b_delay      = $urandom_range(40);
+    u_mem.r_delay      = $urandom_range(40);
+    u_mem.aw_ready_pct = 50 + $urandom_range(50);
+    u_mem.w_ready_pct  = 50 + $urandom_range(50);
+    u_mem.ar_ready_pct = 50 + $urandom_range(50);
+    u_mem.r_gap_pct    = $urandom_range(30);
+    u_cpu.gap_pct      = $urandom_range(30);
+    u_cpu.bready_pct   = 60 + $urandom_range(40);
+    u_cpu.rready_pct   = 60 + $urandom_range(40);
+    bring_up(($urandom_range(1) != 0) ? 256 : 128, $urandom_range(1));
+    for (int i = 0; i < 120; i++) begin
+      int size;
+      int offset;
+      int choice;
+      choice = $urandom_range(5);
+      offset = $urandom_range(15);
+      size   = 1 + $urandom_range(mps_bytes() - 1 - offset % 4);
+      case (choice)
+        0, 1: void'(dma_write(host_alloc(size, offset, $urandom_range(1)), size));
+        2:    void'(dma_read(host_alloc(size * 2, $urandom_range(127), $urandom_range(1)), size * 2));
+        3:    batch.push_back(mmio_write_random(MMIO32 + 64'h1_0000 + 64'(64 * i), 1 + $urandom_range(3), 16'(16'hFFFF << $urandom_range(15)), 4'($urandom)));
+        4:    batch.push_back(mmio_read(MMIO64 + 64'h2_0000 + 64'(64 * $urandom_range(200)), 1 + $urandom_range(7), 4'($urandom)));
+        default: begin
+          int line;
+          line = $urandom_range(3);
+          intx_level[line] = !intx_level[line];
+          void'(send_intx(line, intx_level[line]));
+        end
+      endcase
+      if (i % 16 == 15) begin
+        while (u_partner.send_q.size() > 16) @(posedge tl_clk);
+      end
+    end
+    foreach (batch[i]) u_cpu.wait_done(batch[i]);
+    quiesce("mixed", 60000);
+    for (int line = 0; line < 4; line++) begin
+      if (intx_level[line]) void'(send_intx(line, 0));
+    end
+    quiesce("mixed interrupts off");
+    check_aer("mixed");
+  endtask
+
+  // Stop at the +watchdog limit
+  longint run_limit = 0;
+
+  always @(posedge tl_clk) begin
+    if (run_limit > 0 && tl_cycle >= run_limit) begin
+      fail($sformatf("watchdog: stopped at the +watchdog limit of %0d cycles", run_limit));
+      end_run();
+    end
+  end
+
+  // Run the selected test
+  // Each test runs in a process of its own, so that Verilator compiles it as a function of its own: one block
+  // holding every test became a single coroutine that took over 20 minutes to compile. Each block starts at a
+  // clock edge rather than after a delay, because a delay at its head breaks Verilator's trace build, which the
+  // power check uses.
+  initial begin
+    @(posedge tl_clk);
+    void'($value$plusargs("watchdog=%d", run_limit));
+    note($sformatf("test %s, seed %0d, tl_clk %0.4f ns, fab_clk %0.4f ns", test_name, seed, tl_period, fab_period));
+    if (!(test_name inside {"workload", "latency", "cpu", "dma", "ordering", "credits", "errors", "ecc",
+                            "lockstep", "resets", "linkdown", "mixed"})) begin
+      fail($sformatf("no test named %s", test_name));
+      end_run();
+    end
+  end
+
+  initial begin
+    @(posedge tl_clk);
+    if (test_name == "workload") begin
+      test_workload();
+      end_run();
+    end
+  end
+
+  initial begin
+    @(posedge tl_clk);
+    if (test_name == "latency") begin
+      test_latency();
+      end_run();
+    end
+  end
+
+  initial begin
+    @(posedge tl_clk);
+    if (test_name == "cpu") begin
+      test_cpu();
+      end_run();
+    end
+  end
+
+  initial begin
+    @(posedge tl_clk);
+    if (test_name == "dma") begin
+      test_dma();
+      end_run();
+    end
+  end
+
+  initial begin
+    @(posedge tl_clk);
+    if (test_name == "ordering") begin
+      test_ordering();
+      end_run();
+    end
+  end
+
+  initial begin
+    @(posedge tl_clk);
+    if (test_name == "credits") begin
+      test_credits();
+      end_run();
+    end
+  end
+
+  initial begin
+    @(posedge tl_clk);
+    if (test_name == "errors") begin
+      test_errors();
+      end_run();
+    end
+  end
+
+  initial begin
+    @(posedge tl_clk);
+    if (test_name == "ecc") begin
+      test_ecc();
+      end_run();
+    end
+  end
+
+  initial begin
+    @(posedge tl_clk);
+    if (test_name == "lockstep") begin
+      test_lockstep();
+      end_run();
+    end
+  end
+
+  initial begin
+    @(posedge tl_clk);
+    if (test_name == "resets") begin
+      test_resets();
+      end_run();
+    end
+  end
+
+  initial begin
+    @(posedge tl_clk);
+    if (test_name == "linkdown") begin
+      test_linkdown();
+      end_run();
+    end
+  end
+
+  initial begin
+    @(posedge tl_clk);
+    if (test_name == "mixed") begin
+      test_mixed();
+      end_run();
+    end
+  end
+
+endmodule
