@@ -24,8 +24,11 @@ ORFS_CMD := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
   NATRON_BUILD=$(abspath $(BUILD)) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS) \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
+# Hooks of the stages after placement, and scripts run outside the flow, do not reach the placed layout.
+LATE_FLOW_FILES := flow/check_placed.tcl flow/outline.tcl flow/picture.tcl flow/clock_trunk.tcl \
+  flow/cts_repair.tcl flow/clock_report.tcl flow/final_rc.tcl flow/views.tcl
 $(PLACED_DEF): $(SYNTH_NETLIST) $(FUNC_SDC) $(SHIFT_SDC) flow/config.mk \
-  $(filter-out flow/check_placed.tcl flow/outline.tcl flow/picture.tcl,$(wildcard flow/*.tcl))
+  $(filter-out $(LATE_FLOW_FILES),$(wildcard flow/*.tcl))
 	@echo "== layout through detailed placement in $(LAYOUT_DIR)"
 	@rm -rf $(LAYOUT_DIR)
 	@mkdir -p $(LAYOUT_RESULTS)
@@ -70,3 +73,52 @@ $(CHECKS_DIR)/equivalence.ok: $(PLACED_DEF) $(RTL_FILES) tools/eqcheck/natron_tl
 	cd $(EQUIV_DIR) && $(EQUIV_CMD) --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -E 'Verdict|difference' $(EQUIV_DIR)/run.log; [ $$status -eq 0 ]
 	@touch $@
+
+# Clock trees and post-tree repair
+$(CTS_ODB): $(PLACED_DEF) flow/clock_trunk.tcl flow/cts_repair.tcl flow/clock_report.tcl
+	@echo "== clock trees and repair in $(LAYOUT_DIR)"
+	@rm -f $(LAYOUT_RESULTS)/4_* $(LAYOUT_RESULTS)/5_* $(LAYOUT_RESULTS)/6_*
+	$(ORFS_CMD) cts > $(LAYOUT_DIR)/cts.log 2>&1 || { grep -B2 -A8 -i 'error' $(LAYOUT_DIR)/cts.log | tail -40; exit 1; }
+	@grep -E '^\[INFO FLW-09(7[3-9]|80)\]|^Elapsed time' $(LAYOUT_DIR)/cts.log
+	@cat $(LAYOUT_REPORTS)/4_clock_arrivals_repaired.txt
+
+# Global and detailed routing, fill cells
+$(ROUTED_ODB): $(CTS_ODB)
+	@echo "== routing in $(LAYOUT_DIR)"
+	@rm -f $(LAYOUT_RESULTS)/6_*
+	$(ORFS_CMD) route > $(LAYOUT_DIR)/route.log 2>&1 || { grep -B2 -A8 -i 'error' $(LAYOUT_DIR)/route.log | tail -40; exit 1; }
+	@grep -E '^\[INFO GRT-0096\]|^Total wire length|^Elapsed time|violations' $(LAYOUT_DIR)/route.log | tail -20
+
+# Final report, DEF, netlist, SPEF and the merged GDS
+$(FINAL_ODB): $(ROUTED_ODB) flow/final_rc.tcl
+	@echo "== final report and GDS in $(LAYOUT_DIR)"
+	@rm -f $(LAYOUT_RESULTS)/6_*
+	$(ORFS_CMD) finish > $(LAYOUT_DIR)/finish.log 2>&1 || { grep -B2 -A8 -i 'error' $(LAYOUT_DIR)/finish.log | tail -40; exit 1; }
+	@grep -E '^Elapsed time' $(LAYOUT_DIR)/finish.log
+
+# Layout files for sign-off and hand-off
+$(FINAL_DIR)/natron_tl.def: $(FINAL_ODB)
+	@mkdir -p $(FINAL_DIR)
+	cp $(LAYOUT_RESULTS)/6_final.def $@
+
+$(FINAL_DIR)/natron_tl.gds: $(FINAL_ODB)
+	@mkdir -p $(FINAL_DIR)
+	cp $(LAYOUT_RESULTS)/6_final.gds $@
+
+# Hand-off views: GDS, abstract, one timing model per corner, netlist, parasitics and constraints
+# The models are timed from constraints without set_driving_cell, which would add the port driver's delay
+# to every arc.
+VIEWS_DIR := $(BUILD)/views
+views: $(FINAL_DIR)/natron_tl.def $(FINAL_DIR)/natron_tl.gds flow/views.tcl
+	@echo "== hand-off views in $(VIEWS_DIR)"
+	@rm -rf $(VIEWS_DIR)
+	@mkdir -p $(VIEWS_DIR)
+	cp $(FINAL_DIR)/natron_tl.gds $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_RESULTS)/6_final.spef $(VIEWS_DIR)/
+	cp $(FUNC_SDC) $(VIEWS_DIR)/natron_tl.sdc
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEWS_DIR)/natron_tl.models.sdc
+	@for corner in SS FF; do \
+	  VIEW_CORNER=$$corner LAYOUT_DEF=$(abspath $(FINAL_DIR))/natron_tl.def SPEF=$(LAYOUT_RESULTS)/6_final.spef \
+	    SDC=$(abspath $(VIEWS_DIR))/natron_tl.models.sdc VIEWS_DIR=$(abspath $(VIEWS_DIR)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(LAYOUT_TCL) flow/views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
+	  grep '^Wrote' $(VIEWS_DIR)/$$corner.log; \
+	done
