@@ -29,9 +29,14 @@ LAYOUT_RESULTS := $(abspath $(LAYOUT_DIR))/results/asap7/natron_tl/base
 LAYOUT_REPORTS := $(abspath $(LAYOUT_DIR))/reports/asap7/natron_tl/base
 PLACED_DEF := $(LAYOUT_RESULTS)/3_place.def
 PLACED_NETLIST := $(LAYOUT_RESULTS)/3_place.v
+CTS_ODB := $(LAYOUT_RESULTS)/4_cts.odb
+ROUTED_ODB := $(LAYOUT_RESULTS)/5_route.odb
+FINAL_ODB := $(LAYOUT_RESULTS)/6_final.odb
+FINAL_DIR := $(BUILD)/final
 CHECKS_DIR := $(BUILD)/checks
 
-.PHONY: all ci bench synth place check-placed check-floorplan check-floorplan-bad equivalence early picture outline clean
+.PHONY: all ci bench synth place cts route final gds check-placed check-floorplan check-floorplan-bad equivalence early \
+  check-targets check-targets-bad signoff views picture route-picture outline clean
 all: place
 
 # Checks run in CI, in order
@@ -46,6 +51,10 @@ bench:
 
 synth: $(SYNTH_NETLIST)
 place: $(PLACED_DEF)
+cts: $(CTS_ODB)
+route: $(ROUTED_ODB)
+final: $(FINAL_DIR)/natron_tl.def
+gds: $(FINAL_DIR)/natron_tl.gds
 equivalence: $(CHECKS_DIR)/equivalence.ok
 
 # Hold the placed design and the settings to the floorplan and scan targets
@@ -75,11 +84,49 @@ early: $(PLACED_DEF)
 	@echo "== early sign-off on the placed layout"
 	signoff run signoff/natron_tl.toml --early $(PLACED_DEF)
 
+# Clock and layout targets of the final layout, timed on its extracted parasitics
+TARGET_CHECK = LAYOUT_DEF=$(abspath $(FINAL_DIR))/natron_tl.def SPEF=$(LAYOUT_RESULTS)/6_final.spef \
+  SDC=$(CURDIR)/$(FUNC_SDC) FLOW_CONFIG=$(CURDIR)/flow/config.mk PLAN=$(CURDIR)/doc/clocking.rst PLATFORM_DIR=$(PLATFORM_DIR)
+
+check-targets: $(FINAL_DIR)/natron_tl.def
+	@echo "== clock and layout targets"
+	@mkdir -p $(CHECKS_DIR)
+	@$(TARGET_CHECK) CHECK_EDIT= $(LAYOUT_TCL) scripts/check_clock_targets.tcl > $(CHECKS_DIR)/targets.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|==)|targets:|rror' $(CHECKS_DIR)/targets.log; [ $$status -eq 0 ]
+
+# The same check on a broken copy must fail
+check-targets-bad: $(FINAL_DIR)/natron_tl.def
+	@echo "== clock target check on the bad case tests/cases/clock_targets_bad.tcl, which must fail"
+	@mkdir -p $(CHECKS_DIR)
+	@if $(TARGET_CHECK) CHECK_EDIT=$(CURDIR)/tests/cases/clock_targets_bad.tcl $(LAYOUT_TCL) \
+	  scripts/check_clock_targets.tcl > $(CHECKS_DIR)/targets_bad.log 2>&1; then \
+	  echo "the clock target check passed a bad layout"; exit 1; fi
+	@grep -E '^FAIL' $(CHECKS_DIR)/targets_bad.log
+	@for item in insertion_tl_clk skew_tl_clk trunk_rg_tx gated_share interface_dl_rx outline utilization \
+	  slvt_share fence_separation; do \
+	  grep -q "^FAIL $$item:" $(CHECKS_DIR)/targets_bad.log || { echo "missed the fault $$item"; exit 1; }; done
+	@echo "the bad case failed on every fault it holds"
+
+# Full rebuild from synthesis to GDS, the sign-off run and the project's own target checks
+SIGNOFF_OUT ?= build/signoff/full
+signoff:
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(FINAL_DIR)
+	$(MAKE) --no-print-directory final gds
+	@echo "== sign-off of the final layout into $(SIGNOFF_OUT)"
+	signoff run signoff/natron_tl.toml --out $(SIGNOFF_OUT); status=$$?; \
+	  $(MAKE) --no-print-directory check-targets check-targets-bad || status=1; exit $$status
+
 # Placement picture
 picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACED_DEF) PICTURE=$(abspath $(BUILD))/place.png \
 	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit flow/picture.tcl
 	@echo "wrote $(BUILD)/place.png"
+
+# Picture of the routed layout
+route-picture: $(FINAL_DIR)/natron_tl.def
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $(FINAL_DIR))/natron_tl.def PICTURE=$(abspath $(BUILD))/route.png \
+	  PICTURE_RESOLUTION=0.6 PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit flow/picture.tcl
+	@echo "wrote $(BUILD)/route.png"
 
 # Outline for a synthesized netlist
 outline: $(SYNTH_NETLIST)

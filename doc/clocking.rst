@@ -96,32 +96,32 @@ SS. The measured trunk arrival must lie within 20 ps of the plan, and every leaf
      - 120 ps
      - 270 ps
      - 350 ps
-     - not yet measured
-     - not yet measured
+     - 107 ps
+     - 261 to 297 ps
    * - ``rg_tx``
      - 120 ps
      - 270 ps
      - 350 ps
-     - not yet measured
-     - not yet measured
+     - 107 ps
+     - 266 to 285 ps
    * - ``rg_oce_p``
      - 120 ps
      - 270 ps
      - 350 ps
-     - not yet measured
-     - not yet measured
+     - 107 ps
+     - 276 to 279 ps
    * - ``rg_oce_s``
      - 120 ps
      - 270 ps
      - 350 ps
-     - not yet measured
-     - not yet measured
+     - 107 ps
+     - 275 to 281 ps
    * - ``rb_free``
      - 120 ps
      - 270 ps
      - 350 ps
-     - not yet measured
-     - not yet measured
+     - 107 ps
+     - 263 to 270 ps
 
 Every tap has the same planned arrival, so the local trees all build to 150 ps and the skew between gated and
 ungated flops stays within the 80 ps limit. The registers of each ``dl_*`` interface sit on leaves within

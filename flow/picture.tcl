@@ -11,8 +11,9 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 read_def $::env(LAYOUT_DEF)
 
-# Show cells, macros, fences and pins without the power grid, at 0.3 um a pixel
-save_image -resolution 0.3 \
+# Show cells, macros, fences and pins without the power grid, at 0.3 um a pixel unless PICTURE_RESOLUTION says
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.3}]
+save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \

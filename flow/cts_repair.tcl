@@ -1,0 +1,210 @@
+# Natron-TL repair after the clock trees
+
+set block [ord::get_db_block]
+
+# Collect the nets of a tree below its root, and its register clock pins
+proc tree_walk {root} {
+  set nets {}
+  set sinks {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm Y] getNet]
+        if {$next ne "NULL"} {
+          lappend pending $next
+        }
+      } elseif {[[$inst getMaster] isSequential]} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return [list $nets $sinks]
+}
+
+# Find the median late arrival of a tree's register clock pins
+proc tree_median {root} {
+  set arrivals {}
+  foreach iterm [lindex [tree_walk $root] 1] {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin ne ""} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+# Put a buffer between a driver pin and its net
+proc buffer_after {block driver master name} {
+  set net [$driver getNet]
+  lassign [$driver getAvgXY] found x y
+  set kept [[$driver getInst] isDoNotTouch]
+  [$driver getInst] setDoNotTouch 0
+  $driver disconnect
+  set inner [odb::dbNet_create $block ${name}_net]
+  $inner setSigType CLOCK
+  $driver connect $inner
+  [$driver getInst] setDoNotTouch $kept
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Delay the faster trees to the slowest one
+# The tree tool balances each tap's tree alone, so the small engine and free trees end up to 80 ps ahead
+# of the receive and transmit trees. Buffers after their taps bring every leaf to the same target. The
+# fabric tree is held to the same target, because in scan shift both domains run on scan_clk and every
+# crossing then gets a hold check.
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set taps {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(rg_\w+)[./]u_gate[./]u_icg$} [$inst getName] -> tap]} {
+    dict set taps $tap [$inst findITerm GCLK]
+  } elseif {[regexp {^rb_free[./]u_buf$} [$inst getName]]} {
+    dict set taps rb_free [$inst findITerm Y]
+  } elseif {[regexp {^u_fab_clk_mux[./]u_mux$} [$inst getName]]} {
+    dict set taps fab_clk [$inst findITerm Y]
+  }
+}
+set medians {}
+dict for {tap driver} $taps {
+  dict set medians $tap [tree_median [$driver getNet]]
+}
+set target [tcl::mathfunc::max {*}[dict values $medians]]
+set added 0
+dict for {tap driver} $taps {
+  set step 35.0
+  for {set count 0} {$target - [dict get $medians $tap] > $step / 2 && $count < 8} {incr count} {
+    set before [dict get $medians $tap]
+    set buffer [buffer_after $block $driver $delay_master clk_delay_${tap}_$count]
+    $buffer setDoNotTouch 1
+    estimate_parasitics -placement
+    dict set medians $tap [tree_median [$driver getNet]]
+    set step [expr {[dict get $medians $tap] - $before}]
+  }
+  utl::info FLW 977 [format "Tap %s: %d delay buffers, median leaf %.1f ps against %.1f ps." $tap $count \
+    [dict get $medians $tap] $target]
+}
+
+# Hang each register file clock on a buffer of its own
+# The buffer is fed from the net above the nearest leaf of the macro's own tree, so that it stands in for a
+# leaf buffer. Where the wire to a far macro makes it late, the feed moves up one level of the tree.
+set macro_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set index 0
+set hung {}
+foreach entry $::natron_macro_clocks {
+  lassign $entry inst_name pin root_name
+  set iterm [[$block findInst $inst_name] findITerm $pin]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  foreach net [lindex [tree_walk [$block findNet $root_name]] 0] {
+    set is_leaf 0
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+        set is_leaf 1
+        break
+      }
+    }
+    if {!$is_leaf} continue
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      lassign [$driver getAvgXY] found x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best [[[$driver getInst] findITerm A] getNet]
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 975 "No leaf of $root_name for $inst_name/$pin."
+  }
+  set buffer [odb::dbInst_create $block $macro_master clk_macro_buf_$index]
+  [$buffer findITerm A] connect $best
+  set net [odb::dbNet_create $block clk_macro_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  if {![dict exists $medians $root_name]} {
+    dict set medians $root_name [tree_median [$block findNet $root_name]]
+  }
+  lappend hung [list $buffer "$inst_name/$pin" $root_name]
+  incr index
+}
+detailed_placement
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  foreach entry $hung {
+    lassign $entry buffer pin_name root_name
+    set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+    set feed [[$buffer findITerm A] getNet]
+    if {$arrival - [dict get $medians $root_name] <= 15.0 || [$feed getName] eq $root_name} continue
+    foreach driver [$feed getITerms] {
+      if {[$driver isOutputSignal]} {
+        set upper [[[$driver getInst] findITerm A] getNet]
+      }
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $upper
+  }
+}
+estimate_parasitics -placement
+foreach entry $hung {
+  lassign $entry buffer pin_name root_name
+  $buffer setDoNotTouch 1
+  utl::info FLW 976 [format "%s on a buffer from %s, %.1f ps against the median leaf %.1f ps." $pin_name \
+    [[[$buffer findITerm A] getNet] getName] [get_property [get_pins $pin_name] arrival_max_rise] \
+    [dict get $medians $root_name]]
+}
+
+# Read the constraints again with the trees built
+# The port budgets now count from the mean leaf arrival, which needs the tree.
+set ::clock_tree_built 1
+source $::env(NATRON_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Report the trunk and tree arrivals before repair
+source $::env(NATRON_FLOW_DIR)/clock_report.tcl
+report_clock_arrivals $::env(REPORTS_DIR)/4_clock_arrivals.txt
+
+# Repair setup, then hold at both corners
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# Repair hold in scan shift too
+# Both domains run on scan_clk in shift, so crossings, scan inputs and the reset synchronizers meet hold
+# and removal checks there that the functional mode leaves out. Naming a mode drops the constraints
+# loaded so far, so shift is timed alone, and the functional constraints are read back for the stage.
+set_mode shift
+source $::env(NATRON_SHIFT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper -hold
+set_mode func
+define_scene func_slow -mode func -liberty $::env(SLOW_LIB_FILES)
+define_scene func_fast -mode func -liberty $::env(FAST_LIB_FILES)
+source $::env(NATRON_SDC)
+set_propagated_clock [all_clocks]
+
+# Legalize, with repair buffers of fence cells in their fence
+source $::env(NATRON_FLOW_DIR)/fence_buffers.tcl
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_arrivals $::env(REPORTS_DIR)/4_clock_arrivals_repaired.txt

@@ -1,0 +1,73 @@
+Runs
+====
+
+Each run that decided something has a record of its own in this folder. Timing is at SS from the flow's
+own report, or from sign-off in its own row, and hold is the worst of all corners. Overflow is that of the
+global route after repair, the DRC count is the detailed router's, and area counts cells and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC count
+     - Area (um2)
+   * - ``first_synthesis``
+     - ``d7baf16``
+     - synthesis
+     - -53 ps (``fab_clk`` estimate)
+     - not recorded
+     - not timed
+     - none
+     - none
+     - 13,086 (cells)
+   * - ``first_layout``, first route
+     - ``e188acd`` and working tree
+     - detailed route, stopped at extraction
+     - -197.6 ps (global route)
+     - -382.7 ps
+     - met at global route
+     - 16
+     - 547
+     - not recorded
+   * - ``first_layout``
+     - ``e188acd`` and working tree
+     - GDS
+     - -176.2 ps
+     - -340.1 ps
+     - +9.9 ps
+     - 7
+     - 0
+     - 15,867
+   * - ``first_signoff``
+     - ``e188acd`` and working tree
+     - full sign-off
+     - -172.2 ps
+     - -332.0 ps
+     - -118.4 ps (shift removal)
+     - 7
+     - 0
+     - 15,867
+   * - ``second_layout``
+     - ``e188acd`` and working tree
+     - GDS
+     - -177.2 ps
+     - -340.9 ps
+     - -29.8 ps (shift removal)
+     - 16
+     - 0
+     - 15,983
+   * - ``second_layout``, sign-off of slack and electrical
+     - ``e188acd`` and working tree
+     - sign-off, two checks
+     - -175.8 ps
+     - -337.9 ps
+     - -28.5 ps (shift removal)
+     - 16
+     - 0
+     - 15,983
