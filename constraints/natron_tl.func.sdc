@@ -103,9 +103,12 @@ set_output_delay {*}$fab_outside -min 0 $fab_scan_outputs
 
 # Asynchronous resets
 # Both resets assert asynchronously into the reset synchronizers and into the gates on the port handshakes.
+# Their input delay counts from the clock edge at the pin, not from the mean arrival at the registers: the
+# mean arrival would charge the tree's latency to the path from the reset pin through the handshake gates to
+# dl_rx_ready and dl_tx_valid, which no register launches.
 set reset_inputs [get_ports {tl_rst_n fab_rst_n}]
-set_input_delay {*}$tl_outside 0 [get_ports tl_rst_n]
-set_input_delay {*}$fab_outside 0 [get_ports fab_rst_n]
+set_input_delay 0 -clock tl_clk [get_ports tl_rst_n]
+set_input_delay 0 -clock fab_clk [get_ports fab_rst_n]
 
 # Bound each reset to the shorter period, ahead of its synchronizer and the handshake gates.
 set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
