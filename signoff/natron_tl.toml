@@ -35,3 +35,131 @@ name = "scan_*"
 modes = ["func"]
 input_pct = [0, 40]
 output_pct = [0, 40]
+
+# Supply bumps
+# Each rail has 16 um pads on a 50 um pitch, VSS offset by 25 um from VDD both ways. A pad feeds its
+# rail at points along the M9 straps that it covers.
+[power]
+sources.VDD = [
+  ["M9", 31.28, 33.90], ["M9", 31.28, 39.90], ["M9", 31.28, 45.90],
+  ["M9", 74.48, 33.90], ["M9", 74.48, 39.90], ["M9", 74.48, 45.90],
+  ["M9", 117.68, 33.90], ["M9", 117.68, 39.90], ["M9", 117.68, 45.90],
+  ["M9", 31.28, 83.90], ["M9", 31.28, 89.90], ["M9", 31.28, 95.90],
+  ["M9", 74.48, 83.90], ["M9", 74.48, 89.90], ["M9", 74.48, 95.90],
+  ["M9", 117.68, 83.90], ["M9", 117.68, 89.90], ["M9", 117.68, 95.90],
+  ["M9", 31.28, 133.90], ["M9", 31.28, 139.90], ["M9", 31.28, 145.90],
+  ["M9", 74.48, 133.90], ["M9", 74.48, 139.90], ["M9", 74.48, 145.90],
+  ["M9", 117.68, 133.90], ["M9", 117.68, 139.90], ["M9", 117.68, 145.90],
+]
+sources.VSS = [
+  ["M9", 49.68, 8.90], ["M9", 49.68, 14.90], ["M9", 49.68, 20.90],
+  ["M9", 92.88, 8.90], ["M9", 92.88, 14.90], ["M9", 92.88, 20.90],
+  ["M9", 49.68, 58.90], ["M9", 49.68, 64.90], ["M9", 49.68, 70.90],
+  ["M9", 92.88, 58.90], ["M9", 92.88, 64.90], ["M9", 92.88, 70.90],
+  ["M9", 49.68, 108.90], ["M9", 49.68, 114.90], ["M9", 49.68, 120.90],
+  ["M9", 92.88, 108.90], ["M9", 92.88, 114.90], ["M9", 92.88, 120.90],
+  ["M9", 49.68, 158.90], ["M9", 49.68, 164.90], ["M9", 49.68, 170.90],
+  ["M9", 92.88, 158.90], ["M9", 92.88, 164.90], ["M9", 92.88, 170.90],
+]
+
+# Crossings between tl_clk and fab_clk
+
+# Gray-coded queue pointers and counts
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_path.u_hdr_queue.u_*_sync.gray_src", "u_rx_path.u_payload_queue.u_*_sync.gray_src",
+        "u_tx_path.u_hdr_queue.u_*_sync.gray_src", "u_tx_path.u_payload_queue.u_*_sync.gray_src",
+        "u_tx_path.u_mmio_queue.u_*_sync.gray_src", "u_retired_sync.gray_src",
+        "u_fab_bridge.u_cpu_cpl_queue.pub_gray", "u_fab_bridge.u_cpu_cpl_queue.rd_gray_fab_out"]
+reason = "Gray-coded queue pointers and the posted retirement count are registered in their own domain and cross through a two-flop natron_sync (Natron-TL specification, Memories and queues)"
+
+# Event and injection toggles
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_event_sync[*].u_*_event.toggle", "u_fab_bridge.u_cfg_space.inj_ecc_toggle",
+        "u_fab_bridge.u_cfg_space.inj_lockstep_toggle"]
+reason = "single-bit toggles, which natron_pulse_sync and the injecting queues turn back into one pulse for each change"
+
+# Register levels
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_engine.u_fc_sampler.link_up", "u_engine.u_lockstep.lockstep_err", "u_fab_bridge.u_cfg_space.command[2]"]
+reason = "levels from single registers: link up and the lockstep error for PCR_STATUS, and Bus Master Enable for the receive checker"
+
+# Raw resets into their synchronizers
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["tl_rst_n"]
+to = ["u_tl_rst_sync.stage*", "u_tl_rst_fab_sync.stage*"]
+reason = "tl_rst_n asserts asynchronously and reaches state only through natron_rst_sync, which releases it on the second edge of each clock (Clocks, resets and scan, Resets)"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["fab_rst_n"]
+to = ["u_fab_rst_sync.stage*", "u_fab_rst_tl_sync.stage*"]
+reason = "fab_rst_n asserts asynchronously and reaches state only through natron_rst_sync, which releases it on the second edge of each clock (Clocks, resets and scan, Resets)"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["tl_rst_n", "fab_rst_n"]
+reason = "in shift, scan_mode holds the synchronized resets and the port gates inactive, so the raw resets reach only the reset synchronizers' flops, which stay outside the chains (Clocks, resets and scan, Scan)"
+
+# Queue words read through the reader's own pointer
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_path.u_mmio_queue.entry_word", "u_tx_path.u_mmio_queue.entry_check"]
+to = ["u_tx_path.u_mmio_queue.raw_word", "u_tx_path.u_mmio_queue.raw_check"]
+reason = "MMIO write entries are held until the synchronized write pointer passes them, and the tl read pointer selects the entry (Natron-TL specification, Memories and queues)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_path.u_hdr_queue.row_check", "u_tx_path.u_hdr_queue.row_tag", "u_tx_path.u_hdr_queue.row_payload"]
+to = ["u_tx_path.u_hdr_queue.issue_check", "u_tx_path.u_hdr_queue.issue_tag", "u_tx_path.u_hdr_queue.issue_payload"]
+reason = "transmit header check bits and tags stay in fab flops until the synchronized write pointer passes the row, and the tl read address selects the row (Natron-TL specification, Memories and queues)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_path.u_hdr_queue.hdr_check", "u_rx_path.u_hdr_queue.p_has_data"]
+to = ["u_rx_path.u_hdr_queue.raw_check", "u_rx_path.u_hdr_queue.raw_has_data"]
+reason = "receive header check bits and has-data flags stay in tl flops until the synchronized publish pointer passes the row, and the fabric read index selects the row (Natron-TL specification, Memories and queues)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fab_bridge.u_cpu_cpl_queue.data_mem", "u_fab_bridge.u_cpu_cpl_queue.dchk_mem"]
+to = ["u_fab_bridge.u_cpu_cpl_queue.raw_data", "u_fab_bridge.u_cpu_cpl_queue.raw_check"]
+reason = "CPU-read completion beats stay in tl flops until the synchronized publish pointer passes them, and the fabric picker selects the slot"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fab_bridge.u_cpu_cpl_queue.meta_mem", "u_fab_bridge.u_cpu_cpl_queue.mchk_mem"]
+to = ["u_fab_bridge.u_cpu_cpl_queue.meta_q", "u_fab_bridge.u_cpu_cpl_queue.meta_single",
+      "u_fab_bridge.u_cpu_cpl_queue.meta_double"]
+reason = "each slot's decoded meta word is taken on the cycle that the synchronized publish pointer first covers the slot, after the tl end has written it"
+
+# Injection settings taken with their toggle
+[[crossing]]
+scheme = "qualified"
+from = ["u_fab_bridge.u_cfg_space.pcr_queue", "u_fab_bridge.u_cfg_space.pcr_double"]
+to = ["u_rx_path.u_hdr_queue.inj_*", "u_rx_path.u_payload_queue.inj_*", "u_tx_path.u_ur_queue.inj_*",
+      "u_fab_bridge.u_cpu_cpl_queue.inj_*"]
+reason = "the PCR_ECC_INJECT queue and double bits are written with the arm toggle, and the tl side samples them only in the cycle that the synchronized toggle changes"
+
+# Fixed and ignored AXI signals
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awid", "m_axi_awsize", "m_axi_awburst", "m_axi_awlock", "m_axi_awcache", "m_axi_awprot",
+         "m_axi_arid", "m_axi_arsize", "m_axi_arburst", "m_axi_arlock", "m_axi_arcache", "m_axi_arprot"]
+reason = "the DMA master's fixed request attributes (Natron-TL interface specification, DMA master)"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bid", "m_axi_rid", "m_axi_bresp", "m_axi_rresp[0]"]
+reason = "every DMA request uses ID 0, so responses need no ID, BRESP is not checked, and RRESP[1] alone marks SLVERR and DECERR (Natron-TL interface specification, DMA master)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awlock", "s_axi_awcache", "s_axi_awprot", "s_axi_arlock", "s_axi_arcache", "s_axi_arprot"]
+reason = "the CPU slave ignores lock, cache and protection attributes (Natron-TL interface specification, CPU slave)"

@@ -442,7 +442,6 @@ module cfg_space (
   // Settings to the rest of the bridge
   assign cfg_mse     = command[1];
   assign cfg_bme     = command[2];
-  assign cfg_mps_256 = dev_ctl[7:5] != 3'd0;
   assign cfg_rcb_128 = link_ctl[3];
   assign mem_base    = {32'd0, mem_base_hi, 20'h00000};
   assign mem_limit   = {32'd0, mem_limit_hi, 20'hFFFFF};
@@ -451,5 +450,14 @@ module cfg_space (
   assign cpl_timeout = pcr_timeout;
   assign inj_queue   = pcr_queue;
   assign inj_double  = pcr_double;
+
+  // Register the payload size flag, because it crosses to tl_clk through a one-bit synchronizer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_mps_256 <= 1'b0;
+    end else begin
+      cfg_mps_256 <= dev_ctl[7:5] != 3'd0;
+    end
+  end
 
 endmodule

@@ -112,6 +112,7 @@ module cpu_cpl_queue #(
   logic [DEPTH-1:0]  tl_ordered;
   logic              inj_seen;
   logic              inj_armed;
+  logic              inj_two;
 
   logic              queue_full;
   logic              write_beat;
@@ -164,7 +165,7 @@ module cpu_cpl_queue #(
 
   // Arm an injection on each toggle change that names this queue
   assign inj_request = (inj_toggle_tl != inj_seen) & (inj_queue == ECCQ_CPU_CPL);
-  assign inj_mask    = {126'd0, inj_armed & inj_double, inj_armed};
+  assign inj_mask    = {126'd0, inj_armed & inj_two, inj_armed};
 
   // Find the end of the oldest unpublished completion
   assign unpublished = wr_ptr - pub_ptr;
@@ -196,6 +197,7 @@ module cpu_cpl_queue #(
       tl_last   <= '0;
       inj_seen  <= inj_toggle_tl;
       inj_armed <= 1'b0;
+      inj_two   <= 1'b0;
     end else begin
       pub_gray  <= to_gray(pub_ptr);
       idle_tail <= tl_busy;
@@ -203,6 +205,7 @@ module cpu_cpl_queue #(
 
       if (inj_request) begin
         inj_armed <= 1'b1;
+        inj_two   <= inj_double;
       end else if (write_beat) begin
         inj_armed <= 1'b0;
       end
@@ -266,6 +269,7 @@ module cpu_cpl_queue #(
   meta_t              meta_q     [DEPTH];
   logic [DEPTH-1:0]   meta_single;
   logic [DEPTH-1:0]   meta_double;
+  logic [DEPTH-1:0]   meta_take;
   logic [1:0]         tag_state  [8];
   logic [5:0]         dw_left    [8];
   logic [3:0]         beats_left [8];
@@ -312,6 +316,7 @@ module cpu_cpl_queue #(
     logic [META_W-1:0] meta_fixed;
     logic              single_err;
     logic              double_err;
+    logic [PW-1:0]     offset;
 
     natron_ecc_dec #(.DATA_W(META_W), .CHECK_W(MCHK_W)) u_meta_dec (
       .data       (meta_mem[s]),
@@ -321,10 +326,16 @@ module cpu_cpl_queue #(
       .double_err (double_err)
     );
 
+    // Take the slot on the cycle that the synchronized publish pointer first covers it
+    assign offset       = PW'(s) - pub_vis[PW-1:0];
+    assign meta_take[s] = {1'b0, offset} < (pub_seen - pub_vis);
+
     always_ff @(posedge clk_fab) begin
-      meta_q[s]      <= meta_fixed;
-      meta_single[s] <= single_err;
-      meta_double[s] <= double_err;
+      if (meta_take[s]) begin
+        meta_q[s]      <= meta_fixed;
+        meta_single[s] <= single_err;
+        meta_double[s] <= double_err;
+      end
     end
   end
 

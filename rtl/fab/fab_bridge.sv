@@ -497,7 +497,7 @@ module fab_bridge #(
     .irq_err             (irq_err)
   );
 
-  // Gate every handshake output with the asynchronously asserted reset
+  // Gate the port handshakes with the asynchronously asserted reset
   assign s_axi_awready   = s_awready & fab_arst_n;
   assign s_axi_wready    = s_wready & fab_arst_n;
   assign s_axi_bvalid    = s_bvalid & fab_arst_n;
@@ -508,12 +508,15 @@ module fab_bridge #(
   assign m_axi_bready    = m_bready & fab_arst_n;
   assign m_axi_arvalid   = m_arvalid & fab_arst_n;
   assign m_axi_rready    = m_rready & fab_arst_n;
-  assign rxp_hdr_ready   = p_hdr_ready & fab_arst_n;
-  assign rxp_row_ready   = p_row_ready & fab_arst_n;
-  assign rxnp_hdr_ready  = np_hdr_ready & fab_arst_n;
-  assign mmio_valid      = mmio_out_valid & fab_arst_n;
-  assign npreq_valid     = npreq_out_valid & fab_arst_n;
-  assign dcpl_req_valid  = dcpl_req_out_valid & fab_arst_n;
-  assign dcpl_data_valid = dcpl_data_out_valid & fab_arst_n;
+
+  // Leave the internal handshakes ungated. Both ends are reset together by the synchronized resets, and the raw
+  // reset would otherwise reach their state.
+  assign rxp_hdr_ready   = p_hdr_ready;
+  assign rxp_row_ready   = p_row_ready;
+  assign rxnp_hdr_ready  = np_hdr_ready;
+  assign mmio_valid      = mmio_out_valid;
+  assign npreq_valid     = npreq_out_valid;
+  assign dcpl_req_valid  = dcpl_req_out_valid;
+  assign dcpl_data_valid = dcpl_data_out_valid;
 
 endmodule

@@ -89,6 +89,8 @@ module rx_path (
   logic         skid_ready;
   logic [133:0] skid_data;
 
+  // Gate only the port's ready with the raw reset. A beat that the skid takes at the edge that starts a reset
+  // is cleared by the synchronized reset, which asserts at the same time.
   assign dl_rx_ready = skid_space & rx_clk_en & tl_arst_n;
 
   rx_skid #(
@@ -96,7 +98,7 @@ module rx_path (
   ) u_skid (
     .clk       (clk_rx),
     .rst_n     (tl_rst_n),
-    .in_valid  (dl_rx_valid & rx_clk_en & tl_arst_n),
+    .in_valid  (dl_rx_valid & rx_clk_en),
     .in_space  (skid_space),
     .in_data   ({dl_rx_keep, dl_rx_eop, dl_rx_sop, dl_rx_data}),
     .out_valid (skid_valid),
