@@ -86,6 +86,13 @@ module axi_cpu_master
     s_axi_arburst = 2'b01;
   end
 
+  // Refuse a burst that crosses a 4 KB page, which AXI4 forbids
+  function automatic void check_page(logic [63:0] addr, int len, int size, string kind);
+    if ((addr & 64'hFFF) + ((64'(len) + 1) << size) > 64'h1000) begin
+      fail($sformatf("s_axi: %s burst at %h of %0d beats crosses a 4 KB page", kind, addr, len + 1));
+    end
+  endfunction
+
   // Queue a write burst
   function automatic cpu_req post_write(logic [63:0] addr, logic [127:0] data[$], logic [15:0] strb[$],
                                         int size, logic [3:0] id);
@@ -97,6 +104,7 @@ module axi_cpu_master
     r.addr     = addr;
     r.len      = data.size() - 1;
     r.size     = size;
+    check_page(addr, r.len, size, "write");
     r.wdata    = data;
     r.wstrb    = strb;
     aw_q.push_back(r);
@@ -114,6 +122,7 @@ module axi_cpu_master
     r.addr     = addr;
     r.len      = len;
     r.size     = size;
+    check_page(addr, len, size, "read");
     ar_q.push_back(r);
     return r;
   endfunction

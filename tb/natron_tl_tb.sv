@@ -682,7 +682,7 @@ module natron_tl_tb;
   endtask
 
   // Wait until no work is left anywhere, then check the images and credits
-  task automatic quiesce(string where, int max_cycles = 20000);
+  task automatic quiesce(string where, int max_cycles = 20000, bit credits = 1);
     int quiet;
     int waited;
     quiet  = 0;
@@ -707,6 +707,46 @@ module natron_tl_tb;
     end
     drop_unsure_reads();
     check_host_memory(where);
+    if (credits) check_rx_credits(where);
+  endtask
+
+  // Wait until the ECC counters hold the expected counts and dl_rxfc has been steady for 16 cycles
+  task automatic settle_rx_credits(string where, int max_cycles = 2000);
+    logic [31:0] corrected;
+    logic [31:0] uncorrected;
+    logic [39:0] credits;
+    longint      start;
+    int          steady;
+    start = tl_cycle;
+
+    // Poll the counters
+    do begin
+      pcr_rd(PCR_ECC_CORRECTED, corrected);
+      pcr_rd(PCR_ECC_UNCORRECTED, uncorrected);
+      if (tl_cycle - start > max_cycles) begin
+        fail($sformatf("%s: ECC counters %0d/%0d after %0d cycles, expected %0d/%0d", where, corrected[15:0],
+                       uncorrected[15:0], max_cycles, ecc_corrected, ecc_uncorrected));
+        return;
+      end
+    end while (corrected[15:0] < 16'(ecc_corrected) || uncorrected[15:0] < 16'(ecc_uncorrected));
+
+    // Wait for the credits to stop moving
+    credits = {dl_rxfc_ph, dl_rxfc_pd, dl_rxfc_nph, dl_rxfc_npd};
+    steady  = 0;
+    while (steady < 16) begin
+      @(posedge tl_clk);
+      if ({dl_rxfc_ph, dl_rxfc_pd, dl_rxfc_nph, dl_rxfc_npd} === credits) begin
+        steady++;
+      end else begin
+        credits = {dl_rxfc_ph, dl_rxfc_pd, dl_rxfc_nph, dl_rxfc_npd};
+        steady  = 0;
+      end
+      if (tl_cycle - start > max_cycles) begin
+        fail($sformatf("%s: dl_rxfc still changing %0d cycles after the queues went idle", where, max_cycles));
+        return;
+      end
+    end
+    note($sformatf("%s: counters and credits settled after %0d cycles", where, tl_cycle - start));
     check_rx_credits(where);
   endtask
 
@@ -1222,7 +1262,7 @@ module natron_tl_tb;
     check_aer("dma");
   endtask
 
-  // Design review O1 and the other passing rules
+  // Message retirement and the other passing rules
   task automatic test_ordering();
     logic [63:0] area;
     cpu_req      r;
@@ -1315,7 +1355,7 @@ module natron_tl_tb;
     check_irq_err(0, "ordering after clear");
   endtask
 
-  // Design review L1: credits of dropped TLPs come back, and the counters wrap
+  // Credits of dropped TLPs come back, and the counters wrap
   task automatic test_credits();
     tlp          t;
     logic [31:0] none[$];
@@ -1630,7 +1670,7 @@ module natron_tl_tb;
         unc_expect[UNC_UNSUPPORTED] = 1;
       end
     endcase
-    quiesce($sformatf("ecc %s", names[queue]));
+    quiesce($sformatf("ecc %s", names[queue]), 20000, 0);
     if (queue == 2 && double_bit && u_partner.poisoned_cpls == poisoned) begin
       fail("ecc: double error in transmit payload, but no completion was poisoned");
     end
@@ -1641,6 +1681,9 @@ module natron_tl_tb;
       ecc_corrected++;
       cor_expect[COR_INTERNAL] = 1;
     end
+
+    // Check credits only once the fabric side has returned the rows of a dropped TLP
+    settle_rx_credits($sformatf("ecc %s", names[queue]));
     check_aer($sformatf("ecc %s %s", names[queue], double_bit ? "double" : "single"));
 
     // The next three transfers are exact
@@ -1666,7 +1709,7 @@ module natron_tl_tb;
     check_aer("ecc");
   endtask
 
-  // Design review L5: a lockstep mismatch with a read in flight and the MMIO queue full
+  // Lockstep mismatch with a read in flight and the MMIO queue full
   task automatic test_lockstep();
     cpu_req      r;
     cpu_req      after[$];
@@ -1979,7 +2022,16 @@ module natron_tl_tb;
         0, 1: void'(dma_write(host_alloc(size, offset, $urandom_range(1)), size));
         2:    void'(dma_read(host_alloc(size * 2, $urandom_range(127), $urandom_range(1)), size * 2));
         3:    batch.push_back(mmio_write_random(MMIO32 + 64'h1_0000 + 64'(64 * i), 1 + $urandom_range(3), 16'(16'hFFFF << $urandom_range(15)), 4'($urandom)));
-        4:    batch.push_back(mmio_read(MMIO64 + 64'h2_0000 + 64'(64 * $urandom_range(200)), 1 + $urandom_range(7), 4'($urandom)));
+        4: begin
+          logic [63:0] address;
+          int          beats;
+
+          // Trim the burst at the end of its 4 KB page
+          address = MMIO64 + 64'h2_0000 + 64'(64 * $urandom_range(200));
+          beats   = 1 + $urandom_range(7);
+          if (beats > (4096 - int'(address[11:0])) / 16) beats = (4096 - int'(address[11:0])) / 16;
+          batch.push_back(mmio_read(address, beats, 4'($urandom)));
+        end
         default: begin
           int line;
           line = $urandom_range(3);
@@ -2011,10 +2063,8 @@ module natron_tl_tb;
   end
 
   // Run the selected test
-  // Each test runs in a process of its own, so that Verilator compiles it as a function of its own: one block
-  // holding every test became a single coroutine that took over 20 minutes to compile. Each block starts at a
-  // clock edge rather than after a delay, because a delay at its head breaks Verilator's trace build, which the
-  // power check uses.
+  // Keep one initial block per test, because a single block holding every test compiles to one coroutine that
+  // takes gcc over 20 minutes. Start each block at a clock edge, since a delay at its head breaks a --trace build.
   initial begin
     @(posedge tl_clk);
     void'($value$plusargs("watchdog=%d", run_limit));
