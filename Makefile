@@ -44,10 +44,10 @@ CI_STEPS := bench synth place check-placed check-floorplan check-floorplan-bad e
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-# Design files and the testbench, judged by the sign-off command
+# Design files, the testbench and its mutants, judged by the sign-off command
 bench:
-	@echo "== sign-off of the design files and the testbench"
-	signoff run signoff/natron_tl.toml --only lock,design,bench
+	@echo "== sign-off of the design files, the testbench and its mutants"
+	signoff run signoff/natron_tl.toml --only lock,design,bench,mutants --out build/signoff/bench
 
 synth: $(SYNTH_NETLIST)
 place: $(PLACED_DEF)
