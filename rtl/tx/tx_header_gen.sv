@@ -197,17 +197,26 @@ module tx_header_gen (
   // Size of the next completion: the rest if it fits in MPS, else up to the last RCB boundary within MPS
   logic [10:0] mps_dw;
   logic [10:0] rcb_mask;
+  logic [10:0] size_dw;
+  logic [10:0] size_remain;
+  logic [1:0]  size_first_byte;
   logic [10:0] boundary_dw;
   logic [10:0] span_dw;
   logic [10:0] next_len;
   logic [10:0] next_lines;
 
+  // Size the first completion straight from the request as it is accepted
+  // This saves a cycle per read, which keeps 256-byte completions ahead of the link.
+  assign size_dw         = (state == ST_IDLE) ? {1'b0, dcpl_addr[11:2]} : cur_dw;
+  assign size_remain     = (state == ST_IDLE) ? req_len : remain_dw;
+  assign size_first_byte = (state == ST_IDLE) ? first_byte : (first_cpl ? ctx_first_byte : 2'd0);
+
   assign mps_dw      = cfg_mps_256 ? 11'd64 : 11'd32;
   assign rcb_mask    = cfg_rcb_128 ? 11'h7E0 : 11'h7F0;
-  assign boundary_dw = (cur_dw + mps_dw) & rcb_mask;
-  assign span_dw     = boundary_dw - cur_dw;
-  assign next_len    = (remain_dw <= mps_dw) ? remain_dw : span_dw;
-  assign next_lines  = (next_len + {9'd0, cur_dw[1:0]} + 11'd3) >> 2;
+  assign boundary_dw = (size_dw + mps_dw) & rcb_mask;
+  assign span_dw     = boundary_dw - size_dw;
+  assign next_len    = (size_remain <= mps_dw) ? size_remain : span_dw;
+  assign next_lines  = (next_len + {9'd0, size_dw[1:0]} + 11'd3) >> 2;
 
   // Rows are the beats shifted down by the first completion's DW offset
   logic [127:0] shift_row;
@@ -262,7 +271,8 @@ module tx_header_gen (
   assign cpl_hdr[95:64]  = {ctx_requester_id, ctx_tag, 1'b0, cpl_lower_addr};
   assign cpl_hdr[127:96] = 32'd0;
 
-  assign cpl_write = (((state == ST_HEADER) & ~pl_wr_valid) | (state == ST_ABORT)) & cpl_space;
+  // The last row may be written in the same cycle, since the commit counts it
+  assign cpl_write = ((state == ST_HEADER) | (state == ST_ABORT)) & cpl_space;
 
   // Header queue port, completions first
   assign hdr_wr_valid   = cpl_write | np_write;
@@ -286,8 +296,9 @@ module tx_header_gen (
       case (state)
         ST_IDLE: begin
           if (req_fire) begin
-            last_seen <= 1'b0;
-            state     <= ST_START;
+            carry_valid <= 1'b0;
+            last_seen   <= 1'b0;
+            state       <= ST_DATA;
           end
         end
 
@@ -359,12 +370,12 @@ module tx_header_gen (
       first_cpl        <= 1'b1;
     end
 
-    if (state == ST_START) begin
+    if (req_fire || state == ST_START) begin
       cpl_len        <= next_len[6:0];
-      cpl_offset     <= cur_dw[1:0];
+      cpl_offset     <= size_dw[1:0];
       lines_left     <= next_lines[4:0];
       rows_left      <= 5'((next_len + 11'd3) >> 2);
-      cpl_lower_addr <= {cur_dw[4:0], first_cpl ? ctx_first_byte : 2'd0};
+      cpl_lower_addr <= {size_dw[4:0], size_first_byte};
     end
 
     if (state == ST_DATA && beat_fire) begin

@@ -10,6 +10,6 @@ for depth in 2 4 8; do
     --top-module tb_tx_path -GDEPTH=$depth -f tests/unit/tx/tb_tx_path.f \
     --Mdir "$out/obj$depth" -o tb > "$out/build$depth.log" 2>&1
   echo "tx unit test: running with CPU_QUEUE_DEPTH=$depth"
-  "$out/obj$depth/tb" | tee "$out/run$depth.log" | grep -E "^case|^latency|^completion rate|PASS|FAIL|Error"
+  "$out/obj$depth/tb" | tee "$out/run$depth.log" | grep -E "^case|^latency|^completion|PASS|FAIL|Error"
   grep -q "^PASS" "$out/run$depth.log"
 done

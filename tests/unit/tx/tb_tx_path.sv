@@ -460,6 +460,8 @@ module tb_tx_path #(
     expected[1].push_back(tlp);
   endtask
 
+  time dcpl_accept_time [$];
+
   task automatic dma_read(logic [7:0] tag, logic [11:0] addr, int length, logic [3:0] first_be,
                           logic [3:0] last_be, int fail_line = -1, bit poison_first = 1'b0,
                           logic [2:0] attr = 3'd0);
@@ -478,6 +480,7 @@ module tb_tx_path #(
     dcpl_last_be      = last_be;
     while (!dcpl_req_ready) @(negedge fab_clk);
     @(posedge fab_clk);
+    dcpl_accept_time.push_back($time);
     #1 dcpl_req_valid = 1'b0;
     lines = (addr[3:2] + length + 3) / 4;
     for (int i = 0; i < lines; i++) begin
@@ -694,6 +697,27 @@ module tb_tx_path #(
              real'(eop_cycle[7] - first_sop_cycle[0] + 1) / 8.0);
     if (eop_cycle[7] - first_sop_cycle[0] + 1 > 8 * 17) begin
       $error("8 completions of 256 bytes took %0d cycles", eop_cycle[7] - first_sop_cycle[0] + 1);
+      errors++;
+    end
+
+    // Build 256-byte completions at most every 18 fab_clk cycles, a tenth faster than the
+    // link sends them, so that the link always finds the next one queued
+    $display("case: streamed 256-byte completions");
+    first_sop_cycle = {};
+    eop_cycle = {};
+    dcpl_accept_time = {};
+    for (int i = 0; i < 24; i++) dma_read(8'hA0 + 8'(i), 12'(256 * (i % 8)), 64, 4'hF, 4'hF);
+    check_drained("streamed");
+    $display("completion rate, streamed: %0.2f cycles per 256 bytes after the first 4",
+             real'(eop_cycle[23] - first_sop_cycle[4] + 1) / 20.0);
+    $display("completion build rate: %0.2f fab_clk cycles per 256 bytes",
+             real'(dcpl_accept_time[23] - dcpl_accept_time[4]) / 19.0 / 1000.0);
+    if (eop_cycle[23] - first_sop_cycle[4] + 1 > 20 * 17) begin
+      $error("20 streamed completions of 256 bytes took %0d cycles", eop_cycle[23] - first_sop_cycle[4] + 1);
+      errors++;
+    end
+    if (dcpl_accept_time[23] - dcpl_accept_time[4] > 19 * 18 * 1000) begin
+      $error("19 streamed completions were built in %0d ps", dcpl_accept_time[23] - dcpl_accept_time[4]);
       errors++;
     end
 
