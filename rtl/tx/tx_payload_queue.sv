@@ -29,8 +29,9 @@ module tx_payload_queue (
   localparam int CODE_W     = 129;
   localparam int FIFO_DEPTH = 4;
 
-  // Rows are written ahead of the published pointer until the completion is committed
+  // Rows are written ahead of the committed pointer until the completion is committed
   logic [7:0]   wr_ptr;
+  logic [7:0]   wr_ptr_committed;
   logic [7:0]   wr_ptr_published;
   logic [7:0]   rd_ptr_fab;
   logic [8:0]   wr_check;
@@ -66,16 +67,26 @@ module tx_payload_queue (
   always_ff @(posedge clk_fab) begin
     if (!fab_end_rst_n) begin
       wr_ptr           <= '0;
-      wr_ptr_published <= '0;
+      wr_ptr_committed <= '0;
     end else if (wr_rewind) begin
-      wr_ptr <= wr_ptr_published;
+      wr_ptr <= wr_ptr_committed;
     end else begin
       if (wr_valid) begin
         wr_ptr <= wr_ptr + 1'b1;
       end
       if (wr_commit) begin
-        wr_ptr_published <= wr_ptr + {7'd0, wr_valid};
+        wr_ptr_committed <= wr_ptr + {7'd0, wr_valid};
       end
+    end
+  end
+
+  // Publish committed rows one per cycle
+  // The published pointer crosses in Gray code, which is only safe when it steps by one.
+  always_ff @(posedge clk_fab) begin
+    if (!fab_end_rst_n) begin
+      wr_ptr_published <= '0;
+    end else if (wr_ptr_published != wr_ptr_committed) begin
+      wr_ptr_published <= wr_ptr_published + 1'b1;
     end
   end
 
