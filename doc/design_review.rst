@@ -176,7 +176,8 @@ in place.
        different targets.
      - Issue every strongly ordered write with one AWID, and require the fabric to make same-ID writes
        observable in issue order across targets.
-     - open
+     - closed: every DMA write uses ID 0 and the interface specification (DMA master, Writes) states the
+       fabric's duty; a testbench with one memory cannot show the overtake
    * - R5
      - Credit counts and queued requests survive a link-down without ``tl_rst_n``, so the new link starts
        with stale allocations and old requests.
@@ -186,4 +187,5 @@ in place.
    * - R6
      - A CPU read that gets no completion hangs the AXI slave.
      - A completion timeout per outstanding read, set by ``PCR_CPL_TIMEOUT``, ending the read with SLVERR.
-     - open
+     - closed: the timer is built, and the ``errors`` run checks SLVERR, the AER bit and the discard of a late
+       completion
