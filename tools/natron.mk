@@ -1,12 +1,16 @@
 # Natron-TL tool commands
 #
 # The root Makefile includes this file. Everything that names the team's tools stands here: gatesyn for
-# synthesis, laypnr for the layout stages and the layout checks, and eqcheck for equivalence.
+# synthesis, laypnr for the layout stages and the layout checks, eqcheck for equivalence and poppy for
+# simulation.
 
 SYNTH_CMD := gatesyn
 LAYOUT_EXE := /usr/local/bin/laypnr
 LAYOUT_TCL := $(LAYOUT_EXE) -no_splash -exit
 EQUIV_CMD := eqcheck
+
+# Simulation, four-state from X, with {files} and {top} filled in by the scripts
+SIM_CMD := poppy sim --timescale 1ns/10ps -nospecify -f {files} --top {top}
 
 # Synthesis
 $(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
