@@ -40,7 +40,8 @@ CHECKS_DIR := $(BUILD)/checks
 all: place
 
 # Checks run in CI, in order
-CI_STEPS := bench synth place check-placed check-floorplan check-floorplan-bad equivalence early
+CI_STEPS := bench xprop xprop-bad synth place check-placed check-floorplan check-floorplan-bad scan-flush scan-flush-bad \
+  equivalence early
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
@@ -132,7 +133,56 @@ route-picture: $(FINAL_DIR)/natron_tl.def
 outline: $(SYNTH_NETLIST)
 	NETLIST=$(SYNTH_NETLIST) PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit flow/outline.tcl
 
+# Reset X check of the RTL
+XPROP_DIR ?= $(CHECKS_DIR)/xprop
+xprop:
+	@echo "== reset X check of the RTL"
+	SIM_CMD='$(SIM_CMD)' FLOW_HOME=$(FLOW_HOME) scripts/xprop.sh $(abspath $(XPROP_DIR)) $(RTL_FILES)
+
+# The same check with the lockstep error flag left out of reset must fail on the interrupt outputs
+XPROP_BAD_FILES := $(patsubst rtl/engine/lockstep.sv,tests/cases/xprop_bad/lockstep.sv,$(RTL_FILES))
+xprop-bad:
+	@echo "== reset X check of the bad case tests/cases/xprop_bad/lockstep.sv, which must fail"
+	@if SIM_CMD='$(SIM_CMD)' FLOW_HOME=$(FLOW_HOME) scripts/xprop.sh $(abspath $(XPROP_DIR))_bad $(XPROP_BAD_FILES) \
+	  > $(abspath $(XPROP_DIR))_bad.log 2>&1; then \
+	  cat $(abspath $(XPROP_DIR))_bad.log; echo "the reset X check passed a missing reset"; exit 1; fi
+	@grep -E '^(FAIL|PASS) ' $(abspath $(XPROP_DIR))_bad.log
+	@grep -q '^FAIL irq: ' $(abspath $(XPROP_DIR))_bad.log || { echo "the check missed the unknown irq_err"; exit 1; }
+	@echo "the bad case failed on the interrupt outputs"
+
+# Shift a flush pattern through every scan chain of the placed netlist
+# The netlist is not made a prerequisite, so that a stale layout is never rebuilt here. A missing one fails.
+STITCH_LOG := $(abspath $(LAYOUT_DIR))/logs/asap7/natron_tl/base/3_3_place_gp.log
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_FLUSH_DIR ?= $(CHECKS_DIR)/scan_flush
+scan-flush:
+	@echo "== scan flush of $(SCAN_NETLIST)"
+	SIM_CMD='$(SIM_CMD)' FLOW_HOME=$(FLOW_HOME) scripts/scan_flush.sh $(SCAN_NETLIST) $(STITCH_LOG) $(abspath $(SCAN_FLUSH_DIR))
+
+# The same flush on a netlist with chain 2 cut and chain 6 one flop short must fail on both chains alone
+scan-flush-bad:
+	@echo "== scan flush of the bad case tests/cases/scan_flush_bad.sed, which must fail"
+	@test -f $(SCAN_NETLIST) || { echo "FAIL scan flush: no netlist $(SCAN_NETLIST)"; exit 1; }
+	@mkdir -p $(abspath $(SCAN_FLUSH_DIR))_bad_netlist
+	sed -f tests/cases/scan_flush_bad.sed $(SCAN_NETLIST) > $(abspath $(SCAN_FLUSH_DIR))_bad_netlist/3_place.v
+	@if SIM_CMD='$(SIM_CMD)' FLOW_HOME=$(FLOW_HOME) scripts/scan_flush.sh $(abspath $(SCAN_FLUSH_DIR))_bad_netlist/3_place.v \
+	  $(STITCH_LOG) $(abspath $(SCAN_FLUSH_DIR))_bad > $(abspath $(SCAN_FLUSH_DIR))_bad.log 2>&1; then \
+	  cat $(abspath $(SCAN_FLUSH_DIR))_bad.log; echo "the scan flush passed a broken netlist"; exit 1; fi
+	@grep -E '^(FAIL|PASS) ' $(abspath $(SCAN_FLUSH_DIR))_bad.log
+	@for chain in 0 1 2 3 4 5 6 7; do \
+	  case $$chain in 2|6) want=FAIL;; *) want=PASS;; esac; \
+	  grep -q "^$$want chain $$chain:" $(abspath $(SCAN_FLUSH_DIR))_bad.log \
+	    || { echo "chain $$chain did not $$want"; exit 1; }; \
+	done
+	@for chain in 2 6; do \
+	  grep -q "^FAIL trace: chain $$chain " $(abspath $(SCAN_FLUSH_DIR))_bad.log \
+	    || { echo "the trace missed the fault in chain $$chain"; exit 1; }; \
+	done
+	@echo "the bad case failed on chains 2 and 6 and on no other"
+
 clean:
 	rm -rf $(BUILD)
 
 include tools/natron.mk
+
+.PHONY: scan-flush scan-flush-bad xprop xprop-bad
