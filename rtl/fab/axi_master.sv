@@ -421,7 +421,8 @@ module axi_master (
 
   assign m_axi_wdata = w_out_data[127:0];
   assign m_axi_wstrb = w_out_data[143:128];
-  assign m_axi_wlast = w_out_data[144];
+  // Hold WLAST low between beats, so that no unknown leaves the port after reset
+  assign m_axi_wlast = w_out_data[144] & m_axi_wvalid;
 
   // Write responses and retirement in arrival order
 

@@ -524,6 +524,14 @@ module tx_framer (
     end
     if (start) begin
       cont_beat <= p_data0[203:76];
+    end
+  end
+
+  // Reset the continuation keep, which reaches dl_tx_keep while the bus is idle
+  always_ff @(posedge clk_tx) begin
+    if (!rst_n) begin
+      cont_keep <= '0;
+    end else if (start) begin
       cont_keep <= p_data0[207:205];
     end
   end
