@@ -34,6 +34,7 @@ package natron_ref_model;
   localparam logic [11:0] AER_UNC_SEV    = 12'h10C;
   localparam logic [11:0] AER_COR_STATUS = 12'h110;
   localparam logic [11:0] AER_COR_MASK   = 12'h114;
+  localparam logic [11:0] AER_CAP_CTRL   = 12'h118;
   localparam logic [11:0] AER_ROOT_CMD   = 12'h12C;
   localparam logic [11:0] AER_ROOT_STATUS = 12'h130;
 

@@ -644,6 +644,7 @@ module natron_tl_tb;
     logic [31:0] unc;
     logic [31:0] cor;
     logic [31:0] v;
+    logic [31:0] mask;
     logic [31:0] known;
     known = 32'h07FF_FFF0;
     cfg_rd(AER_UNC_STATUS, unc);
@@ -654,6 +655,14 @@ module natron_tl_tb;
     if ((cor & cor_expect) != cor_expect || (cor & 32'h0000_F1C1 & ~(cor_expect | cor_allow)) != 0) begin
       fail($sformatf("%s: AER correctable status %h, expected %h (may also hold %h)", where, cor, cor_expect, cor_allow));
     end
+
+    // Check that First Error Pointer names a reported error that is still logged
+    cfg_rd(AER_UNC_MASK, mask);
+    cfg_rd(AER_CAP_CTRL, v);
+    if ((unc & known & ~mask) != 0 && (!unc[v[4:0]] || mask[v[4:0]])) begin
+      fail($sformatf("%s: First Error Pointer %0d, but the reported uncorrectable errors are %h", where, v[4:0], unc & ~mask));
+    end
+
     pcr_rd(PCR_ECC_CORRECTED, v);
     if (v[15:0] != 16'(ecc_corrected)) fail($sformatf("%s: PCR_ECC_CORRECTED %0d, expected %0d", where, v[15:0], ecc_corrected));
     pcr_rd(PCR_ECC_UNCORRECTED, v);
@@ -1699,6 +1708,36 @@ module natron_tl_tb;
     quiesce("ecc next three");
   endtask
 
+  // Double error in the transmit header of a completion without data
+  task automatic ecc_case_ca();
+    tlp          t;
+    logic [63:0] a;
+    note("ecc: double error in the tx header queue, on a CA completion");
+    ecc_inject(3, 1);
+    a = host_alloc(128, 0, 1);
+    u_mem.err_lo = a;
+    u_mem.err_hi = a + 64'd128;
+    t = dma_read(a, 128);
+    while (!reads.exists(t.tag())) @(posedge tl_clk);
+    reads[t.tag()].expect_ca = 1;
+    reads[t.tag()].unsure    = 1;
+    quiesce("ecc CA completion", 20000, 0);
+    u_mem.err_lo = '0;
+    u_mem.err_hi = '0;
+    ecc_uncorrected++;
+    unc_expect[UNC_INTERNAL] = 1;
+    settle_rx_credits("ecc CA completion");
+    check_aer("ecc CA completion double");
+
+    // Check that no row of the next completions was skipped
+    for (int i = 0; i < 3; i++) begin
+      a = host_alloc(256, 0, 1);
+      void'(dma_write(a, 256));
+      void'(dma_read(a, 256));
+    end
+    quiesce("ecc after CA completion");
+  endtask
+
   task automatic test_ecc();
     watchdog_cycles = 60000;
     bring_up(256, 0);
@@ -1706,6 +1745,7 @@ module natron_tl_tb;
       ecc_case(queue, 0);
       ecc_case(queue, 1);
     end
+    ecc_case_ca();
     check_aer("ecc");
   endtask
 
@@ -1900,6 +1940,18 @@ module natron_tl_tb;
       repeat (20) @(posedge fab_clk);
       setup_port(256, 0);
       quiesce_after_reset("resets fab_rst_n");
+    end
+
+    // Step the first posted TLP after a link-side reset through every retirement slot
+    for (int slot = 0; slot < 8; slot++) begin
+      logic [63:0] a;
+      note($sformatf("resets: tl_rst_n, then one posted write, pass %0d of 8", slot + 1));
+      pulse_tl_reset(4, 0.0);
+      wait_link_usable();
+      a = host_alloc(64, 0, 1);
+      void'(dma_write(a, 64));
+      void'(dma_read(a, 64));
+      quiesce($sformatf("resets retirement pass %0d", slot + 1));
     end
 
     check_aer("resets");
