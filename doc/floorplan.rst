@@ -205,7 +205,13 @@ Power grid
 
 The grid has rails on M1 and M2 along every row, straps on M5, M6 and M7, and a mesh on M8 and M9 that
 carries the block's supply pins on M9. M6 and M8 both run horizontal, so the M7 straps carry the current from
-the mesh down to M6. The M5 straps also cross the macros and connect to their M4 supply pins.
+the mesh down to M6.
+
+The register files take two thirds of the block's power through their M4 supply pins, so each macro has a
+grid of its own that replaces the core's M5 and M7 straps over it. Its M5 straps join every M4 pin of each
+rail six to eight times, and its M7 straps put two or three of each rail over every macro, each joined to
+the mesh. Where two macros stand back to back, their grids share the strip between them and drop a few
+straps there. The core's M6 straps run on across the macros.
 
 .. list-table::
    :header-rows: 1
@@ -244,25 +250,43 @@ the mesh down to M6. The M5 straps also cross the macros and connect to their M4
    * - M8
      - horizontal
      - mesh
-     - 1.6 um
-     - 21.6 um
+     - 2.0 um
+     - 7.2 um
      - no signal routing
    * - M9
      - vertical
      - mesh and supply pins
-     - 1.6 um
-     - 21.6 um
+     - 2.0 um
+     - 7.2 um
      - no signal routing
+   * - M5, macro grid
+     - vertical
+     - straps over a macro
+     - 0.12 um
+     - 1.08 um
+     - 8 of 22 tracks over the macro
+   * - M7, macro grid
+     - vertical
+     - straps over a macro
+     - 0.544 um
+     - 2.7 um
+     - 20 of 42 tracks over the macro
 
 A strap takes its width plus one spacing, rounded up to whole tracks. Signals route on M1 to M7, and the
 straps' share of each of M5, M6 and M7 must stay at or below 15%. M6 is the only horizontal signal layer over
-a macro, so its 14% is the share that binds. The via arrays between M6 and M7 and between M8 and M9 are given
-an explicit cut pitch, because the default arrays break the deck's V6 and V8 spacing rules.
+a macro, so its 14% is the share that binds. The macro grid's M5 and M7 straps cover only the macros, which
+stand against the north and south edges with no pins beyond them, so no signal has to cross a macro row
+vertically. The via arrays between M6 and M7 and between M8 and M9 are given an explicit cut pitch, because
+the default arrays break the deck's V6 and V8 spacing rules. M8 and M9 straps are 2.0 um wide, the widest
+that the technology LEF allows on M8, and 1.6 um apart.
 
 Static IR drop must stay at or below 2.5% per rail (15.75 mV at 0.63 V), with 1.5 mW for each
 ``fakeregfile_128x64`` and 0.8 mW for each ``fakeregfile_64x64`` (12.2 mW for the ten macros). The sign-off
-check feeds each supply at bump points on M9, 16 um pads on a 50 um pitch, so about six bump sites of each
-rail fall on the block.
+workload takes the macros' power from their Liberty views instead, 54.9 of the block's 82.8 mW, and the grid
+is sized to that heavier load. The sign-off check feeds each supply at bump points on M9, 16 um pads on a 50
+um pitch, so about six bump sites of each rail fall on the block. With the mesh on a 7.2 um pitch, every pad
+covers two M9 straps of its own rail, and the sign-off configuration feeds each of them at three points along
+the pad.
 
 
 Threshold voltages

@@ -71,3 +71,21 @@ global route after repair, the DRC count is the detailed router's, and area coun
      - 16
      - 0
      - 15,983
+   * - ``third_layout``
+     - ``cb780be`` and working tree
+     - GDS
+     - +54.3 ps
+     - 0
+     - +12.7 ps (``func``)
+     - 16
+     - 0
+     - 16,006
+   * - ``third_layout``, sign-off of power, IR drop, routing and DRC
+     - ``cb780be`` and working tree
+     - sign-off, four checks in two runs (IR drop 2.27% on VDD, 1.25% on VSS)
+     - not run
+     - not run
+     - not run
+     - 16
+     - 0
+     - 16,006

@@ -41,25 +41,42 @@ output_pct = [0, 40]
 # rail at points along the M9 straps that it covers.
 [power]
 sources.VDD = [
-  ["M9", 31.28, 33.90], ["M9", 31.28, 39.90], ["M9", 31.28, 45.90],
-  ["M9", 74.48, 33.90], ["M9", 74.48, 39.90], ["M9", 74.48, 45.90],
-  ["M9", 117.68, 33.90], ["M9", 117.68, 39.90], ["M9", 117.68, 45.90],
-  ["M9", 31.28, 83.90], ["M9", 31.28, 89.90], ["M9", 31.28, 95.90],
-  ["M9", 74.48, 83.90], ["M9", 74.48, 89.90], ["M9", 74.48, 95.90],
-  ["M9", 117.68, 83.90], ["M9", 117.68, 89.90], ["M9", 117.68, 95.90],
-  ["M9", 31.28, 133.90], ["M9", 31.28, 139.90], ["M9", 31.28, 145.90],
-  ["M9", 74.48, 133.90], ["M9", 74.48, 139.90], ["M9", 74.48, 145.90],
-  ["M9", 117.68, 133.90], ["M9", 117.68, 139.90], ["M9", 117.68, 145.90],
+  ["M9", 27.68, 33.90], ["M9", 27.68, 39.90], ["M9", 27.68, 45.90],
+  ["M9", 34.88, 33.90], ["M9", 34.88, 39.90], ["M9", 34.88, 45.90],
+  ["M9", 70.88, 33.90], ["M9", 70.88, 39.90], ["M9", 70.88, 45.90],
+  ["M9", 78.08, 33.90], ["M9", 78.08, 39.90], ["M9", 78.08, 45.90],
+  ["M9", 114.08, 33.90], ["M9", 114.08, 39.90], ["M9", 114.08, 45.90],
+  ["M9", 121.28, 33.90], ["M9", 121.28, 39.90], ["M9", 121.28, 45.90],
+  ["M9", 27.68, 83.90], ["M9", 27.68, 89.90], ["M9", 27.68, 95.90],
+  ["M9", 34.88, 83.90], ["M9", 34.88, 89.90], ["M9", 34.88, 95.90],
+  ["M9", 70.88, 83.90], ["M9", 70.88, 89.90], ["M9", 70.88, 95.90],
+  ["M9", 78.08, 83.90], ["M9", 78.08, 89.90], ["M9", 78.08, 95.90],
+  ["M9", 114.08, 83.90], ["M9", 114.08, 89.90], ["M9", 114.08, 95.90],
+  ["M9", 121.28, 83.90], ["M9", 121.28, 89.90], ["M9", 121.28, 95.90],
+  ["M9", 27.68, 133.90], ["M9", 27.68, 139.90], ["M9", 27.68, 145.90],
+  ["M9", 34.88, 133.90], ["M9", 34.88, 139.90], ["M9", 34.88, 145.90],
+  ["M9", 70.88, 133.90], ["M9", 70.88, 139.90], ["M9", 70.88, 145.90],
+  ["M9", 78.08, 133.90], ["M9", 78.08, 139.90], ["M9", 78.08, 145.90],
+  ["M9", 114.08, 133.90], ["M9", 114.08, 139.90], ["M9", 114.08, 145.90],
+  ["M9", 121.28, 133.90], ["M9", 121.28, 139.90], ["M9", 121.28, 145.90],
 ]
 sources.VSS = [
-  ["M9", 49.68, 8.90], ["M9", 49.68, 14.90], ["M9", 49.68, 20.90],
-  ["M9", 92.88, 8.90], ["M9", 92.88, 14.90], ["M9", 92.88, 20.90],
-  ["M9", 49.68, 58.90], ["M9", 49.68, 64.90], ["M9", 49.68, 70.90],
-  ["M9", 92.88, 58.90], ["M9", 92.88, 64.90], ["M9", 92.88, 70.90],
-  ["M9", 49.68, 108.90], ["M9", 49.68, 114.90], ["M9", 49.68, 120.90],
-  ["M9", 92.88, 108.90], ["M9", 92.88, 114.90], ["M9", 92.88, 120.90],
-  ["M9", 49.68, 158.90], ["M9", 49.68, 164.90], ["M9", 49.68, 170.90],
-  ["M9", 92.88, 158.90], ["M9", 92.88, 164.90], ["M9", 92.88, 170.90],
+  ["M9", 45.68, 8.90], ["M9", 45.68, 14.90], ["M9", 45.68, 20.90],
+  ["M9", 52.88, 8.90], ["M9", 52.88, 14.90], ["M9", 52.88, 20.90],
+  ["M9", 88.88, 8.90], ["M9", 88.88, 14.90], ["M9", 88.88, 20.90],
+  ["M9", 96.08, 8.90], ["M9", 96.08, 14.90], ["M9", 96.08, 20.90],
+  ["M9", 45.68, 58.90], ["M9", 45.68, 64.90], ["M9", 45.68, 70.90],
+  ["M9", 52.88, 58.90], ["M9", 52.88, 64.90], ["M9", 52.88, 70.90],
+  ["M9", 88.88, 58.90], ["M9", 88.88, 64.90], ["M9", 88.88, 70.90],
+  ["M9", 96.08, 58.90], ["M9", 96.08, 64.90], ["M9", 96.08, 70.90],
+  ["M9", 45.68, 108.90], ["M9", 45.68, 114.90], ["M9", 45.68, 120.90],
+  ["M9", 52.88, 108.90], ["M9", 52.88, 114.90], ["M9", 52.88, 120.90],
+  ["M9", 88.88, 108.90], ["M9", 88.88, 114.90], ["M9", 88.88, 120.90],
+  ["M9", 96.08, 108.90], ["M9", 96.08, 114.90], ["M9", 96.08, 120.90],
+  ["M9", 45.68, 158.90], ["M9", 45.68, 164.90], ["M9", 45.68, 170.90],
+  ["M9", 52.88, 158.90], ["M9", 52.88, 164.90], ["M9", 52.88, 170.90],
+  ["M9", 88.88, 158.90], ["M9", 88.88, 164.90], ["M9", 88.88, 170.90],
+  ["M9", 96.08, 158.90], ["M9", 96.08, 164.90], ["M9", 96.08, 170.90],
 ]
 
 # Crossings between tl_clk and fab_clk
