@@ -89,3 +89,21 @@ global route after repair, the DRC count is the detailed router's, and area coun
      - 16
      - 0
      - 16,006
+   * - ``second_layout``, sign-off of slack and electrical, reset pins timed from their edge
+     - layout of ``e188acd``, constraints of ``2f6e7ed``
+     - sign-off, two checks
+     - +46.3 ps
+     - 0
+     - -28.5 ps (shift removal)
+     - 16
+     - 0
+     - 15,983
+   * - ``ci_clean``, ``make ci`` on a clean clone
+     - ``cb780be``
+     - detailed placement, equivalence, early sign-off
+     - +104.9 ps (``tl_clk``), +76.8 ps (``fab_clk``), ideal clocks
+     - 0
+     - not timed
+     - none
+     - none
+     - 13,249 (cells)
