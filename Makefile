@@ -45,10 +45,10 @@ CI_STEPS := bench xprop xprop-bad synth place check-placed check-floorplan check
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-# Design files, the testbench and its mutants, judged by the sign-off command
+# Design files, the testbench, its coverage and its mutants, judged by the sign-off command
 bench:
-	@echo "== sign-off of the design files, the testbench and its mutants"
-	signoff run signoff/natron_tl.toml --only lock,design,bench,mutants --out build/signoff/bench
+	@echo "== sign-off of the design files, the testbench, its coverage and its mutants"
+	signoff run signoff/natron_tl.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 synth: $(SYNTH_NETLIST)
 place: $(PLACED_DEF)
