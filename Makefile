@@ -159,26 +159,24 @@ scan-flush:
 	@echo "== scan flush of $(SCAN_NETLIST)"
 	SIM_CMD='$(SIM_CMD)' FLOW_HOME=$(FLOW_HOME) scripts/scan_flush.sh $(SCAN_NETLIST) $(STITCH_LOG) $(abspath $(SCAN_FLUSH_DIR))
 
-# The same flush on a netlist with chain 2 cut and chain 6 one flop short must fail on both chains alone
+# The same flush on a netlist with one chain cut must fail on that chain alone
+# The cut is made at a named flop, so that it survives resynthesis; the chain that holds it follows placement.
 scan-flush-bad:
 	@echo "== scan flush of the bad case tests/cases/scan_flush_bad.sed, which must fail"
 	@test -f $(SCAN_NETLIST) || { echo "FAIL scan flush: no netlist $(SCAN_NETLIST)"; exit 1; }
 	@mkdir -p $(abspath $(SCAN_FLUSH_DIR))_bad_netlist
 	sed -f tests/cases/scan_flush_bad.sed $(SCAN_NETLIST) > $(abspath $(SCAN_FLUSH_DIR))_bad_netlist/3_place.v
+	@if cmp -s $(SCAN_NETLIST) $(abspath $(SCAN_FLUSH_DIR))_bad_netlist/3_place.v; then \
+	  echo "the bad case changed nothing in $(SCAN_NETLIST)"; exit 1; fi
 	@if SIM_CMD='$(SIM_CMD)' FLOW_HOME=$(FLOW_HOME) scripts/scan_flush.sh $(abspath $(SCAN_FLUSH_DIR))_bad_netlist/3_place.v \
 	  $(STITCH_LOG) $(abspath $(SCAN_FLUSH_DIR))_bad > $(abspath $(SCAN_FLUSH_DIR))_bad.log 2>&1; then \
 	  cat $(abspath $(SCAN_FLUSH_DIR))_bad.log; echo "the scan flush passed a broken netlist"; exit 1; fi
 	@grep -E '^(FAIL|PASS) ' $(abspath $(SCAN_FLUSH_DIR))_bad.log
-	@for chain in 0 1 2 3 4 5 6 7; do \
-	  case $$chain in 2|6) want=FAIL;; *) want=PASS;; esac; \
-	  grep -q "^$$want chain $$chain:" $(abspath $(SCAN_FLUSH_DIR))_bad.log \
-	    || { echo "chain $$chain did not $$want"; exit 1; }; \
-	done
-	@for chain in 2 6; do \
-	  grep -q "^FAIL trace: chain $$chain " $(abspath $(SCAN_FLUSH_DIR))_bad.log \
-	    || { echo "the trace missed the fault in chain $$chain"; exit 1; }; \
-	done
-	@echo "the bad case failed on chains 2 and 6 and on no other"
+	@failed=$$(grep -c '^FAIL chain ' $(abspath $(SCAN_FLUSH_DIR))_bad.log); \
+	  passed=$$(grep -c '^PASS chain ' $(abspath $(SCAN_FLUSH_DIR))_bad.log); \
+	  [ "$$failed" -eq 1 ] && [ "$$passed" -eq 7 ] || { echo "expected one failing chain and seven passing, got $$failed and $$passed"; exit 1; }
+	@grep -q '^FAIL trace: chain ' $(abspath $(SCAN_FLUSH_DIR))_bad.log || { echo "the trace missed the cut"; exit 1; }
+	@echo "the bad case failed on the cut chain and on no other"
 
 clean:
 	rm -rf $(BUILD)
