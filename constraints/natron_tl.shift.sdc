@@ -32,9 +32,14 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set scan_outside [at_mean_arrival scan_clk]
 
+# Hold both resets inactive.
+# The tester keeps tl_rst_n and fab_rst_n high while it shifts. With scan_mode at 1 they reach only the
+# reset synchronizers' own flops, which stay outside the chains and whose outputs scan_mode masks, so a
+# release against scan_clk has no effect and its removal check is not a shift path.
+set_case_analysis 1 [get_ports {tl_rst_n fab_rst_n}]
+
 # Every port at 40% of the scan_clk period
-# The resets are timed here like any other input, because scan_clk clocks the reset synchronizers and the
-# functional clock inputs reach nothing past the muxes.
+# The functional clock inputs reach nothing past the muxes, but they keep a budget like every other port.
 set timed_inputs [get_ports -filter "direction == input" {tl_clk tl_rst_n fab_clk fab_rst_n dl_* s_axi_* m_axi_*
                                                          scan_mode scan_en scan_in[*]}]
 set_input_delay {*}$scan_outside -max 4000 $timed_inputs

@@ -68,7 +68,11 @@ estimate_parasitics -placement
 # of the receive and transmit trees. Buffers after their taps bring every leaf to the same target. The
 # fabric tree is held to the same target, because in scan shift both domains run on scan_clk and every
 # crossing then gets a hold check.
+# A BUFx4 step is about 35 ps, so the last steps use the smaller BUFx2 to land within 8 ps of the target.
+# Routing adds more delay to the large gated trees than to the small free tree, and a 20 ps gap at this
+# stage left the free-tree registers of dl_rx_ready 40 ps ahead of the receive skid after routing.
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set fine_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set taps {}
 foreach inst [$block getInsts] {
   if {[regexp {^(rg_\w+)[./]u_gate[./]u_icg$} [$inst getName] -> tap]} {
@@ -86,14 +90,12 @@ dict for {tap driver} $taps {
 set target [tcl::mathfunc::max {*}[dict values $medians]]
 set added 0
 dict for {tap driver} $taps {
-  set step 35.0
-  for {set count 0} {$target - [dict get $medians $tap] > $step / 2 && $count < 8} {incr count} {
-    set before [dict get $medians $tap]
-    set buffer [buffer_after $block $driver $delay_master clk_delay_${tap}_$count]
+  for {set count 0} {$target - [dict get $medians $tap] > 8.0 && $count < 10} {incr count} {
+    set master [expr {$target - [dict get $medians $tap] > 30.0 ? $delay_master : $fine_master}]
+    set buffer [buffer_after $block $driver $master clk_delay_${tap}_$count]
     $buffer setDoNotTouch 1
     estimate_parasitics -placement
     dict set medians $tap [tree_median [$driver getNet]]
-    set step [expr {[dict get $medians $tap] - $before}]
   }
   utl::info FLW 977 [format "Tap %s: %d delay buffers, median leaf %.1f ps against %.1f ps." $tap $count \
     [dict get $medians $tap] $target]
