@@ -60,6 +60,17 @@ module axi_memory
   longint      slow_b_cycle = -1;
   logic [63:0] err_lo       = '0;
   logic [63:0] err_hi       = '0;
+  int          w_limit      = -1;
+  logic [63:0] r_hold_lo    = '0;
+  logic [63:0] r_hold_hi    = '0;
+  int          r_hold_after = -1;
+
+  // Handshake counts and the hold points that tests wait on
+  int          aw_count   = 0;
+  int          w_count    = 0;
+  int          b_count    = 0;
+  bit          r_holding  = 0;
+  real         r_last_time = 0.0;
 
   logic [7:0] mem [logic [63:0]];
 
@@ -186,9 +197,11 @@ module axi_memory
       b.size = int'(m_axi_awsize);
       b.beat = 0;
       aw_pend.push_back(b);
+      aw_count++;
     end
     if (m_axi_wvalid && m_axi_wready) begin
       automatic wbeat_t w;
+      w_count++;
       w.data = m_axi_wdata;
       w.strb = m_axi_wstrb;
       w.last = m_axi_wlast;
@@ -221,12 +234,13 @@ module axi_memory
       w_buf.delete();
     end
     m_axi_awready <= !stall_aw && chance(aw_ready_pct);
-    m_axi_wready  <= !stall_aw && chance(w_ready_pct);
+    m_axi_wready  <= !stall_aw && chance(w_ready_pct) && (w_limit < 0 || w_count < w_limit);
   end
 
   // Write responses, in order
   always @(posedge clk) begin
     if (m_axi_bvalid && m_axi_bready) begin
+      b_count++;
       if (b_q.size() > 0 && b_q[0].slow) slow_b_cycle = fab_cycle;
       void'(b_q.pop_front());
     end
@@ -262,6 +276,7 @@ module axi_memory
     end
     if (m_axi_rvalid && m_axi_rready && r_q.size() > 0) begin
       r_beat++;
+      if (r_q[0].addr < r_hold_hi && r_q[0].addr >= r_hold_lo && m_axi_rlast) r_last_time = $realtime;
       if (r_beat > r_q[0].len) begin
         void'(r_q.pop_front());
         r_beat = 0;
@@ -274,7 +289,9 @@ module axi_memory
     end else if (in_reset) begin
       m_axi_rvalid <= 0;
     end else if (!(m_axi_rvalid && !m_axi_rready)) begin
-      if (r_q.size() > 0 && r_q[0].due <= fab_cycle && beat_now) begin
+      r_holding = r_q.size() > 0 && r_hold_after >= 0 && r_beat == r_hold_after
+                  && r_q[0].addr < r_hold_hi && r_q[0].addr >= r_hold_lo;
+      if (r_q.size() > 0 && r_q[0].due <= fab_cycle && beat_now && !r_holding) begin
         automatic logic [63:0]  a;
         automatic logic [127:0] data;
         a = beat_addr(r_q[0].addr, r_q[0].size, r_beat) & ~64'hF;

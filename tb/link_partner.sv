@@ -111,6 +111,11 @@ module link_partner
   longint      cpld_sop_cycles[$];
   int          tx_tlps = 0;
   longint      down_cycle = -1000;
+  bit          tx_dropping = 0;
+  real         tx_sop_time;
+  int          tx_sop_mps = 128;
+  real         cpl_sop_time [logic [7:0]];
+  int          cpl_seen = 0;
 
   // Answers to the port's own requests
   typedef struct {
@@ -200,7 +205,7 @@ module link_partner
         send_q.delete(i);
       end
     end
-    tx_in_tlp = 0;
+    if (tx_in_tlp) tx_dropping = 1;
   endfunction
 
   // Give back held credits of one class at the next edge
@@ -269,7 +274,7 @@ module link_partner
     end
     if (k == K_MRD && t.maybe) begin
       dma_read_sent(t, 0);
-      reads[t.tag()].unsure = 1;
+      reads[t.tag()].may_vanish = 1;
     end else if (k == K_MRD && !t.expect_drop) begin
       dma_read_sent(t, t.expect_ur);
     end
@@ -423,10 +428,9 @@ module link_partner
     end else if (init_step == 3) begin
       dl_link_up <= 1;
       init_step = -1;
-      rx_used[0] = (int'(dl_rxfc_ph) - RX_CAP[0]) & 8'hFF;
-      rx_used[1] = (int'(dl_rxfc_pd) - RX_CAP[1]) & 12'hFFF;
-      rx_used[2] = (int'(dl_rxfc_nph) - RX_CAP[2]) & 8'hFF;
-      rx_used[3] = (int'(dl_rxfc_npd) - RX_CAP[3]) & 12'hFFF;
+      for (int i = 0; i < 4; i++) begin
+        rx_used[i] = 0;
+      end
     end else if (dl_link_up) begin
       for (c = 0; c < 3; c++) begin
         if (update_pending[c]) begin
@@ -557,9 +561,11 @@ module link_partner
       if (t.length() == 1 && t.last_be() != 4'd0) fail("dl_tx: one-DW request with a Last BE");
       if (t.length() > 1 && (t.first_be() == 4'd0 || t.last_be() == 4'd0)) fail("dl_tx: multi-DW request with an empty BE");
       if ((a & 64'hFFF) + 64'(4 * t.length()) > 64'h1000) fail($sformatf("dl_tx: %s crosses 4 KB", t.describe()));
-      if (k == K_MWR && 4 * t.length() > mps_bytes()) fail($sformatf("dl_tx: %s exceeds MPS", t.describe()));
+      if (k == K_MWR && 4 * t.length() > tx_sop_mps) fail($sformatf("dl_tx: %s exceeds MPS", t.describe()));
     end
-    if ((k == K_CPLD) && 4 * t.length() > mps_bytes()) fail($sformatf("dl_tx: %s exceeds MPS", t.describe()));
+
+    // Take MPS as it was at the first beat, since a fabric reset during the TLP sets it back to 128 bytes
+    if ((k == K_CPLD) && 4 * t.length() > tx_sop_mps) fail($sformatf("dl_tx: %s exceeds MPS", t.describe()));
   endfunction
 
   // Check the credit rule for one TLP, then count it
@@ -613,12 +619,19 @@ module link_partner
       return 0;
     end
     foreach (maybe_tlps[i]) begin
-      if (tlp_mismatch(t, maybe_tlps[i], 1) == "") begin
+      if (tlp_mismatch(t, maybe_tlps[i]) == "") begin
         maybe_tlps.delete(i);
         return 1;
       end
     end
     return 0;
+  endfunction
+
+  // Name a TLP that was discarded at link-down, for the failure message
+  function automatic string discarded_note(tlp t);
+    int i;
+    i = discarded_match(t);
+    return (i < 0) ? "" : ", which was queued when the link went down and must have been discarded";
   endfunction
 
   // Handle one complete TLP from dl_tx
@@ -652,7 +665,7 @@ module link_partner
             difference = tlp_mismatch(t, head);
             why        = {"expected ", head_text, ": ", difference};
           end
-          fail($sformatf("dl_tx: unexpected %s (%s)", t.describe(), why));
+          fail($sformatf("dl_tx: unexpected %s (%s)%s", t.describe(), why, discarded_note(t)));
           return;
         end
         for (int b = 0; b < 4 * t.length(); b++) begin
@@ -680,7 +693,7 @@ module link_partner
             end
           end
           if (e == null) begin
-            fail($sformatf("dl_tx: unexpected %s (%s)", t.describe(), why));
+            fail($sformatf("dl_tx: unexpected %s (%s)%s", t.describe(), why, discarded_note(t)));
             return;
           end
         end
@@ -701,6 +714,8 @@ module link_partner
         answers.push_back('{due: tl_cycle + cpl_delay, req: t, exp: e});
       end
       K_CPL, K_CPLD, K_CPLLK: begin
+        cpl_seen++;
+        cpl_sop_time[t.cpl_tag()] = tx_sop_time;
         check_dma_completion(t);
       end
       default: begin
@@ -720,6 +735,11 @@ module link_partner
       return;
     end
     r = reads[t.cpl_tag()];
+    if (r.discarded) begin
+      fail($sformatf("dl_tx: %s for a DMA read whose completions must have been discarded", t.describe()));
+      reads.delete(t.cpl_tag());
+      return;
+    end
     if (t.completer() != PORT_ID) fail($sformatf("dl_tx: completer ID %h", t.completer()));
     if (t.cpl_requester() != PARTNER_ID) fail($sformatf("dl_tx: %s for requester %h", t.describe(), t.cpl_requester()));
     if (t.tc() != r.tc || t.attr()[1:0] != r.attr[1:0]) begin
@@ -728,7 +748,7 @@ module link_partner
     if (r.next == r.lo && exp_p.size() > 0 && exp_p[0].stamp >= 0.0 && exp_p[0].stamp < r.sent_time) begin
       fail($sformatf("dl_tx: %s passed %s, whose B came before the request arrived", t.describe(), exp_p[0].describe()));
     end
-    if (r.expect_ur || r.expect_ca || (r.unsure && t.status() != CPL_SC)) begin
+    if (r.expect_ur || r.expect_ca || ((r.unsure || r.may_vanish) && t.status() != CPL_SC)) begin
       if (t.status() != (r.expect_ca ? CPL_CA : CPL_UR) && !r.unsure) begin
         fail($sformatf("dl_tx: %s, expected a %s completion", t.describe(), r.expect_ca ? "CA" : "UR"));
       end
@@ -746,6 +766,7 @@ module link_partner
     end
     if (t.ep()) poisoned_cpls++;
     if (t.ep() && !r.poison_ok) fail($sformatf("dl_tx: poisoned %s", t.describe()));
+    if (!t.ep() && r.expect_poison) fail($sformatf("dl_tx: %s left with EP 0, but a row of it holds a double-bit error", t.describe()));
     if (t.bcm()) fail("dl_tx: BCM set");
     if (t.byte_count() != int'(r.hi - r.next)) begin
       fail($sformatf("dl_tx: %s byte count, expected %0d", t.describe(), r.hi - r.next));
@@ -772,7 +793,7 @@ module link_partner
         position = int'(offset);
         got      = t.payload_byte(int'(a - dw_start));
         want     = r.data[position];
-        if (got !== want) begin
+        if (got !== want && !r.byte_unsure[position]) begin
           fail($sformatf("dl_tx: %s data at %h is %h, expected %h", t.describe(), a, got, want));
           break;
         end
@@ -794,16 +815,20 @@ module link_partner
   // Collect dl_tx beats into TLPs
   always @(posedge clk) begin
     if (!rst_n) begin
-      tx_in_tlp = 0;
+      tx_in_tlp   = 0;
+      tx_dropping = 0;
     end else if (dl_tx_valid && dl_tx_ready) begin
       if (dl_tx_sop) begin
         if (tx_in_tlp) fail("dl_tx: sop inside a TLP");
         tx_in_tlp = 1;
         tx_sop_cycle = tl_cycle;
+        tx_sop_time  = $realtime;
+        tx_sop_mps   = mps_bytes();
         tx_dws.delete();
         if (!dl_link_up && tl_cycle > down_cycle + 4) begin
           fail("dl_tx: TLP started while the link is down");
         end
+        tx_dropping = !dl_link_up;
       end else if (!tx_in_tlp) begin
         fail("dl_tx: beat without sop");
       end
@@ -819,7 +844,10 @@ module link_partner
         tx_in_tlp = 0;
         t = new();
         t.dw = tx_dws;
-        if (t.dw.size() < 3) begin
+        if (tx_dropping) begin
+          tx_dropping = 0;
+          note($sformatf("dl_tx: %s finished after the link went down, discarded", (t.dw.size() >= 3) ? t.describe() : "TLP"));
+        end else if (t.dw.size() < 3) begin
           fail("dl_tx: TLP shorter than a header");
         end else begin
           if (t.kind() == K_CPLD) cpld_sop_cycles.push_back(tx_sop_cycle);

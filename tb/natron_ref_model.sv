@@ -110,6 +110,10 @@ package natron_ref_model;
     logic [7:0]  data[$];
     longint      sent_cycle;
     bit          ar_seen;
+    bit          may_vanish;
+    bit          discarded;
+    bit          expect_poison;
+    bit          byte_unsure[$];
   endclass
 
   // One posted write still waiting for its AXI responses
@@ -144,6 +148,7 @@ package natron_ref_model;
   tlp          exp_np[$];
   tlp          maybe_tlps[$];
   longint      maybe_until = -1;
+  tlp          discarded_tlps[$];
   posted_entry pend[$];
   msg_entry    msgs[$];
   dma_request  reads[logic [7:0]];
@@ -439,10 +444,14 @@ package natron_ref_model;
     r.poison_ok = 0;
     r.completions = 0;
     r.ar_seen   = 0;
+    r.may_vanish    = 0;
+    r.discarded     = 0;
+    r.expect_poison = 0;
     r.sent_cycle = tl_cycle;
     r.expected_completions = completion_count(r.lo, r.hi, mps_bytes(), rcb_bytes());
     for (logic [63:0] a = r.lo; a < r.hi; a++) begin
       r.data.push_back(host_byte(a));
+      r.byte_unsure.push_back(host_unsure.exists(a));
     end
     if (reads.exists(r.tag)) begin
       fail($sformatf("bench reused DMA read tag %h", r.tag));
@@ -716,6 +725,28 @@ package natron_ref_model;
       end
       default: ;
     endcase
+  endfunction
+
+  // Discard every TLP queued for the link when dl_link_up falls
+  // Expected requests move to the discarded list, and outstanding DMA reads may reach the fabric but never
+  // complete.
+  function automatic void discard_link_queue();
+    foreach (exp_p[i]) discarded_tlps.push_back(exp_p[i]);
+    foreach (exp_np[i]) discarded_tlps.push_back(exp_np[i]);
+    foreach (maybe_tlps[i]) discarded_tlps.push_back(maybe_tlps[i]);
+    exp_p.delete();
+    exp_np.delete();
+    maybe_tlps.delete();
+    foreach (reads[t]) begin
+      reads[t].discarded = 1;
+    end
+  endfunction
+
+  function automatic int discarded_match(tlp t);
+    foreach (discarded_tlps[i]) begin
+      if (tlp_mismatch(t, discarded_tlps[i], 1) == "") return i;
+    end
+    return -1;
   endfunction
 
   // Start a new interval of AER expectations

@@ -358,8 +358,11 @@ module natron_tl_tb;
   end
 
   // Receive credits never run ahead of the port's buffers
+  bit rxfc_overrun_seen = 0;
+
   always @(posedge tl_clk) begin
-    if (tl_armed && tl_rst_n && dl_link_up && u_partner.init_step < 0) begin
+    if (!dl_link_up) rxfc_overrun_seen = 0;
+    if (tl_armed && tl_rst_n && dl_link_up && u_partner.init_step < 0 && !rxfc_overrun_seen) begin
       if (((int'(dl_rxfc_ph) - u_partner.rx_used[0]) & 8'hFF) > RX_PH_CAP ||
           ((int'(dl_rxfc_pd) - u_partner.rx_used[1]) & 12'hFFF) > RX_PD_CAP ||
           ((int'(dl_rxfc_nph) - u_partner.rx_used[2]) & 8'hFF) > RX_NPH_CAP ||
@@ -367,6 +370,7 @@ module natron_tl_tb;
         fail($sformatf("dl_rxfc %0d/%0d/%0d/%0d advertises more than the buffers hold (partner used %0d/%0d/%0d/%0d)",
                        dl_rxfc_ph, dl_rxfc_pd, dl_rxfc_nph, dl_rxfc_npd, u_partner.rx_used[0], u_partner.rx_used[1],
                        u_partner.rx_used[2], u_partner.rx_used[3]));
+        rxfc_overrun_seen = 1;
       end
     end
   end
@@ -763,7 +767,7 @@ module natron_tl_tb;
     int n;
     n = 0;
     foreach (reads[t]) begin
-      if (!reads[t].unsure) n++;
+      if (!reads[t].unsure && !reads[t].may_vanish && !reads[t].discarded) n++;
     end
     return n;
   endfunction
@@ -863,7 +867,7 @@ module natron_tl_tb;
     unc_allow = 32'h07FF_FFF0;
     posted_flush();
     foreach (reads[t]) begin
-      reads[t].unsure = 1;
+      reads[t].may_vanish = 1;
     end
     foreach (exp_p[i]) maybe_tlps.push_back(exp_p[i]);
     foreach (exp_np[i]) maybe_tlps.push_back(exp_np[i]);
@@ -898,7 +902,7 @@ module natron_tl_tb;
   // Drop unsure DMA reads whose completions a reset took away
   function automatic void drop_unsure_reads();
     foreach (reads[t]) begin
-      if (reads[t].unsure) reads.delete(t);
+      if (reads[t].unsure || reads[t].may_vanish) reads.delete(t);
     end
   endfunction
 
@@ -1978,62 +1982,668 @@ module natron_tl_tb;
     quiesce({where, " traffic"});
   endtask
 
-  // Link down and up: SLVERR while down, credits from the new InitFC
-  task automatic test_linkdown();
-    cpu_req      batch[$];
-    logic [31:0] v;
-    int          seen;
-    watchdog_cycles = 40000;
-    bring_up(256, 0);
-    start_traffic(4);
-    quiesce("linkdown before");
+  // Start a later test from reset, keeping host addresses and tags fresh
+  task automatic restart(int mps = 256);
+    logic [63:0] next32;
+    logic [63:0] next64;
+    int          tag;
+    next32 = host_next32;
+    next64 = host_next64;
+    tag    = next_tag;
+    cfg_written.delete();
+    cpl_timeout     = 16'd1000;
+    ecc_corrected   = 0;
+    ecc_uncorrected = 0;
+    link_usable     = 0;
+    link_unsure     = 0;
+    maybe_tlps.delete();
+    discarded_tlps.delete();
+    maybe_until = -1;
+    stray_ok    = 0;
+    reads.delete();
+    u_partner.auto_link = 1;
+    bring_up(mps, 0);
+    host_next32 = next32;
+    host_next64 = next64;
+    next_tag    = tag;
+  endtask
 
-    // Take the link down between TLPs
-    note("linkdown: link down");
+  // Wait until dl_rxfc has not moved for 16 cycles
+  task automatic wait_rxfc_steady(string where, int max_cycles = 3000);
+    logic [39:0] credits;
+    int          steady;
+    int          waited;
+    credits = {dl_rxfc_ph, dl_rxfc_pd, dl_rxfc_nph, dl_rxfc_npd};
+    steady  = 0;
+    waited  = 0;
+    while (steady < 16 && waited < max_cycles) begin
+      @(posedge tl_clk);
+      waited++;
+      if ({dl_rxfc_ph, dl_rxfc_pd, dl_rxfc_nph, dl_rxfc_npd} === credits) begin
+        steady++;
+      end else begin
+        credits = {dl_rxfc_ph, dl_rxfc_pd, dl_rxfc_nph, dl_rxfc_npd};
+        steady  = 0;
+      end
+    end
+    if (steady < 16) fail($sformatf("%s: dl_rxfc still changing after %0d cycles", where, max_cycles));
+  endtask
+
+  function automatic void check_rxfc(string where, int ph, int pd, int nph, int npd);
+    if (dl_rxfc_ph !== 8'(ph) || dl_rxfc_pd !== 12'(pd) || dl_rxfc_nph !== 8'(nph) || dl_rxfc_npd !== 12'(npd)) begin
+      fail($sformatf("%s: dl_rxfc %0d/%0d/%0d/%0d, expected %0d/%0d/%0d/%0d", where, dl_rxfc_ph, dl_rxfc_pd, dl_rxfc_nph,
+                     dl_rxfc_npd, 8'(ph), 12'(pd), 8'(nph), 12'(npd)));
+    end else begin
+      note($sformatf("%s: dl_rxfc %0d/%0d/%0d/%0d as expected", where, dl_rxfc_ph, dl_rxfc_pd, dl_rxfc_nph, dl_rxfc_npd));
+    end
+  endfunction
+
+  // Hold the read data of one DMA read after some rows, then arm a double-bit error in the transmit payload
+  // queue and let the remaining rows in, so that the error lands on a later row of its completion
+  task automatic poison_later_row(tlp t, int row, string where);
+    int waited;
+    waited = 0;
+    while (!u_mem.r_holding && waited < 4000) begin
+      @(posedge fab_clk);
+      waited++;
+    end
+    if (!u_mem.r_holding) begin
+      fail($sformatf("%s: the read data never stopped after %0d beats", where, row));
+    end
+    repeat (40) @(posedge fab_clk);
+    if (!reads.exists(t.tag()) || reads[t.tag()].next != reads[t.tag()].lo) begin
+      fail($sformatf("%s: the completion left before its last %0d rows were read on m_axi", where, 16 - row));
+    end else begin
+      reads[t.tag()].poison_ok     = 1;
+      reads[t.tag()].expect_poison = 1;
+    end
+    note($sformatf("%s: read data held after %0d of 16 beats, double-bit error armed in the transmit payload queue",
+                   where, row));
+    pcr_wr(PCR_ECC_INJECT, 32'h8000_0102);
+    u_mem.r_hold_after = -1;
+  endtask
+
+  // Double-bit error on a later row of a 256-byte completion (Design review, R1)
+  task automatic poison_case(int row, bit follow);
+    logic [63:0] a;
+    logic [7:0]  tag;
+    tlp          t;
+    int          poisoned;
+    string       where;
+    where = $sformatf("poison row %0d", row);
+    poisoned = u_partner.poisoned_cpls;
+    a = host_alloc(256, 0, 1);
+    u_mem.r_hold_lo    = a;
+    u_mem.r_hold_hi    = a + 64'd256;
+    u_mem.r_hold_after = row;
+    t   = dma_read(a, 256);
+    tag = t.tag();
+    if (follow) void'(dma_read(host_alloc(256, 0, 1), 256));
+    poison_later_row(t, row, where);
+    quiesce(where, 20000, 0);
+
+    // Check the poisoned completion and that it waited for its last row
+    if (u_partner.poisoned_cpls != poisoned + 1) begin
+      fail($sformatf("%s: %0d completions poisoned, expected exactly 1", where, u_partner.poisoned_cpls - poisoned));
+    end else begin
+      note($sformatf("%s: exactly one completion left with EP 1", where));
+    end
+    if (!u_partner.cpl_sop_time.exists(tag) || u_partner.cpl_sop_time[tag] <= u_mem.r_last_time) begin
+      fail($sformatf("%s: completion started at %0.3f ns, before its last row was read on m_axi at %0.3f ns", where,
+                     u_partner.cpl_sop_time.exists(tag) ? u_partner.cpl_sop_time[tag] : -1.0, u_mem.r_last_time));
+    end
+    u_mem.r_hold_lo = '0;
+    u_mem.r_hold_hi = '0;
+    ecc_uncorrected++;
+    unc_expect[UNC_INTERNAL] = 1;
+    settle_rx_credits(where);
+    check_aer(where);
+  endtask
+
+  task automatic test_poison();
+    logic [63:0] a;
+    watchdog_cycles = tl_cycle + 30000;
+    restart(256);
+
+    // Exact completions before
+    note("poison: two exact 256-byte completions");
+    for (int i = 0; i < 2; i++) void'(dma_read(host_alloc(256, 0, 1), 256));
+    quiesce("poison before");
+
+    // Error on row 4 with a second completion right behind, then on the last row
+    poison_case(4, 1);
+    poison_case(15, 0);
+
+    // Exact traffic after
+    note("poison: three exact writes and reads after");
+    for (int i = 0; i < 3; i++) begin
+      a = host_alloc(256, 0, 1);
+      void'(dma_write(a, 256));
+      void'(dma_read(a, 256));
+    end
+    quiesce("poison after");
+    check_aer("poison");
+  endtask
+
+  // Fabric reset at beat 5 of a 17-beat completion on dl_tx (Design review, R2)
+  task automatic fab_reset_in_completion(bit poison);
+    logic [63:0] a;
+    logic [7:0]  tag;
+    tlp          t;
+    cpu_req      r;
+    cpu_req      w;
+    int          beats;
+    int          waited;
+    int          cpl_before;
+    int          tlps_before;
+    string       where;
+    logic [31:0] v;
+    where = poison ? "reset_burst fabric, poisoned completion" : "reset_burst fabric";
+    note($sformatf("%s: fab_rst_n at beat 5 of a 256-byte completion, three more queued", where));
+    u_partner.tx_ready_pct = 70;
+
+    // Four 256-byte reads, the first of them poisoned on a later row if asked
+    a = host_alloc(256, 0, 1);
+    if (poison) begin
+      u_mem.r_hold_lo    = a;
+      u_mem.r_hold_hi    = a + 64'd256;
+      u_mem.r_hold_after = 6;
+    end
+    t   = dma_read(a, 256);
+    tag = t.tag();
+    for (int i = 0; i < 3; i++) void'(dma_read(host_alloc(256, 0, 1), 256));
+    if (poison) poison_later_row(t, 6, where);
+
+    // Find beat 5 of the first completion
+    beats  = 0;
+    waited = 0;
+    while (beats < 5 && waited < 6000) begin
+      @(posedge tl_clk);
+      waited++;
+      if (dl_tx_valid && dl_tx_ready) begin
+        if (dl_tx_sop) begin
+          beats = (dl_tx_data[28:24] == TYPE_CPL && dl_tx_data[30] && dl_tx_data[79:72] == tag) ? 1 : 0;
+        end else if (beats > 0) begin
+          beats++;
+        end
+      end
+    end
+    if (beats < 5) begin
+      fail($sformatf("%s: the first completion never reached its fifth beat", where));
+      return;
+    end
+
+    // Assert fab_rst_n between tl_clk edges
+    #(0.41);
+    cpl_before  = u_partner.cpl_seen;
+    tlps_before = u_partner.tx_tlps;
+    fab_rst_n = 0;
+    note($sformatf("%s: fab_rst_n asserted after beat 5", where));
+    on_fab_reset();
+    stray_ok = 1;
+    foreach (reads[i]) begin
+      reads[i].may_vanish = 0;
+      reads[i].discarded  = (i != tag);
+    end
+    repeat (7) @(posedge fab_clk);
+    #(0.23);
+    fab_rst_n = 1;
+
+    // First cycle after release: registers answer, memory space is off again
+    w = mmio_write_random(MMIO32 + 64'h200, 1, 16'hFFFF, 4'hA);
+    r = u_cpu.post_read(64'(PCR_ID), 0, 2, 4'h9);
+    u_cpu.wait_done(w);
+    u_cpu.wait_done(r);
+    if (w.resp != RESP_DECERR) fail($sformatf("%s: MMIO write in the first cycle after fab_rst_n got %0d, expected DECERR", where, w.resp));
+    if (r.resp != RESP_OKAY || r.rdata[0][31:0] != PCR_ID_VALUE) begin
+      fail($sformatf("%s: PCR_ID in the first cycle after fab_rst_n read %h response %0d", where, r.rdata[0][31:0], r.resp));
+    end
+
+    // The completion in flight ends exactly, and nothing else was sent
+    repeat (300) @(posedge tl_clk);
+    if (reads.exists(tag)) begin
+      fail($sformatf("%s: the completion cut by fab_rst_n never ended", where));
+      reads.delete(tag);
+    end
+    if (u_partner.tx_tlps != tlps_before + 1 || u_partner.cpl_seen != cpl_before + 1) begin
+      fail($sformatf("%s: %0d TLPs ended on dl_tx after fab_rst_n, expected only the one in flight",
+                     where, u_partner.tx_tlps - tlps_before));
+    end else begin
+      note($sformatf("%s: only the completion in flight ended on dl_tx after the reset", where));
+    end
+
+    // Take the uncorrected count as the reset left it
+    if (poison) begin
+      pcr_rd(PCR_ECC_UNCORRECTED, v);
+      if (v[15:0] > 16'd1) fail($sformatf("%s: PCR_ECC_UNCORRECTED %0d after fab_rst_n", where, v[15:0]));
+      ecc_uncorrected = int'(v[15:0]);
+      unc_allow[UNC_INTERNAL] = 1;
+      u_mem.r_hold_lo = '0;
+      u_mem.r_hold_hi = '0;
+    end
+    u_partner.tx_ready_pct = 100;
+    repeat (20) @(posedge fab_clk);
+    setup_port(256, 0);
+    quiesce_after_reset(where);
+    foreach (reads[i]) if (reads[i].discarded) reads.delete(i);
+  endtask
+
+  // Link-side reset with 5 of the 16 W beats of a 256-byte DMA write sent (Design review, R2)
+  task automatic tl_reset_in_write();
+    tlp          writes[$];
+    cpu_req      r;
+    cpu_req      w;
+    int          aw_base;
+    int          b_base;
+    int          bursts_base;
+    int          aw_allowed;
+    int          issued;
+    int          waited;
+    int          quiet;
+    int          missing;
+    int          stray;
+    string       where;
+    where = "reset_burst link-side";
+    note($sformatf("%s: tl_rst_n after 5 of 16 W beats, eight 256-byte writes queued", where));
+    aw_base     = u_mem.aw_count;
+    b_base      = u_mem.b_count;
+    bursts_base = u_mem.bursts_done;
+    u_mem.w_limit = u_mem.w_count + 5;
+    for (int i = 0; i < 8; i++) writes.push_back(dma_write(host_alloc(256, 0, 1), 256));
+    waited = 0;
+    while ((u_mem.w_count < u_mem.w_limit || !u_partner.rx_idle()) && waited < 4000) begin
+      @(posedge fab_clk);
+      waited++;
+    end
+    repeat (60) @(posedge fab_clk);
+    note($sformatf("%s: %0d write bursts issued before the reset", where, u_mem.aw_count - aw_base));
+
+    // Assert tl_rst_n between fab_clk edges, and let W go once the reset has been seen
+    // Allow 8 fab_clk cycles for the reset to reach the write address stage, through its synchronizer and the
+    // stage registers, and count an address already offered then as issued.
+    #(0.37);
+    tl_rst_n = 0;
+    stray_ok = 1;
+    on_tl_reset();
+    u_partner.auto_link  = 1;
+    u_partner.init_delay = 8;
+    repeat (8) @(posedge fab_clk);
+    aw_allowed = u_mem.aw_count + (m_axi_awvalid ? 1 : 0);
+    u_mem.w_limit = -1;
+    repeat (12) @(posedge tl_clk);
+    #(0.2);
+    tl_rst_n = 1;
+
+    // First fab_clk cycle after release: the link is not usable yet, registers answer
+    link_unsure = 0;
+    r = mmio_read(MMIO32 + 64'h100, 1, 4'h7);
+    w = u_cpu.post_read(64'(PCR_ID), 0, 2, 4'h8);
+    u_cpu.wait_done(r);
+    u_cpu.wait_done(w);
+    if (r.resp != RESP_SLVERR) fail($sformatf("%s: MMIO read in the first cycle after tl_rst_n got %0d, expected SLVERR", where, r.resp));
+    if (w.resp != RESP_OKAY || w.rdata[0][31:0] != PCR_ID_VALUE) begin
+      fail($sformatf("%s: PCR_ID in the first cycle after tl_rst_n read %h response %0d", where, w.rdata[0][31:0], w.resp));
+    end
+    wait_link_usable();
+
+    // Wait for m_axi to go quiet
+    quiet  = 0;
+    waited = 0;
+    while (quiet < 50 && waited < 4000) begin
+      @(posedge fab_clk);
+      waited++;
+      quiet = (u_mem.idle() && !m_axi_awvalid && !m_axi_wvalid) ? quiet + 1 : 0;
+    end
+
+    // Every issued burst ends with its data and WLAST, and its B is taken; nothing else is issued
+    issued = u_mem.aw_count - aw_base;
+    if (u_mem.aw_count > aw_allowed) begin
+      fail($sformatf("%s: %0d write addresses issued after the reset was seen", where, u_mem.aw_count - aw_allowed));
+    end
+    if (issued < 1 || issued > writes.size()) fail($sformatf("%s: %0d write bursts issued for 8 writes", where, issued));
+    if (u_mem.bursts_done - bursts_base != issued) begin
+      fail($sformatf("%s: %0d of %0d issued bursts ended with WLAST", where, u_mem.bursts_done - bursts_base, issued));
+    end
+    if (u_mem.b_count - b_base != issued) begin
+      fail($sformatf("%s: %0d of %0d write responses taken", where, u_mem.b_count - b_base, issued));
+    end
+    missing = 0;
+    stray   = 0;
+    foreach (writes[i]) begin
+      for (int b = 0; b < 256; b++) begin
+        logic [63:0] address;
+        address = writes[i].addr() + 64'(b);
+        if (i < issued && (!u_mem.mem.exists(address) || u_mem.mem[address] !== writes[i].payload_byte(b))) missing++;
+        if (i >= issued && u_mem.mem.exists(address)) stray++;
+      end
+    end
+    if (missing > 0) fail($sformatf("%s: %0d bytes of the %0d issued bursts never reached memory with their data", where, missing, issued));
+    if (stray > 0) fail($sformatf("%s: %0d bytes of writes that were never issued reached memory", where, stray));
+    if (missing == 0 && stray == 0) begin
+      note($sformatf("%s: %0d issued bursts complete with their data, the other %0d writes discarded", where, issued,
+                     writes.size() - issued));
+    end
+    quiesce_after_reset(where);
+  endtask
+
+  task automatic test_reset_burst();
+    watchdog_cycles = tl_cycle + 40000;
+    restart(256);
+    fab_reset_in_completion(0);
+    fab_reset_in_completion(1);
+    tl_reset_in_write();
+    check_aer("reset_burst");
+  endtask
+
+  // No lockstep error, and irq_err as AER says
+  task automatic check_lockstep_clear(string where);
+    logic [31:0] v;
+    pcr_rd(PCR_STATUS, v);
+    if (v[2]) fail($sformatf("%s: lockstep error in PCR_STATUS %h", where, v));
+    check_irq_err(0, where);
+  endtask
+
+  // Stream completions and posted writes in both directions, reads first so that completions go back to back
+  task automatic start_stream(int n);
+    for (int i = 0; i < n; i++) void'(dma_read(host_alloc(256, 0, 1), 256));
+    for (int i = 0; i < n; i++) begin
+      void'(dma_write(host_alloc(128, (i % 2) * 4, 1), 128));
+      void'(mmio_write_random(MMIO32 + 64'hC000 + 64'(16 * i), 1, 16'hFFFF, 4'(i)));
+    end
+  endtask
+
+  // Note whether a TLP was on dl_tx when a reset input fell
+  bit tx_busy_at_reset = 0;
+
+  always @(negedge tl_rst_n or negedge fab_rst_n) tx_busy_at_reset = u_partner.tx_in_tlp;
+
+  // Exactly the partner's remaining posted header credits are used
+  task automatic check_posted_credit(string where);
+    int     available;
+    int     seen;
+    int     waited;
+    cpu_req batch[$];
+    u_partner.hold_class[FC_P] = 1;
+    waited = 0;
+    while ((u_partner.update_pending[FC_P] || u_partner.dut_hdr[FC_P] != u_partner.adv_hdr[FC_P]) && waited < 1000) begin
+      @(posedge tl_clk);
+      waited++;
+    end
+    available = (u_partner.dut_hdr[FC_P] - u_partner.used_hdr[FC_P]) & 8'hFF;
+    seen = u_partner.posted_seen;
+    for (int i = 0; i < available + 3; i++) begin
+      batch.push_back(mmio_write_random(MMIO32 + 64'hD000 + 64'(16 * i), 1, 16'h00FF, 4'h2));
+    end
+    repeat (600) @(posedge tl_clk);
+    if (u_partner.posted_seen - seen != available) begin
+      fail($sformatf("%s: %0d posted TLPs sent against %0d posted header credits left", where, u_partner.posted_seen - seen, available));
+    end else begin
+      note($sformatf("%s: %0d posted TLPs sent against %0d credits left", where, available, available));
+    end
+    u_partner.hold_class[FC_P] = 0;
+    u_partner.release_held(FC_P, u_partner.held_hdr[FC_P], u_partner.held_data[FC_P]);
+    foreach (batch[i]) u_cpu.wait_done(batch[i]);
+    quiesce(where);
+  endtask
+
+  // Each reset at 16 phases of the other clock while traffic streams (Design review, R3)
+  // Wait until the first completion of a stream has ended and the next TLP is on dl_tx
+  task automatic wait_stream_on_link(int extra);
+    int base;
+    int waited;
+    base   = u_partner.cpl_seen;
+    waited = 0;
+    while ((u_partner.cpl_seen == base || !u_partner.tx_in_tlp) && waited < 4000) begin
+      @(posedge tl_clk);
+      waited++;
+    end
+    repeat (extra) @(posedge tl_clk);
+  endtask
+
+  task automatic test_reset_phase();
+    real phase;
+    int  hits;
+    watchdog_cycles = tl_cycle + 60000;
+    u_partner.init_hdr  = '{8, 32, 0};
+    u_partner.init_data = '{1024, 64, 0};
+    restart(256);
+    hits = 0;
+    for (int p = 0; p < 16; p++) begin
+      phase = p * tl_period / 16.0;
+      note($sformatf("reset_phase: fab_rst_n at %0.3f ns after a tl_clk edge, pass %0d of 16", phase, p + 1));
+      start_stream(6);
+      wait_stream_on_link(p % 5);
+      stray_ok = 1;
+      pulse_fab_reset(4, phase);
+      hits += tx_busy_at_reset;
+      repeat (20) @(posedge fab_clk);
+      setup_port(256, 0);
+      quiesce_after_reset($sformatf("reset_phase fab_rst_n %0d", p + 1));
+      check_lockstep_clear($sformatf("reset_phase fab_rst_n %0d", p + 1));
+    end
+    for (int p = 0; p < 16; p++) begin
+      phase = p * fab_period / 16.0;
+      note($sformatf("reset_phase: tl_rst_n at %0.3f ns after a fab_clk edge, pass %0d of 16", phase, p + 1));
+      start_stream(6);
+      wait_stream_on_link(p % 5);
+      stray_ok = 1;
+      u_partner.auto_link  = 1;
+      u_partner.init_delay = 8;
+      pulse_tl_reset(4, phase);
+      hits += tx_busy_at_reset;
+      wait_link_usable();
+      quiesce_after_reset($sformatf("reset_phase tl_rst_n %0d", p + 1));
+      check_lockstep_clear($sformatf("reset_phase tl_rst_n %0d", p + 1));
+    end
+    if (hits < 24) begin
+      fail($sformatf("reset_phase: only %0d of 32 resets fell while a TLP was on dl_tx", hits));
+    end else begin
+      note($sformatf("reset_phase: %0d of 32 resets fell while a TLP was on dl_tx", hits));
+    end
+    check_posted_credit("reset_phase credits");
+    check_aer("reset_phase");
+    u_partner.init_hdr  = '{32, 32, 0};
+    u_partner.init_data = '{1024, 64, 0};
+  endtask
+
+  // Discard what was queued for the link at its fall, and end the CPU requests waiting on it
+  function automatic void on_link_down();
+    int discarded;
+    link_usable = 0;
+    link_unsure = 1;
+    discard_link_queue();
+    discarded = discarded_tlps.size();
+    foreach (discarded_tlps[i]) begin
+      if (discarded_tlps[i].kind() == K_MWR) begin
+        for (int b = 0; b < 4 * discarded_tlps[i].length(); b++) begin
+          logic [63:0] address;
+          address = discarded_tlps[i].addr() + 64'(b);
+          if (!discarded_tlps[i].byte_enabled(b)) continue;
+          if (u_partner.dev_actual.exists(address)) dev_mem[address] = u_partner.dev_actual[address];
+          else dev_mem.delete(address);
+        end
+      end
+    end
+    foreach (u_cpu.rd_out[i]) begin
+      if (u_cpu.rd_out[i].target inside {D_MEM, D_CFG0, D_CFG1}) begin
+        u_cpu.rd_out[i].exp_resp     = RESP_SLVERR;
+        u_cpu.rd_out[i].allow_slverr = 0;
+      end
+    end
+    foreach (u_cpu.wr_out[i]) begin
+      if (u_cpu.wr_out[i].target inside {D_CFG0, D_CFG1}) begin
+        u_cpu.wr_out[i].exp_resp     = RESP_SLVERR;
+        u_cpu.wr_out[i].allow_slverr = 0;
+      end
+    end
+    note($sformatf("link down: %0d queued TLPs and %0d DMA reads must never reach dl_tx", discarded, reads.size()));
+  endfunction
+
+  // Link down with TLPs of every kind queued behind exhausted credits (Design review, R5)
+  task automatic test_linkdown();
+    cpu_req       batch[$];
+    cpu_req       queued[$];
+    tlp           t;
+    logic [31:0]  none[$];
+    logic [127:0] data[$];
+    logic [15:0]  strb[$];
+    logic [31:0]  v;
+    int           received[4];
+    int           allocated[4];
+    int           posted_before;
+    int           np_before;
+    int           cpl_before;
+    int           tlps_before;
+    int           reads_before;
+    int           accepted;
+    int           waited;
+    longint       down_cycle;
+    watchdog_cycles = tl_cycle + 40000;
+    u_partner.init_hdr  = '{2, 2, 2};
+    u_partner.init_data = '{32, 8, 64};
+    restart(256);
+
+    // Use up the header credits of every class, with the partner's returns held
+    note("linkdown: header credits of every class used up");
+    for (int c = 0; c < 3; c++) u_partner.hold_class[c] = 1;
+    for (int i = 0; i < 2; i++) begin
+      batch.push_back(mmio_write_random(MMIO32 + 64'h40 + 64'(16 * i), 1, 16'hFFFF, 4'h1));
+      batch.push_back(mmio_read(MMIO32 + 64'h80 + 64'(16 * i), 1, 4'h2));
+      void'(dma_read(host_alloc(64, 0, 1), 64));
+    end
+    foreach (batch[i]) u_cpu.wait_done(batch[i]);
+    batch.delete();
+    quiesce("linkdown credits used");
+
+    // Queue MMIO writes, a CPU read, a configuration write, completions and a UR completion
+    note("linkdown: TLPs of every kind queued behind zero credits");
+    tlps_before  = u_partner.tx_tlps;
+    reads_before = u_mem.reads_done;
+    accepted     = u_partner.rx_tlps_accepted;
+    for (int i = 0; i < 3; i++) begin
+      queued.push_back(mmio_write_random(MMIO32 + 64'h100 + 64'(16 * i), 1, 16'hFFFF, 4'h1));
+    end
+    queued.push_back(mmio_read(MMIO32 + 64'h200, 1, 4'h2));
+    data.push_back(128'h5A5A_0F0F);
+    strb.push_back(16'h000F);
+    queued.push_back(u_cpu.post_write(ECAM_BASE + 64'h0010_0010, data, strb, 2, 4'h3));
+    for (int i = 0; i < 2; i++) void'(dma_read(host_alloc(64, 0, 1), 64));
+    t = make_np(FMT_3DW, TYPE_IO, 32'h0000_3000, free_tag(), none);
+    expect_ur_completion(t);
+    u_partner.send(t);
+    unc_expect[UNC_UNSUPPORTED] = 1;
+    for (int i = 0; i < 3; i++) u_cpu.wait_done(queued[i]);
+    waited = 0;
+    while ((u_mem.reads_done < reads_before + 2 || u_partner.rx_tlps_accepted < accepted + 3) && waited < 4000) begin
+      @(posedge tl_clk);
+      waited++;
+    end
+
+    // Hold posted writes in the receive queue, more than the DMA master takes ahead, with a read behind them
+    u_mem.stall_aw = 1;
+    for (int i = 0; i < 8; i++) void'(dma_write(host_alloc(64, 0, 1), 64));
+    t = dma_read(host_alloc(64, 0, 1), 64);
+    while (u_partner.rx_tlps_accepted < accepted + 12 && waited < 8000) begin
+      @(posedge tl_clk);
+      waited++;
+    end
+    repeat (100) @(posedge tl_clk);
+    if (u_partner.tx_tlps != tlps_before) fail($sformatf("linkdown: %0d TLPs sent behind zero credits", u_partner.tx_tlps - tlps_before));
+    wait_rxfc_steady("linkdown before the fall");
+    for (int i = 0; i < 4; i++) received[i] = u_partner.rx_used[i];
+    allocated = '{int'(dl_rxfc_ph), int'(dl_rxfc_pd), int'(dl_rxfc_nph), int'(dl_rxfc_npd)};
+    note($sformatf("linkdown: dl_rxfc %0d/%0d/%0d/%0d with %0d/%0d/%0d/%0d received", allocated[0], allocated[1],
+                   allocated[2], allocated[3], received[0], received[1], received[2], received[3]));
+    if (((allocated[0] - received[0]) & 8'hFF) >= RX_PH_CAP) fail("linkdown: no posted write is held in the receive queue");
+
+    // Take the link down for 600 cycles
+    note("linkdown: link down for 600 cycles");
     u_partner.auto_link = 0;
     u_partner.link_down();
     while (dl_link_up) @(posedge tl_clk);
-    maybe_until = 64'h7FFF_FFFF_FFFF;
-    link_usable = 0;
-    link_unsure = 1;
+    down_cycle = tl_cycle;
+    on_link_down();
     repeat (16) @(posedge fab_clk);
     link_unsure = 0;
-    batch.push_back(mmio_write_random(MMIO32 + 64'h100, 1, 16'hFFFF, 4'h1));
-    batch.push_back(mmio_read(MMIO32 + 64'h100, 2, 4'h2));
+
+    // Received counts restart at 0: capacity less what is still held
+    wait_rxfc_steady("linkdown after the fall");
+    check_rxfc("linkdown after the fall", allocated[0] - received[0], allocated[1] - received[1],
+               allocated[2] - received[2], allocated[3] - received[3]);
+
+    // Requests that need the link end with SLVERR, own registers answer
+    batch.push_back(mmio_write_random(MMIO32 + 64'h300, 1, 16'hFFFF, 4'h1));
+    batch.push_back(mmio_read(MMIO32 + 64'h300, 2, 4'h2));
     batch.push_back(u_cpu.post_read(ECAM_BASE + 64'h0010_0000, 0, 2, 4'h3));
     batch.push_back(u_cpu.post_read(ECAM_BASE + 64'h0000_0000, 0, 2, 4'h3));
     foreach (batch[i]) u_cpu.wait_done(batch[i]);
     batch.delete();
+    for (int i = 3; i < queued.size(); i++) begin
+      u_cpu.wait_done(queued[i]);
+      if (queued[i].resp != RESP_SLVERR) begin
+        fail($sformatf("linkdown: queued %s %0d ended with %0d, expected SLVERR", queued[i].is_write ? "write" : "read",
+                       queued[i].num, queued[i].resp));
+      end
+    end
     pcr_rd(PCR_STATUS, v);
     if (v[0] != 1'b0 || v[3] != 1'b0) fail($sformatf("linkdown: PCR_STATUS %h with the link down", v));
 
-    // Bring it up with smaller credits
-    note("linkdown: link up with new InitFC values");
-    u_partner.init_hdr  = '{3, 2, 0};
-    u_partner.init_data = '{32, 8, 0};
-    u_partner.hold_class[FC_P]  = 1;
-    u_partner.hold_class[FC_NP] = 1;
+    // TLPs accepted before the fall still reach the fabric, and their credits come back
+    u_mem.stall_aw = 0;
+    waited = 0;
+    while ((pend.size() > 0 || !u_mem.idle() || !reads.exists(t.tag()) || !reads[t.tag()].ar_seen) && waited < 4000) begin
+      @(posedge tl_clk);
+      waited++;
+    end
+    wait_rxfc_steady("linkdown drained");
+    check_rxfc("linkdown drained", RX_PH_CAP, RX_PD_CAP, RX_NPH_CAP, RX_NPD_CAP);
+    while (tl_cycle < down_cycle + 600) @(posedge tl_clk);
+
+    // Retrain with new InitFC values, returns still held
+    note("linkdown: link up with new InitFC values 3/2/2 headers");
+    u_partner.init_hdr  = '{3, 2, 2};
+    u_partner.init_data = '{48, 8, 32};
     u_partner.start_link();
     wait_link_usable();
-    seen = u_partner.posted_seen;
-    for (int i = 0; i < 6; i++) begin
-      batch.push_back(mmio_write_random(MMIO32 + 64'h200 + 64'(16 * i), 1, 16'hFFFF, 4'h4));
-    end
+    check_rxfc("linkdown at the rise", RX_PH_CAP, RX_PD_CAP, RX_NPH_CAP, RX_NPD_CAP);
+
+    // Exactly the new limits go out, counted from 0
+    // Queue reads, then completions, then writes, so that each class waits only on its own credits: a
+    // completion may pass a blocked read and a write may pass both, but not the other way round.
+    posted_before = u_partner.posted_seen;
+    np_before     = u_partner.np_seen;
+    cpl_before    = u_partner.cpl_seen;
     for (int i = 0; i < 4; i++) begin
-      batch.push_back(mmio_read(MMIO32 + 64'h300 + 64'(16 * i), 1, 4'(5 + i)));
+      batch.push_back(mmio_read(MMIO32 + 64'h500 + 64'(16 * i), 1, 4'(5 + i)));
+    end
+    repeat (200) @(posedge tl_clk);
+    for (int i = 0; i < 4; i++) void'(dma_read(host_alloc(64, 0, 1), 64));
+    repeat (200) @(posedge tl_clk);
+    for (int i = 0; i < 6; i++) begin
+      batch.push_back(mmio_write_random(MMIO32 + 64'h400 + 64'(16 * i), 1, 16'hFFFF, 4'h4));
     end
     repeat (400) @(posedge tl_clk);
-    if (u_partner.posted_seen - seen != 3) begin
-      fail($sformatf("linkdown: %0d posted TLPs sent against 3 header credits", u_partner.posted_seen - seen));
+    if (u_partner.posted_seen - posted_before != 3 || u_partner.np_seen - np_before != 2
+        || u_partner.cpl_seen - cpl_before != 2) begin
+      fail($sformatf("linkdown: %0d posted, %0d non-posted and %0d completion TLPs sent against 3/2/2 header credits",
+                     u_partner.posted_seen - posted_before, u_partner.np_seen - np_before, u_partner.cpl_seen - cpl_before));
+    end else begin
+      note("linkdown: 3 posted, 2 non-posted and 2 completion TLPs sent against 3/2/2 header credits");
     end
-    u_partner.hold_class[FC_P]  = 0;
-    u_partner.hold_class[FC_NP] = 0;
-    u_partner.release_held(FC_P, u_partner.held_hdr[FC_P], u_partner.held_data[FC_P]);
-    u_partner.release_held(FC_NP, u_partner.held_hdr[FC_NP], u_partner.held_data[FC_NP]);
+
+    // Return the credits and drain; nothing queued before the fall may appear
+    for (int c = 0; c < 3; c++) begin
+      u_partner.hold_class[c] = 0;
+      u_partner.release_held(c, u_partner.held_hdr[c], u_partner.held_data[c]);
+    end
     foreach (batch[i]) u_cpu.wait_done(batch[i]);
     start_traffic(4);
     quiesce("linkdown after");
     check_aer("linkdown");
+    foreach (reads[i]) if (reads[i].discarded) reads.delete(i);
+    discarded_tlps.delete();
+    u_partner.init_hdr  = '{32, 32, 0};
+    u_partner.init_data = '{1024, 64, 0};
   endtask
 
   // Random mix of every kind of traffic under random backpressure
@@ -2122,7 +2732,7 @@ module natron_tl_tb;
     void'($value$plusargs("watchdog=%d", run_limit));
     note($sformatf("test %s, seed %0d, tl_clk %0.4f ns, fab_clk %0.4f ns", test_name, seed, tl_period, fab_period));
     if (!(test_name inside {"workload", "latency", "cpu", "dma", "ordering", "credits", "errors", "ecc",
-                            "lockstep", "resets", "linkdown", "mixed"})) begin
+                            "lockstep", "resets", "linkdown", "mixed", "poison", "reset_burst", "reset_phase"})) begin
       fail($sformatf("no test named %s", test_name));
       end_run();
     end
@@ -2188,6 +2798,7 @@ module natron_tl_tb;
     @(posedge tl_clk);
     if (test_name == "ecc") begin
       test_ecc();
+      test_poison();
       end_run();
     end
   end
@@ -2204,6 +2815,8 @@ module natron_tl_tb;
     @(posedge tl_clk);
     if (test_name == "resets") begin
       test_resets();
+      test_reset_burst();
+      test_reset_phase();
       end_run();
     end
   end
@@ -2220,6 +2833,30 @@ module natron_tl_tb;
     @(posedge tl_clk);
     if (test_name == "mixed") begin
       test_mixed();
+      end_run();
+    end
+  end
+
+  initial begin
+    @(posedge tl_clk);
+    if (test_name == "poison") begin
+      test_poison();
+      end_run();
+    end
+  end
+
+  initial begin
+    @(posedge tl_clk);
+    if (test_name == "reset_burst") begin
+      test_reset_burst();
+      end_run();
+    end
+  end
+
+  initial begin
+    @(posedge tl_clk);
+    if (test_name == "reset_phase") begin
+      test_reset_phase();
       end_run();
     end
   end
