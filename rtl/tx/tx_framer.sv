@@ -10,6 +10,12 @@ module tx_framer (
   output logic [31:0]                tx_head_seq,
   input  logic                       commit_valid,
   input  logic [1:0]                 commit_class,
+  input  logic                       commit_discard,
+  input  logic                       link_up,
+
+  // Reset handshake
+  input  logic                       tx_start_hold,
+  output logic                       tx_tlp_open,
 
   // MMIO entries
   input  logic                       mmio_valid,
@@ -37,6 +43,7 @@ module tx_framer (
   input  logic [127:0]               row_data,
   input  logic                       row_eot,
   input  logic                       row_double,
+  input  logic                       row_staged,
 
   // UR completions
   input  logic                       ur_valid,
@@ -342,6 +349,7 @@ module tx_framer (
 
   // Eight places: the engine can hold at most two picks per class before a head is popped
   logic [1:0] pick_class [8];
+  logic       pick_discard [8];
   logic [2:0] pick_wr_index;
   logic [2:0] pick_rd_index;
   logic [3:0] pick_count;
@@ -360,10 +368,11 @@ module tx_framer (
   logic [95:0]  carry;
   logic [9:0]   remain_dw;
   logic         skid_valid;
-  logic         abandon;
+  logic         cur_discard;
 
   logic         start_request;
   logic [1:0]   start_class;
+  logic         start_discard;
   logic [3:0]   class_ready;
   logic         start;
   logic         cpl_first_ready;
@@ -371,7 +380,8 @@ module tx_framer (
   logic         cpl_skip_loose;
   logic         skipping;
 
-  assign cpl_first_ready = ~cpl_data0[96] | row_valid;
+  // A completion with data waits until its last row is staged
+  assign cpl_first_ready = ~cpl_data0[96] | row_staged;
   assign class_ready[CLASS_P]   = p_valid0;
   assign class_ready[CLASS_NP]  = np_valid0;
   assign class_ready[CLASS_CPL] = cpl_valid0 & (cpl_data0[113:111] == 3'd0) & cpl_first_ready;
@@ -380,7 +390,10 @@ module tx_framer (
   // Start from the oldest pick, or straight from the commit register
   assign start_request = pick_nonempty | commit_valid;
   assign start_class   = pick_nonempty ? pick_class[pick_rd_index] : commit_class;
-  assign start         = ~busy & ~skid_valid & start_request & class_ready[start_class] & rst_n;
+  // A pick that waited across a link-down is discarded too, because nothing is sent while the link is down
+  assign start_discard = (pick_nonempty ? pick_discard[pick_rd_index] : commit_discard) | ~link_up;
+  assign start         = ~busy & (~skid_valid | start_discard) & start_request & class_ready[start_class]
+                         & rst_n & ~tx_start_hold;
   assign pick_pop      = start & pick_nonempty;
   assign pick_push     = commit_valid & ~(start & ~pick_nonempty);
 
@@ -419,6 +432,9 @@ module tx_framer (
   logic         beat_eop;
   logic [3:0]   beat_keep;
   logic         beat_take;
+  logic         beat_discard;
+  logic         beat_drop;
+  logic         beat_send;
   logic         cont_row_pop;
 
   always_comb begin
@@ -431,11 +447,11 @@ module tx_framer (
     if (busy) begin
       if (cur_class == CLASS_CPL) begin
         if (remain_dw > 10'd3) begin
-          beat_valid   = row_valid | abandon;
-          beat_data    = {abandon ? 32'd0 : row_data[31:0], carry};
+          beat_valid   = row_valid;
+          beat_data    = {row_data[31:0], carry};
           beat_keep    = 4'b1111;
           beat_eop     = (remain_dw == 10'd4);
-          cont_row_pop = ~abandon;
+          cont_row_pop = 1'b1;
         end else begin
           beat_valid = 1'b1;
           beat_data  = {32'd0, carry};
@@ -464,7 +480,7 @@ module tx_framer (
           beat_keep = {np_data0[128], 3'b111};
         end
         CLASS_CPL: begin
-          // Poison the completion when its first row has a double-bit error
+          // The first row's flag covers every row of the completion
           beat_data = {row_data[31:0], cpl_data0[95:64], cpl_data0[63:32],
                        cpl_data0[31:15], cpl_data0[96] & row_double, cpl_data0[13:0]};
           if (cpl_data0[96]) begin
@@ -483,27 +499,20 @@ module tx_framer (
     end
   end
 
-  assign beat_take = beat_valid & ~skid_valid;
-  assign row_pop   = (beat_take & ((busy & cont_row_pop) | (~busy & (start_class == CLASS_CPL) & cpl_data0[96])))
-                     | skipping;
-
-  // A fabric-side reset empties the payload rows under a completion in flight, so
-  // that completion is finished with zero data to keep the link's framing intact
-  always_ff @(posedge clk_tx) begin
-    if (!link_rst_n) begin
-      abandon <= 1'b0;
-    end else if (beat_take && busy && beat_eop) begin
-      abandon <= 1'b0;
-    end else if (!rst_n && busy && cur_class == CLASS_CPL) begin
-      abandon <= 1'b1;
-    end
-  end
+  // Beats of a discarded TLP leave at once and never reach the output registers
+  assign beat_discard = busy ? cur_discard : start_discard;
+  assign beat_take    = beat_valid & (~skid_valid | beat_discard);
+  assign beat_drop    = beat_take & beat_discard;
+  assign beat_send    = beat_take & ~beat_discard;
+  assign row_pop      = (beat_take & ((busy & cont_row_pop) | (~busy & (start_class == CLASS_CPL) & cpl_data0[96])))
+                        | skipping;
 
   always_ff @(posedge clk_tx) begin
     if (!link_rst_n) begin
-      busy      <= 1'b0;
-      cur_class <= CLASS_P;
-      remain_dw <= '0;
+      busy        <= 1'b0;
+      cur_class   <= CLASS_P;
+      cur_discard <= 1'b0;
+      remain_dw   <= '0;
     end else if (beat_take) begin
       if (busy) begin
         busy <= ~beat_eop;
@@ -511,16 +520,17 @@ module tx_framer (
           remain_dw <= remain_dw - 10'd4;
         end
       end else begin
-        busy      <= ~beat_eop;
-        cur_class <= start_class;
-        remain_dw <= cpl_data0[9:0] - 10'd1;
+        busy        <= ~beat_eop;
+        cur_class   <= start_class;
+        cur_discard <= start_discard;
+        remain_dw   <= cpl_data0[9:0] - 10'd1;
       end
     end
   end
 
   always_ff @(posedge clk_tx) begin
     if (beat_take) begin
-      carry <= abandon ? 96'd0 : row_data[127:32];
+      carry <= row_data[127:32];
     end
     if (start) begin
       cont_beat <= p_data0[203:76];
@@ -561,7 +571,8 @@ module tx_framer (
 
   always_ff @(posedge clk_tx) begin
     if (pick_push) begin
-      pick_class[pick_wr_index] <= commit_class;
+      pick_class[pick_wr_index]   <= commit_class;
+      pick_discard[pick_wr_index] <= commit_discard;
     end
   end
 
@@ -582,21 +593,21 @@ module tx_framer (
       out_valid  <= 1'b0;
       skid_valid <= 1'b0;
     end else if (out_load) begin
-      out_valid  <= skid_valid | beat_take;
+      out_valid  <= skid_valid | beat_send;
       skid_valid <= 1'b0;
-    end else if (beat_take) begin
+    end else if (beat_send) begin
       skid_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk_tx) begin
-    if (out_load) begin
+    if (out_load && (skid_valid || !beat_drop)) begin
       dl_tx_data <= skid_valid ? skid_data : beat_data;
       dl_tx_sop  <= skid_valid ? skid_sop  : beat_sop;
       dl_tx_eop  <= skid_valid ? skid_eop  : beat_eop;
       dl_tx_keep <= skid_valid ? skid_keep : beat_keep;
     end
-    if (!out_load && beat_take) begin
+    if (!out_load && beat_send) begin
       skid_data <= beat_data;
       skid_sop  <= beat_sop;
       skid_eop  <= beat_eop;
@@ -605,6 +616,8 @@ module tx_framer (
   end
 
   assign dl_tx_valid = out_valid & tl_arst_n;
+
+  assign tx_tlp_open = busy;
 
   // Anything that needs another edge of the region clock
   assign pending = busy | pick_nonempty | commit_valid | out_valid | skid_valid | hdr_issue

@@ -7,7 +7,8 @@ module tx_path #(
   input  logic                       clk_tl_free,
   input  logic                       clk_fab,
   input  logic                       tl_rst_n,
-  input  logic                       fab_rst_n,
+  input  logic                       tl_own_rst_n,
+  input  logic                       fab_own_rst_n,
   input  logic                       fab_rst_tl_n,
   input  logic                       tl_rst_fab_n,
   input  logic                       tl_arst_n,
@@ -26,6 +27,10 @@ module tx_path #(
   output logic [31:0]                tx_head_seq,
   input  logic                       commit_valid,
   input  logic [1:0]                 commit_class,
+  input  logic                       commit_discard,
+  input  logic                       link_up,
+  input  logic                       tx_start_hold,
+  output logic                       tx_tlp_open,
 
   input  logic                       urq_wr_valid,
   output logic                       urq_wr_ready,
@@ -79,8 +84,8 @@ module tx_path #(
   logic fab_end_rst_n;
   logic tl_end_rst_n;
 
-  assign fab_end_rst_n = fab_rst_n & tl_rst_fab_n;
-  assign tl_end_rst_n  = tl_rst_n & fab_rst_tl_n;
+  assign fab_end_rst_n = fab_own_rst_n & tl_rst_fab_n;
+  assign tl_end_rst_n  = tl_own_rst_n & fab_rst_tl_n;
 
   // Fabric side
 
@@ -260,6 +265,7 @@ module tx_path #(
   logic [127:0] row_data;
   logic         row_eot;
   logic         row_double;
+  logic         row_staged;
   logic         pl_pending;
   logic         pl_single_err;
   logic         pl_double_err;
@@ -283,6 +289,7 @@ module tx_path #(
     .row_data      (row_data),
     .row_eot       (row_eot),
     .row_double    (row_double),
+    .row_staged    (row_staged),
     .pending       (pl_pending),
     .single_err    (pl_single_err),
     .double_err    (pl_double_err)
@@ -330,6 +337,10 @@ module tx_path #(
     .tx_head_seq     (tx_head_seq),
     .commit_valid    (commit_valid),
     .commit_class    (commit_class),
+    .commit_discard  (commit_discard),
+    .link_up         (link_up),
+    .tx_start_hold   (tx_start_hold),
+    .tx_tlp_open     (tx_tlp_open),
     .mmio_valid      (mmio_ent_valid),
     .mmio_pop        (mmio_ent_pop),
     .mmio_addr       (mmio_ent_addr),
@@ -351,6 +362,7 @@ module tx_path #(
     .row_data        (row_data),
     .row_eot         (row_eot),
     .row_double      (row_double),
+    .row_staged      (row_staged),
     .ur_valid        (ur_valid),
     .ur_pop          (ur_pop),
     .ur_hdr          (ur_hdr),

@@ -21,13 +21,13 @@ module tx_payload_queue (
   output logic [127:0]  row_data,
   output logic          row_eot,
   output logic          row_double,
+  output logic          row_staged,
   output logic          pending,
   output logic          single_err,
   output logic          double_err
 );
 
-  localparam int CODE_W     = 129;
-  localparam int FIFO_DEPTH = 4;
+  localparam int CODE_W = 129;
 
   // Rows are written ahead of the committed pointer until the completion is committed
   logic [7:0]   wr_ptr;
@@ -130,15 +130,19 @@ module tx_payload_queue (
     .dst_count (rd_ptr_fab)
   );
 
-  // Read rows in order while the row FIFO has room for them
+  // One 256-byte completion (16 rows) plus the 2 rows of the next one that are already being read
+  // when it starts. This keeps back-to-back completions at one beat per cycle.
+  localparam int STAGE_DEPTH = 18;
+
+  // Read rows in order while the staging buffer has room for them
   logic       issue_valid;
   logic       raw_valid;
-  logic [2:0] fifo_count;
-  logic [2:0] reserved;
+  logic [4:0] stage_count;
+  logic [4:0] reserved;
   logic       issue;
 
-  assign reserved  = fifo_count + {2'd0, issue_valid} + {2'd0, raw_valid};
-  assign issue     = (wr_ptr_tl != rd_ptr) & (reserved < 3'(FIFO_DEPTH));
+  assign reserved  = stage_count + {4'd0, issue_valid} + {4'd0, raw_valid};
+  assign issue     = (wr_ptr_tl != rd_ptr) & (reserved < 5'(STAGE_DEPTH));
   assign ram_ren   = issue;
   assign ram_raddr = rd_ptr[6:0];
 
@@ -182,39 +186,68 @@ module tx_payload_queue (
     .double_err (fixed_double)
   );
 
-  // Corrected row FIFO
-  logic [CODE_W:0] fifo_row [FIFO_DEPTH];
-  logic [1:0]      fifo_wr_index;
-  logic [1:0]      fifo_rd_index;
+  // Staging buffer of corrected rows
+  logic [CODE_W-1:0] stage_row [STAGE_DEPTH];
+  logic              stage_double [STAGE_DEPTH];
+  logic [4:0]        stage_wr_index;
+  logic [4:0]        stage_rd_index;
+  logic [4:0]        first_index;
+  logic              at_first;
+  logic [4:0]        eot_count;
+  logic              wr_eot_row;
+  logic              rd_eot_row;
+
+  assign wr_eot_row = raw_valid & fixed_word[128];
+  assign rd_eot_row = row_pop & row_eot;
 
   always_ff @(posedge clk_tx) begin
     if (!tl_end_rst_n) begin
-      fifo_count    <= '0;
-      fifo_wr_index <= '0;
-      fifo_rd_index <= '0;
-      single_err    <= 1'b0;
-      double_err    <= 1'b0;
+      stage_count    <= '0;
+      eot_count      <= '0;
+      stage_wr_index <= '0;
+      stage_rd_index <= '0;
+      at_first       <= 1'b1;
+      single_err     <= 1'b0;
+      double_err     <= 1'b0;
     end else begin
       if (raw_valid) begin
-        fifo_wr_index <= fifo_wr_index + 1'b1;
+        stage_wr_index <= (stage_wr_index == 5'(STAGE_DEPTH - 1)) ? 5'd0 : stage_wr_index + 5'd1;
+        at_first       <= fixed_word[128];
       end
       if (row_pop) begin
-        fifo_rd_index <= fifo_rd_index + 1'b1;
+        stage_rd_index <= (stage_rd_index == 5'(STAGE_DEPTH - 1)) ? 5'd0 : stage_rd_index + 5'd1;
       end
-      fifo_count <= fifo_count + {2'd0, raw_valid} - {2'd0, row_pop};
-      single_err <= raw_valid & fixed_single;
-      double_err <= raw_valid & fixed_double;
+      stage_count <= stage_count + {4'd0, raw_valid} - {4'd0, row_pop};
+      eot_count   <= eot_count + {4'd0, wr_eot_row} - {4'd0, rd_eot_row};
+      single_err  <= raw_valid & fixed_single;
+      double_err  <= raw_valid & fixed_double;
     end
   end
 
+  // Keep the first row's place until the completion's last row is written
   always_ff @(posedge clk_tx) begin
-    if (raw_valid) begin
-      fifo_row[fifo_wr_index] <= {fixed_double, fixed_word};
+    if (raw_valid && at_first) begin
+      first_index <= stage_wr_index;
     end
   end
 
-  assign row_valid                       = (fifo_count != '0);
-  assign {row_double, row_eot, row_data} = fifo_row[fifo_rd_index];
+  // Fold every double-bit error into the flag of the completion's first row
+  always_ff @(posedge clk_tx) begin
+    if (raw_valid && fixed_double && !at_first) begin
+      stage_double[first_index] <= 1'b1;
+    end
+    if (raw_valid) begin
+      stage_row[stage_wr_index]    <= fixed_word;
+      stage_double[stage_wr_index] <= fixed_double;
+    end
+  end
+
+  // A full buffer also counts as staged, so that an end-of-TLP tag lost to a double-bit error
+  // cannot stall the framer for good.
+  assign row_valid           = (stage_count != 5'd0);
+  assign row_staged          = (eot_count != 5'd0) | (stage_count == 5'(STAGE_DEPTH));
+  assign {row_eot, row_data} = stage_row[stage_rd_index];
+  assign row_double          = stage_double[stage_rd_index];
 
   assign pending = issue | issue_valid | raw_valid | single_err | double_err;
 

@@ -22,8 +22,37 @@ module tb_tx_path #(
   // Regional gate of the transmit region, as the top builds it
   logic gate_open;
 
+  // Apply a fabric reset to the tl ends as the top does: hold new starts at once, reset the tl
+  // ends for at least 4 cycles once no TLP is open, and keep the fabric ends in reset until then
+  logic fab_rst_seen_n = 1'b0;
+  logic fab_rst_tl_n   = 1'b0;
+  logic fab_reset_owed = 1'b1;
+  int   tl_end_reset_cycles = 0;
+  logic tx_start_hold;
+  logic tx_tlp_open;
+  bit   hold_request = 1'b0;
+
   always @(posedge tl_clk) begin
-    tx_clk_en <= tx_wake | commit_wake | ~(tl_rst_n & fab_rst_n);
+    fab_rst_seen_n <= fab_rst_n;
+    if (!fab_rst_seen_n) fab_reset_owed <= 1'b1;
+    if (fab_rst_tl_n) begin
+      if (fab_reset_owed && !tx_tlp_open) begin
+        fab_rst_tl_n        <= 1'b0;
+        tl_end_reset_cycles <= 0;
+      end
+    end else begin
+      tl_end_reset_cycles <= tl_end_reset_cycles + 1;
+      if (fab_rst_seen_n && tl_end_reset_cycles >= 4) begin
+        fab_rst_tl_n   <= 1'b1;
+        fab_reset_owed <= 1'b0;
+      end
+    end
+  end
+
+  assign tx_start_hold = fab_reset_owed | hold_request;
+
+  always @(posedge tl_clk) begin
+    tx_clk_en <= tx_wake | commit_wake | ~(tl_rst_n & fab_rst_n & fab_rst_tl_n);
   end
 
   always_latch begin
@@ -37,6 +66,7 @@ module tb_tx_path #(
   logic [31:0]    tx_head_seq;
   logic           commit_valid;
   logic [1:0]     commit_class;
+  logic           commit_discard;
   logic           dl_tx_valid;
   logic           dl_tx_ready;
   logic [127:0]   dl_tx_data;
@@ -90,8 +120,9 @@ module tb_tx_path #(
     .clk_tl_free       (tl_clk),
     .clk_fab           (fab_clk),
     .tl_rst_n          (tl_rst_n),
-    .fab_rst_n         (fab_rst_n),
-    .fab_rst_tl_n      (fab_rst_n),
+    .tl_own_rst_n      (tl_rst_n),
+    .fab_own_rst_n     (fab_rst_n & ~fab_reset_owed),
+    .fab_rst_tl_n      (fab_rst_tl_n),
     .tl_rst_fab_n      (tl_rst_n),
     .tl_arst_n         (tl_rst_n),
     .tx_clk_en         (tx_clk_en),
@@ -107,6 +138,10 @@ module tb_tx_path #(
     .tx_head_seq       (tx_head_seq),
     .commit_valid      (commit_valid),
     .commit_class      (commit_class),
+    .commit_discard    (commit_discard),
+    .link_up           (1'b1),
+    .tx_start_hold     (tx_start_hold),
+    .tx_tlp_open       (tx_tlp_open),
     .urq_wr_valid      (urq_wr_valid),
     .urq_wr_ready      (urq_wr_ready),
     .urq_wr_hdr        (urq_wr_hdr),
@@ -156,9 +191,12 @@ module tb_tx_path #(
   logic [7:0] picked [4];
   logic [4:1] stage_valid;
   logic [1:0] stage_class [5];
+  logic       stage_discard [5];
   longint     cycle = 0;
   longint     pick_cycle [$];
   bit         engine_hold = 1'b0;
+  bit         engine_discard = 1'b0;
+  int         discarded = 0;
   tx_head_t   pick_info [4][$];
   bit         check_tags = 1'b1;
   int         mmio_entries = 0;
@@ -169,6 +207,7 @@ module tb_tx_path #(
   assign commit_wake  = stage_valid[3];
   assign commit_valid = stage_valid[4];
   assign commit_class = stage_class[4];
+  assign commit_discard = stage_discard[4];
 
   // Decide on the falling edge, from values that are stable until the next rising edge
   logic       pick_found;
@@ -180,7 +219,7 @@ module tb_tx_path #(
     for (int c = 0; c < 4; c++) begin
       logic [7:0] ahead;
       ahead = picked[c] - tx_head_seq[8*c +: 8];
-      if (!pick_found && !engine_hold && tl_rst_n && fab_rst_n &&
+      if (!pick_found && !engine_hold && tl_rst_n && fab_rst_tl_n &&
           ((ahead == 8'd0 && tx_heads[2*c].valid) || (ahead == 8'd1 && tx_heads[2*c+1].valid))) begin
         pick_found = 1'b1;
         pick_cls = 2'(c);
@@ -189,7 +228,7 @@ module tb_tx_path #(
   end
 
   always @(posedge tl_clk) begin
-    if (!tl_rst_n || !fab_rst_n) begin
+    if (!tl_rst_n || !fab_rst_tl_n) begin
       stage_valid <= '0;
       for (int c = 0; c < 4; c++) picked[c] <= '0;
     end else begin
@@ -205,6 +244,16 @@ module tb_tx_path #(
             errors++;
           end
           if (head.posted_tag[0]) entries_closed++;
+        end else if (engine_discard) begin
+          // A discarded TLP is struck from the expected list at its pick
+          if (expected[pick_cls].size() == 0) begin
+            $error("class %0d discarded with no TLP expected", pick_cls);
+            errors++;
+          end else begin
+            void'(expected[pick_cls].pop_front());
+          end
+          if (pick_cls == CLASS_P && head.posted_tag[0]) entries_closed++;
+          discarded++;
         end else begin
           pick_info[pick_cls].push_back(head);
         end
@@ -214,8 +263,12 @@ module tb_tx_path #(
         end
       end
       stage_valid    <= {stage_valid[3:1], pick_found};
-      stage_class[1] <= pick_cls;
-      for (int s = 2; s <= 4; s++) stage_class[s] <= stage_class[s-1];
+      stage_class[1]   <= pick_cls;
+      stage_discard[1] <= engine_discard;
+      for (int s = 2; s <= 4; s++) begin
+        stage_class[s]   <= stage_class[s-1];
+        stage_discard[s] <= stage_discard[s-1];
+      end
     end
   end
 
@@ -231,6 +284,7 @@ module tb_tx_path #(
   longint   eop_cycle [$];
   dw_list_t current;
   bit       ready_random = 1'b0;
+  bit       ready_block = 1'b0;
   bit       ignore_tlps = 1'b0;
   bit       in_tlp = 1'b0;
 
@@ -248,7 +302,16 @@ module tb_tx_path #(
   end
 
   always @(posedge tl_clk) begin
-    dl_tx_ready <= ready_random ? ($urandom_range(0, 3) != 0) : 1'b1;
+    dl_tx_ready <= ready_block ? 1'b0 : ready_random ? ($urandom_range(0, 3) != 0) : 1'b1;
+  end
+
+  // No TLP may start once the hold has been seen for a cycle
+  int     hold_age = 0;
+  longint open_cycles = 0;
+
+  always @(posedge tl_clk) begin
+    hold_age <= tx_start_hold ? hold_age + 1 : 0;
+    if (tx_tlp_open) open_cycles <= open_cycles + 1;
   end
 
   // Sample on the falling edge what the next rising edge transfers
@@ -257,6 +320,10 @@ module tb_tx_path #(
       if (dl_tx_sop) begin
         current = {};
         first_sop_cycle.push_back(cycle);
+        if (hold_age >= 2 && !ready_random) begin
+          $error("TLP started %0d cycles into a start hold", hold_age);
+          errors++;
+        end
       end
       for (int i = 0; i < 4; i++) begin
         if (dl_tx_keep[i]) current.push_back(dl_tx_data[32*i +: 32]);
@@ -356,7 +423,7 @@ module tb_tx_path #(
 
   function automatic void expect_completions(logic [15:0] rid, logic [7:0] tag, logic [11:0] addr,
                                              int length, logic [3:0] first_be, logic [3:0] last_be,
-                                             int fail_dw, bit poison_first);
+                                             int fail_dw, int poison_row);
     int mps;
     int rcb;
     int cur;
@@ -394,12 +461,12 @@ module tb_tx_path #(
         expected[2].push_back(tlp);
         return;
       end
-      tlp.push_back({3'b010, 5'b01010, 9'd0, (first && poison_first) ? 1'b1 : 1'b0, 4'd0, 10'(n)});
+      tlp.push_back({3'b010, 5'b01010, 9'd0, (first && poison_row >= 0) ? 1'b1 : 1'b0, 4'd0, 10'(n)});
       tlp.push_back({16'h0000, 3'b000, 1'b0, 12'(bytes)});
       tlp.push_back({rid, tag, 1'b0, 5'(cur), first ? 2'(fb) : 2'd0});
       for (int i = 0; i < n; i++) tlp.push_back(memory_dw(tag, 12'(4*(cur + i))));
       // The injected double-bit error stays in the poisoned data
-      if (first && poison_first) tlp[3] ^= 32'd3;
+      if (first && poison_row >= 0) tlp[3 + 4*poison_row] ^= 32'd3;
       expected[2].push_back(tlp);
       bytes -= 4*n - (first ? fb : 0);
       cur += n;
@@ -463,11 +530,11 @@ module tb_tx_path #(
   time dcpl_accept_time [$];
 
   task automatic dma_read(logic [7:0] tag, logic [11:0] addr, int length, logic [3:0] first_be,
-                          logic [3:0] last_be, int fail_line = -1, bit poison_first = 1'b0,
+                          logic [3:0] last_be, int fail_line = -1, int poison_row = -1,
                           logic [2:0] attr = 3'd0);
     int lines;
     expect_completions(16'h0100 + 16'(tag), tag, addr, length, first_be, last_be,
-                       (fail_line < 0) ? -1 : ((fail_line == 0) ? 0 : (fail_line * 4) - int'(addr[3:2])), poison_first);
+                       (fail_line < 0) ? -1 : ((fail_line == 0) ? 0 : (fail_line * 4) - int'(addr[3:2])), poison_row);
     @(negedge fab_clk);
     dcpl_req_valid    = 1'b1;
     dcpl_requester_id = 16'h0100 + 16'(tag);
@@ -486,6 +553,8 @@ module tb_tx_path #(
     for (int i = 0; i < lines; i++) begin
       logic [11:0] line;
       line = {addr[11:4], 4'h0} + 12'(16*i);
+      // Arm the injection while the previous row is written, so that it hits this row
+      if (i == poison_row) inject(ECCQ_TX_PAYLOAD, 1'b1);
       @(negedge fab_clk);
       dcpl_data_valid = 1'b1;
       for (int j = 0; j < 4; j++) dcpl_data[32*j +: 32] = memory_dw(tag, line + 12'(4*j));
@@ -659,9 +728,12 @@ module tb_tx_path #(
     inject(ECCQ_TX_HEADER, 1'b0);
     np_request(3'd0, 64'h0000_0000_8000_1000, 1, 4'hF, 4'h0, 8'h51, 32'd0);
     check_drained("header single");
-    inject(ECCQ_TX_PAYLOAD, 1'b1);
-    dma_read(8'h52, 12'h000, 16, 4'hF, 4'hF, -1, 1'b1);
+    dma_read(8'h52, 12'h000, 16, 4'hF, 4'hF, -1, 0);
     check_drained("payload double");
+    // Every row is checked before the header leaves, so a late row still poisons the completion
+    dma_read(8'h55, 12'h000, 64, 4'hF, 4'hF, -1, 9);
+    dma_read(8'h56, 12'h100, 64, 4'hF, 4'hF);
+    check_drained("payload double in row 9");
     inject(ECCQ_MMIO, 1'b1);
     mmio_write(64'h0000_0000_8000_0100, 16'hFFFF, 128'h1, 1'b0);
     check_drained("mmio double");
@@ -675,8 +747,29 @@ module tb_tx_path #(
     join
     void'(expected[2].pop_front());
     check_drained("completion header double");
-    if (single_events != 1 || double_events != 3) begin
-      $error("events: %0d single, %0d double, want 1 and 3", single_events, double_events);
+    // A row whose end-of-TLP tag is lost leaves the buffer full with no tag in it, and the
+    // completion at its head must still start
+    engine_hold = 1'b1;
+    fork
+      begin
+        dma_read(8'h57, 12'h000, 64, 4'hF, 4'hF);
+        dma_read(8'h58, 12'h100, 64, 4'hF, 4'hF);
+      end
+      begin
+        logic [128:0] word;
+        do @(negedge tl_clk); while (!(dut.u_payload_queue.raw_valid && dut.u_payload_queue.fixed_word[128]));
+        word = dut.u_payload_queue.fixed_word;
+        force dut.u_payload_queue.fixed_word = {1'b0, word[127:0]};
+        @(negedge tl_clk);
+        release dut.u_payload_queue.fixed_word;
+      end
+    join
+    repeat (60) @(posedge tl_clk);
+    engine_hold = 1'b0;
+    check_drained("lost end-of-TLP tag");
+
+    if (single_events != 1 || double_events != 4) begin
+      $error("events: %0d single, %0d double, want 1 and 4", single_events, double_events);
       errors++;
     end
 
@@ -689,7 +782,7 @@ module tb_tx_path #(
     engine_hold = 1'b1;
     first_sop_cycle = {};
     eop_cycle = {};
-    for (int i = 0; i < 8; i++) dma_read(8'h60 + 8'(i), 12'(256 * (i % 8)), 64, 4'hF, 4'hF);
+    for (int i = 0; i < 8; i++) dma_read(8'h60 + 8'(i), 12'(256 * (i % 8)), 64, 4'hF, 4'hF, -1, (i == 3) ? 9 : -1);
     repeat (20) @(posedge tl_clk);
     engine_hold = 1'b0;
     check_drained("throughput");
@@ -698,6 +791,13 @@ module tb_tx_path #(
     if (eop_cycle[7] - first_sop_cycle[0] + 1 > 8 * 17) begin
       $error("8 completions of 256 bytes took %0d cycles", eop_cycle[7] - first_sop_cycle[0] + 1);
       errors++;
+    end
+    for (int i = 1; i < 8; i++) begin
+      if (first_sop_cycle[i] != eop_cycle[i-1] + 1) begin
+        $error("completion %0d started %0d cycles after the previous one ended", i,
+               first_sop_cycle[i] - eop_cycle[i-1]);
+        errors++;
+      end
     end
 
     // Build 256-byte completions at most every 18 fab_clk cycles, a tenth faster than the
@@ -721,6 +821,92 @@ module tb_tx_path #(
       errors++;
     end
 
+    $display("case: start hold");
+    hold_request = 1'b1;
+    open_cycles = 0;
+    fork
+      mmio_write(64'h0000_0000_8000_0400, 16'hFFFF, 128'h0404_0303_0202_0101);
+      np_request(3'd0, 64'h0000_0000_8000_0440, 2, 4'hF, 4'hF, 8'hC0, 32'd0);
+      dma_read(8'hC1, 12'h000, 64, 4'hF, 4'hF);
+    join
+    repeat (100) @(posedge tl_clk);
+    if (open_cycles != 0 || pending_expected() != 3) begin
+      $error("start hold: %0d TLPs of 3 still queued, open for %0d cycles", pending_expected(), open_cycles);
+      errors++;
+    end
+    hold_request = 1'b0;
+    check_drained("start hold");
+    // A hold raised inside a completion lets it finish and starts nothing after it
+    for (int i = 0; i < 3; i++) dma_read(8'hC2 + 8'(i), 12'(256 * i), 64, 4'hF, 4'hF);
+    do @(negedge tl_clk); while (!(in_tlp && current.size() > 20));
+    hold_request = 1'b1;
+    received[2] = 0;
+    repeat (100) @(posedge tl_clk);
+    if (received[2] != 1 || pending_expected() != 2) begin
+      $error("hold inside a completion: %0d finished, %0d still queued, want 1 and 2", received[2],
+             pending_expected());
+      errors++;
+    end
+    hold_request = 1'b0;
+    check_drained("hold inside a completion");
+
+    $display("case: discarded commits");
+    engine_hold = 1'b1;
+    mmio_write(64'h0000_0000_8000_0500, 16'h0F0F, 128'h0808_0707_0606_0505);
+    np_request(3'd0, 64'h0000_0000_8000_0540, 1, 4'hF, 4'h0, 8'hD0, 32'd0);
+    dma_read(8'hD1, 12'h000, 64, 4'hF, 4'hF);
+    dma_read(8'hD2, 12'h104, 21, 4'hF, 4'h3);
+    begin
+      dw_list_t tlp;
+      @(negedge tl_clk);
+      urq_wr_valid = 1'b1;
+      urq_wr_hdr   = {16'h0200, 8'h4D, 8'h00, 16'h0000, 3'b001, 13'd4, 32'h0A00_0000};
+      tlp.push_back(32'h0A00_0000);
+      tlp.push_back({16'h0000, 3'b001, 13'd4});
+      tlp.push_back({16'h0200, 8'h4D, 8'h00});
+      expected[3].push_back(tlp);
+      while (!urq_wr_ready) @(negedge tl_clk);
+      @(posedge tl_clk);
+      #1 urq_wr_valid = 1'b0;
+    end
+    repeat (40) @(posedge tl_clk);
+    for (int c = 0; c < 4; c++) received[c] = 0;
+    discarded = 0;
+    engine_discard = 1'b1;
+    engine_hold = 1'b0;
+    while (pending_expected() != 0) @(posedge tl_clk);
+    engine_discard = 1'b0;
+    repeat (60) @(posedge tl_clk);
+    if (received[0] + received[1] + received[2] + received[3] != 0 || discarded != 6) begin
+      $error("discard: %0d TLPs sent, %0d discarded, want 0 and 6",
+             received[0] + received[1] + received[2] + received[3], discarded);
+      errors++;
+    end
+    mmio_write(64'h0000_0000_8000_0580, 16'hFFFF, 128'h0C0C_0B0B_0A0A_0909);
+    np_request(3'd0, 64'h0000_0000_8000_05C0, 1, 4'hF, 4'h0, 8'hD3, 32'd0);
+    dma_read(8'hD4, 12'h200, 64, 4'hF, 4'hF);
+    check_drained("discard then send");
+    // Discards go on at one beat per cycle while the link holds a beat in the output registers
+    ready_block = 1'b1;
+    mmio_write(64'h0000_0004_0000_0600, 16'hFFFF, 128'h1010_0F0F_0E0E_0D0D);
+    repeat (30) @(posedge tl_clk);
+    engine_hold = 1'b1;
+    dma_read(8'hD5, 12'h000, 64, 4'hF, 4'hF);
+    repeat (40) @(posedge tl_clk);
+    open_cycles = 0;
+    engine_discard = 1'b1;
+    engine_hold = 1'b0;
+    while (pending_expected() != 1) @(posedge tl_clk);
+    engine_discard = 1'b0;
+    repeat (40) @(posedge tl_clk);
+    if (open_cycles != 16) begin
+      $error("discarded 256-byte completion open for %0d cycles, want 16", open_cycles);
+      errors++;
+    end
+    ready_block = 1'b0;
+    dma_read(8'hD6, 12'h300, 64, 4'hF, 4'hF);
+    check_drained("discard under back-pressure");
+
     $display("case: mixed traffic with back-pressure");
     check_tags = 1'b0;
     ready_random = 1'b1;
@@ -743,7 +929,9 @@ module tb_tx_path #(
       join_none
       // Hit the middle of a completion
       do @(negedge tl_clk); while (!(in_tlp && current.size() > 20 && current[0][28:24] == 5'b01010));
-      ignore_tlps = 1'b1;
+      // Only the link-side reset cuts the open TLP off, and a fabric reset lets it finish exactly
+      ignore_tlps = (which == 1);
+      received[2] = 0;
       $display("reset asserted %0d DW into a completion", current.size());
       @(negedge fab_clk);
       if (which == 0) fab_rst_n = 1'b0; else tl_rst_n = 1'b0;
@@ -761,6 +949,10 @@ module tb_tx_path #(
       fab_rst_n = 1'b1;
       tl_rst_n = 1'b1;
       drain();
+      if (which == 0 && received[2] == 0) begin
+        $error("the completion open at the fabric reset did not finish");
+        errors++;
+      end
       for (int c = 0; c < 4; c++) begin
         expected[c] = {};
         pick_info[c] = {};
