@@ -13,6 +13,7 @@
     "rtl/common/natron_ram_128x64.sv",
     "rtl/common/natron_ram_64x64.sv",
     "rtl/common/natron_region_gate.sv",
+    "rtl/common/natron_rst_bridge.sv",
     "rtl/common/natron_rst_sync.sv",
     "rtl/common/natron_scan_port.sv",
     "rtl/common/natron_sync.sv",

@@ -139,13 +139,11 @@ module natron_tl #(
     .clk_out  (fab_clk_root)
   );
 
-  // Reset synchronizers, one per domain and one per far end
+  // Reset synchronizers, one per domain
   logic tl_arst_n;
   logic fab_arst_n;
   logic tl_rst_sync_n;
   logic fab_rst_sync_n;
-  logic fab_rst_tl_n;
-  logic tl_rst_fab_n;
   logic clk_tl_free;
 
   assign tl_arst_n  = tl_rst_n | scan_mode;
@@ -165,19 +163,55 @@ module natron_tl #(
     .rst_n     (fab_rst_sync_n)
   );
 
-  natron_rst_sync u_fab_rst_tl_sync (
-    .clk       (clk_tl_free),
-    .arst_n    (fab_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n     (fab_rst_tl_n)
+  // Reset handshakes into the far domain
+  // A domain stays closed from its reset until its own queue ends have been reset after the far ends and the
+  // far domain has released them. The far domain applies the reset only after the TLP on dl_tx, or the write
+  // bursts already issued on m_axi, are finished.
+  logic tl_logic_rst_n;
+  logic tl_own_rst_n;
+  logic fab_logic_rst_n;
+  logic fab_own_rst_n;
+  logic fab_rst_tl_n;
+  logic fab_rst_tl_seen;
+  logic tl_rst_fab_n;
+  logic tl_rst_fab_seen;
+  logic tx_tlp_open;
+  logic fab_write_open;
+
+  natron_rst_bridge u_tl_rst_bridge (
+    .src_clk         (clk_tl_free),
+    .src_rst_n       (tl_rst_sync_n),
+    .scan_mode       (scan_mode),
+    .src_logic_rst_n (tl_logic_rst_n),
+    .src_end_rst_n   (tl_own_rst_n),
+    .dst_clk         (fab_clk_root),
+    .dst_busy        (fab_write_open),
+    .dst_hold        (tl_rst_fab_seen),
+    .dst_rst_n       (tl_rst_fab_n)
   );
 
-  natron_rst_sync u_tl_rst_fab_sync (
-    .clk       (fab_clk_root),
-    .arst_n    (tl_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n     (tl_rst_fab_n)
+  natron_rst_bridge u_fab_rst_bridge (
+    .src_clk         (fab_clk_root),
+    .src_rst_n       (fab_rst_sync_n),
+    .scan_mode       (scan_mode),
+    .src_logic_rst_n (fab_logic_rst_n),
+    .src_end_rst_n   (fab_own_rst_n),
+    .dst_clk         (clk_tl_free),
+    .dst_busy        (tx_tlp_open),
+    .dst_hold        (fab_rst_tl_seen),
+    .dst_rst_n       (fab_rst_tl_n)
   );
+
+  // Reset each queue end from either side
+  logic tl_q_rst_n;
+  logic fab_q_rst_n;
+  logic tx_start_hold;
+
+  assign tl_q_rst_n  = tl_own_rst_n & fab_rst_tl_n;
+  assign fab_q_rst_n = fab_own_rst_n & tl_rst_fab_n;
+
+  // Start no TLP once the fabric reset is seen, nor while the link side is closed
+  assign tx_start_hold = fab_rst_tl_seen | ~tl_logic_rst_n;
 
   // Link-side regional gates and the free branch
   logic tl_region_rst_n;
@@ -196,7 +230,8 @@ module natron_tl #(
   logic oce_p_wake;
   logic oce_s_wake;
 
-  assign tl_region_rst_n = tl_rst_sync_n & fab_rst_tl_n;
+  // Open the gates from the first sight of the fabric reset, a cycle ahead of its application
+  assign tl_region_rst_n = tl_logic_rst_n & ~fab_rst_tl_seen & fab_rst_tl_n;
 
   natron_clk_buf rb_free (
     .clk     (tl_clk_root),
@@ -248,6 +283,7 @@ module natron_tl #(
   logic [31:0]    tx_head_seq;
   logic           commit_valid;
   logic [1:0]     commit_class;
+  logic           commit_discard;
 
   logic           rx_np_pend_valid;
   logic [7:0]     rx_np_pend_seq;
@@ -259,6 +295,8 @@ module natron_tl #(
   logic           rx_cpl_pend_ordered;
   logic [7:0]     rel_np_count;
   logic [7:0]     rel_cpl_count;
+  logic [7:0]     rel_np_end;
+  logic [7:0]     rel_cpl_end;
 
   logic [7:0]     rx_cr_ph;
   logic [11:0]    rx_cr_pd;
@@ -363,8 +401,9 @@ module natron_tl #(
     .clk_rx              (clk_rx),
     .clk_tl_free         (clk_tl_free),
     .clk_fab             (fab_clk_root),
-    .tl_rst_n            (tl_rst_sync_n),
-    .fab_rst_n           (fab_rst_sync_n),
+    .tl_rst_n            (tl_logic_rst_n),
+    .tl_own_rst_n        (tl_own_rst_n),
+    .fab_own_rst_n       (fab_own_rst_n),
     .fab_rst_tl_n        (fab_rst_tl_n),
     .tl_rst_fab_n        (tl_rst_fab_n),
     .tl_arst_n           (tl_arst_n),
@@ -394,7 +433,7 @@ module natron_tl #(
     .np_pend_seq         (rx_np_pend_seq),
     .np_pend_tag         (rx_np_pend_tag),
     .np_pend_ordered     (rx_np_pend_ordered),
-    .rel_np_count        (rel_np_count),
+    .rel_np_count        (rel_np_end),
     .cplq_wr_valid       (cplq_wr_valid),
     .cplq_wr_ready       (cplq_wr_ready),
     .cplq_wr_data        (cplq_wr_data),
@@ -434,8 +473,9 @@ module natron_tl #(
     .clk_rx              (clk_rx),
     .clk_tl_free         (clk_tl_free),
     .clk_fab             (fab_clk_root),
-    .tl_rst_n            (tl_rst_sync_n),
-    .fab_rst_n           (fab_rst_sync_n),
+    .tl_rst_n            (tl_logic_rst_n),
+    .tl_own_rst_n        (tl_own_rst_n),
+    .fab_own_rst_n       (fab_own_rst_n),
     .fab_rst_tl_n        (fab_rst_tl_n),
     .tl_rst_fab_n        (tl_rst_fab_n),
     .tl_arst_n           (tl_arst_n),
@@ -452,6 +492,10 @@ module natron_tl #(
     .tx_head_seq         (tx_head_seq),
     .commit_valid        (commit_valid),
     .commit_class        (commit_class),
+    .commit_discard      (commit_discard),
+    .link_up             (link_up_tl),
+    .tx_start_hold       (tx_start_hold),
+    .tx_tlp_open         (tx_tlp_open),
     .urq_wr_valid        (urq_wr_valid),
     .urq_wr_ready        (urq_wr_ready),
     .urq_wr_hdr          (urq_wr_hdr),
@@ -494,13 +538,47 @@ module natron_tl #(
     .events_fab          (tx_fab_events)
   );
 
+  // Engine view of the link side while it is closed
+  // The engine leaves reset with its synchronizer, so that it takes an InitFC sent right after tl_rst_n
+  // rises. Until the link side opens, it sees a transmit queue reset, so it picks nothing, and empty receive
+  // queues, so it advertises the capacities, whatever the held queue ends still count.
+  logic        engine_fab_rst_n;
+  logic [7:0]  engine_occ_ph;
+  logic [11:0] engine_occ_pd;
+  logic [7:0]  engine_occ_nph;
+  logic [11:0] engine_occ_npd;
+
+  assign engine_fab_rst_n = fab_rst_tl_n & tl_logic_rst_n;
+  assign engine_occ_ph    = rx_occ_ph & {8{tl_logic_rst_n}};
+  assign engine_occ_pd    = rx_occ_pd & {12{tl_logic_rst_n}};
+  assign engine_occ_nph   = rx_occ_nph & {8{tl_logic_rst_n}};
+  assign engine_occ_npd   = rx_occ_npd & {12{tl_logic_rst_n}};
+
+  // Hold the release counts that the tl queue ends see until those ends are reset
+  // The engine's counts restart from 0 at tl_rst_n, which queue ends still holding their sequence numbers
+  // would take as releases.
+  logic       rel_hold;
+  logic [7:0] rel_np_held;
+  logic [7:0] rel_cpl_held;
+
+  always_ff @(posedge clk_tl_free) begin
+    rel_hold <= ~tl_logic_rst_n & tl_own_rst_n;
+    if (!rel_hold) begin
+      rel_np_held  <= rel_np_count;
+      rel_cpl_held <= rel_cpl_count;
+    end
+  end
+
+  assign rel_np_end  = rel_hold ? rel_np_held : rel_np_count;
+  assign rel_cpl_end = rel_hold ? rel_cpl_held : rel_cpl_count;
+
   // Ordering and credit engines with their lockstep compare
   engine u_engine (
     .clk_oce_p           (clk_oce_p),
     .clk_oce_s           (clk_oce_s),
     .clk_tl_free         (clk_tl_free),
     .tl_rst_n            (tl_rst_sync_n),
-    .fab_rst_tl_n        (fab_rst_tl_n),
+    .fab_rst_tl_n        (engine_fab_rst_n),
     .tl_arst_n           (tl_arst_n),
     .oce_p_clk_en        (oce_p_clk_en),
     .oce_s_clk_en        (oce_s_clk_en),
@@ -519,6 +597,7 @@ module natron_tl #(
     .tx_head_seq         (tx_head_seq),
     .commit_valid        (commit_valid),
     .commit_class        (commit_class),
+    .commit_discard      (commit_discard),
     .tx_commit_wake      (tx_commit_wake),
     .rx_np_pend_valid    (rx_np_pend_valid),
     .rx_np_pend_seq      (rx_np_pend_seq),
@@ -535,10 +614,10 @@ module natron_tl #(
     .rx_cr_pd            (rx_cr_pd),
     .rx_cr_nph           (rx_cr_nph),
     .rx_cr_npd           (rx_cr_npd),
-    .rx_occ_ph           (rx_occ_ph),
-    .rx_occ_pd           (rx_occ_pd),
-    .rx_occ_nph          (rx_occ_nph),
-    .rx_occ_npd          (rx_occ_npd),
+    .rx_occ_ph           (engine_occ_ph),
+    .rx_occ_pd           (engine_occ_pd),
+    .rx_occ_nph          (engine_occ_nph),
+    .rx_occ_npd          (engine_occ_npd),
     .inj_toggle          (inj_lockstep_toggle_tl),
     .link_up             (link_up_tl),
     .lockstep_err        (lockstep_err),
@@ -551,9 +630,12 @@ module natron_tl #(
   ) u_fab_bridge (
     .clk_fab             (fab_clk_root),
     .clk_rx              (clk_rx),
-    .fab_rst_n           (fab_rst_sync_n),
+    .fab_rst_n           (fab_logic_rst_n),
+    .fab_own_rst_n       (fab_own_rst_n),
     .tl_rst_fab_n        (tl_rst_fab_n),
-    .tl_rst_n            (tl_rst_sync_n),
+    .tl_rst_fab_seen     (tl_rst_fab_seen),
+    .write_open          (fab_write_open),
+    .tl_own_rst_n        (tl_own_rst_n),
     .fab_rst_tl_n        (fab_rst_tl_n),
     .fab_arst_n          (fab_arst_n),
     .rx_clk_en           (rx_clk_en),
@@ -659,7 +741,7 @@ module natron_tl #(
     .cpl_pend_seq        (rx_cpl_pend_seq),
     .cpl_pend_tag        (rx_cpl_pend_tag),
     .cpl_pend_ordered    (rx_cpl_pend_ordered),
-    .rel_cpl_count       (rel_cpl_count),
+    .rel_cpl_count       (rel_cpl_end),
     .mmio_valid          (mmio_valid),
     .mmio_ready          (mmio_ready),
     .mmio_addr           (mmio_addr),
@@ -708,10 +790,10 @@ module natron_tl #(
     .WIDTH (8)
   ) u_retired_sync (
     .src_clk   (fab_clk_root),
-    .src_rst_n (fab_rst_sync_n & tl_rst_fab_n),
+    .src_rst_n (fab_q_rst_n),
     .src_count (posted_retired_fab),
     .dst_clk   (clk_tl_free),
-    .dst_rst_n (tl_region_rst_n),
+    .dst_rst_n (tl_q_rst_n),
     .dst_count (posted_retired_tl)
   );
 
@@ -736,32 +818,32 @@ module natron_tl #(
   );
 
   // Error events into the fabric side
-  // Either reset clears both ends of each toggle, so the two ends restart equal and no reset reads as an event.
+  // Each toggle end is reset like a queue end, so the two ends restart equal and no reset reads as an event.
   for (genvar i = 0; i < 8; i++) begin : g_event_sync
     natron_pulse_sync u_rx_event (
       .src_clk   (clk_rx),
-      .src_rst_n (tl_region_rst_n),
+      .src_rst_n (tl_q_rst_n),
       .src_pulse (rx_events[i]),
       .dst_clk   (fab_clk_root),
-      .dst_rst_n (fab_rst_sync_n & tl_rst_fab_n),
+      .dst_rst_n (fab_q_rst_n),
       .dst_pulse (rx_events_fab[i])
     );
 
     natron_pulse_sync u_tx_event (
       .src_clk   (clk_tx),
-      .src_rst_n (tl_region_rst_n),
+      .src_rst_n (tl_q_rst_n),
       .src_pulse (tx_events[i]),
       .dst_clk   (fab_clk_root),
-      .dst_rst_n (fab_rst_sync_n & tl_rst_fab_n),
+      .dst_rst_n (fab_q_rst_n),
       .dst_pulse (tx_events_fab[i])
     );
 
     natron_pulse_sync u_engine_event (
       .src_clk   (clk_tl_free),
-      .src_rst_n (tl_region_rst_n),
+      .src_rst_n (tl_q_rst_n),
       .src_pulse (engine_events[i]),
       .dst_clk   (fab_clk_root),
-      .dst_rst_n (fab_rst_sync_n & tl_rst_fab_n),
+      .dst_rst_n (fab_q_rst_n),
       .dst_pulse (engine_events_fab[i])
     );
   end

@@ -100,23 +100,24 @@ reason = "single-bit toggles, which natron_pulse_sync and the injecting queues t
 # Register levels
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_engine.u_fc_sampler.link_up", "u_engine.u_lockstep.lockstep_err", "u_fab_bridge.u_cfg_space.command[2]"]
-reason = "levels from single registers: link up and the lockstep error for PCR_STATUS, and Bus Master Enable for the receive checker"
+from = ["u_engine.u_fc_sampler.link_up", "u_engine.u_lockstep.lockstep_err", "u_fab_bridge.u_cfg_space.command[2]",
+        "u_fab_bridge.u_cfg_space.cfg_mps_256", "u_tl_rst_bridge.request", "u_tl_rst_bridge.applied", "u_fab_rst_bridge.request", "u_fab_rst_bridge.applied"]
+reason = "levels from single registers: link up and the lockstep error for PCR_STATUS, Bus Master Enable for the receive checker, Max_Payload_Size 256 B for the completion split, and the reset request and its acknowledge of each reset bridge (Clocks, resets and scan, Resets)"
 
 # Raw resets into their synchronizers
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["tl_rst_n"]
-to = ["u_tl_rst_sync.stage*", "u_tl_rst_fab_sync.stage*"]
-reason = "tl_rst_n asserts asynchronously and reaches state only through natron_rst_sync, which releases it on the second edge of each clock (Clocks, resets and scan, Resets)"
+to = ["u_tl_rst_sync.stage*"]
+reason = "tl_rst_n asserts asynchronously and reaches state only through natron_rst_sync, which releases it on the second tl_clk edge; the fabric side learns of it through the reset bridge's synchronized request (Clocks, resets and scan, Resets)"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["fab_rst_n"]
-to = ["u_fab_rst_sync.stage*", "u_fab_rst_tl_sync.stage*"]
-reason = "fab_rst_n asserts asynchronously and reaches state only through natron_rst_sync, which releases it on the second edge of each clock (Clocks, resets and scan, Resets)"
+to = ["u_fab_rst_sync.stage*"]
+reason = "fab_rst_n asserts asynchronously and reaches state only through natron_rst_sync, which releases it on the second fab_clk edge; the link side learns of it through the reset bridge's synchronized request (Clocks, resets and scan, Resets)"
 
 [[crossing]]
 scheme = "other"

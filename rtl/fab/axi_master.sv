@@ -2,7 +2,10 @@
 module axi_master (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         q_rst_n,
   input  logic         tl_rst_fab_n,
+  input  logic         tl_rst_fab_seen,
+  output logic         write_open,
 
   // AXI4 master
   output logic [3:0]   m_axi_awid,
@@ -204,7 +207,6 @@ module axi_master (
   logic          wjob_full;
   logic          wjob_empty;
   wjob_t         wjob_head;
-  logic          wjob_stale;
   logic          wjob_pop;
   logic          ret_push;
   retire_t       ret_in;
@@ -216,9 +218,10 @@ module axi_master (
   logic          ph_needs_wjob;
   logic          ph_go;
 
+  // Take no new posted TLP once a link-side reset is seen, so no new write address is issued
   assign ph_needs_wjob = pd.has_data & ~pd.dbe;
   assign ph_go = pd_valid & ~second_aw & ~ret_full & ~(ph_needs_wjob & wjob_full)
-               & ~(pd.is_write & ~pd.dbe & ~aw_in_ready);
+               & ~(pd.is_write & ~pd.dbe & ~aw_in_ready) & ~tl_rst_fab_seen;
   assign pd_pop = (ph_go & ~(pd.is_write & ~pd.dbe & pd.split)) | (second_aw & aw_in_ready);
 
   assign wjob_push = ph_go & ph_needs_wjob;
@@ -237,7 +240,7 @@ module axi_master (
                       code:   pd.code,
                       source: pd.source};
 
-  // Send the second burst of a write that meets a 4 KB boundary a cycle later, even across a link-side reset
+  // Send the second burst of a write that meets a 4 KB boundary a cycle later, even once a link-side reset is seen
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       second_aw <= 1'b0;
@@ -287,11 +290,11 @@ module axi_master (
     .push      (wjob_push),
     .push_data (wjob_in),
     .pop       (wjob_pop),
-    .mark_all  (~tl_rst_fab_n),
+    .mark_all  (1'b0),
     .empty     (wjob_empty),
     .full      (wjob_full),
     .head_data (wjob_head),
-    .head_mark (wjob_stale)
+    .head_mark ()
   );
 
   fab_fifo #(.WIDTH($bits(retire_t)), .DEPTH(8)) u_retire_fifo (
@@ -313,7 +316,6 @@ module axi_master (
   logic         w_in_ready;
   logic [144:0] w_out_data;
   logic         job_active;
-  logic         job_stale;
   wjob_t        job;
   logic [8:0]   line;
   logic [127:0] prev_row;
@@ -327,7 +329,7 @@ module axi_master (
   logic         line_final;
   logic         discard_go;
 
-  assign need_row = ~job_stale & (line < job.rows);
+  assign need_row = line < job.rows;
   assign row_here = rxp_row_valid;
 
   // Build one beat of the current line
@@ -356,7 +358,7 @@ module axi_master (
       end else begin
         enables = 4'hF;
       end
-      if (index < 13'sd0 || index >= 13'(job.len) || bad || job_stale) begin
+      if (index < 13'sd0 || index >= 13'(job.len) || bad) begin
         enables = 4'h0;
       end
       beat_data[32*lane +: 32] = word;
@@ -367,32 +369,30 @@ module axi_master (
   assign line_final = (line == job.last_line);
   assign beat_last  = line_final | (line == job.first_last_line);
   assign beat_go    = job_active & ~job.discard & w_in_ready & (~need_row | row_here);
-  assign discard_go = job_active & job.discard & ~job_stale & row_here;
+  assign discard_go = job_active & job.discard & row_here;
   assign w_in_valid = beat_go;
 
   assign rxp_row_ready = (beat_go & need_row) | discard_go;
 
   assign wjob_pop = (~job_active | (beat_go & line_final)) & ~wjob_empty;
 
+  // Keep the link-side reset off the receive queues until every write whose address went out has its data
+  assign write_open = job_active | ~wjob_empty | second_aw;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       job_active <= 1'b0;
-      job_stale  <= 1'b0;
       line       <= '0;
     end else begin
-      if (!tl_rst_fab_n && job_active) begin
-        job_stale <= 1'b1;
-      end
       if (wjob_pop) begin
         job_active <= 1'b1;
-        job_stale  <= wjob_stale | ~tl_rst_fab_n;
         line       <= '0;
       end else if (beat_go) begin
         line <= line + 1'b1;
         if (line_final) begin
           job_active <= 1'b0;
         end
-      end else if (job_active && job.discard && (job_stale || (discard_go && rxp_row_last))) begin
+      end else if (discard_go && rxp_row_last) begin
         job_active <= 1'b0;
       end
     end
@@ -457,10 +457,20 @@ module axi_master (
     end
   end
 
-  // Count retirements and apply messages, unless the entry predates a link-side reset
+  // Count retirements unless the entry predates a link-side reset
+  // The count crosses as a Gray code, so it is reset with the queue ends and holds through a fabric reset
+  // until the link side has reset its copy.
+  always_ff @(posedge clk) begin
+    if (!q_rst_n) begin
+      posted_retired <= '0;
+    end else if (retire_now && !ret_stale) begin
+      posted_retired <= posted_retired + 1'b1;
+    end
+  end
+
+  // Apply messages, unless the entry predates a link-side reset
   always_ff @(posedge clk) begin
     if (!link_ok) begin
-      posted_retired <= '0;
       irq_intx       <= '0;
       msg_valid      <= 1'b0;
       msg_severity   <= 2'd0;
@@ -468,7 +478,6 @@ module axi_master (
     end else begin
       msg_valid <= 1'b0;
       if (retire_now && !ret_stale) begin
-        posted_retired <= posted_retired + 1'b1;
         if (ret_head.kind == RET_MSG) begin
           case (ret_head.code)
             8'h20, 8'h21, 8'h22, 8'h23: irq_intx[ret_head.code[1:0]] <= 1'b1;

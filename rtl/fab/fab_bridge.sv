@@ -6,8 +6,11 @@ module fab_bridge #(
   input  logic         clk_fab,
   input  logic         clk_rx,
   input  logic         fab_rst_n,
+  input  logic         fab_own_rst_n,
   input  logic         tl_rst_fab_n,
-  input  logic         tl_rst_n,
+  input  logic         tl_rst_fab_seen,
+  output logic         write_open,
+  input  logic         tl_own_rst_n,
   input  logic         fab_rst_tl_n,
   input  logic         fab_arst_n,
   input  logic         rx_clk_en,
@@ -329,7 +332,7 @@ module fab_bridge #(
     .CPU_QUEUE_DEPTH (CPU_QUEUE_DEPTH)
   ) u_cpu_cpl_queue (
     .clk_rx             (clk_rx),
-    .tl_rst_n           (tl_rst_n),
+    .tl_rst_n           (tl_own_rst_n),
     .fab_rst_tl_n       (fab_rst_tl_n),
     .rx_clk_en          (rx_clk_en),
     .cplq_wake          (cplq_wake),
@@ -353,7 +356,7 @@ module fab_bridge #(
     .inj_double         (inj_double),
     .inj_toggle_tl      (inj_ecc_toggle_tl),
     .clk_fab            (clk_fab),
-    .fab_rst_n          (fab_rst_n),
+    .fab_rst_n          (fab_own_rst_n),
     .tl_rst_fab_n       (tl_rst_fab_n),
     .resv_valid         (resv_valid),
     .resv_tag           (resv_tag),
@@ -382,7 +385,10 @@ module fab_bridge #(
   axi_master u_axi_master (
     .clk               (clk_fab),
     .rst_n             (fab_rst_n),
+    .q_rst_n           (fab_own_rst_n & tl_rst_fab_n),
     .tl_rst_fab_n      (tl_rst_fab_n),
+    .tl_rst_fab_seen   (tl_rst_fab_seen),
+    .write_open        (write_open),
     .m_axi_awid        (m_axi_awid),
     .m_axi_awaddr      (m_axi_awaddr),
     .m_axi_awlen       (m_axi_awlen),
@@ -509,7 +515,7 @@ module fab_bridge #(
   assign m_axi_arvalid   = m_arvalid & fab_arst_n;
   assign m_axi_rready    = m_rready & fab_arst_n;
 
-  // Leave the internal handshakes ungated. Both ends are reset together by the synchronized resets, and the raw
+  // Leave the internal handshakes ungated. Their queue ends are reset through the reset handshake, and the raw
   // reset would otherwise reach their state.
   assign rxp_hdr_ready   = p_hdr_ready;
   assign rxp_row_ready   = p_row_ready;

@@ -4,7 +4,8 @@ module rx_path (
   input  logic         clk_tl_free,
   input  logic         clk_fab,
   input  logic         tl_rst_n,
-  input  logic         fab_rst_n,
+  input  logic         tl_own_rst_n,
+  input  logic         fab_own_rst_n,
   input  logic         fab_rst_tl_n,
   input  logic         tl_rst_fab_n,
   input  logic         tl_arst_n,
@@ -76,12 +77,12 @@ module rx_path (
 
   import natron_pkg::*;
 
-  // Queue ends are reset from either side
+  // Queue ends are reset from either side, by their own domain only once the far ends are in reset
   logic tl_q_rst_n;
   logic fab_q_rst_n;
 
-  assign tl_q_rst_n  = tl_rst_n & fab_rst_tl_n;
-  assign fab_q_rst_n = fab_rst_n & tl_rst_fab_n;
+  assign tl_q_rst_n  = tl_own_rst_n & fab_rst_tl_n;
+  assign fab_q_rst_n = fab_own_rst_n & tl_rst_fab_n;
 
   // Input skid buffer
   logic         skid_space;

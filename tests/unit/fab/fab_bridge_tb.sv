@@ -4,7 +4,7 @@ module fab_bridge_tb #(
   parameter int DEPTH = 4
 );
 
-  // Clocks, the rx region gate and resets
+  // Clocks, resets and the rx region gate
   logic tl_clk = 1'b0;
   logic fab_clk = 1'b0;
   always #588 tl_clk = ~tl_clk;
@@ -12,13 +12,58 @@ module fab_bridge_tb #(
 
   logic tl_rst_n = 1'b0;
   logic fab_rst_n = 1'b0;
+
+  // Synchronized resets and their handshakes as the top builds them
+  logic tl_rst_sync_n;
+  logic fab_rst_sync_n;
+  logic tl_logic_rst_n;
+  logic tl_own_rst_n;
+  logic fab_logic_rst_n;
+  logic fab_own_rst_n;
+  logic fab_rst_tl_n;
+  logic fab_rst_tl_seen;
+  logic tl_rst_fab_n;
+  logic tl_rst_fab_seen;
+  logic fab_write_open;
+
+  natron_rst_sync u_tl_sync  (.clk(tl_clk),  .arst_n(tl_rst_n),  .scan_mode(1'b0), .rst_n(tl_rst_sync_n));
+  natron_rst_sync u_fab_sync (.clk(fab_clk), .arst_n(fab_rst_n), .scan_mode(1'b0), .rst_n(fab_rst_sync_n));
+
+  natron_rst_bridge u_tl_rst_bridge (
+    .src_clk         (tl_clk),
+    .src_rst_n       (tl_rst_sync_n),
+    .scan_mode       (1'b0),
+    .src_logic_rst_n (tl_logic_rst_n),
+    .src_end_rst_n   (tl_own_rst_n),
+    .dst_clk         (fab_clk),
+    .dst_busy        (fab_write_open),
+    .dst_hold        (tl_rst_fab_seen),
+    .dst_rst_n       (tl_rst_fab_n)
+  );
+
+  // The link side never defers the fabric reset here, because there is no transmit path
+  natron_rst_bridge u_fab_rst_bridge (
+    .src_clk         (fab_clk),
+    .src_rst_n       (fab_rst_sync_n),
+    .scan_mode       (1'b0),
+    .src_logic_rst_n (fab_logic_rst_n),
+    .src_end_rst_n   (fab_own_rst_n),
+    .dst_clk         (tl_clk),
+    .dst_busy        (1'b0),
+    .dst_hold        (fab_rst_tl_seen),
+    .dst_rst_n       (fab_rst_tl_n)
+  );
+
   logic cplq_wake;
   logic rx_model_wake;
   logic rx_clk_en = 1'b0;
   logic rx_gate = 1'b0;
   logic clk_rx;
+  logic tl_region_rst_n;
 
-  always @(posedge tl_clk) rx_clk_en <= cplq_wake | rx_model_wake | ~tl_rst_n;
+  assign tl_region_rst_n = tl_logic_rst_n & ~fab_rst_tl_seen & fab_rst_tl_n;
+
+  always @(posedge tl_clk) rx_clk_en <= cplq_wake | rx_model_wake | ~tl_region_rst_n;
   always @(negedge tl_clk) rx_gate <= rx_clk_en;
   assign clk_rx = tl_clk & rx_gate;
 
@@ -118,6 +163,7 @@ module fab_bridge_tb #(
   logic [7:0]   cpl_pend_tag;
   logic         cpl_pend_ordered;
   logic [7:0]   rel_cpl_count = 0;
+  logic [7:0]   rel_cpl_end;
   logic         mmio_valid;
   logic         mmio_ready = 1;
   logic [63:0]  mmio_addr;
@@ -160,27 +206,15 @@ module fab_bridge_tb #(
   logic [7:0]   tl_events = 0;
   logic [7:0]   fab_events = 0;
 
-  // Synchronized resets as the top delivers them
-  logic fab_rst_sync_n = 0;
-  logic tl_rst_sync_n = 0;
-  logic fab_rst_tl_n = 0;
-  logic tl_rst_fab_n = 0;
-  always @(posedge fab_clk) begin
-    fab_rst_sync_n <= fab_rst_n;
-    tl_rst_fab_n   <= tl_rst_n;
-  end
-  always @(posedge tl_clk) begin
-    tl_rst_sync_n <= tl_rst_n;
-    fab_rst_tl_n  <= fab_rst_n;
-  end
-
   logic [1:0] inj_sync;
   always @(posedge tl_clk) inj_sync <= {inj_sync[0], inj_ecc_toggle};
   assign inj_ecc_toggle_tl = inj_sync[1];
 
   fab_bridge #(.CPU_QUEUE_DEPTH(DEPTH)) dut (
-    .clk_fab (fab_clk), .clk_rx (clk_rx), .fab_rst_n (fab_rst_sync_n), .tl_rst_fab_n (tl_rst_fab_n),
-    .tl_rst_n (tl_rst_sync_n), .fab_rst_tl_n (fab_rst_tl_n), .fab_arst_n (fab_rst_n),
+    .clk_fab (fab_clk), .clk_rx (clk_rx), .fab_rst_n (fab_logic_rst_n), .fab_own_rst_n (fab_own_rst_n),
+    .tl_rst_fab_n (tl_rst_fab_n), .tl_rst_fab_seen (tl_rst_fab_seen), .write_open (fab_write_open),
+    .tl_own_rst_n (tl_own_rst_n), .fab_rst_tl_n (fab_rst_tl_n), .fab_arst_n (fab_rst_n),
+    .rel_cpl_count (rel_cpl_end),
     .rx_clk_en (rx_clk_en), .cplq_wake (cplq_wake),
     .s_axi_awlock (1'b0), .s_axi_awcache (4'd0), .s_axi_awprot (3'd0),
     .s_axi_arlock (1'b0), .s_axi_arcache (4'd0), .s_axi_arprot (3'd0),
@@ -227,7 +261,7 @@ module fab_bridge_tb #(
     if (cplq_wr_valid && cplq_wr_ready) begin
       cplq_wr_valid <= 1'b0;
     end
-    if ((!cplq_wr_valid || cplq_wr_ready) && cpl_beats.size() != 0 && tl_rst_sync_n) begin
+    if ((!cplq_wr_valid || cplq_wr_ready) && cpl_beats.size() != 0 && tl_logic_rst_n) begin
       beat_t b;
       b = cpl_beats.pop_front();
       cplq_wr_valid    <= 1'b1;
@@ -247,6 +281,17 @@ module fab_bridge_tb #(
       rel_cpl_count <= rel_cpl_count + 1;
     end
   end
+
+  // Hold the release count that the queue end sees until that end is reset, as the top does
+  logic       rel_hold = 1'b0;
+  logic [7:0] rel_cpl_held = 0;
+
+  always @(posedge tl_clk) begin
+    rel_hold <= ~tl_logic_rst_n & tl_own_rst_n;
+    if (!rel_hold) rel_cpl_held <= rel_cpl_count;
+  end
+
+  assign rel_cpl_end = rel_hold ? rel_cpl_held : rel_cpl_count;
 
   // Device model answering non-posted requests
   typedef struct {
@@ -880,7 +925,12 @@ module fab_bridge_tb #(
     join
     device_silent = 0;
     check(rr[0] == 2'b10 && rr[1] == 2'b10, "read ended by the link-side reset");
-    reg_read(64'h004, value);
+
+    // Poll the flag, which clears only when the reset handshake has finished, a few cycles after tl_rst_n rises
+    for (int poll = 0; poll < 4; poll++) begin
+      reg_read(64'h004, value);
+      if (!value[1]) break;
+    end
     check(value[1] == 1'b0, "link-side reset over");
     cpu_read(64'h4000_0F00, 2, 3'd4, rd, rr);
     check(rr[0] == 2'b00 && rd[1][31:0] == pattern(64'h4000_0F10), "read after the link-side reset");

@@ -1,6 +1,8 @@
 rtl/natron_pkg.sv
 rtl/common/natron_ecc_pkg.sv
 rtl/common/natron_sync.sv
+rtl/common/natron_rst_sync.sv
+rtl/common/natron_rst_bridge.sv
 rtl/common/natron_ecc_enc.sv
 rtl/common/natron_ecc_dec.sv
 rtl/fab/fab_skid.sv

@@ -3,6 +3,7 @@ rtl/common/natron_ecc_pkg.sv
 rtl/common/natron_sync.sv
 rtl/common/natron_gray_sync.sv
 rtl/common/natron_rst_sync.sv
+rtl/common/natron_rst_bridge.sv
 rtl/common/natron_ecc_enc.sv
 rtl/common/natron_ecc_dec.sv
 rtl/common/natron_ram_64x64.sv

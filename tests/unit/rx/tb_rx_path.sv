@@ -11,27 +11,59 @@ module tb_rx_path;
   always #588 tl_clk = ~tl_clk;
   always #500 fab_clk = ~fab_clk;
 
-  // Resets through the same synchronizers as the top
+  // Resets through the same synchronizers and handshakes as the top
   logic tl_rst_pin = 1'b1;
   logic fab_rst_pin = 1'b1;
-  logic tl_rst_n;
-  logic fab_rst_n;
+  logic tl_rst_sync_n;
+  logic fab_rst_sync_n;
+  logic tl_logic_rst_n;
+  logic tl_own_rst_n;
+  logic fab_logic_rst_n;
+  logic fab_own_rst_n;
   logic fab_rst_tl_n;
+  logic fab_rst_tl_seen;
   logic tl_rst_fab_n;
+  logic tl_rst_fab_seen;
 
-  natron_rst_sync u_tl_sync     (.clk(tl_clk),  .arst_n(tl_rst_pin),  .scan_mode(1'b0), .rst_n(tl_rst_n));
-  natron_rst_sync u_fab_sync    (.clk(fab_clk), .arst_n(fab_rst_pin), .scan_mode(1'b0), .rst_n(fab_rst_n));
-  natron_rst_sync u_fab_tl_sync (.clk(tl_clk),  .arst_n(fab_rst_pin), .scan_mode(1'b0), .rst_n(fab_rst_tl_n));
-  natron_rst_sync u_tl_fab_sync (.clk(fab_clk), .arst_n(tl_rst_pin),  .scan_mode(1'b0), .rst_n(tl_rst_fab_n));
+  natron_rst_sync u_tl_sync  (.clk(tl_clk),  .arst_n(tl_rst_pin),  .scan_mode(1'b0), .rst_n(tl_rst_sync_n));
+  natron_rst_sync u_fab_sync (.clk(fab_clk), .arst_n(fab_rst_pin), .scan_mode(1'b0), .rst_n(fab_rst_sync_n));
+
+  // Neither far domain defers its reset here, because there is no transmit path and no AXI master
+  natron_rst_bridge u_tl_rst_bridge (
+    .src_clk         (tl_clk),
+    .src_rst_n       (tl_rst_sync_n),
+    .scan_mode       (1'b0),
+    .src_logic_rst_n (tl_logic_rst_n),
+    .src_end_rst_n   (tl_own_rst_n),
+    .dst_clk         (fab_clk),
+    .dst_busy        (1'b0),
+    .dst_hold        (tl_rst_fab_seen),
+    .dst_rst_n       (tl_rst_fab_n)
+  );
+
+  natron_rst_bridge u_fab_rst_bridge (
+    .src_clk         (fab_clk),
+    .src_rst_n       (fab_rst_sync_n),
+    .scan_mode       (1'b0),
+    .src_logic_rst_n (fab_logic_rst_n),
+    .src_end_rst_n   (fab_own_rst_n),
+    .dst_clk         (tl_clk),
+    .dst_busy        (1'b0),
+    .dst_hold        (fab_rst_tl_seen),
+    .dst_rst_n       (fab_rst_tl_n)
+  );
 
   // Receive region gate: enable flop on the free clock, then a latch-based gate
   logic clk_rx;
   logic rx_clk_en = 1'b1;
   logic rx_wake;
   logic gate_open = 1'b1;
+  logic tl_region_rst_n;
+
+  assign tl_region_rst_n = tl_logic_rst_n & ~fab_rst_tl_seen & fab_rst_tl_n;
 
   always @(posedge tl_clk) begin
-    rx_clk_en <= rx_wake | ~(tl_rst_n & fab_rst_tl_n);
+    rx_clk_en <= rx_wake | ~tl_region_rst_n;
   end
 
   always @(tl_clk or rx_clk_en) begin
@@ -64,6 +96,7 @@ module tb_rx_path;
   logic [7:0]   np_pend_tag;
   logic         np_pend_ordered;
   logic [7:0]   rel_np_count = '0;
+  logic [7:0]   rel_np_end;
   logic         cplq_wr_valid;
   logic         cplq_wr_ready = 1'b0;
   logic [127:0] cplq_wr_data;
@@ -96,7 +129,8 @@ module tb_rx_path;
 
   rx_path u_dut (
     .clk_rx (clk_rx), .clk_tl_free (tl_clk), .clk_fab (fab_clk),
-    .tl_rst_n (tl_rst_n), .fab_rst_n (fab_rst_n), .fab_rst_tl_n (fab_rst_tl_n), .tl_rst_fab_n (tl_rst_fab_n),
+    .tl_rst_n (tl_logic_rst_n), .tl_own_rst_n (tl_own_rst_n), .fab_own_rst_n (fab_own_rst_n),
+    .fab_rst_tl_n (fab_rst_tl_n), .tl_rst_fab_n (tl_rst_fab_n),
     .tl_arst_n (tl_rst_pin), .rx_clk_en (rx_clk_en), .rx_wake (rx_wake),
     .dl_rx_valid (dl_rx_valid), .dl_rx_ready (dl_rx_ready), .dl_rx_data (dl_rx_data),
     .dl_rx_sop (dl_rx_sop), .dl_rx_eop (dl_rx_eop), .dl_rx_keep (dl_rx_keep),
@@ -105,7 +139,7 @@ module tb_rx_path;
     .rx_cr_ph (rx_cr_ph), .rx_cr_pd (rx_cr_pd), .rx_cr_nph (rx_cr_nph), .rx_cr_npd (rx_cr_npd),
     .rx_occ_ph (rx_occ_ph), .rx_occ_pd (rx_occ_pd), .rx_occ_nph (rx_occ_nph), .rx_occ_npd (rx_occ_npd),
     .np_pend_valid (np_pend_valid), .np_pend_seq (np_pend_seq), .np_pend_tag (np_pend_tag),
-    .np_pend_ordered (np_pend_ordered), .rel_np_count (rel_np_count),
+    .np_pend_ordered (np_pend_ordered), .rel_np_count (rel_np_end),
     .cplq_wr_valid (cplq_wr_valid), .cplq_wr_ready (cplq_wr_ready), .cplq_wr_data (cplq_wr_data),
     .cplq_wr_tag (cplq_wr_tag), .cplq_wr_status (cplq_wr_status), .cplq_wr_poisoned (cplq_wr_poisoned),
     .cplq_wr_first (cplq_wr_first), .cplq_wr_last (cplq_wr_last), .cplq_wr_dw_count (cplq_wr_dw_count),
@@ -377,7 +411,7 @@ module tb_rx_path;
   end
 
   always @(posedge fab_clk) begin
-    if (fab_rst_n & tl_rst_fab_n) begin
+    if (fab_own_rst_n & tl_rst_fab_n) begin
       if (rxp_hdr_valid & rxp_hdr_ready) begin
         if (exp_p_hdr.size() == 0) begin
           $display("ERROR posted header not expected %h", rxp_hdr);
@@ -438,16 +472,16 @@ module tb_rx_path;
 
   // No control output is unknown once both resets are released
   always @(posedge tl_clk) begin
-    if (tl_rst_n && fab_rst_tl_n && $isunknown({dl_rx_ready, rx_wake, np_pend_valid, cplq_wr_valid, urq_wr_valid,
-                                                  events_tl, rx_cr_ph, rx_cr_pd, rx_cr_nph, rx_cr_npd,
-                                                  rx_occ_ph, rx_occ_pd, rx_occ_nph, rx_occ_npd})) begin
+    if (tl_logic_rst_n && fab_rst_tl_n && $isunknown({dl_rx_ready, rx_wake, np_pend_valid, cplq_wr_valid,
+                                                        urq_wr_valid, events_tl, rx_cr_ph, rx_cr_pd, rx_cr_nph,
+                                                        rx_cr_npd, rx_occ_ph, rx_occ_pd, rx_occ_nph, rx_occ_npd})) begin
       $display("ERROR unknown control output on the link side at %0t", $time);
       errors++;
     end
   end
 
   always @(posedge fab_clk) begin
-    if (fab_rst_n && tl_rst_fab_n && $isunknown({rxp_hdr_valid, rxp_row_valid, rxnp_hdr_valid, events_fab})) begin
+    if (fab_own_rst_n && tl_rst_fab_n && $isunknown({rxp_hdr_valid, rxp_row_valid, rxnp_hdr_valid, events_fab})) begin
       $display("ERROR unknown control output on the fabric side at %0t", $time);
       errors++;
     end
@@ -460,7 +494,7 @@ module tb_rx_path;
   logic        alloc_seen = 1'b0;
 
   always @(posedge tl_clk) begin
-    if (tl_rst_n && fab_rst_tl_n) begin
+    if (tl_logic_rst_n && fab_rst_tl_n) begin
       if (alloc_seen && (8'(rx_cr_ph + 8'd32 - rx_occ_ph - alloc_ph_prev) >= 8'd128
                          || 12'(rx_cr_pd + 12'd128 - rx_occ_pd - alloc_pd_prev) >= 12'd2048
                          || 8'(rx_cr_nph + 8'd32 - rx_occ_nph - alloc_nph_prev) >= 8'd128)) begin
@@ -490,14 +524,14 @@ module tb_rx_path;
   end
 
   always @(posedge tl_clk) begin
-    if (tl_rst_n && !rx_clk_en) gated_cycles++;
+    if (tl_logic_rst_n && !rx_clk_en) gated_cycles++;
   end
 
   // Completion and UR queues on the link side
   // Both queues take nothing while their end is in reset, like the real ones
   always @(negedge tl_clk) begin
-    cplq_wr_ready <= ($urandom_range(99) < ready_percent) & tl_rst_n & fab_rst_tl_n;
-    urq_wr_ready  <= ($urandom_range(99) < ready_percent) & tl_rst_n & fab_rst_tl_n;
+    cplq_wr_ready <= ($urandom_range(99) < ready_percent) & tl_own_rst_n & fab_rst_tl_n;
+    urq_wr_ready  <= ($urandom_range(99) < ready_percent) & tl_own_rst_n & fab_rst_tl_n;
   end
 
   always @(posedge tl_clk) begin
@@ -541,7 +575,7 @@ module tb_rx_path;
         end
       end
     end
-    if (tl_rst_n) begin
+    if (tl_logic_rst_n) begin
       for (int i = 0; i < 8; i++) begin
         if (events_tl[i] & rx_clk_en) ev_count[i]++;
       end
@@ -550,7 +584,7 @@ module tb_rx_path;
 
   // Engine stand-in: release each head after a random delay
   always @(posedge tl_clk) begin
-    if (!tl_rst_n) begin
+    if (!tl_rst_sync_n) begin
       rel_np_count <= '0;
     end else if (np_pend_valid && np_pend_seq == rel_np_count && $urandom_range(3) == 0) begin
       if (exp_np_tag.size() == 0 || np_pend_tag !== exp_np_tag[0]) begin
@@ -562,6 +596,19 @@ module tb_rx_path;
       rel_np_count <= rel_np_count + 8'd1;
     end
   end
+
+  // Hold the release count that the queue end sees until that end is reset
+  // The stand-in restarts from 0 with the synchronized reset, which a queue end still holding its sequence
+  // numbers would take as releases.
+  logic       rel_hold = 1'b0;
+  logic [7:0] rel_np_held = '0;
+
+  always @(posedge tl_clk) begin
+    rel_hold <= ~tl_logic_rst_n & tl_own_rst_n;
+    if (!rel_hold) rel_np_held <= rel_np_count;
+  end
+
+  assign rel_np_end = rel_hold ? rel_np_held : rel_np_count;
 
   // Measure the streaming rate of 256-byte writes
   task automatic stream_writes(int count, int hdw);
