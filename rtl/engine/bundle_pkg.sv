@@ -35,6 +35,7 @@ package bundle_pkg;
   typedef struct packed {
     logic        pick_valid;
     logic [1:0]  pick_class;
+    logic        pick_discard;
     logic [7:0]  rel_np_count;
     logic [7:0]  rel_cpl_count;
     logic [7:0]  alloc_ph;
@@ -47,6 +48,7 @@ package bundle_pkg;
   localparam oce_out_t OCE_OUT_RESET = '{
     pick_valid:    1'b0,
     pick_class:    2'd0,
+    pick_discard:  1'b0,
     rel_np_count:  8'd0,
     rel_cpl_count: 8'd0,
     alloc_ph:      8'(natron_pkg::RX_PH_CAP),

@@ -43,6 +43,7 @@ module oce
   logic [7:0]       slot_void;
   logic [7:0]       slot_ready;
   logic [3:0]       class_ready;
+  logic             link_lost;
   logic             pick_allowed;
   logic [3:0]       eligible;
   logic [3:0]       eligible_after;
@@ -117,12 +118,17 @@ module oce
       assign slot_void[s] = 1'b0;
     end
 
-    assign slot_ready[s] = (heads[s].valid & ~slot_void[s] & hdr_ok[TYPE] & data_ok[s] & order_ok[s])
-                         | (heads[s].valid & slot_void[s]);
+    // Skip the credit check while the link is lost, because every pick then is a discard
+    assign slot_ready[s] = heads[s].valid & order_ok[s]
+                         & (slot_void[s] | link_lost | (hdr_ok[TYPE] & data_ok[s]));
   end
 
-  // Pick nothing while the link is down, the transmit queues are in reset or credits are being given back
-  assign pick_allowed = oce_in.link_up & ~oce_in.link_down & ~oce_in.fab_reset & ~give_back;
+  // Discard instead of sending from the fall of the link until it is up again
+  // The held fall event counts as well, because a gated primary can miss a short drop of link_up.
+  assign link_lost = ~oce_in.link_up | oce_in.link_down;
+
+  // Pick nothing while the transmit queues are in reset or credits are being given back
+  assign pick_allowed = ~oce_in.fab_reset & ~give_back;
   assign eligible     = class_ready & {4{pick_allowed}};
 
   // Grant round robin, starting at the class after the last pick
@@ -151,6 +157,7 @@ module oce
           data_chosen[t] = data_chosen[t] | ({12{slot_grant[s]}} & data_sum[s]);
         end
       end
+      type_taken[t] = type_taken[t] & ~link_lost;
     end
   end
 
@@ -159,7 +166,7 @@ module oce
 
   // Count the picks of each class that have not started
   // A class never has more than two, so the low two bits of each count are enough. The picks made before
-  // the last link-down are the oldest of them, and their credits were cleared with the consumed counts.
+  // the link came up last are the oldest of them, and either spent no credit or had it cleared.
   logic [3:0][1:0] waiting_now;
   logic [3:0][1:0] waiting_seen;
   logic [7:0]      slot_discarded;
@@ -203,17 +210,26 @@ module oce
   assign cpl_release = oce_in.cpl_pend_valid & (oce_in.cpl_pend_seq == decision.rel_cpl_count)
                      & (~oce_in.cpl_pend_ordered | ~cpl_gap[7]);
 
-  // Compute allocated receive credits
+  // Compute allocated receive credits from the counts received since the link came up
+  // The base follows the received counts while the link is lost, so a TLP that ends after the fall counts
+  // only in occupancy.
+  logic [7:0]  base_ph;
+  logic [11:0] base_pd;
+  logic [7:0]  base_nph;
+  logic [11:0] base_npd;
+  logic        base_behind;
   logic [7:0]  alloc_ph;
   logic [11:0] alloc_pd;
   logic [7:0]  alloc_nph;
   logic [11:0] alloc_npd;
   logic        alloc_changed;
 
-  assign alloc_ph      = oce_in.cr_ph + 8'(RX_PH_CAP) - oce_in.occ_ph;
-  assign alloc_pd      = oce_in.cr_pd + 12'(RX_PD_CAP) - oce_in.occ_pd;
-  assign alloc_nph     = oce_in.cr_nph + 8'(RX_NPH_CAP) - oce_in.occ_nph;
-  assign alloc_npd     = oce_in.cr_npd + 12'(RX_NPD_CAP) - oce_in.occ_npd;
+  assign base_behind   = {base_ph, base_pd, base_nph, base_npd}
+                      != {oce_in.cr_ph, oce_in.cr_pd, oce_in.cr_nph, oce_in.cr_npd};
+  assign alloc_ph      = oce_in.cr_ph - base_ph + 8'(RX_PH_CAP) - oce_in.occ_ph;
+  assign alloc_pd      = oce_in.cr_pd - base_pd + 12'(RX_PD_CAP) - oce_in.occ_pd;
+  assign alloc_nph     = oce_in.cr_nph - base_nph + 8'(RX_NPH_CAP) - oce_in.occ_nph;
+  assign alloc_npd     = oce_in.cr_npd - base_npd + 12'(RX_NPD_CAP) - oce_in.occ_npd;
   assign alloc_changed = {alloc_ph, alloc_pd, alloc_nph, alloc_npd}
                       != {decision.alloc_ph, decision.alloc_pd, decision.alloc_nph, decision.alloc_npd};
 
@@ -232,6 +248,10 @@ module oce
       consumed_hdr_kept  <= '0;
       consumed_data_kept <= '0;
       rr_after           <= '0;
+      base_ph            <= '0;
+      base_pd            <= '0;
+      base_nph           <= '0;
+      base_npd           <= '0;
       decision           <= OCE_OUT_RESET;
     end else if (enable) begin
       for (int c = 0; c < 4; c++) begin
@@ -257,7 +277,9 @@ module oce
           uncharged[c]       <= '0;
         end else begin
           head_index_seen[c] <= oce_in.tx_head_seq[8*c +: 2];
-          if (oce_in.link_down || waiting_now[c] < uncharged[c]) begin
+          if (link_lost) begin
+            uncharged[c] <= waiting_now[c] + 2'(grant[c]);
+          end else if (waiting_now[c] < uncharged[c]) begin
             uncharged[c] <= waiting_now[c];
           end
         end
@@ -275,7 +297,7 @@ module oce
 
       // Update the consumed counts
       // The pick's update is the outer choice and the give-back loads a register, so that neither adds
-      // to the pick loop. No pick is made in a cycle that clears or gives back.
+      // to the pick loop. No credit is taken in a cycle that clears or gives back.
       for (int t = 0; t < 3; t++) begin
         if (type_taken[t]) begin
           consumed_hdr[t]  <= consumed_hdr[t] + 8'd1;
@@ -293,8 +315,9 @@ module oce
         rr_after <= any_below(grant);
       end
 
-      decision.pick_valid <= pick_valid;
-      decision.pick_class <= pick_class;
+      decision.pick_valid   <= pick_valid;
+      decision.pick_class   <= pick_class;
+      decision.pick_discard <= pick_valid & link_lost;
 
       if (np_release) begin
         decision.rel_np_count <= decision.rel_np_count + 8'd1;
@@ -302,6 +325,14 @@ module oce
 
       if (cpl_release) begin
         decision.rel_cpl_count <= decision.rel_cpl_count + 8'd1;
+      end
+
+      // Follow the received counts while the link is lost
+      if (link_lost) begin
+        base_ph  <= oce_in.cr_ph;
+        base_pd  <= oce_in.cr_pd;
+        base_nph <= oce_in.cr_nph;
+        base_npd <= oce_in.cr_npd;
       end
 
       decision.alloc_ph  <= alloc_ph;
@@ -334,6 +365,6 @@ module oce
   end
 
   assign busy = head_valid | oce_in.np_pend_valid | oce_in.cpl_pend_valid | alloc_changed | decision.pick_valid
-              | oce_in.link_down | oce_in.fab_reset | give_back;
+              | oce_in.link_down | oce_in.fab_reset | give_back | (link_lost & base_behind);
 
 endmodule

@@ -12,10 +12,12 @@ module lockstep
   output logic        shadow_enable,
   input  oce_out_t    shadow_out,
   input  logic        fab_reset,
+  input  logic        link_up,
   input  logic        inj_toggle,
   output logic        inject_pending,
   output logic        commit_valid,
   output logic [1:0]  commit_class,
+  output logic        commit_discard,
   output logic [7:0]  rel_np_count,
   output logic [7:0]  rel_cpl_count,
   output logic [7:0]  dl_rxfc_ph,
@@ -124,6 +126,25 @@ module lockstep
 
   assign squash = fab_reset | fab_reset_d1 | fab_reset_d2;
 
+  // Discard picks made before the link went down
+  // Such a pick was made with the link up and spent credit that the fall has cleared. It reaches the
+  // commit register three cycles later, so a low link level in any of those cycles turns it into a discard.
+  logic link_up_d1;
+  logic link_up_d2;
+  logic link_fell;
+
+  always_ff @(posedge clk_tl_free) begin
+    if (!rst_n) begin
+      link_up_d1 <= 1'b0;
+      link_up_d2 <= 1'b0;
+    end else begin
+      link_up_d1 <= link_up;
+      link_up_d2 <= link_up_d1;
+    end
+  end
+
+  assign link_fell = ~link_up | ~link_up_d1 | ~link_up_d2;
+
   // Commit only decisions that passed the compare
   oce_out_t committed;
 
@@ -138,22 +159,26 @@ module lockstep
       end
 
       if (mismatch || lockstep_err) begin
-        committed.pick_valid <= 1'b0;
+        committed.pick_valid   <= 1'b0;
+        committed.pick_discard <= 1'b0;
       end else begin
-        committed            <= primary_out_d2;
-        committed.pick_valid <= primary_out_d2.pick_valid & ~squash;
+        committed              <= primary_out_d2;
+        committed.pick_valid   <= primary_out_d2.pick_valid & ~squash;
+        committed.pick_discard <= primary_out_d2.pick_valid & ~squash
+                                  & (primary_out_d2.pick_discard | link_fell);
       end
     end
   end
 
-  assign commit_valid  = committed.pick_valid;
-  assign commit_class  = committed.pick_class;
-  assign rel_np_count  = committed.rel_np_count;
-  assign rel_cpl_count = committed.rel_cpl_count;
-  assign dl_rxfc_ph    = committed.alloc_ph;
-  assign dl_rxfc_pd    = committed.alloc_pd;
-  assign dl_rxfc_nph   = committed.alloc_nph;
-  assign dl_rxfc_npd   = committed.alloc_npd;
+  assign commit_valid   = committed.pick_valid;
+  assign commit_class   = committed.pick_class;
+  assign commit_discard = committed.pick_discard;
+  assign rel_np_count   = committed.rel_np_count;
+  assign rel_cpl_count  = committed.rel_cpl_count;
+  assign dl_rxfc_ph     = committed.alloc_ph;
+  assign dl_rxfc_pd     = committed.alloc_pd;
+  assign dl_rxfc_nph    = committed.alloc_nph;
+  assign dl_rxfc_npd    = committed.alloc_npd;
 
   // Open the transmit region for the cycle in which the commit register holds a pick
   assign tx_commit_wake = primary_out_d2.pick_valid & ~lockstep_err;

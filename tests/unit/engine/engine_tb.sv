@@ -60,6 +60,7 @@ module engine_tb;
   logic [31:0]    tx_head_seq;
   logic           commit_valid;
   logic [1:0]     commit_class;
+  logic           commit_discard;
   logic           tx_commit_wake;
   logic           np_pend_valid;
   logic [7:0]     np_pend_seq;
@@ -109,6 +110,7 @@ module engine_tb;
     .tx_head_seq         (tx_head_seq),
     .commit_valid        (commit_valid),
     .commit_class        (commit_class),
+    .commit_discard      (commit_discard),
     .tx_commit_wake      (tx_commit_wake),
     .rx_np_pend_valid    (np_pend_valid),
     .rx_np_pend_seq      (np_pend_seq),
@@ -139,7 +141,7 @@ module engine_tb;
   int         total [4];
   int         committed [4];
   int         started [4];
-  int         charged_from [4];
+  int         discard_count [4];
   bit         hold_starts [4];
   int         dropped_commits;
   int         squashed_picks;
@@ -148,6 +150,8 @@ module engine_tb;
   logic       q_ordered [4][DEPTH];
   bit         q_void [4][DEPTH];
   logic [7:0] q_tag [4][DEPTH];
+  bit         q_charged [4][DEPTH];
+  bit         q_discarded [4][DEPTH];
   int         posted_enqueued;
   int         posted_committed;
   int         commit_count [4];
@@ -183,6 +187,8 @@ module engine_tb;
     q_ordered[c][index] = ordered;
     q_void[c][index]    = 1'b0;
     q_tag[c][index]     = (c == 0) ? 8'(last) : 8'(posted_enqueued);
+    q_charged[c][index]   = 1'b0;
+    q_discarded[c][index] = 1'b0;
     total[c]++;
     if (c == 0 && last) begin
       posted_enqueued++;
@@ -197,6 +203,8 @@ module engine_tb;
     q_ordered[0][index] = 1'b0;
     q_void[0][index]    = 1'b1;
     q_tag[0][index]     = 8'd1;
+    q_charged[0][index]   = 1'b0;
+    q_discarded[0][index] = 1'b0;
     total[0]++;
     posted_enqueued++;
   endtask
@@ -204,6 +212,14 @@ module engine_tb;
   function automatic int fc_type(input int c);
     return (c >= 2) ? 2 : c;
   endfunction
+
+  // Keep the link level of the last two edges
+  // A commit seen at an edge was loaded one edge earlier, from the link level registered one edge before.
+  logic [1:0] link_seen = '0;
+
+  always @(posedge clk) begin
+    link_seen <= {link_seen[0], dl_link_up};
+  end
 
   // Check every commit against the ordering and credit rules
   // A commit that meets the transmit queues in reset is dropped there.
@@ -232,21 +248,33 @@ module engine_tb;
         failures++;
       end
 
-      if (!(c == 0 && q_void[c][index])) begin
-        consumed_hdr[t]  = consumed_hdr[t] + 1;
-        consumed_data[t] = consumed_data[t] + int'(q_credits[c][index]);
-      end
-      if (!infinite_hdr[t] && ((limit_hdr[t] - consumed_hdr[t]) & 255) > 128) begin
-        $error("type %0d header credit overrun", t);
-        failures++;
-      end
-      if (!infinite_data[t] && ((limit_data[t] - consumed_data[t]) & 4095) > 2048) begin
-        $error("type %0d data credit overrun", t);
-        failures++;
+      // Check a TLP that is sent against the partner's credits, and charge it
+      q_discarded[c][index] = commit_discard;
+      q_charged[c][index]   = 1'b0;
+      if (commit_discard) begin
+        discard_count[c]++;
+      end else begin
+        if (!link_seen[1]) begin
+          $error("class %0d head %0d committed for sending two cycles after the link fell", c, committed[c]);
+          failures++;
+        end
+        if (!(c == 0 && q_void[c][index])) begin
+          consumed_hdr[t]       = consumed_hdr[t] + 1;
+          consumed_data[t]      = consumed_data[t] + int'(q_credits[c][index]);
+          q_charged[c][index] = 1'b1;
+        end
+        if (!infinite_hdr[t] && ((limit_hdr[t] - consumed_hdr[t]) & 255) > 128) begin
+          $error("type %0d header credit overrun", t);
+          failures++;
+        end
+        if (!infinite_data[t] && ((limit_data[t] - consumed_data[t]) & 4095) > 2048) begin
+          $error("type %0d data credit overrun", t);
+          failures++;
+        end
+        commit_count[c]++;
       end
 
       committed[c] <= committed[c] + 1;
-      commit_count[c]++;
       last_commit_cycle[c] = cycle;
     end
   end
@@ -270,15 +298,28 @@ module engine_tb;
     end
   end
 
-  // Clear the partner's counts on link-down, leaving the picks not yet started uncharged
+  // Clear the partner's limits and counts on link-down, leaving the picks not yet started uncharged
   task automatic model_link_down();
     for (int t = 0; t < 3; t++) begin
       consumed_hdr[t]  = 0;
       consumed_data[t] = 0;
+      limit_hdr[t]     = 0;
+      limit_data[t]    = 0;
+      infinite_hdr[t]  = 1'b0;
+      infinite_data[t] = 1'b0;
     end
     for (int c = 0; c < 4; c++) begin
-      charged_from[c] = committed[c];
+      for (int i = started[c]; i < committed[c]; i++) begin
+        q_charged[c][i % DEPTH] = 1'b0;
+      end
     end
+  endtask
+
+  // Drop the link, and clear the model once the last commit for sending has been seen
+  task automatic link_fall();
+    dl_link_up <= 1'b0;
+    step(2);
+    model_link_down();
   endtask
 
   // Empty the queues on a fabric reset, taking back the charged TLPs that never started
@@ -290,17 +331,16 @@ module engine_tb;
       int t;
       t = fc_type(c);
       started_at_reset += started[c];
-      for (int i = (started[c] > charged_from[c]) ? started[c] : charged_from[c]; i < committed[c]; i++) begin
-        if (!(c == 0 && q_void[c][i % DEPTH])) begin
+      for (int i = started[c]; i < committed[c]; i++) begin
+        if (q_charged[c][i % DEPTH]) begin
           consumed_hdr[t]  -= 1;
           consumed_data[t] -= int'(q_credits[c][i % DEPTH]);
+          discarded++;
         end
-        discarded++;
       end
-      total[c]        = 0;
-      committed[c]    = 0;
-      started[c]      = 0;
-      charged_from[c] = 0;
+      total[c]     = 0;
+      committed[c] = 0;
+      started[c]   = 0;
     end
     posted_enqueued  = 0;
     posted_committed = 0;
@@ -414,10 +454,10 @@ module engine_tb;
     for (int c = 0; c < 4; c++) begin
       total[c]        = 0;
       committed[c]    = 0;
-      started[c]      = 0;
-      charged_from[c] = 0;
-      hold_starts[c]  = 1'b0;
-      commit_count[c] = 0;
+      started[c]       = 0;
+      hold_starts[c]   = 1'b0;
+      commit_count[c]  = 0;
+      discard_count[c] = 0;
     end
     dropped_commits = 0;
     squashed_picks  = 0;
@@ -681,6 +721,37 @@ module engine_tb;
     rx_cr_ph <= '0;
   endtask
 
+  // Injected mismatch while the link is down and heads are being discarded
+  task automatic test_injection_link_down();
+    int event_count;
+    int commits_after;
+    $display("[%0d] lockstep injection while the link is down", cycle);
+    start(0, 0, 0, 0, 0, 0);
+    hold_starts[2] = 1'b1;
+    link_fall();
+    for (int i = 0; i < 60; i++) begin
+      enqueue(i % 4, (i % 4 == 3) ? 0 : i % 17, 1'b0, 1'b1);
+    end
+    step(10);
+
+    expect_error = 1'b1;
+    inj_toggle <= ~inj_toggle;
+    event_count   = 0;
+    commits_after = 0;
+    for (int n = 0; n < 20; n++) begin
+      step(1);
+      event_count += int'(events[EV_LOCKSTEP]);
+    end
+    check(lockstep_err, "lockstep error set");
+    for (int n = 0; n < 200; n++) begin
+      step(1);
+      event_count += int'(events[EV_LOCKSTEP]);
+      commits_after += int'(commit_valid);
+    end
+    check(event_count == 1, $sformatf("one lockstep event, saw %0d", event_count));
+    check(commits_after == 0, $sformatf("no commit after the error, saw %0d", commits_after));
+  endtask
+
   // Receive release behind retired posted writes, and credit return
   task automatic test_release();
     $display("[%0d] receive release and credit return", cycle);
@@ -727,40 +798,93 @@ module engine_tb;
     np_total = 0;
   endtask
 
-  // Link down clears the partner's credits and keeps the head indices
+  // Check that every head queued so far has been committed, and count the discards of each class
+  task automatic check_all_committed(input string when);
+    for (int c = 0; c < 4; c++) begin
+      check(committed[c] == total[c], $sformatf("%s: class %0d committed %0d of %0d", when, c, committed[c],
+                                                total[c]));
+    end
+  endtask
+
+  // Link down discards every queued head in order, and the head indices run on
   task automatic test_link_down();
     int discarded;
-    $display("[%0d] link down with head indices above 0", cycle);
-    start(5, 0, 0, 0, 0, 0);
+    int sent [4];
+    int first_down [4];
+    $display("[%0d] link down with heads of every class queued", cycle);
+    start(5, 12, 1, 0, 2, 8);
 
-    // Six posted entries, a relaxed request, a request ordered behind all six, two more entries
+    // Posted entries beyond the posted headers, one split in two TLPs, and a dropped entry
     for (int i = 0; i < 6; i++) begin
-      enqueue(0, 0, 1'b0, 1'b1);
+      enqueue(0, 2, 1'b0, 1'b1);
     end
+    enqueue(0, 1, 1'b0, 1'b0);
+    enqueue(0, 1, 1'b0, 1'b1);
+    enqueue_void();
+
+    // A relaxed request, a request ordered behind every posted entry and one more
     enqueue(1, 0, 1'b0, 1'b0);
     enqueue(1, 0, 1'b1, 1'b0);
-    enqueue(0, 0, 1'b0, 1'b1);
-    enqueue(0, 0, 1'b0, 1'b1);
-    wait_quiet();
-    check(commit_count[0] == 5, $sformatf("five posted TLPs before link down, %0d sent", commit_count[0]));
-    check(commit_count[1] == 1, "relaxed request sent, ordered one waits for the sixth posted entry");
+    enqueue(1, 1, 1'b0, 1'b0);
 
-    // Take InitFC while the link is down and send nothing
-    dl_link_up <= 1'b0;
-    step(1);
-    model_link_down();
-    step(5);
+    // Completions, the second ordered, and two ordered UR completions
+    enqueue(2, 4, 1'b0, 1'b0);
+    enqueue(2, 4, 1'b1, 1'b0);
+    enqueue(2, 4, 1'b0, 1'b0);
+    enqueue(3, 0, 1'b1, 1'b0);
+    enqueue(3, 0, 1'b1, 1'b0);
+    wait_quiet();
+    check(commit_count[0] == 5, $sformatf("five posted TLPs within 5 headers, %0d sent", commit_count[0]));
+    check(commit_count[1] == 1, "relaxed request sent, ordered one waits for the posted entries");
+    check(commit_count[2] == 1 && commit_count[3] == 0, "one completion sent, the ordered ones wait");
+    for (int c = 0; c < 4; c++) begin
+      sent[c]       = commit_count[c];
+      first_down[c] = committed[c];
+    end
+
+    // Discard the rest, and what is queued while the link stays down
+    link_fall();
+    wait_quiet();
+    for (int c = 0; c < 4; c++) begin
+      enqueue(c, (c == 3) ? 0 : 3, 1'b1, 1'b1);
+    end
+    wait_quiet();
+    check_all_committed("link down");
+    for (int c = 0; c < 4; c++) begin
+      check(commit_count[c] == sent[c], $sformatf("class %0d: nothing sent while the link is down", c));
+      for (int i = first_down[c]; i < total[c]; i++) begin
+        check(q_discarded[c][i], $sformatf("class %0d head %0d discarded", c, i));
+      end
+    end
+    $display("  discarded %0d, %0d, %0d, %0d", discard_count[0], discard_count[1], discard_count[2],
+             discard_count[3]);
+    check(discard_count[0] == 5 && discard_count[1] == 3 && discard_count[2] == 3 && discard_count[3] == 3,
+          "every queued head discarded");
+    check_consumed("after the discards");
+    step(10);
+    check(!oce_p_clk_en && !oce_s_clk_en, "engine gates closed once the queues are empty");
+
+    // Send from the new InitFC, with consumed counts of 0
     send_fc(0, 3, 0);
-    send_fc(1, 0, 0);
-    send_fc(2, 0, 0);
-    step(20);
-    check(commit_count[0] == 5 && commit_count[1] == 1, "nothing picked while the link is down");
-
-    // Resume at the same head indices
+    send_fc(1, 2, 0);
+    send_fc(2, 4, 20);
+    step(5);
     dl_link_up <= 1'b1;
+    step(5);
+    for (int i = 0; i < 5; i++) begin
+      enqueue(0, 1, 1'b0, 1'b1);
+      enqueue(2, 5, 1'b0, 1'b0);
+    end
+    for (int i = 0; i < 3; i++) begin
+      enqueue(1, 0, 1'b0, 1'b0);
+    end
     wait_quiet();
-    check(commit_count[0] == 8, $sformatf("three posted TLPs after InitFC 3, %0d sent in all", commit_count[0]));
-    check(commit_count[1] == 2, "ordered request follows the sixth posted entry");
+    check(commit_count[0] == sent[0] + 3, $sformatf("three posted TLPs after InitFC 3, %0d sent",
+                                                    commit_count[0] - sent[0]));
+    check(commit_count[1] == sent[1] + 2, $sformatf("two requests after InitFC 2, %0d sent",
+                                                    commit_count[1] - sent[1]));
+    check(commit_count[2] == sent[2] + 4, $sformatf("four completions within 20 data credits, %0d sent",
+                                                    commit_count[2] - sent[2]));
     check_consumed("after link up");
 
     // A fabric reset empties the queues and restarts their numbering
@@ -770,9 +894,255 @@ module engine_tb;
       enqueue(0, 0, 1'b0, 1'b1);
     end
     wait_quiet();
-    check(commit_count[0] == 11, $sformatf("three more posted TLPs after the fabric reset, %0d in all",
-                                           commit_count[0]));
+    check(commit_count[0] == sent[0] + 6, $sformatf("three more posted TLPs after the fabric reset, %0d sent",
+                                                    commit_count[0] - sent[0] - 3));
     check_consumed("after the fabric reset");
+  endtask
+
+  // Link falls at each cycle of a burst of picks
+  task automatic test_fall_window();
+    int sent_late;
+    int discarded_late;
+    $display("[%0d] link falls at each cycle of a pick burst", cycle);
+    sent_late      = 0;
+    discarded_late = 0;
+    for (int offset = 0; offset < 10; offset++) begin
+      int sent [4];
+      start(1, 50, 1, 0, 1, 60);
+      for (int i = 0; i < 4; i++) begin
+        for (int c = 0; c < 4; c++) begin
+          enqueue(c, (c == 0) ? 5 : (c == 2) ? 7 : 0, 1'b0, 1'b1);
+        end
+      end
+      wait_quiet();
+      for (int c = 0; c < 4; c++) begin
+        sent[c] = commit_count[c];
+      end
+      send_fc(0, 5, 50);
+      send_fc(1, 5, 0);
+      send_fc(2, 5, 60);
+      step(offset);
+      link_fall();
+      wait_quiet();
+      check_all_committed($sformatf("fall %0d cycles after the UpdateFC", offset));
+      check_consumed($sformatf("fall %0d cycles after the UpdateFC", offset));
+      $display("  offset %0d: sent %0d, discarded %0d", offset,
+               commit_count[0] + commit_count[1] + commit_count[2] + commit_count[3],
+               discard_count[0] + discard_count[1] + discard_count[2] + discard_count[3]);
+      for (int c = 0; c < 4; c++) begin
+        sent_late      += commit_count[c] - sent[c];
+        discarded_late += discard_count[c];
+      end
+
+      // Send one head of each class after the link is up again
+      send_fc(0, 1, 5);
+      send_fc(1, 1, 0);
+      send_fc(2, 2, 7);
+      dl_link_up <= 1'b1;
+      step(3);
+      for (int c = 0; c < 4; c++) begin
+        sent[c] = commit_count[c];
+        enqueue(c, (c == 0) ? 5 : (c == 2) ? 7 : 0, 1'b0, 1'b1);
+      end
+      wait_quiet();
+      for (int c = 0; c < 4; c++) begin
+        check(commit_count[c] == sent[c] + 1, $sformatf("class %0d sent after link up", c));
+      end
+      check_consumed($sformatf("link up after the fall at offset %0d", offset));
+    end
+    check(sent_late > 0 && discarded_late > 0, "the fall met picks in flight");
+
+    // Drop the link for one to three cycles only, then send the rest from an UpdateFC
+    for (int length = 1; length <= 3; length++) begin
+      int discarded_short;
+      discarded_short = 0;
+      for (int offset = 0; offset < 10; offset++) begin
+        start(1, 50, 1, 0, 1, 60);
+        for (int i = 0; i < 4; i++) begin
+          for (int c = 0; c < 4; c++) begin
+            enqueue(c, (c == 0) ? 5 : (c == 2) ? 7 : 0, 1'b0, 1'b1);
+          end
+        end
+        wait_quiet();
+        send_fc(0, 5, 50);
+        send_fc(1, 5, 0);
+        send_fc(2, 5, 60);
+        step(offset);
+        dl_link_up <= 1'b0;
+        step(length);
+        dl_link_up <= 1'b1;
+        if (length < 2) begin
+          step(2 - length);
+        end
+        model_link_down();
+        step(10);
+        send_fc(0, 20, 200);
+        send_fc(1, 20, 0);
+        send_fc(2, 20, 200);
+        wait_quiet();
+        check_all_committed($sformatf("drop of %0d cycles at offset %0d", length, offset));
+        check_consumed($sformatf("drop of %0d cycles at offset %0d", length, offset));
+        discarded_short += discard_count[0] + discard_count[1] + discard_count[2] + discard_count[3];
+      end
+      $display("  drops of %0d cycles at 10 offsets: %0d heads discarded", length, discarded_short);
+    end
+  endtask
+
+  // Link rises at each cycle after heads arrive while it is down
+  int discards_after_rise;
+
+  always @(posedge clk) begin
+    if (tl_rst_n && commit_valid && commit_discard && link_seen == 2'b11) begin
+      discards_after_rise++;
+    end
+  end
+
+  task automatic test_rise_window();
+    int sent_total;
+    int discarded_total;
+    int late_total;
+    $display("[%0d] link rises at each cycle after heads arrive", cycle);
+    sent_total      = 0;
+    discarded_total = 0;
+    late_total      = 0;
+    for (int offset = 0; offset < 10; offset++) begin
+      start(4, 40, 4, 0, 4, 40);
+      discards_after_rise = 0;
+      link_fall();
+      step(20);
+      check(!oce_p_clk_en && !oce_s_clk_en, "engine gates closed while the link is down");
+      send_fc(0, 4, 40);
+      send_fc(1, 4, 0);
+      send_fc(2, 4, 40);
+      for (int i = 0; i < 2; i++) begin
+        for (int c = 0; c < 4; c++) begin
+          enqueue(c, (c == 0) ? 5 : (c == 2) ? 7 : 0, 1'b0, 1'b1);
+        end
+      end
+      step(offset);
+      dl_link_up <= 1'b1;
+      wait_quiet();
+      check_all_committed($sformatf("rise %0d cycles after the heads", offset));
+      check_consumed($sformatf("rise %0d cycles after the heads", offset));
+      $display("  offset %0d: sent %0d, discarded %0d, %0d discards committed after the rise", offset,
+               commit_count[0] + commit_count[1] + commit_count[2] + commit_count[3],
+               discard_count[0] + discard_count[1] + discard_count[2] + discard_count[3], discards_after_rise);
+      for (int c = 0; c < 4; c++) begin
+        sent_total      += commit_count[c];
+        discarded_total += discard_count[c];
+      end
+      late_total += discards_after_rise;
+    end
+    check(late_total > 0, "some picks made while the link was down committed after the rise");
+    check(sent_total > 0 && discarded_total > 0, "the rise met heads both before and after their pick");
+
+    // Hold the starts, so that picks on both sides of the rise wait for a fabric reset
+    for (int offset = 0; offset < 10; offset++) begin
+      int discarded;
+      start(4, 40, 4, 0, 4, 40);
+      for (int c = 0; c < 4; c++) begin
+        hold_starts[c] = 1'b1;
+      end
+      link_fall();
+      step(20);
+      send_fc(0, 4, 40);
+      send_fc(1, 4, 0);
+      send_fc(2, 4, 40);
+      for (int i = 0; i < 3; i++) begin
+        for (int c = 0; c < 4; c++) begin
+          enqueue(c, (c == 0) ? 5 : (c == 2) ? 7 : 0, 1'b0, 1'b1);
+        end
+      end
+      step(offset);
+      dl_link_up <= 1'b1;
+      wait_quiet();
+      check_consumed($sformatf("rise %0d cycles after the heads, starts held", offset));
+      fabric_reset(discarded);
+      $display("  offset %0d with starts held: %0d sent and %0d discarded before the fabric reset, %0d given back",
+               offset, commit_count[0] + commit_count[1] + commit_count[2] + commit_count[3],
+               discard_count[0] + discard_count[1] + discard_count[2] + discard_count[3], discarded);
+      check_consumed($sformatf("fabric reset after a rise at offset %0d", offset));
+    end
+  endtask
+
+  // Received counts restart when the link falls
+  task automatic check_allocated(input int ph, input int pd, input int nph, input int npd, input string when);
+    check(dl_rxfc_ph == 8'(ph) && dl_rxfc_pd == 12'(pd) && dl_rxfc_nph == 8'(nph) && dl_rxfc_npd == 12'(npd),
+          $sformatf("%s: allocated %0d %0d %0d %0d, expected %0d %0d %0d %0d", when, dl_rxfc_ph, dl_rxfc_pd,
+                    dl_rxfc_nph, dl_rxfc_npd, ph & 255, pd & 4095, nph & 255, npd & 4095));
+  endtask
+
+  task automatic test_receive_restart();
+    $display("[%0d] received counts restart at link down", cycle);
+    start(0, 0, 0, 0, 0, 0);
+    rx_cr_ph   <= 8'd250;
+    rx_cr_pd   <= 12'd4090;
+    rx_cr_nph  <= 8'd9;
+    rx_cr_npd  <= 12'd3;
+    rx_occ_ph  <= 8'd5;
+    rx_occ_pd  <= 12'd20;
+    rx_occ_nph <= 8'd2;
+    rx_occ_npd <= 12'd1;
+    step(30);
+    check_allocated(250 + 32 - 5, 4090 + 128 - 20, 9 + 32 - 2, 3 + 2 - 1, "link up");
+
+    link_fall();
+    step(30);
+    check_allocated(32 - 5, 128 - 20, 32 - 2, 2 - 1, "after the fall");
+
+    // A TLP that ends after the fall is held, and a dropped one is not
+    rx_cr_ph  <= rx_cr_ph + 8'd1;
+    rx_cr_pd  <= rx_cr_pd + 12'd8;
+    rx_occ_ph <= rx_occ_ph + 8'd1;
+    rx_occ_pd <= rx_occ_pd + 12'd8;
+    step(30);
+    check_allocated(32 - 6, 128 - 28, 32 - 2, 2 - 1, "a TLP held after the fall");
+    rx_cr_nph <= rx_cr_nph + 8'd1;
+    step(30);
+    check_allocated(32 - 6, 128 - 28, 32 - 2, 2 - 1, "a TLP dropped after the fall");
+    check(!oce_p_clk_en && !oce_s_clk_en, "engine gates closed while the link is down");
+
+    // Received counts move again from the rise
+    send_fc(0, 10, 100);
+    send_fc(1, 10, 10);
+    send_fc(2, 0, 0);
+    dl_link_up <= 1'b1;
+    step(10);
+    rx_cr_ph   <= rx_cr_ph + 8'd2;
+    rx_cr_pd   <= rx_cr_pd + 12'd9;
+    rx_occ_ph  <= rx_occ_ph + 8'd2;
+    rx_occ_pd  <= rx_occ_pd + 12'd9;
+    rx_cr_npd  <= rx_cr_npd + 12'd1;
+    step(30);
+    check_allocated(32 - 6, 128 - 28, 32 - 2, 1 + 2 - 1, "TLPs received after the rise");
+    rx_occ_ph  <= '0;
+    rx_occ_pd  <= '0;
+    rx_occ_nph <= '0;
+    rx_occ_npd <= '0;
+    step(30);
+    check_allocated(2 + 32, 9 + 128, 32, 1 + 2, "every held TLP gone");
+
+    // A drop of one cycle with the engine gates closed restarts the counts too
+    check(!oce_p_clk_en && !oce_s_clk_en, "engine gates closed before a short drop");
+    dl_link_up <= 1'b0;
+    step(1);
+    dl_link_up <= 1'b1;
+    model_link_down();
+    step(30);
+    check_allocated(32, 128, 32, 2, "drop of one cycle");
+
+    // A second fall restarts the counts again
+    rx_cr_ph  <= rx_cr_ph + 8'd3;
+    rx_cr_npd <= rx_cr_npd + 12'd2;
+    step(30);
+    check_allocated(3 + 32, 128, 32, 2 + 2, "TLPs received after the short drop");
+    link_fall();
+    step(30);
+    check_allocated(32, 128, 32, 2, "second fall");
+    rx_cr_ph   <= '0;
+    rx_cr_pd   <= '0;
+    rx_cr_nph  <= '0;
+    rx_cr_npd  <= '0;
   endtask
 
   // A fabric reset gives back the credits of picks whose TLPs never started
@@ -874,10 +1244,8 @@ module engine_tb;
     wait_quiet();
     check(commit_count[0] == 2, "two posted picks wait");
 
-    dl_link_up <= 1'b0;
-    step(1);
-    model_link_down();
-    step(5);
+    link_fall();
+    step(4);
     send_fc(0, 4, 40);
     dl_link_up <= 1'b1;
     step(5);
@@ -912,11 +1280,15 @@ module engine_tb;
     int resets;
     int discarded;
     int discarded_total;
+    int falls;
+    int up_at;
     $display("[%0d] random traffic with extra shadow cycles and fabric resets", cycle);
     start(8, 40, 4, 20, 6, 30);
     enqueued        = 0;
     resets          = 0;
     discarded_total = 0;
+    falls           = 0;
+    up_at           = 0;
     for (int n = 0; n < run_cycles; n++) begin
       // Run the second half on the design's own enables alone
       stress_gates = n < run_cycles / 2;
@@ -930,8 +1302,20 @@ module engine_tb;
         enqueued++;
       end
 
+      // Drop the link now and then, and bring it up later with new InitFC values
+      if (dl_link_up && $urandom_range(1499, 0) == 0) begin
+        link_fall();
+        falls++;
+        up_at = n + $urandom_range(300, 5);
+      end else if (!dl_link_up && n >= up_at) begin
+        send_fc(0, $urandom_range(12, 1), $urandom_range(80, 0));
+        send_fc(1, $urandom_range(6, 1), $urandom_range(1, 0) * $urandom_range(30, 1));
+        send_fc(2, $urandom_range(1, 0) * $urandom_range(8, 1), $urandom_range(60, 0));
+        dl_link_up <= 1'b1;
+      end
+
       // Return credits in small steps
-      if ($urandom_range(7, 0) == 0) begin
+      if (dl_link_up && $urandom_range(7, 0) == 0) begin
         int t;
         t = $urandom_range(2, 0);
         raise_limits(t, $urandom_range(6, 0), $urandom_range(60, 0));
@@ -960,6 +1344,9 @@ module engine_tb;
     end
 
     // Drain
+    if (!dl_link_up) begin
+      dl_link_up <= 1'b1;
+    end
     for (int k = 0; k < 100; k++) begin
       for (int t = 0; t < 3; t++) begin
         raise_limits(t, 20, 300);
@@ -974,8 +1361,10 @@ module engine_tb;
     end
     check(int'(rel_np_count) == np_total, $sformatf("%0d of %0d requests released", rel_np_count, np_total));
     check_consumed("after random traffic");
-    $display("  sent %0d, %0d, %0d, %0d across %0d fabric resets; released %0d", commit_count[0],
-             commit_count[1], commit_count[2], commit_count[3], resets, rel_np_count);
+    $display("  sent %0d, %0d, %0d, %0d across %0d fabric resets and %0d link drops; released %0d",
+             commit_count[0], commit_count[1], commit_count[2], commit_count[3], resets, falls, rel_np_count);
+    $display("  discarded %0d, %0d, %0d, %0d at link drops", discard_count[0], discard_count[1],
+             discard_count[2], discard_count[3]);
     $display("  %0d commits dropped at the queues, %0d picks squashed, %0d committed TLPs discarded",
              dropped_commits, squashed_picks, discarded_total);
     rx_cr_pd       <= '0;
@@ -995,11 +1384,15 @@ module engine_tb;
     test_latency();
     test_release();
     test_link_down();
+    test_fall_window();
+    test_rise_window();
+    test_receive_restart();
     test_give_back();
     test_give_back_window();
     test_give_back_after_link_down();
     test_injection(1'b0);
     test_injection(1'b1);
+    test_injection_link_down();
     test_random(20000);
     if (failures == 0) begin
       $display("ENGINE PASS");
