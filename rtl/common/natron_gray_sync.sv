@@ -22,6 +22,14 @@ module natron_gray_sync #(
     end
   end
 
+  // Check that the count steps by at most one, since a far-domain sample is only safe then
+  always_ff @(posedge src_clk) begin
+    if (src_rst_n) begin
+      assert ($countones(gray_src ^ (src_count ^ (src_count >> 1))) <= 1)
+        else $error("natron_gray_sync: the count stepped by more than one");
+    end
+  end
+
   natron_sync #(.WIDTH(WIDTH)) u_sync (
     .clk   (dst_clk),
     .rst_n (dst_rst_n),

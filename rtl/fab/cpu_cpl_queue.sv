@@ -100,6 +100,7 @@ module cpu_cpl_queue #(
   logic [PW:0]       rd_gray_fab_out;
   logic [PW:0]       wr_ptr;
   logic [PW:0]       pub_ptr;
+  logic [PW:0]       pub_step;
   logic [PW:0]       pub_gray;
   logic [PW:0]       rd_gray_tl;
   logic [PW:0]       rd_seen;
@@ -189,6 +190,7 @@ module cpu_cpl_queue #(
     if (!tl_ok) begin
       wr_ptr    <= '0;
       pub_ptr   <= '0;
+      pub_step  <= '0;
       pub_gray  <= '0;
       pend_seq  <= rel_cpl_count;
       tlp_beats <= '0;
@@ -199,9 +201,14 @@ module cpu_cpl_queue #(
       inj_armed <= 1'b0;
       inj_two   <= 1'b0;
     end else begin
-      pub_gray  <= to_gray(pub_ptr);
+      pub_gray  <= to_gray(pub_step);
       idle_tail <= tl_busy;
       inj_seen  <= inj_toggle_tl;
+
+      // Step the crossing pointer one entry a cycle, because a Gray count is only safe when it steps by one
+      if (pub_step != pub_ptr) begin
+        pub_step <= pub_step + 1'b1;
+      end
 
       if (inj_request) begin
         inj_armed <= 1'b1;
@@ -226,6 +233,14 @@ module cpu_cpl_queue #(
     end
   end
 
+  // Check that the crossing pointer steps by at most one
+  always_ff @(posedge clk_rx) begin
+    if (tl_ok) begin
+      assert ($countones(pub_gray ^ to_gray(pub_step)) <= 1)
+        else $error("cpu_cpl_queue: the publish pointer stepped by more than one");
+    end
+  end
+
   always_ff @(posedge clk_rx) begin
     if (write_beat) begin
       data_mem[wr_ptr[PW-1:0]]      <= cplq_wr_data ^ inj_mask;
@@ -238,7 +253,7 @@ module cpu_cpl_queue #(
   end
 
   // Keep the region clocked while entries wait or the read pointer can still move
-  assign tl_busy   = (wr_ptr != rd_seen) | dropping | cplq_wr_valid;
+  assign tl_busy   = (wr_ptr != rd_seen) | (pub_step != pub_ptr) | dropping | cplq_wr_valid;
   assign cplq_wake = ~tl_ok | tl_busy | idle_tail;
 
   assign cpl_pend_valid   = tlp_found & tl_ok & rx_clk_en;
