@@ -35,12 +35,12 @@ FINAL_ODB := $(LAYOUT_RESULTS)/6_final.odb
 FINAL_DIR := $(BUILD)/final
 CHECKS_DIR := $(BUILD)/checks
 
-.PHONY: all ci bench synth place cts route final gds check-placed check-floorplan check-floorplan-bad equivalence early \
+.PHONY: all ci bench reset-bridge reset-edge reset-edge-bad synth place cts route final gds check-placed check-floorplan check-floorplan-bad equivalence early \
   check-targets check-targets-bad signoff views picture route-picture outline clean
 all: place
 
 # Checks run in CI, in order
-CI_STEPS := bench xprop xprop-bad synth place check-placed check-floorplan check-floorplan-bad scan-flush scan-flush-bad \
+CI_STEPS := bench xprop xprop-bad reset-bridge reset-edge reset-edge-bad synth place check-placed check-floorplan check-floorplan-bad scan-flush scan-flush-bad \
   equivalence early
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -138,6 +138,24 @@ XPROP_DIR ?= $(CHECKS_DIR)/xprop
 xprop:
 	@echo "== reset X check of the RTL"
 	SIM_CMD='$(SIM_CMD)' FLOW_HOME=$(FLOW_HOME) scripts/xprop.sh $(abspath $(XPROP_DIR)) $(RTL_FILES)
+
+# Far-domain reset handshake at every phase of the other clock, and the old scheme as its bad case
+reset-bridge:
+	@echo "== reset bridge check and its bad case tests/cases/rst_bridge_bad.sv"
+	SIM_CMD='$(SIM_CMD)' scripts/reset_bridge.sh $(abspath $(BUILD))/reset_bridge
+
+# Applied far-domain resets of the whole block change only at their own clock edges
+reset-edge:
+	@echo "== reset edge check of the RTL"
+	SIM_CMD='$(SIM_CMD)' FLOW_HOME=$(FLOW_HOME) scripts/reset_edge.sh $(abspath $(BUILD))/reset_edge $(RTL_FILES)
+
+# The same check with the bridge's old scheme must fail
+RESET_EDGE_BAD_FILES := $(patsubst rtl/common/natron_rst_bridge.sv,tests/cases/rst_bridge_bad.sv,$(RTL_FILES))
+reset-edge-bad:
+	@echo "== reset edge check on the bad case tests/cases/rst_bridge_bad.sv, which must fail"
+	@if SIM_CMD='$(SIM_CMD)' FLOW_HOME=$(FLOW_HOME) scripts/reset_edge.sh $(abspath $(BUILD))/reset_edge_bad \
+	  $(RESET_EDGE_BAD_FILES); then echo "the reset edge check passed the bad case"; exit 1; fi
+	@echo "the bad case failed as it must"
 
 # The same check with the lockstep error flag left out of reset must fail on the interrupt outputs
 XPROP_BAD_FILES := $(patsubst rtl/engine/lockstep.sv,tests/cases/xprop_bad/lockstep.sv,$(RTL_FILES))
