@@ -110,11 +110,12 @@ check-targets-bad: $(FINAL_DIR)/natron_tl.def
 
 # Full rebuild from synthesis to GDS, the sign-off run and the project's own target checks
 SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(FINAL_DIR)
 	$(MAKE) --no-print-directory final gds
 	@echo "== sign-off of the final layout into $(SIGNOFF_OUT)"
-	signoff run signoff/natron_tl.toml --out $(SIGNOFF_OUT); status=$$?; \
+	signoff run signoff/natron_tl.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
 	  $(MAKE) --no-print-directory check-targets check-targets-bad || status=1; exit $$status
 
 # Placement picture

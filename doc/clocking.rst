@@ -219,12 +219,16 @@ domain's asynchronously asserted reset, so no port completes a handshake at the 
      - ``fab_clk``
      - The fabric end of every crossing queue, and the fabric side's link-down behaviour
 
-A queue end is reset by the AND of its own domain's reset and the far domain's reset brought into its clock,
-and accepts again only after both are released. The discarded entries' credits are returned. What each reset
-alone does at the ports is given in the Natron-TL interface specification, Reset of one domain.
-
-The far-domain reset asserts asynchronously into flops that reset synchronously, so the flops of one queue
-end can clear one edge apart. This is an open case of the Design review (R3).
+Each reset reaches the other domain through a two-flop synchronizer on that domain's clock, so it asserts
+and releases on that clock's edges and every flop of a live queue end clears at the same edge. The far
+domain applies it to its queue ends only when no transfer that it started from them is still in progress.
+The link side finishes a TLP already on ``dl_tx`` and starts no other, and the fabric side issues no new
+write address and finishes every write burst whose address was issued. The applied reset is synchronized
+back as an acknowledge. A domain's own reset reaches its own queue ends only with that acknowledge, so their
+Gray pointers keep their value until the far end is in reset and never jump to zero while it reads them. The
+domain stays in reset until its queue ends have been reset and the acknowledge has been released again, and
+only then accepts traffic. The discarded entries' credits are returned. What each reset alone does at the
+ports is given in the Natron-TL interface specification, Reset of one domain.
 
 In ``shift`` the synchronized resets are held inactive by ``scan_mode``.
 

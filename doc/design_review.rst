@@ -146,34 +146,44 @@ in place.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 46 36 12
+   :widths: 6 40 8 30 16
 
    * - ID
      - Failing case
-     - Direction of the fix
+     - Severity
+     - Fix
      - Status
    * - R1
      - A double-bit error in completion payload beyond the first row is found after the header has left with
        EP = 0, because only the first payload row is prefetched and checked.
-     - Check every row of a completion before its header leaves, or end the TLP so that the partner
-       discards it.
-     - open
+     - high
+     - A staging buffer of 18 corrected rows at the tl end of the payload queue. A completion starts only
+       when its last row is staged, and EP is the OR of its rows' double-bit flags.
+     - closed: run ``ecc`` puts the error on rows 4 and 15 of a 256-byte completion and checks EP = 1 on
+       exactly that completion; ``dma_read_cycles`` stays 17.00
    * - R2
      - A reset of one domain cuts off a burst that the other, live domain has started, so WLAST never comes
-       on ``m_axi`` or ``dl_tx_eop`` never comes on ``dl_tx``.
-     - The live domain finishes every burst it has started, with WSTRB 0 on ``m_axi``. On ``dl_tx`` the
-       header has already left, so the TLP is finished with zero data and an uncorrectable internal error is
-       logged, because the bus has no way to nullify a TLP.
-     - open
+       on ``m_axi`` or ``dl_tx_eop`` never comes on ``dl_tx``, or the burst ends with data that was lost.
+     - high
+     - The far domain applies the reset to its queue ends only when no transfer it started from them is in
+       progress. The framer finishes a TLP already on ``dl_tx`` from its staged rows and starts no other, and
+       the DMA master issues no new write address and finishes every issued burst with its real data.
+     - closed: run ``resets`` asserts ``fab_rst_n`` at beat 5 of a 17-beat completion and ``tl_rst_n`` after
+       5 of 16 W beats, and checks the real data, EP, WLAST and the response
    * - R3
      - The far-domain reset asserts asynchronously into flops that reset synchronously, so some flops of a
-       queue end clear at one edge and others at the next.
-     - Bring the far-domain reset into each domain as a synchronous level, asserted and released on the
-       domain's own clock edges.
-     - open
+       queue end clear at one edge and others at the next, and the resetting side's Gray pointers jump to
+       zero while the far end reads them.
+     - high
+     - Each reset reaches the far domain through a two-flop synchronizer. A domain's own queue ends reset
+       only once the far end acknowledges that it is in reset, so their Gray pointers hold until then, and
+       the domain stays closed until the acknowledge is released.
+     - closed: the reset bridge check in CI sweeps both resets over 32 phases against a copy of the old
+       scheme, which fails; run ``resets`` asserts each reset at 16 phases while TLPs stream
    * - R4
      - A later posted write, such as an MSI, can overtake DMA data on the AXI master when the two go to
        different targets.
+     - high
      - Issue every strongly ordered write with one AWID, and require the fabric to make same-ID writes
        observable in issue order across targets.
      - closed: every DMA write uses ID 0 and the interface specification (DMA master, Writes) states the
@@ -181,11 +191,16 @@ in place.
    * - R5
      - Credit counts and queued requests survive a link-down without ``tl_rst_n``, so the new link starts
        with stale allocations and old requests.
-     - Clear the receive credit counters and the queues when ``dl_link_up`` falls, as a link-side reset
-       does.
-     - open
+     - high
+     - While ``dl_link_up`` is 0 the engines pick every queued TLP without a credit check and commit it as a
+       discard, which the framer drops. The receive counts restart at 0, so ``dl_rxfc_*`` read capacity
+       minus occupancy.
+     - closed: run ``linkdown`` queues every class behind spent credits, holds posted writes in the receive
+       queue, drops the link for 600 cycles and checks that nothing old is sent, ``dl_rxfc_*`` and the new
+       limits
    * - R6
      - A CPU read that gets no completion hangs the AXI slave.
+     - high
      - A completion timeout per outstanding read, set by ``PCR_CPL_TIMEOUT``, ending the read with SLVERR.
      - closed: the timer is built, and the ``errors`` run checks SLVERR, the AER bit and the discard of a late
        completion

@@ -246,8 +246,8 @@ the port is 16'h0000.
      - As large as Max_Payload_Size allows, split only where the request's start address or Max_Payload_Size
        forces it, at an address aligned to the Read Completion Boundary (64 B, or 128 B when Link Control
        sets RCB). Byte Count and Lower Address per the PCI Express Base Specification. The request's
-       requester ID, tag, TC and attributes. EP = 1 when a double-bit error is found in the payload row read
-       with the header.
+       requester ID, tag, TC and attributes. EP = 1 when a double-bit error is found in any of its payload
+       rows, all of which are checked before its first beat leaves.
    * - Cpl with status CA
      - Sent when the AXI read for a DMA read returns SLVERR or DECERR. It ends the request, and no CplD for
        that request follows it.
@@ -261,10 +261,12 @@ While ``dl_link_up`` is 0, a ``dl_fc_valid`` pulse is an InitFC value for its ty
 credit type infinite, and any other value is the initial limit. Once ``dl_link_up`` is 1, a pulse is an
 UpdateFC and gives the new limit for its type. An UpdateFC for an infinite type is ignored. When
 ``dl_link_up`` falls, every limit is cleared and the consumed counts restart at 0, so nothing is sent until
-the next InitFC. No TLP is sent while ``dl_link_up`` is 0. A link-down by itself neither sends nor discards
-the TLPs already queued, and the testbench must not depend on their fate, which is an open case of the
-Design review (R5). A TLP that was committed before the link went down and is sent after it came back counts
-against the new limits.
+the next InitFC. No TLP is sent while ``dl_link_up`` is 0. Every TLP queued for the link when ``dl_link_up``
+falls (MMIO writes, CPU reads, configuration requests, completions and UR completions), and every one queued
+while it stays 0, is discarded in order and never appears on ``dl_tx``, provided ``dl_link_up`` stays 0 for
+at least 512 ``tl_clk`` cycles. A TLP whose first beat was already on ``dl_tx`` when the link went down is
+finished, and the data link layer discards it. After the next InitFC values and the rise of ``dl_link_up``,
+the port sends only new TLPs, checked against the new limits from consumed counts of 0.
 
 A TLP of a type is sent only when ``(limit - (consumed + required)) mod 2^N <= 2^(N-1)`` for its header and
 for its data, with N = 8 for headers and N = 12 for data. A TLP needs one header credit, and ceil(bytes/16)
@@ -274,7 +276,9 @@ header credit and no data credit.
 ``dl_rxfc_*`` carry ``received + capacity - occupancy`` for each type, modulo 2^8 for headers and 2^12 for
 data. The capacities are 32 posted headers, 128 posted data credits, 32 non-posted headers and 2 non-posted
 data credits. Completion credits are advertised as infinite, which the data link layer does by sending 0 at
-InitFC. After ``tl_rst_n`` each output equals its capacity. The outputs change only through the lockstep
+InitFC. After ``tl_rst_n`` each output equals its capacity. When ``dl_link_up`` falls, ``received`` restarts at
+0, so each output then reads ``capacity - occupancy`` and rises as the TLPs still held leave. TLPs accepted
+before the fall are delivered to the fabric as usual. The outputs change only through the lockstep
 commit register, a few cycles after the queue change, so a testbench compares them once traffic has been
 idle for 16 cycles.
 
@@ -855,8 +859,12 @@ Reset of one domain
 
 Both resets assert asynchronously and release synchronously to their own clock. In the edge at which a reset
 asserts, no port of that domain completes a handshake, because every ready and valid output is ANDed with the
-asynchronously asserted reset. Each reset is also brought into the other domain, where it resets the far end of
-every crossing queue. The tables give what each reset alone does while the other domain keeps running.
+asynchronously asserted reset. Each reset is also brought into the other domain through a synchronizer on that
+domain's clock, where it resets the far end of every crossing queue once the far domain has finished any
+transfer that it had started from that queue. The domain in reset stays closed until its own queue ends have
+been reset after the far end, and the far end has released again, so its ports accept nothing until a few
+cycles of both clocks after its reset input rises. ``PCR_STATUS[1]`` and ``PCR_STATUS[3]`` show when the link
+side is usable again. The tables give what each reset alone does while the other domain keeps running.
 
 Link-side reset (``tl_rst_n`` low, ``fab_rst_n`` high)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -868,8 +876,8 @@ Link-side reset (``tl_rst_n`` low, ``fab_rst_n`` high)
    * - Port or state
      - Behaviour
    * - ``dl_rx_ready``, ``dl_tx_valid``
-     - 0 from the asserting edge until the first cycle after release. A TLP on ``dl_tx`` is cut off, and the
-       data link layer must discard it.
+     - 0 from the asserting edge until the link side is out of reset. A TLP on ``dl_tx`` is cut off, and
+       the data link layer must discard it.
    * - ``dl_rxfc_*``
      - Equal to the capacities.
    * - Flow-control limits, lockstep error
@@ -881,8 +889,8 @@ Link-side reset (``tl_rst_n`` low, ``fab_rst_n`` high)
    * - MMIO writes already acknowledged
      - Discarded.
    * - ``m_axi``
-     - Stays live. Bursts whose address has been issued must be finished, with WSTRB 0 on beats whose data
-       was discarded (Design review, R2). Responses are taken and not counted.
+     - Stays live. No new write address is issued once the reset is seen. Every write burst whose address
+       was already issued is finished with its real data and WLAST. Responses are taken and not counted.
    * - ``irq_intx``
      - Cleared.
 
@@ -896,7 +904,7 @@ Fabric reset (``fab_rst_n`` low, ``tl_rst_n`` high)
    * - Port or state
      - Behaviour
    * - ``s_axi`` and ``m_axi`` ready and valid outputs
-     - 0 from the asserting edge until the first cycle after release.
+     - 0 from the asserting edge until the fabric side is out of reset.
    * - ``irq_intx``, ``irq_err``
      - 0.
    * - Configuration space and port control registers
@@ -905,10 +913,9 @@ Fabric reset (``fab_rst_n`` low, ``tl_rst_n`` high)
      - Keeps taking beats. Every received TLP is dropped and its credits return, so the link never stalls.
        Non-posted requests are not answered.
    * - ``dl_tx``
-     - A TLP already started is finished so that the link's framing holds, with zeros in place of the data
-       that was discarded. Its header has already left with EP = 0, so the partner takes the zeros as data
-       (Design review, R2). Queued TLPs are discarded and nothing new is sent until the fabric side is out
-       of reset.
+     - A TLP already started is finished with its real data and its EP bit, because a completion's rows
+       are all staged before its first beat. No other TLP starts once the reset is seen. Queued TLPs are
+       discarded and nothing new is sent until the fabric side is out of reset.
    * - ``dl_rxfc_*``
      - Return to the capacities once the discarded queue contents are counted out.
    * - Transmit credits
@@ -917,5 +924,5 @@ Fabric reset (``fab_rst_n`` low, ``tl_rst_n`` high)
    * - Lockstep error, flow-control limits
      - Kept.
 
-After either reset ends, an access in the first cycle gets the outcome of the normal tables above. A CPU
+Once a domain is out of reset, an access in its first cycle gets the outcome of the normal tables above. A CPU
 request that needs the link gets SLVERR until ``PCR_STATUS[3]`` reads 1.

@@ -152,8 +152,11 @@ fabric side rotates posted data to the address lanes, and ``tx_framer`` shifts c
 behind the 3DW header.
 
 Each header region has its own pointers. The tl end of every transmit class keeps two prefetched,
-corrected heads in flops, and a completion's first payload row is prefetched and corrected with its header,
-so the engine sees every class head in the same cycle and a completion can pass a blocked non-posted request.
+corrected heads in flops, so the engine sees every class head in the same cycle and a completion can pass a
+blocked non-posted request. Completion payload rows are read ahead, corrected and held in a staging buffer
+at the tl end, which holds one maximum-size completion (16 rows) plus the rows that back-to-back completions
+need to keep one beat per cycle. A completion with data may start on ``dl_tx`` only when its last row is in
+the buffer, so every row has been checked before its header leaves.
 The two-clock queues cross with Gray-coded pointers through two-flop synchronizers. The header check-bit
 flops are read across the clock boundary through a mux selected by the reader's own pointer, which is a
 qualified crossing because the pointer only reaches a row after the row is stable.
@@ -187,9 +190,8 @@ the queue it is found in.
    * - UR completion
      - The completion is dropped and logged, and the request's credits have already been returned.
 
-Note that only the prefetched first row of a completion is checked before its header leaves. A double-bit
-error in a later row is found after the header has gone out with EP = 0, so the TLP then leaves with corrupt
-data and an uncorrectable internal error. This is listed as an open case in the Design review.
+A completion is poisoned when a double-bit error is found in any of its payload rows, because all of its
+rows are in the staging buffer before its header leaves.
 
 
 Ordering, credits and lockstep
@@ -221,9 +223,14 @@ the next. The pick reads the partner's limits straight from the ungated register
 
 The engine's pick counts and posted entry count follow the transmit queues, whose head indices and stored
 tags they are compared with, so they are reset only when those queues are reset (by ``tl_rst_n`` or a fabric
-reset). A link-down clears the partner's limits and the consumed counts and nothing else, because it leaves
-the queues, their head indices and the fabric side's entry count as they were. If a link-down reset the pick
-counts, every class whose head index was not 0 would wait forever once the link came back.
+reset). A link-down leaves them as they are. Instead, every TLP queued for the link when ``dl_link_up``
+falls, and every one queued while it stays 0, is discarded through the pick: the engine picks the eligible
+heads by the ordering rules without a credit check and commits each with ``commit_discard`` = 1, and
+``tx_framer`` pops the head and its payload rows without driving ``dl_tx``. The pick counts, the head indices
+and the posted entry count therefore stay consistent with the queues. A pick made while the link is down
+stays a discard even if the link is up again when it commits. The partner's limits, the infinite flags and
+the consumed counts are cleared at the fall, before any InitFC value is taken, and the receive side's
+``received`` counts restart at 0 (Credit return).
 
 A fabric reset empties the transmit queues, and with them every TLP that was picked but has not started on
 ``dl_tx``. The engine must take the credits of those picks back out of its consumed counts, so that the
@@ -257,6 +264,9 @@ PD 128, NPH 32, NPD 2). ``received`` counts the credits of every TLP that arrive
 the credits still held in the receive queues. A TLP that leaves the receive path by any route (freed by the
 fabric side, dropped as malformed or poisoned, answered with UR, discarded by a reset or dropped for a
 double-bit error) no longer counts in ``occupancy``, so its credits return. Completion credits are infinite.
+When ``dl_link_up`` falls, ``received`` restarts at 0, so ``allocated`` reads ``capacity - occupancy`` and
+matches the counts that the partner starts again from 0. TLPs accepted before the fall are still delivered to
+the fabric and return their credits as they leave.
 
 Lockstep
 ~~~~~~~~
@@ -300,7 +310,8 @@ which stay open while any class head is valid.
    * - 3
      - The delayed primary decision and the shadow decision are compared, and the ``rg_tx`` enable is set.
    * - 4
-     - The commit register selects the prefetched head and payload row in ``tx_framer``.
+     - The commit register selects the prefetched head, and for a completion its staged rows, in
+       ``tx_framer``.
    * - 5
      - The first beat is valid on ``dl_tx_*``.
 
@@ -338,13 +349,18 @@ of a handshake while its domain is in reset. Each run is selected with ``+test``
    * - ``errors``
      - Malformed, unsupported, unexpected and poisoned TLPs and their AER bits
    * - ``ecc``
-     - Single and double-bit injections in every queue, with the outcome of each queue
+     - Single and double-bit injections in every queue, with the outcome of each queue, and a double-bit
+       error in rows 4 and 15 of a 256-byte completion, which must leave with EP = 1
    * - ``lockstep``
      - An injected mismatch with a CPU read in flight and the MMIO queue full, then recovery by ``tl_rst_n``
    * - ``resets``
-     - Each reset alone in mid-traffic at several phases, and an access in the first cycle after release
+     - Each reset alone in mid-traffic at several phases, and an access in the first cycle after release.
+       ``fab_rst_n`` at beat 5 of a 17-beat completion and ``tl_rst_n`` after 5 of 16 W beats, each finished
+       with its real data. Each reset at 16 phases of the other clock while TLPs stream
    * - ``linkdown``
-     - Link down and up, SLVERR while down, credits taken again from the new InitFC
+     - Every class queued behind spent credits and posted writes held in the receive queue, then the link
+       down for 600 cycles: nothing queued is sent, SLVERR while down, ``dl_rxfc_*`` read capacity minus
+       occupancy, and the new limits count from 0
    * - ``mixed``
      - All traffic kinds together with random credits, delays and back-pressure from a seed
 
