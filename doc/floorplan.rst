@@ -48,6 +48,12 @@ Outline
 Utilization counts standard cells and macros over the whole core. Once the halos are taken out, the cells
 fill about 51% of the area left to them.
 
+The outline in use comes from the synthesis of the current RTL, whose completion staging buffer and reset
+bridges (Design review, R1 and R3) raised the count from 72,202 to 79,648 cells. ``make outline`` gives
+11,773.5 um2 of cells and 2,621.7 um2 of macros, so the core is 143.208 x 186.300 um at 54.0% and the die
+145.368 x 188.460 um. The core keeps its lower-left corner, so the power grid's straps and the supply bumps
+keep their places.
+
 
 Macro rows
 ----------

@@ -33,10 +33,11 @@ export HOLD_SLACK_MARGIN = 15
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
 
 # Floorplan
-# The outline holds the first synthesis at 54% utilization, with the east and west sides 1.3 times the
-# others (flow/outline.tcl prints these figures for a netlist).
-export DIE_AREA = 0 0 138.996 179.820
-export CORE_AREA = 1.080 1.080 137.916 178.740
+# The outline holds the synthesis at 54% utilization, with the east and west sides 1.3 times the others
+# (flow/outline.tcl prints these figures for a netlist). It was sized again when the completion staging
+# buffer and the reset bridges raised the count from 72,202 to 79,648 cells.
+export DIE_AREA = 0 0 145.368 188.460
+export CORE_AREA = 1.080 1.080 144.288 187.380
 export FOOTPRINT_TCL = $(NATRON_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(NATRON_ROOT)/flow/floorplan.tcl
 export IO_PLACER_H = M4

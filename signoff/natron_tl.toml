@@ -38,7 +38,7 @@ output_pct = [0, 40]
 
 # Supply bumps
 # Each rail has 16 um pads on a 50 um pitch, VSS offset by 25 um from VDD both ways. A pad feeds its
-# rail at points along the M9 straps that it covers.
+# rail at points along the M9 straps that it covers. Only pads that lie wholly over the die are listed.
 [power]
 sources.VDD = [
   ["M9", 27.68, 33.90], ["M9", 27.68, 39.90], ["M9", 27.68, 45.90],
@@ -77,9 +77,20 @@ sources.VSS = [
   ["M9", 52.88, 158.90], ["M9", 52.88, 164.90], ["M9", 52.88, 170.90],
   ["M9", 88.88, 158.90], ["M9", 88.88, 164.90], ["M9", 88.88, 170.90],
   ["M9", 96.08, 158.90], ["M9", 96.08, 164.90], ["M9", 96.08, 170.90],
+  ["M9", 132.08, 8.90], ["M9", 132.08, 14.90], ["M9", 132.08, 20.90],
+  ["M9", 139.28, 8.90], ["M9", 139.28, 14.90], ["M9", 139.28, 20.90],
+  ["M9", 132.08, 58.90], ["M9", 132.08, 64.90], ["M9", 132.08, 70.90],
+  ["M9", 139.28, 58.90], ["M9", 139.28, 64.90], ["M9", 139.28, 70.90],
+  ["M9", 132.08, 108.90], ["M9", 132.08, 114.90], ["M9", 132.08, 120.90],
+  ["M9", 139.28, 108.90], ["M9", 139.28, 114.90], ["M9", 139.28, 120.90],
+  ["M9", 132.08, 158.90], ["M9", 132.08, 164.90], ["M9", 132.08, 170.90],
+  ["M9", 139.28, 158.90], ["M9", 139.28, 164.90], ["M9", 139.28, 170.90],
 ]
 
 # Crossings between tl_clk and fab_clk
+
+# Gray-coded queue pointers, toggles and levels
+# The synchronizers clear with their queue ends, whose resets come from the two reset bridges' registers.
 
 # Gray-coded queue pointers and counts
 [[crossing]]
@@ -89,6 +100,8 @@ from = ["u_rx_path.u_hdr_queue.u_*_sync.gray_src", "u_rx_path.u_payload_queue.u_
         "u_tx_path.u_mmio_queue.u_*_sync.gray_src", "u_retired_sync.gray_src",
         "u_fab_bridge.u_cpu_cpl_queue.pub_gray", "u_fab_bridge.u_cpu_cpl_queue.rd_gray_fab_out"]
 reason = "Gray-coded queue pointers and the posted retirement count are registered in their own domain and cross through a two-flop natron_sync (Natron-TL specification, Memories and queues)"
+gated_by = ["u_tl_rst_bridge.applied", "u_tl_rst_bridge.request", "u_tl_rst_bridge.u_ack_sync.stage2",
+            "u_fab_rst_bridge.applied", "u_fab_rst_bridge.request", "u_fab_rst_bridge.u_ack_sync.stage2"]
 
 # Event and injection toggles
 [[crossing]]
@@ -96,6 +109,8 @@ scheme = "synchroniser"
 from = ["g_event_sync[*].u_*_event.toggle", "u_fab_bridge.u_cfg_space.inj_ecc_toggle",
         "u_fab_bridge.u_cfg_space.inj_lockstep_toggle"]
 reason = "single-bit toggles, which natron_pulse_sync and the injecting queues turn back into one pulse for each change"
+gated_by = ["u_tl_rst_bridge.applied", "u_tl_rst_bridge.request", "u_tl_rst_bridge.u_ack_sync.stage2",
+            "u_fab_rst_bridge.applied", "u_fab_rst_bridge.request", "u_fab_rst_bridge.u_ack_sync.stage2"]
 
 # Register levels
 [[crossing]]
@@ -103,6 +118,8 @@ scheme = "synchroniser"
 from = ["u_engine.u_fc_sampler.link_up", "u_engine.u_lockstep.lockstep_err", "u_fab_bridge.u_cfg_space.command[2]",
         "u_fab_bridge.u_cfg_space.cfg_mps_256", "u_tl_rst_bridge.request", "u_tl_rst_bridge.applied", "u_fab_rst_bridge.request", "u_fab_rst_bridge.applied"]
 reason = "levels from single registers: link up and the lockstep error for PCR_STATUS, Bus Master Enable for the receive checker, Max_Payload_Size 256 B for the completion split, and the reset request and its acknowledge of each reset bridge (Clocks, resets and scan, Resets)"
+gated_by = ["u_tl_rst_bridge.applied", "u_tl_rst_bridge.request", "u_tl_rst_bridge.u_ack_sync.stage2",
+            "u_fab_rst_bridge.applied", "u_fab_rst_bridge.request", "u_fab_rst_bridge.u_ack_sync.stage2"]
 
 # Raw resets into their synchronizers
 [[crossing]]
@@ -118,12 +135,6 @@ modes = ["func"]
 from = ["fab_rst_n"]
 to = ["u_fab_rst_sync.stage*"]
 reason = "fab_rst_n asserts asynchronously and reaches state only through natron_rst_sync, which releases it on the second fab_clk edge; the link side learns of it through the reset bridge's synchronized request (Clocks, resets and scan, Resets)"
-
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["tl_rst_n", "fab_rst_n"]
-reason = "in shift, scan_mode holds the synchronized resets and the port gates inactive, so the raw resets reach only the reset synchronizers' flops, which stay outside the chains (Clocks, resets and scan, Scan)"
 
 # Queue words read through the reader's own pointer
 [[crossing]]
