@@ -33,7 +33,15 @@ proc place_row {macros edge writing_end core channel site_width} {
   set count [llength $macros]
   set row_width [expr {[tcl::mathop::+ {*}$widths] + (($count + 1) / 2 + ($count % 2 == 0)) * $channel}]
   set start [expr {[$core xMin] + ([$core dx] - $row_width) / 2}]
-  set start [expr {[$core xMin] + $site_width * (($start - [$core xMin]) / $site_width)}]
+
+  # Start on the track phase of the first rows
+  # The router's access to the macro pins depends on where the pin edges fall against the vertical tracks.
+  # 32 sites (1.728 um) is the common period of the site and the M3, M5 and M7 pitches. The first rows
+  # started 15 sites (0.810 um) into a period and routed clean with the shifts in flow/macro_tracks.tcl,
+  # while rows moved by 3.186 um to stay centered in a wider core left 155 router faults at the pin faces.
+  set period [expr {32 * $site_width}]
+  set phase [expr {15 * $site_width}]
+  set start [expr {$phase + $period * round(double($start - $phase) / $period)}]
 
   # Walk away from the writing end, with x counted from that end
   set offset $channel

@@ -107,3 +107,21 @@ global route after repair, the DRC count is the detailed router's, and area coun
      - none
      - none
      - 13,249 (cells)
+   * - ``fourth_layout``, full sign-off of a clean rebuild
+     - ``91f6987``
+     - full sign-off
+     - +34.9 ps
+     - 0
+     - -45.3 ps (shift removal)
+     - not recorded
+     - 0
+     - 15,864
+   * - ``fourth_layout``, with port buffers and tap balancing
+     - ``91f6987`` with the flow of ``a8debff``
+     - sign-off, two checks
+     - +31.1 ps
+     - 0
+     - +4.2 ps
+     - not recorded
+     - not recorded
+     - not recorded
