@@ -265,7 +265,10 @@ the next InitFC. No TLP is sent while ``dl_link_up`` is 0. Every TLP queued for 
 falls (MMIO writes, CPU reads, configuration requests, completions and UR completions), and every one queued
 while it stays 0, is discarded in order and never appears on ``dl_tx``, provided ``dl_link_up`` stays 0 for
 at least 512 ``tl_clk`` cycles. A TLP whose first beat was already on ``dl_tx`` when the link went down is
-finished, and the data link layer discards it. After the next InitFC values and the rise of ``dl_link_up``,
+finished, and the data link layer must keep taking its beats and discard it. A completion for a DMA read
+received before the fall is discarded only if it is queued while the link is down. If the AXI read behind it
+ends after ``dl_link_up`` rises, the completion is sent, and the partner treats it as an unexpected
+completion. After the next InitFC values and the rise of ``dl_link_up``,
 the port sends only new TLPs, checked against the new limits from consumed counts of 0.
 
 A TLP of a type is sent only when ``(limit - (consumed + required)) mod 2^N <= 2^(N-1)`` for its header and
