@@ -54,6 +54,7 @@ module link_partner
   int init_data [3];
   int cpl_override[$];
   bit auto_link     = 1;
+  bit keep_link     = 0;
   bit trace         = 0;
   int init_delay    = 8;
   int late_delay    = 3000;
@@ -408,10 +409,24 @@ module link_partner
     if (down_request) begin
       take_link_down();
     end else if (!rst_n) begin
-      if (dl_link_up) begin
-        take_link_down();
+      if (dl_link_up && keep_link) begin
+        // Keep the link up, and count from zero limits as the port does after its reset
+        forget_link_state();
+        for (c = 0; c < 3; c++) begin
+          dut_hdr[c]  = 0;
+          dut_data[c] = 0;
+          inf_hdr[c]  = 0;
+          inf_data[c] = 0;
+          adv_hdr[c]  = init_hdr[c];
+          adv_data[c] = init_data[c];
+        end
+        init_step = -1;
+      end else begin
+        if (dl_link_up) begin
+          take_link_down();
+        end
+        init_step = auto_link ? 0 : -1;
       end
-      init_step = auto_link ? 0 : -1;
       init_wait = 0;
     end else if (init_step == 0 && init_wait < init_delay) begin
       init_wait++;

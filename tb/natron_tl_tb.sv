@@ -1946,6 +1946,40 @@ module natron_tl_tb;
       quiesce_after_reset("resets fab_rst_n");
     end
 
+    // Link-side reset with dl_link_up held at 1: the limits are cleared, so a write waits for an UpdateFC
+    begin
+      int seen;
+      note("resets: tl_rst_n with dl_link_up held at 1");
+      u_partner.keep_link = 1;
+      pulse_tl_reset(4, 0.0);
+      u_partner.keep_link = 0;
+      do begin
+        repeat (8) @(posedge fab_clk);
+        pcr_rd(PCR_STATUS, v);
+      end while (!v[3]);
+      link_usable = 1;
+      link_unsure = 0;
+      maybe_tlps.delete();
+      seen = u_partner.posted_seen;
+      w = mmio_write_random(MMIO32 + 64'hC00, 1, 16'hFFFF, 4'h1);
+      u_cpu.wait_done(w);
+      repeat (300) @(posedge tl_clk);
+      if (u_partner.posted_seen != seen) fail("resets: posted TLP sent after tl_rst_n before any UpdateFC");
+      u_partner.update_pending[FC_P] = 1;
+      quiesce("resets UpdateFC after tl_rst_n");
+      if (u_partner.posted_seen != seen + 1) fail("resets: posted TLP not sent after the UpdateFC that followed tl_rst_n");
+
+      // Retrain to get the infinite completion credits back
+      u_partner.link_down();
+      while (dl_link_up) @(posedge tl_clk);
+      on_link_down();
+      repeat (520) @(posedge tl_clk);
+      u_partner.start_link();
+      wait_link_usable();
+      discarded_tlps.delete();
+      quiesce_after_reset("resets tl_rst_n link held");
+    end
+
     // Step the first posted TLP after a link-side reset through every retirement slot
     for (int slot = 0; slot < 8; slot++) begin
       logic [63:0] a;
