@@ -73,12 +73,11 @@ export NATRON_SDC = $(NATRON_ROOT)/constraints/natron_tl.func.sdc
 export NATRON_SHIFT_SDC = $(NATRON_ROOT)/constraints/natron_tl.shift.sdc
 
 # Routing
-# The repair after global routing may remove a port's buffer, so a hook restores and keeps them first. It
-# also times the functional mode alone, so a second hook repairs scan shift hold after it.
+# The repair after global routing times the functional mode alone and may remove a port's buffer or a
+# buffer that only scan shift hold needs, so a hook restores the port buffers and keeps both kinds first.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(NATRON_ROOT)/flow/port_buffers.tcl
-export POST_GLOBAL_ROUTE_TCL = $(NATRON_ROOT)/flow/shift_hold.tcl
 
 # Final report and GDS
 # The register files have no layout, so their cells stream empty.

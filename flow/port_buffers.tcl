@@ -1,4 +1,4 @@
-# Port buffers before global routing
+# Port and hold buffers before global routing
 
 # Hold repair after the tree puts its own buffer on an input port, and the timing repair of global routing
 # then removes it where that helps setup, so a port can reach logic directly. Give every such input a
@@ -61,3 +61,17 @@ foreach bterm [$block getBTerms] {
   }
 }
 utl::info FLW 983 "Port buffers: $added added, $kept kept dont_touch."
+
+# Keep the hold buffers of the post-tree repair
+# That repair fixed hold in scan shift as well, but the repair after global routing times only the
+# functional mode. On 56df4d7 it removed 115 buffers and shrank others, and shift then missed hold by up to
+# 43 ps at 263 endpoints. A second shift repair after global routing put 11,326 buffers on paths whose
+# functional setup it could not see, and setup fell to -573 ps, so the buffers are kept instead.
+set held 0
+foreach inst [$block getInsts] {
+  if {[regexp {^hold\d+$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr held
+  }
+}
+utl::info FLW 984 "Hold buffers: $held kept dont_touch."
