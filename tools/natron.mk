@@ -30,7 +30,7 @@ ORFS_CMD := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 
 # Hooks of the stages after placement, and scripts run outside the flow, do not reach the placed layout.
 LATE_FLOW_FILES := flow/check_placed.tcl flow/outline.tcl flow/picture.tcl flow/clock_trunk.tcl \
-  flow/cts_repair.tcl flow/clock_report.tcl flow/port_buffers.tcl flow/shift_hold.tcl flow/final_rc.tcl flow/views.tcl
+  flow/cts_repair.tcl flow/clock_report.tcl flow/port_buffers.tcl flow/final_rc.tcl flow/views.tcl
 $(PLACED_DEF): $(SYNTH_NETLIST) $(FUNC_SDC) $(SHIFT_SDC) flow/config.mk \
   $(filter-out $(LATE_FLOW_FILES),$(wildcard flow/*.tcl))
 	@echo "== layout through detailed placement in $(LAYOUT_DIR)"
@@ -87,7 +87,7 @@ $(CTS_ODB): $(PLACED_DEF) flow/clock_trunk.tcl flow/cts_repair.tcl flow/clock_re
 	@cat $(LAYOUT_REPORTS)/4_clock_arrivals_repaired.txt
 
 # Global and detailed routing, fill cells
-$(ROUTED_ODB): $(CTS_ODB) flow/port_buffers.tcl flow/shift_hold.tcl
+$(ROUTED_ODB): $(CTS_ODB) flow/port_buffers.tcl
 	@echo "== routing in $(LAYOUT_DIR)"
 	@rm -f $(LAYOUT_RESULTS)/6_*
 	$(ORFS_CMD) route > $(LAYOUT_DIR)/route.log 2>&1 || { grep -B2 -A8 -i 'error' $(LAYOUT_DIR)/route.log | tail -40; exit 1; }
