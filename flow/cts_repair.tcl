@@ -197,6 +197,39 @@ set_mode shift
 source $::env(NATRON_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Balance scan_clk at the two clock muxes
+# The scan_clk pin lies nearer the fabric mux, so in shift the fabric leaves ran about 60 ps ahead of the
+# link-side leaves. The shift budgets count from a register near the mean of both, so every link-side input
+# then asked for hold buffers that its functional setup paid for. Buffers ahead of the earlier mux's scan
+# input bring the two within 8 ps, and the shift constraints are read again for the new mean.
+set muxes {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_(tl|fab)_clk_mux[./]u_mux$} [$inst getName] -> domain]} {
+    dict set muxes $domain $inst
+  }
+}
+set scan_buffers 0
+for {set count 0} {$count < 8} {incr count} {
+  set tl_at [get_property [get_pins [[dict get $muxes tl] getName]/Y] arrival_max_rise]
+  set fab_at [get_property [get_pins [[dict get $muxes fab] getName]/Y] arrival_max_rise]
+  if {abs($tl_at - $fab_at) <= 8.0} break
+  set early [dict get $muxes [expr {$tl_at < $fab_at ? "tl" : "fab"}]]
+  lassign [$early getLocation] x y
+  $early setDoNotTouch 0
+  insert_buffer -load_pins [get_pins [$early getName]/B1] -buffer_cell BUFx2_ASAP7_75t_L \
+    -buffer_name scan_clk_delay_$count -net_name scan_clk_delay_net_$count \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  $early setDoNotTouch 1
+  incr scan_buffers
+  estimate_parasitics -placement
+}
+utl::info FLW 985 [format "Scan clock: %d delay buffers, mux outputs at %.1f ps (tl) and %.1f ps (fab)." \
+  $scan_buffers [get_property [get_pins [[dict get $muxes tl] getName]/Y] arrival_max_rise] \
+  [get_property [get_pins [[dict get $muxes fab] getName]/Y] arrival_max_rise]]
+source $::env(NATRON_SHIFT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 repair_timing_helper -hold
 set_mode func
 define_scene func_slow -mode func -liberty $::env(SLOW_LIB_FILES)
