@@ -125,3 +125,57 @@ global route after repair, the DRC count is the detailed router's, and area coun
      - not recorded
      - not recorded
      - not recorded
+   * - ``second_signoff``, old outline
+     - ``1b0dca2``
+     - sign-off, stopped after crossings
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - 0
+     - not recorded
+   * - ``second_signoff``, new outline, centered macro rows
+     - ``1763b34``
+     - detailed route, stopped at extraction
+     - not timed
+     - not timed
+     - not timed
+     - 4, then 0
+     - 155
+     - not recorded
+   * - ``second_signoff``, macro rows on the track phase
+     - ``56df4d7``
+     - sign-off through ``rtl``
+     - met (+67.9 ps in the flow)
+     - 0
+     - -43.4 ps (shift, 263 endpoints)
+     - 4, then 0
+     - 0
+     - not recorded
+   * - ``second_signoff``, shift hold repaired after global routing
+     - ``56df4d7`` with the hook of ``8334496``
+     - sign-off, two checks
+     - -572.8 ps
+     - not recorded
+     - +10.0 ps
+     - not recorded
+     - 0
+     - not recorded
+   * - ``second_signoff``, full sign-off
+     - ``8ba6139``
+     - full sign-off
+     - -28.0 ps
+     - -79.4 ps
+     - +10.8 ps
+     - not recorded
+     - 0
+     - 17,410
+   * - ``second_signoff``, ``scan_clk`` balanced
+     - ``5587c31``
+     - sign-off, two checks
+     - +58.5 ps
+     - 0
+     - +3.5 ps
+     - not recorded
+     - 0
+     - not recorded
