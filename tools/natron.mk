@@ -76,9 +76,9 @@ $(CHECKS_DIR)/equivalence.ok: $(PLACED_DEF) $(RTL_FILES) tools/eqcheck/natron_tl
 	  sed "s|@LIBS@|$${libs%, }|" tools/eqcheck/natron_tl.yaml > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV_CMD) --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -E 'Verdict|difference' $(EQUIV_DIR)/run.log; \
-	  if [ $$status -eq 2 ] && grep -q '^equivalence ' signoff/pending; then \
+	  if [ $$status -eq 2 ] && grep -q '^equivalence ' $(CURDIR)/signoff/pending; then \
 	    echo "LISTED MISS equivalence: no answer, not a pass; see signoff/pending"; \
-	    grep '^equivalence ' signoff/pending; exit 0; fi; \
+	    grep '^equivalence ' $(CURDIR)/signoff/pending; exit 0; fi; \
 	  [ $$status -eq 0 ]
 	@touch $@
 
