@@ -224,6 +224,16 @@ module tx_payload_queue (
     end
   end
 
+  // Check that the staging indices stay inside the buffer, since equivalence takes reads beyond it as unknown
+  always_ff @(posedge clk_tx) begin
+    if (tl_end_rst_n) begin
+      assert ((stage_wr_index < 5'(STAGE_DEPTH)) && (stage_rd_index < 5'(STAGE_DEPTH)))
+        else $error("tx_payload_queue: a staging index left the buffer");
+      assert (!(raw_valid && fixed_double && !at_first) || (first_index < 5'(STAGE_DEPTH)))
+        else $error("tx_payload_queue: a double-bit flag went to a row outside the buffer");
+    end
+  end
+
   // Keep the first row's place until the completion's last row is written
   always_ff @(posedge clk_tx) begin
     if (raw_valid && at_first) begin
