@@ -75,12 +75,24 @@ $(CHECKS_DIR)/equivalence.ok: $(PLACED_DEF) $(RTL_FILES) tools/eqcheck/natron_tl
 	libs=$$(for lib in $(EQUIV_LIBS); do printf "'%s', " $$lib; done); \
 	  sed "s|@LIBS@|$${libs%, }|" tools/eqcheck/natron_tl.yaml > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV_CMD) --config job.yaml > run.log 2>&1; status=$$?; \
-	  grep -E 'Verdict|difference' $(EQUIV_DIR)/run.log; \
-	  if [ $$status -eq 2 ] && grep -q '^equivalence ' $(CURDIR)/signoff/pending; then \
-	    echo "LISTED MISS equivalence: no answer, not a pass; see signoff/pending"; \
-	    grep '^equivalence ' $(CURDIR)/signoff/pending; exit 0; fi; \
-	  [ $$status -eq 0 ]
+	  grep -E 'Verdict|difference' $(EQUIV_DIR)/run.log; [ $$status -eq 0 ]
 	@touch $@
+
+# Equivalence of a netlist with one output buffer inverted, which must end in a difference
+EQUIV_BAD_DIR = $(realpath $(BUILD))/equivalence_bad
+
+equivalence-bad: $(CHECKS_DIR)/equivalence.ok
+	@echo "== equivalence of the bad case tests/cases/equivalence_bad.sed, which must fail"
+	@rm -rf $(EQUIV_BAD_DIR)
+	@mkdir -p $(EQUIV_BAD_DIR)/net
+	cp -r $(EQUIV_DIR)/ref $(EQUIV_DIR)/stages $(EQUIV_DIR)/job.yaml $(EQUIV_BAD_DIR)/
+	sed -f tests/cases/equivalence_bad.sed $(EQUIV_DIR)/net/natron_tl.v > $(EQUIV_BAD_DIR)/net/natron_tl.v
+	@if cmp -s $(EQUIV_DIR)/net/natron_tl.v $(EQUIV_BAD_DIR)/net/natron_tl.v; then \
+	  echo "the bad case changed nothing in the netlist"; exit 1; fi
+	cd $(EQUIV_BAD_DIR) && $(EQUIV_CMD) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -E 'Verdict|difference' $(EQUIV_BAD_DIR)/run.log | cut -c1-300; \
+	  if [ $$status -ne 1 ]; then echo "the equivalence check ended with $$status on an inverted output, not 1"; exit 1; fi
+	@echo "the bad case failed with a difference"
 
 # Clock trees and post-tree repair
 $(CTS_ODB): $(PLACED_DEF) flow/clock_trunk.tcl flow/cts_repair.tcl flow/clock_report.tcl
