@@ -35,13 +35,13 @@ FINAL_ODB := $(LAYOUT_RESULTS)/6_final.odb
 FINAL_DIR := $(BUILD)/final
 CHECKS_DIR := $(BUILD)/checks
 
-.PHONY: all ci bench reset-bridge reset-edge reset-edge-bad synth place cts route final gds check-placed check-floorplan check-floorplan-bad equivalence early \
+.PHONY: all ci bench reset-bridge reset-edge reset-edge-bad synth place cts route final gds check-placed check-floorplan check-floorplan-bad equivalence equivalence-bad early \
   check-targets check-targets-bad signoff views picture route-picture outline clean
 all: place
 
 # Checks run in CI, in order
 CI_STEPS := bench xprop xprop-bad reset-bridge reset-edge reset-edge-bad synth place check-placed check-floorplan check-floorplan-bad scan-flush scan-flush-bad \
-  equivalence early
+  equivalence equivalence-bad early
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
