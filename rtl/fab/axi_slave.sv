@@ -5,6 +5,7 @@ module axi_slave #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         tl_rst_fab_n,
+  input  logic         tl_rst_fab_seen,
   input  logic [1:0]   link_state,
 
   // AXI4 slave
@@ -130,7 +131,7 @@ module axi_slave #(
     if (!rst_n) begin
       link_usable <= 1'b0;
     end else begin
-      link_usable <= link_state[0] & ~link_state[1] & tl_rst_fab_n;
+      link_usable <= link_state[0] & ~link_state[1] & tl_rst_fab_n & ~tl_rst_fab_seen;
     end
   end
 
@@ -301,7 +302,8 @@ module axi_slave #(
   logic [15:0] tag_timer [8];
   logic [9:0]  prescale;
   logic        tick;
-  logic [7:0]  fail_mask;
+  logic [7:0]  tag_failed;
+  logic [7:0]  tag_owned;
   logic [7:0]  timeout_mask;
   logic [15:0] late_limit;
   logic        tag_found;
@@ -316,7 +318,7 @@ module axi_slave #(
     tag_found = 1'b0;
     tag_free  = 3'd0;
     for (int t = 7; t >= 0; t--) begin
-      if (tag_state[t] == TAG_FREE) begin
+      if (tag_state[t] == TAG_FREE && !tag_owned[t]) begin
         tag_found = 1'b1;
         tag_free  = 3'(t);
       end
@@ -335,7 +337,7 @@ module axi_slave #(
     if (!rst_n || !tl_rst_fab_n) begin
       prescale       <= '0;
       tick           <= 1'b0;
-      fail_mask      <= '1;
+      tag_failed     <= '1;
       expire_mask    <= '0;
       ev_cpl_timeout <= 1'b0;
       for (int t = 0; t < 8; t++) begin
@@ -345,7 +347,6 @@ module axi_slave #(
     end else begin
       prescale       <= prescale + 1'b1;
       tick           <= (prescale == 10'h3FF);
-      fail_mask      <= '0;
       expire_mask    <= '0;
       ev_cpl_timeout <= |timeout_mask;
 
@@ -359,7 +360,7 @@ module axi_slave #(
             if (timeout_mask[t] || !link_usable) begin
               tag_state[t]   <= TAG_LATE;
               tag_timer[t]   <= '0;
-              fail_mask[t]   <= 1'b1;
+              tag_failed[t]  <= 1'b1;
               expire_mask[t] <= 1'b1;
             end else if (cpl_take && cpl_tag == 3'(t) && (cpl_end || cpl_fail)) begin
               tag_state[t] <= TAG_ENDED;
@@ -380,8 +381,9 @@ module axi_slave #(
       end
 
       if (grant) begin
-        tag_state[grant_tag] <= TAG_BUSY;
-        tag_timer[grant_tag] <= '0;
+        tag_state[grant_tag]  <= TAG_BUSY;
+        tag_timer[grant_tag]  <= '0;
+        tag_failed[grant_tag] <= 1'b0;
       end
     end
   end
@@ -617,7 +619,7 @@ module axi_slave #(
         end
 
         WS_WAIT: begin
-          if (fail_mask[wtag]) begin
+          if (tag_failed[wtag]) begin
             wresp <= RESP_SLVERR;
             ws    <= WS_RESP;
           end else if (cpl_take && cpl_tag == wtag) begin
@@ -917,6 +919,7 @@ module axi_slave #(
   logic [11:0]  r_addr;
   logic [6:0]   r_recv;
   logic         r_failed;
+  logic         r_dead;
   logic [31:0]  r_buf [8];
   logic [7:0]   r_err;
   logic         r_in_ready;
@@ -943,15 +946,17 @@ module axi_slave #(
   assign r_last_dw  = r_beat_end[11:2];
   assign r_need     = r_last_dw - r_base_dw;
 
-  assign r_match      = r_active & rj.link & ~r_failed & (cpl_tag == rj.tag);
-  assign r_beat_ready = r_active & (~rj.link | r_failed | ({3'd0, r_recv} > r_need));
+  // A failed tag stays failed until it is granted again, so a job that was still queued at the timeout sees it
+  assign r_dead       = r_failed | tag_failed[rj.tag];
+  assign r_match      = r_active & rj.link & ~r_dead & (cpl_tag == rj.tag);
+  assign r_beat_ready = r_active & (~rj.link | r_dead | ({3'd0, r_recv} > r_need));
   assign r_emit       = r_beat_ready & r_in_ready;
   assign r_last       = (r_beats == 9'd1) & rj.burst_end;
   assign rjob_pop     = ~r_active & ~rjob_empty;
 
   // Hold a stream beat back until the current R beat has left
   assign cpl_ready = ~(r_match & r_beat_ready);
-  assign want_mask = ((r_active & rj.link & ~r_failed) ? (8'd1 << rj.tag) : 8'd0)
+  assign want_mask = ((r_active & rj.link & ~r_dead) ? (8'd1 << rj.tag) : 8'd0)
                    | ((ws == WS_WAIT) ? (8'd1 << wtag) : 8'd0);
 
   always_comb begin
@@ -969,7 +974,7 @@ module axi_slave #(
   always_comb begin
     if (!rj.link) begin
       r_resp = rj.resp;
-    end else if (r_failed || r_line_err) begin
+    end else if (r_dead || r_line_err) begin
       r_resp = RESP_SLVERR;
     end else begin
       r_resp = RESP_OKAY;
@@ -1001,9 +1006,20 @@ module axi_slave #(
             r_failed <= 1'b1;
           end
         end
-        if (rj.link && fail_mask[rj.tag]) begin
-          r_failed <= 1'b1;
-        end
+      end
+    end
+  end
+
+  // Keep a tag out of use until the job that reads it has left, because the job may still be queued
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_owned <= '0;
+    end else begin
+      if (r_emit && r_beats == 9'd1 && rj.link) begin
+        tag_owned[rj.tag] <= 1'b0;
+      end
+      if (rd_grant) begin
+        tag_owned[grant_tag] <= 1'b1;
       end
     end
   end
