@@ -3,6 +3,7 @@ module cfg_space (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         tl_rst_fab_n,
+  input  logic         tl_rst_fab_seen,
 
   // Register access, one DW, read data a cycle later
   input  logic         acc_valid,
@@ -123,8 +124,10 @@ module cfg_space (
   logic [31:0] read_cfg;
   logic [4:0]  first_unc_bit;
 
-  assign link_reset = ~tl_rst_fab_n;
-  assign link_up    = link_state[0] & tl_rst_fab_n;
+  // The link side counts as in reset from the moment its reset is seen here, although the fabric ends of
+  // the queues wait for open write bursts before they are reset
+  assign link_reset = ~tl_rst_fab_n | tl_rst_fab_seen;
+  assign link_up    = link_state[0] & ~link_reset;
   assign lockstep   = link_state[1];
 
   assign pcr_write = acc_valid & acc_write & ~acc_config;
