@@ -130,6 +130,7 @@ module link_partner
   logic [7:0]  dev_actual [logic [63:0]];
   logic [31:0] cfg_actual [logic [25:0]];
   int          posted_seen = 0;
+  int          mwr_seen [logic [63:0]];
   int          poisoned_cpls = 0;
   int          np_seen     = 0;
 
@@ -666,6 +667,7 @@ module link_partner
     case (k)
       K_MWR: begin
         posted_seen++;
+        mwr_seen[t.addr()] = mwr_seen.exists(t.addr()) ? mwr_seen[t.addr()] + 1 : 1;
         if (exp_p.size() > 0 && tlp_mismatch(t, exp_p[0]) == "") begin
           void'(exp_p.pop_front());
         end else if (!take_maybe(t)) begin

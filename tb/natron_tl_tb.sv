@@ -1618,6 +1618,72 @@ module natron_tl_tb;
     pcr_wr(PCR_CPL_TIMEOUT, 32'd1000);
     check_aer("errors late completion");
 
+    // Reads time out behind spent non-posted credits, and their requests leave late, one credit at a time
+    begin
+      cpu_req held[$];
+      int     spare;
+      int     sent;
+      int     waited;
+      longint took;
+      note("errors: reads timing out behind spent non-posted credits");
+
+      // Use up the non-posted header credits, and keep every one that the partner frees
+      u_partner.hold_class[FC_NP] = 1;
+      spare = (u_partner.dut_hdr[FC_NP] - u_partner.used_hdr[FC_NP]) & 8'hFF;
+      for (int i = 0; i < spare; i++) begin
+        held.push_back(mmio_read(MMIO32 + 64'h500 + 64'(16 * i), 1, 4'h4));
+      end
+      foreach (held[i]) u_cpu.wait_done(held[i]);
+      held.delete();
+      repeat (64) @(posedge tl_clk);
+      if (credit_ok(u_partner.dut_hdr[FC_NP], u_partner.used_hdr[FC_NP], 1, 8)) begin
+        fail($sformatf("errors: non-posted header credit left after %0d reads", spare));
+      end
+
+      // Queue four reads: two reserve the completion space, two wait for the timeouts to release it
+      pcr_wr(PCR_CPL_TIMEOUT, 32'd1);
+      sent = u_partner.np_seen;
+      for (int i = 0; i < 4; i++) begin
+        held.push_back(mmio_read(MMIO32 + 64'h700 + 64'(16 * i), 1, 4'(6 + i)));
+        held[i].any_resp = 1;
+      end
+
+      // Check that every read ends with SLVERR, the later two within one more timeout period
+      foreach (held[i]) begin
+        u_cpu.wait_done(held[i], 6000);
+        took = held[i].done_cycle - held[i].accept_cycle;
+        if (held[i].lost) begin
+          fail($sformatf("errors: read %0d behind spent credits never ended", i));
+        end else if (held[i].resp != RESP_SLVERR) begin
+          fail($sformatf("errors: read %0d behind spent credits got %0d, expected SLVERR", i, held[i].resp));
+        end else if (took > ((i < 2) ? 2048 + 128 : 4096 + 256)) begin
+          fail($sformatf("errors: read %0d behind spent credits ended after %0d cycles", i, took));
+        end else begin
+          note($sformatf("errors: read %0d behind spent credits ended with SLVERR after %0d cycles", i, took));
+        end
+      end
+      if (u_partner.np_seen != sent) fail("errors: a read request left while non-posted credit was spent");
+
+      // Free one credit at a time, so the transmit heads refill while later requests are still queued
+      for (int i = 0; i < 4; i++) begin
+        u_partner.release_held(FC_NP, 1, 0);
+        waited = 0;
+        while (u_partner.np_seen == sent + i && waited < 2000) begin
+          @(posedge tl_clk);
+          waited++;
+        end
+        if (u_partner.np_seen == sent + i) fail($sformatf("errors: queued read request %0d did not leave on its credit", i));
+        repeat (100) @(posedge tl_clk);
+      end
+      u_partner.hold_class[FC_NP] = 0;
+      u_partner.release_held(FC_NP, u_partner.held_hdr[FC_NP], u_partner.held_data[FC_NP]);
+      unc_expect[UNC_CPL_TIMEOUT] = 1;
+      unc_expect[UNC_UNEXP_CPL]   = 1;
+      quiesce("errors timeouts behind credits");
+      pcr_wr(PCR_CPL_TIMEOUT, 32'd1000);
+      check_aer("errors timeouts behind credits");
+    end
+
     // Traffic is still exact afterwards
     a = host_alloc(256, 4, 1);
     void'(dma_write(a, 256));
@@ -1866,6 +1932,25 @@ module natron_tl_tb;
     end
   endtask
 
+  // Wait for an idle port to close its receive gate again
+  // dl_rx_ready carries the rg_rx enable, so it reads 0 once the gate is closed.
+  task automatic check_rx_gate_closed(string where);
+    int closed;
+    int waited;
+    closed = 0;
+    waited = 0;
+    while (closed < 16 && waited < 400) begin
+      @(posedge tl_clk);
+      waited++;
+      closed = (dl_rx_ready || dl_rx_valid) ? 0 : closed + 1;
+    end
+    if (closed < 16) begin
+      fail($sformatf("%s: dl_rx_ready still 1 after %0d idle cycles, so the receive gate stayed open", where, waited));
+    end else begin
+      note($sformatf("%s: receive gate closed after %0d idle cycles", where, waited - 16));
+    end
+  endtask
+
   // Each reset alone in mid-traffic, and an access in the first cycle after it
   task automatic test_resets();
     real         phases [4];
@@ -1944,14 +2029,54 @@ module natron_tl_tb;
       repeat (20) @(posedge fab_clk);
       setup_port(256, 0);
       quiesce_after_reset("resets fab_rst_n");
+      check_rx_gate_closed("resets fab_rst_n");
     end
 
     // Link-side reset with dl_link_up held at 1: the limits are cleared, so a write waits for an UpdateFC
     begin
       int seen;
-      note("resets: tl_rst_n with dl_link_up held at 1");
+      int waited;
+      int w_base;
+      note("resets: tl_rst_n with dl_link_up held at 1 and a DMA write open on m_axi");
+
+      // Stop W after two beats of a DMA write to hold off the fabric side's application of the reset
+      w_base = u_mem.w_count;
+      u_mem.w_limit = w_base + 2;
+      void'(dma_write(host_alloc(256, 0, 1), 256));
+      waited = 0;
+      while (u_mem.w_count < u_mem.w_limit && waited < 2000) begin
+        @(posedge fab_clk);
+        waited++;
+      end
+      if (u_mem.w_count < u_mem.w_limit) fail("resets: the DMA write to hold open never reached m_axi W");
+      repeat (8) @(posedge fab_clk);
+      #(0.3);
       u_partner.keep_link = 1;
-      pulse_tl_reset(4, 0.0);
+      tl_rst_n = 0;
+      stray_ok = 1;
+      on_tl_reset();
+      link_unsure = 0;
+
+      // Check that the link reads down while tl_rst_n is low, although the fabric side has not applied it
+      repeat (16) @(posedge fab_clk);
+      pcr_rd(PCR_STATUS, v);
+      if (v[0] || v[3]) fail($sformatf("resets: PCR_STATUS %h while tl_rst_n is low", v));
+      w = mmio_write_random(MMIO32 + 64'hC40, 1, 16'hFFFF, 4'h1);
+      u_cpu.wait_done(w);
+      if (w.resp != RESP_SLVERR) fail($sformatf("resets: MMIO write while tl_rst_n is low got %0d, expected SLVERR", w.resp));
+      note($sformatf("resets: PCR_STATUS %h and MMIO write response %0d while tl_rst_n is low", v, w.resp));
+
+      // Let the write finish, and with it the application of the reset, before tl_rst_n rises
+      u_mem.w_limit = -1;
+      waited = 0;
+      while (u_mem.w_count < w_base + 16 && waited < 2000) begin
+        @(posedge fab_clk);
+        waited++;
+      end
+      repeat (12) @(posedge tl_clk);
+      #(0.1);
+      link_unsure = 1;
+      tl_rst_n = 1;
       u_partner.keep_link = 0;
       do begin
         repeat (8) @(posedge fab_clk);
@@ -1980,6 +2105,10 @@ module natron_tl_tb;
       quiesce_after_reset("resets tl_rst_n link held");
     end
 
+    // Link-side reset that falls and rises while W of a DMA write is held, with the link kept and retrained
+    tl_reset_in_held_write(1);
+    tl_reset_in_held_write(0);
+
     // Step the first posted TLP after a link-side reset through every retirement slot
     for (int slot = 0; slot < 8; slot++) begin
       logic [63:0] a;
@@ -1993,6 +2122,167 @@ module natron_tl_tb;
     end
 
     check_aer("resets");
+  endtask
+
+  // Read PCR_STATUS and check that the link side reads as in reset
+  task automatic check_link_side_closed(string where, string phase);
+    logic [31:0] v;
+    pcr_rd(PCR_STATUS, v);
+    if (!v[1] || v[0] || v[3]) begin
+      fail($sformatf("%s: PCR_STATUS %h %s, expected [1] set and [0], [3] clear", where, v, phase));
+    end else begin
+      note($sformatf("%s: PCR_STATUS %h %s", where, v, phase));
+    end
+  endtask
+
+  // Link-side reset that falls and rises while W of a 256-byte DMA write is held after 2 beats
+  // The fabric side applies the reset only once the burst has ended, so the link side stays closed after
+  // tl_rst_n rises, while dl_link_up may already read 1 again.
+  task automatic tl_reset_in_held_write(bit keep);
+    tlp          t;
+    cpu_req      w;
+    cpu_req      writes[$];
+    logic [31:0] v;
+    logic [63:0] base;
+    logic [63:0] address;
+    int          w_base;
+    int          b_base;
+    int          bursts_base;
+    int          waited;
+    int          missing;
+    int          seen;
+    string       values;
+    string       where;
+    where = keep ? "resets held write, link kept" : "resets held write, link retrained";
+    base  = MMIO32 + (keep ? 64'hE00 : 64'hF00);
+    note($sformatf("%s: tl_rst_n pulsed while W of a 256-byte DMA write is held after 2 beats", where));
+
+    // Hold W after two beats
+    w_base      = u_mem.w_count;
+    b_base      = u_mem.b_count;
+    bursts_base = u_mem.bursts_done;
+    u_mem.w_limit = w_base + 2;
+    t = dma_write(host_alloc(256, 0, 1), 256);
+    waited = 0;
+    while (u_mem.w_count < u_mem.w_limit && waited < 2000) begin
+      @(posedge fab_clk);
+      waited++;
+    end
+    if (u_mem.w_count < u_mem.w_limit) fail($sformatf("%s: the DMA write to hold never reached m_axi W", where));
+    repeat (8) @(posedge fab_clk);
+
+    // Assert tl_rst_n between fab_clk edges
+    u_partner.keep_link  = keep;
+    u_partner.auto_link  = 1;
+    u_partner.init_delay = 8;
+    #(0.37);
+    tl_rst_n = 0;
+    stray_ok = 1;
+    on_tl_reset();
+
+    // Check the status and an MMIO write while tl_rst_n is low
+    repeat (12) @(posedge fab_clk);
+    link_unsure = 0;
+    check_link_side_closed(where, "while tl_rst_n is low");
+    w = mmio_write_random(base, 1, 16'hFFFF, 4'h1);
+    writes.push_back(w);
+    u_cpu.wait_done(w);
+
+    // Release tl_rst_n with W still held, and wait for dl_link_up
+    @(posedge tl_clk);
+    #(0.2);
+    tl_rst_n = 1;
+    u_partner.keep_link = 0;
+    waited = 0;
+    while (!dl_link_up && waited < 200) begin
+      @(posedge tl_clk);
+      waited++;
+    end
+    if (!dl_link_up) fail($sformatf("%s: dl_link_up still 0 %0d cycles after tl_rst_n rose", where, waited));
+    repeat (16) @(posedge fab_clk);
+
+    // Check that the link side stays closed while W is held, although tl_rst_n is high and dl_link_up is 1
+    for (int i = 0; i < 3; i++) begin
+      check_link_side_closed(where, "after tl_rst_n rose, with W held");
+      repeat (20) @(posedge fab_clk);
+    end
+    w = mmio_write_random(base + 64'h10, 1, 16'hFFFF, 4'h1);
+    writes.push_back(w);
+    u_cpu.wait_done(w);
+    check_link_side_closed(where, "after an MMIO write, with W held");
+    if (u_mem.w_count != w_base + 2) fail($sformatf("%s: %0d W beats taken while W was held at 2", where, u_mem.w_count - w_base));
+    foreach (writes[i]) begin
+      if (writes[i].resp != RESP_SLVERR) begin
+        fail($sformatf("%s: MMIO write %0d with W held got %0d, expected SLVERR", where, writes[i].num, writes[i].resp));
+      end
+    end
+
+    // Release W, and poll until the link side is usable
+    // Take PCR_STATUS as unknown to the model meanwhile, and check only that [1] never reads 1 with [0] or [3].
+    u_mem.w_limit = -1;
+    link_unsure = 1;
+    waited = 0;
+    values = "";
+    do begin
+      pcr_rd(PCR_STATUS, v);
+      waited++;
+      values = {values, $sformatf(" %h", v[3:0])};
+      if (v[1] && (v[0] || v[3])) fail($sformatf("%s: PCR_STATUS %h after W was released", where, v));
+    end while (!v[3] && waited < 200);
+    if (!v[3]) fail($sformatf("%s: PCR_STATUS %h after %0d reads since W was released", where, v, waited));
+    note($sformatf("%s: PCR_STATUS[3:0] after W was released:%s", where, values));
+    link_usable = 1;
+    link_unsure = 0;
+    maybe_tlps.delete();
+
+    // Check that the held burst ended with all its data and WLAST, and that its B was taken
+    waited = 0;
+    while (u_mem.b_count == b_base && waited < 2000) begin
+      @(posedge fab_clk);
+      waited++;
+    end
+    if (u_mem.bursts_done != bursts_base + 1 || u_mem.w_count != w_base + 16 || u_mem.b_count != b_base + 1) begin
+      fail($sformatf("%s: %0d bursts, %0d W beats and %0d B taken since the held write, expected 1, 16 and 1", where,
+                     u_mem.bursts_done - bursts_base, u_mem.w_count - w_base, u_mem.b_count - b_base));
+    end
+    missing = 0;
+    for (int b = 0; b < 256; b++) begin
+      address = t.addr() + 64'(b);
+      if (!u_mem.mem.exists(address) || u_mem.mem[address] !== t.payload_byte(b)) missing++;
+    end
+    if (missing > 0) fail($sformatf("%s: %0d bytes of the held write missing or wrong in memory", where, missing));
+
+    // Send an MMIO write once the link side is usable
+    w = mmio_write_random(base + 64'h20, 1, 16'hFFFF, 4'h1);
+    writes.push_back(w);
+    u_cpu.wait_done(w);
+    if (w.resp != RESP_OKAY) fail($sformatf("%s: MMIO write after the link side opened got %0d, expected OKAY", where, w.resp));
+    if (keep) u_partner.update_pending[FC_P] = 1;
+    quiesce(where);
+
+    // Check that each MMIO write given OKAY left on dl_tx exactly once, and a refused one never
+    foreach (writes[i]) begin
+      seen = u_partner.mwr_seen.exists(writes[i].addr) ? u_partner.mwr_seen[writes[i].addr] : 0;
+      if (seen != ((writes[i].resp == RESP_OKAY) ? 1 : 0)) begin
+        fail($sformatf("%s: MMIO write %0d to %h with response %0d left on dl_tx %0d times", where, writes[i].num,
+                       writes[i].addr, writes[i].resp, seen));
+      end else begin
+        note($sformatf("%s: MMIO write %0d with response %0d left on dl_tx %0d times", where, writes[i].num,
+                       writes[i].resp, seen));
+      end
+    end
+
+    // Retrain after the kept link, to get the infinite completion credits back
+    if (keep) begin
+      u_partner.link_down();
+      while (dl_link_up) @(posedge tl_clk);
+      on_link_down();
+      repeat (520) @(posedge tl_clk);
+      u_partner.start_link();
+      wait_link_usable();
+      discarded_tlps.delete();
+    end
+    quiesce_after_reset(where);
   endtask
 
   // Drain after a reset, then prove that traffic is exact again
@@ -2678,6 +2968,71 @@ module natron_tl_tb;
     discarded_tlps.delete();
     u_partner.init_hdr  = '{32, 32, 0};
     u_partner.init_data = '{1024, 64, 0};
+    linkdown_reads_outstanding();
+  endtask
+
+  // Two CPU reads waiting for their completions when dl_link_up falls, the second queued behind the first
+  task automatic linkdown_reads_outstanding();
+    cpu_req held[$];
+    cpu_req later[$];
+    longint fall_cycle;
+    longint took;
+    int     waited;
+    note("linkdown: two CPU reads outstanding when the link goes down");
+
+    // Hold the partner's completions, so that both reads keep their tags
+    u_partner.cpl_hold = 1;
+    for (int i = 0; i < 2; i++) begin
+      held.push_back(mmio_read(MMIO32 + 64'h600 + 64'(16 * i), 1, 4'(9 + i)));
+    end
+    waited = 0;
+    while (u_partner.np_tags.num() < 2 && waited < 2000) begin
+      @(posedge tl_clk);
+      waited++;
+    end
+    repeat (20) @(posedge fab_clk);
+    if (u_partner.np_tags.num() != 2 || held[0].done || held[1].done) begin
+      fail($sformatf("linkdown: %0d CPU reads on the link before the fall, %0d ended, expected 2 and none",
+                     u_partner.np_tags.num(), int'(held[0].done) + int'(held[1].done)));
+    end
+
+    // Take the link down, and time each read from the fall
+    u_partner.auto_link = 0;
+    u_partner.link_down();
+    @(negedge dl_link_up);
+    fall_cycle = fab_cycle;
+    on_link_down();
+    u_partner.cpl_hold = 0;
+    foreach (held[i]) begin
+      u_cpu.wait_done(held[i], 2000);
+      took = held[i].done_cycle - fall_cycle;
+      if (held[i].lost) begin
+        fail($sformatf("linkdown: CPU read %0d outstanding at the fall never ended", i));
+      end else if (held[i].resp != RESP_SLVERR) begin
+        fail($sformatf("linkdown: CPU read %0d outstanding at the fall got %0d, expected SLVERR", i, held[i].resp));
+      end else if (took > 64) begin
+        fail($sformatf("linkdown: CPU read %0d outstanding at the fall ended %0d fab_clk cycles after it, more than 64", i, took));
+      end else begin
+        note($sformatf("linkdown: CPU read %0d outstanding at the fall ended with SLVERR after %0d fab_clk cycles", i, took));
+      end
+    end
+    link_unsure = 0;
+
+    // Retrain, and check that reads complete again
+    repeat (520) @(posedge tl_clk);
+    u_partner.auto_link = 1;
+    u_partner.start_link();
+    wait_link_usable();
+    for (int i = 0; i < 4; i++) begin
+      later.push_back(mmio_read(MMIO32 + 64'h640 + 64'(32 * i), 2, 4'(9 + i % 2)));
+    end
+    foreach (later[i]) begin
+      u_cpu.wait_done(later[i], 2000);
+      if (later[i].resp != RESP_OKAY) fail($sformatf("linkdown: CPU read %0d after retraining got %0d, expected OKAY", i, later[i].resp));
+    end
+    quiesce("linkdown reads after retraining");
+    check_aer("linkdown reads");
+    discarded_tlps.delete();
   endtask
 
   // Random mix of every kind of traffic under random backpressure
