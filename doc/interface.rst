@@ -214,6 +214,9 @@ reappear in ``dl_rxfc_*`` without any action by the fabric side.
        stops taking beats while the UR completion queue is full.
    * - Malformed TLP
      - Dropped whole, malformed TLP logged, credits return.
+   * - Any TLP for which its receive queue has no room
+     - Dropped whole, malformed TLP logged, credits counted as received. Only a partner that sends beyond
+       the advertised credits can cause this.
 
 A TLP is malformed when any of these holds: the payload DW count differs from Length (a TD digest DW is
 allowed), Length exceeds Max_Payload_Size (128 B, or 256 B when Device Control selects 256 B), Fmt and Type
@@ -457,10 +460,20 @@ CPU-read completion queue. At most 8 reads and configuration requests are outsta
 7). R beats are returned in the order the read bursts were accepted, whatever their IDs, and each beat carries
 its own response.
 
-Each outstanding read has a completion timer of ``PCR_CPL_TIMEOUT`` x 1024 ``fab_clk`` cycles. When it
-expires the read ends with SLVERR, the completion timeout status bit is set, its reserved space is released
-and its tag stays out of use until a late completion for it has been discarded or one more timeout period has
-passed.
+Each outstanding read has a completion timer of ``PCR_CPL_TIMEOUT`` x 1024 ``fab_clk`` cycles. The timer
+starts when the read's request is queued for the link, also while credit holds it back, and it expires
+between ``PCR_CPL_TIMEOUT`` x 1024 and (``PCR_CPL_TIMEOUT`` + 1) x 1024 cycles later. When it expires the read
+ends with SLVERR, also when its R beats are queued behind an earlier read, the completion timeout status bit
+is set, its reserved space is released and its tag stays out of use until a late completion for it has been
+discarded or one more timeout period has passed. A read that waits for completion space ends at the latest
+one timeout period after the space is released. A request that timed out while still queued is sent when
+credit allows, and its completion is discarded as a late completion.
+
+Note that a tag is also kept from a new read until every R beat of the read that last held it has left.
+A request that is still held back by missing non-posted credit two timeout periods after it was queued
+releases its tag while it is still queued, so a new read can then go out with the same tag. Keep the
+timeout well above the longest time that the link partner withholds non-posted credit (the reset value
+gives about 1 ms).
 
 Responses
 ~~~~~~~~~
@@ -773,7 +786,9 @@ The registers are 32 bits wide, little-endian, on ``fab_clk``, and reset with ``
      - ``PCR_STATUS``
      - RO
      - [0] link up (``dl_link_up`` synchronized, and the link side out of reset), [1] link-side reset active,
-       [2] lockstep error, [3] link usable (link up, no lockstep error, link side out of reset)
+       [2] lockstep error, [3] link usable (link up, no lockstep error, link side out of reset). The link
+       side counts as in reset from the cycle in which ``tl_rst_n`` is seen in the fabric domain until its
+       reset handshake has ended, even while write bursts already issued on ``m_axi`` are finished.
    * - 0x010
      - ``PCR_ECC_INJECT``
      - RW
@@ -888,7 +903,9 @@ Link-side reset (``tl_rst_n`` low, ``fab_rst_n`` high)
    * - ``s_axi``
      - Stays live. Every request that needs the link ends with SLVERR, including outstanding reads, whose
        reserved space is released. Port control registers and the configuration space stay accessible.
-       ``PCR_STATUS[1]`` reads 1.
+       ``PCR_STATUS[1]`` reads 1 and ``PCR_STATUS[3]`` reads 0 from the cycle in which the reset is seen in
+       the fabric domain, also while ``m_axi`` write bursts are still being finished, until the link side
+       is usable again. An MMIO write that is given OKAY in that time would be lost, so it gets SLVERR.
    * - MMIO writes already acknowledged
      - Discarded.
    * - ``m_axi``

@@ -347,7 +347,9 @@ of a handshake while its domain is in reset. Each run is selected with ``+test``
    * - ``credits``
      - Credit return for UR'd and discarded TLPs, a fabric reset with rows queued, counter wrap
    * - ``errors``
-     - Malformed, unsupported, unexpected and poisoned TLPs and their AER bits
+     - Malformed, unsupported, unexpected and poisoned TLPs and their AER bits. Four CPU reads with a
+       timeout of one unit behind spent non-posted credit, each ending with SLVERR within its bound, then
+       the queued requests sent as credit returns and their late completions discarded
    * - ``ecc``
      - Single and double-bit injections in every queue, with the outcome of each queue, and a double-bit
        error in rows 4 and 15 of a 256-byte completion, which must leave with EP = 1
@@ -356,11 +358,13 @@ of a handshake while its domain is in reset. Each run is selected with ``+test``
    * - ``resets``
      - Each reset alone in mid-traffic at several phases, and an access in the first cycle after release.
        ``fab_rst_n`` at beat 5 of a 17-beat completion and ``tl_rst_n`` after 5 of 16 W beats, each finished
-       with its real data. Each reset at 16 phases of the other clock while TLPs stream
+       with its real data. Each reset at 16 phases of the other clock while TLPs stream. The receive gate
+       closing after each fabric reset, and ``PCR_STATUS`` and MMIO writes while a link-side reset waits for
+       a held DMA write burst
    * - ``linkdown``
      - Every class queued behind spent credits and posted writes held in the receive queue, then the link
-       down for 600 cycles: nothing queued is sent, SLVERR while down, ``dl_rxfc_*`` read capacity minus
-       occupancy, and the new limits count from 0
+       down for 600 cycles: nothing queued is sent, SLVERR while down (for two outstanding CPU reads as
+       well), ``dl_rxfc_*`` read capacity minus occupancy, and the new limits count from 0
    * - ``mixed``
      - All traffic kinds together with random credits, delays and back-pressure from a seed
 
