@@ -179,3 +179,21 @@ global route after repair, the DRC count is the detailed router's, and area coun
      - not recorded
      - 0
      - not recorded
+   * - ``third_signoff``, full sign-off
+     - ``4ad280d``
+     - full sign-off
+     - +58.5 ps
+     - 0
+     - +3.5 ps
+     - not recorded
+     - 0
+     - 17,445
+   * - ``third_signoff``, full sign-off
+     - ``126f5c9``
+     - full sign-off
+     - +23.3 ps
+     - 0
+     - +1.2 ps
+     - not recorded
+     - 0
+     - 17,375
