@@ -35,15 +35,31 @@ FINAL_ODB := $(LAYOUT_RESULTS)/6_final.odb
 FINAL_DIR := $(BUILD)/final
 CHECKS_DIR := $(BUILD)/checks
 
-.PHONY: all ci bench reset-bridge reset-edge reset-edge-bad synth place cts route final gds check-placed check-floorplan check-floorplan-bad equivalence equivalence-bad early \
-  check-targets check-targets-bad signoff views picture route-picture outline clean
+.PHONY: all ci ci-sim ci-layout bench reset-bridge reset-edge reset-edge-bad synth place cts route final gds check-placed check-floorplan check-floorplan-bad equivalence equivalence-bad early \
+  check-targets check-targets-bad check-gate-enables check-gate-enables-bad signoff views picture route-picture outline clean
 all: place
 
-# Checks run in CI, in order
-CI_STEPS := bench xprop xprop-bad reset-bridge reset-edge reset-edge-bad synth place check-placed check-floorplan check-floorplan-bad scan-flush scan-flush-bad \
+# Checks run in CI
+# The simulation checks and the layout checks share no file, so the two groups run side by side, each in
+# order. The layout group takes LAYOUT_THREADS of the cores and the sign-off command's bench the rest.
+CI_SIM_STEPS := bench xprop xprop-bad reset-bridge reset-edge reset-edge-bad
+CI_LAYOUT_STEPS := synth place check-placed check-floorplan check-floorplan-bad scan-flush scan-flush-bad \
   equivalence equivalence-bad early
-ci: $(CI_STEPS)
+CI_STEPS := $(CI_SIM_STEPS) $(CI_LAYOUT_STEPS)
+ci:
+	@start=$$(date +%s); \
+	  $(MAKE) --no-print-directory -j2 --output-sync=recurse ci-sim ci-layout; status=$$?; \
+	  echo "ci: both groups ended after $$(( $$(date +%s) - start )) s"; \
+	  [ $$status -eq 0 ] || { echo "ci: failed"; exit 1; }
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+ci-sim:
+	@start=$$(date +%s); $(MAKE) --no-print-directory -j1 $(CI_SIM_STEPS); status=$$?; \
+	  echo "ci-sim: $(words $(CI_SIM_STEPS)) steps ended with $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+
+ci-layout:
+	@start=$$(date +%s); $(MAKE) --no-print-directory -j1 $(CI_LAYOUT_STEPS); status=$$?; \
+	  echo "ci-layout: $(words $(CI_LAYOUT_STEPS)) steps ended with $$status after $$(( $$(date +%s) - start )) s"; exit $$status
 
 # Design files, the testbench, its coverage and its mutants, judged by the sign-off command
 bench:
@@ -108,6 +124,30 @@ check-targets-bad: $(FINAL_DIR)/natron_tl.def
 	  grep -q "^FAIL $$item:" $(CHECKS_DIR)/targets_bad.log || { echo "missed the fault $$item"; exit 1; }; done
 	@echo "the bad case failed on every fault it holds"
 
+# Setup and hold slack of every regional gate enable, in both modes at both corners, one session each
+GATE_CHECK = LAYOUT_DEF=$(abspath $(FINAL_DIR))/natron_tl.def SPEF=$(LAYOUT_RESULTS)/6_final.spef PLATFORM_DIR=$(PLATFORM_DIR)
+
+check-gate-enables: $(FINAL_DIR)/natron_tl.def
+	@echo "== regional gate enables, func and shift at SS and FF"
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; for mode in func shift; do for corner in SS FF; do \
+	  $(GATE_CHECK) SDC=$(CURDIR)/constraints/natron_tl.$$mode.sdc MODE=$$mode CORNER=$$corner CHECK_EDIT= \
+	    $(LAYOUT_TCL) scripts/check_gate_enables.tcl > $(CHECKS_DIR)/gate_enables_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|==)|gate enables|rror' $(CHECKS_DIR)/gate_enables_$${mode}_$$corner.log; \
+	done; done; exit $$status
+
+# The same check with the setup margin taken away must fail
+check-gate-enables-bad: $(FINAL_DIR)/natron_tl.def
+	@echo "== gate enable check on the bad case tests/cases/gate_enables_bad.tcl, which must fail"
+	@mkdir -p $(CHECKS_DIR)
+	@if $(GATE_CHECK) SDC=$(CURDIR)/$(FUNC_SDC) MODE=func CORNER=SS CHECK_EDIT=$(CURDIR)/tests/cases/gate_enables_bad.tcl \
+	  $(LAYOUT_TCL) scripts/check_gate_enables.tcl > $(CHECKS_DIR)/gate_enables_bad.log 2>&1; then \
+	  echo "the gate enable check passed a bad case"; exit 1; fi
+	@grep -E '^FAIL' $(CHECKS_DIR)/gate_enables_bad.log
+	@for gate in rg_rx rg_tx rg_oce_p rg_oce_s; do \
+	  grep -q "^FAIL $$gate func SS setup:" $(CHECKS_DIR)/gate_enables_bad.log || { echo "missed the gate $$gate"; exit 1; }; done
+	@echo "the bad case failed on every gate"
+
 # Full rebuild from synthesis to GDS, the sign-off run and the project's own target checks
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_FLAGS ?=
@@ -116,7 +156,7 @@ signoff:
 	$(MAKE) --no-print-directory final gds
 	@echo "== sign-off of the final layout into $(SIGNOFF_OUT)"
 	signoff run signoff/natron_tl.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
-	  $(MAKE) --no-print-directory check-targets check-targets-bad || status=1; exit $$status
+	  $(MAKE) --no-print-directory -k check-targets check-targets-bad check-gate-enables check-gate-enables-bad || status=1; exit $$status
 
 # Placement picture
 picture: $(PLACED_DEF)

@@ -242,16 +242,20 @@ foreach {interface patterns} {
   foreach pin [dict keys $registers] {
     set found [arrival $pin]
     if {[llength $found]} {
-      lappend times [lindex $found 0]
+      lappend times [list [lindex $found 0] $pin]
     }
   }
   if {![llength $times]} {
     result 0 interface_$interface "no registers found"
     continue
   }
-  set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+  set times [lsort -real -index 0 $times]
+  lassign [lindex $times 0] earliest earliest_pin
+  lassign [lindex $times end] latest latest_pin
+  set spread [expr {$latest - $earliest}]
   result [expr {$spread <= 30.0}] interface_$interface [format \
-    "%d registers within %.1f ps, limit 30 ps" [llength $times] $spread]
+    "%d registers within %.1f ps, from %s (%.1f) to %s (%.1f), limit 30 ps" [llength $times] $spread \
+    $earliest_pin $earliest $latest_pin $latest]
 }
 
 # Check the outline and the utilization against it
