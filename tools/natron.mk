@@ -125,20 +125,75 @@ $(FINAL_DIR)/natron_tl.gds: $(FINAL_ODB)
 	@mkdir -p $(FINAL_DIR)
 	cp $(LAYOUT_RESULTS)/6_final.gds $@
 
-# Hand-off views: GDS, abstract, one timing model per corner, netlist, parasitics and constraints
+# Hand-off views: GDS, netlist, parasitics and constraints, the abstract, and a timing model per mode and corner
 # The models are timed from constraints without set_driving_cell, which would add the port driver's delay
-# to every arc.
+# to every arc. The functional session of a corner extracts its parasitics, so it runs before shift.
 VIEWS_DIR := $(BUILD)/views
-views: $(FINAL_DIR)/natron_tl.def $(FINAL_DIR)/natron_tl.gds flow/views.tcl
+VIEWS_WORK := $(BUILD)/views_work
+VIEW_CORNERS := SS FF
+VIEW_MODES := func shift
+views: $(FINAL_ODB) $(FINAL_DIR)/natron_tl.gds flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	@echo "== hand-off views in $(VIEWS_DIR)"
-	@rm -rf $(VIEWS_DIR)
-	@mkdir -p $(VIEWS_DIR)
-	cp $(FINAL_DIR)/natron_tl.gds $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_RESULTS)/6_final.spef $(VIEWS_DIR)/
-	cp $(FUNC_SDC) $(VIEWS_DIR)/natron_tl.sdc
-	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEWS_DIR)/natron_tl.models.sdc
-	@for corner in SS FF; do \
-	  VIEW_CORNER=$$corner LAYOUT_DEF=$(abspath $(FINAL_DIR))/natron_tl.def SPEF=$(LAYOUT_RESULTS)/6_final.spef \
-	    SDC=$(abspath $(VIEWS_DIR))/natron_tl.models.sdc VIEWS_DIR=$(abspath $(VIEWS_DIR)) PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(LAYOUT_TCL) flow/views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
-	  grep '^Wrote' $(VIEWS_DIR)/$$corner.log; \
+	@rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	cp $(FINAL_DIR)/natron_tl.gds $(VIEWS_DIR)/natron_tl.gds
+	cp $(LAYOUT_RESULTS)/6_final.v $(VIEWS_DIR)/natron_tl.v
+	@for mode in $(VIEW_MODES); do \
+	  cp constraints/natron_tl.$$mode.sdc $(VIEWS_DIR)/ && \
+	  grep -v '^set_driving_cell' constraints/natron_tl.$$mode.sdc > $(VIEWS_WORK)/natron_tl.$$mode.sdc || exit 1; \
 	done
+	@for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
+	  VIEW_CORNER=$$corner VIEW_MODE=$$mode FINAL_ODB=$(FINAL_ODB) SDC=$(abspath $(VIEWS_WORK))/natron_tl.$$mode.sdc \
+	    VIEWS_DIR=$(abspath $(VIEWS_DIR)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(LAYOUT_TCL) flow/views.tcl > $(VIEWS_WORK)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS_WORK)/$${mode}_$$corner.log; exit 1; }; \
+	  grep '^Wrote' $(VIEWS_WORK)/$${mode}_$$corner.log; \
+	done; done
+
+# Each timing model against the flat block, timed on the same parasitics
+# The views are no prerequisite, so that a stale layout is never rebuilt here. Missing views fail.
+ABSTRACT_CHECK = FINAL_ODB=$(FINAL_ODB) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DIR=$(abspath $(CHECKS_DIR))
+
+.PHONY: check-abstract check-abstract-bad
+check-abstract:
+	@echo "== timing abstracts against the flat block"
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
+	  suffix=$$(echo $$corner | tr A-Z a-z); \
+	  $(ABSTRACT_CHECK) CHECK_MODE=$$mode CHECK_CORNER=$$corner LIBERTY=$(abspath $(VIEWS_DIR))/natron_tl_$${mode}_$$suffix.lib \
+	    SPEF=$(abspath $(VIEWS_DIR))/natron_tl_$$suffix.spef SDC=$(abspath $(VIEWS_WORK))/natron_tl.$$mode.sdc \
+	    $(LAYOUT_TCL) scripts/check_abstract.tcl > $(CHECKS_DIR)/abstract_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|==)|^Abstract check' $(CHECKS_DIR)/abstract_$${mode}_$$corner.log \
+	    || tail -5 $(CHECKS_DIR)/abstract_$${mode}_$$corner.log; \
+	done; done; \
+	cat $(CHECKS_DIR)/abstract_*_[SF][SF].log | awk '/^Abstract check/ { passed += $$(NF-3); failed += $$(NF-1) } \
+	  END { print "abstract check: " passed + 0 " passed, " failed + 0 " failed" }'; \
+	exit $$status
+
+# The same check must fail on the other corner's model, and on a model with planted faults
+ABSTRACT_BAD_DIR = $(abspath $(CHECKS_DIR))/abstract_bad
+check-abstract-bad:
+	@echo "== abstract check of the FF model against the flat block at SS, which must fail"
+	@mkdir -p $(ABSTRACT_BAD_DIR)
+	@if $(ABSTRACT_CHECK) CHECK_MODE=func CHECK_CORNER=SS LIBERTY=$(abspath $(VIEWS_DIR))/natron_tl_func_ff.lib \
+	  SPEF=$(abspath $(VIEWS_DIR))/natron_tl_ss.spef SDC=$(abspath $(VIEWS_WORK))/natron_tl.func.sdc \
+	  $(LAYOUT_TCL) scripts/check_abstract.tcl > $(ABSTRACT_BAD_DIR)/corner.log 2>&1; then \
+	  echo "the abstract check passed the other corner's model"; exit 1; fi
+	@grep -E '^FAIL|^Abstract check' $(ABSTRACT_BAD_DIR)/corner.log
+	@for item in insertion/tl_clk insertion/fab_clk dl_rx/output_max dl_tx/output_max dl_fc/output_max \
+	  s_axi/output_max m_axi/output_max irq/output_max; do \
+	  grep -q "^FAIL func SS $$item:" $(ABSTRACT_BAD_DIR)/corner.log || { echo "missed the corner in $$item"; exit 1; }; done
+	@echo "== abstract check of the bad case tests/cases/abstract_bad.sed, which must fail"
+	sed -f tests/cases/abstract_bad.sed $(VIEWS_DIR)/natron_tl_func_ss.lib > $(ABSTRACT_BAD_DIR)/natron_tl_func_ss.lib
+	@if cmp -s $(VIEWS_DIR)/natron_tl_func_ss.lib $(ABSTRACT_BAD_DIR)/natron_tl_func_ss.lib; then \
+	  echo "the bad case changed nothing in the model"; exit 1; fi
+	@if $(ABSTRACT_CHECK) CHECK_MODE=func CHECK_CORNER=SS LIBERTY=$(ABSTRACT_BAD_DIR)/natron_tl_func_ss.lib \
+	  SPEF=$(abspath $(VIEWS_DIR))/natron_tl_ss.spef SDC=$(abspath $(VIEWS_WORK))/natron_tl.func.sdc \
+	  $(LAYOUT_TCL) scripts/check_abstract.tcl > $(ABSTRACT_BAD_DIR)/edits.log 2>&1; then \
+	  echo "the abstract check passed a model with planted faults"; exit 1; fi
+	@grep -E '^FAIL|^Abstract check' $(ABSTRACT_BAD_DIR)/edits.log
+	@for fault in "dl_tx/hold: no arc for dl_tx_ready" "irq/output_max: irq_err has a clock-to-output arc from tl_clk" \
+	  "irq/output_min: irq_err has a clock-to-output arc from tl_clk" "s_axi/setup: cannot read" "s_axi/hold: cannot read" \
+	  "insertion/fab_clk: .* max rise missing"; do \
+	  grep -q "^FAIL func SS $$fault" $(ABSTRACT_BAD_DIR)/edits.log || { echo "missed the fault $$fault"; exit 1; }; done
+	@echo "the bad cases failed on every fault they hold"
