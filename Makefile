@@ -108,15 +108,18 @@ check-targets-bad: $(FINAL_DIR)/natron_tl.def
 	  grep -q "^FAIL $$item:" $(CHECKS_DIR)/targets_bad.log || { echo "missed the fault $$item"; exit 1; }; done
 	@echo "the bad case failed on every fault it holds"
 
-# Full rebuild from synthesis to GDS, the sign-off run and the project's own target checks
+# Full rebuild from synthesis to GDS and the hand-off views, the sign-off run, and the project's own target
+# and abstract checks
+# The views come first, because the sign-off run compares the committed views with them.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(FINAL_DIR)
-	$(MAKE) --no-print-directory final gds
+	$(MAKE) --no-print-directory final gds views
 	@echo "== sign-off of the final layout into $(SIGNOFF_OUT)"
 	signoff run signoff/natron_tl.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
-	  $(MAKE) --no-print-directory check-targets check-targets-bad || status=1; exit $$status
+	  $(MAKE) --no-print-directory check-targets check-targets-bad || status=1; \
+	  $(MAKE) -k --no-print-directory check-abstract check-abstract-bad || status=1; exit $$status
 
 # Placement picture
 picture: $(PLACED_DEF)

@@ -192,3 +192,12 @@ reason = "every DMA request uses ID 0, so responses need no ID, BRESP is not che
 what = "unread_input"
 names = ["s_axi_awlock", "s_axi_awcache", "s_axi_awprot", "s_axi_arlock", "s_axi_arcache", "s_axi_arprot"]
 reason = "the CPU slave ignores lock, cache and protection attributes (Natron-TL interface specification, CPU slave)"
+
+# Hand-off views, which make views writes from the final layout before the sign-off run
+[[rebuilt]]
+committed = "views/natron_tl.lef"
+built = "build/natron_tl/views/natron_tl.lef"
+
+[[rebuilt]]
+committed = "views/natron_tl_*.lib"
+built = "build/natron_tl/views/natron_tl_*.lib"
