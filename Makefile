@@ -148,15 +148,18 @@ check-gate-enables-bad: $(FINAL_DIR)/natron_tl.def
 	  grep -q "^FAIL $$gate func SS setup:" $(CHECKS_DIR)/gate_enables_bad.log || { echo "missed the gate $$gate"; exit 1; }; done
 	@echo "the bad case failed on every gate"
 
-# Full rebuild from synthesis to GDS, the sign-off run and the project's own target checks
+# Full rebuild from synthesis to GDS and the hand-off views, the sign-off run, and the project's own target,
+# gate enable and abstract checks
+# The views come first, because the sign-off run compares the committed views with them.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(FINAL_DIR)
-	$(MAKE) --no-print-directory final gds
+	$(MAKE) --no-print-directory final gds views
 	@echo "== sign-off of the final layout into $(SIGNOFF_OUT)"
 	signoff run signoff/natron_tl.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
-	  $(MAKE) --no-print-directory -k check-targets check-targets-bad check-gate-enables check-gate-enables-bad || status=1; exit $$status
+	  $(MAKE) --no-print-directory -k check-targets check-targets-bad check-gate-enables check-gate-enables-bad \
+	    check-abstract check-abstract-bad || status=1; exit $$status
 
 # Placement picture
 picture: $(PLACED_DEF)
