@@ -36,7 +36,7 @@ FINAL_DIR := $(BUILD)/final
 CHECKS_DIR := $(BUILD)/checks
 
 .PHONY: all ci bench reset-bridge reset-edge reset-edge-bad synth place cts route final gds check-placed check-floorplan check-floorplan-bad equivalence equivalence-bad early \
-  check-targets check-targets-bad signoff views picture route-picture outline clean
+  check-targets check-targets-bad signoff views picture route-picture layout-picture outline clean
 all: place
 
 # Checks run in CI, in order
@@ -129,6 +129,15 @@ route-picture: $(FINAL_DIR)/natron_tl.def
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $(FINAL_DIR))/natron_tl.def PICTURE=$(abspath $(BUILD))/route.png \
 	  PICTURE_RESOLUTION=0.6 PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit flow/picture.tcl
 	@echo "wrote $(BUILD)/route.png"
+
+# Overview for the README: macro rows, engine fences and the tl_clk trunk over the placed cells of the final layout
+# The highlights need the GUI. Posterizing the render keeps the PNG small.
+layout-picture: $(FINAL_DIR)/natron_tl.def
+	@mkdir -p $(BUILD)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $(FINAL_DIR))/natron_tl.def PICTURE=$(abspath $(BUILD))/layout.png \
+	  PICTURE_MARKS=1 PLATFORM_DIR=$(PLATFORM_DIR) openroad -gui -no_init -exit flow/picture.tcl
+	convert $(BUILD)/layout.png -dither None -posterize 4 png8:runs/layout.png
+	@echo "wrote runs/layout.png"
 
 # Outline for a synthesized netlist
 outline: $(SYNTH_NETLIST)

@@ -6,8 +6,8 @@ crosses the north half from east to west and transmit traffic crosses the south 
 the receive register files stand in a row along the north core edge and the transmit register files along the
 south edge. Fabric logic fills the west 40% of the band between the rows, link logic the east 40%, and the two
 engine fences sit in the middle fifth on the horizontal center line. The sizes below are derived from the
-planned 50,000 cells. The outline script recomputes them from the first full synthesis, and those figures
-then replace the planned ones.
+synthesized netlist (Natron-TL specification, Units), and coordinates are given in um from the lower-left
+corner of the die.
 
 
 Outline
@@ -21,8 +21,8 @@ Outline
      - Derivation
      - Value
    * - Standard cells
-     - 50,000 cells at about 0.14 um2
-     - 7,000 um2
+     - 79,648 cells of the synthesis that fixed the outline, by their LEF areas
+     - 11,773.5 um2
    * - ``fakeregfile_128x64``
      - 6 x 8.36 x 33.60 um
      - 1,685.4 um2
@@ -30,29 +30,28 @@ Outline
      - 4 x 8.36 x 28.00 um
      - 936.3 um2
    * - Core area
-     - (7,000 + 2,621.7) / 0.54
-     - 17,818 um2
+     - (11,773.5 + 2,621.7) / 0.54
+     - 26,658 um2
    * - Core width (north and south sides)
-     - sqrt(17,818 / 1.3), rounded to whole 0.054 um sites
-     - 117.072 um (2,168 sites)
+     - sqrt(26,658 / 1.3), rounded to whole 0.054 um sites
+     - 143.208 um (2,652 sites)
    * - Core height (east and west sides)
      - 1.3 x width, rounded to whole pairs of 0.27 um rows
-     - 152.28 um (564 rows)
-   * - Utilization at the start
-     - 9,621.7 / (117.072 x 152.28)
-     - 54.0%
+     - 186.300 um (690 rows)
    * - Die
      - core plus 1.08 um (4 rows) on every side
-     - 119.232 x 154.44 um
+     - 145.368 x 188.460 um (27,396 um2)
+   * - Utilization at the start, ``126f5c9``
+     - (11,788.4 + 2,621.7) / (143.208 x 186.300)
+     - 54.0%
 
 Utilization counts standard cells and macros over the whole core. Once the halos are taken out, the cells
 fill about 51% of the area left to them.
 
-The outline in use comes from the synthesis of the current RTL, whose completion staging buffer and reset
-bridges (Design review, R1 and R3) raised the count from 72,202 to 79,648 cells. ``make outline`` gives
-11,773.5 um2 of cells and 2,621.7 um2 of macros, so the core is 143.208 x 186.300 um at 54.0% and the die
-145.368 x 188.460 um. The core keeps its lower-left corner, so the power grid's straps and the supply bumps
-keep their places.
+The outline was fixed at the synthesis that first held the completion staging buffer and the reset bridges
+(Design review, R1 and R3). The later fixes of ``126f5c9`` added 264 cells and 14.9 um2, for which
+``make outline`` would widen the core by one site (143.262 um), and the outline was kept. The floorplan stage
+reports 54.2%, because it adds 858 tie cells and sizes up a few gates first.
 
 
 Macro rows
@@ -77,14 +76,14 @@ it) and west for the transmit row (the fabric side writes it).
      - 5 x 8.36 um of macros plus 3 channels of 18 um
      - 95.8 um
    * - Margin at each end of a row
-     - (117.07 - 95.8) / 2
-     - 10.6 um
+     - (143.21 - 95.8) / 2
+     - 23.7 um
    * - Row band height
      - 33.6 um macro plus 2 um halo
      - 35.6 um
    * - Middle band
-     - 152.28 - 2 x 35.6
-     - 81.1 um
+     - 186.30 - 2 x 35.6
+     - 115.1 um
 
 The first macro from the writing end faces a channel of its own at that end, and the other four share two
 channels. The macros sit flush with their core edge, on the manufacturing grid, with 2 um halos.
@@ -92,7 +91,7 @@ channels. The macros sit flush with their core edge, on the manufacturing grid, 
 A channel holds the interface registers of the macros that face it. At about 144 registered signals a macro
 these come to about 85 um2 of flops for two macros, with about 60 um2 of hold buffers at roughly five per
 input pin. That is a quarter of the 470 um2 of tapped rows in a channel, and the rest takes the ECC stages and the buffers of the
-macro clock pins. The pins of the east and west edges that lie beside a macro row leave through the 10.6 um
+macro clock pins. The pins of the east and west edges that lie beside a macro row leave through the 23.7 um
 end margin.
 
 
@@ -110,10 +109,10 @@ Regions and fences
    * - Transmit macros
      - Row along the south edge, written from the west end, read from the east end
    * - Fabric logic
-     - West 40% of the middle band (x below 46.8 um): ``axi_master`` and the ``s_axi_r*`` return in the north,
+     - West 40% of the middle band (x below 58.4 um): ``axi_master`` and the ``s_axi_r*`` return in the north,
        ``axi_slave``, ``cfg_space``, ``tx_header_gen`` and the MMIO write queue in the south
    * - Link logic
-     - East 40% of the middle band (x above 70.2 um): ``rx_checker`` north-east, ``tx_framer`` south-east
+     - East 40% of the middle band (x above 87.0 um): ``rx_checker`` north-east, ``tx_framer`` south-east
    * - Engine fences
      - Between the two, on the horizontal center line, ``u_engine/u_oce_primary`` north and
        ``u_engine/u_oce_shadow`` south, with the compare and commit logic and the ``tl_clk`` trunk in the gap
@@ -129,24 +128,26 @@ buffers go in the 1.08 um channels left at each side.
      - Derivation
      - Value
    * - Fence width
-     - 20% of 117.07 um less two 1.08 um side channels
-     - 21.25 um
+     - 20% of 143.21 um less two 1.08 um side channels
+     - 26.48 um
    * - Gap between the fences
      - 6 um each side of the center line, rounded up to whole rows
      - 12.42 um
-   * - Fence height
-     - 2,500 cells (350 um2) at 55% density, over 21.25 um, rounded up to whole rows
-     - 29.97 um (111 rows)
+   * - Fence height, ``u_oce_primary``
+     - 2,388 cells at 55% density over 26.48 um, rounded up to whole rows (``126f5c9``)
+     - 23.22 um (86 rows)
+   * - Fence height, ``u_oce_shadow``
+     - 2,454 cells at 55% density over 26.48 um, rounded up to whole rows (``126f5c9``)
+     - 23.76 um (88 rows)
    * - Room beside the center line
-     - 76.14 - 35.6 - 6.21
-     - 34.33 um
+     - 93.15 - 35.6 - 6.21
+     - 51.34 um
    * - Largest engine that fits
-     - 34.33 x 21.25 x 0.55 / 0.14 um2
-     - about 2,870 cells
+     - 51.34 x 26.48 x 0.55 / 0.14 um2
+     - about 5,300 cells
 
-The gap of 12.42 um meets the rule of at least 10 um between the fences. The fence height is the tightest
-margin of the floorplan. An engine above about 2,870 cells no longer fits at 55% density, and the floorplan
-script then stops with the figures.
+The gap of 12.42 um meets the rule of at least 10 um between the fences. An engine above about 5,300 cells
+no longer fits at 55% density, and the floorplan script then stops with the figures.
 
 
 Pins
@@ -179,7 +180,7 @@ Pins
    * - ``m_axi`` AW, W, B, AR
      - west
      - 0.63 to 0.97
-     - 341
+     - 337
    * - ``s_axi_r*``
      - west
      - 0.52 to 0.63
@@ -195,15 +196,17 @@ Pins
    * - ``s_axi`` AW, W, B, AR
      - west
      - 0.03 to 0.37
-     - 341
+     - 337
    * - Scan
      - south
      - both ends
      - 19
 
-Spans are counted from the south end of the east and west edges. Pins are on M4 at least two tracks
-(0.096 um) apart. The densest span holds 341 pins in 52.5 um, one pin every 0.154 um, which is 62% of what
-the spacing allows. The east edge has 338 pins and the west edge 963.
+Spans are counted from the south end of the east and west edges. Pins of the east and west edges are on M4
+and those of the south edge on M5, at least two tracks (0.096 um) apart. The densest spans hold 337 pins in
+64.1 um, one pin every 0.190 um, which is half of what the spacing allows. The east edge has 338 pins and the
+west edge 955. The pin placer packs each interface at the minimum spacing somewhere inside its span, and the
+positions in the built layout are given in the Integration guide, Pins.
 
 
 Power grid
@@ -286,13 +289,14 @@ vertically. The via arrays between M6 and M7 and between M8 and M9 are given an 
 the default arrays break the deck's V6 and V8 spacing rules. M8 and M9 straps are 2.0 um wide, the widest
 that the technology LEF allows on M8, and 1.6 um apart.
 
-Static IR drop must stay at or below 2.5% per rail (15.75 mV at 0.63 V), with 1.5 mW for each
-``fakeregfile_128x64`` and 0.8 mW for each ``fakeregfile_64x64`` (12.2 mW for the ten macros). The sign-off
-workload takes the macros' power from their Liberty views instead, 54.9 of the block's 82.8 mW, and the grid
-is sized to that heavier load. The sign-off check feeds each supply at bump points on M9, 16 um pads on a 50
-um pitch, so about six bump sites of each rail fall on the block. With the mesh on a 7.2 um pitch, every pad
-covers two M9 straps of its own rail, and the sign-off configuration feeds each of them at three points along
-the pad.
+Static IR drop must stay at or below 2.5% per rail of the 0.7 V supply at which the sign-off check solves
+the grid (17.5 mV), with 1.5 mW for each ``fakeregfile_128x64`` and 0.8 mW for each ``fakeregfile_64x64``
+(12.2 mW for the ten macros). The sign-off workload takes the macros' power from their Liberty views instead,
+about two thirds of the block's power (Integration guide, Power), and the grid is sized to that heavier load.
+The sign-off check feeds each supply at bump points on M9, 16 um pads in rows 50 um apart, with nine pads of
+VDD and twelve of VSS over the block (Integration guide, Supplies and bumps). With the mesh on a 7.2 um pitch,
+every pad covers two M9 straps of its own rail, and the sign-off configuration feeds each of them at three
+points along the pad.
 
 
 Threshold voltages

@@ -13,4 +13,5 @@ SS corner. The domain controller carries four instances.
    interface
    clocking
    floorplan
+   integration
    design_review

@@ -32,41 +32,47 @@ connects, in its own folder under ``rtl/``.
    * - Subsystem and units
      - Clock
      - Function
-     - Cells (estimate)
+     - Cells at first synthesis
    * - ``rx_path``: ``rx_checker``, receive queues
      - tl, fab
      - Decodes headers, drops malformed and unsupported TLPs, answers unsupported requests, packs payload
        into rows, encodes ECC and hands posted and non-posted requests to the fabric side.
-     - 7,000 + queues
+     - 15,000 with its queues
    * - ``tx_path``: ``tx_header_gen``, ``tx_framer``, transmit queues
      - fab, tl
      - Builds MWr, MRd and configuration headers from CPU requests and completions from DMA read data,
        splitting completions only where the address or Max_Payload_Size forces it. Frames committed TLPs
        onto ``dl_tx_*``.
-     - 10,000 + queues
+     - 25,100 with its queues
    * - ``engine``: ``u_oce_primary``, ``u_oce_shadow``, ``u_lockstep``, ``fc_sampler``
      - tl
      - Transmit pick with the credit check, receive release behind posted writes, receive credit return,
        delay lines, compare and commit.
-     - 7,000
+     - 5,400
    * - ``fab_bridge``: ``axi_slave``, ``axi_master``, ``cfg_space``, ``cpu_cpl_queue``
      - fab
      - AXI channel handling, address decode, DMA dispatch, posted-write retirement, Type 1 configuration
        space and the port control registers.
-     - 13,000
+     - 26,800 with ``cpu_cpl_queue``
    * - queues, ECC and synchronizers
      - both
      - See Memories and queues.
-     - 12,000
+     - in their subsystems
    * - clock, reset and scan wrappers
      - all
      - Clock muxes, regional gates, reset synchronizers, scan output gates.
-     - 500
+     - in the total only
 
-The total is about 50,000 cells. ``CPU_QUEUE_DEPTH`` sizes the MMIO write queue and the CPU-read completion
-queue and moves the count by about 1,300 cells per entry. It may be 2, 4 or 8, with 4 planned. You set it to
-the value that brings the first full synthesis nearest 50,000 cells, and the outline is then sized from that
-synthesis (see Floorplan and power grid, Outline).
+The counts in the table come from synthesizing each subsystem alone in the first synthesis, in which the whole
+block came to 71,460 cells at ``CPU_QUEUE_DEPTH`` 2. Most of the size lies in the SEC-DED encoders and
+decoders of every queue, the header check-bit flops and the registered skid buffers on every AXI channel. The
+estimate made before the RTL was about 50,000 cells. The RTL of ``126f5c9``, which adds the completion staging
+buffer and the reset bridges (Design review, R1 and R3), synthesizes to 79,912 cells, 19,677 of them
+registers, with 11,788 um2 of standard cells. The outline is sized from the synthesis (see Floorplan and power
+grid, Outline).
+
+``CPU_QUEUE_DEPTH`` sizes the MMIO write queue and the CPU-read completion queue and adds about 1,500 cells
+per entry. It may be 2, 4 or 8, and the default is 2, the smallest.
 
 SRAMs, clock gates, clock muxes, reset synchronizers and synchronizers are reached only through the wrappers
 in ``rtl/common``. The SEC-DED encoder and decoder are one Hsiao module pair, used by every queue.
