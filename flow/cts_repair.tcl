@@ -59,6 +59,19 @@ proc buffer_after {block driver master name} {
   return $buffer
 }
 
+# Take a buffer out again, between a driver pin and its net
+proc unbuffer_after {block driver buffer} {
+  set net [[$buffer findITerm Y] getNet]
+  set inner [$driver getNet]
+  set kept [[$driver getInst] isDoNotTouch]
+  [$driver getInst] setDoNotTouch 0
+  odb::dbInst_destroy $buffer
+  $driver disconnect
+  odb::dbNet_destroy $inner
+  $driver connect $net
+  [$driver getInst] setDoNotTouch $kept
+}
+
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -68,9 +81,12 @@ estimate_parasitics -placement
 # of the receive and transmit trees. Buffers after their taps bring every leaf to the same target. The
 # fabric tree is held to the same target, because in scan shift both domains run on scan_clk and every
 # crossing then gets a hold check.
-# A BUFx4 step is about 35 ps, so the last steps use the smaller BUFx2 to land within 8 ps of the target.
-# Routing adds more delay to the large gated trees than to the small free tree, and a 20 ps gap at this
-# stage left the free-tree registers of dl_rx_ready 40 ps ahead of the receive skid after routing.
+# A BUFx4 step is about 35 ps, so the last steps use the smaller BUFx2, and a step that lands farther from
+# the aim than it started is taken out again.
+# Routing adds more delay to the large gated trees than to the small free tree: at 126f5c9 the receive
+# skid's leaves on rg_rx rose 14 ps more than the rb_free leaf of the same dl_rx interface, which then
+# spread over 27 ps of its 30 ps limit. The free tree therefore aims that much after the target.
+set routing_allowance [dict create rb_free 14.0]
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set fine_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set taps {}
@@ -88,17 +104,29 @@ dict for {tap driver} $taps {
   dict set medians $tap [tree_median [$driver getNet]]
 }
 set target [tcl::mathfunc::max {*}[dict values $medians]]
-set added 0
 dict for {tap driver} $taps {
-  for {set count 0} {$target - [dict get $medians $tap] > 8.0 && $count < 10} {incr count} {
-    set master [expr {$target - [dict get $medians $tap] > 30.0 ? $delay_master : $fine_master}]
-    set buffer [buffer_after $block $driver $master clk_delay_${tap}_$count]
-    $buffer setDoNotTouch 1
-    estimate_parasitics -placement
-    dict set medians $tap [tree_median [$driver getNet]]
+  set aim $target
+  if {[dict exists $routing_allowance $tap]} {
+    set aim [expr {$target + [dict get $routing_allowance $tap]}]
   }
-  utl::info FLW 977 [format "Tap %s: %d delay buffers, median leaf %.1f ps against %.1f ps." $tap $count \
-    [dict get $medians $tap] $target]
+  set count 0
+  while {$aim - [dict get $medians $tap] > 4.0 && $count < 10} {
+    set gap [expr {$aim - [dict get $medians $tap]}]
+    set master [expr {$gap > 30.0 ? $delay_master : $fine_master}]
+    set buffer [buffer_after $block $driver $master clk_delay_${tap}_$count]
+    estimate_parasitics -placement
+    set median [tree_median [$driver getNet]]
+    if {abs($aim - $median) >= $gap} {
+      unbuffer_after $block $driver $buffer
+      estimate_parasitics -placement
+      break
+    }
+    $buffer setDoNotTouch 1
+    dict set medians $tap $median
+    incr count
+  }
+  utl::info FLW 977 [format "Tap %s: %d delay buffers, median leaf %.1f ps against an aim of %.1f ps." $tap $count \
+    [dict get $medians $tap] $aim]
 }
 
 # Hang each register file clock on a buffer of its own
