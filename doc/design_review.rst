@@ -194,11 +194,12 @@ in place.
      - high
      - While ``dl_link_up`` is 0 the engines pick every queued TLP without a credit check and commit it as a
        discard, which the framer drops. The receive counts restart at 0, so ``dl_rxfc_*`` read capacity
-       minus occupancy. A completion whose AXI read ends after the link is back is still sent, as the
-       interface specification states.
+       minus occupancy. The fabric side drops the completions of DMA reads received before the fall,
+       whenever their AXI reads end, with the one exception given in the interface specification (DMA
+       master, Reads).
      - closed: run ``linkdown`` queues every class behind spent credits, holds posted writes in the receive
        queue, drops the link for 600 cycles and checks that nothing old is sent, ``dl_rxfc_*`` and the new
-       limits
+       limits, then holds the R data of DMA reads through link-down and retraining
    * - R6
      - A CPU read that gets no completion hangs the AXI slave.
      - high

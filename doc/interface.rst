@@ -268,10 +268,8 @@ the next InitFC. No TLP is sent while ``dl_link_up`` is 0. Every TLP queued for 
 falls (MMIO writes, CPU reads, configuration requests, completions and UR completions), and every one queued
 while it stays 0, is discarded in order and never appears on ``dl_tx``, provided ``dl_link_up`` stays 0 for
 at least 512 ``tl_clk`` cycles. A TLP whose first beat was already on ``dl_tx`` when the link went down is
-finished, and the data link layer must keep taking its beats and discard it. A completion for a DMA read
-received before the fall is discarded only if it is queued while the link is down. If the AXI read behind it
-ends after ``dl_link_up`` rises, the completion is sent, and the partner treats it as an unexpected
-completion. After the next InitFC values and the rise of ``dl_link_up``,
+finished, and the data link layer must keep taking its beats and discard it. DMA master, Reads gives what
+happens to DMA reads received before the fall. After the next InitFC values and the rise of ``dl_link_up``,
 the port sends only new TLPs, checked against the new limits from consumed counts of 0.
 
 A TLP of a type is sent only when ``(limit - (consumed + required)) mod 2^N <= 2^(N-1)`` for its header and
@@ -284,9 +282,9 @@ data. The capacities are 32 posted headers, 128 posted data credits, 32 non-post
 data credits. Completion credits are advertised as infinite, which the data link layer does by sending 0 at
 InitFC. After ``tl_rst_n`` each output equals its capacity. When ``dl_link_up`` falls, ``received`` restarts at
 0, so each output then reads ``capacity - occupancy`` and rises as the TLPs still held leave. TLPs accepted
-before the fall are delivered to the fabric as usual. The outputs change only through the lockstep
-commit register, a few cycles after the queue change, so a testbench compares them once traffic has been
-idle for 16 cycles.
+before the fall are delivered to the fabric as usual, except DMA reads (DMA master, Reads). The outputs
+change only through the lockstep commit register, a few cycles after the queue change, so a testbench
+compares them once traffic has been idle for 16 cycles.
 
 
 CPU slave
@@ -561,6 +559,17 @@ Reads
 A released MRd becomes one INCR burst, or two when it meets a 4 KB boundary. Its data returns to the link as
 completions in request order. A read whose data comes back with SLVERR or DECERR is ended with a Cpl of
 status CA.
+
+When ``dl_link_up`` falls, the device forgets every read that it sent before the fall, so the port sends
+no completion for such a read after the fall. A read whose AR was issued before the fall reaches the fabric
+side, within 6 ``fab_clk`` cycles, runs to its end on ``m_axi`` however long that takes, and its R beats are
+taken and dropped. Every other read received before the fall is dropped without an AXI read. Completions
+that left before the fall are not affected, and reads received after the rise are served normally.
+
+The exception is a read that still waits behind an earlier posted write, as the next paragraph requires,
+when ``dl_link_up`` rises again, because that write has no write response yet. The same holds when the
+response comes only a few cycles before the rise. The port serves such a read as a new one, and the device
+sees its completion as unexpected.
 
 The block never issues an AR for a non-posted request, and never returns CPU read data, until every posted
 write received before it has its response, unless the request has RO set.

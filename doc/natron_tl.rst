@@ -232,6 +232,13 @@ stays a discard even if the link is up again when it commits. The partner's limi
 the consumed counts are cleared at the fall, before any InitFC value is taken, and the receive side's
 ``received`` counts restart at 0 (Credit return).
 
+The pick discards only what is queued while the link is down, so the fabric side drops the completions of
+DMA reads that the link lost before they are queued. While ``dl_link_up``, synchronized into the fabric
+domain, is 0, ``axi_master`` marks every read burst it has issued and drops every read that waits in its
+decode stage without issuing it. The marked data still goes to ``tx_header_gen``, which holds the completion
+contexts in order. At the first marked beat of a read it rewinds the payload rows of the completion in
+progress, writes no header and drains the rest of the read.
+
 A fabric reset empties the transmit queues, and with them every TLP that was picked but has not started on
 ``dl_tx``. The engine must take the credits of those picks back out of its consumed counts, so that the
 counts equal the credits of the TLPs actually sent. Otherwise each such reset loses up to two TLPs' worth of
@@ -265,8 +272,8 @@ the credits still held in the receive queues. A TLP that leaves the receive path
 fabric side, dropped as malformed or poisoned, answered with UR, discarded by a reset or dropped for a
 double-bit error) no longer counts in ``occupancy``, so its credits return. Completion credits are infinite.
 When ``dl_link_up`` falls, ``received`` restarts at 0, so ``allocated`` reads ``capacity - occupancy`` and
-matches the counts that the partner starts again from 0. TLPs accepted before the fall are still delivered to
-the fabric and return their credits as they leave.
+matches the counts that the partner starts again from 0. TLPs accepted before the fall still leave for the
+fabric side and return their credits as they leave, and the DMA reads among them are dropped there.
 
 Lockstep
 ~~~~~~~~
@@ -364,7 +371,9 @@ of a handshake while its domain is in reset. Each run is selected with ``+test``
    * - ``linkdown``
      - Every class queued behind spent credits and posted writes held in the receive queue, then the link
        down for 600 cycles: nothing queued is sent, SLVERR while down (for two outstanding CPU reads as
-       well), ``dl_rxfc_*`` read capacity minus occupancy, and the new limits count from 0
+       well), ``dl_rxfc_*`` read capacity minus occupancy, and the new limits count from 0. DMA reads with
+       their R data held on ``m_axi`` through link-down and retraining: nothing for them is sent, unissued
+       ones are never issued, and later reads complete with their own data
    * - ``mixed``
      - All traffic kinds together with random credits, delays and back-pressure from a seed
 

@@ -373,6 +373,7 @@ module natron_tl #(
   logic [127:0]   dcpl_data;
   logic           dcpl_data_last;
   logic           dcpl_data_err;
+  logic           dcpl_data_drop;
 
   logic           cfg_mps_256;
   logic           cfg_rcb_128;
@@ -528,6 +529,7 @@ module natron_tl #(
     .dcpl_data           (dcpl_data),
     .dcpl_data_last      (dcpl_data_last),
     .dcpl_data_err       (dcpl_data_err),
+    .dcpl_data_drop      (dcpl_data_drop),
     .cfg_mps_256         (cfg_mps_256),
     .cfg_rcb_128         (cfg_rcb_128),
     .inj_queue           (inj_queue),
@@ -771,6 +773,7 @@ module natron_tl #(
     .dcpl_data           (dcpl_data),
     .dcpl_data_last      (dcpl_data_last),
     .dcpl_data_err       (dcpl_data_err),
+    .dcpl_data_drop      (dcpl_data_drop),
     .cfg_mps_256         (cfg_mps_256),
     .cfg_rcb_128         (cfg_rcb_128),
     .cfg_bme             (cfg_bme),

@@ -117,7 +117,7 @@ gated_by = ["u_tl_rst_bridge.applied", "u_tl_rst_bridge.request", "u_tl_rst_brid
 scheme = "synchroniser"
 from = ["u_engine.u_fc_sampler.link_up", "u_engine.u_lockstep.lockstep_err", "u_fab_bridge.u_cfg_space.command[2]",
         "u_fab_bridge.u_cfg_space.cfg_mps_256", "u_tl_rst_bridge.request", "u_tl_rst_bridge.applied", "u_fab_rst_bridge.request", "u_fab_rst_bridge.applied"]
-reason = "levels from single registers: link up and the lockstep error for PCR_STATUS, Bus Master Enable for the receive checker, Max_Payload_Size 256 B for the completion split, and the reset request and its acknowledge of each reset bridge (Clocks, resets and scan, Resets)"
+reason = "levels from single registers: link up for PCR_STATUS and the DMA master's link-down drop, the lockstep error for PCR_STATUS, Bus Master Enable for the receive checker, Max_Payload_Size 256 B for the completion split, and the reset request and its acknowledge of each reset bridge (Clocks, resets and scan, Resets)"
 gated_by = ["u_tl_rst_bridge.applied", "u_tl_rst_bridge.request", "u_tl_rst_bridge.u_ack_sync.stage2",
             "u_fab_rst_bridge.applied", "u_fab_rst_bridge.request", "u_fab_rst_bridge.u_ack_sync.stage2"]
 

@@ -2913,14 +2913,16 @@ module natron_tl_tb;
     if (v[0] != 1'b0 || v[3] != 1'b0) fail($sformatf("linkdown: PCR_STATUS %h with the link down", v));
 
     // TLPs accepted before the fall still reach the fabric, and their credits come back
+    // The read behind the writes reaches the DMA master only now, so it is dropped without an AR.
     u_mem.stall_aw = 0;
     waited = 0;
-    while ((pend.size() > 0 || !u_mem.idle() || !reads.exists(t.tag()) || !reads[t.tag()].ar_seen) && waited < 4000) begin
+    while ((pend.size() > 0 || !u_mem.idle() || dl_rxfc_nph != 8'(RX_NPH_CAP)) && waited < 4000) begin
       @(posedge tl_clk);
       waited++;
     end
     wait_rxfc_steady("linkdown drained");
     check_rxfc("linkdown drained", RX_PH_CAP, RX_PD_CAP, RX_NPH_CAP, RX_NPD_CAP);
+    if (reads.exists(t.tag()) && reads[t.tag()].ar_seen) fail("linkdown: a DMA read released while the link is down was issued on m_axi");
     while (tl_cycle < down_cycle + 600) @(posedge tl_clk);
 
     // Retrain with new InitFC values, returns still held
@@ -2969,6 +2971,7 @@ module natron_tl_tb;
     u_partner.init_hdr  = '{32, 32, 0};
     u_partner.init_data = '{1024, 64, 0};
     linkdown_reads_outstanding();
+    linkdown_read_held();
   endtask
 
   // Two CPU reads waiting for their completions when dl_link_up falls, the second queued behind the first
@@ -3033,6 +3036,100 @@ module natron_tl_tb;
     quiesce("linkdown reads after retraining");
     check_aer("linkdown reads");
     discarded_tlps.delete();
+  endtask
+
+  // DMA reads whose R data is held on m_axi through link-down, retraining and link-up
+  task automatic linkdown_read_held();
+    tlp          held[$];
+    tlp          later[$];
+    logic [63:0] a;
+    int          cpl_before;
+    int          bursts_before;
+    int          waited;
+    note("linkdown: DMA read data held on m_axi through link-down and retraining");
+
+    // Hold a 512-byte read after 20 of its 32 beats, so its first completion leaves and its second is half built
+    a = host_alloc(512, 0, 0);
+    u_mem.r_hold_lo    = a;
+    u_mem.r_hold_hi    = a + 64'd512;
+    u_mem.r_hold_after = 20;
+    bursts_before = u_mem.reads_done;
+    held.push_back(dma_read(a, 512));
+
+    // Queue four reads behind it: two wait as completion contexts, one before its AR and one in the receive queue
+    held.push_back(dma_read(host_alloc(64, 0, 0), 64));
+    held.push_back(dma_read(host_alloc(16, 0, 0), 16));
+    held.push_back(dma_read(host_alloc(16, 0, 0), 16));
+    held.push_back(dma_read(host_alloc(64, 0, 0), 64));
+    waited = 0;
+    while (!(u_mem.r_holding && reads.exists(held[0].tag()) && reads[held[0].tag()].completions == 1
+             && reads.exists(held[2].tag()) && reads[held[2].tag()].ar_seen && reads.exists(held[4].tag()))
+           && waited < 4000) begin
+      @(posedge tl_clk);
+      waited++;
+    end
+    if (waited >= 4000) begin
+      fail("linkdown: the held read never stopped with one completion sent and the next reads issued");
+      return;
+    end
+    repeat (50) @(posedge fab_clk);
+    if (reads[held[3].tag()].ar_seen || reads[held[4].tag()].ar_seen) begin
+      fail("linkdown: the last two reads behind the held one were issued before the link went down");
+    end
+    cpl_before = u_partner.cpl_seen;
+
+    // Take the link down with the R data still held
+    u_partner.auto_link = 0;
+    u_partner.link_down();
+    @(negedge dl_link_up);
+    on_link_down();
+    repeat (16) @(posedge fab_clk);
+    link_unsure = 0;
+
+    // Retrain, then release the R data well after the link is back
+    repeat (600) @(posedge tl_clk);
+    u_partner.auto_link = 1;
+    u_partner.start_link();
+    wait_link_usable();
+    repeat (100) @(posedge tl_clk);
+    note("linkdown: link up again, releasing the held R data");
+    u_mem.r_hold_after = -1;
+    u_mem.r_hold_lo    = '0;
+    u_mem.r_hold_hi    = '0;
+
+    // The issued reads finish on m_axi, the others are never issued, and nothing for them reaches dl_tx
+    waited = 0;
+    while ((u_mem.reads_done < bursts_before + 3 || !u_mem.idle()) && waited < 4000) begin
+      @(posedge tl_clk);
+      waited++;
+    end
+    repeat (400) @(posedge tl_clk);
+    if (u_mem.reads_done != bursts_before + 3 || !u_mem.idle()) begin
+      fail($sformatf("linkdown: %0d read bursts finished on m_axi after the release, expected the 3 issued before the fall",
+                     u_mem.reads_done - bursts_before));
+    end
+    for (int i = 3; i < 5; i++) begin
+      if (reads.exists(held[i].tag()) && reads[held[i].tag()].ar_seen) begin
+        fail($sformatf("linkdown: read %0d, not yet issued when the link went down, was issued on m_axi", i));
+      end
+    end
+    if (u_partner.cpl_seen != cpl_before) begin
+      fail($sformatf("linkdown: %0d completions sent after the link came back for reads received before it went down",
+                     u_partner.cpl_seen - cpl_before));
+    end else begin
+      note("linkdown: held R data taken on m_axi, no completion for the old reads on dl_tx");
+    end
+    foreach (reads[i]) if (reads[i].discarded) reads.delete(i);
+    discarded_tlps.delete();
+
+    // Later reads complete with their own data
+    later.push_back(dma_read(host_alloc(508, 4, 0), 508));
+    for (int i = 0; i < 3; i++) later.push_back(dma_read(host_alloc(256, 0, 1), 256));
+    quiesce("linkdown held read after");
+    foreach (later[i]) begin
+      if (reads.exists(later[i].tag())) fail($sformatf("linkdown: read %0d after the held reads never completed", i));
+    end
+    check_aer("linkdown held read");
   endtask
 
   // Random mix of every kind of traffic under random backpressure

@@ -5,6 +5,7 @@ module axi_master (
   input  logic         q_rst_n,
   input  logic         tl_rst_fab_n,
   input  logic         tl_rst_fab_seen,
+  input  logic         link_up,
   output logic         write_open,
 
   // AXI4 master
@@ -76,6 +77,7 @@ module axi_master (
   output logic [127:0] dcpl_data,
   output logic         dcpl_data_last,
   output logic         dcpl_data_err,
+  output logic         dcpl_data_drop,
 
   // Message effects and error events
   output logic [3:0]   irq_intx,
@@ -579,9 +581,18 @@ module axi_master (
     end
   end
 
+  // Drop a read that waits here while the link is down, since its requester lost it with the link
+  logic nd_lost;
+  logic nd_issue;
+
+  always_ff @(posedge clk) begin
+    nd_lost <= ~link_up | (nd_lost & ~rxnp_hdr_ready);
+  end
+
   // A read goes out as its context and one or two bursts
-  assign nd_go  = nd_valid & ~second_ar & (nd.dbe | ~nd.is_read | (ar_in_ready & req_in_ready & ~burst_full));
-  assign nd_pop = (nd_go & ~(nd.is_read & ~nd.dbe & nd.split)) | (second_ar & ar_in_ready & ~burst_full);
+  assign nd_issue = nd.is_read & ~nd.dbe & ~nd_lost;
+  assign nd_go    = nd_valid & ~second_ar & (~nd_issue | (ar_in_ready & req_in_ready & ~burst_full));
+  assign nd_pop   = (nd_go & ~(nd_issue & nd.split)) | (second_ar & ar_in_ready & ~burst_full);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -590,7 +601,7 @@ module axi_master (
       if (ar_in_ready && !burst_full) begin
         second_ar <= 1'b0;
       end
-    end else if (nd_go && nd.is_read && !nd.dbe && nd.split) begin
+    end else if (nd_go && nd_issue && nd.split) begin
       second_ar <= 1'b1;
     end
   end
@@ -602,7 +613,7 @@ module axi_master (
     end
   end
 
-  assign ar_in_valid = (second_ar & ~burst_full) | (nd_go & nd.is_read & ~nd.dbe);
+  assign ar_in_valid = (second_ar & ~burst_full) | (nd_go & nd_issue);
   assign ar_in_data  = second_ar ? {second_ar_addr, second_ar_len}
                                  : {nd.addr[63:4], 4'h0, 8'(nd.lines_first - 9'd1)};
 
@@ -640,10 +651,27 @@ module axi_master (
     .head_mark (burst_stale)
   );
 
+  // Mark every burst issued before a link-down, in step with the burst order
+  // Their data still goes to the completion builder, which holds the contexts and drops the completions.
+  logic burst_lost;
+
+  fab_fifo #(.WIDTH(1), .DEPTH(8)) u_lost_fifo (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (ar_in_valid & ar_in_ready),
+    .push_data (1'b0),
+    .pop       (burst_pop),
+    .mark_all  (~link_up),
+    .empty     (),
+    .full      (),
+    .head_data (),
+    .head_mark (burst_lost)
+  );
+
   fab_skid #(.WIDTH(60)) u_req_skid (
     .clk       (clk),
     .rst_n     (link_ok),
-    .in_valid  (nd_go & nd.is_read & ~nd.dbe),
+    .in_valid  (nd_go & nd_issue),
     .in_ready  (req_in_ready),
     .in_data   (nd.context_word),
     .out_valid (dcpl_req_valid),
@@ -679,6 +707,7 @@ module axi_master (
   assign dcpl_data       = r_word[127:0];
   assign dcpl_data_last  = r_last & burst_final;
   assign dcpl_data_err   = r_word[130];
+  assign dcpl_data_drop  = burst_lost;
 
   assign ev_internal = (ph_go & pd.dbe) | (nd_go & nd.dbe)
                      | (rxp_row_valid & rxp_row_ready & rxp_row_dbe);

@@ -158,6 +158,7 @@ module fab_bridge #(
   output logic [127:0] dcpl_data,
   output logic         dcpl_data_last,
   output logic         dcpl_data_err,
+  output logic         dcpl_data_drop,
 
   // Settings, injection and events
   output logic         cfg_mps_256,
@@ -389,6 +390,7 @@ module fab_bridge #(
     .q_rst_n           (fab_own_rst_n & tl_rst_fab_n),
     .tl_rst_fab_n      (tl_rst_fab_n),
     .tl_rst_fab_seen   (tl_rst_fab_seen),
+    .link_up           (link_state[0]),
     .write_open        (write_open),
     .m_axi_awid        (m_axi_awid),
     .m_axi_awaddr      (m_axi_awaddr),
@@ -454,6 +456,7 @@ module fab_bridge #(
     .dcpl_data         (dcpl_data),
     .dcpl_data_last    (dcpl_data_last),
     .dcpl_data_err     (dcpl_data_err),
+    .dcpl_data_drop    (dcpl_data_drop),
     .irq_intx          (irq_intx),
     .msg_valid         (msg_valid),
     .msg_severity      (msg_severity),

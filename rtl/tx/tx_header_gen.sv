@@ -30,6 +30,7 @@ module tx_header_gen (
   input  logic [127:0]  dcpl_data,
   input  logic          dcpl_data_last,
   input  logic          dcpl_data_err,
+  input  logic          dcpl_data_drop,
 
   input  logic          cfg_mps_256,
   input  logic          cfg_rcb_128,
@@ -282,8 +283,9 @@ module tx_header_gen (
   assign hdr_wr_payload = cpl_with_data;
 
   // Publish a completion's rows together with its header
+  // A rewind takes back the rows of an aborted or dropped completion, including one written in the same cycle.
   assign pl_wr_commit = cpl_write & cpl_with_data;
-  assign pl_wr_rewind = beat_fire & (state == ST_DATA) & dcpl_data_err;
+  assign pl_wr_rewind = beat_fire & (state == ST_DATA) & (dcpl_data_err | dcpl_data_drop);
 
   always_ff @(posedge clk_fab) begin
     if (!rst_n) begin
@@ -310,7 +312,9 @@ module tx_header_gen (
         ST_DATA: begin
           if (beat_fire) begin
             last_seen <= dcpl_data_last;
-            if (dcpl_data_err) begin
+            if (dcpl_data_drop) begin
+              state <= dcpl_data_last ? ST_IDLE : ST_DRAIN;
+            end else if (dcpl_data_err) begin
               state <= ST_ABORT;
             end else begin
               carry_valid <= 1'b1;

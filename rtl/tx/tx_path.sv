@@ -67,6 +67,7 @@ module tx_path #(
   input  logic [127:0]               dcpl_data,
   input  logic                       dcpl_data_last,
   input  logic                       dcpl_data_err,
+  input  logic                       dcpl_data_drop,
 
   input  logic                       cfg_mps_256,
   input  logic                       cfg_rcb_128,
@@ -155,6 +156,7 @@ module tx_path #(
     .dcpl_data         (dcpl_data),
     .dcpl_data_last    (dcpl_data_last),
     .dcpl_data_err     (dcpl_data_err),
+    .dcpl_data_drop    (dcpl_data_drop),
     .cfg_mps_256       (cfg_mps_256),
     .cfg_rcb_128       (cfg_rcb_128),
     .posted_count      (mmio_count_next),

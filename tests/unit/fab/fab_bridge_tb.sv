@@ -193,6 +193,7 @@ module fab_bridge_tb #(
   logic [127:0] dcpl_data;
   logic         dcpl_data_last;
   logic         dcpl_data_err;
+  logic         dcpl_data_drop;
   logic         cfg_mps_256;
   logic         cfg_rcb_128;
   logic         cfg_bme;

@@ -174,6 +174,7 @@ module tb_tx_path #(
     .dcpl_data         (dcpl_data),
     .dcpl_data_last    (dcpl_data_last),
     .dcpl_data_err     (dcpl_data_err),
+    .dcpl_data_drop    (1'b0),
     .cfg_mps_256       (cfg_mps_256),
     .cfg_rcb_128       (cfg_rcb_128),
     .inj_queue         (inj_queue),
