@@ -214,14 +214,25 @@ reappear in ``dl_rxfc_*`` without any action by the fabric side.
        stops taking beats while the UR completion queue is full.
    * - Malformed TLP
      - Dropped whole, malformed TLP logged, credits return.
-   * - Any TLP for which its receive queue has no room
-     - Dropped whole, malformed TLP logged, credits counted as received. Only a partner that sends beyond
-       the advertised credits can cause this.
+   * - MWr, message or MRd that would be queued when its receive queue has no room
+     - Dropped whole, receiver overflow logged, credits counted as received. Only a partner that sends
+       beyond the advertised credits can cause this.
 
 A TLP is malformed when any of these holds: the payload DW count differs from Length (a TD digest DW is
 allowed), Length exceeds Max_Payload_Size (128 B, or 256 B when Device Control selects 256 B), Fmt and Type
 are reserved, an MRd or MWr crosses a 4 KB boundary, Length is 1 and Last DW BE is not 0, Length is more than
 1 and either byte enable is 0, or a new ``sop`` arrives before ``eop``.
+
+A receiver overflow is found against the room left in the receive queues when the TLP ends, which is the room
+that ``dl_rxfc_*`` offer at that moment. A posted TLP that finds no free header or too few free payload rows,
+or an MRd that finds no free non-posted header, is dropped. The rows already written for a dropped MWr are
+freed with it. The TLP's credits count as received and it takes no room, so the credit that the partner has
+left is the same as before the TLP.
+
+A TLP beyond the value that the data link layer last sent in an UpdateFC is accepted without a log if the
+fabric side has freed enough room since, because the block does not see which value was sent. Non-posted
+data credits are never checked, because the requests that carry data (IOWr, CfgWr, AtomicOp) are answered
+with UR and never queued. The block stops taking beats instead while its UR completion queue is full.
 
 Transmitted TLPs
 ~~~~~~~~~~~~~~~~
@@ -719,8 +730,8 @@ AER extended capability
    * - 0x104
      - Uncorrectable Error Status
      - RW1C
-     - [12] poisoned TLP, [14] completion timeout, [16] unexpected completion, [18] malformed TLP, [20]
-       unsupported request, [22] uncorrectable internal error
+     - [12] poisoned TLP, [14] completion timeout, [16] unexpected completion, [17] receiver overflow, [18]
+       malformed TLP, [20] unsupported request, [22] uncorrectable internal error
    * - 0x108
      - Uncorrectable Error Mask
      - RW
@@ -729,7 +740,7 @@ AER extended capability
    * - 0x10C
      - Uncorrectable Error Severity
      - RW
-     - Same bits, 1 is fatal. Reset 0x0044_0000 (malformed TLP and internal error fatal).
+     - Same bits, 1 is fatal. Reset 0x0046_0000 (receiver overflow, malformed TLP and internal error fatal).
    * - 0x110
      - Correctable Error Status
      - RW1C
@@ -760,9 +771,10 @@ AER extended capability
      - RO
      - [15:0] ERR_COR source, [31:16] ERR_FATAL/NONFATAL source
 
-Errors that the block finds itself (a malformed or unsupported TLP, an unexpected completion, a poisoned TLP,
-a completion timeout, an ECC error or a lockstep mismatch) set their status bit in AER and, when unmasked,
-the matching Root Error Status bit with source ID 16'h0000, as a root port reports its own errors.
+Errors that the block finds itself (a malformed or unsupported TLP, a receiver overflow, an unexpected
+completion, a poisoned TLP, a completion timeout, an ECC error or a lockstep mismatch) set their status bit in
+AER and, when unmasked, the matching Root Error Status bit with source ID 16'h0000, as a root port reports its
+own errors.
 
 
 Port control registers

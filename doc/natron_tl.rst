@@ -345,7 +345,9 @@ of a handshake while its domain is in reset. Each run is selected with ``+test``
    * - ``ordering``
      - Writes, then a message, then a read, with the write responses held
    * - ``credits``
-     - Credit return for UR'd and discarded TLPs, a fabric reset with rows queued, counter wrap
+     - Credit return for UR'd and discarded TLPs, a fabric reset with rows queued, counter wrap. A posted
+       write and a read beyond the header credits and a write beyond the data credits, each dropped with
+       the partner's credit unchanged and reported as receiver overflow (fatal, non-fatal and masked)
    * - ``errors``
      - Malformed, unsupported, unexpected and poisoned TLPs and their AER bits. Four CPU reads with a
        timeout of one unit behind spent non-posted credit, each ending with SLVERR within its bound, then

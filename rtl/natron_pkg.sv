@@ -30,7 +30,7 @@ package natron_pkg;
   localparam int EV_ECC_SINGLE     = 4;
   localparam int EV_ECC_DOUBLE     = 5;
   localparam int EV_LOCKSTEP       = 6;
-  localparam int EV_RESERVED       = 7;
+  localparam int EV_RX_OVERFLOW    = 7;
 
   // One transmit class head as the engine sees it
   typedef struct packed {

@@ -58,6 +58,7 @@ module link_partner
   bit trace         = 0;
   int init_delay    = 8;
   int late_delay    = 3000;
+  int overrun_left  = 0;
 
   // Credits of this model's receive buffer, as advertised and as the port sampled them
   int adv_hdr  [3];
@@ -233,11 +234,11 @@ module link_partner
     foreach (send_q[i]) begin
       case (send_q[i].fc_class())
         FC_P: begin
-          return can_send(send_q[i]) ? i : -1;
+          return (can_send(send_q[i]) || overrun_left > 0) ? i : -1;
         end
         FC_NP: begin
           if (!np_blocked) begin
-            if (can_send(send_q[i])) begin
+            if (can_send(send_q[i]) || overrun_left > 0) begin
               return i;
             end
             np_blocked = 1;
@@ -333,6 +334,10 @@ module link_partner
           cur      = send_q[i];
           cur_busy = 1;
           cur_beat = 0;
+          if (!can_send(cur)) begin
+            overrun_left--;
+            note($sformatf("dl_rx: %s sent beyond the port's credits", cur.describe()));
+          end
           send_q.delete(i);
           on_send(cur);
         end

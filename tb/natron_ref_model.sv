@@ -42,6 +42,7 @@ package natron_ref_model;
   localparam int UNC_POISONED    = 12;
   localparam int UNC_CPL_TIMEOUT = 14;
   localparam int UNC_UNEXP_CPL   = 16;
+  localparam int UNC_RX_OVERFLOW = 17;
   localparam int UNC_MALFORMED   = 18;
   localparam int UNC_UNSUPPORTED = 20;
   localparam int UNC_INTERNAL    = 22;
@@ -172,7 +173,7 @@ package natron_ref_model;
     case (off)
       CFG_DEV_CTRL: return 32'h0000_2810;
       AER_UNC_MASK: return 32'h0040_0000;
-      AER_UNC_SEV:  return 32'h0044_0000;
+      AER_UNC_SEV:  return 32'h0046_0000;
       default:      return 32'd0;
     endcase
   endfunction
@@ -293,8 +294,8 @@ package natron_ref_model;
       12'h070: value = w & 32'h0000_000F;
       12'h100: value = 32'h0002_0001;
       12'h104, 12'h110, 12'h130, 12'h134, 12'h118: mask = 32'd0;
-      12'h108: value = w & 32'h0055_5000;
-      12'h10C: value = w & 32'h0055_5000;
+      12'h108: value = w & 32'h0057_5000;
+      12'h10C: value = w & 32'h0057_5000;
       12'h114: begin value = w & 32'h0000_4000; mask = cfg_written.exists(off) ? 32'h0000_4000 : 32'h0; end
       12'h12C: value = w & 32'h0000_0007;
       default: value = 32'd0;

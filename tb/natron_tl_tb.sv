@@ -357,12 +357,13 @@ module natron_tl_tb;
     end
   end
 
-  // Receive credits never run ahead of the port's buffers
+  // Receive credits never run ahead of the port's buffers, except while a TLP sent beyond them is in flight
   bit rxfc_overrun_seen = 0;
+  bit overrun_in_flight = 0;
 
   always @(posedge tl_clk) begin
     if (!dl_link_up) rxfc_overrun_seen = 0;
-    if (tl_armed && tl_rst_n && dl_link_up && u_partner.init_step < 0 && !rxfc_overrun_seen) begin
+    if (tl_armed && tl_rst_n && dl_link_up && u_partner.init_step < 0 && !rxfc_overrun_seen && !overrun_in_flight) begin
       if (((int'(dl_rxfc_ph) - u_partner.rx_used[0]) & 8'hFF) > RX_PH_CAP ||
           ((int'(dl_rxfc_pd) - u_partner.rx_used[1]) & 12'hFFF) > RX_PD_CAP ||
           ((int'(dl_rxfc_nph) - u_partner.rx_used[2]) & 8'hFF) > RX_NPH_CAP ||
@@ -1437,6 +1438,167 @@ module natron_tl_tb;
     end
     quiesce("credits wrap", 40000);
     check_aer("credits");
+  endtask
+
+  // Wait until the partner holds its next TLP back for credit and dl_rxfc has been steady for 64 cycles
+  task automatic wait_partner_blocked(string where);
+    logic [39:0] credits;
+    int          steady;
+    int          waited;
+    credits = {dl_rxfc_ph, dl_rxfc_pd, dl_rxfc_nph, dl_rxfc_npd};
+    steady  = 0;
+    waited  = 0;
+    while (steady < 64) begin
+      @(posedge tl_clk);
+      waited++;
+      if (u_partner.send_q.size() > 0 && !u_partner.cur_busy && u_partner.pick() < 0
+          && {dl_rxfc_ph, dl_rxfc_pd, dl_rxfc_nph, dl_rxfc_npd} === credits) begin
+        steady++;
+      end else begin
+        credits = {dl_rxfc_ph, dl_rxfc_pd, dl_rxfc_nph, dl_rxfc_npd};
+        steady  = 0;
+      end
+      if (waited > 4000) begin
+        fail($sformatf("%s: the partner was not held back by the port's credits after %0d cycles", where, waited));
+        return;
+      end
+    end
+  endtask
+
+  // Credits that the port still offers the partner: PH, PD, NPH, NPD
+  function automatic void rx_room(output int room [4]);
+    room[0] = (int'(dl_rxfc_ph) - u_partner.rx_used[0]) & 8'hFF;
+    room[1] = (int'(dl_rxfc_pd) - u_partner.rx_used[1]) & 12'hFFF;
+    room[2] = (int'(dl_rxfc_nph) - u_partner.rx_used[2]) & 8'hFF;
+    room[3] = (int'(dl_rxfc_npd) - u_partner.rx_used[3]) & 12'hFFF;
+  endfunction
+
+  // Send the partner's next TLP beyond its header or its data credits, with the receive side held, and
+  // check that it is counted as received without taking or giving back any room
+  task automatic send_overrun(string where, bit header_short, output tlp t);
+    int room_before [4];
+    int room_after  [4];
+    int base;
+    int waited;
+    wait_partner_blocked(where);
+    t = u_partner.send_q[0];
+    if (t.fc_class() == FC_P) t.expect_write = 0;
+    else t.expect_drop = 1;
+    rx_room(room_before);
+    note($sformatf("%s: room %0d/%0d/%0d/%0d, sending %s beyond it", where, room_before[0], room_before[1],
+                   room_before[2], room_before[3], t.describe()));
+    base = (t.fc_class() == FC_P) ? 0 : 2;
+    if ((room_before[base] < 1) != header_short || (room_before[base + 1] < t.data_credits()) == header_short) begin
+      fail($sformatf("%s: the TLP is not short of %s credit alone", where, header_short ? "header" : "data"));
+    end
+    overrun_in_flight      = 1;
+    u_partner.overrun_left = 1;
+
+    // Wait for the TLP to leave the partner, then for the credits to settle
+    waited = 0;
+    while ((u_partner.overrun_left > 0 || u_partner.cur_busy) && waited < 2000) begin
+      @(posedge tl_clk);
+      waited++;
+    end
+    if (t.index < 0) fail($sformatf("%s: the TLP meant to overrun the credits was not sent", where));
+    repeat (32) @(posedge tl_clk);
+    wait_rxfc_steady(where);
+    overrun_in_flight = 0;
+    rx_room(room_after);
+    if (room_after != room_before) begin
+      fail($sformatf("%s: room %0d/%0d/%0d/%0d after the dropped TLP, expected %0d/%0d/%0d/%0d unchanged", where,
+                     room_after[0], room_after[1], room_after[2], room_after[3],
+                     room_before[0], room_before[1], room_before[2], room_before[3]));
+    end
+  endtask
+
+  // Check Receiver Overflow in AER, the Root Error Status it gives and irq_err, then clear them
+  task automatic check_overflow_report(string where, bit masked, bit fatal);
+    logic [31:0] v;
+    logic [6:0]  root_expect;
+    repeat (16) @(posedge fab_clk);
+    cfg_rd(AER_UNC_STATUS, v);
+    if (!v[UNC_RX_OVERFLOW] || v[UNC_MALFORMED]) begin
+      fail($sformatf("%s: AER uncorrectable status %h, expected Receiver Overflow (bit %0d) and no malformed TLP",
+                     where, v, UNC_RX_OVERFLOW));
+    end
+    if (!masked) begin
+      cfg_rd(AER_CAP_CTRL, v);
+      if (v[4:0] != 5'(UNC_RX_OVERFLOW)) fail($sformatf("%s: First Error Pointer %0d, expected %0d", where, v[4:0], UNC_RX_OVERFLOW));
+    end
+    root_expect = masked ? 7'h00 : (fatal ? 7'h54 : 7'h24);
+    cfg_rd(AER_ROOT_STATUS, v);
+    if (v[6:0] != root_expect) fail($sformatf("%s: Root Error Status %h, expected %h", where, v[6:0], root_expect));
+    repeat (8) @(posedge fab_clk);
+    if (irq_err !== !masked) fail($sformatf("%s: irq_err %b, expected %b", where, irq_err, !masked));
+    unc_expect[UNC_RX_OVERFLOW] = 1;
+    check_aer(where);
+    repeat (8) @(posedge fab_clk);
+    if (irq_err !== 1'b0) fail($sformatf("%s: irq_err %b after Root Error Status was cleared", where, irq_err));
+  endtask
+
+  // Check that no byte of a dropped write reached host memory
+  function automatic void check_not_written(tlp t, string where);
+    for (int b = 0; b < 4 * t.length(); b++) begin
+      if (u_mem.mem.exists(t.addr() + 64'(b))) begin
+        fail($sformatf("%s: host byte %h written by the dropped %s", where, t.addr() + 64'(b), t.describe()));
+        return;
+      end
+    end
+  endfunction
+
+  // A posted write and a read beyond the header credits and a write beyond the data credits are dropped
+  // and reported as Receiver Overflow
+  task automatic test_rx_overflow();
+    tlp          t;
+    logic [63:0] a;
+    int          reads_before;
+
+    // Posted header credits, with the error fatal as after reset
+    note("credits: posted write beyond the header credits");
+    u_mem.stall_aw = 1;
+    for (int i = 0; i < 64; i++) void'(dma_write(host_alloc(16, 0, 1), 16));
+    send_overrun("overflow posted header", 1, t);
+    check_overflow_report("overflow posted header", 0, 1);
+    u_mem.stall_aw = 0;
+    quiesce("overflow posted header");
+    check_not_written(t, "overflow posted header");
+
+    // Non-posted header credits, held behind a posted write, with the error non-fatal
+    note("credits: read beyond the header credits");
+    cfg_wr(AER_UNC_SEV, 32'h0044_0000);
+    reads_before = dma_reads_done;
+    u_mem.stall_aw = 1;
+    void'(dma_write(host_alloc(64, 0, 1), 64));
+    for (int i = 0; i < 48; i++) void'(dma_read(host_alloc(16, 0, 1), 16));
+    send_overrun("overflow non-posted header", 1, t);
+    check_overflow_report("overflow non-posted header", 0, 0);
+    u_mem.stall_aw = 0;
+    quiesce("overflow non-posted header");
+    if (dma_reads_done - reads_before != 47) begin
+      fail($sformatf("overflow non-posted header: %0d reads completed, expected 47", dma_reads_done - reads_before));
+    end
+
+    // Posted data credits, with the error masked
+    note("credits: posted write beyond the data credits");
+    cfg_wr(AER_UNC_MASK, 32'h0042_0000);
+    u_mem.stall_aw = 1;
+    void'(dma_write(host_alloc(64, 0, 1), 64));
+    for (int i = 0; i < 16; i++) void'(dma_write(host_alloc(256, 0, 1), 256));
+    send_overrun("overflow posted data", 0, t);
+    check_overflow_report("overflow posted data", 1, 1);
+    u_mem.stall_aw = 0;
+    quiesce("overflow posted data");
+    check_not_written(t, "overflow posted data");
+    cfg_wr(AER_UNC_MASK, 32'h0040_0000);
+    cfg_wr(AER_UNC_SEV, 32'h0046_0000);
+
+    // A write and a read still complete
+    a = host_alloc(256, 0, 1);
+    void'(dma_write(a, 256));
+    void'(dma_read(a, 256));
+    quiesce("overflow write and read");
+    check_aer("overflow");
   endtask
 
   // Register a UR completion that a non-posted request must get
@@ -3171,6 +3333,7 @@ module natron_tl_tb;
     @(posedge tl_clk);
     if (test_name == "credits") begin
       test_credits();
+      test_rx_overflow();
       end_run();
     end
   end

@@ -58,7 +58,7 @@ module cfg_space (
   localparam logic [1:0] SEV_FATAL    = 2'd2;
 
   // Uncorrectable error bits held in AER
-  localparam logic [31:0] UNC_BITS = 32'h0055_5000;
+  localparam logic [31:0] UNC_BITS = 32'h0057_5000;
   localparam logic [31:0] COR_BITS = 32'h0000_4000;
 
   // Port control registers
@@ -144,6 +144,7 @@ module cfg_space (
   assign unc_set = ({31'd0, tl_events[EV_POISONED]} << 12)
                  | ({31'd0, ev_cpl_timeout} << 14)
                  | ({31'd0, tl_events[EV_UNEXPECTED_CPL] | ev_unexpected} << 16)
+                 | ({31'd0, tl_events[EV_RX_OVERFLOW]} << 17)
                  | ({31'd0, tl_events[EV_MALFORMED]} << 18)
                  | ({31'd0, tl_events[EV_UNSUPPORTED]} << 20)
                  | ({31'd0, tl_events[EV_ECC_DOUBLE] | tl_events[EV_LOCKSTEP] | fab_events[1]
@@ -205,7 +206,7 @@ module cfg_space (
       link_ctl2           <= 4'd4;
       unc_status          <= 32'd0;
       unc_mask            <= 32'h0040_0000;
-      unc_sev             <= 32'h0044_0000;
+      unc_sev             <= 32'h0046_0000;
       cor_status          <= 32'd0;
       cor_mask            <= 32'h0000_4000;
       first_err           <= 5'd0;

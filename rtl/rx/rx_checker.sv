@@ -507,7 +507,8 @@ module rx_checker (
       events <= '0;
     end else begin
       events                   <= '0;
-      events[EV_MALFORMED]     <= decide & (malformed | no_room);
+      events[EV_MALFORMED]     <= decide & malformed;
+      events[EV_RX_OVERFLOW]   <= decide & no_room;
       events[EV_UNSUPPORTED]   <= decide & (take_ur | (~malformed & (c_msg_ur | (c_mwr & ~cfg_bme))));
       events[EV_POISONED]      <= decide & ~malformed & c_ep & ((c_mwr & cfg_bme) | c_cpl);
     end
