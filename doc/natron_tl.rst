@@ -161,6 +161,10 @@ The two-clock queues cross with Gray-coded pointers through two-flop synchronize
 flops are read across the clock boundary through a mux selected by the reader's own pointer, which is a
 qualified crossing because the pointer only reaches a row after the row is stable.
 
+A payload row fills the three macros of its queue in order. Row bits 0 to 127 hold the data, 128 to 136 the
+check bits and 137 the end-of-TLP tag, and the rest is 0. A header fills its two macros with bits 0 to 63
+and 64 to 127.
+
 The kit ships no usable model for the register files, so ``tb/models`` holds behavioural models with the
 LEF's pins.
 
@@ -324,8 +328,11 @@ Verification
 
 The testbench in ``tb/`` is self-checking and written from this specification. It drives a link-partner
 model on ``dl_*``, a CPU master on ``s_axi``, and a memory with an interrupt observer on ``m_axi``, and it
-checks the three rules above in every cycle, together with the handshake rules of every port and the absence
-of a handshake while its domain is in reset. Each run is selected with ``+test``.
+checks the three rules above in every cycle, together with the handshake rules of every port. From the first
+cycle on, every ready and valid output must be 0 at each edge while its domain's reset input is low and at
+the first three edges after it rises, and ``dl_rxfc_*``, ``irq_intx`` and ``irq_err`` must hold their reset
+values once two edges of the reset have passed, up to the second edge after it. Each run is selected with
+``+test``, and the ``resets`` run starts from random register values.
 
 .. list-table::
    :header-rows: 1
@@ -351,8 +358,10 @@ of a handshake while its domain is in reset. Each run is selected with ``+test``
        timeout of one unit behind spent non-posted credit, each ending with SLVERR within its bound, then
        the queued requests sent as credit returns and their late completions discarded
    * - ``ecc``
-     - Single and double-bit injections in every queue, with the outcome of each queue, and a double-bit
-       error in rows 4 and 15 of a 256-byte completion, which must leave with EP = 1
+     - Single and double-bit injections in every queue, with the outcome of each queue, a single-bit error
+       in every column of the queues held in register files, double-bit errors across data and check bits
+       of both payload queues, and a double-bit error in rows 4 and 15 of a 256-byte completion, which must
+       leave with EP = 1
    * - ``lockstep``
      - An injected mismatch with a CPU read in flight and the MMIO queue full, then recovery by ``tl_rst_n``
    * - ``resets``
@@ -367,6 +376,15 @@ of a handshake while its domain is in reset. Each run is selected with ``+test``
        well), ``dl_rxfc_*`` read capacity minus occupancy, and the new limits count from 0
    * - ``mixed``
      - All traffic kinds together with random credits, delays and back-pressure from a seed
+
+The register-file models flip chosen row bits on the reads of one queue's macros, which they find by their
+instance names, so the ``ecc`` run reaches every column that the register files hold. Each of the 138 row
+bits of the receive and transmit payload queues and each of the 128 bits of the receive and transmit header
+queues is flipped on its own read, and the data must arrive corrected with ``PCR_ECC_CORRECTED`` counting
+every flip. Each of the 9 check bits of a payload row is also flipped together with one data bit, and each
+such row must take the double-bit outcome of its queue. The check bits of the headers, the tags of the
+transmit headers, the MMIO write queue, the CPU-read completion queue and the UR completion queue are held
+in flops, which only ``PCR_ECC_INJECT`` reaches, at data bits 0 and 1 of a word.
 
 Three figures are printed by the workload and latency runs.
 

@@ -357,6 +357,88 @@ module natron_tl_tb;
     end
   end
 
+  // Ports closed through every reset from the first cycle, and outputs at their reset values
+  // Ready and valid outputs are gated by the reset inputs, so they are 0 at every edge after a reset falls,
+  // and their flops stay cleared until the synchronizer releases on the second edge after the input rises.
+  // Levels come from flops that the synchronized reset clears, which at power-up takes two edges. A reset
+  // that falls at the very time of an edge races the sampling, so that edge is skipped. The resets start low at
+  // time 0.
+  localparam logic [16:0] M_AXI_FIXED = {4'd0, 3'd4, 2'b01, 1'b0, 4'b0011, 3'b010};
+
+  realtime tl_reset_fall   = 0.0;
+  realtime fab_reset_fall  = 0.0;
+  realtime tl_last_edge    = -1.0;
+  realtime fab_last_edge   = -1.0;
+  bit      tl_was_low      = 0;
+  bit      fab_was_low     = 0;
+  int      tl_reset_edges  = 0;
+  int      tl_open_edges   = 0;
+  int      fab_reset_edges = 0;
+  int      fab_open_edges  = 0;
+
+  always @(negedge tl_rst_n) tl_reset_fall = $realtime;
+  always @(negedge fab_rst_n) fab_reset_fall = $realtime;
+
+  always @(posedge tl_clk) begin
+    string when;
+    bit    closed;
+    when = tl_rst_n ? "in the first edges after tl_rst_n" : "while tl_rst_n is low";
+    if (scan_out !== 8'd0) fail($sformatf("scan_out %b in functional mode", scan_out));
+    closed = tl_rst_n ? tl_reset_edges > 0
+                      : tl_was_low || (tl_reset_fall >= tl_last_edge && tl_reset_fall < $realtime);
+    if (closed && (dl_rx_ready !== 1'b0 || dl_tx_valid !== 1'b0)) begin
+      fail($sformatf("dl_rx_ready %b, dl_tx_valid %b %s", dl_rx_ready, dl_tx_valid, when));
+    end
+    if (tl_reset_edges >= 2 && tl_open_edges <= 1 && {dl_rxfc_ph, dl_rxfc_pd, dl_rxfc_nph, dl_rxfc_npd} !==
+        {8'(RX_PH_CAP), 12'(RX_PD_CAP), 8'(RX_NPH_CAP), 12'(RX_NPD_CAP)}) begin
+      fail($sformatf("dl_rxfc %0d/%0d/%0d/%0d %s, expected the capacities", dl_rxfc_ph, dl_rxfc_pd, dl_rxfc_nph,
+                     dl_rxfc_npd, when));
+    end
+
+    // Count the edges of the reset and the first edges after it
+    tl_last_edge = $realtime;
+    tl_was_low   = !tl_rst_n;
+    if (!tl_rst_n) begin
+      tl_reset_edges++;
+      tl_open_edges = 0;
+    end else if (tl_reset_edges > 0) begin
+      tl_open_edges++;
+      if (tl_open_edges > 2) tl_reset_edges = 0;
+    end
+  end
+
+  always @(posedge fab_clk) begin
+    string when;
+    bit    closed;
+    when = fab_rst_n ? "in the first edges after fab_rst_n" : "while fab_rst_n is low";
+    closed = fab_rst_n ? fab_reset_edges > 0
+                       : fab_was_low || (fab_reset_fall >= fab_last_edge && fab_reset_fall < $realtime);
+    if (closed && {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid,
+                   m_axi_awvalid, m_axi_wvalid, m_axi_arvalid, m_axi_bready, m_axi_rready} !== '0) begin
+      fail($sformatf("s_axi ready %b, valid %b, m_axi valid %b, ready %b %s",
+                     {s_axi_awready, s_axi_wready, s_axi_arready}, {s_axi_bvalid, s_axi_rvalid},
+                     {m_axi_awvalid, m_axi_wvalid, m_axi_arvalid}, {m_axi_bready, m_axi_rready}, when));
+    end
+    if (fab_reset_edges >= 2 && fab_open_edges <= 1 && {irq_intx, irq_err} !== 5'd0) begin
+      fail($sformatf("irq_intx %b, irq_err %b %s", irq_intx, irq_err, when));
+    end
+    if ({m_axi_awid, m_axi_awsize, m_axi_awburst, m_axi_awlock, m_axi_awcache, m_axi_awprot} !== M_AXI_FIXED ||
+        {m_axi_arid, m_axi_arsize, m_axi_arburst, m_axi_arlock, m_axi_arcache, m_axi_arprot} !== M_AXI_FIXED) begin
+      fail("m_axi fixed request attributes differ from their values");
+    end
+
+    // Count the edges of the reset and the first edges after it
+    fab_last_edge = $realtime;
+    fab_was_low   = !fab_rst_n;
+    if (!fab_rst_n) begin
+      fab_reset_edges++;
+      fab_open_edges = 0;
+    end else if (fab_reset_edges > 0) begin
+      fab_open_edges++;
+      if (fab_open_edges > 2) fab_reset_edges = 0;
+    end
+  end
+
   // Receive credits never run ahead of the port's buffers
   bit rxfc_overrun_seen = 0;
 
@@ -1819,6 +1901,118 @@ module natron_tl_tb;
     check_aer("ecc");
   endtask
 
+  // Every ECC column of the queues in the register files, through bits that the models flip on reads
+  // A payload row holds 128 data bits, 9 check bits and its tag, a header only its 128 data bits.
+  function automatic int ecc_row_bits(int queue);
+    return (queue % 2 == 0) ? 138 : 128;
+  endfunction
+
+  // Run traffic that reads the given number of rows of one queue, one TLP after another
+  task automatic ecc_rows_traffic(int queue, int rows, int bytes, output tlp sent[$]);
+    sent.delete();
+    for (int row = 0; row < rows; row += (queue % 2 == 0) ? bytes / 16 : 1) begin
+      if (queue < 2) sent.push_back(dma_write(host_alloc(bytes, 0, 1), bytes));
+      else sent.push_back(dma_read(host_alloc(bytes, 0, 1), bytes));
+    end
+  endtask
+
+  // Flip every row bit of one queue once, each on its own read, and check that each is corrected and counted
+  task automatic ecc_column_sweep(int queue, string name);
+    logic [191:0] masks[$];
+    tlp           sent[$];
+    logic [31:0]  v;
+    int           read_count;
+    int           waited;
+    int           bits;
+    bits = ecc_row_bits(queue);
+    note($sformatf("ecc columns: single-bit error in each of the %0d row bits of the %s queue", bits, name));
+    for (int b = 0; b < bits; b++) masks.push_back(192'(1) << b);
+    fakeregfile_fault::arm(queue, masks);
+    ecc_rows_traffic(queue, bits, (queue % 2 == 0) ? 256 : 4, sent);
+
+    // Check that no flip was taken as a double-bit error, as soon as every flipped row has been read
+    waited = 0;
+    while (fakeregfile_fault::reads_done() < bits && waited < 8000) begin
+      @(posedge tl_clk);
+      waited++;
+    end
+    repeat (40) @(posedge tl_clk);
+    pcr_rd(PCR_ECC_UNCORRECTED, v);
+    if (v[15:0] != 16'(ecc_uncorrected)) begin
+      fail($sformatf("ecc columns %s: %0d of the single-bit errors counted as double-bit errors", name,
+                     v[15:0] - 16'(ecc_uncorrected)));
+    end
+    quiesce($sformatf("ecc columns %s", name), 20000, 0);
+    read_count = fakeregfile_fault::reads_done();
+    fakeregfile_fault::disarm();
+    if (read_count < bits) begin
+      fail($sformatf("ecc columns %s: the RAM was read %0d times, fewer than the %0d flips", name, read_count, bits));
+    end
+    ecc_corrected += bits;
+    cor_expect[COR_INTERNAL] = 1;
+    settle_rx_credits($sformatf("ecc columns %s", name));
+    check_aer($sformatf("ecc columns %s", name));
+  endtask
+
+  // Flip one check bit with one data bit in the first row of a TLP, for each check bit of a payload queue
+  task automatic ecc_double_sweep(int queue, string name);
+    logic [191:0] masks[$];
+    tlp           sent[$];
+    int           poisoned;
+    int           read_count;
+    note($sformatf("ecc columns: double-bit errors across data and check bits in the %s queue", name));
+    for (int c = 0; c < 9; c++) begin
+      masks.push_back((192'(1) << (128 + c)) | (192'(1) << (15 * c + 7)));
+      masks.push_back('0);
+    end
+    poisoned = u_partner.poisoned_cpls;
+    fakeregfile_fault::arm(queue, masks);
+    ecc_rows_traffic(queue, 18, 32, sent);
+    foreach (sent[i]) begin
+      if (queue == 0) begin
+        sent[i].skip_bytes = 16;
+      end else begin
+        while (!reads.exists(sent[i].tag())) @(posedge tl_clk);
+        reads[sent[i].tag()].poison_ok     = 1;
+        reads[sent[i].tag()].expect_poison = 1;
+      end
+    end
+    quiesce($sformatf("ecc double %s", name), 20000, 0);
+    read_count = fakeregfile_fault::reads_done();
+    fakeregfile_fault::disarm();
+    if (read_count < masks.size()) begin
+      fail($sformatf("ecc double %s: the RAM was read %0d times, fewer than %0d", name, read_count, masks.size()));
+    end
+    if (queue == 2 && u_partner.poisoned_cpls != poisoned + 9) begin
+      fail($sformatf("ecc double %s: %0d completions poisoned, expected 9", name, u_partner.poisoned_cpls - poisoned));
+    end
+
+    // Check that no byte of a dropped beat reached the host
+    foreach (sent[i]) begin
+      for (logic [63:0] a = sent[i].addr(); a < sent[i].addr() + 64'd16 && queue == 0; a++) begin
+        if (u_mem.mem.exists(a)) begin
+          fail($sformatf("ecc double %s: byte %h written, but its row held a double-bit error", name, a));
+          break;
+        end
+      end
+    end
+    ecc_uncorrected += 9;
+    unc_expect[UNC_INTERNAL] = 1;
+    settle_rx_credits($sformatf("ecc double %s", name));
+    check_aer($sformatf("ecc double %s", name));
+  endtask
+
+  task automatic test_ecc_columns();
+    string names [4];
+    names = '{"rx payload", "rx header", "tx payload", "tx header"};
+    watchdog_cycles = tl_cycle + 40000;
+    for (int queue = 0; queue < 4; queue++) begin
+      ecc_column_sweep(queue, names[queue]);
+    end
+    ecc_double_sweep(0, names[0]);
+    ecc_double_sweep(2, names[2]);
+  endtask
+
   // Lockstep mismatch with a read in flight and the MMIO queue full
   task automatic test_lockstep();
     cpu_req      r;
@@ -3187,6 +3381,7 @@ module natron_tl_tb;
     @(posedge tl_clk);
     if (test_name == "ecc") begin
       test_ecc();
+      test_ecc_columns();
       test_poison();
       end_run();
     end

@@ -234,9 +234,15 @@ module cpu_cpl_queue #(
   end
 
   // Check that the crossing pointer steps by at most one
+  // The check starts at the first reset, because a start from random values holds any pointer before it. Its
+  // flag changes only in an assertion action, so synthesis drops it with the assertions.
+  bit step_check_on;
+
   always_ff @(posedge clk_rx) begin
-    if (tl_ok) begin
-      assert ($countones(pub_gray ^ to_gray(pub_step)) <= 1)
+    if (!tl_ok) begin
+      assert (step_check_on) else step_check_on <= 1'b1;
+    end else begin
+      assert (!step_check_on || $countones(pub_gray ^ to_gray(pub_step)) <= 1)
         else $error("cpu_cpl_queue: the publish pointer stepped by more than one");
     end
   end

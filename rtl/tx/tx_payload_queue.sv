@@ -225,11 +225,17 @@ module tx_payload_queue (
   end
 
   // Check that the staging indices stay inside the buffer, since equivalence takes reads beyond it as unknown
+  // The checks start at the first reset, because a start from random values holds any index before it. Their
+  // flag changes only in an assertion action, so synthesis drops it with the assertions.
+  bit index_check_on;
+
   always_ff @(posedge clk_tx) begin
-    if (tl_end_rst_n) begin
-      assert ((stage_wr_index < 5'(STAGE_DEPTH)) && (stage_rd_index < 5'(STAGE_DEPTH)))
+    if (!tl_end_rst_n) begin
+      assert (index_check_on) else index_check_on <= 1'b1;
+    end else begin
+      assert (!index_check_on || ((stage_wr_index < 5'(STAGE_DEPTH)) && (stage_rd_index < 5'(STAGE_DEPTH))))
         else $error("tx_payload_queue: a staging index left the buffer");
-      assert (!(raw_valid && fixed_double && !at_first) || (first_index < 5'(STAGE_DEPTH)))
+      assert (!index_check_on || !(raw_valid && fixed_double && !at_first) || (first_index < 5'(STAGE_DEPTH)))
         else $error("tx_payload_queue: a double-bit flag went to a row outside the buffer");
     end
   end

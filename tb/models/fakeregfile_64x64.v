@@ -12,6 +12,9 @@ module fakeregfile_64x64 (
 );
 
   reg [63:0] mem [0:63];
+  int        fault_slot;
+
+  initial fault_slot = fakeregfile_fault::slot_of($sformatf("%m."));
 
   // Write the enabled bits
   always @(posedge wclk) begin
@@ -20,10 +23,10 @@ module fakeregfile_64x64 (
     end
   end
 
-  // Read one cycle after the address
+  // Read one cycle after the address, with any bits the testbench flips
   always @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= mem[raddr_in];
+      rdata_out <= mem[raddr_in] ^ fakeregfile_fault::read_flip(fault_slot);
     end
   end
 
