@@ -464,16 +464,22 @@ Each outstanding read has a completion timer of ``PCR_CPL_TIMEOUT`` x 1024 ``fab
 starts when the read's request is queued for the link, also while credit holds it back, and it expires
 between ``PCR_CPL_TIMEOUT`` x 1024 and (``PCR_CPL_TIMEOUT`` + 1) x 1024 cycles later. When it expires the read
 ends with SLVERR, also when its R beats are queued behind an earlier read, the completion timeout status bit
-is set, its reserved space is released and its tag stays out of use until a late completion for it has been
-discarded or one more timeout period has passed. A read that waits for completion space ends at the latest
-one timeout period after the space is released. A request that timed out while still queued is sent when
-credit allows, and its completion is discarded as a late completion.
+is set and its reserved space is released. A read that waits for completion space ends at the latest one
+timeout period after the space is released.
 
-Note that a tag is also kept from a new read until every R beat of the read that last held it has left.
-A request that is still held back by missing non-posted credit two timeout periods after it was queued
-releases its tag while it is still queued, so a new read can then go out with the same tag. Keep the
-timeout well above the longest time that the link partner withholds non-posted credit (the reset value
-gives about 1 ms).
+A tag is never granted again while a request that holds it can still be sent. A request whose timer expires
+before the request has been picked for the link is dropped from the transmit queue, so it is never sent and
+uses no non-posted credit, and its tag is free as soon as it has been dropped. This holds for configuration
+requests as well. A request that was sent, or that had already been picked when its timer expired and is
+therefore still sent, keeps its tag until a late completion for it has been discarded or until one timeout
+period has passed after the later of its timeout and its sending. Note that a tag is also kept from a new
+read until every R beat of the read that last held it has left.
+
+A read or configuration request that needs a tag while every tag is held waits for one. Once no tag has been
+free for between ``PCR_CPL_TIMEOUT`` x 1024 and (``PCR_CPL_TIMEOUT`` + 1) x 1024 cycles while a request
+waits, every waiting request ends with SLVERR without being sent, and no status bit is set. Tags stay held
+that long only when requests cannot leave, for example while the data link layer holds ``dl_tx_ready`` low
+inside a TLP.
 
 Responses
 ~~~~~~~~~
@@ -508,6 +514,9 @@ Responses
      - SLVERR (configuration write)
      - SLVERR
    * - Completion timeout
+     - SLVERR (configuration write)
+     - SLVERR
+   * - No tag free for a timeout period (see Reads)
      - SLVERR (configuration write)
      - SLVERR
 
@@ -860,6 +869,9 @@ outcome, or says that the order is free, in which case the testbench must accept
      - The order is free. They use different queues.
    * - A late completion for a read that timed out
      - Dropped and logged as an unexpected completion, and the tag is reused only afterwards.
+   * - A read's timeout and the pick of its request for the link
+     - The order is free. A request picked first is sent after the read has ended with SLVERR, and one
+       picked afterwards is dropped unsent.
    * - ``PCR_ECC_INJECT`` armed while words are being written into the chosen queue
      - The injection applies to exactly one word. Which word, among those written in the 8 cycles of the
        queue's write clock after the register write, is free.

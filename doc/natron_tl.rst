@@ -232,10 +232,22 @@ stays a discard even if the link is up again when it commits. The partner's limi
 the consumed counts are cleared at the fall, before any InitFC value is taken, and the receive side's
 ``received`` counts restart at 0 (Credit return).
 
+A non-posted request that must not be sent leaves through the pick as well. Its head is marked as dropped
+when its header had a double-bit error, or when the fabric side has flagged its tag because the read or
+configuration request behind it has timed out. The flags reach the link side through a two-flop synchronizer
+on the free clock, because a head that waits for credit does not keep ``clk_tx`` running, and the head's tag
+selects its flag. A dropped head is eligible without the credit and ordering checks, spends no credit and is
+committed with ``commit_discard`` = 1. Every non-posted header therefore leaves through a start, in queue
+order. ``tx_framer`` counts these starts and keeps a flag per start that says whether the request was sent.
+The count crosses to the fabric side in Gray code, and the fabric side reads each flag through its own index
+once the count has passed it, so it knows when a tag can be granted again (Natron-TL interface
+specification, CPU slave, Reads).
+
 A fabric reset empties the transmit queues, and with them every TLP that was picked but has not started on
 ``dl_tx``. The engine must take the credits of those picks back out of its consumed counts, so that the
 counts equal the credits of the TLPs actually sent. Otherwise each such reset loses up to two TLPs' worth of
-credit per class until the next link-down.
+credit per class until the next link-down. A dropped pick spent no credit, and because a non-posted head can
+be marked as dropped after its pick, the engine keeps for each waiting pick the mark it was picked with.
 
 Receive release
 ~~~~~~~~~~~~~~~

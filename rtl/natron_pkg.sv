@@ -33,10 +33,12 @@ package natron_pkg;
   localparam int EV_RESERVED       = 7;
 
   // One transmit class head as the engine sees it
+  // A non-posted head with drop set is picked without credit or ordering and committed as a discard
   typedef struct packed {
     logic       valid;
     logic [4:0] data_credits;
     logic       ordered;
+    logic       drop;
     logic [7:0] posted_tag;
   } tx_head_t;
 

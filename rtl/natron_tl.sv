@@ -357,6 +357,9 @@ module natron_tl #(
   logic [3:0]     npreq_last_be;
   logic [7:0]     npreq_tag;
   logic [31:0]    npreq_data;
+  logic [3:0]     np_left_count;
+  logic [7:0]     np_left_sent;
+  logic [7:0]     tag_cancel;
 
   logic           dcpl_req_valid;
   logic           dcpl_req_ready;
@@ -513,6 +516,9 @@ module natron_tl #(
     .npreq_last_be       (npreq_last_be),
     .npreq_tag           (npreq_tag),
     .npreq_data          (npreq_data),
+    .np_cancel_fab       (tag_cancel),
+    .np_left_fab         (np_left_count),
+    .np_left_sent        (np_left_sent),
     .dcpl_req_valid      (dcpl_req_valid),
     .dcpl_req_ready      (dcpl_req_ready),
     .dcpl_requester_id   (dcpl_requester_id),
@@ -756,6 +762,9 @@ module natron_tl #(
     .npreq_last_be       (npreq_last_be),
     .npreq_tag           (npreq_tag),
     .npreq_data          (npreq_data),
+    .np_left_count       (np_left_count),
+    .np_left_sent        (np_left_sent),
+    .tag_cancel          (tag_cancel),
     .dcpl_req_valid      (dcpl_req_valid),
     .dcpl_req_ready      (dcpl_req_ready),
     .dcpl_requester_id   (dcpl_requester_id),

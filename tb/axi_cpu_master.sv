@@ -294,6 +294,9 @@ module axi_cpu_master
         r.done       = 1;
         r.done_cycle = fab_cycle;
         completed++;
+        if (s_axi_bresp == RESP_SLVERR && (r.target == D_CFG0 || r.target == D_CFG1)) begin
+          cpu_request_failed(r.num, 0);
+        end
         if (!resp_ok(r, s_axi_bresp)) begin
           fail($sformatf("s_axi: write %0d to %h (%s) got BRESP %0d, expected %0d", r.num, r.addr, r.target.name(),
                          s_axi_bresp, r.exp_resp));
@@ -328,6 +331,9 @@ module axi_cpu_master
         r.rdata.push_back(s_axi_rdata);
         r.beats_seen++;
         if (k == 0 || s_axi_rresp != RESP_OKAY) r.resp = s_axi_rresp;
+        if (s_axi_rresp == RESP_SLVERR && (r.target == D_MEM || r.target == D_CFG0 || r.target == D_CFG1)) begin
+          cpu_request_failed(r.num, k);
+        end
         if (s_axi_rlast != (k == r.len)) begin
           fail($sformatf("s_axi: read %0d beat %0d RLAST %0d with ARLEN %0d", r.num, k, s_axi_rlast, r.len));
         end

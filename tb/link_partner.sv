@@ -58,6 +58,7 @@ module link_partner
   bit trace         = 0;
   int init_delay    = 8;
   int late_delay    = 3000;
+  real fab_period_ns = 1.0;
 
   // Credits of this model's receive buffer, as advertised and as the port sampled them
   int adv_hdr  [3];
@@ -126,7 +127,11 @@ module link_partner
   } answer_t;
   answer_t     answers[$];
   answer_t     late[$];
-  bit          np_tags [logic [7:0]];
+
+  // The port's requests on the link by tag, each with the time at which it counts as timed out
+  real         np_tags [logic [7:0]];
+  tlp          np_reqs [logic [7:0]];
+  int          np_failed_sent = 0;
   logic [7:0]  dev_actual [logic [63:0]];
   logic [31:0] cfg_actual [logic [25:0]];
   int          posted_seen = 0;
@@ -202,6 +207,7 @@ module link_partner
     releases.delete();
     answers.delete();
     np_tags.delete();
+    np_reqs.delete();
     for (int i = send_q.size() - 1; i >= 0; i--) begin
       if (send_q[i].fc_class() == FC_CPL) begin
         send_q.delete(i);
@@ -488,7 +494,13 @@ module link_partner
     logic [25:0] key;
     k    = req.kind();
     mode = (cpl_override.size() > 0) ? cpl_override.pop_front() : CO_NORMAL;
-    np_tags.delete(req.tag());
+
+    // Keep a request without a real answer outstanding until it times out, or until its late answer
+    if (mode != CO_DROP && mode != CO_LATE && mode != CO_BAD_TAG && np_reqs.exists(req.tag())
+        && np_reqs[req.tag()] == req) begin
+      np_tags.delete(req.tag());
+      np_reqs.delete(req.tag());
+    end
     if (mode == CO_DROP) begin
       return;
     end
@@ -694,7 +706,7 @@ module link_partner
       K_MRD, K_CFGRD0, K_CFGRD1, K_CFGWR0, K_CFGWR1: begin
         tlp e;
         np_seen++;
-        if (np_tags.exists(t.tag())) begin
+        if (np_tags.exists(t.tag()) && $realtime < np_tags[t.tag()]) begin
           fail($sformatf("dl_tx: tag %h reused while outstanding", t.tag()));
         end
         i = find_expected(t, exp_np, why);
@@ -710,11 +722,25 @@ module link_partner
             end
           end
           if (e == null) begin
+            i = failed_match(t);
+            if (i >= 0) begin
+              e = failed_tlps[i];
+              failed_tlps.delete(i);
+              np_failed_sent++;
+              note($sformatf("dl_tx: %s left after its CPU request had ended with SLVERR", t.describe()));
+            end
+          end
+          if (e == null) begin
             fail($sformatf("dl_tx: unexpected %s (%s)%s", t.describe(), why, discarded_note(t)));
             return;
           end
         end
-        np_tags[t.tag()] = 1;
+
+        // Count the request as outstanding for one completion timeout, less 32 fab_clk cycles for the time it
+        // may have waited for dl_tx_ready after the port let it go
+        np_tags[t.tag()] = (cpl_timeout == 16'd0) ? 1.0e30
+                         : $realtime + (real'(cpl_timeout) * 1024.0 - 32.0) * fab_period_ns;
+        np_reqs[t.tag()] = t;
         if (e.stamp >= 0.0 && exp_p.size() > 0 && exp_p[0].stamp >= 0.0 && exp_p[0].stamp < e.stamp) begin
           fail($sformatf("dl_tx: %s passed %s, whose B came before the read was accepted", t.describe(), exp_p[0].describe()));
         end

@@ -149,6 +149,7 @@ package natron_ref_model;
   tlp          maybe_tlps[$];
   longint      maybe_until = -1;
   tlp          discarded_tlps[$];
+  tlp          failed_tlps[$];
   posted_entry pend[$];
   msg_entry    msgs[$];
   dma_request  reads[logic [7:0]];
@@ -740,6 +741,26 @@ package natron_ref_model;
     foreach (reads[t]) begin
       reads[t].discarded = 1;
     end
+  endfunction
+
+  // Take back the requests of a CPU access that ended with SLVERR before they were sent
+  // A request whose read timed out while it was queued is dropped, unless the engine had already picked it.
+  function automatic void cpu_request_failed(int num, int beat);
+    for (int i = exp_np.size() - 1; i >= 0; i--) begin
+      int beats;
+      beats = (exp_np[i].length() + 3) / 4;
+      if (exp_np[i].cpu_read == num && beat >= exp_np[i].cpu_beat && beat < exp_np[i].cpu_beat + beats) begin
+        failed_tlps.push_back(exp_np[i]);
+        exp_np.delete(i);
+      end
+    end
+  endfunction
+
+  function automatic int failed_match(tlp t);
+    foreach (failed_tlps[i]) begin
+      if (tlp_mismatch(t, failed_tlps[i], 1) == "") return i;
+    end
+    return -1;
   endfunction
 
   function automatic int discarded_match(tlp t);

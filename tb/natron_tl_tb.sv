@@ -320,6 +320,7 @@ module natron_tl_tb;
     if ($value$plusargs("fab_period_ns=%s", s)) fab_period = s.atoreal();
     keep_going = $test$plusargs("keep_going");
     u_partner.trace = $test$plusargs("trace");
+    u_partner.fab_period_ns = fab_period;
     debug_retire    = $test$plusargs("debug_retire");
     fork
       forever #(tl_period / 2.0) tl_clk = ~tl_clk;
@@ -1618,12 +1619,12 @@ module natron_tl_tb;
     pcr_wr(PCR_CPL_TIMEOUT, 32'd1000);
     check_aer("errors late completion");
 
-    // Reads time out behind spent non-posted credits, and their requests leave late, one credit at a time
+    // Reads time out behind spent non-posted credits for more than two timeout periods, and none of their
+    // requests leaves once the credits come back
     begin
       cpu_req held[$];
       int     spare;
       int     sent;
-      int     waited;
       longint took;
       note("errors: reads timing out behind spent non-posted credits");
 
@@ -1640,49 +1641,47 @@ module natron_tl_tb;
         fail($sformatf("errors: non-posted header credit left after %0d reads", spare));
       end
 
-      // Queue four reads: two reserve the completion space, two wait for the timeouts to release it
+      // Queue eight reads: each pair reserves the completion space that the timeouts of the pair before it release
       pcr_wr(PCR_CPL_TIMEOUT, 32'd1);
       sent = u_partner.np_seen;
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < 8; i++) begin
         held.push_back(mmio_read(MMIO32 + 64'h700 + 64'(16 * i), 1, 4'(6 + i)));
         held[i].any_resp = 1;
       end
 
-      // Check that every read ends with SLVERR, the later two within one more timeout period
+      // Check that every read ends with SLVERR one timeout period after it was queued
       foreach (held[i]) begin
         u_cpu.wait_done(held[i], 6000);
-        took = held[i].done_cycle - held[i].accept_cycle;
+        took = held[i].done_cycle - ((i < 2) ? held[i].accept_cycle : held[i - 2].done_cycle);
         if (held[i].lost) begin
           fail($sformatf("errors: read %0d behind spent credits never ended", i));
         end else if (held[i].resp != RESP_SLVERR) begin
           fail($sformatf("errors: read %0d behind spent credits got %0d, expected SLVERR", i, held[i].resp));
-        end else if (took > ((i < 2) ? 2048 + 128 : 4096 + 256)) begin
-          fail($sformatf("errors: read %0d behind spent credits ended after %0d cycles", i, took));
+        end else if (took > 2048 + 128 || (i >= 2 && took < 1024 - 64)) begin
+          fail($sformatf("errors: read %0d behind spent credits ended %0d cycles after %s", i, took,
+                         (i < 2) ? "its acceptance" : "the read two before it"));
         end else begin
           note($sformatf("errors: read %0d behind spent credits ended with SLVERR after %0d cycles", i, took));
         end
       end
       if (u_partner.np_seen != sent) fail("errors: a read request left while non-posted credit was spent");
 
-      // Free one credit at a time, so the transmit heads refill while later requests are still queued
-      for (int i = 0; i < 4; i++) begin
-        u_partner.release_held(FC_NP, 1, 0);
-        waited = 0;
-        while (u_partner.np_seen == sent + i && waited < 2000) begin
-          @(posedge tl_clk);
-          waited++;
-        end
-        if (u_partner.np_seen == sent + i) fail($sformatf("errors: queued read request %0d did not leave on its credit", i));
-        repeat (100) @(posedge tl_clk);
-      end
+      // Return the credits with the completions held, so a stale request would still be outstanding when a
+      // request with its tag followed
+      u_partner.cpl_hold = 1;
       u_partner.hold_class[FC_NP] = 0;
       u_partner.release_held(FC_NP, u_partner.held_hdr[FC_NP], u_partner.held_data[FC_NP]);
+      repeat (2000) @(posedge tl_clk);
+      if (u_partner.np_seen != sent) begin
+        fail($sformatf("errors: %0d read requests left after their reads had timed out", u_partner.np_seen - sent));
+      end
+      u_partner.cpl_hold = 0;
       unc_expect[UNC_CPL_TIMEOUT] = 1;
-      unc_expect[UNC_UNEXP_CPL]   = 1;
       quiesce("errors timeouts behind credits");
       pcr_wr(PCR_CPL_TIMEOUT, 32'd1000);
       check_aer("errors timeouts behind credits");
     end
+    reads_behind_stalled_tx();
 
     // Traffic is still exact afterwards
     a = host_alloc(256, 4, 1);
@@ -1692,6 +1691,112 @@ module natron_tl_tb;
     u_cpu.wait_done(r);
     quiesce("errors after");
     check_aer("errors");
+  endtask
+
+  // Stall dl_tx after the first beat of a five-beat completion, so that no further TLP can start or be dropped
+  task automatic stall_dl_tx();
+    tlp t;
+    u_partner.tx_ready_pct = 0;
+    t = dma_read(host_alloc(64, 0, 1), 64);
+    while (!(dl_tx_valid && dl_tx_sop)) @(posedge tl_clk);
+    repeat (16) @(posedge tl_clk);
+  endtask
+
+  // Time reads out behind a stalled dl_tx
+  // Only the two requests that were picked before their reads timed out may leave once dl_tx moves again.
+  // Requests queued behind a dropped one must still be sent, and with every tag held, later reads and a
+  // configuration write must end with SLVERR.
+  task automatic reads_behind_stalled_tx();
+    cpu_req       held[$];
+    cpu_req       cfg;
+    logic [127:0] data[$];
+    logic [15:0]  strb[$];
+    int           late_sent;
+    longint       took;
+    note("errors: reads behind a stalled dl_tx");
+    pcr_wr(PCR_CPL_TIMEOUT, 32'd1);
+    late_sent = u_partner.np_failed_sent;
+
+    // Queue two reads that the engine picks, a completion picked behind them, a two-beat read that times out in
+    // the queue and two reads that take the space it frees
+    // Once dl_tx moves, the dropped request waits behind the completion while the two reads enter the heads.
+    stall_dl_tx();
+    for (int i = 0; i < 5; i++) begin
+      if (i == 2) begin
+        repeat (100) @(posedge tl_clk);
+        void'(dma_read(host_alloc(128, 0, 1), 128));
+      end
+      held.push_back(mmio_read(MMIO32 + 64'h800 + 64'(32 * i), (i == 2) ? 2 : 1, 4'(2 + i)));
+      held[i].any_resp = (i < 3);
+    end
+    u_cpu.wait_done(held[2], 8000);
+    if (held[2].resp != RESP_SLVERR) fail($sformatf("errors: two-beat read behind a stalled dl_tx got %0d, expected SLVERR", held[2].resp));
+    repeat (64) @(posedge tl_clk);
+    u_partner.tx_ready_pct = 100;
+    foreach (held[i]) u_cpu.wait_done(held[i], 2000);
+    quiesce("errors requests behind a dropped one");
+    held.delete();
+
+    // Queue ten reads: eight take every tag two at a time, two find none free
+    stall_dl_tx();
+    for (int i = 0; i < 10; i++) begin
+      held.push_back(mmio_read(MMIO32 + 64'h800 + 64'(16 * i), 1, 4'(2 + i)));
+      held[i].any_resp = 1;
+    end
+    foreach (held[i]) begin
+
+      // Add a configuration write once the last pair has taken its tags
+      if (i == 6) begin
+        data.push_back(128'h0000_0000_0000_0000_0000_0000_1234_5678);
+        strb.push_back(16'h000F);
+        cfg = u_cpu.post_write(ECAM_BASE + 64'h0010_0010, data, strb, 2, 4'h1);
+        cfg.any_resp = 1;
+      end
+      u_cpu.wait_done(held[i], 6000);
+      took = held[i].done_cycle - ((i < 2) ? held[i].accept_cycle : held[i - 2].done_cycle);
+      if (held[i].lost) begin
+        fail($sformatf("errors: read %0d with the tags held never ended", i));
+      end else if (held[i].resp != RESP_SLVERR) begin
+        fail($sformatf("errors: read %0d with the tags held got %0d, expected SLVERR", i, held[i].resp));
+      end else if (took > 2048 + 128) begin
+        fail($sformatf("errors: read %0d with the tags held ended %0d cycles after %s", i, took,
+                       (i < 2) ? "its acceptance" : "the read two before it"));
+      end else begin
+        note($sformatf("errors: read %0d with the tags held ended with SLVERR after %0d cycles", i, took));
+      end
+    end
+    u_cpu.wait_done(cfg, 6000);
+    took = cfg.done_cycle - held[5].done_cycle;
+    if (cfg.lost || cfg.resp != RESP_SLVERR || took > 2048 + 128) begin
+      fail($sformatf("errors: configuration write with the tags held got %0d %0d cycles after read 5 ended, expected SLVERR within 2176",
+                     cfg.resp, took));
+    end else begin
+      note($sformatf("errors: configuration write with the tags held ended with SLVERR %0d cycles after read 5", took));
+    end
+
+    // Queue two more reads, then let dl_tx move with the completions held for a while
+    // The dropped requests free their tags as they leave, so the two reads are sent behind the rest and complete.
+    for (int i = 10; i < 12; i++) begin
+      held.push_back(mmio_read(MMIO32 + 64'h800 + 64'(16 * i), 1, 4'(2 + i)));
+    end
+    u_partner.cpl_hold     = 1;
+    u_partner.tx_ready_pct = 100;
+    repeat (300) @(posedge tl_clk);
+    u_partner.cpl_hold = 0;
+    for (int i = 10; i < 12; i++) u_cpu.wait_done(held[i], 2000);
+    repeat (1700) @(posedge tl_clk);
+    if (u_partner.np_failed_sent - late_sent > 4) begin
+      fail($sformatf("errors: %0d read requests left after their reads had timed out, expected at most 4",
+                     u_partner.np_failed_sent - late_sent));
+    end else begin
+      note($sformatf("errors: %0d read requests left after their reads had timed out behind the stalls",
+                     u_partner.np_failed_sent - late_sent));
+    end
+    unc_expect[UNC_CPL_TIMEOUT] = 1;
+    unc_allow[UNC_UNEXP_CPL]    = 1;
+    quiesce("errors tags held");
+    pcr_wr(PCR_CPL_TIMEOUT, 32'd1000);
+    check_aer("errors tags held");
   endtask
 
   // Single and double errors in every queue

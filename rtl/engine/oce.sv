@@ -41,6 +41,7 @@ module oce
   logic [7:0]       data_ok;
   logic [7:0]       order_ok;
   logic [7:0]       slot_void;
+  logic [7:0]       slot_drop;
   logic [7:0]       slot_ready;
   logic [3:0]       class_ready;
   logic             link_lost;
@@ -110,17 +111,20 @@ module oce
     if (s / 2 == int'(CLASS_P)) begin : g_posted
       assign order_ok[s]  = 1'b1;
       assign slot_void[s] = heads[s].ordered;
+      assign slot_drop[s] = 1'b0;
     end else begin : g_ordered
       logic [7:0] posted_gap;
 
       assign posted_gap   = posted_picked - heads[s].posted_tag;
       assign order_ok[s]  = ~heads[s].ordered | ~posted_gap[7];
-      assign slot_void[s] = 1'b0;
+      assign slot_void[s] = heads[s].drop;
+      assign slot_drop[s] = heads[s].drop;
     end
 
     // Skip the credit check while the link is lost, because every pick then is a discard
-    assign slot_ready[s] = heads[s].valid & order_ok[s]
-                         & (slot_void[s] | link_lost | (hdr_ok[TYPE] & data_ok[s]));
+    // A dropped head sends nothing, so it also skips the ordering check and cannot wait behind a blocked write.
+    assign slot_ready[s] = heads[s].valid
+                         & (slot_drop[s] | (order_ok[s] & (slot_void[s] | link_lost | (hdr_ok[TYPE] & data_ok[s]))));
   end
 
   // Discard instead of sending from the fall of the link until it is up again
@@ -317,7 +321,7 @@ module oce
 
       decision.pick_valid   <= pick_valid;
       decision.pick_class   <= pick_class;
-      decision.pick_discard <= pick_valid & link_lost;
+      decision.pick_discard <= pick_valid & (link_lost | (|(slot_grant & slot_drop)));
 
       if (np_release) begin
         decision.rel_np_count <= decision.rel_np_count + 8'd1;
@@ -345,11 +349,23 @@ module oce
   assign oce_out = decision;
 
   // Keep the data credits of the two heads of each class, as seen outside a fabric reset
+  // A non-posted head can be marked as dropped after its pick, so a picked head keeps the flag that it was
+  // picked with, moved to the first slot when the head before it has started.
+  logic [1:0] np_started;
+  logic       np_first_void;
+
+  assign np_started    = oce_in.tx_head_seq[8*CLASS_NP +: 2] - head_index_seen[CLASS_NP];
+  assign np_first_void = (np_started == 2'd0) ? head_void_seen[2*CLASS_NP] : head_void_seen[2*CLASS_NP + 1];
+
   always_ff @(posedge clk) begin
     if (enable && !oce_in.fab_reset) begin
       for (int s = 0; s < 8; s++) begin
         head_credits_seen[s] <= heads[s].data_credits;
-        head_void_seen[s]    <= slot_void[s];
+        if (s == 2*CLASS_NP && waiting_now[CLASS_NP] != 2'd0) begin
+          head_void_seen[s] <= np_first_void;
+        end else if (s != 2*CLASS_NP + 1 || waiting_now[CLASS_NP] != 2'd2) begin
+          head_void_seen[s] <= slot_void[s];
+        end
       end
     end
   end

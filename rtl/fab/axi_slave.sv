@@ -54,6 +54,9 @@ module axi_slave #(
   output logic [3:0]   npreq_last_be,
   output logic [7:0]   npreq_tag,
   output logic [31:0]  npreq_data,
+  input  logic [3:0]   np_left_count,
+  input  logic [7:0]   np_left_sent,
+  output logic [7:0]   tag_cancel,
 
   // Register access
   output logic         acc_valid,
@@ -304,6 +307,7 @@ module axi_slave #(
   logic        tick;
   logic [7:0]  tag_failed;
   logic [7:0]  tag_owned;
+  logic [7:0]  tag_queued;
   logic [7:0]  timeout_mask;
   logic [15:0] late_limit;
   logic        tag_found;
@@ -311,8 +315,50 @@ module axi_slave #(
   logic        grant;
   logic [2:0]  grant_tag;
   logic        cpl_take;
+  logic        npreq_take;
+  logic [2:0]  issue_tag [8];
+  logic [3:0]  issue_count;
+  logic [3:0]  left_seen;
+  logic        left_new;
+  logic        left_valid;
+  logic [2:0]  left_tag;
+  logic        left_sent;
+  logic [15:0] tag_wait;
+  logic        tag_wait_over;
 
   assign late_limit = (cpl_timeout == 16'd0) ? 16'd1000 : cpl_timeout;
+
+  // Track the requests in the transmit queue in the order they were handed over
+  // They leave the link side in the same order, so the count of heads that left names each one.
+  assign npreq_take = npreq_valid & npreq_ready;
+  assign left_new   = left_seen != np_left_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !tl_rst_fab_n) begin
+      issue_count <= '0;
+      left_seen   <= '0;
+      left_valid  <= 1'b0;
+    end else begin
+      left_valid <= left_new;
+      if (npreq_take) begin
+        issue_count <= issue_count + 1'b1;
+      end
+      if (left_new) begin
+        left_seen <= left_seen + 1'b1;
+      end
+    end
+  end
+
+  // Take the sent flag of a head only once the synchronized count has passed it
+  always_ff @(posedge clk) begin
+    if (npreq_take) begin
+      issue_tag[issue_count[2:0]] <= npreq_tag[2:0];
+    end
+    if (left_new) begin
+      left_tag  <= issue_tag[left_seen[2:0]];
+      left_sent <= np_left_sent[left_seen[2:0]];
+    end
+  end
 
   always_comb begin
     tag_found = 1'b0;
@@ -338,6 +384,8 @@ module axi_slave #(
       prescale       <= '0;
       tick           <= 1'b0;
       tag_failed     <= '1;
+      tag_queued     <= '0;
+      tag_cancel     <= '0;
       expire_mask    <= '0;
       ev_cpl_timeout <= 1'b0;
       for (int t = 0; t < 8; t++) begin
@@ -367,7 +415,7 @@ module axi_slave #(
             end
           end
           TAG_LATE: begin
-            if (tag_timer[t] > late_limit) begin
+            if (tag_timer[t] > late_limit && !tag_queued[t]) begin
               tag_state[t] <= TAG_FREE;
             end
           end
@@ -375,8 +423,28 @@ module axi_slave #(
           end
         endcase
 
+        // Keep a tag whose request is still queued, so that its cancel stays on until it has left
         if (tag_idle_valid && tag_idle_tag == 3'(t) && tag_state[t] != TAG_FREE) begin
-          tag_state[t] <= TAG_FREE;
+          tag_state[t] <= tag_queued[t] ? TAG_LATE : TAG_FREE;
+        end
+
+        // Ask the link side to drop a queued request once its read has ended
+        tag_cancel[t] <= tag_queued[t] && tag_state[t] == TAG_LATE;
+      end
+
+      if (npreq_take) begin
+        tag_queued[npreq_tag[2:0]] <= 1'b1;
+      end
+
+      // Free a late tag whose request was dropped, and hold one that was sent for a timeout period from now
+      if (left_valid) begin
+        tag_queued[left_tag] <= 1'b0;
+        if (tag_state[left_tag] == TAG_LATE) begin
+          if (left_sent) begin
+            tag_timer[left_tag] <= '0;
+          end else begin
+            tag_state[left_tag] <= TAG_FREE;
+          end
         end
       end
 
@@ -615,6 +683,9 @@ module axi_slave #(
             ws    <= WS_RESP;
           end else if (wr_grant) begin
             ws <= WS_WAIT;
+          end else if (tag_wait_over) begin
+            wresp <= RESP_SLVERR;
+            ws    <= WS_RESP;
           end
         end
 
@@ -799,6 +870,8 @@ module axi_slave #(
             rs <= RS_LOCAL;
           end else if (rd_grant) begin
             rs <= c_final ? RS_IDLE : RS_CHUNK;
+          end else if (tag_wait_over) begin
+            rs <= RS_LOCAL;
           end
         end
 
@@ -830,7 +903,7 @@ module axi_slave #(
         rlocal_data <= 32'd0;
       end
     end
-    if (rs == RS_ISSUE && !link_usable) begin
+    if (rs == RS_ISSUE && (!link_usable || tag_wait_over)) begin
       rlocal_resp <= RESP_SLVERR;
       rlocal_data <= 32'd0;
     end
@@ -862,6 +935,20 @@ module axi_slave #(
       rleft <= rleft - c_beats;
     end
   end
+
+  // End a request that has found every tag held for a timeout period, since a request that holds one may still
+  // be waiting for the link
+  always_ff @(posedge clk) begin
+    if (!rst_n || !tl_rst_fab_n) begin
+      tag_wait <= '0;
+    end else if (tag_found || (rs != RS_ISSUE && ws != WS_ISSUE)) begin
+      tag_wait <= '0;
+    end else if (tick) begin
+      tag_wait <= tag_wait + 1'b1;
+    end
+  end
+
+  assign tag_wait_over = (cpl_timeout != 16'd0) && (tag_wait > cpl_timeout);
 
   assign rd_issue     = (rs == RS_ISSUE) & link_usable & ~rjob_full;
   assign rd_issue_req = '{kind:     (rreq.addr[63:28] != 36'd1) ? KIND_MRD :

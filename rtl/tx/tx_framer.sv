@@ -13,6 +13,11 @@ module tx_framer (
   input  logic                       commit_discard,
   input  logic                       link_up,
 
+  // Non-posted requests whose reads have timed out, by tag, and the non-posted heads that have left
+  input  logic [7:0]                 np_cancel,
+  output logic [3:0]                 np_left_count,
+  output logic [7:0]                 np_left_sent,
+
   // Reset handshake
   input  logic                       tx_start_hold,
   output logic                       tx_tlp_open,
@@ -199,7 +204,7 @@ module tx_framer (
 
   // Non-posted and completion heads from the header queue
 
-  localparam int NP_W  = 138;
+  localparam int NP_W  = 139;
   localparam int CPL_W = 114;
 
   logic            np_valid0;
@@ -248,15 +253,16 @@ module tx_framer (
     end
   end
 
-  // Headers with a double-bit error are dropped here
+  // A non-posted header with a double-bit error still becomes a head, marked to be dropped, so that every
+  // request leaves through a start and the fabric side can count them
   logic         np_has_data;
   logic         np_is_4dw;
   logic [NP_W-1:0] np_push_data;
 
-  assign np_push     = hdr_rsp_valid & ~hdr_rsp_region & ~hdr_rsp_double;
+  assign np_push     = hdr_rsp_valid & ~hdr_rsp_region;
   assign np_has_data = hdr_rsp[30];
   assign np_is_4dw   = hdr_rsp[29];
-  assign np_push_data = {hdr_rsp_tag, np_has_data, np_has_data | np_is_4dw, hdr_rsp};
+  assign np_push_data = {hdr_rsp_double, hdr_rsp_tag, np_has_data, np_has_data | np_is_4dw, hdr_rsp};
 
   tx_head_pair #(.WIDTH(NP_W)) u_np_heads (
     .clk         (clk_tx),
@@ -327,20 +333,28 @@ module tx_framer (
   // Heads as the engine sees them
 
   logic [7:0] head_seq [4];
+  logic       np_drop0;
+  logic       np_drop1;
+
+  // Drop a head with a double-bit error, or one whose tag the fabric side has cancelled (tag from header DW1)
+  assign np_drop0 = np_data0[138] | np_cancel[np_data0[42:40]];
+  assign np_drop1 = np_data1[138] | np_cancel[np_data1[42:40]];
 
   always_comb begin
-    tx_heads[0] = '{valid: p_valid0, data_credits: {4'd0, ~p_data0[209]}, ordered: p_data0[209],
+    tx_heads[0] = '{valid: p_valid0, data_credits: {4'd0, ~p_data0[209]}, ordered: p_data0[209], drop: 1'b0,
                     posted_tag: {7'd0, p_data0[208]}};
-    tx_heads[1] = '{valid: p_valid1, data_credits: {4'd0, ~p_data1[209]}, ordered: p_data1[209],
+    tx_heads[1] = '{valid: p_valid1, data_credits: {4'd0, ~p_data1[209]}, ordered: p_data1[209], drop: 1'b0,
                     posted_tag: {7'd0, p_data1[208]}};
-    tx_heads[2] = '{valid: np_valid0, data_credits: {4'd0, np_data0[129]}, ordered: 1'b1, posted_tag: np_data0[137:130]};
-    tx_heads[3] = '{valid: np_valid1, data_credits: {4'd0, np_data1[129]}, ordered: 1'b1, posted_tag: np_data1[137:130]};
+    tx_heads[2] = '{valid: np_valid0, data_credits: {4'd0, np_data0[129]}, ordered: 1'b1, drop: np_drop0,
+                    posted_tag: np_data0[137:130]};
+    tx_heads[3] = '{valid: np_valid1, data_credits: {4'd0, np_data1[129]}, ordered: 1'b1, drop: np_drop1,
+                    posted_tag: np_data1[137:130]};
     tx_heads[4] = '{valid: cpl_valid0 & (cpl_data0[113:111] == 3'd0), data_credits: cpl_data0[101:97],
-                    ordered: cpl_data0[102], posted_tag: cpl_data0[110:103]};
+                    ordered: cpl_data0[102], drop: 1'b0, posted_tag: cpl_data0[110:103]};
     tx_heads[5] = '{valid: cpl_valid1 & (cpl_data1[113:111] == 3'd0), data_credits: cpl_data1[101:97],
-                    ordered: cpl_data1[102], posted_tag: cpl_data1[110:103]};
-    tx_heads[6] = '{valid: ur_valid0, data_credits: 5'd0, ordered: 1'b1, posted_tag: ur_data0[103:96]};
-    tx_heads[7] = '{valid: ur_valid1, data_credits: 5'd0, ordered: 1'b1, posted_tag: ur_data1[103:96]};
+                    ordered: cpl_data1[102], drop: 1'b0, posted_tag: cpl_data1[110:103]};
+    tx_heads[6] = '{valid: ur_valid0, data_credits: 5'd0, ordered: 1'b1, drop: 1'b0, posted_tag: ur_data0[103:96]};
+    tx_heads[7] = '{valid: ur_valid1, data_credits: 5'd0, ordered: 1'b1, drop: 1'b0, posted_tag: ur_data1[103:96]};
   end
 
   assign tx_head_seq = {head_seq[3], head_seq[2], head_seq[1], head_seq[0]};
@@ -575,6 +589,15 @@ module tx_framer (
       pick_discard[pick_wr_index] <= commit_discard;
     end
   end
+
+  // Record for each non-posted start whether the request was sent, for the fabric side to read behind the count
+  always_ff @(posedge clk_tx) begin
+    if (start && start_class == CLASS_NP) begin
+      np_left_sent[head_seq[CLASS_NP][2:0]] <= ~start_discard;
+    end
+  end
+
+  assign np_left_count = head_seq[CLASS_NP][3:0];
 
   // Output register with a skid register behind it
 

@@ -51,6 +51,9 @@ module tx_path #(
   input  logic [3:0]                 npreq_last_be,
   input  logic [7:0]                 npreq_tag,
   input  logic [31:0]                npreq_data,
+  input  logic [7:0]                 np_cancel_fab,
+  output logic [3:0]                 np_left_fab,
+  output logic [7:0]                 np_left_sent,
 
   input  logic                       dcpl_req_valid,
   output logic                       dcpl_req_ready,
@@ -324,6 +327,27 @@ module tx_path #(
     .double_err   (ur_double_err)
   );
 
+  // Timed-out requests into the link side, and the count of non-posted heads that left back out
+  // The cancel mask is kept on the free clock, because a head waiting for credit does not keep clk_tx running.
+  logic [7:0] np_cancel;
+  logic [3:0] np_left_count;
+
+  natron_sync #(.WIDTH(8)) u_cancel_sync (
+    .clk   (clk_tl_free),
+    .rst_n (tl_end_rst_n),
+    .d     (np_cancel_fab),
+    .q     (np_cancel)
+  );
+
+  natron_gray_sync #(.WIDTH(4)) u_np_left_sync (
+    .src_clk   (clk_tx),
+    .src_rst_n (tl_end_rst_n),
+    .src_count (np_left_count),
+    .dst_clk   (clk_fab),
+    .dst_rst_n (fab_end_rst_n),
+    .dst_count (np_left_fab)
+  );
+
   // Framer
 
   logic framer_pending;
@@ -339,6 +363,9 @@ module tx_path #(
     .commit_class    (commit_class),
     .commit_discard  (commit_discard),
     .link_up         (link_up),
+    .np_cancel       (np_cancel),
+    .np_left_count   (np_left_count),
+    .np_left_sent    (np_left_sent),
     .tx_start_hold   (tx_start_hold),
     .tx_tlp_open     (tx_tlp_open),
     .mmio_valid      (mmio_ent_valid),

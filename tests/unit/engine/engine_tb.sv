@@ -175,6 +175,7 @@ module engine_tb;
         tx_heads[2*c + k].valid        = index < total[c];
         tx_heads[2*c + k].data_credits = q_credits[c][index % DEPTH];
         tx_heads[2*c + k].ordered      = (c == 0) ? q_void[c][index % DEPTH] : q_ordered[c][index % DEPTH];
+        tx_heads[2*c + k].drop         = 1'b0;
         tx_heads[2*c + k].posted_tag   = q_tag[c][index % DEPTH];
       end
     end

@@ -178,6 +178,9 @@ module fab_bridge_tb #(
   logic [3:0]   npreq_last_be;
   logic [7:0]   npreq_tag;
   logic [31:0]  npreq_data;
+  logic [3:0]   np_left_count = '0;
+  logic [7:0]   np_left_sent = '1;
+  logic [7:0]   tag_cancel;
   logic         dcpl_req_valid;
   logic         dcpl_req_ready = 1;
   logic [15:0]  dcpl_requester_id;
@@ -337,6 +340,15 @@ module fab_bridge_tb #(
       cpl_beats.push_back(b);
     end
   endtask
+
+  // Report every request as sent once it is taken, as the transmit path does when the request starts
+  always @(posedge fab_clk) begin
+    if (!fab_logic_rst_n || !tl_rst_fab_n) begin
+      np_left_count <= '0;
+    end else if (npreq_valid && npreq_ready) begin
+      np_left_count <= np_left_count + 1'b1;
+    end
+  end
 
   always @(posedge fab_clk) begin
     if (npreq_valid && npreq_ready) begin
