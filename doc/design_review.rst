@@ -206,3 +206,78 @@ in place.
      - A completion timeout per outstanding read, set by ``PCR_CPL_TIMEOUT``, ending the read with SLVERR.
      - closed: the timer is built, and the ``errors`` run checks SLVERR, the AER bit and the discard of a late
        completion
+
+Closure review
+--------------
+
+The cases below came out of the first full sign-offs: functional weaknesses that the tables above had left
+stated but untested, and the causes of the timing margins that the later layouts lost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+   * - C1
+     - A CPU read held back by missing non-posted credit for two timeout periods releases its tag while its
+       request is still queued, so two requests with one tag can be outstanding at the link partner.
+     - high
+     - @C1_FIX@
+     - @C1_STATUS@
+   * - C2
+     - A DMA read whose AXI read ends after the link has gone down and retrained is still answered, and the
+       device, which lost the request with the link, logs an Unexpected Completion.
+     - medium
+     - The DMA master marks every burst outstanding while the link is down and drops its R beats, and the
+       completion builder takes back the rows it wrote and writes no header. A read received before the
+       fall that has not issued its AR is dropped. A read held behind a posted write until the link is back
+       is still served (interface specification, DMA master, Reads).
+     - closed: run ``linkdown`` holds a 512-byte read after 20 of 32 R beats, with four more reads behind
+       it, through a link-down and retraining; nothing for them reaches ``dl_tx`` and four later reads
+       complete
+   * - C3
+     - A TLP beyond the advertised credits was logged as malformed, though AER has Receiver Overflow for
+       the case, and no run sent one.
+     - medium
+     - The receive checker raises its own overflow event, which sets bit 17 of the Uncorrectable Error
+       Status with its own mask and severity.
+     - closed: run ``credits`` sends a posted write beyond the header credits, a read beyond the non-posted
+       header credits and a write beyond the data credits, and checks the drop, the credits, the AER bits
+       and ``irq_err`` for the fatal, non-fatal and masked settings
+   * - C4
+     - Bench runs from random register values stop on the Gray step assertion before the first reset.
+     - low
+     - The Gray step, publish pointer and staging index assertions wait for their domain's reset. The flag
+       sits in the assertion's action only, so the netlist is unchanged.
+     - closed: run ``resets`` starts from random values (seed 5) in CI and checks every port from the
+       first edge of the first reset
+   * - M1
+     - The ``dl_rx`` interface registers spread over 27.3 ps of their 30 ps limit (5.4 ps on the layout
+       before), because the ``rb_free`` tap landed 5.7 ps under the common leaf target and ``rg_rx`` 7.7 ps
+       over it, and routing added 14 ps more to the receive tree than to the free tree.
+     - medium
+     - The free tree aims 14 ps after the target, and a delay step that lands farther from the aim than it
+       started is taken out again.
+     - closed: on the same netlist the spread fell to 12.0 ps and ``tl_clk`` skew from 43.5 to 31.6 ps
+       (``runs/fourth_signoff.rst``)
+   * - M2
+     - Setup slack fell from +58.5 to +23.3 ps at ``dl_rx_valid`` to the receive skid, which carried five
+       hold buffers (about 125 ps at SS) where the layout before had one. The post-tree hold repair works on
+       placement estimates; after routing the path had 53 ps of hold slack in ``shift`` at FF.
+     - medium
+     - As M1, which moves the receive leaves against the reference. A wider hold margin in ``shift`` was
+       tried and put more buffers on the same paths, so it was not taken.
+     - closed: worst ``tl_clk`` setup +37.4 ps on the same netlist; see ``runs/fourth_signoff.rst`` for the
+       final layout
+   * - M3
+     - Hold slack in ``shift`` at FF was +1.2 ps at the fabric inputs (``m_axi_rdata`` to the R skid): the
+       fabric leaves arrive about 50 ps after the mean of all ``scan_clk`` registers, which the budgets count
+       from, and routing took 14 ps of the 15 ps repair margin.
+     - low
+     - A 25 ps margin for the ``shift`` hold repair raised it to +9.5 ps but cost 21 ps of ``tl_clk`` setup on
+       the ``dl_rx`` inputs, so the margin stays at 15 ps.
+     - met, with the figure of the final layout in ``runs/fourth_signoff.rst``

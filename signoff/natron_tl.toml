@@ -97,9 +97,9 @@ sources.VSS = [
 scheme = "synchroniser"
 from = ["u_rx_path.u_hdr_queue.u_*_sync.gray_src", "u_rx_path.u_payload_queue.u_*_sync.gray_src",
         "u_tx_path.u_hdr_queue.u_*_sync.gray_src", "u_tx_path.u_payload_queue.u_*_sync.gray_src",
-        "u_tx_path.u_mmio_queue.u_*_sync.gray_src", "u_retired_sync.gray_src",
+        "u_tx_path.u_mmio_queue.u_*_sync.gray_src", "u_retired_sync.gray_src", "u_tx_path.u_np_left_sync.gray_src",
         "u_fab_bridge.u_cpu_cpl_queue.pub_gray", "u_fab_bridge.u_cpu_cpl_queue.rd_gray_fab_out"]
-reason = "Gray-coded queue pointers and the posted retirement count are registered in their own domain and cross through a two-flop natron_sync (Natron-TL specification, Memories and queues)"
+reason = "Gray-coded queue pointers, the posted retirement count and the count of non-posted starts are registered in their own domain and cross through a two-flop natron_sync (Natron-TL specification, Memories and queues)"
 gated_by = ["u_tl_rst_bridge.applied", "u_tl_rst_bridge.request", "u_tl_rst_bridge.u_ack_sync.stage2",
             "u_fab_rst_bridge.applied", "u_fab_rst_bridge.request", "u_fab_rst_bridge.u_ack_sync.stage2"]
 
@@ -118,6 +118,14 @@ scheme = "synchroniser"
 from = ["u_engine.u_fc_sampler.link_up", "u_engine.u_lockstep.lockstep_err", "u_fab_bridge.u_cfg_space.command[2]",
         "u_fab_bridge.u_cfg_space.cfg_mps_256", "u_tl_rst_bridge.request", "u_tl_rst_bridge.applied", "u_fab_rst_bridge.request", "u_fab_rst_bridge.applied"]
 reason = "levels from single registers: link up for PCR_STATUS and the DMA master's link-down drop, the lockstep error for PCR_STATUS, Bus Master Enable for the receive checker, Max_Payload_Size 256 B for the completion split, and the reset request and its acknowledge of each reset bridge (Clocks, resets and scan, Resets)"
+gated_by = ["u_tl_rst_bridge.applied", "u_tl_rst_bridge.request", "u_tl_rst_bridge.u_ack_sync.stage2",
+            "u_fab_rst_bridge.applied", "u_fab_rst_bridge.request", "u_fab_rst_bridge.u_ack_sync.stage2"]
+
+# Cancel flags of timed-out CPU requests
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fab_bridge.u_axi_slave.tag_cancel"]
+reason = "one level per tag, raised when a queued request's read times out and cleared when the link side reports the request dropped; each bit is read alone by the head that carries its tag, so a cycle of skew between bits is harmless (Natron-TL interface specification, CPU slave, Reads)"
 gated_by = ["u_tl_rst_bridge.applied", "u_tl_rst_bridge.request", "u_tl_rst_bridge.u_ack_sync.stage2",
             "u_fab_rst_bridge.applied", "u_fab_rst_bridge.request", "u_fab_rst_bridge.u_ack_sync.stage2"]
 
@@ -167,6 +175,12 @@ from = ["u_fab_bridge.u_cpu_cpl_queue.meta_mem", "u_fab_bridge.u_cpu_cpl_queue.m
 to = ["u_fab_bridge.u_cpu_cpl_queue.meta_q", "u_fab_bridge.u_cpu_cpl_queue.meta_single",
       "u_fab_bridge.u_cpu_cpl_queue.meta_double"]
 reason = "each slot's decoded meta word is taken on the cycle that the synchronized publish pointer first covers the slot, after the tl end has written it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_path.u_framer.np_left_sent"]
+to = ["u_fab_bridge.u_axi_slave.left_sent"]
+reason = "the framer writes each non-posted start's sent flag when the start is made, and the fabric side reads it through its own index only after the synchronized count of starts has passed it"
 
 # Injection settings taken with their toggle
 [[crossing]]
