@@ -226,8 +226,13 @@ stated but untested, and the causes of the timing margins that the later layouts
      - A CPU read held back by missing non-posted credit for two timeout periods releases its tag while its
        request is still queued, so two requests with one tag can be outstanding at the link partner.
      - high
-     - @C1_FIX@
-     - @C1_STATUS@
+     - Each tag stays held from hand-over until the link side reports its request sent or dropped. A read that
+       times out while its request is queued flags the tag; the head is then picked as a discard after the
+       lockstep compare, unsent, and frees the tag. A sent request holds its tag for one timeout period or
+       until its completion.
+     - closed: the link-partner model fails any run in which a tag arrives while a request with it is
+       outstanding; run ``errors`` queues 8 reads behind spent non-posted credit over two timeout periods
+       and holds every tag with ``dl_tx`` stalled
    * - C2
      - A DMA read whose AXI read ends after the link has gone down and retrained is still answered, and the
        device, which lost the request with the link, logs an Unexpected Completion.
