@@ -36,7 +36,7 @@ FINAL_DIR := $(BUILD)/final
 CHECKS_DIR := $(BUILD)/checks
 
 .PHONY: all ci ci-sim ci-layout bench reset-bridge reset-edge reset-edge-bad synth place cts route final gds check-placed check-floorplan check-floorplan-bad equivalence equivalence-bad early \
-  check-targets check-targets-bad check-gate-enables check-gate-enables-bad signoff views picture route-picture layout-picture outline clean
+  check-targets check-targets-bad check-gate-enables check-gate-enables-bad latency-report signoff views picture route-picture layout-picture outline clean
 all: place
 
 # Checks run in CI
@@ -148,6 +148,16 @@ check-gate-enables-bad: $(FINAL_DIR)/natron_tl.def
 	  grep -q "^FAIL $$gate func SS setup:" $(CHECKS_DIR)/gate_enables_bad.log || { echo "missed the gate $$gate"; exit 1; }; done
 	@echo "the bad case failed on every gate"
 
+# Trunk arrival and leaf insertion below each tap at SS, for the latency plan, in func and in shift
+latency-report: $(FINAL_DIR)/natron_tl.def
+	@echo "== clock latency at SS, func and shift"
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; for mode in func shift; do \
+	  $(GATE_CHECK) SDC=$(CURDIR)/constraints/natron_tl.$$mode.sdc MODE=$$mode \
+	    $(LAYOUT_TCL) scripts/report_latency.tcl > $(CHECKS_DIR)/latency_$$mode.log 2>&1 || status=1; \
+	  grep -E '^(LATENCY|FAIL|==)|clock latency|rror' $(CHECKS_DIR)/latency_$$mode.log; \
+	done; exit $$status
+
 # Full rebuild from synthesis to GDS and the hand-off views, the sign-off run, and the project's own target,
 # gate enable and abstract checks
 # The views come first, because the sign-off run compares the committed views with them.
@@ -159,7 +169,7 @@ signoff:
 	@echo "== sign-off of the final layout into $(SIGNOFF_OUT)"
 	signoff run signoff/natron_tl.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
 	  $(MAKE) --no-print-directory -k check-targets check-targets-bad check-gate-enables check-gate-enables-bad \
-	    check-abstract check-abstract-bad || status=1; exit $$status
+	    latency-report check-abstract check-abstract-bad || status=1; exit $$status
 
 # Placement picture
 picture: $(PLACED_DEF)
