@@ -77,55 +77,115 @@ trees below the five taps, all to the same leaf target, and the trunk is built b
 Latency plan
 ~~~~~~~~~~~~
 
-The trunk arrival is the delay from the ``tl_clk`` pin to the tap's clock input, and the leaf insertion is
-the delay from the pin to the clock pins of the flops and register files below the tap. All figures are at
-SS. The measured trunk arrival must lie within 20 ps of the plan, and every leaf must be within the limit of
-350 ps.
+The trunk arrival is the delay from the ``tl_clk`` pin to the tap's clock input, taken midway between early
+and late arrival, and the leaf insertion is the late arrival at the clock pins of the flops and register files
+below the tap. All figures are at SS. The measured trunk arrival must lie within 20 ps of the plan, and every
+leaf must be within the limit of 350 ps. The measured figures come from ``make latency-report`` on the layout
+of the fourth sign-off (``runs/fourth_signoff.rst``, commit ``bfed410``). The insertion at a register file's
+clock pin is timed through the clock tree's own cells, so it does not rest on the register files'
+typical-only view.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 16 16 19 19
+   :widths: 14 15 15 15 21 20
 
    * - Tap
      - Planned trunk arrival
-     - Planned leaf insertion
-     - Limit
      - Measured trunk arrival
+     - Planned leaf insertion
      - Measured leaf insertion
+     - Leaves (register file pins)
    * - ``rg_rx``
      - 120 ps
+     - 105.9 ps
      - 270 ps
-     - 350 ps
-     - 107 ps
-     - 261 to 297 ps
+     - 302.1 to 343.6 ps
+     - 3,310 (5)
    * - ``rg_tx``
      - 120 ps
+     - 105.9 ps
      - 270 ps
-     - 350 ps
-     - 107 ps
-     - 266 to 285 ps
+     - 301.3 to 322.3 ps
+     - 5,165 (5)
    * - ``rg_oce_p``
      - 120 ps
+     - 106.1 ps
      - 270 ps
-     - 350 ps
-     - 107 ps
-     - 276 to 279 ps
+     - 316.7 to 320.4 ps
+     - 362 (0)
    * - ``rg_oce_s``
      - 120 ps
+     - 106.1 ps
      - 270 ps
-     - 350 ps
-     - 107 ps
-     - 275 to 281 ps
+     - 319.5 to 325.8 ps
+     - 1,038 (0)
    * - ``rb_free``
      - 120 ps
+     - 105.9 ps
      - 270 ps
-     - 350 ps
-     - 107 ps
-     - 263 to 270 ps
+     - 313.9 to 322.5 ps
+     - 445 (0)
 
-Every tap has the same planned arrival, so the local trees all build to 150 ps and the skew between gated and
-ungated flops stays within the 80 ps limit. The registers of each ``dl_*`` interface sit on leaves within
-30 ps of each other, because the port budgets count from their mean arrival.
+Every tap has the same planned arrival, so the local trees all build to one leaf target and the skew between
+gated and ungated flops stays within the 80 ps limit. The trees below the taps came out about 45 ps deeper
+than the plan's 150 ps, and the post-tree step delays the smaller trees to the median leaf of the largest,
+so every leaf moved by the same amount and still meets the limit. The free tree aims 14 ps later than the
+others, because routing adds that much more to the large gated trees. The registers of each ``dl_*`` interface sit on leaves within 30 ps of each other, because the port
+budgets count from their mean arrival.
+
+``fab_clk`` has no trunk. Its mux output is the root of one tree, built to the same leaf target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Clock and mode
+     - Arrival at the mux output
+     - Measured leaf insertion
+     - Leaves (register file pins)
+   * - ``fab_clk``, ``func``
+     - 30.0 ps
+     - 270.3 to 332.8 ps
+     - 9,524 (10)
+
+In ``shift`` both muxes select ``scan_clk``, which enters on the south edge. Delay buffers ahead of the fabric
+mux's scan input bring the two mux outputs within 8 ps of each other, so the two domains stay balanced while
+they shift. The insertion limit of 350 ps is held for the functional clocks. ``scan_clk`` reaches the taps
+about 120 ps later than ``tl_clk`` does, because of the wire from the south pin to the east mux, and its leaves
+lie above 350 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Tap in ``shift``
+     - Arrival of ``scan_clk``
+     - Measured leaf insertion
+     - Leaves (register file pins)
+   * - ``rg_rx``
+     - 225.9 ps
+     - 429.2 to 470.7 ps
+     - 3,310 (5)
+   * - ``rg_tx``
+     - 225.9 ps
+     - 428.4 to 449.4 ps
+     - 5,165 (5)
+   * - ``rg_oce_p``
+     - 226.2 ps
+     - 443.8 to 447.6 ps
+     - 362 (0)
+   * - ``rg_oce_s``
+     - 226.2 ps
+     - 446.6 to 452.9 ps
+     - 1,038 (0)
+   * - ``rb_free``
+     - 226.0 ps
+     - 441.1 to 449.6 ps
+     - 445 (0)
+   * - fabric mux
+     - 134.4 ps
+     - 381.2 to 443.7 ps
+     - 9,524 (10)
 
 Gate enables
 ~~~~~~~~~~~~
@@ -134,6 +194,42 @@ Each regional gate is an ICG behind ``natron_region_gate``, whose enable flop si
 gate. The enable flop launches at full leaf insertion (270 ps) and the gate captures high on the trunk
 (120 ps), so the enable path loses 150 ps of its cycle. With the setup uncertainty that leaves
 1176 - 150 - 35 = 991 ps before the ICG's own setup, about 950 ps in all.
+
+``make check-gate-enables`` times every enable pin in both modes at both corners, one session each, on the
+final layout's parasitics. On the layout of the fourth sign-off the worst figures are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Gate
+     - Setup, ``func`` SS
+     - Hold, ``func`` FF
+     - Setup, ``shift`` SS
+     - Hold, ``shift`` FF
+   * - ``rg_rx``
+     - 683.5 ps
+     - 194.6 ps
+     - 9242.4 ps
+     - 194.6 ps
+   * - ``rg_tx``
+     - 726.4 ps
+     - 170.5 ps
+     - 9285.3 ps
+     - 170.5 ps
+   * - ``rg_oce_p``
+     - 729.6 ps
+     - 170.1 ps
+     - 9288.5 ps
+     - 170.1 ps
+   * - ``rg_oce_s``
+     - 742.5 ps
+     - 164.4 ps
+     - 9301.4 ps
+     - 164.4 ps
+
+Setup is worst at SS and hold at FF in both modes; the other corner of each has more slack. In ``shift``
+``scan_en`` holds every gate open through its test enable, and the enable path keeps its check.
 
 You compute each region's wake one cycle early, from registered state of the region and its pending inputs,
 and keep it at 1 for at least one cycle after the region goes idle. The enable flop registers it, so the

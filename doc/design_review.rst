@@ -276,8 +276,8 @@ stated but untested, and the causes of the timing margins that the later layouts
      - medium
      - As M1, which moves the receive leaves against the reference. A wider hold margin in ``shift`` was
        tried and put more buffers on the same paths, so it was not taken.
-     - closed: worst ``tl_clk`` setup +37.4 ps on the same netlist; see ``runs/fourth_signoff.rst`` for the
-       final layout
+     - closed: worst ``tl_clk`` setup +37.4 ps on the same netlist, and +44.7 ps in the full sign-off of
+       ``bfed410`` (``runs/fourth_signoff.rst``)
    * - M3
      - Hold slack in ``shift`` at FF was +1.2 ps at the fabric inputs (``m_axi_rdata`` to the R skid): the
        fabric leaves arrive about 50 ps after the mean of all ``scan_clk`` registers, which the budgets count
@@ -285,4 +285,4 @@ stated but untested, and the causes of the timing margins that the later layouts
      - low
      - A 25 ps margin for the ``shift`` hold repair raised it to +9.5 ps but cost 21 ps of ``tl_clk`` setup on
        the ``dl_rx`` inputs, so the margin stays at 15 ps.
-     - met, with the figure of the final layout in ``runs/fourth_signoff.rst``
+     - met: +9.8 ps in the full sign-off of ``bfed410`` (``runs/fourth_signoff.rst``)

@@ -44,6 +44,9 @@ Outline
    * - Utilization at the start, ``126f5c9``
      - (11,788.4 + 2,621.7) / (143.208 x 186.300)
      - 54.0%
+   * - Utilization at the start, ``bfed410``
+     - 80,290 cells, from the floorplan check of CI
+     - 54.4%
 
 Utilization counts standard cells and macros over the whole core. Once the halos are taken out, the cells
 fill about 51% of the area left to them.
@@ -52,6 +55,10 @@ The outline was fixed at the synthesis that first held the completion staging bu
 (Design review, R1 and R3). The later fixes of ``126f5c9`` added 264 cells and 14.9 um2, for which
 ``make outline`` would widen the core by one site (143.262 um), and the outline was kept. The floorplan stage
 reports 54.2%, because it adds 858 tie cells and sizes up a few gates first.
+
+The closure fixes of ``bfed410`` (Design review, Closure review) raised the synthesis to 80,290 cells. The
+outline stays as it was fixed, so the starting utilization rose to 54.4% (54.6% as the floorplan stage
+reports it), within the 1% that the floorplan check allows around the 54% target.
 
 
 Macro rows

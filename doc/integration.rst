@@ -5,7 +5,8 @@ Integration guide
 instance faces its data link layer on the east edge and the SoC fabric on the west edge, carries its scan
 ports on the south edge and takes its supplies on M9 straps from the bumps above it. The four instances are
 identical and independent of each other. Coordinates are in um from the lower-left corner of the die in the R0
-orientation. Figures come from the full sign-off of ``126f5c9`` unless a row or sentence names another source.
+orientation. Figures come from the full sign-off of ``bfed410`` (``runs/fourth_signoff.rst``) unless a row or
+sentence names another source.
 
 
 Outline and keep-outs
@@ -223,13 +224,13 @@ Power is taken at TT over the testbench's workload run, which streams 256-byte D
    * - Register files
      - 54.8 mW
    * - Sequential cells
-     - 19.7 mW
+     - 19.9 mW
    * - Clock network
-     - 7.4 mW
+     - 7.2 mW
    * - Combinational cells
      - 2.5 mW
    * - Total
-     - 84.4 mW
+     - 84.5 mW
    * - Leakage, within the total
      - 1.4 mW
 
@@ -256,15 +257,15 @@ the share of your budget left for them is the total less the block's drop below.
      - Average drop
      - Worst point
    * - VDD
-     - 16.2 mV
-     - 2.31%
+     - 15.3 mV
+     - 2.19%
      - 3.4 mV
-     - (48.6, 172.5)
+     - (55.6, 173.3)
    * - VSS
-     - 9.7 mV
-     - 1.39%
+     - 9.2 mV
+     - 1.31%
      - 2.3 mV
-     - (22.2, 167.9)
+     - (20.7, 170.6)
 
 Both worst points lie in the north-west, beside the receive register files and away from the nearest pads of
 their rail.
@@ -288,20 +289,20 @@ arrival unless the row says otherwise.
      - ``tl_clk``
      - ``fab_clk``
    * - Mean insertion at the registers, SS
-     - 287.7 ps
-     - 291.7 ps
+     - 293.2 ps
+     - 290.6 ps
    * - Mean insertion at the registers, TT
-     - 209.4 ps
-     - 214.3 ps
+     - 213.7 ps
+     - 212.5 ps
    * - Mean insertion at the registers, FF
-     - 165.5 ps
-     - 170.7 ps
+     - 169.3 ps
+     - 168.6 ps
    * - Latest register, SS with late derate
-     - 333.7 ps
-     - 332.9 ps
+     - 343.6 ps
+     - 332.8 ps
    * - Skew, SS
-     - 43.5 ps
-     - 45.8 ps
+     - 38.2 ps
+     - 55.6 ps
 
 The ``dl_*`` and AXI budgets count from the mean insertion at the block's registers (Clocks, resets and
 scan, Timing budgets), and the outside share of each budget assumes that its own registers see the same edge.
@@ -309,11 +310,11 @@ Build your ``tl_clk`` tree so that the data link layer's registers are clocked a
 instance's ``tl_clk`` pin plus the mean insertion above, and your ``fab_clk`` tree so that the AXI
 interconnect's registers are clocked at the ``fab_clk`` pin arrival plus its mean insertion, at each corner.
 Any difference between the two comes out of one side's budget. The block has little to lend, because its
-worst setup path starts at ``dl_rx_valid`` with 23.3 ps of slack.
+worst setup path starts at ``dl_link_up`` with 44.7 ps of slack.
 
 Every input was timed as driven by a ``BUFx2_ASAP7_75t_L`` and every output with a 4 fF load. A weaker driver
-or a larger load uses up the same budgets. In shift, ``scan_clk`` reaches the registers 409.9 ps after its
-pin at SS.
+or a larger load uses up the same budgets. In shift, ``scan_clk`` reaches the registers 405.8 ps after its
+pin at SS, on average.
 
 
 Resets
@@ -346,7 +347,7 @@ Scan uses eight chains from ``scan_in[n]`` to ``scan_out[n]``. You shift them on
 with ``scan_mode`` and ``scan_en`` at 1. The port budgets in shift and the inversion at every stage are given
 in Clocks, resets and scan (Timing budgets and Scan). The chains are stitched by location after placement, so
 their lengths change with each build. The lengths below are those of the stitch and of the scan flush in CI
-for ``126f5c9``.
+for ``bfed410``.
 
 .. list-table::
    :header-rows: 1
@@ -358,58 +359,122 @@ for ``126f5c9``.
      - Pattern at ``scan_out``
    * - 0
      - ``tl_clk``
-     - 2,052
-     - as shifted in
+     - 2,061
+     - inverted
    * - 1
      - ``tl_clk``
-     - 2,053
-     - inverted
+     - 2,062
+     - as shifted in
    * - 2
      - ``tl_clk``
-     - 2,052
-     - as shifted in
+     - 2,061
+     - inverted
    * - 3
      - ``tl_clk``
-     - 2,053
-     - inverted
+     - 2,062
+     - as shifted in
    * - 4
      - ``tl_clk``
-     - 2,053
-     - inverted
+     - 2,062
+     - as shifted in
    * - 5
      - ``fab_clk``
-     - 3,136
+     - 3,170
      - as shifted in
    * - 6
      - ``fab_clk``
-     - 3,137
+     - 3,171
      - inverted
    * - 7
      - ``fab_clk``
-     - 3,137
+     - 3,171
      - inverted
 
-The chains hold all 19,673 scan flops. The four reset synchronizer flops stay outside them. A full load takes
-3,137 shifts, 31.4 us at 100 MHz.
+The chains hold all 19,820 scan flops. The four reset synchronizer flops stay outside them. A full load takes
+3,171 shifts, 31.7 us at 100 MHz.
 
 
 Views
 -----
 
-``make views`` writes the hand-off views of the final layout:
+``make views`` writes the hand-off views of the final layout into ``build/natron_tl/views``:
 
 * the GDS and the routed netlist,
-* the SPEF at SS and at FF,
+* the SPEF at SS and at FF, extracted by the layout tool with the platform's rules (ASAP7 has one set of
+  extraction rules, so the two differ only in rounding),
 * the SDC of ``func`` and of ``shift``,
 * a LEF abstract,
-* a Liberty timing model at SS and at FF for ``func``.
+* a Liberty timing model of ``func`` and of ``shift``, each at SS and at FF.
 
-Use the LEF abstract for placement and routing, the Liberty model with the SDC for timing at chip level, and
-the netlist with the SPEF when you time through the block flat. The GDS is merged into the chip at stream-out.
+The LEF abstract and the four timing models are also committed in ``views/``, and the sign-off run compares
+them with the ones that it rebuilds. Use the LEF abstract for placement and routing, the Liberty models with
+the SDC for timing at chip level, and the netlist with the SPEF when you time through the block flat. The GDS
+is merged into the chip at stream-out.
 
-The assumptions behind the LEF abstract are stated here with the first release of the views.
+The timing models assume the following:
 
-How timing in ``shift`` is delivered is stated here with the first release of the views.
+* Every arc counts from the edge at the instance's own clock pin. Each instance has its own ``tl_clk``,
+  ``tl_rst_n`` and link, so make the four ``tl_clk`` clocks separate at chip level, asynchronous to each
+  other and to ``fab_clk``, and time each instance's ``dl_*`` ports and ``tl_rst_n`` only against its own
+  ``tl_clk``. All four instances share ``fab_clk``.
+* The clock insertion is carried by ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on the clock
+  pins, which the timer reports as the instance's clock latency. They equal the flat block's figures
+  without derate (below). Balance your registers to them as described in Clocks.
+* The setup and hold constraints carry the block's 5% derate (10% on the register files). The
+  clock-to-output and insertion arcs carry none, so your own derate applies to them. The models hold no
+  clock uncertainty and no input driver, and an output's tables are indexed by the total load on the pin.
+* ``scan_mode`` and ``scan_en`` are 0 in the ``func`` models and 1 in the ``shift`` models.
+
+``shift`` needs models of its own. With ``scan_mode`` and ``scan_en`` at 0, ``scan_clk`` reaches no register
+and the scan outputs are held low, so the ``func`` models have no arc for the scan ports. In the ``shift``
+models every port is timed against ``scan_clk``, which lets you time the chains between instances.
+
+.. list-table:: Insertion in the timing models (equal to the flat block on the same parasitics)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Clock and corner
+     - Earliest, rise
+     - Latest, rise
+     - Earliest, fall
+     - Latest, fall
+   * - ``tl_clk``, SS
+     - 263.9 ps
+     - 322.1 ps
+     - 259.8 ps
+     - 331.5 ps
+   * - ``fab_clk``, SS
+     - 247.5 ps
+     - 307.3 ps
+     - 261.4 ps
+     - 327.4 ps
+   * - ``scan_clk`` in ``shift``, SS
+     - 355.5 ps
+     - 443.4 ps
+     - 378.7 ps
+     - 457.6 ps
+   * - ``tl_clk``, FF
+     - 151.8 ps
+     - 193.2 ps
+     - 151.9 ps
+     - 201.5 ps
+   * - ``fab_clk``, FF
+     - 145.8 ps
+     - 186.0 ps
+     - 149.8 ps
+     - 195.9 ps
+   * - ``scan_clk`` in ``shift``, FF
+     - 205.9 ps
+     - 258.3 ps
+     - 212.5 ps
+     - 276.2 ps
+
+``make check-abstract`` compares each model with the flat block, timed on the same parasitics, for each
+interface group: the worst setup and hold constraint at the inputs, the clock-to-output at the outputs and
+the insertion at the clock pins, which must agree within 1% or 2 ps. On the layout of ``bfed410`` 108 of 110
+items agree. The hold constraint of ``m_axi_arready`` is 13.2 ps (SS) and 7.4 ps (FF) above the flat
+block's, because the model writer is pessimistic where an input's paths reconverge. The model is on the safe
+side there.
 
 
 What the views leave out
@@ -419,5 +484,4 @@ What the views leave out
 * The register files at SS and FF. Their Liberty view is typical only and is derated by 10% instead, so every
   figure that rests on it is an estimate.
 * The drop inside the block. Timing was signed off at the library voltages with no IR drop.
-* Timing in ``shift``, as long as the Liberty model covers ``func`` only.
 * Power. The Liberty model carries timing only, so take power from Power above.

@@ -6,7 +6,7 @@ the data link layer interface, the AXI transactions, the address map, the config
 control registers. It also gives the outcome wherever two requests meet on one address or resource, and what
 each reset does on its own. You can build a testbench from it without reading the RTL.
 
-The block has one parameter, ``CPU_QUEUE_DEPTH`` (2, 4 or 8, default 4), which sets the depth of the MMIO
+The block has one parameter, ``CPU_QUEUE_DEPTH`` (2, 4 or 8, default 2), which sets the depth of the MMIO
 write queue and the CPU-read completion queue and the largest read TLP the CPU side sends.
 
 

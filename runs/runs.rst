@@ -197,3 +197,39 @@ global route after repair, the DRC count is the detailed router's, and area coun
      - not recorded
      - 0
      - 17,375
+   * - ``fourth_signoff``, layout A (tree skew bound 25 ps)
+     - ``126f5c9`` and working tree
+     - GDS, sign-off slack group
+     - +23.3 ps
+     - 0
+     - +1.2 ps
+     - not recorded
+     - 0
+     - not recorded
+   * - ``fourth_signoff``, layout B (free tree aimed 14 ps later)
+     - ``126f5c9`` and working tree
+     - GDS, sign-off slack group
+     - +37.4 ps
+     - 0
+     - +2.3 ps
+     - not recorded
+     - 0
+     - not recorded
+   * - ``fourth_signoff``, layout C (B and 25 ps shift hold margin)
+     - ``126f5c9`` and working tree
+     - GDS, sign-off slack group
+     - +15.9 ps
+     - 0
+     - +9.5 ps
+     - not recorded
+     - 0
+     - not recorded
+   * - ``fourth_signoff``, full sign-off
+     - ``bfed410``
+     - full sign-off, ``SIGNOFF PASS``
+     - +44.7 ps
+     - 0
+     - +9.8 ps
+     - not recorded
+     - 0
+     - 17,462
