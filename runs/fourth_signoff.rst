@@ -196,5 +196,8 @@ script: the insertion of ``scan_clk`` in ``shift``, which reaches 429 to 471 ps 
 south edge and joins both trees at their muxes (Clocks, resets and scan, Latency plan).
 
 The release run (``signoff run signoff/natron_tl.toml --release``) was started in the same clone on the same
-build after the sign-off run had passed its layout checks. It had not ended when this record was written.
+build after the sign-off run had passed its layout checks. It took 129 minutes and ended::
+
+   SIGNOFF PASS natron_tl: 30 passed; not applicable: frozen, antenna, levels, faults
+
 
