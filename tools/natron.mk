@@ -132,7 +132,8 @@ VIEWS_DIR := $(BUILD)/views
 VIEWS_WORK := $(BUILD)/views_work
 VIEW_CORNERS := SS FF
 VIEW_MODES := func shift
-views: $(FINAL_ODB) $(FINAL_DIR)/natron_tl.gds flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC)
+VIEW_TIMING := $(CURDIR)/tools/view_timing.tcl
+views: $(FINAL_ODB) $(FINAL_DIR)/natron_tl.gds flow/views.tcl $(VIEW_TIMING) $(FUNC_SDC) $(SHIFT_SDC)
 	@echo "== hand-off views in $(VIEWS_DIR)"
 	@rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
@@ -144,7 +145,7 @@ views: $(FINAL_ODB) $(FINAL_DIR)/natron_tl.gds flow/views.tcl $(FUNC_SDC) $(SHIF
 	done
 	@for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
 	  VIEW_CORNER=$$corner VIEW_MODE=$$mode FINAL_ODB=$(FINAL_ODB) SDC=$(abspath $(VIEWS_WORK))/natron_tl.$$mode.sdc \
-	    VIEWS_DIR=$(abspath $(VIEWS_DIR)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    VIEWS_DIR=$(abspath $(VIEWS_DIR)) PLATFORM_DIR=$(PLATFORM_DIR) TIMER_SETUP=$(VIEW_TIMING) \
 	    $(LAYOUT_TCL) flow/views.tcl > $(VIEWS_WORK)/$${mode}_$$corner.log 2>&1 \
 	    || { tail -20 $(VIEWS_WORK)/$${mode}_$$corner.log; exit 1; }; \
 	  grep '^Wrote' $(VIEWS_WORK)/$${mode}_$$corner.log; \
@@ -152,7 +153,7 @@ views: $(FINAL_ODB) $(FINAL_DIR)/natron_tl.gds flow/views.tcl $(FUNC_SDC) $(SHIF
 
 # Each timing model against the flat block, timed on the same parasitics
 # The views are no prerequisite, so that a stale layout is never rebuilt here. Missing views fail.
-ABSTRACT_CHECK = FINAL_ODB=$(FINAL_ODB) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DIR=$(abspath $(CHECKS_DIR))
+ABSTRACT_CHECK = FINAL_ODB=$(FINAL_ODB) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DIR=$(abspath $(CHECKS_DIR)) TIMER_SETUP=$(VIEW_TIMING)
 
 .PHONY: check-abstract check-abstract-bad
 check-abstract:
