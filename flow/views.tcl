@@ -31,6 +31,9 @@ read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
 read_db $::env(FINAL_ODB)
 
+# Apply the layout tool's timing convention for views
+source $::env(TIMER_SETUP)
+
 # Extract the routed wires as the flow's final report does
 # The functional session writes the corner's parasitics, and the shift session reads the same file.
 if {$mode eq "func"} {

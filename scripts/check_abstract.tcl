@@ -403,6 +403,9 @@ if {[catch {
   read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
   read_db $::env(FINAL_ODB)
 
+  # Apply the timing convention that the models were written with
+  source $::env(TIMER_SETUP)
+
   # Read the constraints the abstract was written from, less their port delays
   # The abstract leaves port delays out, so each input gets a delay of 0 from its own clock instead.
   set constraints [open $::env(SDC)]
