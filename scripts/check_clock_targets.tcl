@@ -51,12 +51,24 @@ while {[gets $config line] >= 0} {
 close $config
 
 # Read the planned trunk arrival of each tap from the latency plan's table
+# Only the table whose second column is the planned trunk arrival counts, because later tables of the same
+# document list the taps with other figures.
 set plan {}
 set document [open $::env(PLAN)]
 set tap ""
+set in_plan 0
 while {[gets $document line] >= 0} {
-  if {[regexp {^\s*\* - ``(rg_\w+|rb_free)``\s*$} $line -> tap]} continue
-  if {$tap ne "" && [regexp {^\s*- ([0-9.]+) ps\s*$} $line -> value]} {
+  if {[regexp {^\.\. list-table::} $line]} {
+    set in_plan 0
+    set tap ""
+  } elseif {[regexp {^\s*- Planned trunk arrival\s*$} $line]} {
+    set in_plan 1
+  } elseif {$in_plan && [regexp {^\s*\* - ``(rg_\w+|rb_free)``\s*$} $line -> tap]} {
+    continue
+  } elseif {$tap ne "" && [regexp {^\s*- ([0-9.]+) ps\s*$} $line -> value]} {
+    if {[dict exists $plan $tap]} {
+      error "the latency plan gives $tap twice"
+    }
     dict set plan $tap $value
     set tap ""
   }
