@@ -233,3 +233,30 @@ global route after repair, the DRC count is the detailed router's, and area coun
      - not recorded
      - 0
      - 17,462
+   * - ``fifth_signoff``, full sign-off (``make`` stopped at the target check)
+     - ``838dcd6``
+     - full sign-off, ``SIGNOFF PASS``
+     - +44.7 ps
+     - 0
+     - +9.8 ps
+     - not recorded
+     - 0
+     - 17,462
+   * - ``fifth_signoff``, full sign-off
+     - ``9adf241``
+     - full sign-off, ``SIGNOFF PASS``
+     - +44.7 ps
+     - 0
+     - +9.8 ps
+     - not recorded
+     - 0
+     - 17,462
+   * - ``fifth_signoff``, release run
+     - ``9adf241``
+     - release run, ``SIGNOFF PASS``
+     - +44.7 ps
+     - 0
+     - +9.8 ps
+     - not recorded
+     - 0
+     - 17,462
