@@ -81,7 +81,8 @@ The trunk arrival is the delay from the ``tl_clk`` pin to the tap's clock input,
 and late arrival, and the leaf insertion is the late arrival at the clock pins of the flops and register files
 below the tap. All figures are at SS. The measured trunk arrival must lie within 20 ps of the plan, and every
 leaf must be within the limit of 350 ps. The measured figures come from ``make latency-report`` on the layout
-of the fourth sign-off (``runs/fourth_signoff.rst``, commit ``bfed410``). The insertion at a register file's
+of the fourth sign-off (``runs/fourth_signoff.rst``, commit ``bfed410``), and the fifth sign-off (commit
+``9adf241``) rebuilt the same layout and gave the same figures. The insertion at a register file's
 clock pin is timed through the clock tree's own cells, so it does not rest on the register files'
 typical-only view.
 

@@ -6,7 +6,7 @@ instance faces its data link layer on the east edge and the SoC fabric on the we
 ports on the south edge and takes its supplies on M9 straps from the bumps above it. The four instances are
 identical and independent of each other. Coordinates are in um from the lower-left corner of the die in the R0
 orientation. Figures come from the full sign-off of ``bfed410`` (``runs/fourth_signoff.rst``) unless a row or
-sentence names another source.
+sentence names another source. The fifth sign-off (``9adf241``) rebuilt the same layout with the same figures.
 
 
 Outline and keep-outs
@@ -424,6 +424,9 @@ The timing models assume the following:
   clock-to-output and insertion arcs carry none, so your own derate applies to them. The models hold no
   clock uncertainty and no input driver, and an output's tables are indexed by the total load on the pin.
 * ``scan_mode`` and ``scan_en`` are 0 in the ``func`` models and 1 in the ``shift`` models.
+* Where one signal reaches several inputs of a gate, the inputs are timed one by one, as the sign-off timer
+  times them. The layout tool's default, which times them as switching together, gave a model whose hold
+  constraint at ``m_axi_arready`` was 13.2 ps above its own flat timing.
 
 ``shift`` needs models of its own. With ``scan_mode`` and ``scan_en`` at 0, ``scan_clk`` reaches no register
 and the scan outputs are held low, so the ``func`` models have no arc for the scan ports. In the ``shift``
@@ -471,10 +474,11 @@ models every port is timed against ``scan_clk``, which lets you time the chains 
 
 ``make check-abstract`` compares each model with the flat block, timed on the same parasitics, for each
 interface group: the worst setup and hold constraint at the inputs, the clock-to-output at the outputs and
-the insertion at the clock pins, which must agree within 1% or 2 ps. On the layout of ``bfed410`` 108 of 110
-items agree. The hold constraint of ``m_axi_arready`` is 13.2 ps (SS) and 7.4 ps (FF) above the flat
-block's, because the model writer is pessimistic where an input's paths reconverge. The model is on the safe
-side there.
+the insertion at the clock pins, which must agree within 1% or 2 ps. On the layout of ``bfed410``, which the
+fifth sign-off (``9adf241``, ``runs/fifth_signoff.rst``) rebuilt unchanged, all 110 items agree in both
+modes at SS and FF. Nine inputs were also timed in the sign-off timer on the same parasitics (``func`` at
+SS). It read setup within 0.3 ps of the model and hold 1.0 ps (``tl_clk`` inputs) to 2.0 ps (``fab_clk``
+inputs) above it, so leave 2 ps of hold margin at the ports when you time the instances from the models.
 
 
 What the views leave out
