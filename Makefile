@@ -102,26 +102,35 @@ early: $(PLACED_DEF)
 	signoff run signoff/natron_tl.toml --early $(PLACED_DEF)
 
 # Clock and layout targets of the final layout, timed on its extracted parasitics
+# Every target is checked in func at SS, and insertion and skew below both clock muxes also in func at FF and
+# in shift at SS and FF, one session each.
 TARGET_CHECK = LAYOUT_DEF=$(abspath $(FINAL_DIR))/natron_tl.def SPEF=$(LAYOUT_RESULTS)/6_final.spef \
-  SDC=$(CURDIR)/$(FUNC_SDC) FLOW_CONFIG=$(CURDIR)/flow/config.mk PLAN=$(CURDIR)/doc/clocking.rst PLATFORM_DIR=$(PLATFORM_DIR)
+  FLOW_CONFIG=$(CURDIR)/flow/config.mk PLAN=$(CURDIR)/doc/clocking.rst PLATFORM_DIR=$(PLATFORM_DIR)
 
 check-targets: $(FINAL_DIR)/natron_tl.def
-	@echo "== clock and layout targets"
+	@echo "== clock and layout targets, func and shift at SS and FF"
 	@mkdir -p $(CHECKS_DIR)
-	@$(TARGET_CHECK) CHECK_EDIT= $(LAYOUT_TCL) scripts/check_clock_targets.tcl > $(CHECKS_DIR)/targets.log 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL|==)|targets:|rror' $(CHECKS_DIR)/targets.log; [ $$status -eq 0 ]
+	@status=0; for mode in func shift; do for corner in SS FF; do \
+	  $(TARGET_CHECK) SDC=$(CURDIR)/constraints/natron_tl.$$mode.sdc MODE=$$mode CORNER=$$corner CHECK_EDIT= \
+	    $(LAYOUT_TCL) scripts/check_clock_targets.tcl > $(CHECKS_DIR)/targets_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|==)|targets|rror' $(CHECKS_DIR)/targets_$${mode}_$$corner.log; \
+	done; done; exit $$status
 
-# The same check on a broken copy must fail
+# The same check on a broken copy must fail, in func and in shift
 check-targets-bad: $(FINAL_DIR)/natron_tl.def
 	@echo "== clock target check on the bad case tests/cases/clock_targets_bad.tcl, which must fail"
 	@mkdir -p $(CHECKS_DIR)
-	@if $(TARGET_CHECK) CHECK_EDIT=$(CURDIR)/tests/cases/clock_targets_bad.tcl $(LAYOUT_TCL) \
-	  scripts/check_clock_targets.tcl > $(CHECKS_DIR)/targets_bad.log 2>&1; then \
-	  echo "the clock target check passed a bad layout"; exit 1; fi
-	@grep -E '^FAIL' $(CHECKS_DIR)/targets_bad.log
+	@for mode in func shift; do \
+	  if $(TARGET_CHECK) SDC=$(CURDIR)/constraints/natron_tl.$$mode.sdc MODE=$$mode CORNER=SS \
+	    CHECK_EDIT=$(CURDIR)/tests/cases/clock_targets_bad.tcl $(LAYOUT_TCL) \
+	    scripts/check_clock_targets.tcl > $(CHECKS_DIR)/targets_bad_$$mode.log 2>&1; then \
+	    echo "the clock target check passed a bad layout in $$mode"; exit 1; fi; done
+	@grep -h -E '^FAIL' $(CHECKS_DIR)/targets_bad_func.log $(CHECKS_DIR)/targets_bad_shift.log
 	@for item in insertion_tl_clk skew_tl_clk trunk_rg_tx gated_share interface_dl_rx outline utilization \
 	  slvt_share fence_separation; do \
-	  grep -q "^FAIL $$item:" $(CHECKS_DIR)/targets_bad.log || { echo "missed the fault $$item"; exit 1; }; done
+	  grep -q "^FAIL $$item:" $(CHECKS_DIR)/targets_bad_func.log || { echo "missed the fault $$item"; exit 1; }; done
+	@for item in insertion_scan_clk_tl skew_scan_clk_tl skew_scan_clk; do \
+	  grep -q "^FAIL $$item:" $(CHECKS_DIR)/targets_bad_shift.log || { echo "missed the fault $$item in shift"; exit 1; }; done
 	@echo "the bad case failed on every fault it holds"
 
 # Setup and hold slack of every regional gate enable, in both modes at both corners, one session each

@@ -1,12 +1,19 @@
 # Natron-TL clock and layout target check
 #
 # Set LAYOUT_DEF to the layout, SPEF to its parasitics (or leave it empty for estimates), SDC to the
-# functional constraints, FLOW_CONFIG to the layout settings, PLAN to the clocking document and PLATFORM_DIR
-# to the platform folder. CHECK_EDIT may name a script that edits the layout and settings before the checks.
-# Arrivals are at SS. Insertion is the late arrival, and skew and the trunk arrival use the midpoint of early
-# and late, as the port budgets do.
+# constraints of MODE (func or shift, func if unset), CORNER to SS or FF (SS if unset), FLOW_CONFIG to the
+# layout settings, PLAN to the clocking document and PLATFORM_DIR to the platform folder. CHECK_EDIT may name
+# a script that edits the layout and settings before the checks. Insertion is the late arrival, and skew and
+# the trunk arrival use the midpoint of early and late, as the port budgets do. The functional mode at SS
+# checks every target; the other three sessions check insertion and skew below each clock mux.
 
 set platform $::env(PLATFORM_DIR)
+set mode [expr {[info exists ::env(MODE)] && $::env(MODE) ne "" ? $::env(MODE) : "func"}]
+set corner [expr {[info exists ::env(CORNER)] && $::env(CORNER) ne "" ? $::env(CORNER) : "SS"}]
+if {$mode ni {func shift} || $corner ni {SS FF}} {
+  error "MODE must be func or shift and CORNER SS or FF, not $mode and $corner"
+}
+set full_check [expr {$mode eq "func" && $corner eq "SS"}]
 set passed 0
 set failed 0
 
@@ -21,10 +28,10 @@ proc result {ok name detail} {
   }
 }
 
-# Read the slow corner and the layout
-puts "== reading [file tail $::env(LAYOUT_DEF)]"
+# Read the corner's libraries and the layout
+puts "== reading [file tail $::env(LAYOUT_DEF)], $mode at $corner"
 foreach vt {LVT SLVT} {
-  foreach library [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*] {
+  foreach library [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*] {
     read_liberty $library
   }
 }
@@ -143,13 +150,19 @@ proc find_inst {block pattern} {
   return NULL
 }
 
-# Check insertion and skew of each domain, the register files included
+# Check insertion and skew below each clock mux, the register files included
+# In shift both muxes pass scan_clk, so its items name the tree that they measure. Sessions other than func
+# at SS mark their items with the corner.
 set domain_sinks {}
-foreach {domain mux_pattern} {tl_clk {^u_tl_clk_mux[./]u_mux$} fab_clk {^u_fab_clk_mux[./]u_mux$}} {
-  puts "== $domain"
+set tree_names [expr {$mode eq "func" ? {tl_clk tl_clk fab_clk fab_clk} : {tl_clk scan_clk_tl fab_clk scan_clk_fab}}]
+set item_suffix [expr {$corner eq "SS" ? "" : "_[string tolower $corner]"}]
+foreach {domain name} $tree_names {
+  set mux_pattern [expr {$domain eq "tl_clk" ? {^u_tl_clk_mux[./]u_mux$} : {^u_fab_clk_mux[./]u_mux$}}]
+  set name $name$item_suffix
+  puts "== $name"
   set mux [find_inst $block $mux_pattern]
   if {$mux eq "NULL"} {
-    result 0 insertion_$domain "no clock mux"
+    result 0 insertion_$name "no clock mux"
     continue
   }
   set sinks [clock_sinks [[$mux findITerm Y] getNet]]
@@ -158,6 +171,7 @@ foreach {domain mux_pattern} {tl_clk {^u_tl_clk_mux[./]u_mux$} fab_clk {^u_fab_c
   set latest ""
   set earliest ""
   set macros 0
+  set over 0
   foreach sink $sinks {
     lassign $sink pin gated is_macro
     set times [arrival $pin]
@@ -167,6 +181,9 @@ foreach {domain mux_pattern} {tl_clk {^u_tl_clk_mux[./]u_mux$} fab_clk {^u_fab_c
     }
     lassign $times middle late
     incr macros $is_macro
+    if {$late > 350.0} {
+      incr over
+    }
     if {$latest eq "" || $late > [lindex $latest 1]} {
       set latest [list $pin $late]
     }
@@ -178,18 +195,40 @@ foreach {domain mux_pattern} {tl_clk {^u_tl_clk_mux[./]u_mux$} fab_clk {^u_fab_c
     }
   }
   if {[llength $untimed] || $latest eq ""} {
-    result 0 insertion_$domain "[llength $untimed] of [llength $sinks] sinks untimed, first [lindex $untimed 0]"
-    result 0 skew_$domain "untimed sinks"
+    result 0 insertion_$name "[llength $untimed] of [llength $sinks] sinks untimed, first [lindex $untimed 0]"
+    result 0 skew_$name "untimed sinks"
     unset -nocomplain highest
     continue
   }
-  result [expr {[lindex $latest 1] <= 350.0}] insertion_$domain [format \
-    "latest %.1f ps at %s over %d sinks with %d register file pins, limit 350 ps" \
-    [lindex $latest 1] [lindex $latest 0] [llength $sinks] $macros]
+  result [expr {$over == 0}] insertion_$name [format \
+    "latest %.1f ps at %s, %d of %d sinks (%d register file pins) over the limit of 350 ps" \
+    [lindex $latest 1] [lindex $latest 0] $over [llength $sinks] $macros]
   set skew [expr {[lindex $highest 1] - [lindex $earliest 1]}]
-  result [expr {$skew <= 80.0}] skew_$domain [format "%.1f ps from %s (%.1f) to %s (%.1f), limit 80 ps" \
+  result [expr {$skew <= 80.0}] skew_$name [format "%.1f ps from %s (%.1f) to %s (%.1f), limit 80 ps" \
     $skew [lindex $earliest 0] [lindex $earliest 1] [lindex $highest 0] [lindex $highest 1]]
+  dict set tree_spans $name [list $earliest $highest]
   unset highest
+}
+
+# Check the skew of scan_clk over both trees, which form one domain in shift
+if {$mode eq "shift"} {
+  set name scan_clk$item_suffix
+  if {![info exists tree_spans] || [dict size $tree_spans] != 2} {
+    result 0 skew_$name "a tree was not timed"
+  } else {
+    set spans [dict values $tree_spans]
+    set earliest [lindex [lsort -real -index 1 [lmap span $spans { lindex $span 0 }]] 0]
+    set highest [lindex [lsort -real -index 1 [lmap span $spans { lindex $span 1 }]] end]
+    set skew [expr {[lindex $highest 1] - [lindex $earliest 1]}]
+    result [expr {$skew <= 80.0}] skew_$name [format "%.1f ps over both trees from %s (%.1f) to %s (%.1f), limit 80 ps" \
+      $skew [lindex $earliest 0] [lindex $earliest 1] [lindex $highest 0] [lindex $highest 1]]
+  }
+}
+
+# Stop here in the other sessions
+if {!$full_check} {
+  puts "Clock targets, $mode at $corner: $passed passed, $failed failed"
+  exit [expr {$failed ? 1 : 0}]
 }
 
 # Check the trunk arrival at each tap against the latency plan
