@@ -157,15 +157,15 @@ check-gate-enables-bad: $(FINAL_DIR)/natron_tl.def
 	  grep -q "^FAIL $$gate func SS setup:" $(CHECKS_DIR)/gate_enables_bad.log || { echo "missed the gate $$gate"; exit 1; }; done
 	@echo "the bad case failed on every gate"
 
-# Trunk arrival and leaf insertion below each tap at SS, for the latency plan, in func and in shift
+# Trunk arrival and leaf insertion below each tap, for the latency plan, in func and in shift at SS and FF
 latency-report: $(FINAL_DIR)/natron_tl.def
-	@echo "== clock latency at SS, func and shift"
+	@echo "== clock latency, func and shift at SS and FF"
 	@mkdir -p $(CHECKS_DIR)
-	@status=0; for mode in func shift; do \
-	  $(GATE_CHECK) SDC=$(CURDIR)/constraints/natron_tl.$$mode.sdc MODE=$$mode \
-	    $(LAYOUT_TCL) scripts/report_latency.tcl > $(CHECKS_DIR)/latency_$$mode.log 2>&1 || status=1; \
-	  grep -E '^(LATENCY|FAIL|==)|clock latency|rror' $(CHECKS_DIR)/latency_$$mode.log; \
-	done; exit $$status
+	@status=0; for mode in func shift; do for corner in SS FF; do \
+	  $(GATE_CHECK) SDC=$(CURDIR)/constraints/natron_tl.$$mode.sdc MODE=$$mode CORNER=$$corner \
+	    $(LAYOUT_TCL) scripts/report_latency.tcl > $(CHECKS_DIR)/latency_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(LATENCY|FAIL|==)|clock latency|rror' $(CHECKS_DIR)/latency_$${mode}_$$corner.log; \
+	done; done; exit $$status
 
 # Full rebuild from synthesis to GDS and the hand-off views, the sign-off run, and the project's own target,
 # gate enable and abstract checks

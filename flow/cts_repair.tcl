@@ -211,7 +211,7 @@ estimate_parasitics -placement
 
 # Report the trunk and tree arrivals before repair
 source $::env(NATRON_FLOW_DIR)/clock_report.tcl
-report_clock_arrivals $::env(REPORTS_DIR)/4_clock_arrivals.txt
+report_clock_arrivals $::env(REPORTS_DIR)/4_clock_arrivals.txt {func slow}
 
 # Repair setup, then hold at both corners
 repair_timing_helper -setup
@@ -270,4 +270,4 @@ source $::env(NATRON_FLOW_DIR)/fence_buffers.tcl
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-report_clock_arrivals $::env(REPORTS_DIR)/4_clock_arrivals_repaired.txt
+report_clock_arrivals $::env(REPORTS_DIR)/4_clock_arrivals_repaired.txt {func func_slow shift slow}

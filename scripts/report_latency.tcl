@@ -1,19 +1,20 @@
 # Natron-TL clock latency report
 #
-# Set LAYOUT_DEF, SPEF, SDC (the constraints of MODE), MODE and PLATFORM_DIR. Times are at SS on the rising
-# edge. For each tap of the link clock and for the fabric clock mux, the report gives the trunk arrival at the
-# tap (the midpoint of early and late, as the trunk target takes it) and the earliest and latest insertion
-# (late arrival) of a register or register file clock pin below it. A tap or a leaf that cannot be timed
-# fails the report.
+# Set LAYOUT_DEF, SPEF, SDC (the constraints of MODE), MODE, CORNER (SS or FF, SS if unset) and
+# PLATFORM_DIR. Times are on the rising edge. For each tap of the link clock and for the fabric clock mux,
+# the report gives the trunk arrival at the tap (the midpoint of early and late, as the trunk target takes
+# it) and the earliest and latest insertion (late arrival) of a register or register file clock pin below
+# it. A tap or a leaf that cannot be timed fails the report.
 
 set platform $::env(PLATFORM_DIR)
 set mode $::env(MODE)
+set corner [expr {[info exists ::env(CORNER)] && $::env(CORNER) ne "" ? $::env(CORNER) : "SS"}]
 set failed 0
 
-# Read the slow corner and the layout
-puts "== clock latency, $mode at SS, [file tail $::env(LAYOUT_DEF)]"
+# Read the corner's libraries and the layout
+puts "== clock latency, $mode at $corner, [file tail $::env(LAYOUT_DEF)]"
 foreach vt {LVT SLVT} {
-  foreach library [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*] {
+  foreach library [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*] {
     read_liberty $library
   }
 }
@@ -124,11 +125,11 @@ foreach tap {rg_rx rg_tx rg_oce_p rg_oce_s rb_free fab_clk} {
     puts "FAIL $tap $mode: no arrival at the tap or no timed leaf"
     continue
   }
-  puts [format "LATENCY %s %s: tap %.1f ps, %d leaves (%d register file pins) from %.1f to %.1f ps" $tap $mode \
+  puts [format "LATENCY %s %s %s: tap %.1f ps, %d leaves (%d register file pins) from %.1f to %.1f ps" $tap $mode $corner \
     $arrival [llength $times] $macros [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
-puts "clock latency $mode: $failed failed"
+puts "clock latency $mode $corner: $failed failed"
 if {$failed > 0} {
   exit 1
 }
