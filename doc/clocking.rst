@@ -27,7 +27,7 @@ pulse crossing or a reset synchronizer) or through a queue whose pointers cross 
      - 8 ps
    * - ``scan_clk``
      - 10 ns
-     - south edge, shift only
+     - east edge, 1.2 um south of ``tl_clk``, shift only
      - 300 ps (3%)
      - 8 ps
 
@@ -41,8 +41,10 @@ Link clock and its regional gates
 ---------------------------------
 
 ``tl_clk`` passes through a clock mux at its pin, which selects ``scan_clk`` while ``scan_mode`` is 1. A trunk
-of placed buffers then runs west along the gap between the two engine fences and ends at five taps: four
-regional gates and one ungated branch buffer.
+of three placed BUFx12f buffers then runs west along the gap between the two engine fences and ends at five
+taps: four regional gates and one ungated branch buffer. The last trunk buffer stands 8 um inside the gap's
+east mouth and drives all five taps within 10 um, so the receive and transmit gates stand at the gap's east
+mouth, three rows north and south of the centre line, and their trees run from there into their regions.
 
 .. list-table::
    :header-rows: 1
@@ -54,10 +56,10 @@ regional gates and one ungated branch buffer.
    * - ``rg_rx``
      - ``rx_checker``, the tl ends of the receive queues, the write end of the CPU-read completion queue and
        of the UR completion queue
-     - north-east, beside the receive logic
+     - east mouth of the fence gap, north side
    * - ``rg_tx``
      - ``tx_framer``, the tl ends of the transmit queues and of the MMIO write queue
-     - south-east, beside the framer
+     - east mouth of the fence gap, south side
    * - ``rg_oce_p``
      - ``u_oce_primary``
      - north side of the fence gap
@@ -70,131 +72,160 @@ regional gates and one ungated branch buffer.
      - middle of the fence gap
 
 At least 90% of the ``tl_clk`` flops sit behind a regional gate. The clock tree tool builds only the local
-trees below the five taps, all to the same leaf target, and the trunk is built by the floorplan script.
+trees below the five taps and below the fabric mux, all to the same leaf target, and the trunks are built by
+the clock trunk script. Every cell on a clock path is SLVT: the muxes, the trunk buffers, the gates,
+``rb_free``, the tree buffers and the register-file clock buffers. At SS an SLVT stage is about a sixth
+faster than an LVT one, which takes about 50 ps off the deepest leaf for 0.7% more SLVT cells. The delay
+buffers that the post-tree step adds to balance the trees stay LVT.
+
+Where the insertion goes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the layout of release 1.0 the ``tl_clk`` leaves lay 302 to 344 ps after the pin at SS. About 40 ps of
+that was the mux, 72 ps the trunk and 20 ps the gate, and the trees below the gates took the rest in four
+levels of LVT buffers of 40 to 52 ps each. The ``fab_clk`` tree is shallower, and the post-tree step
+delayed it by 92 ps to the same target. ``scan_clk`` entered at the south-west corner and joined the ``tl_clk``
+mux about 120 ps and the ``fab_clk`` mux about 104 ps after the functional clocks, so in shift every sink lay
+above 350 ps, the latest at 470.7 ps. The two muxes stand 140 um apart, at opposite edges, so no pin can be
+near both.
+
+The structure therefore changes in three ways:
+
+* Every clock cell is SLVT, as above.
+* ``scan_clk`` enters on the east edge beside ``tl_clk``. A BUFx12f port buffer beside the pin feeds the
+  ``tl_clk`` mux at once, and a scan trunk of three BUFx12f along the row below the link trunk, through the
+  fence gap, to the fabric mux.
+* The fabric mux stands in the fence gap, 6 um west of the taps, near the middle of the fabric sinks, and
+  ``fab_clk`` reaches it from the west pin along a fabric trunk of three BUFx12f on the centre row. The two
+  feeds of the fabric mux are then about equally long, so ``scan_clk`` joins both trees about as long after
+  the functional clock as its port buffer takes. The fabric trunk uses delay that the post-tree step would
+  otherwise add as buffers.
+
+In shift, the post-tree step brings the two offsets (the arrival of ``scan_clk`` at a mux output less that
+of the mux's functional clock) within 8 ps of each other with delay buffers ahead of one mux's scan input,
+so that both trees shift together. Their leaves then lie one offset later than in ``func``.
 
 .. _latency-plan:
 
 Latency plan
 ~~~~~~~~~~~~
 
-The trunk arrival is the delay from the ``tl_clk`` pin to the tap's clock input, taken midway between early
-and late arrival, and the leaf insertion is the late arrival at the clock pins of the flops and register files
-below the tap. All figures are at SS. The measured trunk arrival must lie within 20 ps of the plan, and every
-leaf must be within the limit of 350 ps. The measured figures come from ``make latency-report`` on the layout
-of the fourth sign-off (``runs/fourth_signoff.rst``, commit ``bfed410``), and the fifth sign-off (commit
-``9adf241``) rebuilt the same layout and gave the same figures. The insertion at a register file's
-clock pin is timed through the clock tree's own cells, so it does not rest on the register files'
-typical-only view.
+The trunk arrival is the delay from the clock pin (``tl_clk`` in ``func``, ``scan_clk`` in ``shift``) to the
+tap's clock input, taken midway between early and late arrival, and the leaf insertion is the late arrival,
+with the late derate, at the clock pins of the flops and register files below the tap. All figures are on the
+rising edge. The measured trunk arrival must lie within 20 ps of the plan in both modes at both corners, and
+every leaf must be within the limit of 350 ps in both modes at both corners. The clock tree stage aims at
+330 ps for every sink in both modes, because routing adds up to about 14 ps to the large trees. The
+insertion at a register file's clock pin is timed through the clock tree's own cells, so it does not rest on
+the register files' typical-only view.
+
+The planned figures at SS in ``func`` follow from the clock tree stage of a trial layout of the same netlist,
+on placement wire estimates, where the trunk arrival was 93 ps and the leaves lay 242 to 272 ps
+(``tl_clk``) and 234 to 282 ps (``fab_clk``). The figures for ``shift`` and for FF follow from that trial
+layout once routed, timed on its extracted parasitics (Runs, Sixth sign-off).
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 15 15 15 21 20
+   :widths: 25 25 25 25
 
    * - Tap
      - Planned trunk arrival
-     - Measured trunk arrival
      - Planned leaf insertion
-     - Measured leaf insertion
      - Leaves (register file pins)
    * - ``rg_rx``
-     - 120 ps
-     - 105.9 ps
+     - 90 ps
      - 270 ps
-     - 302.1 to 343.6 ps
      - 3,310 (5)
    * - ``rg_tx``
-     - 120 ps
-     - 105.9 ps
+     - 90 ps
      - 270 ps
-     - 301.3 to 322.3 ps
      - 5,165 (5)
    * - ``rg_oce_p``
-     - 120 ps
-     - 106.1 ps
+     - 90 ps
      - 270 ps
-     - 316.7 to 320.4 ps
      - 362 (0)
    * - ``rg_oce_s``
-     - 120 ps
-     - 106.1 ps
+     - 90 ps
      - 270 ps
-     - 319.5 to 325.8 ps
      - 1,038 (0)
    * - ``rb_free``
-     - 120 ps
-     - 105.9 ps
-     - 270 ps
-     - 313.9 to 322.5 ps
+     - 90 ps
+     - 284 ps
      - 445 (0)
 
 Every tap has the same planned arrival, so the local trees all build to one leaf target and the skew between
-gated and ungated flops stays within the 80 ps limit. The trees below the taps came out about 45 ps deeper
-than the plan's 150 ps, and the post-tree step delays the smaller trees to the median leaf of the largest,
-so every leaf moved by the same amount and still meets the limit. The free tree aims 14 ps later than the
-others, because routing adds that much more to the large gated trees. The registers of each ``dl_*`` interface sit on leaves within 30 ps of each other, because the port
-budgets count from their mean arrival.
+gated and ungated flops stays within the 80 ps limit. The post-tree step delays the smaller trees to the
+median leaf of the largest. The free tree aims 14 ps later than the others, because routing adds that much
+more to the large gated trees, so its planned leaf is 284 ps. The registers of each ``dl_*`` interface sit on
+leaves within 30 ps of each other, because the port budgets count from their mean arrival. The receive
+interface has registers on ``rg_rx`` and on ``rb_free``, and the clock target check holds them to 30 ps.
 
-``fab_clk`` has no trunk. Its mux output is the root of one tree, built to the same leaf target.
+``fab_clk`` reaches its mux along its own trunk, and the mux output is the root of one tree, built to the same
+leaf target.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 50 50
 
    * - Clock and mode
-     - Arrival at the mux output
-     - Measured leaf insertion
-     - Leaves (register file pins)
+     - Planned arrival at the mux output
    * - ``fab_clk``, ``func``
-     - 30.0 ps
-     - 270.3 to 332.8 ps
-     - 9,524 (10)
+     - 75 ps
 
-In ``shift`` both muxes select ``scan_clk``, which enters on the south edge. Delay buffers ahead of the fabric
-mux's scan input bring the two mux outputs within 8 ps of each other, so the two domains stay balanced while
-they shift. The insertion limit of 350 ps is held for the functional clocks. ``scan_clk`` reaches the taps
-about 120 ps later than ``tl_clk`` does, because of the wire from the south pin to the east mux, and its leaves
-lie above 350 ps.
+In ``shift`` both muxes select ``scan_clk``. It joins both trees about 20 ps after the functional clocks, the
+delay of its port buffer, so every leaf lies about 20 ps later than in ``func``, at most about 300 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 50 50
 
    * - Tap in ``shift``
-     - Arrival of ``scan_clk``
-     - Measured leaf insertion
-     - Leaves (register file pins)
+     - Planned trunk arrival, shift SS
    * - ``rg_rx``
-     - 225.9 ps
-     - 429.2 to 470.7 ps
-     - 3,310 (5)
+     - 108 ps
    * - ``rg_tx``
-     - 225.9 ps
-     - 428.4 to 449.4 ps
-     - 5,165 (5)
+     - 108 ps
    * - ``rg_oce_p``
-     - 226.2 ps
-     - 443.8 to 447.6 ps
-     - 362 (0)
+     - 108 ps
    * - ``rg_oce_s``
-     - 226.2 ps
-     - 446.6 to 452.9 ps
-     - 1,038 (0)
+     - 108 ps
    * - ``rb_free``
-     - 226.0 ps
-     - 441.1 to 449.6 ps
-     - 445 (0)
+     - 108 ps
    * - fabric mux
-     - 134.4 ps
-     - 381.2 to 443.7 ps
-     - 9,524 (10)
+     - 90 ps
+
+At FF every stage is faster, and the plan holds the trunk arrival there too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 33 33 33
+
+   * - Tap
+     - Planned trunk arrival, func FF
+     - Planned trunk arrival, shift FF
+   * - ``rg_rx``
+     - 57 ps
+     - 68 ps
+   * - ``rg_tx``
+     - 57 ps
+     - 68 ps
+   * - ``rg_oce_p``
+     - 57 ps
+     - 68 ps
+   * - ``rg_oce_s``
+     - 57 ps
+     - 68 ps
+   * - ``rb_free``
+     - 57 ps
+     - 68 ps
 
 Gate enables
 ~~~~~~~~~~~~
 
 Each regional gate is an ICG behind ``natron_region_gate``, whose enable flop sits on ``rb_free`` beside the
-gate. The enable flop launches at full leaf insertion (270 ps) and the gate captures high on the trunk
-(120 ps), so the enable path loses 150 ps of its cycle. With the setup uncertainty that leaves
-1176 - 150 - 35 = 991 ps before the ICG's own setup, about 950 ps in all.
+gate. The enable flop launches at the free tree's leaf insertion (284 ps) and the gate captures high on the
+trunk (90 ps), so the enable path loses 194 ps of its cycle. With the setup uncertainty that leaves
+1176 - 194 - 35 = 947 ps before the ICG's own setup, about 910 ps in all.
 
 ``make check-gate-enables`` times every enable pin in both modes at both corners, one session each, on the
 final layout's parasitics. On the layout of the fourth sign-off the worst figures are:
@@ -254,8 +285,8 @@ The last three rules come from the pipeline model (see the specification, Model 
 Fabric clock
 ------------
 
-``fab_clk`` passes through its own clock mux at the west edge and feeds one tree with at most 80 ps of skew
-and at most 350 ps of insertion. The clock pins of the register files are hung on the register tree of
+``fab_clk`` reaches its own clock mux in the fence gap along the fabric trunk and feeds one tree with at most
+80 ps of skew and at most 350 ps of insertion. The clock pins of the register files are hung on the register tree of
 their side, not on a separate macro tree, so that their interface registers see the same arrival.
 
 
@@ -277,7 +308,7 @@ Timing budgets
    * - Any input to any output
      - None. Every handshake goes through a registered skid buffer.
    * - Regional gate enable
-     - about 950 ps
+     - about 910 ps
    * - Register file read to register
      - 218 ps clock to output, plus 10% derate. ECC is decoded in the next stage.
 
