@@ -132,7 +132,7 @@ dict for {tap driver} $taps {
 # Hang each register file clock on a buffer of its own
 # The buffer is fed from the net above the nearest leaf of the macro's own tree, so that it stands in for a
 # leaf buffer. Where the wire to a far macro makes it late, the feed moves up one level of the tree.
-set macro_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set macro_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
 set index 0
 set hung {}
 foreach entry $::natron_macro_clocks {
@@ -217,6 +217,18 @@ report_clock_arrivals $::env(REPORTS_DIR)/4_clock_arrivals.txt {func slow}
 repair_timing_helper -setup
 repair_timing_helper -hold
 
+# Note when the functional clocks leave the two muxes
+set muxes {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_(tl|fab)_clk_mux[./]u_mux$} [$inst getName] -> domain]} {
+    dict set muxes $domain $inst
+  }
+}
+set func_at {}
+dict for {domain mux} $muxes {
+  dict set func_at $domain [lindex [scene_arrival slow [$mux getName]/Y] 1]
+}
+
 # Repair hold in scan shift too
 # Both domains run on scan_clk in shift, so crossings, scan inputs and the reset synchronizers meet hold
 # and removal checks there that the functional mode leaves out. Naming a mode drops the constraints
@@ -227,22 +239,24 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Balance scan_clk at the two clock muxes
-# The scan_clk pin lies nearer the fabric mux, so in shift the fabric leaves ran about 60 ps ahead of the
-# link-side leaves. The shift budgets count from a register near the mean of both, so every link-side input
-# then asked for hold buffers that its functional setup paid for. Buffers ahead of the earlier mux's scan
-# input bring the two within 8 ps, and the shift constraints are read again for the new mean.
-set muxes {}
-foreach inst [$block getInsts] {
-  if {[regexp {^u_(tl|fab)_clk_mux[./]u_mux$} [$inst getName] -> domain]} {
-    dict set muxes $domain $inst
+# Both trees are built to one leaf target from their functional clocks, so scan_clk must join each of them
+# the same time after that tree's functional clock does, or the two domains drift apart in shift, and every
+# crossing and port then asks for hold buffers there. Buffers ahead of the scan input of the mux where
+# scan_clk comes relatively early bring the two offsets within 8 ps, and the shift constraints are read
+# again for the new mean.
+proc scan_offsets {muxes func_at} {
+  set offsets {}
+  dict for {domain mux} $muxes {
+    set shift_at [get_property [get_pins [$mux getName]/Y] arrival_max_rise]
+    dict set offsets $domain [expr {$shift_at - [dict get $func_at $domain]}]
   }
+  return $offsets
 }
 set scan_buffers 0
 for {set count 0} {$count < 8} {incr count} {
-  set tl_at [get_property [get_pins [[dict get $muxes tl] getName]/Y] arrival_max_rise]
-  set fab_at [get_property [get_pins [[dict get $muxes fab] getName]/Y] arrival_max_rise]
-  if {abs($tl_at - $fab_at) <= 8.0} break
-  set early [dict get $muxes [expr {$tl_at < $fab_at ? "tl" : "fab"}]]
+  set offsets [scan_offsets $muxes $func_at]
+  if {abs([dict get $offsets tl] - [dict get $offsets fab]) <= 8.0} break
+  set early [dict get $muxes [expr {[dict get $offsets tl] < [dict get $offsets fab] ? "tl" : "fab"}]]
   lassign [$early getLocation] x y
   $early setDoNotTouch 0
   insert_buffer -load_pins [get_pins [$early getName]/B1] -buffer_cell BUFx2_ASAP7_75t_L \
@@ -252,9 +266,9 @@ for {set count 0} {$count < 8} {incr count} {
   incr scan_buffers
   estimate_parasitics -placement
 }
-utl::info FLW 985 [format "Scan clock: %d delay buffers, mux outputs at %.1f ps (tl) and %.1f ps (fab)." \
-  $scan_buffers [get_property [get_pins [[dict get $muxes tl] getName]/Y] arrival_max_rise] \
-  [get_property [get_pins [[dict get $muxes fab] getName]/Y] arrival_max_rise]]
+set offsets [scan_offsets $muxes $func_at]
+utl::info FLW 985 [format "Scan clock: %d delay buffers, scan_clk joins %.1f ps (tl) and %.1f ps (fab) after the functional clocks." \
+  $scan_buffers [dict get $offsets tl] [dict get $offsets fab]]
 source $::env(NATRON_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

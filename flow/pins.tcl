@@ -19,7 +19,7 @@ set plan {
   {^m_axi_r}                         left  0.37 0.48
   {^s_axi_(aw|w|b|ar)}               left  0.03 0.37
   {^scan_(in|out)\[[5-7]\]$}         bottom 0.02 0.06
-  {^(scan_clk|scan_mode|scan_en)$}   bottom 0.06 0.08
+  {^(scan_mode|scan_en)$}            bottom 0.06 0.08
   {^scan_(in|out)\[[0-4]\]$}         bottom 0.92 0.98
 }
 
@@ -45,14 +45,18 @@ foreach {pattern edge low high} $plan {
   set_io_pin_constraint -pin_names $group -region $edge:$span -group -order
 }
 
-# Fix the clock pins at the middle of their edges, where the trunks start
+# Fix the functional clock pins at the middle of their edges, where the trunks start
 set track 0.048
 set middle [expr {$track * round($die_height / 2 / $track) + 0.012}]
 place_pin -pin_name tl_clk -layer M4 -location [list $die_width $middle] -pin_size {0.096 0.024} \
   -force_to_die_boundary
 place_pin -pin_name fab_clk -layer M4 -location [list 0 $middle] -pin_size {0.096 0.024} \
   -force_to_die_boundary
-set names [lsearch -all -inline -not -regexp $names {^(tl_clk|fab_clk)$}]
+
+# Put scan_clk beside tl_clk, where both clock muxes reach it along the link trunk and the fence gap
+place_pin -pin_name scan_clk -layer M4 -location [list $die_width [expr {$middle - 25 * $track}]] \
+  -pin_size {0.096 0.024} -force_to_die_boundary
+set names [lsearch -all -inline -not -regexp $names {^(tl_clk|fab_clk|scan_clk)$}]
 
 if {[llength $names]} {
   utl::error FLW 902 "Ports outside the pin plan: $names"
