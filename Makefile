@@ -129,7 +129,7 @@ check-targets-bad: $(FINAL_DIR)/natron_tl.def
 	@for item in insertion_tl_clk skew_tl_clk trunk_rg_tx gated_share interface_dl_rx outline utilization \
 	  slvt_share fence_separation; do \
 	  grep -q "^FAIL $$item:" $(CHECKS_DIR)/targets_bad_func.log || { echo "missed the fault $$item"; exit 1; }; done
-	@for item in insertion_scan_clk_tl skew_scan_clk_tl skew_scan_clk; do \
+	@for item in insertion_scan_clk_tl skew_scan_clk_tl skew_scan_clk trunk_rg_tx_shift; do \
 	  grep -q "^FAIL $$item:" $(CHECKS_DIR)/targets_bad_shift.log || { echo "missed the fault $$item in shift"; exit 1; }; done
 	@echo "the bad case failed on every fault it holds"
 

@@ -5,7 +5,8 @@
 # layout settings, PLAN to the clocking document and PLATFORM_DIR to the platform folder. CHECK_EDIT may name
 # a script that edits the layout and settings before the checks. Insertion is the late arrival, and skew and
 # the trunk arrival use the midpoint of early and late, as the port budgets do. The functional mode at SS
-# checks every target; the other three sessions check insertion and skew below each clock mux.
+# checks every target; the other three sessions check insertion and skew below each clock mux and the trunk
+# arrival at each tap.
 
 set platform $::env(PLATFORM_DIR)
 set mode [expr {[info exists ::env(MODE)] && $::env(MODE) ne "" ? $::env(MODE) : "func"}]
@@ -57,30 +58,59 @@ while {[gets $config line] >= 0} {
 }
 close $config
 
-# Read the planned trunk arrival of each tap from the latency plan's table
-# Only the table whose second column is the planned trunk arrival counts, because later tables of the same
-# document list the taps with other figures.
-set plan {}
-set document [open $::env(PLAN)]
-set tap ""
-set in_plan 0
-while {[gets $document line] >= 0} {
-  if {[regexp {^\.\. list-table::} $line]} {
-    set in_plan 0
-    set tap ""
-  } elseif {[regexp {^\s*- Planned trunk arrival\s*$} $line]} {
-    set in_plan 1
-  } elseif {$in_plan && [regexp {^\s*\* - ``(rg_\w+|rb_free)``\s*$} $line -> tap]} {
-    continue
-  } elseif {$tap ne "" && [regexp {^\s*- ([0-9.]+) ps\s*$} $line -> value]} {
-    if {[dict exists $plan $tap]} {
-      error "the latency plan gives $tap twice"
+# Read the planned trunk arrival of each tap from the latency plan's tables
+# A column headed "Planned trunk arrival" holds the plan for func at SS, and one headed "Planned trunk
+# arrival, MODE CORNER" the plan for that session. Other tables of the document list the taps with other
+# figures and are passed over.
+proc plan_tables {file} {
+  set tables {}
+  set rows {}
+  set in_table 0
+  set document [open $file]
+  while {[gets $document line] >= 0} {
+    if {[regexp {^\.\. list-table::} $line]} {
+      if {[llength $rows]} {
+        lappend tables $rows
+      }
+      set rows {}
+      set in_table 1
+    } elseif {$in_table && [regexp {^\s*\* - (.*)$} $line -> cell]} {
+      lappend rows [list [string trim $cell]]
+    } elseif {$in_table && [llength $rows] && [regexp {^\s+- (.*)$} $line -> cell]} {
+      lset rows end [concat [lindex $rows end] [list [string trim $cell]]]
+    } elseif {$in_table && [llength $rows] && [regexp {^\S} $line]} {
+      lappend tables $rows
+      set rows {}
+      set in_table 0
     }
-    dict set plan $tap $value
-    set tap ""
+  }
+  if {[llength $rows]} {
+    lappend tables $rows
+  }
+  close $document
+  return $tables
+}
+
+set plan {}
+foreach table [plan_tables $::env(PLAN)] {
+  set header [lindex $table 0]
+  for {set column 1} {$column < [llength $header]} {incr column} {
+    if {![regexp {^Planned trunk arrival(?:, (func|shift) (SS|FF))?$} [lindex $header $column] -> plan_mode plan_corner]} {
+      continue
+    }
+    set session [expr {$plan_mode eq "" ? "func SS" : "$plan_mode $plan_corner"}]
+    foreach row [lrange $table 1 end] {
+      if {![regexp {^``(rg_\w+|rb_free)``$} [lindex $row 0] -> tap]} continue
+      if {![regexp {^([0-9.]+) ps$} [lindex $row $column] -> value]} {
+        error "the latency plan gives no figure for $tap in $session"
+      }
+      if {[dict exists $plan $session $tap]} {
+        error "the latency plan gives $tap twice for $session"
+      }
+      dict set plan $session $tap $value
+    }
   }
 }
-close $document
 
 # Apply a test case's edits
 if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
@@ -225,25 +255,27 @@ if {$mode eq "shift"} {
   }
 }
 
+# Check the trunk arrival at each tap against the latency plan of this session
+puts "== trunk"
+set session "$mode $corner"
+set trunk_suffix [expr {$full_check ? "" : [string cat [expr {$mode eq "shift" ? "_shift" : ""}] $item_suffix]}]
+foreach {tap pin} {rg_rx rg_rx.u_gate.u_icg/CLK rg_tx rg_tx.u_gate.u_icg/CLK rg_oce_p rg_oce_p.u_gate.u_icg/CLK
+                   rg_oce_s rg_oce_s.u_gate.u_icg/CLK rb_free rb_free.u_buf/A} {
+  set times [arrival $pin]
+  if {![dict exists $plan $session $tap] || ![llength $times]} {
+    result 0 trunk_$tap$trunk_suffix "no planned or measured arrival for $session"
+    continue
+  }
+  set planned [dict get $plan $session $tap]
+  set measured [lindex $times 0]
+  result [expr {abs($measured - $planned) <= 20.0}] trunk_$tap$trunk_suffix \
+    [format "%.1f ps, planned %.1f ps for %s, within 20 ps required" $measured $planned $session]
+}
+
 # Stop here in the other sessions
 if {!$full_check} {
   puts "Clock targets, $mode at $corner: $passed passed, $failed failed"
   exit [expr {$failed ? 1 : 0}]
-}
-
-# Check the trunk arrival at each tap against the latency plan
-puts "== trunk"
-foreach {tap pin} {rg_rx rg_rx.u_gate.u_icg/CLK rg_tx rg_tx.u_gate.u_icg/CLK rg_oce_p rg_oce_p.u_gate.u_icg/CLK
-                   rg_oce_s rg_oce_s.u_gate.u_icg/CLK rb_free rb_free.u_buf/A} {
-  set times [arrival $pin]
-  if {![dict exists $plan $tap] || ![llength $times]} {
-    result 0 trunk_$tap "no planned or measured arrival"
-    continue
-  }
-  set planned [dict get $plan $tap]
-  set measured [lindex $times 0]
-  result [expr {abs($measured - $planned) <= 20.0}] trunk_$tap \
-    [format "%.1f ps, planned %.1f ps, within 20 ps required" $measured $planned]
 }
 
 # Count the tl_clk flops behind a regional gate

@@ -174,12 +174,13 @@ set pin_plan {
   {^dl_tx_}                                     right 0.0 0.5
   {^(dl_fc_|dl_link_up|dl_rxfc_)}               right 0.3 0.7
   {^(tl_clk|tl_rst_n)$}                         right 0.0 1.0
+  {^scan_clk$}                                  right 0.4 0.6
   {^m_axi_(aw|w|b|ar)}                          left  0.5 1.0
   {^m_axi_r}                                    left  0.0 0.5
   {^s_axi_(aw|w|b|ar)}                          left  0.0 0.5
   {^s_axi_r}                                    left  0.5 1.0
   {^(irq_|fab_clk$|fab_rst_n$)}                 left  0.0 1.0
-  {^scan_(clk|mode|en|in|out)}                  bottom 0.0 1.0
+  {^scan_(mode|en|in|out)}                      bottom 0.0 1.0
 }
 set misplaced {}
 set counted 0
