@@ -2280,6 +2280,231 @@ module natron_tl_tb;
     ecc_double_sweep(2, names[2]);
   endtask
 
+  // Every column of the queues held in flops, through the column fields of PCR_ECC_INJECT
+  localparam int ECC_MMIO_COLUMNS = 217;
+  localparam int ECC_CPL_COLUMNS  = 162;
+  localparam int ECC_UR_COLUMNS   = 113;
+  localparam logic [2:0] ECC_Q_RX_HEADER = 3'd1;
+  localparam logic [2:0] ECC_Q_TX_HEADER = 3'd3;
+  localparam logic [2:0] ECC_Q_MMIO      = 3'd4;
+  localparam logic [2:0] ECC_Q_CPU_CPL   = 3'd5;
+  localparam logic [2:0] ECC_Q_UR_CPL    = 3'd6;
+
+  // Arm one injection at a column, and for a double-bit one also at span + 1 columns further on
+  // The tl_clk queues take the arm within 8 cycles of the response, so a word that a CPU read brings back
+  // needs no wait, but one that the partner sends does.
+  task automatic ecc_arm(logic [2:0] queue, bit double_bit, int column, int span = 0);
+    pcr_wr(PCR_ECC_INJECT, {1'b1, 7'(span), 8'(column), 7'd0, double_bit, 5'd0, queue});
+  endtask
+
+  // Wait for the partner to put every queued TLP on dl_rx, and for the receive path to store it
+  task automatic wait_rx_sent();
+    while (u_partner.send_q.size() > 0 || u_partner.cur_busy) @(posedge tl_clk);
+    repeat (8) @(posedge tl_clk);
+  endtask
+
+  task automatic ecc_flop_settle(string where);
+    quiesce(where, 20000, 0);
+    settle_rx_credits(where);
+    check_aer(where);
+  endtask
+
+  task automatic ecc_inject_readback();
+    logic [31:0] v;
+    note("ecc flop columns: PCR_ECC_INJECT holds its queue, double, column and span fields");
+    pcr_wr(PCR_ECC_INJECT, 32'h5AC3_0105);
+    pcr_rd(PCR_ECC_INJECT, v);
+    if (v !== 32'h5AC3_0105) fail($sformatf("ecc flop columns: PCR_ECC_INJECT reads %h, expected 5ac30105", v));
+    pcr_wr(PCR_ECC_INJECT, 32'h0000_0000);
+  endtask
+
+  // MMIO write queue: data, byte enables, address and check bits of one entry
+  task automatic ecc_mmio_columns();
+    cpu_req r;
+    int     pairs [$][2];
+    note($sformatf("ecc flop columns: single-bit error in each of the %0d columns of the MMIO write queue", ECC_MMIO_COLUMNS));
+    for (int c = 0; c < ECC_MMIO_COLUMNS; c++) begin
+      ecc_arm(ECC_Q_MMIO, 0, c);
+      r = mmio_write_random(MMIO32 + 64'h7400 + 64'(16 * (c % 64)), 1, 16'hFFFF, 4'h1);
+      u_cpu.wait_done(r);
+    end
+    ecc_corrected += ECC_MMIO_COLUMNS;
+    cor_expect[COR_INTERNAL] = 1;
+    ecc_flop_settle("ecc flop columns MMIO write");
+
+    // Pair each check bit with a data bit, and span the field boundaries
+    for (int j = 0; j < 9; j++) pairs.push_back('{110 + j, 97});
+    pairs.push_back('{143, 0});
+    pairs.push_back('{207, 0});
+    pairs.push_back('{208, 7});
+    note($sformatf("ecc flop columns: %0d double-bit errors in the MMIO write queue", pairs.size()));
+    foreach (pairs[i]) begin
+      ecc_arm(ECC_Q_MMIO, 1, pairs[i][0], pairs[i][1]);
+      drop_next_mmio = 1;
+      r = mmio_write_random(MMIO32 + 64'h7800 + 64'(16 * i), 1, 16'hFFFF, 4'h1);
+      u_cpu.wait_done(r);
+    end
+    ecc_uncorrected += pairs.size();
+    unc_expect[UNC_INTERNAL] = 1;
+    ecc_flop_settle("ecc flop double MMIO write");
+  endtask
+
+  // UR completion queue: header, stamp and check bits
+  task automatic ecc_ur_columns();
+    tlp          t;
+    logic [31:0] none[$];
+    int          pairs [$][2];
+    note($sformatf("ecc flop columns: single-bit error in each of the %0d columns of the UR completion queue", ECC_UR_COLUMNS));
+    for (int c = 0; c < ECC_UR_COLUMNS; c++) begin
+      ecc_arm(ECC_Q_UR_CPL, 0, c);
+      repeat (8) @(posedge tl_clk);
+      t = make_np(FMT_3DW, TYPE_IO, 32'h0000_2000 + 32'(4 * c), free_tag(), none);
+      expect_ur_completion(t);
+      u_partner.send(t);
+      wait_rx_sent();
+    end
+    ecc_corrected += ECC_UR_COLUMNS;
+    cor_expect[COR_INTERNAL]  = 1;
+    unc_expect[UNC_UNSUPPORTED] = 1;
+    ecc_flop_settle("ecc flop columns UR completion");
+
+    for (int j = 0; j < 9; j++) pairs.push_back('{10 + 11 * j, 93 - 10 * j});
+    pairs.push_back('{95, 0});
+    pairs.push_back('{104, 7});
+    note($sformatf("ecc flop columns: %0d double-bit errors in the UR completion queue", pairs.size()));
+    foreach (pairs[i]) begin
+      ecc_arm(ECC_Q_UR_CPL, 1, pairs[i][0], pairs[i][1]);
+      repeat (8) @(posedge tl_clk);
+      t = make_np(FMT_3DW, TYPE_IO, 32'h0000_2800 + 32'(4 * i), free_tag(), none);
+      expect_ur_completion(t);
+      reads[t.tag()].unsure = 1;
+      u_partner.send(t);
+      wait_rx_sent();
+    end
+    ecc_uncorrected += pairs.size();
+    unc_expect[UNC_INTERNAL]    = 1;
+    unc_expect[UNC_UNSUPPORTED] = 1;
+    ecc_flop_settle("ecc flop double UR completion");
+  endtask
+
+  // CPU-read completion queue: data and its check bits, meta word and its check bits
+  task automatic ecc_cpl_columns();
+    cpu_req r;
+    int     pairs [$][2];
+    note($sformatf("ecc flop columns: single-bit error in each of the %0d columns of the CPU-read completion queue", ECC_CPL_COLUMNS));
+    for (int c = 0; c < ECC_CPL_COLUMNS; c++) begin
+      ecc_arm(ECC_Q_CPU_CPL, 0, c);
+      r = mmio_read(MMIO32 + 64'h7100 + 64'(16 * (c % 32)), 1, 4'h1);
+      u_cpu.wait_done(r);
+    end
+    ecc_corrected += ECC_CPL_COLUMNS;
+    cor_expect[COR_INTERNAL] = 1;
+    ecc_flop_settle("ecc flop columns CPU-read completion");
+
+    // Data with its check bits, the meta word with its own, and pairs inside each
+    for (int j = 0; j < 9; j++) pairs.push_back('{30 + j, 97});
+    pairs.push_back('{128, 7});
+    for (int j = 0; j < 6; j++) pairs.push_back('{137 + 3 * j, 18 - 2 * j});
+    pairs.push_back('{144, 0});
+    pairs.push_back('{155, 0});
+    pairs.push_back('{156, 4});
+    note($sformatf("ecc flop columns: %0d double-bit errors in the CPU-read completion queue", pairs.size()));
+    foreach (pairs[i]) begin
+      ecc_arm(ECC_Q_CPU_CPL, 1, pairs[i][0], pairs[i][1]);
+      r = mmio_read(MMIO32 + 64'h7300 + 64'(16 * i), 1, 4'h1);
+      r.any_resp = 1;
+      u_cpu.wait_done(r, 2000);
+      if (r.resp != RESP_SLVERR) begin
+        fail($sformatf("ecc flop double CPU-read completion: columns %0d and %0d gave response %0d, expected SLVERR",
+                       pairs[i][0], pairs[i][0] + pairs[i][1] + 1, r.resp));
+      end
+    end
+    ecc_uncorrected += pairs.size();
+    unc_expect[UNC_INTERNAL] = 1;
+    ecc_flop_settle("ecc flop double CPU-read completion");
+  endtask
+
+  // Header queues: check bits and transmit tags in flops, data bits in the register files
+  task automatic ecc_header_columns();
+    tlp           t;
+    logic [191:0] masks[$];
+    int           tx_pairs [4][2];
+    tx_pairs = '{'{133, 5}, '{136, 0}, '{137, 6}, '{140, 2}};
+    note("ecc flop columns: single-bit error in data bits 0 and 1 and the 9 check bits of the rx header queue");
+    for (int c = 0; c < 137; c++) begin
+      if (c == 2) c = 128;
+      ecc_arm(ECC_Q_RX_HEADER, 0, c);
+      repeat (8) @(posedge tl_clk);
+      void'(dma_write(host_alloc(4, 0, 1), 4));
+      wait_rx_sent();
+    end
+    ecc_corrected += 11;
+    cor_expect[COR_INTERNAL] = 1;
+    ecc_flop_settle("ecc flop columns rx header");
+
+    note("ecc flop columns: single-bit error in data bits 0 and 1, the 9 check bits and 8 tag bits of the tx header queue");
+    for (int c = 0; c < 145; c++) begin
+      if (c == 2) c = 128;
+      ecc_arm(ECC_Q_TX_HEADER, 0, c);
+      t = dma_read(host_alloc(4, 0, 1), 4);
+      while (!reads.exists(t.tag())) @(posedge tl_clk);
+      while (reads.exists(t.tag())) @(posedge tl_clk);
+    end
+    ecc_corrected += 19;
+    cor_expect[COR_INTERNAL] = 1;
+    ecc_flop_settle("ecc flop columns tx header");
+
+    // Each check bit with a data bit flipped on the read of the same header, and pairs among the flops
+    note("ecc flop columns: double-bit errors across the data, check and tag bits of both header queues");
+    for (int q = 1; q <= 3; q += 2) begin
+      for (int j = 0; j < 12 + 4 * (q / 3); j++) begin
+        masks.delete();
+        if (j < 9) begin
+          masks.push_back(192'(1) << (13 * j + 5));
+          fakeregfile_fault::arm(q, masks);
+          ecc_arm(3'(q), 0, 128 + j);
+        end else if (j == 9) begin
+          ecc_arm(3'(q), 1, 1, 127);
+        end else if (j == 10) begin
+          ecc_arm(3'(q), 1, 128, 7);
+        end else if (j == 11) begin
+          ecc_arm(3'(q), 1, 131, 0);
+        end else begin
+          ecc_arm(3'(q), 1, tx_pairs[j - 12][0], tx_pairs[j - 12][1]);
+        end
+        if (q == 1) begin
+          repeat (8) @(posedge tl_clk);
+          t = dma_write(host_alloc(4, 0, 1), 4);
+          t.expect_write = 0;
+          wait_rx_sent();
+        end else begin
+          t = dma_read(host_alloc(4, 0, 1), 4);
+          while (!reads.exists(t.tag())) @(posedge tl_clk);
+          reads[t.tag()].unsure = 1;
+        end
+        quiesce($sformatf("ecc flop double %s header %0d", (q == 1) ? "rx" : "tx", j), 20000, 0);
+        fakeregfile_fault::disarm();
+        ecc_uncorrected++;
+      end
+    end
+    unc_expect[UNC_INTERNAL] = 1;
+    ecc_flop_settle("ecc flop double headers");
+  endtask
+
+  task automatic test_ecc_flop_columns();
+    int start;
+    start = tl_cycle;
+    watchdog_cycles = tl_cycle + 120000;
+    u_partner.cpl_delay = 1;
+    ecc_inject_readback();
+    ecc_mmio_columns();
+    ecc_ur_columns();
+    ecc_cpl_columns();
+    ecc_header_columns();
+    u_partner.cpl_delay = 8;
+    note($sformatf("ecc flop columns: swept in %0d tl_clk cycles", tl_cycle - start));
+  endtask
+
   // Lockstep mismatch with a read in flight and the MMIO queue full
   task automatic test_lockstep();
     cpu_req      r;
@@ -3747,6 +3972,7 @@ module natron_tl_tb;
     if (test_name == "ecc") begin
       test_ecc();
       test_ecc_columns();
+      test_ecc_flop_columns();
       test_poison();
       end_run();
     end
