@@ -384,6 +384,8 @@ module natron_tl #(
   logic [1:0]     cfg_tl;
   logic [2:0]     inj_queue;
   logic           inj_double;
+  logic [7:0]     inj_first;
+  logic [7:0]     inj_second;
   logic           inj_ecc_fab;
   logic           inj_ecc_toggle_fab;
   logic           inj_ecc_toggle_tl;
@@ -424,6 +426,8 @@ module natron_tl #(
     .cfg_bme             (cfg_tl[1]),
     .inj_queue           (inj_queue),
     .inj_double          (inj_double),
+    .inj_first           (inj_first),
+    .inj_second          (inj_second),
     .inj_toggle          (inj_ecc_toggle_tl),
     .rx_cr_ph            (rx_cr_ph),
     .rx_cr_pd            (rx_cr_pd),
@@ -540,6 +544,8 @@ module natron_tl #(
     .cfg_rcb_128         (cfg_rcb_128),
     .inj_queue           (inj_queue),
     .inj_double          (inj_double),
+    .inj_first           (inj_first),
+    .inj_second          (inj_second),
     .inj_fab             (inj_ecc_fab),
     .inj_toggle_tl       (inj_ecc_toggle_tl),
     .events_tl           (tx_events),
@@ -788,6 +794,8 @@ module natron_tl #(
     .cfg_bme             (cfg_bme),
     .inj_queue           (inj_queue),
     .inj_double          (inj_double),
+    .inj_first           (inj_first),
+    .inj_second          (inj_second),
     .inj_ecc_fab         (inj_ecc_fab),
     .inj_ecc_toggle      (inj_ecc_toggle_fab),
     .inj_ecc_toggle_tl   (inj_ecc_toggle_tl),

@@ -20,4 +20,16 @@ package natron_ecc_pkg;
     return matrix;
   endfunction
 
+  // Columns flipped by an armed injection: the first, and the second too for a double-bit one
+  function automatic logic [255:0] inject_mask(input logic [7:0] first, input logic [7:0] second,
+                                               input logic two);
+    logic [255:0] mask;
+    mask        = '0;
+    mask[first] = 1'b1;
+    if (two) begin
+      mask[second] = 1'b1;
+    end
+    return mask;
+  endfunction
+
 endpackage

@@ -45,6 +45,8 @@ module cfg_space (
   // Injection and interrupt
   output logic [2:0]   inj_queue,
   output logic         inj_double,
+  output logic [7:0]   inj_first,
+  output logic [7:0]   inj_second,
   output logic         inj_ecc_fab,
   output logic         inj_ecc_toggle,
   output logic         inj_lockstep_toggle,
@@ -64,6 +66,8 @@ module cfg_space (
   // Port control registers
   logic [2:0]  pcr_queue;
   logic        pcr_double;
+  logic [7:0]  pcr_column;
+  logic [6:0]  pcr_span;
   logic [15:0] pcr_timeout;
   logic [15:0] ecc_corrected;
   logic [15:0] ecc_uncorrected;
@@ -179,6 +183,8 @@ module cfg_space (
     if (!rst_n) begin
       pcr_queue           <= 3'd0;
       pcr_double          <= 1'b0;
+      pcr_column          <= 8'd0;
+      pcr_span            <= 7'd0;
       pcr_timeout         <= 16'd1000;
       ecc_corrected       <= 16'd0;
       ecc_uncorrected     <= 16'd0;
@@ -226,6 +232,12 @@ module cfg_space (
             end
             if (acc_be[1]) begin
               pcr_double <= acc_wdata[8];
+            end
+            if (acc_be[2]) begin
+              pcr_column <= acc_wdata[23:16];
+            end
+            if (acc_be[3]) begin
+              pcr_span <= acc_wdata[30:24];
             end
             if (acc_be[3] && acc_wdata[31]) begin
               inj_ecc_fab    <= 1'b1;
@@ -391,7 +403,7 @@ module cfg_space (
     case (acc_addr)
       10'h000: read_pcr = 32'h4E54_4C01;
       10'h001: read_pcr = {28'd0, link_up & ~lockstep, lockstep, link_reset, link_up};
-      10'h004: read_pcr = {23'd0, pcr_double, 5'd0, pcr_queue};
+      10'h004: read_pcr = {1'b0, pcr_span, pcr_column, 7'd0, pcr_double, 5'd0, pcr_queue};
       10'h006: read_pcr = {16'd0, ecc_corrected};
       10'h007: read_pcr = {16'd0, ecc_uncorrected};
       10'h008: read_pcr = {16'd0, pcr_timeout};
@@ -454,6 +466,8 @@ module cfg_space (
   assign cpl_timeout = pcr_timeout;
   assign inj_queue   = pcr_queue;
   assign inj_double  = pcr_double;
+  assign inj_first   = pcr_column;
+  assign inj_second  = pcr_column + {1'b0, pcr_span} + 8'd1;
 
   // Register the payload size flag, because it crosses to tl_clk through a one-bit synchronizer
   always_ff @(posedge clk) begin

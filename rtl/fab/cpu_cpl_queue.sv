@@ -26,6 +26,8 @@ module cpu_cpl_queue #(
   input  logic [7:0]   rel_cpl_count,
   input  logic [2:0]   inj_queue,
   input  logic         inj_double,
+  input  logic [7:0]   inj_first,
+  input  logic [7:0]   inj_second,
   input  logic         inj_toggle_tl,
 
   // Fabric side
@@ -114,6 +116,8 @@ module cpu_cpl_queue #(
   logic              inj_seen;
   logic              inj_armed;
   logic              inj_two;
+  logic [7:0]        inj_first_q;
+  logic [7:0]        inj_second_q;
 
   logic              queue_full;
   logic              write_beat;
@@ -125,7 +129,8 @@ module cpu_cpl_queue #(
   logic [PW:0]       unpublished;
   logic              publish;
   logic              inj_request;
-  logic [127:0]      inj_mask;
+  logic [255:0]      inj_columns;
+  logic [161:0]      inj_mask;
   logic [DCHK_W-1:0] wr_dchk;
   logic [META_W-1:0] wr_meta;
   logic [MCHK_W-1:0] wr_mchk;
@@ -166,7 +171,16 @@ module cpu_cpl_queue #(
 
   // Arm an injection on each toggle change that names this queue
   assign inj_request = (inj_toggle_tl != inj_seen) & (inj_queue == ECCQ_CPU_CPL);
-  assign inj_mask    = {126'd0, inj_armed & inj_two, inj_armed};
+  assign inj_columns = natron_ecc_pkg::inject_mask(inj_first_q, inj_second_q, inj_two);
+  assign inj_mask    = inj_columns[161:0] & {162{inj_armed}};
+
+  // Take the columns with the arm, because the register is on fab_clk
+  always_ff @(posedge clk_rx) begin
+    if (inj_request) begin
+      inj_first_q  <= inj_first;
+      inj_second_q <= inj_second;
+    end
+  end
 
   // Find the end of the oldest unpublished completion
   assign unpublished = wr_ptr - pub_ptr;
@@ -249,10 +263,10 @@ module cpu_cpl_queue #(
 
   always_ff @(posedge clk_rx) begin
     if (write_beat) begin
-      data_mem[wr_ptr[PW-1:0]]      <= cplq_wr_data ^ inj_mask;
-      dchk_mem[wr_ptr[PW-1:0]]      <= wr_dchk;
-      meta_mem[wr_ptr[PW-1:0]]      <= wr_meta;
-      mchk_mem[wr_ptr[PW-1:0]]      <= wr_mchk;
+      data_mem[wr_ptr[PW-1:0]]      <= cplq_wr_data ^ inj_mask[127:0];
+      dchk_mem[wr_ptr[PW-1:0]]      <= wr_dchk ^ inj_mask[136:128];
+      meta_mem[wr_ptr[PW-1:0]]      <= wr_meta ^ inj_mask[155:137];
+      mchk_mem[wr_ptr[PW-1:0]]      <= wr_mchk ^ inj_mask[161:156];
       tl_posted_tag[wr_ptr[PW-1:0]] <= cplq_wr_posted_tag;
       tl_ordered[wr_ptr[PW-1:0]]    <= cplq_wr_ordered;
     end

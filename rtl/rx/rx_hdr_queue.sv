@@ -18,6 +18,8 @@ module rx_hdr_queue (
 
   input  logic         inj_arm,
   input  logic         inj_double,
+  input  logic [7:0]   inj_first,
+  input  logic [7:0]   inj_second,
 
   output logic [7:0]   occ_ph,
   output logic [7:0]   occ_nph,
@@ -161,10 +163,15 @@ module rx_hdr_queue (
   assign np_pend_valid = np_pend_valid_q & rx_clk_en;
 
   // Apply an armed error injection to the next header written
-  logic        inj_armed;
-  logic        inj_two;
-  logic [8:0]  s3_check;
-  logic [127:0] s3_flip;
+  // Only data columns 0 and 1 are flipped on the way into the RAM, the others stay reachable for the
+  // check bits, which are held in flops.
+  logic         inj_armed;
+  logic         inj_two;
+  logic [7:0]   inj_first_q;
+  logic [7:0]   inj_second_q;
+  logic [255:0] inj_columns;
+  logic [136:0] inj_mask;
+  logic [8:0]   s3_check;
 
   always_ff @(posedge clk_rx) begin
     if (!tl_q_rst_n) begin
@@ -178,7 +185,15 @@ module rx_hdr_queue (
     end
   end
 
-  assign s3_flip = {126'd0, inj_armed & inj_two, inj_armed};
+  always_ff @(posedge clk_rx) begin
+    if (inj_arm) begin
+      inj_first_q  <= inj_first;
+      inj_second_q <= inj_second;
+    end
+  end
+
+  assign inj_columns = natron_ecc_pkg::inject_mask(inj_first_q, inj_second_q, inj_two);
+  assign inj_mask    = inj_columns[136:0] & {137{inj_armed}};
 
   natron_ecc_enc #(
     .DATA_W  (128),
@@ -190,7 +205,7 @@ module rx_hdr_queue (
 
   always_ff @(posedge clk_rx) begin
     if (s3_wen) begin
-      hdr_check[s3_addr] <= s3_check;
+      hdr_check[s3_addr] <= s3_check ^ inj_mask[136:128];
       if (s3_np) begin
         np_tag[s3_addr[4:0]]     <= s3_tag;
         np_ordered[s3_addr[4:0]] <= s3_ordered;
@@ -206,7 +221,7 @@ module rx_hdr_queue (
   logic [127:0] ram_rdata;
   logic [127:0] ram_wdata;
 
-  assign ram_wdata = s3_data ^ s3_flip;
+  assign ram_wdata = s3_data ^ {126'd0, inj_mask[1:0]};
 
   for (genvar i = 0; i < 2; i++) begin : g_ram
     natron_ram_64x64 u_ram (

@@ -15,6 +15,8 @@ module rx_payload_queue (
 
   input  logic         inj_arm,
   input  logic         inj_double,
+  input  logic [7:0]   inj_first,
+  input  logic [7:0]   inj_second,
 
   output logic [11:0]  occ_pd,
   output logic         busy,
@@ -95,18 +97,19 @@ module rx_payload_queue (
   end
 
   // Apply an armed error injection to the next row written
-  logic inj_armed;
-  logic inj_two;
+  // The register reaches data columns 0 and 1 here, so only their two flips are kept.
+  logic [255:0] inj_columns;
+  logic [1:0]   inj_flip;
+
+  assign inj_columns = natron_ecc_pkg::inject_mask(inj_first, inj_second, inj_double);
 
   always_ff @(posedge clk_rx) begin
     if (!tl_q_rst_n) begin
-      inj_armed <= 1'b0;
-      inj_two   <= 1'b0;
+      inj_flip <= 2'b00;
     end else if (inj_arm) begin
-      inj_armed <= 1'b1;
-      inj_two   <= inj_double;
+      inj_flip <= inj_columns[1:0];
     end else if (s3_wen) begin
-      inj_armed <= 1'b0;
+      inj_flip <= 2'b00;
     end
   end
 
@@ -122,7 +125,7 @@ module rx_payload_queue (
     .check (s3_check)
   );
 
-  assign ram_wdata = {54'd0, s3_last, s3_check, s3_data ^ {126'd0, inj_armed & inj_two, inj_armed}};
+  assign ram_wdata = {54'd0, s3_last, s3_check, s3_data ^ {126'd0, inj_flip}};
 
   // Payload RAM, three macros side by side
   logic         ram_ren;

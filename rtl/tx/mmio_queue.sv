@@ -12,6 +12,8 @@ module mmio_queue #(
   input  logic [127:0]  wr_data,
   input  logic          inj_arm,
   input  logic          inj_double,
+  input  logic [7:0]    inj_first,
+  input  logic [7:0]    inj_second,
 
   // Link read end
   input  logic          clk_tx,
@@ -45,7 +47,8 @@ module mmio_queue #(
   logic              wr_fire;
   logic              inj_pending;
   logic              inj_pending_double;
-  logic [WORD_W-1:0] inj_mask;
+  logic [255:0]      inj_columns;
+  logic [WORD_W+8:0] inj_mask;
 
   // Encode the whole entry with one code
   assign wr_word = {wr_addr, wr_be, wr_data};
@@ -60,7 +63,8 @@ module mmio_queue #(
 
   assign wr_ready = ((wr_ptr - rd_ptr_fab) != PTR_W'(DEPTH)) & fab_end_rst_n;
   assign wr_fire  = wr_valid & wr_ready;
-  assign inj_mask = {{(WORD_W-2){1'b0}}, inj_pending & inj_pending_double, inj_pending};
+  assign inj_columns = natron_ecc_pkg::inject_mask(inj_first, inj_second, inj_pending_double);
+  assign inj_mask    = inj_columns[WORD_W+8:0] & {(WORD_W+9){inj_pending}};
 
   // Hold one armed injection until the next write
   always_ff @(posedge clk_fab) begin
@@ -85,8 +89,8 @@ module mmio_queue #(
 
   always_ff @(posedge clk_fab) begin
     if (wr_fire) begin
-      entry_word[wr_ptr[INDEX_W-1:0]]  <= wr_word ^ inj_mask;
-      entry_check[wr_ptr[INDEX_W-1:0]] <= wr_check;
+      entry_word[wr_ptr[INDEX_W-1:0]]  <= wr_word ^ inj_mask[WORD_W-1:0];
+      entry_check[wr_ptr[INDEX_W-1:0]] <= wr_check ^ inj_mask[WORD_W+8:WORD_W];
     end
   end
 

@@ -12,6 +12,8 @@ module tx_hdr_queue (
   output logic          cpl_space,
   input  logic          inj_arm,
   input  logic          inj_double,
+  input  logic [7:0]    inj_first,
+  input  logic [7:0]    inj_second,
 
   // Link read end
   input  logic          clk_tx,
@@ -50,6 +52,8 @@ module tx_hdr_queue (
   logic [127:0]      wr_word;
   logic              inj_pending;
   logic              inj_pending_double;
+  logic [255:0]      inj_columns;
+  logic [CODE_W+8:0] inj_mask;
 
   assign np_space  = ((np_wr_ptr - np_rd_ptr_fab) != 6'd32) & fab_end_rst_n;
   assign cpl_space = ((cpl_wr_ptr - cpl_rd_ptr_fab) != 6'd32) & fab_end_rst_n;
@@ -65,8 +69,12 @@ module tx_hdr_queue (
     .check (wr_check)
   );
 
-  // Flip the stored header bits of an armed injection
-  assign wr_word = wr_hdr ^ {126'd0, inj_pending & inj_pending_double, inj_pending};
+  // Flip the stored bits of an armed injection
+  // Only data columns 0 and 1 are flipped on the way into the RAM, the others stay reachable for the tag
+  // and check bits, which are held in flops.
+  assign inj_columns = natron_ecc_pkg::inject_mask(inj_first, inj_second, inj_pending_double);
+  assign inj_mask    = inj_columns[CODE_W+8:0] & {(CODE_W+9){inj_pending}};
+  assign wr_word     = wr_hdr ^ {126'd0, inj_mask[1:0]};
 
   always_ff @(posedge clk_fab) begin
     if (!fab_end_rst_n) begin
@@ -95,8 +103,8 @@ module tx_hdr_queue (
 
   always_ff @(posedge clk_fab) begin
     if (wr_valid) begin
-      row_check[wr_row] <= wr_check;
-      row_tag[wr_row]   <= wr_tag;
+      row_check[wr_row] <= wr_check ^ inj_mask[CODE_W+8:CODE_W];
+      row_tag[wr_row]   <= wr_tag ^ inj_mask[CODE_W-1:128];
       if (wr_region) begin
         row_payload[wr_row[4:0]] <= wr_payload;
       end

@@ -11,6 +11,8 @@ module tx_payload_queue (
   output logic [7:0]    free_rows,
   input  logic          inj_arm,
   input  logic          inj_double,
+  input  logic [7:0]    inj_first,
+  input  logic [7:0]    inj_second,
 
   // Link read end
   input  logic          clk_tx,
@@ -38,6 +40,7 @@ module tx_payload_queue (
   logic [191:0] wr_word;
   logic         inj_pending;
   logic         inj_pending_double;
+  logic [255:0] inj_columns;
 
   assign free_rows = 8'd128 - (wr_ptr - rd_ptr_fab);
 
@@ -49,8 +52,9 @@ module tx_payload_queue (
     .check (wr_check)
   );
 
-  assign wr_word = {54'd0, wr_eot, wr_check,
-                    wr_data ^ {126'd0, inj_pending & inj_pending_double, inj_pending}};
+  // The register reaches data columns 0 and 1 here, so only their two flips are kept
+  assign inj_columns = natron_ecc_pkg::inject_mask(inj_first, inj_second, inj_pending_double);
+  assign wr_word     = {54'd0, wr_eot, wr_check, wr_data ^ {126'd0, inj_columns[1:0] & {2{inj_pending}}}};
 
   always_ff @(posedge clk_fab) begin
     if (!fab_end_rst_n) begin

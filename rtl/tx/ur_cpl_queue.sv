@@ -10,6 +10,8 @@ module ur_cpl_queue (
   input  logic [7:0]   wr_stamp,
   input  logic [2:0]   inj_queue,
   input  logic         inj_double,
+  input  logic [7:0]   inj_first,
+  input  logic [7:0]   inj_second,
   input  logic         inj_toggle,
 
   // Transmit region read end
@@ -36,7 +38,10 @@ module ur_cpl_queue (
   logic              toggle_seen;
   logic              inj_pending;
   logic              inj_pending_double;
-  logic [WORD_W-1:0] inj_mask;
+  logic [7:0]        inj_first_q;
+  logic [7:0]        inj_second_q;
+  logic [255:0]      inj_columns;
+  logic [WORD_W+8:0] inj_mask;
 
   assign wr_word = {wr_stamp, wr_hdr};
 
@@ -51,7 +56,8 @@ module ur_cpl_queue (
   // The read pointer is in the transmit region on the same root clock
   assign wr_ready = ((wr_ptr - rd_ptr) != 2'd2) & rx_clk_en & tl_end_rst_n;
   assign wr_fire  = wr_valid & wr_ready;
-  assign inj_mask = {{(WORD_W-2){1'b0}}, inj_pending & inj_pending_double, inj_pending};
+  assign inj_columns = natron_ecc_pkg::inject_mask(inj_first_q, inj_second_q, inj_pending_double);
+  assign inj_mask    = inj_columns[WORD_W+8:0] & {(WORD_W+9){inj_pending}};
 
   // Arm on a change of the injection toggle for this queue
   always_ff @(posedge clk_rx) begin
@@ -71,6 +77,13 @@ module ur_cpl_queue (
   end
 
   always_ff @(posedge clk_rx) begin
+    if ((inj_toggle != toggle_seen) && (inj_queue == natron_pkg::ECCQ_UR_CPL)) begin
+      inj_first_q  <= inj_first;
+      inj_second_q <= inj_second;
+    end
+  end
+
+  always_ff @(posedge clk_rx) begin
     if (!tl_end_rst_n) begin
       wr_ptr <= '0;
     end else if (wr_fire) begin
@@ -80,8 +93,8 @@ module ur_cpl_queue (
 
   always_ff @(posedge clk_rx) begin
     if (wr_fire) begin
-      entry_word[wr_ptr[0]]  <= wr_word ^ inj_mask;
-      entry_check[wr_ptr[0]] <= wr_check;
+      entry_word[wr_ptr[0]]  <= wr_word ^ inj_mask[WORD_W-1:0];
+      entry_check[wr_ptr[0]] <= wr_check ^ inj_mask[WORD_W+8:WORD_W];
     end
   end
 
