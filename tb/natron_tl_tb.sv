@@ -2402,11 +2402,12 @@ module natron_tl_tb;
     ecc_flop_settle("ecc flop columns CPU-read completion");
 
     // Data with its check bits, the meta word with its own, and pairs inside each
+    // A read failed by a lost meta word holds its tag for a timeout period, so the meta pairs come last
+    // and stay within the 8 tags.
     for (int j = 0; j < 9; j++) pairs.push_back('{30 + j, 97});
     pairs.push_back('{128, 7});
     for (int j = 0; j < 6; j++) pairs.push_back('{137 + 3 * j, 18 - 2 * j});
     pairs.push_back('{144, 0});
-    pairs.push_back('{155, 0});
     pairs.push_back('{156, 4});
     note($sformatf("ecc flop columns: %0d double-bit errors in the CPU-read completion queue", pairs.size()));
     foreach (pairs[i]) begin
@@ -2429,7 +2430,7 @@ module natron_tl_tb;
     tlp           t;
     logic [191:0] masks[$];
     int           tx_pairs [4][2];
-    tx_pairs = '{'{133, 5}, '{136, 0}, '{137, 6}, '{140, 2}};
+    tx_pairs = '{'{133, 5}, '{135, 0}, '{137, 6}, '{128, 6}};
     note("ecc flop columns: single-bit error in data bits 0 and 1 and the 9 check bits of the rx header queue");
     for (int c = 0; c < 137; c++) begin
       if (c == 2) c = 128;
@@ -2442,7 +2443,7 @@ module natron_tl_tb;
     cor_expect[COR_INTERNAL] = 1;
     ecc_flop_settle("ecc flop columns rx header");
 
-    note("ecc flop columns: single-bit error in data bits 0 and 1, the 9 check bits and 8 tag bits of the tx header queue");
+    note("ecc flop columns: single-bit error in data bits 0 and 1, the 8 tag bits and 9 check bits of the tx header queue");
     for (int c = 0; c < 145; c++) begin
       if (c == 2) c = 128;
       ecc_arm(ECC_Q_TX_HEADER, 0, c);
@@ -2462,7 +2463,7 @@ module natron_tl_tb;
         if (j < 9) begin
           masks.push_back(192'(1) << (13 * j + 5));
           fakeregfile_fault::arm(q, masks);
-          ecc_arm(3'(q), 0, 128 + j);
+          ecc_arm(3'(q), 0, (q == 1) ? 128 + j : 136 + j);
         end else if (j == 9) begin
           ecc_arm(3'(q), 1, 1, 127);
         end else if (j == 10) begin
@@ -2499,8 +2500,8 @@ module natron_tl_tb;
     ecc_inject_readback();
     ecc_mmio_columns();
     ecc_ur_columns();
-    ecc_cpl_columns();
     ecc_header_columns();
+    ecc_cpl_columns();
     u_partner.cpl_delay = 8;
     note($sformatf("ecc flop columns: swept in %0d tl_clk cycles", tl_cycle - start));
   endtask
