@@ -95,6 +95,7 @@ module axi_slave #(
   input  logic         cpl_fail,
   input  logic         tag_idle_valid,
   input  logic [2:0]   tag_idle_tag,
+  input  logic         cpl_lost,
   output logic         ev_cpl_timeout
 );
 
@@ -405,7 +406,7 @@ module axi_slave #(
 
         case (tag_state[t])
           TAG_BUSY: begin
-            if (timeout_mask[t] || !link_usable) begin
+            if (timeout_mask[t] || !link_usable || cpl_lost) begin
               tag_state[t]   <= TAG_LATE;
               tag_timer[t]   <= '0;
               tag_failed[t]  <= 1'b1;

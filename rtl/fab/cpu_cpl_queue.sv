@@ -49,6 +49,7 @@ module cpu_cpl_queue #(
   output logic         cpl_err,
   output logic         cpl_end,
   output logic         cpl_fail,
+  output logic         cpl_lost,
   output logic         tag_idle_valid,
   output logic [2:0]   tag_idle_tag,
   output logic         ev_single,
@@ -432,6 +433,7 @@ module cpu_cpl_queue #(
       ev_unexpected <= 1'b0;
       ev_ur     <= 1'b0;
       ev_ca     <= 1'b0;
+      cpl_lost  <= 1'b0;
       for (int t = 0; t < 8; t++) begin
         tag_state[t]  <= TAG_IDLE;
         dw_left[t]    <= '0;
@@ -446,6 +448,7 @@ module cpu_cpl_queue #(
       ev_unexpected   <= 1'b0;
       ev_ur           <= 1'b0;
       ev_ca           <= 1'b0;
+      cpl_lost        <= 1'b0;
 
       if (free_slot) begin
         consumed[rd_ptr[PW-1:0]] <= 1'b0;
@@ -474,6 +477,9 @@ module cpu_cpl_queue #(
           ev_single <= cur_meta_single | cur_data_single;
           ev_double <= cur_meta_double | cur_data_double;
           state     <= ST_PICK;
+
+          // A beat whose meta word is lost may belong to any read, so every read waiting for data is failed
+          cpl_lost  <= cur_meta_double;
 
           case (pstate)
             TAG_LIVE: begin

@@ -234,6 +234,7 @@ module fab_bridge #(
   logic         cpl_err;
   logic         cpl_end;
   logic         cpl_fail;
+  logic         cpl_lost;
   logic         tag_idle_valid;
   logic [2:0]   tag_idle_tag;
 
@@ -335,6 +336,7 @@ module fab_bridge #(
     .cpl_fail       (cpl_fail),
     .tag_idle_valid (tag_idle_valid),
     .tag_idle_tag   (tag_idle_tag),
+    .cpl_lost       (cpl_lost),
     .ev_cpl_timeout (ev_cpl_timeout)
   );
 
@@ -385,6 +387,7 @@ module fab_bridge #(
     .cpl_err            (cpl_err),
     .cpl_end            (cpl_end),
     .cpl_fail           (cpl_fail),
+    .cpl_lost           (cpl_lost),
     .tag_idle_valid     (tag_idle_valid),
     .tag_idle_tag       (tag_idle_tag),
     .ev_single          (ev_single),
