@@ -823,10 +823,11 @@ The registers are 32 bits wide, little-endian, on ``fab_clk``, and reset with ``
      - ``PCR_ECC_INJECT``
      - RW
      - [2:0] queue (0 receive payload, 1 receive header, 2 transmit payload, 3 transmit header, 4 MMIO
-       write, 5 CPU-read completion, 6 UR completion), [8] 1 double-bit, 0 single-bit, [31] arm. Writing 1
-       to [31] arms one injection, and the bit clears itself when the injection is applied to the next word
-       written into that queue. A single-bit injection flips data bit 0 of that word, a double-bit
-       injection flips data bits 0 and 1.
+       write, 5 CPU-read completion, 6 UR completion), [8] 1 double-bit, 0 single-bit, [23:16] column,
+       [30:24] span, [31] arm. Writing 1 to [31] arms one injection, and the bit clears itself when the
+       injection is applied to the next word written into that queue. A single-bit injection flips the
+       column, and a double-bit injection also flips the column span + 1 further on. All fields reset to 0,
+       so data bits 0 and 1 are flipped unless you set a column. See ECC injection and outcomes.
    * - 0x014
      - ``PCR_LOCKSTEP_INJECT``
      - RW
@@ -847,6 +848,92 @@ The registers are 32 bits wide, little-endian, on ``fab_clk``, and reset with ``
        the timeout.
 
 Other offsets below 0x1000 read 0 and ignore writes.
+
+ECC injection and outcomes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every queue stores each word with SEC-DED check bits. ``PCR_ECC_INJECT`` numbers the columns of the stored
+word from the first data bit up, with any tag or meta fields after the data and the check bits last. The
+table gives the columns that the register reaches in each queue. A column that a queue holds in a register
+file is reached only at data bits 0 and 1, and a column number that the queue does not reach flips nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 72
+
+   * - Queue
+     - Name
+     - Columns
+   * - 0
+     - Receive payload
+     - 0 and 1 (data bits 0 and 1 of a row)
+   * - 1
+     - Receive header
+     - 0 and 1 (header bits 0 and 1), 128 to 136 (check bits)
+   * - 2
+     - Transmit payload
+     - 0 and 1 (data bits 0 and 1 of a row)
+   * - 3
+     - Transmit header
+     - 0 and 1 (header bits 0 and 1), 128 to 135 (tag), 136 to 144 (check bits)
+   * - 4
+     - MMIO write
+     - 0 to 127 (data), 128 to 143 (byte enables), 144 to 207 (address), 208 to 216 (check bits)
+   * - 5
+     - CPU-read completion
+     - 0 to 127 (data), 128 to 136 (data check bits), 137 to 155 (meta word: tag 137 to 144, status 145
+       to 147, poisoned 148, first 149, last 150, DW count 151 to 154, truncated 155), 156 to 161 (meta
+       check bits)
+   * - 6
+     - UR completion
+     - 0 to 95 (header), 96 to 103 (posted-write stamp), 104 to 112 (check bits)
+
+The CPU-read completion queue has two codes, one over the data and one over the meta word, so a pair with
+one column in each is two single-bit errors, and the beat counts once in ``PCR_ECC_CORRECTED``.
+
+Queues 2, 3 and 4 are written on ``fab_clk`` and take the injection in the write to ``PCR_ECC_INJECT``, so
+the first word that such a queue takes after the write's response carries it. Queues 0, 1, 5 and 6 are
+written on ``tl_clk``. The arm reaches them through a two-flop synchronizer as a toggle, and each of these
+queues samples the queue, double, column and span fields only in the cycle in which it sees the toggle
+change. A word written on ``tl_clk`` more than 8 cycles after the write's response carries the injection.
+In both cases you must leave ``PCR_ECC_INJECT`` unchanged until the injection has been applied, which
+``PCR_ECC_CORRECTED`` or ``PCR_ECC_UNCORRECTED`` confirms once the word has been read.
+
+A single-bit error is corrected when the word is read. It sets Correctable Error Status [14] and adds one
+to ``PCR_ECC_CORRECTED``. A double-bit error sets Uncorrectable Error Status [22] (masked at reset) and adds
+one to ``PCR_ECC_UNCORRECTED``, and the word takes the outcome of its queue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Queue
+     - Outcome of a double-bit error
+   * - Receive payload
+     - The row's beat is written on ``m_axi`` with WSTRB 0, and the rest of the write is written as usual.
+   * - Receive header
+     - The TLP is dropped, its payload rows are skipped and its credits return.
+   * - Transmit payload
+     - The completion that holds the row is sent with EP = 1.
+   * - Transmit header
+     - The TLP is dropped unsent. A DMA read whose completion header is dropped gets no completion.
+   * - MMIO write
+     - The entry is dropped unsent. Its write has already had its response.
+   * - CPU-read completion, data columns
+     - The read returns SLVERR.
+   * - CPU-read completion, meta columns
+     - The beat's tag is lost, so every CPU read and configuration request then waiting for completion
+       data ends with SLVERR at once. Their tags are held as after a completion timeout, and completions
+       that arrive for them later are discarded and logged as unexpected completions. The completion
+       timeout status is not set.
+   * - UR completion
+     - The completion is dropped unsent. The request's credits have already returned.
+
+A few flags that the queues keep beside their coded words are not covered by any code: the payload flag of
+each transmit completion header, the has-data flag of each received posted header, the posted-write stamp
+and ordering flag of each received non-posted request and CPU-read completion beat, and the link-side end
+flag of each CPU-read completion beat. An error in one of them is neither corrected nor counted, and the
+register does not reach them.
 
 
 Where requests meet
