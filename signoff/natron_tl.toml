@@ -185,10 +185,11 @@ reason = "the framer writes each non-posted start's sent flag when the start is 
 # Injection settings taken with their toggle
 [[crossing]]
 scheme = "qualified"
-from = ["u_fab_bridge.u_cfg_space.pcr_queue", "u_fab_bridge.u_cfg_space.pcr_double"]
+from = ["u_fab_bridge.u_cfg_space.pcr_queue", "u_fab_bridge.u_cfg_space.pcr_double",
+        "u_fab_bridge.u_cfg_space.pcr_column", "u_fab_bridge.u_cfg_space.pcr_span"]
 to = ["u_rx_path.u_hdr_queue.inj_*", "u_rx_path.u_payload_queue.inj_*", "u_tx_path.u_ur_queue.inj_*",
       "u_fab_bridge.u_cpu_cpl_queue.inj_*"]
-reason = "the PCR_ECC_INJECT queue and double bits are written with the arm toggle, and the tl side samples them only in the cycle that the synchronized toggle changes"
+reason = "the PCR_ECC_INJECT queue, double, column and span fields are written with the arm toggle and held until the injection is applied, and the tl side samples them only in the cycle that the synchronized toggle changes (Natron-TL interface specification, Port control registers)"
 
 # Fixed and ignored AXI signals
 [[allow]]
