@@ -169,6 +169,8 @@ module fab_bridge #(
   output logic         cfg_bme,
   output logic [2:0]   inj_queue,
   output logic         inj_double,
+  output logic [7:0]   inj_first,
+  output logic [7:0]   inj_second,
   output logic         inj_ecc_fab,
   output logic         inj_ecc_toggle,
   input  logic         inj_ecc_toggle_tl,
@@ -232,6 +234,7 @@ module fab_bridge #(
   logic         cpl_err;
   logic         cpl_end;
   logic         cpl_fail;
+  logic         cpl_lost;
   logic         tag_idle_valid;
   logic [2:0]   tag_idle_tag;
 
@@ -333,6 +336,7 @@ module fab_bridge #(
     .cpl_fail       (cpl_fail),
     .tag_idle_valid (tag_idle_valid),
     .tag_idle_tag   (tag_idle_tag),
+    .cpl_lost       (cpl_lost),
     .ev_cpl_timeout (ev_cpl_timeout)
   );
 
@@ -362,6 +366,8 @@ module fab_bridge #(
     .rel_cpl_count      (rel_cpl_count),
     .inj_queue          (inj_queue),
     .inj_double         (inj_double),
+    .inj_first          (inj_first),
+    .inj_second         (inj_second),
     .inj_toggle_tl      (inj_ecc_toggle_tl),
     .clk_fab            (clk_fab),
     .fab_rst_n          (fab_own_rst_n),
@@ -381,6 +387,7 @@ module fab_bridge #(
     .cpl_err            (cpl_err),
     .cpl_end            (cpl_end),
     .cpl_fail           (cpl_fail),
+    .cpl_lost           (cpl_lost),
     .tag_idle_valid     (tag_idle_valid),
     .tag_idle_tag       (tag_idle_tag),
     .ev_single          (ev_single),
@@ -508,6 +515,8 @@ module fab_bridge #(
     .cpl_timeout         (cpl_timeout),
     .inj_queue           (inj_queue),
     .inj_double          (inj_double),
+    .inj_first           (inj_first),
+    .inj_second          (inj_second),
     .inj_ecc_fab         (inj_ecc_fab),
     .inj_ecc_toggle      (inj_ecc_toggle),
     .inj_lockstep_toggle (inj_lockstep_toggle),
