@@ -50,7 +50,9 @@ read_sdc -read_dir /opt/signoff constraints/natron_tl.func.sdc
 set_dont_touch [get_cells {*u_scan_port.u_and *clk_mux.u_mux *clk_mux.u_sel_inv *rb_free.u_buf *rg_*.u_gate.u_icg}]
 
 # Build and write
-synthesize -stages $out_dir/stages
+# The highest effort takes about three minutes. It keeps the starting utilization of the fixed outline within
+# the floorplan target after the ECC injection columns added about 250 um2 at the default effort.
+synthesize -effort max -stages $out_dir/stages
 write_netlist -flat -paths $out_dir/natron_tl.v
 report_results
 report_cell_usage -flat
