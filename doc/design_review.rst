@@ -286,3 +286,70 @@ stated but untested, and the causes of the timing margins that the later layouts
      - A 25 ps margin for the ``shift`` hold repair raised it to +9.5 ps but cost 21 ps of ``tl_clk`` setup on
        the ``dl_rx`` inputs, so the margin stays at 15 ps.
      - met: +9.8 ps in the full sign-off of ``bfed410`` (``runs/fourth_signoff.rst``)
+
+Clock structure review
+----------------------
+
+The clock structure of release 1.1 (scan_clk on the east edge, the fabric mux in the fence gap with its own
+trunk, and SLVT clock cells) was reviewed before its release layout, from the specification and the
+clocking document alone, by working each tap's arrival in both modes, the enable timing at the gates, the
+``dl_*`` rule and hold in ``shift`` at FF through the latency plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+   * - K1
+     - The clock tree stage aimed at 330 ps in ``func`` only. In ``shift`` every leaf lies one ``scan_clk``
+       offset later, so a tree that just meets the aim in ``func`` can pass 350 ps in ``shift`` once routed.
+     - high
+     - The stage's report times both modes, one scene each, and counts the sinks above 330 ps in each.
+       Shift balancing equalizes the offsets, so both trees move together.
+     - closed: the clock tree stage prints both modes, and the clock target check times ``insertion_scan_clk_tl``
+       and ``_fab`` at SS and FF on the routed layout
+   * - K2
+     - The receive interface has registers on ``rg_rx`` and on ``rb_free``. With the free tree aiming 14 ps
+       later than the gated trees and the taps moved, the ``dl_rx`` registers could spread past 30 ps.
+     - medium
+     - The free tree keeps its 14 ps later aim, which the routed gated trees catch up with.
+     - closed: clock target item ``interface_dl_rx``
+   * - K3
+     - Equal offsets at SS do not make the two trees equal in ``shift`` at FF, where the trunks and the
+       scan port buffer scale differently from the trees, so hold across the crossings can shrink.
+     - medium
+     - The flow's shift hold repair runs at both corners, and the offsets are reported at each corner
+       in the latency report.
+     - closed: sign-off slack, hold in ``shift`` at FF, and the latency report at FF
+   * - K4
+     - The plan gave the fabric mux no arrival of its own, so a slow fabric trunk would only show as late
+       fabric leaves.
+     - low
+     - The latency plan gives the arrival at the fabric mux output in ``func`` and ``shift``.
+     - closed: latency report, ``fab_clk`` rows
+   * - K5
+     - The 20 ps trunk rule was checked only in ``func`` at SS, where the plan's figures were written.
+     - low
+     - The plan has a trunk column for each mode and corner, and the check reads each.
+     - closed: clock target items ``trunk_<tap>``, ``_ff``, ``_shift`` and ``_shift_ff``
+   * - K6
+     - The gate enable derivation still used the leaf target of release 1.0 and an ``rb_free`` leaf equal to
+       the gated ones.
+     - low
+     - The derivation uses the planned ``rb_free`` leaf (284 ps) and the planned trunk arrival (90 ps).
+     - closed: gate enable check in both modes at both corners
+   * - K7
+     - ``scan_clk`` skew was bounded within each tree but not across both, which the shift budgets count from.
+     - low
+     - A skew item over all ``scan_clk`` registers of both trees.
+     - closed: clock target item ``skew_scan_clk``
+   * - K8
+     - The floorplan document placed ``rg_rx`` and ``rg_tx`` at the gap's west mouth, where the taps no longer
+       stand.
+     - low
+     - The documents place the taps at the gap's east mouth.
+     - closed: floorplan and clocking documents

@@ -122,7 +122,8 @@ Regions and fences
      - East 40% of the middle band (x above 87.0 um): ``rx_checker`` north-east, ``tx_framer`` south-east
    * - Engine fences
      - Between the two, on the horizontal center line, ``u_engine/u_oce_primary`` north and
-       ``u_engine/u_oce_shadow`` south, with the compare and commit logic and the ``tl_clk`` trunk in the gap
+       ``u_engine/u_oce_shadow`` south, with the compare and commit logic, the ``tl_clk`` taps and the
+       fabric clock mux in the gap
 
 The fences are exclusive regions, so only their own engine is placed in them, and their clock and repair
 buffers go in the 1.08 um channels left at each side.
@@ -180,6 +181,10 @@ Pins
      - east
      - middle
      - 2
+   * - ``scan_clk``
+     - east
+     - 1.2 um below ``tl_clk``
+     - 1
    * - ``dl_tx_*``
      - east
      - 0.03 to 0.44
@@ -204,14 +209,14 @@ Pins
      - west
      - 0.03 to 0.37
      - 337
-   * - Scan
+   * - Scan, other than ``scan_clk``
      - south
      - both ends
-     - 19
+     - 18
 
 Spans are counted from the south end of the east and west edges. Pins of the east and west edges are on M4
 and those of the south edge on M5, at least two tracks (0.096 um) apart. The densest spans hold 337 pins in
-64.1 um, one pin every 0.190 um, which is half of what the spacing allows. The east edge has 338 pins and the
+64.1 um, one pin every 0.190 um, which is half of what the spacing allows. The east edge has 339 pins and the
 west edge 955. The pin placer packs each interface at the minimum spacing somewhere inside its span, and the
 positions in the built layout are given in the Integration guide, Pins.
 
@@ -309,5 +314,7 @@ points along the pad.
 Threshold voltages
 ------------------
 
-LVT is the base threshold, and flops and clock buffers are LVT. SLVT cells are used only by timing repair,
-and at most 35% of the cells may be SLVT. The flow loads no other threshold.
+LVT is the base threshold, and flops are LVT. Every cell on a clock path is SLVT (the clock muxes, the
+trunk, port and tree buffers, the gates, ``rb_free`` and the register-file clock buffers), while the delay
+buffers that balance the trees stay LVT. Timing repair also uses SLVT, and at most 35% of the cells may be
+SLVT. The flow loads no other threshold.

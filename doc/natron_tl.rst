@@ -344,8 +344,8 @@ which stay open while any class head is valid.
    * - 5
      - The first beat is valid on ``dl_tx_*``.
 
-The limit is 7 cycles. No register stands in the gap between the engine fences other than the compare and
-commit registers.
+The limit is 7 cycles. No register of the transmit path stands in the gap between the engine fences other
+than the compare and commit registers. The gates' enable flops also sit in the gap, each beside its gate.
 
 
 Verification
