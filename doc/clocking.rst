@@ -251,6 +251,58 @@ region gets a clock edge at the end of cycle k only if its wake was 1 in cycle k
 
 The last three rules come from the pipeline model (see the specification, Model results).
 
+Wake bounds
+~~~~~~~~~~~
+
+The gates exist to save power, so each one must open no later than its region needs it and must close soon
+after its region goes idle. A region has work in a cycle when any of its work terms in the table is 1, and it
+is idle in a cycle with none of them at 1 and its reset released. The bounds count ``tl_clk`` cycles at the
+enable flop's output (``en_q``), which is 1 in exactly the cycles whose closing edge the gate passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 14 14 14
+
+   * - Gate
+     - Work terms
+     - Open after the first cycle with work
+     - Open idle cycles, at most
+     - Held open by
+   * - ``rg_rx``
+     - ``dl_rx_valid``, a beat in the skid, the checker, header or payload queue busy, an injection request,
+       the CPU completion queue busy
+     - 1 cycle
+     - 2
+     - ``wake_hold``, ``idle_tail``
+   * - ``rg_tx``
+     - a pending framer, MMIO, header, payload or UR completion queue, an ECC event, ``tx_commit_wake``
+     - 1 cycle
+     - 2
+     - ``activity_seen``
+   * - ``rg_oce_p``
+     - ``primary_busy``, ``fc_update``, ``inject_pending``
+     - 1 cycle
+     - 3
+     - ``busy_d1``, ``busy_d2``
+   * - ``rg_oce_s``
+     - those of ``rg_oce_p``
+     - 1 cycle
+     - 5
+     - the primary's enable and its delayed copy
+
+A gate is therefore closed from idle cycle 3 (``rg_rx``, ``rg_tx``), 4 (``rg_oce_p``) or 6 (``rg_oce_s``) on.
+The longest stays occur after work of the primary engine. When ``fc_update`` or ``inject_pending`` was the
+last work, ``rg_oce_p`` is open in no idle cycle. Two more cycles must have the gate open in any case:
+``rg_tx`` in every cycle with ``commit_valid``, and ``rg_oce_s`` in every cycle in which ``rg_oce_p`` is open and
+in the two after. The bounds hold in ``func`` outside reset. Each gate is open throughout its reset and
+for at most the same number of idle cycles after it, and in ``shift`` ``scan_en`` holds every gate open.
+
+``make gate-wake`` runs every testbench run in the simulator with these bounds asserted at each gate
+(``tb/natron_gate_sva.sv``), and fails if any run is open longer, closed early or not watched.
+``make gate-wake-bad`` runs the same check on a receive path whose gate closes one cycle late, which must
+fire. Because the assertions reach inside the block, they are not part of the sign-off bench, so the
+sign-off mutant runs do not see them.
+
 Fabric clock
 ------------
 
