@@ -42,7 +42,7 @@ all: place
 # Checks run in CI
 # The simulation checks and the layout checks share no file, so the two groups run side by side, each in
 # order. The layout group takes LAYOUT_THREADS of the cores and the sign-off command's bench the rest.
-CI_SIM_STEPS := bench xprop xprop-bad reset-bridge reset-edge reset-edge-bad
+CI_SIM_STEPS := bench xprop xprop-bad reset-bridge reset-edge reset-edge-bad gate-wake gate-wake-bad
 CI_LAYOUT_STEPS := synth place check-placed check-floorplan check-floorplan-bad scan-flush scan-flush-bad \
   equivalence equivalence-bad early
 CI_STEPS := $(CI_SIM_STEPS) $(CI_LAYOUT_STEPS)
@@ -259,9 +259,32 @@ scan-flush-bad:
 	@grep -q '^FAIL trace: chain ' $(abspath $(SCAN_FLUSH_DIR))_bad.log || { echo "the trace missed the cut"; exit 1; }
 	@echo "the bad case failed on the cut chain and on no other"
 
+# Wake bounds of the regional gates, asserted through every bench run
+# The assertions reach inside the block, which the sign-off bench must not do, so they run here.
+GATE_WAKE_DIR ?= $(CHECKS_DIR)/gate_wake
+gate-wake:
+	@echo "== gate wake check of the RTL"
+	SIM_CMD='$(SIM_CMD)' FLOW_HOME=$(FLOW_HOME) scripts/gate_wake.sh $(abspath $(GATE_WAKE_DIR)) $(RTL_FILES)
+
+# The same check with the receive gate closing a cycle late must fire in one short run
+GATE_WAKE_BAD_DIR = $(abspath $(GATE_WAKE_DIR))_bad
+gate-wake-bad:
+	@echo "== gate wake check of the bad case tests/cases/gate_wake_bad.sed, which must fire"
+	@mkdir -p $(GATE_WAKE_BAD_DIR)_rtl
+	sed -f tests/cases/gate_wake_bad.sed rtl/rx/rx_path.sv > $(GATE_WAKE_BAD_DIR)_rtl/rx_path.sv
+	@if cmp -s rtl/rx/rx_path.sv $(GATE_WAKE_BAD_DIR)_rtl/rx_path.sv; then \
+	  echo "the bad case changed nothing in rtl/rx/rx_path.sv"; exit 1; fi
+	SIM_CMD='$(SIM_CMD)' FLOW_HOME=$(FLOW_HOME) RUNS=latency EXPECT=fire scripts/gate_wake.sh $(GATE_WAKE_BAD_DIR) \
+	  $(patsubst rtl/rx/rx_path.sv,$(GATE_WAKE_BAD_DIR)_rtl/rx_path.sv,$(RTL_FILES)) > $(GATE_WAKE_BAD_DIR).log 2>&1 \
+	  || { cat $(GATE_WAKE_BAD_DIR).log; echo "the gate wake check missed a late close"; exit 1; }
+	@grep -E '^(PASS|FAIL|FIRED)|still open' $(GATE_WAKE_BAD_DIR).log
+	@grep -q 'gate wake: rg_rx still open after 2 idle cycles' $(GATE_WAKE_BAD_DIR).log \
+	  || { echo "the check fired, but not on the late close of rg_rx"; exit 1; }
+	@echo "the bad case fired on the late close of rg_rx"
+
 clean:
 	rm -rf $(BUILD)
 
 include tools/natron.mk
 
-.PHONY: scan-flush scan-flush-bad xprop xprop-bad
+.PHONY: scan-flush scan-flush-bad xprop xprop-bad gate-wake gate-wake-bad

@@ -12,6 +12,9 @@ module natron_tl_tb;
   real    fab_period      = 1.0;
   longint watchdog_cycles = 60000;
 
+  // Quiet points reached, for the gate wake checks of make gate-wake
+  int     quiesced        = 0;
+
   // Clocks, resets and test pins
   logic tl_clk    = 0;
   logic fab_clk   = 0;
@@ -802,6 +805,7 @@ module natron_tl_tb;
         return;
       end
     end
+    quiesced++;
     drop_unsure_reads();
     check_host_memory(where);
     if (credits) check_rx_credits(where);
