@@ -100,7 +100,7 @@
       "+test=errors",
       "+test=ecc",
       "+test=lockstep",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=resets +verilator+rand+reset+2",
       "+test=linkdown",
       "+test=mixed"
     ]
