@@ -215,6 +215,12 @@ report_clock_arrivals $::env(REPORTS_DIR)/4_clock_arrivals.txt {func slow}
 
 # Repair setup, then hold at both corners
 repair_timing_helper -setup
+
+# Ask 20 ps more hold at the link-side inputs than their budgets give
+# Their first registers sit on the late leaves (rb_free and the far rg_tx branches), and after routing these
+# paths kept 8 ps at FF of the 25 ps that the repair left on placement estimates. Only this repair sees the
+# tighter budgets, because the constraints are read again below.
+set_input_delay {*}$tl_outside -min -20 [concat $dl_inputs $tl_scan_inputs]
 repair_timing_helper -hold
 
 # Note when the functional clocks leave the two muxes
@@ -271,6 +277,7 @@ utl::info FLW 985 [format "Scan clock: %d delay buffers, scan_clk joins %.1f ps 
   $scan_buffers [dict get $offsets tl] [dict get $offsets fab]]
 source $::env(NATRON_SHIFT_SDC)
 set_propagated_clock [all_clocks]
+set_input_delay {*}$scan_outside -min -20 $timed_inputs
 estimate_parasitics -placement
 repair_timing_helper -hold
 set_mode func
