@@ -164,7 +164,7 @@ latency-report: $(FINAL_DIR)/natron_tl.def
 	@status=0; for mode in func shift; do for corner in SS FF; do \
 	  $(GATE_CHECK) SDC=$(CURDIR)/constraints/natron_tl.$$mode.sdc MODE=$$mode CORNER=$$corner \
 	    $(LAYOUT_TCL) scripts/report_latency.tcl > $(CHECKS_DIR)/latency_$${mode}_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(LATENCY|FAIL|==)|clock latency|rror' $(CHECKS_DIR)/latency_$${mode}_$$corner.log; \
+	  grep -E '^(LATENCY|MEAN|FAIL|==)|clock latency|rror' $(CHECKS_DIR)/latency_$${mode}_$$corner.log; \
 	done; done; exit $$status
 
 # Full rebuild from synthesis to GDS and the hand-off views, the sign-off run, and the project's own target,

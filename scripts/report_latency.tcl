@@ -98,6 +98,7 @@ foreach inst [$block getInsts] {
 }
 
 # Report each tap
+set means {}
 foreach tap {rg_rx rg_tx rg_oce_p rg_oce_s rb_free fab_clk} {
   if {![dict exists $taps $tap]} {
     incr failed
@@ -112,10 +113,15 @@ foreach tap {rg_rx rg_tx rg_oce_p rg_oce_s rb_free fab_clk} {
   }
   set times {}
   set macros 0
+  set domain [expr {$tap eq "fab_clk" ? "fab_clk" : "tl_clk"}]
   foreach pin [leaves [[$inst findITerm $out_pin] getNet]] {
     set time [late $pin]
     if {$time eq ""} continue
     lappend times $time
+    set center [middle $pin]
+    if {$center ne ""} {
+      dict lappend means $domain $center
+    }
     if {![string match */CLK $pin]} {
       incr macros
     }
@@ -127,6 +133,12 @@ foreach tap {rg_rx rg_tx rg_oce_p rg_oce_s rb_free fab_clk} {
   }
   puts [format "LATENCY %s %s %s: tap %.1f ps, %d leaves (%d register file pins) from %.1f to %.1f ps" $tap $mode $corner \
     $arrival [llength $times] $macros [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+# Report the mean insertion below each mux, midway between early and late, which the port budgets count from
+dict for {domain values} $means {
+  puts [format "MEAN %s %s %s: %.1f ps over %d leaves" $domain $mode $corner \
+    [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}] [llength $values]]
 }
 
 puts "clock latency $mode $corner: $failed failed"
