@@ -11,7 +11,7 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 read_def $::env(LAYOUT_DEF)
 
-# Mark both engines and the tl_clk trunk with its taps, and draw the cells without routing
+# Mark both engines, the tl_clk trunk with its taps, the fabric and scan trunks, and draw the cells without routing
 # Highlight groups work only in the GUI, so PICTURE_MARKS needs openroad -gui, where save_image also needs an area.
 if {[info exists ::env(PICTURE_MARKS)]} {
   set block [ord::get_db_block]
@@ -25,6 +25,20 @@ if {[info exists ::env(PICTURE_MARKS)]} {
   foreach pattern {u_tl_clk_mux.u_mux clk_trunk_buf_* rg_*.u_gate.u_icg rb_free.u_buf} {
     select -type Inst -name $pattern -highlight 4
   }
+
+  # Mark the fabric trunk and mux, and the scan trunk
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^(u_fab_clk_mux\.u_mux|clk_fab_trunk_buf_\d+)$} $name]} {
+      gui::highlight_net [[[$inst findITerm Y] getNet] getName] 2
+    } elseif {[regexp {^clk_scan_trunk_buf_\d+$} $name]} {
+      gui::highlight_net [[[$inst findITerm Y] getNet] getName] 3
+    }
+  }
+  foreach pattern {u_fab_clk_mux.u_mux clk_fab_trunk_buf_*} {
+    select -type Inst -name $pattern -highlight 2
+  }
+  select -type Inst -name clk_scan_trunk_buf_* -highlight 3
 
   set die [$block getDieArea]
   save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] -width 600 \
