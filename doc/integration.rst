@@ -32,7 +32,7 @@ Outline and keep-outs
 The outline is derived in Floorplan and power grid, Outline. The block needs no placement halo of its own,
 because its cells stand 1.08 um inside the die edge. It uses every layer up to M9 over its whole area, so no
 chip wire may cross an instance, and its pins are reached only from beside the edges. Leave routing room on
-M4 east and west of each instance for the 338 and 955 pins of those edges, and on M5 below it for the scan
+M4 east and west of each instance for the 339 and 955 pins of those edges, and on M5 below it for the scan
 pins. The north edge carries no pins.
 
 
@@ -56,37 +56,42 @@ span the pins stand 0.096 um apart in bus order. Each signal pin is a 0.024 um w
      - east
      - M4
      - 136
-     - 56.076 to 69.036
+     - 62.028 to 74.988
    * - ``tl_rst_n``
      - east
      - M4
      - 1
      - 84.780
-   * - ``dl_fc_*``, ``dl_link_up``
+   * - ``scan_clk``
      - east
      - M4
-     - 24
-     - 92.940 to 95.148
+     - 1
+     - 93.036
    * - ``tl_clk``
      - east
      - M4
      - 1
      - 94.236
+   * - ``dl_fc_*``, ``dl_link_up``
+     - east
+     - M4
+     - 24
+     - 95.628 to 97.836
    * - ``dl_rxfc_*``
      - east
      - M4
      - 40
-     - 95.244 to 98.988
+     - 97.932 to 101.676
    * - ``dl_rx_*``
      - east
      - M4
      - 136
-     - 160.332 to 173.292
+     - 154.764 to 167.724
    * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``
      - west
      - M4
      - 337
-     - 32.556 to 64.812
+     - 22.860 to 55.116
    * - ``m_axi_r*``
      - west
      - M4
@@ -111,17 +116,17 @@ span the pins stand 0.096 um apart in bus order. Each signal pin is a 0.024 um w
      - west
      - M4
      - 337
-     - 141.900 to 174.156
+     - 137.772 to 170.028
    * - ``scan_in[7:5]``, ``scan_out[7:5]``
      - south
      - M5
      - 6
      - 8.172 to 8.652
-   * - ``scan_clk``, ``scan_en``, ``scan_mode``
+   * - ``scan_en``, ``scan_mode``
      - south
      - M5
-     - 3
-     - 11.436 to 11.628
+     - 2
+     - 11.532 to 11.628
    * - ``scan_in[4:0]``, ``scan_out[4:0]``
      - south
      - M5
@@ -133,8 +138,9 @@ span the pins stand 0.096 um apart in bus order. Each signal pin is a 0.024 um w
      - 20 straps each
      - see Supplies and bumps
 
-``tl_clk`` sits on the track between ``dl_fc_hdr[1]`` and ``dl_fc_hdr[2]``. The two clock pins are fixed at
-the middle of their edges, but the pin placer sets every other pin inside the span that the floorplan allows
+``scan_clk`` sits 25 tracks (1.2 um) south of ``tl_clk``, where both clock muxes reach it along the link
+trunk and the fence gap. The two functional clock pins are fixed at the middle of their edges and
+``scan_clk`` beside ``tl_clk``, but the pin placer sets every other pin inside the span that the floorplan allows
 (Floorplan and power grid, Pins), so the positions can move from one build to the next. Take them from the
 LEF abstract of the build that you integrate.
 
