@@ -122,35 +122,48 @@ the register files' typical-only view.
 The planned figures at SS in ``func`` follow from the clock tree stage of a trial layout of the same netlist,
 on placement wire estimates, where the trunk arrival was 93 ps and the leaves lay 242 to 272 ps
 (``tl_clk``) and 234 to 282 ps (``fab_clk``). The figures for ``shift`` and for FF follow from that trial
-layout once routed, timed on its extracted parasitics (Runs, Sixth sign-off).
+layout once routed, timed on its extracted parasitics (Runs, Sixth sign-off). The measured columns come
+from ``make latency-report`` on the layout of release 1.1 (Runs, Sixth sign-off).
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 14 15 15 15 21 20
 
    * - Tap
      - Planned trunk arrival
+     - Measured trunk arrival
      - Planned leaf insertion
+     - Measured leaf insertion
      - Leaves (register file pins)
    * - ``rg_rx``
      - 90 ps
+     - 89.4 ps
      - 270 ps
-     - 3,310 (5)
+     - 248.7 to 281.8 ps
+     - 3,358 (5)
    * - ``rg_tx``
      - 90 ps
+     - 89.6 ps
      - 270 ps
+     - 252.2 to 271.4 ps
      - 5,165 (5)
    * - ``rg_oce_p``
      - 90 ps
+     - 89.7 ps
      - 270 ps
+     - 258.2 to 262.2 ps
      - 362 (0)
    * - ``rg_oce_s``
      - 90 ps
+     - 89.7 ps
      - 270 ps
+     - 247.3 to 254.1 ps
      - 1,038 (0)
    * - ``rb_free``
      - 90 ps
+     - 89.6 ps
      - 284 ps
+     - 271.3 to 278.1 ps
      - 445 (0)
 
 Every tap has the same planned arrival, so the local trees all build to one leaf target and the skew between
@@ -165,59 +178,89 @@ leaf target.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 25 25 25 25
 
    * - Clock and mode
      - Planned arrival at the mux output
+     - Measured arrival at the mux output
+     - Measured leaf insertion
    * - ``fab_clk``, ``func``
      - 75 ps
+     - 73.6 ps
+     - 236.3 to 270.8 ps
 
 In ``shift`` both muxes select ``scan_clk``. It joins both trees about 20 ps after the functional clocks, the
 delay of its port buffer, so every leaf lies about 20 ps later than in ``func``, at most about 300 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 25 25 25 25
 
    * - Tap in ``shift``
      - Planned trunk arrival, shift SS
+     - Measured trunk arrival
+     - Measured leaf insertion
    * - ``rg_rx``
      - 108 ps
+     - 108.0 ps
+     - 268.9 to 302.0 ps
    * - ``rg_tx``
      - 108 ps
+     - 108.1 ps
+     - 272.4 to 291.5 ps
    * - ``rg_oce_p``
      - 108 ps
+     - 108.3 ps
+     - 278.4 to 282.4 ps
    * - ``rg_oce_s``
      - 108 ps
+     - 108.2 ps
+     - 267.5 to 274.3 ps
    * - ``rb_free``
      - 108 ps
+     - 108.1 ps
+     - 291.4 to 298.2 ps
    * - fabric mux
      - 90 ps
+     - 89.9 ps
+     - 253.1 to 287.6 ps
 
 At FF every stage is faster, and the plan holds the trunk arrival there too.
 
 .. list-table::
    :header-rows: 1
-   :widths: 33 33 33
+   :widths: 20 20 20 20 20
 
    * - Tap
      - Planned trunk arrival, func FF
+     - Measured, ``func`` FF
      - Planned trunk arrival, shift FF
+     - Measured, ``shift`` FF
    * - ``rg_rx``
      - 57 ps
+     - 56.8 ps
      - 68 ps
+     - 68.4 ps
    * - ``rg_tx``
      - 57 ps
+     - 57.0 ps
      - 68 ps
+     - 68.5 ps
    * - ``rg_oce_p``
      - 57 ps
+     - 57.2 ps
      - 68 ps
+     - 68.7 ps
    * - ``rg_oce_s``
      - 57 ps
+     - 57.1 ps
      - 68 ps
+     - 68.7 ps
    * - ``rb_free``
      - 57 ps
+     - 57.0 ps
      - 68 ps
+     - 68.6 ps
 
 Gate enables
 ~~~~~~~~~~~~
@@ -228,7 +271,7 @@ trunk (90 ps), so the enable path loses 194 ps of its cycle. With the setup unce
 1176 - 194 - 35 = 947 ps before the ICG's own setup, about 910 ps in all.
 
 ``make check-gate-enables`` times every enable pin in both modes at both corners, one session each, on the
-final layout's parasitics. On the layout of the fourth sign-off the worst figures are:
+final layout's parasitics. On the layout of release 1.1 (Runs, Sixth sign-off) the worst figures are:
 
 .. list-table::
    :header-rows: 1
@@ -240,25 +283,25 @@ final layout's parasitics. On the layout of the fourth sign-off the worst figure
      - Setup, ``shift`` SS
      - Hold, ``shift`` FF
    * - ``rg_rx``
-     - 683.5 ps
-     - 194.6 ps
-     - 9242.4 ps
-     - 194.6 ps
+     - 721.1 ps
+     - 189.1 ps
+     - 9280.0 ps
+     - 189.1 ps
    * - ``rg_tx``
-     - 726.4 ps
-     - 170.5 ps
-     - 9285.3 ps
-     - 170.5 ps
+     - 755.2 ps
+     - 170.4 ps
+     - 9314.1 ps
+     - 170.4 ps
    * - ``rg_oce_p``
-     - 729.6 ps
-     - 170.1 ps
-     - 9288.5 ps
-     - 170.1 ps
+     - 684.1 ps
+     - 196.6 ps
+     - 9243.0 ps
+     - 196.6 ps
    * - ``rg_oce_s``
-     - 742.5 ps
-     - 164.4 ps
-     - 9301.4 ps
-     - 164.4 ps
+     - 772.6 ps
+     - 163.3 ps
+     - 9331.5 ps
+     - 163.3 ps
 
 Setup is worst at SS and hold at FF in both modes; the other corner of each has more slack. In ``shift``
 ``scan_en`` holds every gate open through its test enable, and the enable path keeps its check.
