@@ -47,6 +47,9 @@ Outline
    * - Utilization at the start, ``bfed410``
      - 80,290 cells, from the floorplan check of CI
      - 54.4%
+   * - Utilization at the start, release 1.1
+     - 80,591 cells, from the floorplan check
+     - 55.0%
 
 Utilization counts standard cells and macros over the whole core. Once the halos are taken out, the cells
 fill about 51% of the area left to them.
@@ -59,6 +62,11 @@ reports 54.2%, because it adds 858 tie cells and sizes up a few gates first.
 The closure fixes of ``bfed410`` (Design review, Closure review) raised the synthesis to 80,290 cells. The
 outline stays as it was fixed, so the starting utilization rose to 54.4% (54.6% as the floorplan stage
 reports it), within the 1% that the floorplan check allows around the 54% target.
+
+The ECC injection columns of release 1.1 added 1,240 cells and 256 um2 at the default synthesis effort, which
+put the starting utilization at 55.40%, outside that 1%. Synthesis now runs at its highest effort, which
+builds the same RTL in 80,591 cells and 14,666.9 um2, 54.97% of the core. The outline stays as it was fixed,
+because the die-area goal leaves no room to widen it, so 0.03% of the allowance is left.
 
 
 Macro rows

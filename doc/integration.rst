@@ -285,7 +285,8 @@ that selects ``scan_clk`` in shift. ``tl_clk`` then runs along the planned trunk
 ``fab_clk`` feeds one tree (Clocks, resets and scan). The two clocks are asynchronous to each other.
 
 The insertion below runs from the clock pin to the register clock pins, midway between early and late
-arrival unless the row says otherwise.
+arrival unless the row says otherwise (``make latency-report`` and the clock target check on the layout of
+release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -295,20 +296,17 @@ arrival unless the row says otherwise.
      - ``tl_clk``
      - ``fab_clk``
    * - Mean insertion at the registers, SS
-     - 293.2 ps
-     - 290.6 ps
-   * - Mean insertion at the registers, TT
-     - 213.7 ps
-     - 212.5 ps
+     - 244.0 ps
+     - 241.1 ps
    * - Mean insertion at the registers, FF
-     - 169.3 ps
-     - 168.6 ps
+     - 150.6 ps
+     - 151.2 ps
    * - Latest register, SS with late derate
-     - 343.6 ps
-     - 332.8 ps
+     - 281.8 ps
+     - 270.8 ps
    * - Skew, SS
-     - 38.2 ps
-     - 55.6 ps
+     - 31.7 ps
+     - 30.9 ps
 
 The ``dl_*`` and AXI budgets count from the mean insertion at the block's registers (Clocks, resets and
 scan, Timing budgets), and the outside share of each budget assumes that its own registers see the same edge.
@@ -316,11 +314,12 @@ Build your ``tl_clk`` tree so that the data link layer's registers are clocked a
 instance's ``tl_clk`` pin plus the mean insertion above, and your ``fab_clk`` tree so that the AXI
 interconnect's registers are clocked at the ``fab_clk`` pin arrival plus its mean insertion, at each corner.
 Any difference between the two comes out of one side's budget. The block has little to lend, because its
-worst setup path starts at ``dl_link_up`` with 44.7 ps of slack.
+worst setup path starts at ``dl_fc_type[0]`` with 60.7 ps of slack.
 
 Every input was timed as driven by a ``BUFx2_ASAP7_75t_L`` and every output with a 4 fF load. A weaker driver
-or a larger load uses up the same budgets. In shift, ``scan_clk`` reaches the registers 405.8 ps after its
-pin at SS, on average.
+or a larger load uses up the same budgets. In shift, ``scan_clk`` reaches the registers 262.5 ps (below the
+``tl_clk`` mux) and 257.2 ps (below the ``fab_clk`` mux) after its pin at SS on average, and 302.0 ps at the
+latest.
 
 
 Resets
@@ -352,8 +351,8 @@ Scan
 Scan uses eight chains from ``scan_in[n]`` to ``scan_out[n]``. You shift them on ``scan_clk`` at up to 100 MHz
 with ``scan_mode`` and ``scan_en`` at 1. The port budgets in shift and the inversion at every stage are given
 in Clocks, resets and scan (Timing budgets and Scan). The chains are stitched by location after placement, so
-their lengths change with each build. The lengths below are those of the stitch and of the scan flush in CI
-for ``bfed410``.
+their lengths change with each build. The lengths below are those of the stitch of release 1.1, from the
+floorplan check.
 
 .. list-table::
    :header-rows: 1
@@ -365,39 +364,39 @@ for ``bfed410``.
      - Pattern at ``scan_out``
    * - 0
      - ``tl_clk``
-     - 2,061
+     - 2,071
      - inverted
    * - 1
      - ``tl_clk``
-     - 2,062
-     - as shifted in
+     - 2,071
+     - inverted
    * - 2
      - ``tl_clk``
-     - 2,061
+     - 2,071
      - inverted
    * - 3
      - ``tl_clk``
-     - 2,062
-     - as shifted in
+     - 2,071
+     - inverted
    * - 4
      - ``tl_clk``
-     - 2,062
+     - 2,072
      - as shifted in
    * - 5
      - ``fab_clk``
-     - 3,170
+     - 3,176
      - as shifted in
    * - 6
      - ``fab_clk``
-     - 3,171
-     - inverted
+     - 3,176
+     - as shifted in
    * - 7
      - ``fab_clk``
-     - 3,171
-     - inverted
+     - 3,176
+     - as shifted in
 
-The chains hold all 19,820 scan flops. The four reset synchronizer flops stay outside them. A full load takes
-3,171 shifts, 31.7 us at 100 MHz.
+The chains hold all 19,884 scan flops. The four reset synchronizer flops stay outside them. A full load takes
+3,176 shifts, 31.8 us at 100 MHz.
 
 
 Views
@@ -448,42 +447,41 @@ models every port is timed against ``scan_clk``, which lets you time the chains 
      - Earliest, fall
      - Latest, fall
    * - ``tl_clk``, SS
+     - 218.2 ps
      - 263.9 ps
-     - 322.1 ps
-     - 259.8 ps
-     - 331.5 ps
+     - 218.9 ps
+     - 281.8 ps
    * - ``fab_clk``, SS
-     - 247.5 ps
-     - 307.3 ps
-     - 261.4 ps
-     - 327.4 ps
+     - 214.5 ps
+     - 246.1 ps
+     - 220.2 ps
+     - 254.9 ps
    * - ``scan_clk`` in ``shift``, SS
-     - 355.5 ps
-     - 443.4 ps
-     - 378.7 ps
-     - 457.6 ps
+     - 230.1 ps
+     - 275.4 ps
+     - 232.5 ps
+     - 296.5 ps
    * - ``tl_clk``, FF
-     - 151.8 ps
-     - 193.2 ps
-     - 151.9 ps
-     - 201.5 ps
+     - 136.1 ps
+     - 163.2 ps
+     - 136.8 ps
+     - 169.6 ps
    * - ``fab_clk``, FF
-     - 145.8 ps
-     - 186.0 ps
-     - 149.8 ps
-     - 195.9 ps
+     - 136.0 ps
+     - 156.8 ps
+     - 138.1 ps
+     - 163.1 ps
    * - ``scan_clk`` in ``shift``, FF
-     - 205.9 ps
-     - 258.3 ps
-     - 212.5 ps
-     - 276.2 ps
+     - 144.2 ps
+     - 170.9 ps
+     - 145.3 ps
+     - 178.9 ps
 
 ``make check-abstract`` compares each model with the flat block, timed on the same parasitics, for each
 interface group: the worst setup and hold constraint at the inputs, the clock-to-output at the outputs and
-the insertion at the clock pins, which must agree within 1% or 2 ps. On the layout of ``bfed410``, which the
-fifth sign-off (``9adf241``, ``runs/fifth_signoff.rst``) rebuilt unchanged, all 110 items agree in both
-modes at SS and FF. Nine inputs were also timed in the sign-off timer on the same parasitics (``func`` at
-SS). It read setup within 0.3 ps of the model and hold 1.0 ps (``tl_clk`` inputs) to 2.0 ps (``fab_clk``
+the insertion at the clock pins, which must agree within 1% or 2 ps. On the layout of release 1.1 all 110
+items agree in both modes at SS and FF (Runs, Sixth sign-off). On the layout of release 1.0 nine inputs
+were also timed in the sign-off timer on the same parasitics (``func`` at SS). It read setup within 0.3 ps of the model and hold 1.0 ps (``tl_clk`` inputs) to 2.0 ps (``fab_clk``
 inputs) above it, so leave 2 ps of hold margin at the ports when you time the instances from the models.
 
 
