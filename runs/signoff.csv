@@ -2,16 +2,16 @@ name,figure,value
 natron_tl,bench_dma_read_cycles,17
 natron_tl,bench_dma_write_cycles,17
 natron_tl,bench_tx_latency_cycles,5
-natron_tl,cell_area_um2,14840.8
+natron_tl,cell_area_um2,14916.6
 natron_tl,core_area_um2,26679.7
 natron_tl,die_area_um2,27396.1
-natron_tl,excepted_endpoints,1182
+natron_tl,excepted_endpoints,1278
 natron_tl,exceptions,11
-natron_tl,hold_slack_ns,0.009775
+natron_tl,hold_slack_ns,0.011677
 natron_tl,max_delays_ns,1
 natron_tl,period_ns,1.1764
-natron_tl,power_mw,84.4754
-natron_tl,setup_slack_ns,0.044665
-natron_tl,synth_cells,80280
-natron_tl,timed_endpoints,81771
-natron_tl,wire_length_um,519752
+natron_tl,power_mw,84.7967
+natron_tl,setup_slack_ns,0.060743
+natron_tl,synth_cells,80581
+natron_tl,timed_endpoints,82027
+natron_tl,wire_length_um,540040
