@@ -5,8 +5,8 @@ Integration guide
 instance faces its data link layer on the east edge and the SoC fabric on the west edge, carries its scan
 ports on the south edge and takes its supplies on M9 straps from the bumps above it. The four instances are
 identical and independent of each other. Coordinates are in um from the lower-left corner of the die in the R0
-orientation. Figures come from the full sign-off of ``bfed410`` (``runs/fourth_signoff.rst``) unless a row or
-sentence names another source. The fifth sign-off (``9adf241``) rebuilt the same layout with the same figures.
+orientation. Figures come from the full sign-off of ``887e5c3``, the layout of release 1.1
+(``runs/sixth_signoff.rst``), unless a row or sentence names another source.
 
 
 Outline and keep-outs
@@ -228,19 +228,19 @@ Power is taken at TT over the testbench's workload run, which streams 256-byte D
    * - Group
      - Power of one instance
    * - Register files
-     - 54.8 mW
+     - 54.9 mW
    * - Sequential cells
-     - 19.9 mW
+     - 20.0 mW
    * - Clock network
-     - 7.2 mW
+     - 7.6 mW
    * - Combinational cells
-     - 2.5 mW
+     - 2.4 mW
    * - Total
-     - 84.5 mW
+     - 84.8 mW
    * - Leakage, within the total
-     - 1.4 mW
+     - 1.5 mW
 
-Four busy instances draw about 338 mW. The register files' power comes from their Liberty views, and the
+Four busy instances draw about 339 mW. The register files' power comes from their Liberty views, and the
 switching activity from a simulation without cell delays, so the register file share is an estimate and
 glitch power is left out.
 
@@ -263,18 +263,18 @@ the share of your budget left for them is the total less the block's drop below.
      - Average drop
      - Worst point
    * - VDD
-     - 15.3 mV
-     - 2.19%
+     - 15.5 mV
+     - 2.21%
      - 3.4 mV
-     - (55.6, 173.3)
+     - (35.7, 185.5)
    * - VSS
-     - 9.2 mV
-     - 1.31%
+     - 11.2 mV
+     - 1.60%
      - 2.3 mV
-     - (20.7, 170.6)
+     - (22.6, 170.6)
 
 Both worst points lie in the north-west, beside the receive register files and away from the nearest pads of
-their rail.
+their rail. The VDD point is a register-file clock buffer and the VSS point a clock tree leaf buffer.
 
 
 Clocks
@@ -285,8 +285,8 @@ that selects ``scan_clk`` in shift. ``tl_clk`` then runs along the planned trunk
 ``fab_clk`` feeds one tree (Clocks, resets and scan). The two clocks are asynchronous to each other.
 
 The insertion below runs from the clock pin to the register clock pins, midway between early and late
-arrival unless the row says otherwise (``make latency-report`` and the clock target check on the layout of
-release 1.1).
+arrival unless the row says otherwise. The means come from the sign-off clocks check, the latest register
+and the skew from the clock target check, all on the layout of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -296,11 +296,14 @@ release 1.1).
      - ``tl_clk``
      - ``fab_clk``
    * - Mean insertion at the registers, SS
-     - 244.0 ps
-     - 241.1 ps
+     - 242.4 ps
+     - 241.0 ps
+   * - Mean insertion at the registers, TT
+     - 182.4 ps
+     - 182.5 ps
    * - Mean insertion at the registers, FF
-     - 150.6 ps
-     - 151.2 ps
+     - 150.0 ps
+     - 151.4 ps
    * - Latest register, SS with late derate
      - 281.8 ps
      - 270.8 ps
@@ -317,9 +320,8 @@ Any difference between the two comes out of one side's budget. The block has lit
 worst setup path starts at ``dl_fc_type[0]`` with 60.7 ps of slack.
 
 Every input was timed as driven by a ``BUFx2_ASAP7_75t_L`` and every output with a 4 fF load. A weaker driver
-or a larger load uses up the same budgets. In shift, ``scan_clk`` reaches the registers 262.5 ps (below the
-``tl_clk`` mux) and 257.2 ps (below the ``fab_clk`` mux) after its pin at SS on average, and 302.0 ps at the
-latest.
+or a larger load uses up the same budgets. In shift, ``scan_clk`` reaches the registers 259.2 ps after its
+pin at SS on average, and 302.0 ps at the latest.
 
 
 Resets
