@@ -260,3 +260,66 @@ global route after repair, the DRC count is the detailed router's, and area coun
      - not recorded
      - 0
      - 17,462
+   * - ``sixth_signoff``, attempt 1
+     - working tree on ``46f0500``
+     - clock tree stage
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - none
+     - not recorded
+   * - ``sixth_signoff``, attempt 2
+     - ``a70aa6b``
+     - sign-off, slack and electrical checks
+     - +56.0 ps
+     - 0
+     - +1.8 ps
+     - not recorded
+     - 0
+     - not recorded
+   * - ``sixth_signoff``, release netlist as routed
+     - ``b25af15``
+     - sign-off, slack and electrical checks
+     - +64.2 ps
+     - 0
+     - +4.4 ps
+     - not recorded
+     - 0
+     - not recorded
+   * - ``sixth_signoff``, input hold 10 ps
+     - ``f018342`` and working tree
+     - sign-off, slack check
+     - +67.8 ps
+     - 0
+     - +7.9 ps
+     - not recorded
+     - 0
+     - not recorded
+   * - ``sixth_signoff``, input hold 20 ps
+     - ``63e2871``
+     - sign-off, slack check
+     - +60.7 ps
+     - 0
+     - +11.7 ps
+     - not recorded
+     - 0
+     - not recorded
+   * - ``sixth_signoff``, full sign-off
+     - ``887e5c3``
+     - full sign-off, ``SIGNOFF PASS``
+     - +60.7 ps
+     - 0
+     - +11.7 ps
+     - not recorded
+     - 0
+     - 17,538
+   * - ``sixth_signoff``, release run
+     - ``d4241a7``
+     - release run, ``SIGNOFF PASS``
+     - +60.7 ps
+     - 0
+     - +11.7 ps
+     - not recorded
+     - 0
+     - 17,538
