@@ -9,9 +9,6 @@ LAYOUT_EXE := /usr/local/bin/laypnr
 LAYOUT_TCL := $(LAYOUT_EXE) -no_splash -exit
 EQUIV_CMD := eqcheck
 
-# The ECO steps' calls of laypnr's own commands
-ECO_HOOKS := $(CURDIR)/tools/eco_hooks.tcl
-
 # Simulation, four-state from X, with {files} and {top} filled in by the scripts
 SIM_CMD := poppy sim --timescale 1ns/10ps -nospecify -f {files} --top {top}
 
