@@ -41,12 +41,10 @@ all: place
 
 # Checks run in CI
 # The simulation checks and the layout checks share no file, so the two groups run side by side, each in
-# order. The layout group takes LAYOUT_THREADS of the cores and the sign-off command's bench the rest. It
-# rebuilds the release 1.1 base, checks it against the signed-off layout, runs the placed-design checks and
-# the early sign-off on its placement, runs the ECO of release 1.2 on it and checks the ECO layout.
+# order. The layout group takes LAYOUT_THREADS of the cores and the sign-off command's bench the rest.
 CI_SIM_STEPS := bench xprop xprop-bad reset-bridge reset-edge reset-edge-bad gate-wake gate-wake-bad
-CI_LAYOUT_STEPS := synth base-check base-check-bad base-placed base-early eco eco-floorplan eco-floorplan-bad \
-  eco-scan-flush eco-scan-flush-bad eco-equivalence eco-equivalence-bad
+CI_LAYOUT_STEPS := synth place check-placed check-floorplan check-floorplan-bad scan-flush scan-flush-bad \
+  equivalence equivalence-bad early
 CI_STEPS := $(CI_SIM_STEPS) $(CI_LAYOUT_STEPS)
 ci:
 	@start=$$(date +%s); \
@@ -169,19 +167,18 @@ latency-report: $(FINAL_DIR)/natron_tl.def
 	  grep -E '^(LATENCY|MEAN|FAIL|==)|clock latency|rror' $(CHECKS_DIR)/latency_$${mode}_$$corner.log; \
 	done; done; exit $$status
 
-# Rebuild of the base and the ECO of release 1.2, its hand-off views, the sign-off run, and the project's own
-# target, gate enable and abstract checks on the ECO layout
+# Full rebuild from synthesis to GDS and the hand-off views, the sign-off run, and the project's own target,
+# gate enable and abstract checks
 # The views come first, because the sign-off run compares the committed views with them.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_FLAGS ?=
 signoff:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(FINAL_DIR) $(BASE_BUILD) $(ECO_DIR)
-	$(MAKE) --no-print-directory base-check eco
-	$(MAKE) --no-print-directory $(ECO_LAYOUT) views
-	@echo "== sign-off of the ECO layout into $(SIGNOFF_OUT)"
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(FINAL_DIR)
+	$(MAKE) --no-print-directory final gds views
+	@echo "== sign-off of the final layout into $(SIGNOFF_OUT)"
 	signoff run signoff/natron_tl.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
-	  $(MAKE) --no-print-directory -k $(ECO_LAYOUT) check-targets check-targets-bad check-gate-enables \
-	    check-gate-enables-bad latency-report check-abstract check-abstract-bad || status=1; exit $$status
+	  $(MAKE) --no-print-directory -k check-targets check-targets-bad check-gate-enables check-gate-enables-bad \
+	    latency-report check-abstract check-abstract-bad || status=1; exit $$status
 
 # Placement picture
 picture: $(PLACED_DEF)
@@ -293,201 +290,6 @@ gate-wake-bad:
 	@grep -q 'gate wake: rg_rx still open after 2 idle cycles' $(GATE_WAKE_BAD_DIR).log \
 	  || { echo "the check fired, but not on the late close of rg_rx"; exit 1; }
 	@echo "the bad case fired on the late close of rg_rx"
-
-# Release 1.1 base of the release 1.2 ECO
-# rtl/ holds release 1.2, and eco/rtl_1_2.patch takes it back to release 1.1 in a copy. Every other file that
-# the base reads is release 1.1's own, so the base rebuilds the signed-off layout exactly, which its final
-# DEF checksum shows.
-BASE_BUILD ?= build/base
-BASE_RTL_LIST := $(BASE_BUILD)/rtl.files
-ECO_PATCH := eco/rtl_1_2.patch
-BASE_DEF_MD5 := cbdd8cf42d00f2ee6e9c7e9f3db4f5a6
-BASE_MAKE = $(MAKE) --no-print-directory BUILD=$(BASE_BUILD) RTL_FILES="$$(tr "\n" " " < $(BASE_RTL_LIST))"
-
-.PHONY: base base-rtl base-check base-check-bad eco-patch
-
-# Write the release patch from the history, after a change of rtl/
-eco-patch:
-	{ echo "# git diff 887e5c3 -- rtl/"; git diff 887e5c3 -- rtl/; } > $(ECO_PATCH)
-	@echo "$$(grep -c '^diff ' $(ECO_PATCH)) files in $(ECO_PATCH)"
-
-base-rtl:
-	@echo "== release 1.1 RTL in $(BASE_BUILD)/rtl"
-	@mkdir -p $(BASE_BUILD)
-	scripts/eco_base_rtl.sh $(ECO_PATCH) $(BASE_BUILD)
-
-base: base-rtl
-	@echo "== release 1.1 layout in $(BASE_BUILD)"
-	$(BASE_MAKE) final gds
-
-# Constraints, macros, placement and supplies of the base's placed layout, and its early sign-off
-.PHONY: base-placed base-early
-base-placed: base
-	@$(BASE_MAKE) check-placed
-
-base-early: base
-	@$(BASE_MAKE) early
-
-# The rebuilt base must be the signed-off layout
-base-check: base
-	@echo "== final DEF of the base against release 1.1"
-	@scripts/eco_md5_check.sh $(BASE_BUILD)/final/natron_tl.def $(BASE_DEF_MD5)
-
-# The same check on a DEF with one placement moved must fail
-base-check-bad:
-	@echo "== base check on a DEF with one cell moved, which must fail"
-	@mkdir -p $(CHECKS_DIR)
-	sed '0,/+ PLACED ( \([0-9]*\) /s//+ PLACED ( 1\1 /' $(BASE_BUILD)/final/natron_tl.def > $(CHECKS_DIR)/base_bad.def
-	@if scripts/eco_md5_check.sh $(CHECKS_DIR)/base_bad.def $(BASE_DEF_MD5); then \
-	  echo "the base check passed a moved cell"; exit 1; fi
-	@echo "the bad case failed as it must"
-
-# Release 1.2 as an ECO on the routed base
-# Each step restarts from the database that the step before it saved in ECO_DIR. The results folder takes the
-# flow's file names, so the layout checks and the views read the ECO with LAYOUT_RESULTS and FINAL_DIR set
-# to it (ECO_LAYOUT).
-ECO_DIR := $(BUILD)/eco
-ECO_RESULTS := $(abspath $(ECO_DIR))/results
-ECO_FINAL_DIR := $(ECO_DIR)/final
-BASE_RESULTS := $(abspath $(BASE_BUILD))/orfs/results/asap7/natron_tl/base
-BASE_OBJECTS := $(abspath $(BASE_BUILD))/orfs/objects/asap7/natron_tl/base
-ECO_LIBERTY := $(foreach vt,LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
-ECO_RUN = ECO_DIR=$(abspath $(ECO_DIR)) NATRON_ECO_DIR=$(CURDIR)/eco PLATFORM_DIR=$(PLATFORM_DIR) \
-  FLOW_CONFIG=$(CURDIR)/flow/config.mk FUNC_SDC=$(CURDIR)/$(FUNC_SDC) ECO_RESULTS=$(ECO_RESULTS) \
-  ECO_HOOKS=$(ECO_HOOKS) $(LAYOUT_TCL) -threads $(LAYOUT_THREADS)
-ECO_STEP = @start=$$(date +%s); $(3) $(ECO_RUN) eco/eco_$(1).tcl > $(ECO_DIR)/$(2).log 2>&1 \
-  || { grep -E 'ERROR|Error' $(ECO_DIR)/$(2).log | tail -5; exit 1; }; \
-  grep -E '^\[(INFO|WARNING) FLW-(09|1[0-9])' $(ECO_DIR)/$(2).log | cut -c1-160 | tail -12; \
-  echo "$(2): $$(( $$(date +%s) - start )) s" | tee -a $(ECO_DIR)/times.txt
-# The ECO's database is given to make as old, so that the flow's rules never rebuild it, and eco-steps copies
-# the final files afresh.
-# Endpoints whose cones are copied although proved equal
-# Synthesis of the new RTL restructured the parity trees of unchanged ECC encoders and decoders. The sign-off
-# equivalence check cannot match such trees to the base's structure within its limits, so the cones of the
-# registers and macro inputs that it left undecided are copied whole, and the ECO netlist then has the new
-# netlist's structure there.
-ECO_COPY := eco/copy_cones.txt
-EQUIV_POINTS ?= build/signoff/natron_tl/equiv/points.txt
-
-.PHONY: eco-copy-list
-eco-copy-list:
-	@test -f $(EQUIV_POINTS) || { echo "FAIL: no $(EQUIV_POINTS)"; exit 1; }
-	{ grep -s -v '^#' $(ECO_COPY); sed -n 's/^undecided //p' $(EQUIV_POINTS); } | LC_ALL=C sort -u > $(ECO_COPY).new
-	{ echo "# Registers and macro inputs that the sign-off equivalence check left undecided, written by"; \
-	  echo "# make eco-copy-list, which adds the points of each run to those already listed"; \
-	  cat $(ECO_COPY).new; } > $(ECO_COPY)
-	@rm -f $(ECO_COPY).new
-	@echo "$$(grep -c -v '^#' $(ECO_COPY)) names in $(ECO_COPY)"
-
-ECO_LAYOUT = LAYOUT_RESULTS=$(ECO_RESULTS) FINAL_DIR=$(ECO_FINAL_DIR) CHECKS_DIR=$(ECO_DIR)/checks \
-  -o $(ECO_RESULTS)/6_final.odb
-
-.PHONY: eco eco-steps eco-checks eco-floorplan eco-scan-flush eco-equivalence
-eco: base
-	@$(MAKE) --no-print-directory eco-steps
-
-eco-steps: $(ECO_DIR)/6_final.odb $(ECO_RESULTS)/6_final.gds
-	@rm -f $(ECO_FINAL_DIR)/natron_tl.def $(ECO_FINAL_DIR)/natron_tl.gds
-	@$(MAKE) --no-print-directory $(ECO_LAYOUT) final gds
-	@cat $(ECO_DIR)/times.txt
-
-# Change set and cone copy
-$(ECO_DIR)/1_cones.odb: $(SYNTH_NETLIST) $(BASE_RESULTS)/6_final.odb scripts/eco_cones.py eco/eco_cones.tcl \
-  eco/eco_common.tcl $(ECO_HOOKS) $(ECO_COPY)
-	@echo "== ECO change set and cone copy in $(ECO_DIR)"
-	@rm -rf $(ECO_DIR)
-	@mkdir -p $(ECO_DIR)
-	@start=$$(date +%s); python3 scripts/eco_cones.py --base $(BASE_BUILD)/synth/natron_tl.v --new $(SYNTH_NETLIST) \
-	  --layout $(BASE_RESULTS)/6_final.v --liberty $(ECO_LIBERTY) --copy $(ECO_COPY) --work $(ECO_DIR) \
-	  > $(ECO_DIR)/1_change_set.log 2>&1 \
-	  || { tail -5 $(ECO_DIR)/1_change_set.log; exit 1; }; \
-	  grep -E '^(change set|cone copy)' $(ECO_DIR)/1_change_set.log; \
-	  echo "1_change_set: $$(( $$(date +%s) - start )) s" | tee -a $(ECO_DIR)/times.txt
-	@start=$$(date +%s); ECO_START=$(BASE_RESULTS)/6_final.odb $(ECO_RUN) eco/eco_base_timing.tcl > $(ECO_DIR)/0_base.log 2>&1 \
-	  || { tail -5 $(ECO_DIR)/0_base.log; exit 1; }; grep FLW-1009 $(ECO_DIR)/0_base.log; \
-	  echo "0_base: $$(( $$(date +%s) - start )) s" | tee -a $(ECO_DIR)/times.txt
-	$(call ECO_STEP,cones,1_cones,ECO_START=$(BASE_RESULTS)/6_final.odb)
-
-# Placement of the new cells, every other cell locked
-$(ECO_DIR)/2_place.odb: $(ECO_DIR)/1_cones.odb eco/eco_place.tcl
-	@echo "== ECO placement"
-	$(call ECO_STEP,place,2_place)
-
-# Clocks and scan chains of the added registers, and the chain record
-$(ECO_DIR)/3_scan.odb: $(ECO_DIR)/2_place.odb eco/eco_scan.tcl
-	@echo "== ECO clocks and scan chains"
-	$(call ECO_STEP,scan,3_scan)
-
-# Incremental routing of the changed nets
-$(ECO_DIR)/4_route.odb: $(ECO_DIR)/3_scan.odb eco/eco_route.tcl
-	@echo "== ECO routing"
-	$(call ECO_STEP,route,4_route)
-
-# Timing repair on the changed cells
-$(ECO_DIR)/5_repair.odb: $(ECO_DIR)/4_route.odb eco/eco_repair.tcl eco/eco_timing.tcl
-	@echo "== ECO timing repair"
-	$(call ECO_STEP,repair,5_repair)
-
-# Fill, final database, DEF, netlist and parasitics
-$(ECO_DIR)/6_final.odb: $(ECO_DIR)/5_repair.odb eco/eco_final.tcl
-	@echo "== ECO final layout"
-	$(call ECO_STEP,final,6_final)
-
-# Merged GDS, with the base's KLayout technology and its LEF paths made absolute
-$(ECO_RESULTS)/6_final.gds: $(ECO_DIR)/6_final.odb
-	@mkdir -p $(ECO_DIR)/objects
-	sed -e 's|<lef-files>[./]*objects/asap7/natron_tl/base/|<lef-files>$(BASE_OBJECTS)/|g' \
-	  -e 's|<lef-files>\(\.\./\)*opt/|<lef-files>/opt/|g' $(BASE_OBJECTS)/klayout.lyt > $(ECO_DIR)/objects/klayout.lyt
-	@start=$$(date +%s); GDS_ALLOW_EMPTY='fake.*' KLAYOUT_CMD=klayout $(FLOW_HOME)/scripts/klayout.sh -zz -rd design_name=natron_tl \
-	  -rd in_def=$(ECO_RESULTS)/6_final.def \
-	  -rd in_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds" \
-	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(abspath $(ECO_DIR))/objects/klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_DIR)/6_gds.log 2>&1 || { tail -5 $(ECO_DIR)/6_gds.log; exit 1; }; \
-	  grep -E 'orphan|ERROR' $(ECO_DIR)/6_gds.log; echo "6_gds: $$(( $$(date +%s) - start )) s" | tee -a $(ECO_DIR)/times.txt
-
-# The project's checks of the placed layout, run on the final ECO layout
-# The ECO starts from the base's floorplan, so the floorplan check takes the base's netlist for the starting
-# utilization (make outline gives the figure of the resynthesized netlist). The scan flush takes the chain
-# record of the scan step.
-ECO_PLACED = $(ECO_LAYOUT) PLACED_DEF=$(ECO_RESULTS)/6_final.def PLACED_NETLIST=$(ECO_RESULTS)/6_final.v \
-  -o $(ECO_RESULTS)/6_final.def
-ECO_SCAN = SCAN_NETLIST=$(ECO_RESULTS)/6_final.v STITCH_LOG=$(abspath $(ECO_DIR))/3_scan.log \
-  SCAN_FLUSH_DIR=$(ECO_DIR)/checks/scan_flush
-ECO_EQUIV = EQUIV_DIR=$(realpath $(ECO_DIR))/equivalence EQUIV_BAD_DIR=$(realpath $(ECO_DIR))/equivalence_bad
-
-.PHONY: eco-floorplan-bad eco-scan-flush-bad eco-equivalence-bad
-eco-floorplan:
-	@$(MAKE) --no-print-directory $(ECO_PLACED) SYNTH_NETLIST=$(BASE_BUILD)/synth/natron_tl.v check-floorplan
-
-eco-floorplan-bad:
-	@$(MAKE) --no-print-directory $(ECO_PLACED) SYNTH_NETLIST=$(BASE_BUILD)/synth/natron_tl.v check-floorplan-bad
-
-eco-scan-flush:
-	@$(MAKE) --no-print-directory $(ECO_SCAN) scan-flush
-
-eco-scan-flush-bad:
-	@$(MAKE) --no-print-directory $(ECO_SCAN) scan-flush-bad
-
-# The equivalence folders lie behind the real path of the ECO folder, which must exist first.
-eco-equivalence:
-	@test -d $(ECO_DIR) || { echo "FAIL equivalence: no ECO in $(ECO_DIR)"; exit 1; }
-	@$(MAKE) --no-print-directory $(ECO_PLACED) $(ECO_EQUIV) equivalence
-
-eco-equivalence-bad:
-	@test -d $(ECO_DIR) || { echo "FAIL equivalence: no ECO in $(ECO_DIR)"; exit 1; }
-	@$(MAKE) --no-print-directory $(ECO_PLACED) $(ECO_EQUIV) equivalence-bad
-
-# Clock, layout and gate enable targets and the latency report of the ECO layout
-eco-checks:
-	@$(MAKE) --no-print-directory -k $(ECO_LAYOUT) check-targets check-gate-enables latency-report
-
-# Hand-off views of the ECO layout, and the timing abstracts against it
-.PHONY: eco-views eco-abstract
-eco-views:
-	@$(MAKE) --no-print-directory $(ECO_LAYOUT) views
-
-eco-abstract:
-	@$(MAKE) --no-print-directory -k $(ECO_LAYOUT) check-abstract check-abstract-bad
 
 clean:
 	rm -rf $(BUILD)
