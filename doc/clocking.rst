@@ -445,9 +445,12 @@ domain's asynchronously asserted reset, so no port completes a handshake at the 
 Each reset reaches the other domain through a two-flop synchronizer on that domain's clock, so it asserts
 and releases on that clock's edges and every flop of a live queue end clears at the same edge. The far
 domain applies it to its queue ends only when no transfer that it started from them is still in progress.
-The link side finishes a TLP already on ``dl_tx`` and starts no other, and the fabric side issues no new
-write address and finishes every write burst whose address was issued. The applied reset is synchronized
-back as an acknowledge. A domain's own reset reaches its own queue ends only with that acknowledge, so their
+The link side finishes a TLP already on ``dl_tx``, and the one TLP that may already have started into its
+output stage while ``dl_tx_ready`` holds that TLP, and starts no other. The fabric side issues no new write
+address, except that of the one write whose address was already waiting in the output buffer, which may
+still be issued (both bursts when it meets a 4 KB boundary), and finishes every write burst whose address was
+issued. The applied reset is synchronized back as an acknowledge.
+A domain's own reset reaches its own queue ends only with that acknowledge, so their
 Gray pointers keep their value until the far end is in reset and never jump to zero while it reads them. The
 domain stays in reset until its queue ends have been reset and the acknowledge has been released again, and
 only then accepts traffic. The discarded entries' credits are returned. What each reset alone does at the

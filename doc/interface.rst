@@ -745,9 +745,9 @@ PCI Express capability
      - RW
      - [0] System Error on Correctable, [1] on Non-Fatal, [2] on Fatal
    * - 0x6C
-     - Device Capabilities 2
+     - Link Capabilities 2
      - RO
-     - 0x0000_001E. The timeout itself is set by ``PCR_CPL_TIMEOUT``.
+     - 0x0000_001E: Supported Link Speeds 2.5 to 16 GT/s
    * - 0x70
      - Link Control 2
      - RW
@@ -1058,8 +1058,10 @@ Link-side reset (``tl_rst_n`` low, ``fab_rst_n`` high)
    * - MMIO writes already acknowledged
      - Discarded.
    * - ``m_axi``
-     - Stays live. No new write address is issued once the reset is seen. Every write burst whose address
-       was already issued is finished with its real data and WLAST. Responses are taken and not counted.
+     - Stays live. No new write address is issued once the reset is seen, except that of the one write
+       whose address was already waiting in the output buffer, which may still be issued (both bursts when it
+       meets a 4 KB boundary). Every write burst whose address was already issued is finished with its real
+       data and WLAST. Responses are taken and not counted.
    * - ``irq_intx``
      - Cleared.
 
@@ -1083,8 +1085,10 @@ Fabric reset (``fab_rst_n`` low, ``tl_rst_n`` high)
        Non-posted requests are not answered.
    * - ``dl_tx``
      - A TLP already started is finished with its real data and its EP bit, because a completion's rows
-       are all staged before its first beat. No other TLP starts once the reset is seen. Queued TLPs are
-       discarded and nothing new is sent until the fabric side is out of reset.
+       are all staged before its first beat. While ``dl_tx_ready`` holds a TLP on ``dl_tx``, the next TLP
+       may already have started into the output stage, and this one TLP may still be sent whole after the
+       reset, with its credit counted. No other TLP starts once the reset is seen. Queued TLPs are discarded
+       and nothing new is sent until the fabric side is out of reset.
    * - ``dl_rxfc_*``
      - Return to the capacities once the discarded queue contents are counted out.
    * - Transmit credits

@@ -261,11 +261,14 @@ The count crosses to the fabric side in Gray code, and the fabric side reads eac
 once the count has passed it, so it knows when a tag can be granted again (Natron-TL interface
 specification, CPU slave, Reads).
 
-A fabric reset empties the transmit queues, and with them every TLP that was picked but has not started on
-``dl_tx``. The engine must take the credits of those picks back out of its consumed counts, so that the
-counts equal the credits of the TLPs actually sent. Otherwise each such reset loses up to two TLPs' worth of
+A fabric reset empties the transmit queues, and with them every TLP that was picked but has not started.
+The engine must take the credits of those picks back out of its consumed counts, so that the counts equal
+the credits of the TLPs actually sent. Otherwise each such reset loses up to two TLPs' worth of
 credit per class until the next link-down. A dropped pick spent no credit, and because a non-posted head can
 be marked as dropped after its pick, the engine keeps for each waiting pick the mark it was picked with.
+While ``dl_tx_ready`` holds a TLP on ``dl_tx``, ``tx_framer`` may already have started the next TLP into its
+output stage. That one TLP is still sent whole after the reset, with its credit counted, and no other TLP
+starts once the reset is seen.
 
 Receive release
 ~~~~~~~~~~~~~~~
