@@ -728,8 +728,8 @@ PCI Express capability
      - Device Control, Device Status
      - RW, RW1C
      - Control [7:5] Max_Payload_Size (000 128 B, 001 256 B, larger values act as 256 B), [4] Enable Relaxed
-       Ordering, [11] Enable No Snoop, [14:12] Max_Read_Request_Size, reset 0x2810. Status [3:0] error
-       detected bits, RW1C.
+       Ordering, [11] Enable No Snoop, [14:12] Max_Read_Request_Size, reset 0x2810. [3:0] are stored and
+       have no effect. Status [3:0] error detected bits, RW1C.
    * - 0x4C
      - Link Capabilities
      - RO
@@ -743,7 +743,7 @@ PCI Express capability
    * - 0x5C
      - Root Control
      - RW
-     - [0] System Error on Correctable, [1] on Non-Fatal, [2] on Fatal
+     - [0] System Error on Correctable, [1] on Non-Fatal, [2] on Fatal. [3] is stored and has no effect.
    * - 0x6C
      - Link Capabilities 2
      - RO
@@ -751,7 +751,7 @@ PCI Express capability
    * - 0x70
      - Link Control 2
      - RW
-     - Target Link Speed, stored for the data link layer
+     - [3:0] Target Link Speed, reset 4 (16 GT/s), stored for the data link layer
 
 AER extended capability
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -789,7 +789,7 @@ AER extended capability
    * - 0x114
      - Correctable Error Mask
      - RW
-     - Same bit.
+     - Same bit, reset 0x0000_4000 (corrected internal error masked).
    * - 0x118
      - Advanced Error Capabilities and Control
      - RO
@@ -868,7 +868,7 @@ The registers are 32 bits wide, little-endian, on ``fab_clk``, and reset with ``
      - ``PCR_CPL_TIMEOUT``
      - RW
      - [15:0] completion timeout in units of 1024 ``fab_clk`` cycles. Reset 1000 (about 1 ms). 0 disables
-       the timeout.
+       the timeout. A new value applies to reads already outstanding.
 
 Other offsets below 0x1000 read 0 and ignore writes.
 
