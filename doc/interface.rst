@@ -193,7 +193,8 @@ reappear in ``dl_rxfc_*`` without any action by the fabric side.
      - Queued as non-posted and released behind earlier posted writes. Read on ``m_axi`` and answered with
        CplD TLPs.
    * - MRd with Bus Master Enable 0
-     - Answered with a Cpl of status UR, unsupported request logged, credits return.
+     - Answered with a Cpl of status UR with the fields given below for unsupported requests (Byte Count 4,
+       Lower Address 0), unsupported request logged, credits return.
    * - Assert_INTA to Assert_INTD, Deassert_INTA to Deassert_INTD
      - Queued as posted. Sets or clears ``irq_intx[n]`` when every earlier posted write has its response.
    * - ERR_COR, ERR_NONFATAL, ERR_FATAL
@@ -220,9 +221,11 @@ reappear in ``dl_rxfc_*`` without any action by the fabric side.
        a dropped non-posted request. Only a partner that sends beyond the advertised credits can cause this.
 
 A TLP is malformed when any of these holds: the payload DW count differs from Length (a TD digest DW is
-allowed), Length exceeds Max_Payload_Size (128 B, or 256 B when Device Control selects 256 B), Fmt and Type
-are reserved, an MRd or MWr crosses a 4 KB boundary, Length is 1 and Last DW BE is not 0, Length is more than
-1 and either byte enable is 0, or a new ``sop`` arrives before ``eop``.
+allowed), Length exceeds Max_Payload_Size (128 B, or 256 B when Device Control selects 256 B) on a TLP with
+data, Fmt and Type are reserved, an MRd or MWr crosses a 4 KB boundary, Length is 1 and Last DW BE is not 0,
+Length is more than 1 and either byte enable is 0, or a new ``sop`` arrives before ``eop``. In that last
+case the TLP cut off is dropped as malformed with the credits that its header gives, and the TLP that starts
+at the new ``sop`` is received as usual.
 
 A receiver overflow is found against the room left in the receive queues when the TLP ends, which is the room
 that ``dl_rxfc_*`` offer at that moment. A posted TLP that finds no free header or too few free payload rows,
@@ -448,6 +451,8 @@ memory windows. Inside the ECAM window, the target depends on the bus number.
      - Target
    * - Bus 0, device 0, function 0
      - The port's own Type 1 configuration space, served locally without a TLP.
+   * - Bus 0, any other device or function
+     - Reads return all ones, writes are dropped, response OKAY.
    * - Bus = Secondary Bus Number, device 0
      - CfgRd0 or CfgWr0 on the link.
    * - Bus = Secondary Bus Number, device 1 to 31
@@ -457,8 +462,8 @@ memory windows. Inside the ECAM window, the target depends on the bus number.
    * - Any other bus
      - Reads return all ones, writes are dropped, response OKAY.
 
-A configuration or port control register access must be a single beat of 4 bytes or less within one DW. Any
-other access there ends with SLVERR and has no effect.
+A configuration or port control register access must be a single beat of 4 bytes or less, aligned to its
+size. Any other access there ends with SLVERR and has no effect.
 
 Writes
 ~~~~~~
@@ -472,17 +477,17 @@ Reads
 ~~~~~
 
 A read burst in the memory windows is split into MRd TLPs of at most ``CPU_QUEUE_DEPTH`` beats, none of
-which crosses 4 KB. Each MRd is sent only after space for its whole completion has been reserved in the
-CPU-read completion queue. At most 8 reads and configuration requests are outstanding on the link (tags 0 to
-7). R beats are returned in the order the read bursts were accepted, whatever their IDs, and each beat carries
-its own response.
+which crosses 4 KB. A WRAP or FIXED burst is sent as one MRd per beat. Each MRd is sent only after space
+for its whole completion has been reserved in the CPU-read completion queue. At most 8 reads and
+configuration requests are outstanding on the link (tags 0 to 7). R beats are returned in the order the read
+bursts were accepted, whatever their IDs, and each beat carries its own response.
 
 Each outstanding read has a completion timer of ``PCR_CPL_TIMEOUT`` x 1024 ``fab_clk`` cycles. The timer
 starts when the read's request is queued for the link, also while credit holds it back, and it expires
 between ``PCR_CPL_TIMEOUT`` x 1024 and (``PCR_CPL_TIMEOUT`` + 1) x 1024 cycles later. When it expires the read
 ends with SLVERR, also when its R beats are queued behind an earlier read, the completion timeout status bit
-is set and its reserved space is released. A read that waits for completion space ends at the latest one
-timeout period after the space is released.
+is set and its reserved space is released. A read that waits for completion space is queued for the link as
+soon as the space is released and a tag is free, and its timer then runs as for any other read.
 
 A tag is never granted again while a request that holds it can still be sent. A request whose timer expires
 before the request has been picked for the link is dropped from the transmit queue, so it is never sent and
@@ -492,7 +497,8 @@ therefore still sent, keeps its tag until its late completions have been discard
 period has passed after the later of its timeout and its sending. Its late completions are done when they
 have carried all of the read's remaining data, or when one of them ends the read with a status other than
 Successful Completion, so the rest of a split completion never becomes data of the tag's next read. Note that a tag is also kept from a new
-read until every R beat of the read that last held it has left.
+read until every R beat of the read that last held it has left. Tags of requests that a link-down or a
+lockstep error ends are held as after a completion timeout.
 
 A fabric reset alone does not free a tag whose request may still be answered. Every tag that is held by an
 outstanding read or configuration request, or kept after a timeout, when ``fab_rst_n`` is asserted leaves
@@ -500,8 +506,8 @@ the reset still held, as if its read had timed out at the release. It is granted
 completions have been discarded as unexpected, as for a timeout, or one timeout period (at the reset value of
 ``PCR_CPL_TIMEOUT`` unless it is written again) after the release, so a late completion of a read sent before
 the reset never returns as the data of a new read (PCI Express Base Specification, Transaction Descriptor,
-and Completion Timeout Mechanism). Tags whose read had already ended are free after the reset. A link-side
-reset frees every tag, since it ends every read on the link.
+and Completion Timeout Mechanism). A further fabric reset restarts the period. Tags whose read had already
+ended are free after the reset. A link-side reset frees every tag, since it ends every read on the link.
 
 A read or configuration request that needs a tag while every tag is held waits for one. Once no tag has been
 free for between ``PCR_CPL_TIMEOUT`` x 1024 and (``PCR_CPL_TIMEOUT`` + 1) x 1024 cycles while a request
@@ -549,9 +555,15 @@ Responses
      - SLVERR (configuration write)
      - SLVERR
 
-A configuration write to the link waits for its completion before B is returned. A CPU read that needs the
-link and finds it unusable, or that is outstanding when the link becomes unusable, ends with SLVERR within
-64 ``fab_clk`` cycles.
+A configuration write to the link waits for its completion before B is returned. A completion with
+Configuration Request Retry Status ends the request with SLVERR and is not retried.
+
+A write burst to a memory window gets SLVERR while the link is not usable, also when all its strobes are 0.
+Beats of an MMIO write burst that a link-down or link-side reset cut are sent when they are taken once the
+link is usable again, and the burst still ends with SLVERR. The link state is judged when a read reaches the
+front of the read path, after the reads accepted before it. A CPU read that needs the link and finds it
+unusable, or that is outstanding when the link becomes unusable, ends with SLVERR within 64 ``fab_clk``
+cycles.
 
 
 DMA master
@@ -589,7 +601,8 @@ Writes
 
 A posted MWr becomes one INCR burst of 16-byte beats, or two when it meets a 4 KB boundary. The first beat
 is at the TLP's address rounded down to 16 bytes, and WSTRB enables exactly the bytes that the TLP's Length and
-byte enables cover. Writes are issued without waiting for earlier responses. A write retires when the
+byte enables cover. A zero-length write (Length 1, First DW BE 0) is written as one beat with WSTRB 0.
+Writes are issued without waiting for earlier responses. A write retires when the
 response to its last burst returns. BRESP is not checked. Every write uses ID 0, so the fabric must make same-ID writes observable in
 issue order, also when they go to different targets.
 
