@@ -644,7 +644,8 @@ Interrupts
    * - ``irq_intx[3:0]``
      - out
      - Level per INTx line. Set by Assert_INTx and cleared by Deassert_INTx, each taking effect when every
-       earlier posted write has its response. Cleared by a link-side reset and by ``fab_rst_n``.
+       earlier posted write has its response. Cleared when the fabric side applies the link-side reset, once
+       write bursts already issued on ``m_axi`` have ended, and by ``fab_rst_n``.
    * - ``irq_err``
      - out
      - Level. 1 while Root Error Status has a reporting bit set whose enable is set in Root Error Command,
@@ -952,14 +953,15 @@ one to ``PCR_ECC_UNCORRECTED``, and the word takes the outcome of its queue.
    * - Transmit payload
      - The completion that holds the row is sent with EP = 1.
    * - Transmit header
-     - The TLP is dropped unsent. A DMA read whose completion header is dropped gets no completion.
+     - The TLP is dropped unsent. A DMA read whose completion header is dropped gets no completion. A CPU
+       read or configuration request whose header is dropped ends by its completion timeout.
    * - MMIO write
      - The entry is dropped unsent. Its write has already had its response.
    * - CPU-read completion, data columns
-     - The read returns SLVERR.
+     - The beat whose data was lost returns SLVERR, and the other beats their own response.
    * - CPU-read completion, meta columns
-     - The beat's tag is lost, so every CPU read and configuration request then waiting for completion
-       data ends with SLVERR at once. Their tags are held as after a completion timeout, and completions
+     - The beat's tag is lost, so every CPU read and configuration request that holds a tag ends with
+       SLVERR at once. Their tags are held as after a completion timeout, and completions
        that arrive for them later are discarded and logged as unexpected completions. The completion
        timeout status is not set.
    * - UR completion
