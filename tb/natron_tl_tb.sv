@@ -1829,6 +1829,101 @@ module natron_tl_tb;
     check_aer(where);
   endtask
 
+  // A UR completion leaves after every MMIO write acknowledged before its request arrived, also while those
+  // writes wait for posted credit with the write pointer of the MMIO write queue wrapped below its read pointer
+  // Two passes hold the queue at pointer phases two entries apart, so that one of them wraps.
+  task automatic test_ur_behind_mmio();
+    cpu_req      held[$];
+    tlp          t;
+    logic [31:0] none[$];
+    string       where;
+    int          first;
+    int          spare;
+    int          pad;
+    int          acked;
+    int          base;
+    int          sent;
+    int          cpl_before;
+    int          waited;
+    where = "credits UR behind held MMIO writes";
+    if (u_partner.inf_hdr[FC_P]) begin
+      fail($sformatf("%s: posted credits are infinite, so no MMIO write can be held", where));
+      return;
+    end
+    first = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      note($sformatf("%s: pass %0d", where, pass));
+
+      // Hold the partner's posted returns and spend the credit left, two entries further on in the second pass
+      u_partner.hold_class[FC_P] = 1;
+      spare = (u_partner.dut_hdr[FC_P] - u_partner.used_hdr[FC_P]) & 8'hFF;
+      pad   = 0;
+      if (pass > 0) pad = (((first + 2 - u_partner.posted_seen - spare) % 4) + 4) % 4;
+      if (pad > 0) u_partner.release_held(FC_P, pad, pad);
+      base = u_partner.posted_seen + spare + pad;
+      held.delete();
+      for (int i = 0; i < spare + pad; i++) begin
+        held.push_back(mmio_write_random(MMIO32 + 64'h8000 + 64'(16 * (i % 64)), 1, 16'hFFFF, 4'h1));
+      end
+      foreach (held[i]) u_cpu.wait_done(held[i]);
+      waited = 0;
+      while (u_partner.posted_seen < base && waited < 4000) begin
+        @(posedge tl_clk);
+        waited++;
+      end
+      if (pass == 0) first = base;
+
+      // Queue eight writes behind the spent credit
+      held.delete();
+      for (int i = 0; i < 8; i++) begin
+        held.push_back(mmio_write_random(MMIO32 + 64'h8800 + 64'(16 * i), 1, 16'hFFFF, 4'h1));
+      end
+      repeat (1000) @(posedge fab_clk);
+      acked = 0;
+      foreach (held[i]) acked += int'(held[i].done);
+      if (u_partner.posted_seen != base || acked < 2) begin
+        fail($sformatf("%s: %0d MMIO writes sent without credit and %0d acknowledged, expected none and at least 2",
+                       where, u_partner.posted_seen - base, acked));
+      end
+
+      // Send an IORd, whose UR completion must wait for the acknowledged writes
+      t = make_np(FMT_3DW, TYPE_IO, 32'h0000_5000 + 32'(16 * pass), free_tag(), none);
+      expect_ur_completion(t);
+      reads[t.tag()].sent_time = $realtime;
+      cpl_before = u_partner.cpl_seen;
+      u_partner.send(t);
+      waited = 0;
+      while ((t.index < 0 || u_partner.cur_busy) && waited < 2000) begin
+        @(posedge tl_clk);
+        waited++;
+      end
+      repeat (200) @(posedge tl_clk);
+
+      // Give the credit back and find the UR completion among the writes
+      u_partner.hold_class[FC_P] = 0;
+      u_partner.release_held(FC_P, u_partner.held_hdr[FC_P], u_partner.held_data[FC_P]);
+      waited = 0;
+      while (u_partner.cpl_seen == cpl_before && waited < 4000) begin
+        @(posedge tl_clk);
+        waited++;
+      end
+      sent = u_partner.posted_seen - base;
+      if (u_partner.cpl_seen == cpl_before) begin
+        fail($sformatf("%s: no UR completion after %0d cycles", where, waited));
+      end else if (sent < acked) begin
+        fail($sformatf("%s, pass %0d: the UR completion left after %0d of the %0d MMIO writes acknowledged before its request",
+                       where, pass, sent, acked));
+      end else begin
+        note($sformatf("%s, pass %0d: the UR completion left after %0d MMIO writes, %0d of them acknowledged before its request",
+                       where, pass, sent, acked));
+      end
+      foreach (held[i]) u_cpu.wait_done(held[i]);
+      unc_expect[UNC_UNSUPPORTED] = 1;
+      quiesce($sformatf("%s, pass %0d", where, pass));
+      check_aer(where);
+    end
+  endtask
+
   // Register a UR completion that a non-posted request must get
   function automatic void expect_ur_completion(tlp t);
     dma_request r;
@@ -4478,6 +4573,7 @@ module natron_tl_tb;
       test_credits();
       test_rx_overflow();
       test_np_data_credits();
+      test_ur_behind_mmio();
       end_run();
     end
   end

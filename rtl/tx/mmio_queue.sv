@@ -193,7 +193,11 @@ module mmio_queue #(
   end
 
   // Writes seen on the link side, for stamping UR completions
-  assign visible_count = read_count + 8'(wr_ptr_tl - rd_ptr);
+  // Take the pointer difference at pointer width, so that it stays right once the write pointer has wrapped.
+  logic [PTR_W-1:0] unread;
+
+  assign unread        = wr_ptr_tl - rd_ptr;
+  assign visible_count = read_count + 8'(unread);
 
   assign pending = raw_load | raw_advance | single_err | double_err;
 
