@@ -729,7 +729,7 @@ PCI Express capability
      - RW, RW1C
      - Control [7:5] Max_Payload_Size (000 128 B, 001 256 B, larger values act as 256 B), [4] Enable Relaxed
        Ordering, [11] Enable No Snoop, [14:12] Max_Read_Request_Size, reset 0x2810. Status [3:0] error
-       detected bits, RW1C.
+       detected bits, set whatever the AER mask registers hold, RW1C.
    * - 0x4C
      - Link Capabilities
      - RO

@@ -1924,6 +1924,59 @@ module natron_tl_tb;
     end
   endtask
 
+  // Device Status error detected bits are set by errors that the AER mask registers mask
+  // A single and two double errors in the MMIO write queue, masked by the reset values, with the double error
+  // fatal and then non-fatal.
+  task automatic test_dev_status_masked();
+    logic [31:0] v;
+    logic [3:0]  expected [3];
+    string       kinds [3];
+    cpu_req      r;
+    string       where;
+    where    = "ecc Device Status";
+    expected = '{4'b0001, 4'b0100, 4'b0010};
+    kinds    = '{"single", "fatal double", "non-fatal double"};
+    cfg_wr(AER_UNC_MASK, 32'h0040_0000);
+    cfg_wr(AER_UNC_SEV, 32'h0046_0000);
+    cfg_wr(AER_COR_MASK, 32'h0000_4000);
+    for (int step = 0; step < 3; step++) begin
+      note($sformatf("%s: masked %s error in the MMIO write queue", where, kinds[step]));
+
+      // Clear Device Status, and set the severity
+      cfg_rd(CFG_DEV_CTRL, v);
+      cfg_wr(CFG_DEV_CTRL, {12'h000, 4'hF, v[15:0]});
+      if (step == 2) cfg_wr(AER_UNC_SEV, 32'h0006_0000);
+
+      // Inject the error into the next MMIO write
+      ecc_inject(4, step > 0);
+      drop_next_mmio = (step > 0);
+      r = mmio_write_random(MMIO32 + 64'h7300 + 64'(16 * step), 1, 16'hFFFF, 4'h1);
+      u_cpu.wait_done(r);
+      quiesce(where, 20000, 0);
+      if (step > 0) begin
+        ecc_uncorrected++;
+        unc_expect[UNC_INTERNAL] = 1;
+      end else begin
+        ecc_corrected++;
+        cor_expect[COR_INTERNAL] = 1;
+      end
+      settle_rx_credits(where);
+
+      // Check the error detected bits
+      cfg_rd(CFG_DEV_CTRL, v);
+      if (v[19:16] !== expected[step]) begin
+        fail($sformatf("%s: Device Status [3:0] %b after a masked %s error, expected %b", where, v[19:16],
+                       kinds[step], expected[step]));
+      end else begin
+        note($sformatf("%s: Device Status [3:0] %b after a masked %s error", where, v[19:16], kinds[step]));
+      end
+      check_aer(where);
+    end
+    cfg_wr(AER_UNC_SEV, 32'h0046_0000);
+    cfg_rd(CFG_DEV_CTRL, v);
+    cfg_wr(CFG_DEV_CTRL, {12'h000, 4'hF, v[15:0]});
+  endtask
+
   // Register a UR completion that a non-posted request must get
   function automatic void expect_ur_completion(tlp t);
     dma_request r;
@@ -4590,6 +4643,7 @@ module natron_tl_tb;
     @(posedge tl_clk);
     if (test_name == "ecc") begin
       test_ecc();
+      test_dev_status_masked();
       test_ecc_columns();
       test_ecc_flop_columns();
       test_poison();

@@ -117,6 +117,9 @@ module cfg_space (
   logic        own_cor;
   logic        own_nonfatal;
   logic        own_fatal;
+  logic        cor_detected;
+  logic        nonfatal_detected;
+  logic        fatal_detected;
   logic        cor_hit;
   logic        nonfatal_hit;
   logic        fatal_hit;
@@ -159,6 +162,11 @@ module cfg_space (
   assign own_cor      = |(cor_set & ~cor_mask);
   assign own_nonfatal = |(unc_report & ~unc_sev);
   assign own_fatal    = |(unc_report & unc_sev);
+
+  // Device Status logs errors whatever the AER masks hold
+  assign cor_detected      = |cor_set;
+  assign nonfatal_detected = |(unc_set & ~unc_sev);
+  assign fatal_detected    = |(unc_set & unc_sev);
 
   // Errors of the port itself count as messages from its own requester ID
   assign cor_hit      = own_cor | (msg_valid & (msg_severity == SEV_COR));
@@ -353,9 +361,9 @@ module cfg_space (
       if (|unc_report && !unc_status[first_err]) begin
         first_err <= first_unc_bit;
       end
-      if (cor_hit || nonfatal_hit || fatal_hit || tl_events[EV_UNSUPPORTED]) begin
+      if (cor_detected || nonfatal_detected || fatal_detected) begin
         dev_status <= (cfg_write && acc_addr == 10'h012 ? dev_status & ~w1c[19:16] : dev_status)
-                    | {tl_events[EV_UNSUPPORTED], own_fatal, own_nonfatal, own_cor};
+                    | {tl_events[EV_UNSUPPORTED], fatal_detected, nonfatal_detected, cor_detected};
       end
 
       // Secondary status from completions and messages seen below the port
