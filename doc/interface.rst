@@ -597,8 +597,8 @@ Reads
 ~~~~~
 
 A released MRd becomes one INCR burst, or two when it meets a 4 KB boundary. Its data returns to the link as
-completions in request order. A read whose data comes back with SLVERR or DECERR is ended with a Cpl of
-status CA.
+completions in request order. Between the ARs of two reads, ``m_axi_arvalid`` is low for at least one cycle.
+A read whose data comes back with SLVERR or DECERR is ended with a Cpl of status CA.
 
 When ``dl_link_up`` falls, the device forgets every read that it sent before the fall, so the port sends
 no completion for such a read after the fall, whatever the read waits on (PCI Express Base Specification,

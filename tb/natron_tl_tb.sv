@@ -1977,6 +1977,74 @@ module natron_tl_tb;
     cfg_wr(CFG_DEV_CTRL, {12'h000, 4'hF, v[15:0]});
   endtask
 
+  // DMA reads waiting behind an AR held on m_axi across two link-downs in a row
+  // The AR offered before the fall may be taken after the rise, and no read behind it may be issued.
+  task automatic linkdown_reads_behind_held_ar();
+    tlp    held[$];
+    tlp    later[$];
+    string where;
+    int    bursts_before;
+    int    cpl_before;
+    int    waited;
+    where = "linkdown reads behind a held AR";
+    watchdog_cycles = tl_cycle + 20000;
+    note($sformatf("%s: three reads with ARREADY low through two link-downs", where));
+
+    // Hold ARREADY low, and send three reads
+    u_mem.ar_ready_pct = 0;
+    bursts_before = u_mem.reads_done;
+    cpl_before    = u_partner.cpl_seen;
+    for (int i = 0; i < 3; i++) held.push_back(dma_read(host_alloc(64, 0, 0), 64));
+    waited = 0;
+    while ((u_partner.send_q.size() > 0 || u_partner.cur_busy || !reads.exists(held[0].tag())
+            || !reads[held[0].tag()].ar_seen) && waited < 2000) begin
+      @(posedge tl_clk);
+      waited++;
+    end
+    repeat (100) @(posedge fab_clk);
+    if (!reads.exists(held[0].tag()) || !reads[held[0].tag()].ar_seen) begin
+      fail($sformatf("%s: the first read's AR was never offered", where));
+    end
+
+    // Take the link down twice, then let the held AR go
+    link_down_and_up({where, ", first link-down"});
+    link_down_and_up({where, ", second link-down"});
+    u_mem.ar_ready_pct = 100;
+    waited = 0;
+    while ((u_mem.reads_done == bursts_before || !u_mem.idle()) && waited < 2000) begin
+      @(posedge fab_clk);
+      waited++;
+    end
+    repeat (400) @(posedge fab_clk);
+
+    // Only the offered AR ran on m_axi, and no completion reached dl_tx
+    for (int i = 1; i < 3; i++) begin
+      if (reads.exists(held[i].tag()) && reads[held[i].tag()].ar_seen) begin
+        fail($sformatf("%s: read %0d, waiting behind the held AR at the fall, was issued on m_axi", where, i));
+      end
+    end
+    if (u_mem.reads_done - bursts_before != 1) begin
+      fail($sformatf("%s: %0d read bursts on m_axi, expected only the one offered before the fall", where,
+                     u_mem.reads_done - bursts_before));
+    end
+    if (u_partner.cpl_seen != cpl_before) begin
+      fail($sformatf("%s: %0d completions sent for reads received before the link-downs", where,
+                     u_partner.cpl_seen - cpl_before));
+    end else begin
+      note($sformatf("%s: %0d read burst on m_axi, no completion on dl_tx", where, u_mem.reads_done - bursts_before));
+    end
+    foreach (reads[i]) if (reads[i].discarded) reads.delete(i);
+    discarded_tlps.delete();
+
+    // Check that later reads complete
+    for (int i = 0; i < 3; i++) later.push_back(dma_read(host_alloc(64, 0, 0), 64));
+    quiesce(where);
+    foreach (later[i]) begin
+      if (reads.exists(later[i].tag())) fail($sformatf("%s: read %0d after the link-downs never completed", where, i));
+    end
+    check_aer(where);
+  endtask
+
   // Register a UR completion that a non-posted request must get
   function automatic void expect_ur_completion(tlp t);
     dma_request r;
@@ -4674,6 +4742,7 @@ module natron_tl_tb;
     @(posedge tl_clk);
     if (test_name == "linkdown") begin
       test_linkdown();
+      linkdown_reads_behind_held_ar();
       end_run();
     end
   end

@@ -593,8 +593,11 @@ module axi_master (
   end
 
   // A read goes out as its context and one or two bursts
+  // Let a read leave only once no AR waits on m_axi, so that it never waits behind a held AR where a
+  // link-down can no longer drop it.
   assign nd_issue = nd.is_read & ~nd.dbe & ~nd_lost & ~nd.lost;
-  assign nd_go    = nd_valid & ~second_ar & (~nd_issue | (ar_in_ready & req_in_ready & ~burst_full));
+  assign nd_go    = nd_valid & ~second_ar
+                  & (~nd_issue | (ar_in_ready & ~m_axi_arvalid & req_in_ready & ~burst_full));
   assign nd_pop   = (nd_go & ~(nd_issue & nd.split)) | (second_ar & ar_in_ready & ~burst_full);
 
   always_ff @(posedge clk) begin
