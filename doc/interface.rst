@@ -631,7 +631,10 @@ Interrupts
    * - ``irq_intx[3:0]``
      - out
      - Level per INTx line. Set by Assert_INTx and cleared by Deassert_INTx, each taking effect when every
-       earlier posted write has its response. Cleared by a link-side reset and by ``fab_rst_n``.
+       earlier posted write has its response. Cleared by a link-side reset, by ``fab_rst_n`` and within 8
+       ``fab_clk`` cycles of a fall of ``dl_link_up``. INTx messages received before the fall change nothing
+       when the link-down lasts at least 512 ``tl_clk`` cycles, and those received after the rise apply as
+       usual.
    * - ``irq_err``
      - out
      - Level. 1 while Root Error Status has a reporting bit set whose enable is set in Root Error Command,

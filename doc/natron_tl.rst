@@ -247,9 +247,11 @@ The pick discards only what is queued while the link is down, so the fabric side
 DMA reads that the link lost before they are queued. While ``dl_link_up``, synchronized into the fabric
 domain, is 0, ``axi_master`` marks every read burst it has issued and drops every read that waits in its
 decode stage without issuing it. A read leaves that stage only when no AR waits on ``m_axi``, so none is held
-behind an AR that the fabric has not taken. The marked data still goes to ``tx_header_gen``, which holds the
-completion contexts in order. At the first marked beat of a read it rewinds the payload rows of the
-completion in progress, writes no header and drains the rest of the read.
+behind an AR that the fabric has not taken. ``axi_master`` also clears ``irq_intx`` then, and the INTx
+messages that the posted region, the decode stage and the retire FIFO hold at that time retire without
+effect. The marked data still goes to ``tx_header_gen``, which holds the completion contexts in order. At the
+first marked beat of a read it rewinds the payload rows of the completion in progress, writes no header and
+drains the rest of the read.
 
 A non-posted request that must not be sent leaves through the pick as well. Its head is marked as dropped
 when its header had a double-bit error, or when the fabric side has flagged its tag because the read or

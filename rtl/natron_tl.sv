@@ -316,6 +316,7 @@ module natron_tl #(
   logic           rxp_hdr_ready;
   logic [127:0]   rxp_hdr;
   logic           rxp_hdr_dbe;
+  logic           rxp_hdr_lost;
   logic           rxp_row_valid;
   logic           rxp_row_ready;
   logic [127:0]   rxp_row_data;
@@ -469,6 +470,7 @@ module natron_tl #(
     .rxp_hdr_ready       (rxp_hdr_ready),
     .rxp_hdr             (rxp_hdr),
     .rxp_hdr_dbe         (rxp_hdr_dbe),
+    .rxp_hdr_lost        (rxp_hdr_lost),
     .rxp_row_valid       (rxp_row_valid),
     .rxp_row_ready       (rxp_row_ready),
     .rxp_row_data        (rxp_row_data),
@@ -751,6 +753,7 @@ module natron_tl #(
     .rxp_hdr_ready       (rxp_hdr_ready),
     .rxp_hdr             (rxp_hdr),
     .rxp_hdr_dbe         (rxp_hdr_dbe),
+    .rxp_hdr_lost        (rxp_hdr_lost),
     .rxp_row_valid       (rxp_row_valid),
     .rxp_row_ready       (rxp_row_ready),
     .rxp_row_data        (rxp_row_data),

@@ -1977,6 +1977,88 @@ module natron_tl_tb;
     cfg_wr(CFG_DEV_CTRL, {12'h000, 4'hF, v[15:0]});
   endtask
 
+  // INTx lines are deasserted when dl_link_up falls, and INTx messages received before the fall change nothing
+  // Assert_INTB waits behind a write whose address is held on m_axi, and Assert_INTC behind writes held in the
+  // receive queue, across the link-down and past the rise.
+  task automatic linkdown_intx();
+    string  where;
+    longint fall_cycle;
+    int     bursts;
+    int     waited;
+    where = "linkdown INTx";
+    watchdog_cycles = tl_cycle + 20000;
+    note($sformatf("%s: INTA asserted, INTB and INTC queued behind held writes when the link goes down", where));
+
+    // Assert INTA
+    void'(send_intx(0, 1));
+    waited = 0;
+    while (irq_intx[0] !== 1'b1 && waited < 2000) begin
+      @(posedge fab_clk);
+      waited++;
+    end
+    if (irq_intx[0] !== 1'b1) begin
+      fail($sformatf("%s: irq_intx[0] never rose", where));
+      return;
+    end
+
+    // Queue Assert_INTB and Assert_INTC behind writes whose addresses are held
+    u_mem.stall_aw = 1;
+    bursts = u_mem.bursts_done;
+    void'(dma_write(host_alloc(64, 0, 1), 64));
+    void'(send_intx(1, 1));
+    for (int i = 0; i < 8; i++) void'(dma_write(host_alloc(64, 0, 1), 64));
+    void'(send_intx(2, 1));
+    waited = 0;
+    while ((u_partner.send_q.size() > 0 || u_partner.cur_busy) && waited < 2000) begin
+      @(posedge tl_clk);
+      waited++;
+    end
+    repeat (100) @(posedge fab_clk);
+    if (irq_intx !== 4'b0001) fail($sformatf("%s: irq_intx %b before the fall, expected 0001", where, irq_intx));
+    foreach (msgs[i]) msgs[i].applied = 1;
+    intx_may_clear = 1;
+
+    // Take the link down for 600 cycles
+    u_partner.auto_link = 0;
+    u_partner.link_down();
+    while (dl_link_up) @(posedge tl_clk);
+    fall_cycle = tl_cycle;
+    on_link_down();
+    repeat (8) @(posedge fab_clk);
+    if (irq_intx !== 4'b0000) begin
+      fail($sformatf("%s: irq_intx %b 8 fab_clk cycles after the fall, expected 0000", where, irq_intx));
+    end else begin
+      note($sformatf("%s: irq_intx 0000 8 fab_clk cycles after the fall", where));
+    end
+    repeat (8) @(posedge fab_clk);
+    link_unsure = 0;
+    while (tl_cycle < fall_cycle + 600) @(posedge tl_clk);
+    u_partner.auto_link = 1;
+    u_partner.start_link();
+    wait_link_usable();
+    intx_may_clear = 0;
+
+    // Let the held writes out after the rise, and check that the messages behind them change nothing
+    u_mem.stall_aw = 0;
+    wait_rx_taken(where, bursts + 9);
+    if (irq_intx !== 4'b0000) begin
+      fail($sformatf("%s: irq_intx %b once the writes held across the link-down retired, expected 0000", where, irq_intx));
+    end
+
+    // Check that messages received after the rise apply
+    void'(send_intx(0, 1));
+    waited = 0;
+    while (irq_intx[0] !== 1'b1 && waited < 2000) begin
+      @(posedge fab_clk);
+      waited++;
+    end
+    if (irq_intx !== 4'b0001) fail($sformatf("%s: irq_intx %b after Assert_INTA following the rise, expected 0001", where, irq_intx));
+    void'(send_intx(0, 0));
+    quiesce(where);
+    if (irq_intx !== 4'b0000) fail($sformatf("%s: irq_intx %b after Deassert_INTA, expected 0000", where, irq_intx));
+    check_aer(where);
+  endtask
+
   // DMA reads waiting behind an AR held on m_axi across two link-downs in a row
   // The AR offered before the fall may be taken after the rise, and no read behind it may be issued.
   task automatic linkdown_reads_behind_held_ar();
@@ -4742,6 +4824,7 @@ module natron_tl_tb;
     @(posedge tl_clk);
     if (test_name == "linkdown") begin
       test_linkdown();
+      linkdown_intx();
       linkdown_reads_behind_held_ar();
       end_run();
     end

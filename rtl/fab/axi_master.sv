@@ -50,6 +50,7 @@ module axi_master (
   output logic         rxp_hdr_ready,
   input  logic [127:0] rxp_hdr,
   input  logic         rxp_hdr_dbe,
+  input  logic         rxp_hdr_lost,
   input  logic         rxp_row_valid,
   output logic         rxp_row_ready,
   input  logic [127:0] rxp_row_data,
@@ -161,6 +162,17 @@ module axi_master (
     end
   end
 
+  // Mark a header that waits here while the link is down
+  logic pd_lost;
+
+  always_ff @(posedge clk) begin
+    if (rxp_hdr_ready) begin
+      pd_lost <= rxp_hdr_lost | ~link_up;
+    end else if (!link_up) begin
+      pd_lost <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rxp_hdr_ready) begin
       pd <= '{dbe:         ph_dbe,
@@ -237,8 +249,10 @@ module axi_master (
                        last_line:       pd.lines - 9'd1,
                        first_last_line: pd.lines_first - 9'd1};
 
+  // Retire an INTx message received before a link-down as a dropped TLP
   assign ret_push = ph_go;
-  assign ret_in   = '{kind:   pd.dbe ? RET_DROP : (pd.is_write ? RET_WRITE : (pd.is_msg ? RET_MSG : RET_DROP)),
+  assign ret_in   = '{kind:   (pd.dbe | (pd.is_msg & (pd.code[7:3] == 5'b00100) & pd_lost)) ? RET_DROP
+                              : (pd.is_write ? RET_WRITE : (pd.is_msg ? RET_MSG : RET_DROP)),
                       bursts: pd.split ? 2'd2 : 2'd1,
                       code:   pd.code,
                       source: pd.source};
@@ -460,6 +474,28 @@ module axi_master (
     end
   end
 
+  // Count the retire entries, and those held while the link is down
+  // Messages among the held entries are not applied, since their requester lost its INTx state with the link.
+  logic [3:0] ret_level;
+  logic [3:0] ret_level_next;
+  logic [3:0] ret_lost_left;
+
+  assign ret_level_next = ret_level + {3'd0, ret_push} - {3'd0, ret_pop};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ret_level     <= '0;
+      ret_lost_left <= '0;
+    end else begin
+      ret_level <= ret_level_next;
+      if (!link_up) begin
+        ret_lost_left <= ret_level_next;
+      end else if (ret_pop && ret_lost_left != 4'd0) begin
+        ret_lost_left <= ret_lost_left - 4'd1;
+      end
+    end
+  end
+
   // Count retirements unless the entry predates a link-side reset
   // The count crosses as a Gray code, so it is reset with the queue ends and holds through a fabric reset
   // until the link side has reset its copy.
@@ -472,6 +508,11 @@ module axi_master (
   end
 
   // Apply messages, unless the entry predates a link-side reset
+  // INTx lines fall with the link, and messages received before the fall leave them alone.
+  logic intx_open;
+
+  assign intx_open = link_up & (ret_lost_left == 4'd0);
+
   always_ff @(posedge clk) begin
     if (!link_ok) begin
       irq_intx       <= '0;
@@ -480,10 +521,13 @@ module axi_master (
       msg_source     <= '0;
     end else begin
       msg_valid <= 1'b0;
+      if (!link_up) begin
+        irq_intx <= '0;
+      end
       if (retire_now && !ret_stale) begin
         if (ret_head.kind == RET_MSG) begin
           case (ret_head.code)
-            8'h20, 8'h21, 8'h22, 8'h23: irq_intx[ret_head.code[1:0]] <= 1'b1;
+            8'h20, 8'h21, 8'h22, 8'h23: irq_intx[ret_head.code[1:0]] <= intx_open;
             8'h24, 8'h25, 8'h26, 8'h27: irq_intx[ret_head.code[1:0]] <= 1'b0;
             8'h30: begin
               msg_valid    <= 1'b1;

@@ -38,6 +38,7 @@ module rx_hdr_queue (
   input  logic         rxp_hdr_ready,
   output logic [127:0] rxp_hdr,
   output logic         rxp_hdr_dbe,
+  output logic         rxp_hdr_lost,
   output logic         rxnp_hdr_valid,
   input  logic         rxnp_hdr_ready,
   output logic [127:0] rxnp_hdr,
@@ -395,6 +396,31 @@ module rx_hdr_queue (
     end
   end
 
+  // Mark every posted head that the fabric side reads or holds while it sees the link down
+  // The DMA master leaves the INTx messages among them unapplied. p_drop_left counts as np_drop_left does.
+  logic [5:0] p_drop_left;
+  logic       p_issue_lost;
+  logic       p_inflight_lost;
+  logic       p_raw_lost;
+
+  assign p_issue_lost = (p_drop_left != 6'd0) | ~link_up_fab;
+
+  always_ff @(posedge clk_fab) begin
+    if (!fab_q_rst_n) begin
+      p_drop_left     <= '0;
+      p_inflight_lost <= 1'b0;
+      p_raw_lost      <= 1'b0;
+    end else begin
+      if (!link_up_fab) begin
+        p_drop_left <= hp_wr_fab - hp_rd - {5'd0, issue_p};
+      end else if (issue_p && p_drop_left != 6'd0) begin
+        p_drop_left <= p_drop_left - 6'd1;
+      end
+      p_inflight_lost <= issue_p & p_issue_lost;
+      p_raw_lost      <= p_inflight_lost | ~link_up_fab;
+    end
+  end
+
   // Correct the header
   logic [127:0] dec_data;
   logic         dec_single;
@@ -444,6 +470,14 @@ module rx_hdr_queue (
     if (np_raw) begin
       rxnp_hdr     <= dec_data;
       rxnp_hdr_dbe <= dec_double;
+    end
+  end
+
+  always_ff @(posedge clk_fab) begin
+    if (p_raw) begin
+      rxp_hdr_lost <= p_raw_lost | ~link_up_fab;
+    end else if (!link_up_fab) begin
+      rxp_hdr_lost <= 1'b1;
     end
   end
 
