@@ -610,8 +610,8 @@ Reads
 ~~~~~
 
 A released MRd becomes one INCR burst, or two when it meets a 4 KB boundary. Its data returns to the link as
-completions in request order. A read whose data comes back with SLVERR or DECERR is ended with a Cpl of
-status CA.
+completions in request order. Between the ARs of two reads, ``m_axi_arvalid`` is low for at least one cycle.
+A read whose data comes back with SLVERR or DECERR is ended with a Cpl of status CA.
 
 When ``dl_link_up`` falls, the device forgets every read that it sent before the fall, so the port sends
 no completion for such a read after the fall, whatever the read waits on (PCI Express Base Specification,
@@ -645,7 +645,9 @@ Interrupts
      - out
      - Level per INTx line. Set by Assert_INTx and cleared by Deassert_INTx, each taking effect when every
        earlier posted write has its response. Cleared when the fabric side applies the link-side reset, once
-       write bursts already issued on ``m_axi`` have ended, and by ``fab_rst_n``.
+       write bursts already issued on ``m_axi`` have ended, by ``fab_rst_n``, and within 8 ``fab_clk`` cycles
+       of a fall of ``dl_link_up``. INTx messages received before the fall change nothing when the link-down
+       lasts at least 512 ``tl_clk`` cycles, and those received after the rise apply as usual.
    * - ``irq_err``
      - out
      - Level. 1 while Root Error Status has a reporting bit set whose enable is set in Root Error Command,
@@ -743,7 +745,7 @@ PCI Express capability
      - RW, RW1C
      - Control [7:5] Max_Payload_Size (000 128 B, 001 256 B, larger values act as 256 B), [4] Enable Relaxed
        Ordering, [11] Enable No Snoop, [14:12] Max_Read_Request_Size, reset 0x2810. [3:0] are stored and
-       have no effect. Status [3:0] error detected bits, RW1C.
+       have no effect. Status [3:0] error detected bits, set whatever the AER mask registers hold, RW1C.
    * - 0x4C
      - Link Capabilities
      - RO

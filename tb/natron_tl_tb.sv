@@ -1829,6 +1829,304 @@ module natron_tl_tb;
     check_aer(where);
   endtask
 
+  // A UR completion leaves after every MMIO write acknowledged before its request arrived, also while those
+  // writes wait for posted credit with the write pointer of the MMIO write queue wrapped below its read pointer
+  // Two passes hold the queue at pointer phases two entries apart, so that one of them wraps.
+  task automatic test_ur_behind_mmio();
+    cpu_req      held[$];
+    tlp          t;
+    logic [31:0] none[$];
+    string       where;
+    int          first;
+    int          spare;
+    int          pad;
+    int          acked;
+    int          base;
+    int          sent;
+    int          cpl_before;
+    int          waited;
+    where = "credits UR behind held MMIO writes";
+    if (u_partner.inf_hdr[FC_P]) begin
+      fail($sformatf("%s: posted credits are infinite, so no MMIO write can be held", where));
+      return;
+    end
+    first = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      note($sformatf("%s: pass %0d", where, pass));
+
+      // Hold the partner's posted returns and spend the credit left, two entries further on in the second pass
+      u_partner.hold_class[FC_P] = 1;
+      spare = (u_partner.dut_hdr[FC_P] - u_partner.used_hdr[FC_P]) & 8'hFF;
+      pad   = 0;
+      if (pass > 0) pad = (((first + 2 - u_partner.posted_seen - spare) % 4) + 4) % 4;
+      if (pad > 0) u_partner.release_held(FC_P, pad, pad);
+      base = u_partner.posted_seen + spare + pad;
+      held.delete();
+      for (int i = 0; i < spare + pad; i++) begin
+        held.push_back(mmio_write_random(MMIO32 + 64'h8000 + 64'(16 * (i % 64)), 1, 16'hFFFF, 4'h1));
+      end
+      foreach (held[i]) u_cpu.wait_done(held[i]);
+      waited = 0;
+      while (u_partner.posted_seen < base && waited < 4000) begin
+        @(posedge tl_clk);
+        waited++;
+      end
+      if (pass == 0) first = base;
+
+      // Queue eight writes behind the spent credit
+      held.delete();
+      for (int i = 0; i < 8; i++) begin
+        held.push_back(mmio_write_random(MMIO32 + 64'h8800 + 64'(16 * i), 1, 16'hFFFF, 4'h1));
+      end
+      repeat (1000) @(posedge fab_clk);
+      acked = 0;
+      foreach (held[i]) acked += int'(held[i].done);
+      if (u_partner.posted_seen != base || acked < 2) begin
+        fail($sformatf("%s: %0d MMIO writes sent without credit and %0d acknowledged, expected none and at least 2",
+                       where, u_partner.posted_seen - base, acked));
+      end
+
+      // Send an IORd, whose UR completion must wait for the acknowledged writes
+      t = make_np(FMT_3DW, TYPE_IO, 32'h0000_5000 + 32'(16 * pass), free_tag(), none);
+      expect_ur_completion(t);
+      reads[t.tag()].sent_time = $realtime;
+      cpl_before = u_partner.cpl_seen;
+      u_partner.send(t);
+      waited = 0;
+      while ((t.index < 0 || u_partner.cur_busy) && waited < 2000) begin
+        @(posedge tl_clk);
+        waited++;
+      end
+      repeat (200) @(posedge tl_clk);
+
+      // Give the credit back and find the UR completion among the writes
+      u_partner.hold_class[FC_P] = 0;
+      u_partner.release_held(FC_P, u_partner.held_hdr[FC_P], u_partner.held_data[FC_P]);
+      waited = 0;
+      while (u_partner.cpl_seen == cpl_before && waited < 4000) begin
+        @(posedge tl_clk);
+        waited++;
+      end
+      sent = u_partner.posted_seen - base;
+      if (u_partner.cpl_seen == cpl_before) begin
+        fail($sformatf("%s: no UR completion after %0d cycles", where, waited));
+      end else if (sent < acked) begin
+        fail($sformatf("%s, pass %0d: the UR completion left after %0d of the %0d MMIO writes acknowledged before its request",
+                       where, pass, sent, acked));
+      end else begin
+        note($sformatf("%s, pass %0d: the UR completion left after %0d MMIO writes, %0d of them acknowledged before its request",
+                       where, pass, sent, acked));
+      end
+      foreach (held[i]) u_cpu.wait_done(held[i]);
+      unc_expect[UNC_UNSUPPORTED] = 1;
+      quiesce($sformatf("%s, pass %0d", where, pass));
+      check_aer(where);
+    end
+  endtask
+
+  // Device Status error detected bits are set by errors that the AER mask registers mask
+  // A single and two double errors in the MMIO write queue, masked by the reset values, with the double error
+  // fatal and then non-fatal.
+  task automatic test_dev_status_masked();
+    logic [31:0] v;
+    logic [3:0]  expected [3];
+    string       kinds [3];
+    cpu_req      r;
+    string       where;
+    where    = "ecc Device Status";
+    expected = '{4'b0001, 4'b0100, 4'b0010};
+    kinds    = '{"single", "fatal double", "non-fatal double"};
+    cfg_wr(AER_UNC_MASK, 32'h0040_0000);
+    cfg_wr(AER_UNC_SEV, 32'h0046_0000);
+    cfg_wr(AER_COR_MASK, 32'h0000_4000);
+    for (int step = 0; step < 3; step++) begin
+      note($sformatf("%s: masked %s error in the MMIO write queue", where, kinds[step]));
+
+      // Clear Device Status, and set the severity
+      cfg_rd(CFG_DEV_CTRL, v);
+      cfg_wr(CFG_DEV_CTRL, {12'h000, 4'hF, v[15:0]});
+      if (step == 2) cfg_wr(AER_UNC_SEV, 32'h0006_0000);
+
+      // Inject the error into the next MMIO write
+      ecc_inject(4, step > 0);
+      drop_next_mmio = (step > 0);
+      r = mmio_write_random(MMIO32 + 64'h7300 + 64'(16 * step), 1, 16'hFFFF, 4'h1);
+      u_cpu.wait_done(r);
+      quiesce(where, 20000, 0);
+      if (step > 0) begin
+        ecc_uncorrected++;
+        unc_expect[UNC_INTERNAL] = 1;
+      end else begin
+        ecc_corrected++;
+        cor_expect[COR_INTERNAL] = 1;
+      end
+      settle_rx_credits(where);
+
+      // Check the error detected bits
+      cfg_rd(CFG_DEV_CTRL, v);
+      if (v[19:16] !== expected[step]) begin
+        fail($sformatf("%s: Device Status [3:0] %b after a masked %s error, expected %b", where, v[19:16],
+                       kinds[step], expected[step]));
+      end else begin
+        note($sformatf("%s: Device Status [3:0] %b after a masked %s error", where, v[19:16], kinds[step]));
+      end
+      check_aer(where);
+    end
+    cfg_wr(AER_UNC_SEV, 32'h0046_0000);
+    cfg_rd(CFG_DEV_CTRL, v);
+    cfg_wr(CFG_DEV_CTRL, {12'h000, 4'hF, v[15:0]});
+  endtask
+
+  // INTx lines are deasserted when dl_link_up falls, and INTx messages received before the fall change nothing
+  // Assert_INTB waits behind a write whose address is held on m_axi, and Assert_INTC behind writes held in the
+  // receive queue, across the link-down and past the rise.
+  task automatic linkdown_intx();
+    string  where;
+    longint fall_cycle;
+    int     bursts;
+    int     waited;
+    where = "linkdown INTx";
+    watchdog_cycles = tl_cycle + 20000;
+    note($sformatf("%s: INTA asserted, INTB and INTC queued behind held writes when the link goes down", where));
+
+    // Assert INTA
+    void'(send_intx(0, 1));
+    waited = 0;
+    while (irq_intx[0] !== 1'b1 && waited < 2000) begin
+      @(posedge fab_clk);
+      waited++;
+    end
+    if (irq_intx[0] !== 1'b1) begin
+      fail($sformatf("%s: irq_intx[0] never rose", where));
+      return;
+    end
+
+    // Queue Assert_INTB and Assert_INTC behind writes whose addresses are held
+    u_mem.stall_aw = 1;
+    bursts = u_mem.bursts_done;
+    void'(dma_write(host_alloc(64, 0, 1), 64));
+    void'(send_intx(1, 1));
+    for (int i = 0; i < 8; i++) void'(dma_write(host_alloc(64, 0, 1), 64));
+    void'(send_intx(2, 1));
+    waited = 0;
+    while ((u_partner.send_q.size() > 0 || u_partner.cur_busy) && waited < 2000) begin
+      @(posedge tl_clk);
+      waited++;
+    end
+    repeat (100) @(posedge fab_clk);
+    if (irq_intx !== 4'b0001) fail($sformatf("%s: irq_intx %b before the fall, expected 0001", where, irq_intx));
+    foreach (msgs[i]) msgs[i].applied = 1;
+    intx_may_clear = 1;
+
+    // Take the link down for 600 cycles
+    u_partner.auto_link = 0;
+    u_partner.link_down();
+    while (dl_link_up) @(posedge tl_clk);
+    fall_cycle = tl_cycle;
+    on_link_down();
+    repeat (8) @(posedge fab_clk);
+    if (irq_intx !== 4'b0000) begin
+      fail($sformatf("%s: irq_intx %b 8 fab_clk cycles after the fall, expected 0000", where, irq_intx));
+    end else begin
+      note($sformatf("%s: irq_intx 0000 8 fab_clk cycles after the fall", where));
+    end
+    repeat (8) @(posedge fab_clk);
+    link_unsure = 0;
+    while (tl_cycle < fall_cycle + 600) @(posedge tl_clk);
+    u_partner.auto_link = 1;
+    u_partner.start_link();
+    wait_link_usable();
+    intx_may_clear = 0;
+
+    // Let the held writes out after the rise, and check that the messages behind them change nothing
+    u_mem.stall_aw = 0;
+    wait_rx_taken(where, bursts + 9);
+    if (irq_intx !== 4'b0000) begin
+      fail($sformatf("%s: irq_intx %b once the writes held across the link-down retired, expected 0000", where, irq_intx));
+    end
+
+    // Check that messages received after the rise apply
+    void'(send_intx(0, 1));
+    waited = 0;
+    while (irq_intx[0] !== 1'b1 && waited < 2000) begin
+      @(posedge fab_clk);
+      waited++;
+    end
+    if (irq_intx !== 4'b0001) fail($sformatf("%s: irq_intx %b after Assert_INTA following the rise, expected 0001", where, irq_intx));
+    void'(send_intx(0, 0));
+    quiesce(where);
+    if (irq_intx !== 4'b0000) fail($sformatf("%s: irq_intx %b after Deassert_INTA, expected 0000", where, irq_intx));
+    check_aer(where);
+  endtask
+
+  // DMA reads waiting behind an AR held on m_axi across two link-downs in a row
+  // The AR offered before the fall may be taken after the rise, and no read behind it may be issued.
+  task automatic linkdown_reads_behind_held_ar();
+    tlp    held[$];
+    tlp    later[$];
+    string where;
+    int    bursts_before;
+    int    cpl_before;
+    int    waited;
+    where = "linkdown reads behind a held AR";
+    watchdog_cycles = tl_cycle + 20000;
+    note($sformatf("%s: three reads with ARREADY low through two link-downs", where));
+
+    // Hold ARREADY low, and send three reads
+    u_mem.ar_ready_pct = 0;
+    bursts_before = u_mem.reads_done;
+    cpl_before    = u_partner.cpl_seen;
+    for (int i = 0; i < 3; i++) held.push_back(dma_read(host_alloc(64, 0, 0), 64));
+    waited = 0;
+    while ((u_partner.send_q.size() > 0 || u_partner.cur_busy || !reads.exists(held[0].tag())
+            || !reads[held[0].tag()].ar_seen) && waited < 2000) begin
+      @(posedge tl_clk);
+      waited++;
+    end
+    repeat (100) @(posedge fab_clk);
+    if (!reads.exists(held[0].tag()) || !reads[held[0].tag()].ar_seen) begin
+      fail($sformatf("%s: the first read's AR was never offered", where));
+    end
+
+    // Take the link down twice, then let the held AR go
+    link_down_and_up({where, ", first link-down"});
+    link_down_and_up({where, ", second link-down"});
+    u_mem.ar_ready_pct = 100;
+    waited = 0;
+    while ((u_mem.reads_done == bursts_before || !u_mem.idle()) && waited < 2000) begin
+      @(posedge fab_clk);
+      waited++;
+    end
+    repeat (400) @(posedge fab_clk);
+
+    // Only the offered AR ran on m_axi, and no completion reached dl_tx
+    for (int i = 1; i < 3; i++) begin
+      if (reads.exists(held[i].tag()) && reads[held[i].tag()].ar_seen) begin
+        fail($sformatf("%s: read %0d, waiting behind the held AR at the fall, was issued on m_axi", where, i));
+      end
+    end
+    if (u_mem.reads_done - bursts_before != 1) begin
+      fail($sformatf("%s: %0d read bursts on m_axi, expected only the one offered before the fall", where,
+                     u_mem.reads_done - bursts_before));
+    end
+    if (u_partner.cpl_seen != cpl_before) begin
+      fail($sformatf("%s: %0d completions sent for reads received before the link-downs", where,
+                     u_partner.cpl_seen - cpl_before));
+    end else begin
+      note($sformatf("%s: %0d read burst on m_axi, no completion on dl_tx", where, u_mem.reads_done - bursts_before));
+    end
+    foreach (reads[i]) if (reads[i].discarded) reads.delete(i);
+    discarded_tlps.delete();
+
+    // Check that later reads complete
+    for (int i = 0; i < 3; i++) later.push_back(dma_read(host_alloc(64, 0, 0), 64));
+    quiesce(where);
+    foreach (later[i]) begin
+      if (reads.exists(later[i].tag())) fail($sformatf("%s: read %0d after the link-downs never completed", where, i));
+    end
+    check_aer(where);
+  endtask
+
   // Register a UR completion that a non-posted request must get
   function automatic void expect_ur_completion(tlp t);
     dma_request r;
@@ -4478,6 +4776,7 @@ module natron_tl_tb;
       test_credits();
       test_rx_overflow();
       test_np_data_credits();
+      test_ur_behind_mmio();
       end_run();
     end
   end
@@ -4494,6 +4793,7 @@ module natron_tl_tb;
     @(posedge tl_clk);
     if (test_name == "ecc") begin
       test_ecc();
+      test_dev_status_masked();
       test_ecc_columns();
       test_ecc_flop_columns();
       test_poison();
@@ -4524,6 +4824,8 @@ module natron_tl_tb;
     @(posedge tl_clk);
     if (test_name == "linkdown") begin
       test_linkdown();
+      linkdown_intx();
+      linkdown_reads_behind_held_ar();
       end_run();
     end
   end
