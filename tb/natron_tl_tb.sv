@@ -4340,6 +4340,61 @@ module natron_tl_tb;
     check_aer(where);
   endtask
 
+  // A link-side reset with the posted head index at 9, then the new posted header limit used exactly
+  // A held DMA write burst keeps the reset handshake open long after the engine leaves reset, and the transmit
+  // queue ends keep their old head indices until the handshake resets them. The engine must not count those
+  // as picks still waiting to start.
+  task automatic tl_reset_stale_heads();
+    cpu_req      batch[$];
+    logic [31:0] v;
+    int          waited;
+    string       where;
+    where = "resets stale head index";
+    watchdog_cycles = tl_cycle + 20000;
+    u_partner.init_hdr  = '{27, 32, 0};
+    u_partner.init_data = '{1024, 64, 0};
+    restart(256);
+
+    // Send nine posted TLPs behind a held dl_tx, so that both posted heads are used and the low bits of the
+    // posted head index are 1 at the reset
+    note($sformatf("%s: nine MMIO writes, then tl_rst_n with the link going down", where));
+    u_partner.tx_ready_pct = 0;
+    for (int i = 0; i < 9; i++) begin
+      batch.push_back(mmio_write_random(MMIO32 + 64'hE00 + 64'(16 * i), 1, 16'hFFFF, 4'h1));
+    end
+    repeat (200) @(posedge tl_clk);
+    u_partner.tx_ready_pct = 100;
+    foreach (batch[i]) u_cpu.wait_done(batch[i]);
+    quiesce({where, " before"});
+
+    // Hold W of a DMA write after two beats, so that the reset handshake lasts well beyond the engine's reset
+    u_mem.w_limit = u_mem.w_count + 2;
+    void'(dma_write(host_alloc(256, 0, 1), 256));
+    waited = 0;
+    while (u_mem.w_count < u_mem.w_limit && waited < 2000) begin
+      @(posedge fab_clk);
+      waited++;
+    end
+
+    // Reset the link side, release W, then bring the link up with 27 posted header credits
+    u_partner.auto_link  = 1;
+    u_partner.init_delay = 8;
+    stray_ok = 1;
+    pulse_tl_reset(5, 0.3);
+    repeat (40) @(posedge tl_clk);
+    u_mem.w_limit = -1;
+    waited = 0;
+    do begin
+      pcr_rd(PCR_STATUS, v);
+      waited++;
+    end while (!v[3] && waited < 200);
+    wait_link_usable();
+    while (!u_mem.idle()) @(posedge fab_clk);
+    stray_ok = 0;
+    check_posted_credit(where);
+    u_partner.init_hdr = '{32, 32, 0};
+  endtask
+
   // Random mix of every kind of traffic under random backpressure
   bit intx_level [4];
 
@@ -4516,6 +4571,7 @@ module natron_tl_tb;
       test_reset_burst();
       test_reset_phase();
       test_reset_held_tags();
+      tl_reset_stale_heads();
       end_run();
     end
   end

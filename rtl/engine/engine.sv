@@ -84,11 +84,13 @@ module engine
   );
 
   // Register the fabric reset, so that the primary and the delay line read one level
+  // It reads 1 out of reset, because the transmit queue ends are reset only later in the reset handshake and
+  // their head indices must not be taken for picks.
   logic fab_reset;
 
   always_ff @(posedge clk_tl_free) begin
     if (!tl_rst_n) begin
-      fab_reset <= 1'b0;
+      fab_reset <= 1'b1;
     end else begin
       fab_reset <= ~fab_rst_tl_n;
     end
