@@ -991,7 +991,9 @@ outcome, or says that the order is free, in which case the testbench must accept
    * - A non-posted request blocked on credit and a completion ready to go
      - The completion passes the non-posted request.
    * - An MMIO write and a blocked non-posted request or completion
-     - The write passes them.
+     - The write passes them. Once 112 MMIO entries have been sent after the second oldest waiting request of
+       one kind (CPU read or configuration request, DMA read completion, UR completion) was queued, later
+       MMIO writes wait until that request has left.
    * - A flow-control update offered in the same cycle that the engine picks a TLP of that type
      - A pick uses the limit registered at the edge before it, so that pick uses the old limit and the next
        one uses the new limit.

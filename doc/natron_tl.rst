@@ -232,6 +232,14 @@ from the class after the last grant in the order P, NP, CPL, UR, so a blocked no
 up a completion. Pick, credit check and the consumed-count update fit in one cycle, because each pick feeds
 the next. The pick reads the partner's limits straight from the ungated registers that sample ``dl_fc_*``.
 
+The posted entry count is 8 bits wide and read over half its range, so a head that waits for credit while 128
+later entries are picked would read as not yet passed. The engine therefore keeps for each head of the NP, CPL
+and UR classes a mark that its ordering has been met. The mark moves with the head to the first slot and is
+dropped when the head starts. Entries behind the two heads are compared only when they become heads, so the
+engine holds P picks while the second head of any of those classes has a stamp 112 or more entries behind the
+posted count. Their stamps are no older than the second head's, and the margin of 16 covers the picks made
+while an entry moves up to the heads.
+
 The engine's pick counts and posted entry count follow the transmit queues, whose head indices and stored
 tags they are compared with, so they are reset only when those queues are reset (by ``tl_rst_n`` or a fabric
 reset). A link-down leaves them as they are. Instead, every TLP queued for the link when ``dl_link_up``
@@ -283,8 +291,8 @@ at that moment.
 
 Running counts are 8 bits wide and are compared over half their range, so no more than 127 posted TLPs may
 be between receipt and retirement. ``axi_master`` tracks at most 8 posted TLPs between leaving the posted
-region and retiring, so with the 32 headers of the region at most 40 are in flight. The transmit side has
-the same limit in another form, given in Model results.
+region and retiring, so with the 32 headers of the region at most 40 are in flight. The transmit side keeps
+its count within range with the ordering marks and the posted hold of Transmit pick.
 
 Credit return
 ~~~~~~~~~~~~~
@@ -490,6 +498,10 @@ in cycle 5 and any TLP by cycle 7, and that the pick FIFO never overflows.
      - 11,114,110
      - 39 s
      - no error, no deadlock
+   * - ``natron_ordering.m``, posted counts of 2 bits
+     - 28,900,676
+     - 136 s
+     - no error, no deadlock
    * - ``natron_pipeline.m``
      - 8,400,719
      - 182 s
@@ -499,7 +511,10 @@ The non-posted data variant, which ``make -C model`` builds from the ordering mo
 requests carry data on a port that advertises one non-posted data credit, with one write each way to keep the
 run short. The port holds the data credit until no UR completion is left and asserts that no request ever
 arrives beyond it. ``make -C model npd-stuck`` runs the same variant with the credit never freed and must end
-in a deadlock. The figures of the two ordering runs are from the model of release 1.2, run with 4 threads.
+in a deadlock. ``make -C model wrap`` runs the ordering model with the posted counts cut to 2 bits, so that
+two later writes take a waiting request half the count range behind. The figures of the first two ordering
+runs are from the model of release 1.2, and those of the wrap run from the model with the ordering marks of
+Transmit pick, each run with 4 threads.
 
 Both models leave out resets, link-down, ECC errors, configuration requests, data credits of posted TLPs (the
 same rule as header credits) and TLPs longer than one beat. The pipeline model has three
@@ -526,16 +541,14 @@ The models settled these points, which the RTL must follow.
 * A transmit pick in cycle 3 must set the ``rg_tx`` enable (``tx_commit_wake``), or the commit of cycle 4 can
   meet a closed gate.
 * A message retires in the same posted count as writes, at the moment it takes effect.
-
-One point is open. An ordered request (a CPU read, a configuration request or a completion) stores the MMIO
-entry count at its enqueue, and waits while ``(posted_picked - tag) mod 256`` is 128 or more. If it waits for
-another reason, such as non-posted credit, while 128 or more later MMIO entries are picked, the test reads as
-"not yet passed" and the request is held until 128 more entries are picked. A CPU waiting for that read stops
-writing, so the read ends only by its completion timeout, and every request behind it in its class waits too.
-``make -C model wrap`` shows this with the posted counts cut to 2 bits, where two later writes are enough, and
-the run ends in a deadlock with the read still queued. A fix must keep the condition met once it has been met,
-for the heads (a sticky bit per candidate in the engine) and for the entries behind them (a bound on how far
-MMIO enqueues may run ahead of the oldest queued ordered request).
+* An ordered request keeps its ordering once every MMIO entry before it has been picked. With the test of
+  ``(posted_picked - tag) mod 256`` alone, a request that waits for credit while half the count range of
+  later entries is picked reads as not yet passed, and a CPU waiting for that read writes no more, so the port
+  stops.
+  ``make -C model wrap``, with the posted counts cut to 2 bits, ends in that deadlock without the marks of
+  Transmit pick and with no error and no deadlock with them. Its queues hold one request of each class, so it
+  covers the marks of the heads but not the posted hold that keeps the stamps of the requests behind them in
+  range.
 
 Each pipeline point was found by running the pipeline model without it and reading the shortest
 counterexample. The ordering rules were checked the same way. With any one of the release, pick order,

@@ -37,9 +37,9 @@ model: $(addprefix $(BUILD)/,$(MODELS)) $(BUILD)/natron_ordering_npd
 	$(call run_model,natron_ordering_npd)
 	$(call run_model,natron_pipeline)
 
-# Reproduce the transmit tag wrap with the posted counts cut to 2 bits
+# Run the ordering model with the posted counts cut to 2 bits, so that they wrap while a request waits
 wrap: $(BUILD)/natron_ordering_wrap
-	$(call run_model,natron_ordering_wrap,1)
+	$(call run_model,natron_ordering_wrap)
 
 # The ordering model ends in a quiescent state, so a state with no enabled rule is a deadlock
 $(BUILD)/natron_ordering.c: $(MODEL_DIR)/natron_ordering.m | $(BUILD)

@@ -73,8 +73,10 @@ type
     tlps_out : 0..1;
   end;
 
+  -- An ordered entry keeps passed once every MMIO entry before it has been picked
   TxNpEntry : record
     posted_tag : TxCount;
+    passed     : boolean;
     ghost_mmio : EntryIndex;
     min_value  : DeviceValue;
   end;
@@ -83,12 +85,14 @@ type
     value      : HostValue;
     min_value  : HostValue;
     posted_tag : TxCount;
+    passed     : boolean;
     ordered    : boolean;
     ghost_mmio : EntryIndex;
   end;
 
   UrEntry : record
     posted_tag : TxCount;
+    passed     : boolean;
     ghost_mmio : EntryIndex;
   end;
 
@@ -294,6 +298,26 @@ begin
   retired_ghost := retired_ghost + 1;
 end;
 
+-- Mark the ordered entries that every MMIO entry before them has now passed
+procedure mark_passed();
+begin
+  if tx_np_used > 0 then
+    if tx_passed(posted_picked, tx_np[0].posted_tag) then
+      tx_np[0].passed := true;
+    end;
+  end;
+  if tx_cpl_used > 0 then
+    if tx_passed(posted_picked, tx_cpl[0].posted_tag) then
+      tx_cpl[0].passed := true;
+    end;
+  end;
+  if ur_used > 0 then
+    if tx_passed(posted_picked, ur_queue[0].posted_tag) then
+      ur_queue[0].passed := true;
+    end;
+  end;
+end;
+
 ------------------------------------------------------------------------
 -- CPU requests on the AXI slave
 
@@ -322,6 +346,7 @@ begin
   cpu_reads_issued := cpu_reads_issued + 1;
   cpu_reserved := cpu_reserved + 1;
   tx_np[tx_np_used].posted_tag := mmio_enqueued;
+  tx_np[tx_np_used].passed := tx_passed(posted_picked, mmio_enqueued);
   tx_np[tx_np_used].ghost_mmio := mmio_entries;
   tx_np[tx_np_used].min_value := cpu_acked_value;
   tx_np_used := tx_np_used + 1;
@@ -353,6 +378,7 @@ begin
     posted_picked := (posted_picked + 1) % TX_COUNT_MOD;
     partner_entries := partner_entries + 1;
     pop_mmio();
+    mark_passed();
   else
     mmio[0].tlps_out := 1;
   end;
@@ -360,7 +386,7 @@ end;
 
 rule "pick non-posted"
   tx_np_used > 0
-  & tx_passed(posted_picked, tx_np[0].posted_tag)
+  & tx_np[0].passed
   & credit_ok(tx_limit[NPH], tx_consumed[NPH], 1)
 ==>
 begin
@@ -375,7 +401,7 @@ end;
 
 rule "pick completion"
   tx_cpl_used > 0
-  & (!tx_cpl[0].ordered | tx_passed(posted_picked, tx_cpl[0].posted_tag))
+  & (!tx_cpl[0].ordered | tx_cpl[0].passed)
   & credit_ok(tx_limit[CPLH], tx_consumed[CPLH], 1)
   & credit_ok(tx_limit[CPLD], tx_consumed[CPLD], DMA_CPL_CREDITS)
 ==>
@@ -394,7 +420,7 @@ end;
 
 rule "pick unsupported-request completion"
   ur_used > 0
-  & tx_passed(posted_picked, ur_queue[0].posted_tag)
+  & ur_queue[0].passed
   & credit_ok(tx_limit[CPLH], tx_consumed[CPLH], 1)
 ==>
 begin
@@ -560,6 +586,7 @@ begin
     -- Answered at once, so the header credit returns without occupying the region. A data credit stays
     -- occupied until no UR completion is left, and one beyond the credits is a receiver overflow.
     ur_queue[ur_used].posted_tag := mmio_enqueued;
+    ur_queue[ur_used].passed := tx_passed(posted_picked, mmio_enqueued);
     ur_queue[ur_used].ghost_mmio := mmio_entries;
     ur_used := ur_used + 1;
     rx_received[RX_NPH] := (rx_received[RX_NPH] + 1) % CREDIT_MOD;
@@ -656,6 +683,7 @@ begin
   tx_cpl[0].min_value := axi_read.min_value;
   tx_cpl[0].ordered := !axi_read.relaxed;
   tx_cpl[0].posted_tag := mmio_enqueued;
+  tx_cpl[0].passed := tx_passed(posted_picked, mmio_enqueued);
   tx_cpl[0].ghost_mmio := mmio_entries;
   if axi_read.relaxed then
     tx_cpl[0].min_value := 0;

@@ -4395,6 +4395,95 @@ module natron_tl_tb;
     u_partner.init_hdr = '{32, 32, 0};
   endtask
 
+  // A CPU read, a DMA read completion and a UR completion held for credit while 200 MMIO writes pass them
+  // The posted entry count moves on by more than half its range while they wait, and each must still leave
+  // once its credit comes back.
+  task automatic ordering_held_heads();
+    cpu_req      read;
+    cpu_req      first;
+    cpu_req      writes[$];
+    tlp          t;
+    logic [31:0] none[$];
+    int          np_before;
+    int          cpl_before;
+    int          posted_before;
+    int          waited;
+    string       where;
+    where = "ordering held heads";
+    watchdog_cycles = tl_cycle + 30000;
+    u_partner.init_hdr  = '{32, 1, 1};
+    u_partner.init_data = '{1024, 64, 64};
+    restart(256);
+    pcr_wr(PCR_CPL_TIMEOUT, 32'd8);
+
+    // Spend the one non-posted and the one completion header credit, with the returns held
+    note($sformatf("%s: non-posted and completion credits spent and held", where));
+    u_partner.hold_class[FC_NP]  = 1;
+    u_partner.hold_class[FC_CPL] = 1;
+    cpl_before = u_partner.cpl_seen;
+    first = mmio_read(MMIO32 + 64'hF00, 1, 4'h6);
+    void'(dma_read(host_alloc(16, 0, 1), 16));
+    u_cpu.wait_done(first);
+    waited = 0;
+    while (u_partner.cpl_seen == cpl_before && waited < 2000) begin
+      @(posedge tl_clk);
+      waited++;
+    end
+
+    // Queue a CPU read, a DMA read completion and a UR completion behind the spent credits
+    np_before  = u_partner.np_seen;
+    cpl_before = u_partner.cpl_seen;
+    read = mmio_read(MMIO32 + 64'hF10, 1, 4'h7);
+    void'(dma_read(host_alloc(16, 0, 1), 16));
+    t = make_np(FMT_3DW, TYPE_IO, 32'h0000_3000, free_tag(), none);
+    expect_ur_completion(t);
+    u_partner.send(t);
+    unc_expect[UNC_UNSUPPORTED] = 1;
+    repeat (300) @(posedge tl_clk);
+
+    // Pass them with 200 single-beat MMIO writes
+    note($sformatf("%s: 200 MMIO writes pass the held read and completions", where));
+    posted_before = u_partner.posted_seen;
+    for (int i = 0; i < 200; i++) begin
+      writes.push_back(mmio_write_random(MMIO32 + 64'h1_0000 + 64'(16 * i), 1, 16'h000F, 4'h1));
+    end
+    foreach (writes[i]) u_cpu.wait_done(writes[i]);
+    waited = 0;
+    while (u_partner.posted_seen - posted_before < 200 && waited < 4000) begin
+      @(posedge tl_clk);
+      waited++;
+    end
+    if (u_partner.posted_seen - posted_before != 200 || u_partner.np_seen != np_before
+        || u_partner.cpl_seen != cpl_before) begin
+      fail($sformatf("%s: %0d MWr, %0d MRd and %0d completions sent, expected 200 and none held for credit", where,
+                     u_partner.posted_seen - posted_before, u_partner.np_seen - np_before,
+                     u_partner.cpl_seen - cpl_before));
+    end
+
+    // Give the credits back, and expect the read and both completions within 100 cycles
+    for (int c = FC_NP; c <= FC_CPL; c++) begin
+      u_partner.hold_class[c] = 0;
+      u_partner.release_held(c, u_partner.held_hdr[c], u_partner.held_data[c]);
+    end
+    waited = 0;
+    while ((u_partner.np_seen == np_before || u_partner.cpl_seen < cpl_before + 2) && waited < 100) begin
+      @(posedge tl_clk);
+      waited++;
+    end
+    if (u_partner.np_seen == np_before || u_partner.cpl_seen < cpl_before + 2) begin
+      fail($sformatf("%s: %0d MRd and %0d completions sent 100 cycles after the credits came back, expected 1 and 2",
+                     where, u_partner.np_seen - np_before, u_partner.cpl_seen - cpl_before));
+    end else begin
+      note($sformatf("%s: read and both completions sent %0d cycles after the credits came back", where, waited));
+    end
+    u_cpu.wait_done(read, 12000);
+    quiesce(where, 4000);
+    pcr_wr(PCR_CPL_TIMEOUT, 32'd1000);
+    check_aer(where);
+    u_partner.init_hdr  = '{32, 32, 0};
+    u_partner.init_data = '{1024, 64, 0};
+  endtask
+
   // Random mix of every kind of traffic under random backpressure
   bit intx_level [4];
 
@@ -4523,6 +4612,7 @@ module natron_tl_tb;
     @(posedge tl_clk);
     if (test_name == "ordering") begin
       test_ordering();
+      ordering_held_heads();
       end_run();
     end
   end

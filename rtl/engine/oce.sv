@@ -55,6 +55,10 @@ module oce
   logic [2:0]       type_taken;
   logic [2:0][11:0] data_chosen;
   logic             posted_entry_done;
+  logic [7:2]       order_seen;
+  logic [7:0]       order_kept;
+  logic [3:1]       second_far;
+  logic             posted_hold;
 
   assign heads = oce_in.tx_heads;
 
@@ -116,7 +120,7 @@ module oce
       logic [7:0] posted_gap;
 
       assign posted_gap   = posted_picked - heads[s].posted_tag;
-      assign order_ok[s]  = ~heads[s].ordered | ~posted_gap[7];
+      assign order_ok[s]  = ~heads[s].ordered | ~posted_gap[7] | order_kept[s];
       assign slot_void[s] = heads[s].drop;
       assign slot_drop[s] = heads[s].drop;
     end
@@ -127,13 +131,36 @@ module oce
                          & (slot_drop[s] | (order_ok[s] & (slot_void[s] | link_lost | (hdr_ok[TYPE] & data_ok[s]))));
   end
 
+  // Keep the ordering that a head has met until it starts
+  // The posted count wraps, so a head that waits for credit while 128 later entries are picked would read as
+  // not passed again. A head keeps its mark when the head before it starts and it moves to the first slot.
+  assign order_kept[1:0] = '0;
+
+  for (genvar c = 1; c < 4; c++) begin : g_order_kept
+    logic [1:0] started;
+    logic [7:0] second_gap;
+
+    assign started             = oce_in.tx_head_seq[8*c +: 2] - head_index_seen[c];
+    assign order_kept[2*c]     = (started == 2'd0) ? order_seen[2*c] : (started == 2'd1) & order_seen[2*c + 1];
+    assign order_kept[2*c + 1] = (started == 2'd0) & order_seen[2*c + 1];
+
+    // Find a second head whose stamp the posted count is about to leave behind by half its range
+    // The entries queued behind it are compared only once they are heads, and their stamps are no older.
+    assign second_gap    = posted_picked - heads[2*c + 1].posted_tag;
+    assign second_far[c] = heads[2*c + 1].valid & (second_gap[7:4] == 4'b0111);
+  end
+
+  // Hold posted picks at 112 entries past such a stamp
+  // The margin covers the picks made while an entry moves up from its queue to the heads.
+  assign posted_hold = |second_far;
+
   // Discard instead of sending from the fall of the link until it is up again
   // The held fall event counts as well, because a gated primary can miss a short drop of link_up.
   assign link_lost = ~oce_in.link_up | oce_in.link_down;
 
   // Pick nothing while the transmit queues are in reset or credits are being given back
   assign pick_allowed = ~oce_in.fab_reset & ~give_back;
-  assign eligible     = class_ready & {4{pick_allowed}};
+  assign eligible     = class_ready & {3'b111, ~posted_hold} & {4{pick_allowed}};
 
   // Grant round robin, starting at the class after the last pick
   // rr_after marks the classes above the last pick. The lowest eligible class among them wins, otherwise the
@@ -257,6 +284,7 @@ module oce
       consumed_data      <= '0;
       head_index_seen    <= '0;
       uncharged          <= '0;
+      order_seen         <= '0;
       fab_reset_seen     <= 1'b0;
       give_back          <= 1'b0;
       consumed_hdr_kept  <= '0;
@@ -297,6 +325,10 @@ module oce
             uncharged[c] <= waiting_now[c];
           end
         end
+      end
+
+      for (int s = 2; s < 8; s++) begin
+        order_seen[s] <= heads[s].valid & order_ok[s] & ~oce_in.fab_reset;
       end
 
       // Stage the counts without the discarded picks in the first cycle of a fabric reset
