@@ -246,9 +246,11 @@ reset). A link-down leaves them as they are. Instead, every TLP queued for the l
 falls, and every one queued while it stays 0, is discarded through the pick: the engine picks the eligible
 heads by the ordering rules without a credit check and commits each with ``commit_discard`` = 1, and
 ``tx_framer`` pops the head and its payload rows without driving ``dl_tx``. The pick counts, the head indices
-and the posted entry count therefore stay consistent with the queues. A pick made while the link is down
-stays a discard even if the link is up again when it commits. The partner's limits, the infinite flags and
-the consumed counts are cleared at the fall, before any InitFC value is taken, and the receive side's
+and the posted entry count therefore stay consistent with the queues. A pick that waits in the framer's pick
+FIFO while the link is down is discarded too, and so is a TLP whose first beat waits in the framer's skid
+register behind a held ``dl_tx_ready``, because it has not reached ``dl_tx``. A pick made while the link is
+down stays a discard even if the link is up again when it commits. The partner's limits, the infinite flags
+and the consumed counts are cleared at the fall, before any InitFC value is taken, and the receive side's
 ``received`` counts restart at 0 (Credit return).
 
 The pick discards only what is queued while the link is down, so the fabric side drops the completions of

@@ -4484,6 +4484,95 @@ module natron_tl_tb;
     u_partner.init_data = '{1024, 64, 0};
   endtask
 
+  // TLPs of every class committed behind a held dl_tx when dl_link_up falls
+  // dl_tx_ready drops after the first beat of a two-beat MWr, so that its last beat waits on dl_tx while the
+  // next TLP has started behind it and the other classes have picks waiting. Only the held MWr may finish.
+  // With short set, the link is down for 30 cycles and dl_tx_ready rises after the link is up again.
+  task automatic linkdown_committed(bit short_fall);
+    cpu_req batch[$];
+    tlp     t;
+    logic [31:0] none[$];
+    longint fall_cycle;
+    int     waited;
+    string  where;
+    where = short_fall ? "linkdown committed, 30-cycle fall" : "linkdown committed, long fall";
+    watchdog_cycles = tl_cycle + 12000;
+    note($sformatf("%s: TLPs of every class committed behind a held dl_tx", where));
+
+    // Hold dl_tx and start a two-beat MWr
+    u_partner.tx_ready_pct = 0;
+    batch.push_back(mmio_write_random(MMIO32 + 64'h2000, 1, 16'hFFFF, 4'h1));
+    waited = 0;
+    while (!(dl_tx_valid && dl_tx_sop) && waited < 2000) begin
+      @(negedge tl_clk);
+      waited++;
+    end
+
+    // Queue four one-beat MWr, two CPU reads, two DMA reads and two unsupported requests behind it
+    for (int i = 0; i < 4; i++) begin
+      batch.push_back(mmio_write_random(MMIO32 + 64'h2010 + 64'(16 * i), 1, 16'h000F, 4'h1));
+    end
+    for (int i = 0; i < 2; i++) begin
+      batch.push_back(mmio_read(MMIO32 + 64'h2100 + 64'(16 * i), 1, 4'(2 + i)));
+      void'(dma_read(host_alloc(4, 0, 1), 4));
+      t = make_np(FMT_3DW, TYPE_IO, 32'h0000_3000, free_tag(), none);
+      expect_ur_completion(t);
+      u_partner.send(t);
+    end
+    unc_expect[UNC_UNSUPPORTED] = 1;
+    repeat (300) @(posedge tl_clk);
+
+    // Let the first beat go, so that the last beat waits on dl_tx
+    while (!(dl_tx_valid && dl_tx_sop)) @(negedge tl_clk);
+    u_partner.tx_ready_pct = 100;
+    @(negedge tl_clk);
+    u_partner.tx_ready_pct = 0;
+    repeat (4) @(negedge tl_clk);
+
+    // Take the link down
+    u_partner.auto_link = 0;
+    link_unsure = 1;
+    if (short_fall) begin
+      u_partner.init_delay = 26;
+      rxfc_settling = 1;
+      u_partner.start_link();
+    end
+    u_partner.link_down();
+    while (dl_link_up) @(posedge tl_clk);
+    fall_cycle = tl_cycle;
+    on_link_down();
+
+    // Release dl_tx 31 cycles after the fall, or after the rise of a short fall
+    if (short_fall) begin
+      while (!dl_link_up) @(posedge tl_clk);
+      note($sformatf("%s: dl_link_up low for %0d tl_clk cycles", where, tl_cycle - fall_cycle));
+      u_partner.init_delay = 8;
+      repeat (16) @(posedge tl_clk);
+      rxfc_settling = 0;
+      u_partner.tx_ready_pct = 100;
+      wait_link_usable();
+    end else begin
+      repeat (31) @(posedge tl_clk);
+      u_partner.tx_ready_pct = 100;
+      repeat (16) @(posedge fab_clk);
+      link_unsure = 0;
+      while (tl_cycle < fall_cycle + 600) @(posedge tl_clk);
+      u_partner.auto_link = 1;
+      u_partner.start_link();
+      wait_link_usable();
+    end
+    u_partner.auto_link = 1;
+
+    // Nothing queued before the fall may leave later, and new traffic runs
+    foreach (batch[i]) u_cpu.wait_done(batch[i], 4000);
+    repeat (400) @(posedge tl_clk);
+    foreach (reads[i]) if (reads[i].discarded) reads.delete(i);
+    discarded_tlps.delete();
+    start_traffic(4);
+    quiesce({where, " after"});
+    check_aer(where);
+  endtask
+
   // Random mix of every kind of traffic under random backpressure
   bit intx_level [4];
 
@@ -4670,6 +4759,8 @@ module natron_tl_tb;
     @(posedge tl_clk);
     if (test_name == "linkdown") begin
       test_linkdown();
+      linkdown_committed(0);
+      linkdown_committed(1);
       end_run();
     end
   end

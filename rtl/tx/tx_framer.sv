@@ -406,7 +406,8 @@ module tx_framer (
   // Start from the oldest pick, or straight from the commit register
   assign start_request = pick_nonempty | commit_valid;
   assign start_class   = pick_nonempty ? pick_class[pick_rd_index] : commit_class;
-  // A pick that waited across a link-down is discarded too, because nothing is sent while the link is down
+
+  // Discard whatever starts while the link is down
   assign start_discard = (pick_nonempty ? pick_discard[pick_rd_index] : commit_discard) | ~link_up;
   assign start         = ~busy & (~skid_valid | start_discard) & start_request & class_ready[start_class]
                          & rst_n & ~tx_start_hold;
@@ -452,6 +453,7 @@ module tx_framer (
   logic         beat_drop;
   logic         beat_send;
   logic         cont_row_pop;
+  logic         skid_lost;
 
   always_comb begin
     beat_valid   = 1'b0;
@@ -529,17 +531,24 @@ module tx_framer (
       cur_class   <= CLASS_P;
       cur_discard <= 1'b0;
       remain_dw   <= '0;
-    end else if (beat_take) begin
-      if (busy) begin
-        busy <= ~beat_eop;
-        if (cur_class == CLASS_CPL && remain_dw > 10'd3) begin
-          remain_dw <= remain_dw - 10'd4;
+    end else begin
+      if (beat_take) begin
+        if (busy) begin
+          busy <= ~beat_eop;
+          if (cur_class == CLASS_CPL && remain_dw > 10'd3) begin
+            remain_dw <= remain_dw - 10'd4;
+          end
+        end else begin
+          busy        <= ~beat_eop;
+          cur_class   <= start_class;
+          cur_discard <= start_discard;
+          remain_dw   <= cpl_data0[9:0] - 10'd1;
         end
-      end else begin
-        busy        <= ~beat_eop;
-        cur_class   <= start_class;
-        cur_discard <= start_discard;
-        remain_dw   <= cpl_data0[9:0] - 10'd1;
+      end
+
+      // Drop the rest of a TLP whose first beat is taken back from the skid register
+      if (skid_lost) begin
+        cur_discard <= 1'b1;
       end
     end
   end
@@ -585,10 +594,16 @@ module tx_framer (
     end
   end
 
+  // Turn every waiting pick into a discard while the link is down
+  // A pick committed before a short link-down would otherwise start after the rise, with the old link's credit.
   always_ff @(posedge clk_tx) begin
-    if (pick_push) begin
-      pick_class[pick_wr_index]   <= commit_class;
-      pick_discard[pick_wr_index] <= commit_discard;
+    for (int i = 0; i < 8; i++) begin
+      if (pick_push && pick_wr_index == 3'(i)) begin
+        pick_class[i]   <= commit_class;
+        pick_discard[i] <= commit_discard | ~link_up;
+      end else if (!link_up) begin
+        pick_discard[i] <= 1'b1;
+      end
     end
   end
 
@@ -613,15 +628,19 @@ module tx_framer (
   // Only the output and skid registers see dl_tx_ready
   assign out_load = ~out_valid | dl_tx_ready;
 
+  // Take back a first beat that waits in the skid register when the link goes down
+  // Its TLP has not reached dl_tx, and only the TLP already on dl_tx is finished.
+  assign skid_lost = skid_valid & skid_sop & ~link_up;
+
   always_ff @(posedge clk_tx) begin
     if (!link_rst_n) begin
       out_valid  <= 1'b0;
       skid_valid <= 1'b0;
     end else if (out_load) begin
-      out_valid  <= skid_valid | beat_send;
+      out_valid  <= (skid_valid & ~skid_lost) | beat_send;
       skid_valid <= 1'b0;
-    end else if (beat_send) begin
-      skid_valid <= 1'b1;
+    end else begin
+      skid_valid <= (skid_valid & ~skid_lost) | beat_send;
     end
   end
 
