@@ -4484,6 +4484,71 @@ module natron_tl_tb;
     u_partner.init_data = '{1024, 64, 0};
   endtask
 
+  // Two CPU reads held for credit while MMIO writes pass them
+  // Exactly 112 MMIO entries may pass the second of two waiting requests of one kind, after which the writes
+  // wait until the requests have left.
+  task automatic ordering_posted_hold();
+    cpu_req first;
+    cpu_req reads_held[$];
+    cpu_req writes[$];
+    int     np_before;
+    int     posted_before;
+    int     sent;
+    int     waited;
+    string  where;
+    where = "ordering posted hold";
+    watchdog_cycles = tl_cycle + 30000;
+    u_partner.init_hdr  = '{32, 1, 0};
+    u_partner.init_data = '{1024, 64, 0};
+    restart(256);
+
+    // Spend the one non-posted header credit, with the return held, and queue two reads behind it
+    note($sformatf("%s: two CPU reads held by spent non-posted credit, then 120 MMIO writes", where));
+    u_partner.hold_class[FC_NP] = 1;
+    first = mmio_read(MMIO32 + 64'hF00, 1, 4'h6);
+    u_cpu.wait_done(first);
+    np_before = u_partner.np_seen;
+    for (int i = 0; i < 2; i++) begin
+      reads_held.push_back(mmio_read(MMIO32 + 64'hF40 + 64'(16 * i), 1, 4'(7 + i)));
+    end
+    repeat (300) @(posedge tl_clk);
+
+    // Pass them with 120 single-beat MMIO writes, of which 112 may leave
+    posted_before = u_partner.posted_seen;
+    for (int i = 0; i < 120; i++) begin
+      writes.push_back(mmio_write_random(MMIO32 + 64'h2_0000 + 64'(16 * i), 1, 16'h000F, 4'h1));
+    end
+    waited = 0;
+    sent   = -1;
+    while ((waited < 4 || sent != u_partner.posted_seen - posted_before) && waited < 40) begin
+      sent = u_partner.posted_seen - posted_before;
+      repeat (100) @(posedge tl_clk);
+      waited++;
+    end
+    if (sent != 112 || u_partner.np_seen != np_before) begin
+      fail($sformatf("%s: %0d MWr and %0d MRd sent with two reads held, expected 112 and none", where, sent,
+                     u_partner.np_seen - np_before));
+    end else begin
+      note($sformatf("%s: 112 MWr passed the held reads, the rest wait", where));
+    end
+
+    // Give the credit back: both reads leave, then the rest of the writes
+    u_partner.hold_class[FC_NP] = 0;
+    u_partner.release_held(FC_NP, u_partner.held_hdr[FC_NP], u_partner.held_data[FC_NP]);
+    foreach (writes[i]) u_cpu.wait_done(writes[i], 4000);
+    foreach (reads_held[i]) begin
+      u_cpu.wait_done(reads_held[i], 4000);
+      if (reads_held[i].resp != RESP_OKAY) fail($sformatf("%s: held read %0d got %0d, expected OKAY", where, i, reads_held[i].resp));
+    end
+    quiesce(where, 4000);
+    if (u_partner.posted_seen - posted_before != 120) begin
+      fail($sformatf("%s: %0d MWr sent in all, expected 120", where, u_partner.posted_seen - posted_before));
+    end
+    check_aer(where);
+    u_partner.init_hdr  = '{32, 32, 0};
+    u_partner.init_data = '{1024, 64, 0};
+  endtask
+
   // TLPs of every class committed behind a held dl_tx when dl_link_up falls
   // dl_tx_ready drops after the first beat of a two-beat MWr, so that its last beat waits on dl_tx while the
   // next TLP has started behind it and the other classes have picks waiting. Only the held MWr may finish.
@@ -4702,6 +4767,7 @@ module natron_tl_tb;
     if (test_name == "ordering") begin
       test_ordering();
       ordering_held_heads();
+      ordering_posted_hold();
       end_run();
     end
   end
