@@ -4638,6 +4638,304 @@ module natron_tl_tb;
     check_aer(where);
   endtask
 
+  // A link-side reset with the posted head index at 9, then the new posted header limit used exactly
+  // A held DMA write burst keeps the reset handshake open long after the engine leaves reset, and the transmit
+  // queue ends keep their old head indices until the handshake resets them. The engine must not count those
+  // as picks still waiting to start.
+  task automatic tl_reset_stale_heads();
+    cpu_req      batch[$];
+    logic [31:0] v;
+    int          waited;
+    string       where;
+    where = "resets stale head index";
+    watchdog_cycles = tl_cycle + 20000;
+    u_partner.init_hdr  = '{27, 32, 0};
+    u_partner.init_data = '{1024, 64, 0};
+    restart(256);
+
+    // Send nine posted TLPs behind a held dl_tx, so that both posted heads are used and the low bits of the
+    // posted head index are 1 at the reset
+    note($sformatf("%s: nine MMIO writes, then tl_rst_n with the link going down", where));
+    u_partner.tx_ready_pct = 0;
+    for (int i = 0; i < 9; i++) begin
+      batch.push_back(mmio_write_random(MMIO32 + 64'hE00 + 64'(16 * i), 1, 16'hFFFF, 4'h1));
+    end
+    repeat (200) @(posedge tl_clk);
+    u_partner.tx_ready_pct = 100;
+    foreach (batch[i]) u_cpu.wait_done(batch[i]);
+    quiesce({where, " before"});
+
+    // Hold W of a DMA write after two beats, so that the reset handshake lasts well beyond the engine's reset
+    u_mem.w_limit = u_mem.w_count + 2;
+    void'(dma_write(host_alloc(256, 0, 1), 256));
+    waited = 0;
+    while (u_mem.w_count < u_mem.w_limit && waited < 2000) begin
+      @(posedge fab_clk);
+      waited++;
+    end
+
+    // Reset the link side, release W, then bring the link up with 27 posted header credits
+    u_partner.auto_link  = 1;
+    u_partner.init_delay = 8;
+    stray_ok = 1;
+    pulse_tl_reset(5, 0.3);
+    repeat (40) @(posedge tl_clk);
+    u_mem.w_limit = -1;
+    waited = 0;
+    do begin
+      pcr_rd(PCR_STATUS, v);
+      waited++;
+    end while (!v[3] && waited < 200);
+    wait_link_usable();
+    while (!u_mem.idle()) @(posedge fab_clk);
+    stray_ok = 0;
+    check_posted_credit(where);
+    u_partner.init_hdr = '{32, 32, 0};
+  endtask
+
+  // A CPU read, a DMA read completion and a UR completion held for credit while 200 MMIO writes pass them
+  // The posted entry count moves on by more than half its range while they wait, and each must still leave
+  // once its credit comes back.
+  task automatic ordering_held_heads();
+    cpu_req      read;
+    cpu_req      first;
+    cpu_req      writes[$];
+    tlp          t;
+    logic [31:0] none[$];
+    int          np_before;
+    int          cpl_before;
+    int          posted_before;
+    int          waited;
+    string       where;
+    where = "ordering held heads";
+    watchdog_cycles = tl_cycle + 30000;
+    u_partner.init_hdr  = '{32, 1, 1};
+    u_partner.init_data = '{1024, 64, 64};
+    restart(256);
+    pcr_wr(PCR_CPL_TIMEOUT, 32'd8);
+
+    // Spend the one non-posted and the one completion header credit, with the returns held
+    note($sformatf("%s: non-posted and completion credits spent and held", where));
+    u_partner.hold_class[FC_NP]  = 1;
+    u_partner.hold_class[FC_CPL] = 1;
+    cpl_before = u_partner.cpl_seen;
+    first = mmio_read(MMIO32 + 64'hF00, 1, 4'h6);
+    void'(dma_read(host_alloc(16, 0, 1), 16));
+    u_cpu.wait_done(first);
+    waited = 0;
+    while (u_partner.cpl_seen == cpl_before && waited < 2000) begin
+      @(posedge tl_clk);
+      waited++;
+    end
+
+    // Queue a CPU read, a DMA read completion and a UR completion behind the spent credits
+    np_before  = u_partner.np_seen;
+    cpl_before = u_partner.cpl_seen;
+    read = mmio_read(MMIO32 + 64'hF10, 1, 4'h7);
+    void'(dma_read(host_alloc(16, 0, 1), 16));
+    t = make_np(FMT_3DW, TYPE_IO, 32'h0000_3000, free_tag(), none);
+    expect_ur_completion(t);
+    u_partner.send(t);
+    unc_expect[UNC_UNSUPPORTED] = 1;
+    repeat (300) @(posedge tl_clk);
+
+    // Pass them with 200 single-beat MMIO writes
+    note($sformatf("%s: 200 MMIO writes pass the held read and completions", where));
+    posted_before = u_partner.posted_seen;
+    for (int i = 0; i < 200; i++) begin
+      writes.push_back(mmio_write_random(MMIO32 + 64'h1_0000 + 64'(16 * i), 1, 16'h000F, 4'h1));
+    end
+    foreach (writes[i]) u_cpu.wait_done(writes[i]);
+    waited = 0;
+    while (u_partner.posted_seen - posted_before < 200 && waited < 4000) begin
+      @(posedge tl_clk);
+      waited++;
+    end
+    if (u_partner.posted_seen - posted_before != 200 || u_partner.np_seen != np_before
+        || u_partner.cpl_seen != cpl_before) begin
+      fail($sformatf("%s: %0d MWr, %0d MRd and %0d completions sent, expected 200 and none held for credit", where,
+                     u_partner.posted_seen - posted_before, u_partner.np_seen - np_before,
+                     u_partner.cpl_seen - cpl_before));
+    end
+
+    // Give the credits back, and expect the read and both completions within 100 cycles
+    for (int c = FC_NP; c <= FC_CPL; c++) begin
+      u_partner.hold_class[c] = 0;
+      u_partner.release_held(c, u_partner.held_hdr[c], u_partner.held_data[c]);
+    end
+    waited = 0;
+    while ((u_partner.np_seen == np_before || u_partner.cpl_seen < cpl_before + 2) && waited < 100) begin
+      @(posedge tl_clk);
+      waited++;
+    end
+    if (u_partner.np_seen == np_before || u_partner.cpl_seen < cpl_before + 2) begin
+      fail($sformatf("%s: %0d MRd and %0d completions sent 100 cycles after the credits came back, expected 1 and 2",
+                     where, u_partner.np_seen - np_before, u_partner.cpl_seen - cpl_before));
+    end else begin
+      note($sformatf("%s: read and both completions sent %0d cycles after the credits came back", where, waited));
+    end
+    u_cpu.wait_done(read, 12000);
+    quiesce(where, 4000);
+    pcr_wr(PCR_CPL_TIMEOUT, 32'd1000);
+    check_aer(where);
+    u_partner.init_hdr  = '{32, 32, 0};
+    u_partner.init_data = '{1024, 64, 0};
+  endtask
+
+  // Two CPU reads held for credit while MMIO writes pass them
+  // Exactly 112 MMIO entries may pass the second of two waiting requests of one kind, after which the writes
+  // wait until the requests have left.
+  task automatic ordering_posted_hold();
+    cpu_req first;
+    cpu_req reads_held[$];
+    cpu_req writes[$];
+    int     np_before;
+    int     posted_before;
+    int     sent;
+    int     waited;
+    string  where;
+    where = "ordering posted hold";
+    watchdog_cycles = tl_cycle + 30000;
+    u_partner.init_hdr  = '{32, 1, 0};
+    u_partner.init_data = '{1024, 64, 0};
+    restart(256);
+
+    // Spend the one non-posted header credit, with the return held, and queue two reads behind it
+    note($sformatf("%s: two CPU reads held by spent non-posted credit, then 120 MMIO writes", where));
+    u_partner.hold_class[FC_NP] = 1;
+    first = mmio_read(MMIO32 + 64'hF00, 1, 4'h6);
+    u_cpu.wait_done(first);
+    np_before = u_partner.np_seen;
+    for (int i = 0; i < 2; i++) begin
+      reads_held.push_back(mmio_read(MMIO32 + 64'hF40 + 64'(16 * i), 1, 4'(7 + i)));
+    end
+    repeat (300) @(posedge tl_clk);
+
+    // Pass them with 120 single-beat MMIO writes, of which 112 may leave
+    posted_before = u_partner.posted_seen;
+    for (int i = 0; i < 120; i++) begin
+      writes.push_back(mmio_write_random(MMIO32 + 64'h2_0000 + 64'(16 * i), 1, 16'h000F, 4'h1));
+    end
+    waited = 0;
+    sent   = -1;
+    while ((waited < 4 || sent != u_partner.posted_seen - posted_before) && waited < 40) begin
+      sent = u_partner.posted_seen - posted_before;
+      repeat (100) @(posedge tl_clk);
+      waited++;
+    end
+    if (sent != 112 || u_partner.np_seen != np_before) begin
+      fail($sformatf("%s: %0d MWr and %0d MRd sent with two reads held, expected 112 and none", where, sent,
+                     u_partner.np_seen - np_before));
+    end else begin
+      note($sformatf("%s: 112 MWr passed the held reads, the rest wait", where));
+    end
+
+    // Give the credit back: both reads leave, then the rest of the writes
+    u_partner.hold_class[FC_NP] = 0;
+    u_partner.release_held(FC_NP, u_partner.held_hdr[FC_NP], u_partner.held_data[FC_NP]);
+    foreach (writes[i]) u_cpu.wait_done(writes[i], 4000);
+    foreach (reads_held[i]) begin
+      u_cpu.wait_done(reads_held[i], 4000);
+      if (reads_held[i].resp != RESP_OKAY) fail($sformatf("%s: held read %0d got %0d, expected OKAY", where, i, reads_held[i].resp));
+    end
+    quiesce(where, 4000);
+    if (u_partner.posted_seen - posted_before != 120) begin
+      fail($sformatf("%s: %0d MWr sent in all, expected 120", where, u_partner.posted_seen - posted_before));
+    end
+    check_aer(where);
+    u_partner.init_hdr  = '{32, 32, 0};
+    u_partner.init_data = '{1024, 64, 0};
+  endtask
+
+  // TLPs of every class committed behind a held dl_tx when dl_link_up falls
+  // dl_tx_ready drops after the first beat of a two-beat MWr, so that its last beat waits on dl_tx while the
+  // next TLP has started behind it and the other classes have picks waiting. Only the held MWr may finish.
+  // With short set, the link is down for 30 cycles and dl_tx_ready rises after the link is up again.
+  task automatic linkdown_committed(bit short_fall);
+    cpu_req batch[$];
+    tlp     t;
+    logic [31:0] none[$];
+    longint fall_cycle;
+    int     waited;
+    string  where;
+    where = short_fall ? "linkdown committed, 30-cycle fall" : "linkdown committed, long fall";
+    watchdog_cycles = tl_cycle + 12000;
+    note($sformatf("%s: TLPs of every class committed behind a held dl_tx", where));
+
+    // Hold dl_tx and start a two-beat MWr
+    u_partner.tx_ready_pct = 0;
+    batch.push_back(mmio_write_random(MMIO32 + 64'h2000, 1, 16'hFFFF, 4'h1));
+    waited = 0;
+    while (!(dl_tx_valid && dl_tx_sop) && waited < 2000) begin
+      @(negedge tl_clk);
+      waited++;
+    end
+
+    // Queue four one-beat MWr, two CPU reads, two DMA reads and two unsupported requests behind it
+    for (int i = 0; i < 4; i++) begin
+      batch.push_back(mmio_write_random(MMIO32 + 64'h2010 + 64'(16 * i), 1, 16'h000F, 4'h1));
+    end
+    for (int i = 0; i < 2; i++) begin
+      batch.push_back(mmio_read(MMIO32 + 64'h2100 + 64'(16 * i), 1, 4'(2 + i)));
+      void'(dma_read(host_alloc(4, 0, 1), 4));
+      t = make_np(FMT_3DW, TYPE_IO, 32'h0000_3000, free_tag(), none);
+      expect_ur_completion(t);
+      u_partner.send(t);
+    end
+    unc_expect[UNC_UNSUPPORTED] = 1;
+    repeat (300) @(posedge tl_clk);
+
+    // Let the first beat go, so that the last beat waits on dl_tx
+    while (!(dl_tx_valid && dl_tx_sop)) @(negedge tl_clk);
+    u_partner.tx_ready_pct = 100;
+    @(negedge tl_clk);
+    u_partner.tx_ready_pct = 0;
+    repeat (4) @(negedge tl_clk);
+
+    // Take the link down
+    u_partner.auto_link = 0;
+    link_unsure = 1;
+    if (short_fall) begin
+      u_partner.init_delay = 26;
+      rxfc_settling = 1;
+      u_partner.start_link();
+    end
+    u_partner.link_down();
+    while (dl_link_up) @(posedge tl_clk);
+    fall_cycle = tl_cycle;
+    on_link_down();
+
+    // Release dl_tx 31 cycles after the fall, or after the rise of a short fall
+    if (short_fall) begin
+      while (!dl_link_up) @(posedge tl_clk);
+      note($sformatf("%s: dl_link_up low for %0d tl_clk cycles", where, tl_cycle - fall_cycle));
+      u_partner.init_delay = 8;
+      repeat (16) @(posedge tl_clk);
+      rxfc_settling = 0;
+      u_partner.tx_ready_pct = 100;
+      wait_link_usable();
+    end else begin
+      repeat (31) @(posedge tl_clk);
+      u_partner.tx_ready_pct = 100;
+      repeat (16) @(posedge fab_clk);
+      link_unsure = 0;
+      while (tl_cycle < fall_cycle + 600) @(posedge tl_clk);
+      u_partner.auto_link = 1;
+      u_partner.start_link();
+      wait_link_usable();
+    end
+    u_partner.auto_link = 1;
+
+    // Nothing queued before the fall may leave later, and new traffic runs
+    foreach (batch[i]) u_cpu.wait_done(batch[i], 4000);
+    repeat (400) @(posedge tl_clk);
+    foreach (reads[i]) if (reads[i].discarded) reads.delete(i);
+    discarded_tlps.delete();
+    start_traffic(4);
+    quiesce({where, " after"});
+    check_aer(where);
+  endtask
+
   // Random mix of every kind of traffic under random backpressure
   bit intx_level [4];
 
@@ -4766,6 +5064,8 @@ module natron_tl_tb;
     @(posedge tl_clk);
     if (test_name == "ordering") begin
       test_ordering();
+      ordering_held_heads();
+      ordering_posted_hold();
       end_run();
     end
   end
@@ -4816,6 +5116,7 @@ module natron_tl_tb;
       test_reset_burst();
       test_reset_phase();
       test_reset_held_tags();
+      tl_reset_stale_heads();
       end_run();
     end
   end
@@ -4826,6 +5127,8 @@ module natron_tl_tb;
       test_linkdown();
       linkdown_intx();
       linkdown_reads_behind_held_ar();
+      linkdown_committed(0);
+      linkdown_committed(1);
       end_run();
     end
   end
