@@ -1039,6 +1039,11 @@ outcome, or says that the order is free, in which case the testbench must accept
    * - A queue full on one side while the other side enters reset
      - The queue's contents are discarded at both ends, their credits return, and each end accepts again
        only after both resets are released.
+   * - A DMA request on ``dl_rx`` and a Command write that changes Bus Master Enable
+     - A request that ends on ``dl_rx`` within 50 ``fab_clk`` cycles of the write's response may take either
+       setting. So may a request that ended earlier but still waits for its receive check behind an
+       unsupported request while the UR completion queue is full, which empties only as UR completions
+       leave on ``dl_tx``.
 
 Reset of one domain
 -------------------
