@@ -3117,6 +3117,263 @@ module natron_tl_tb;
     check_aer("resets held tags");
   endtask
 
+  // Completion matching: each completion is judged whole, on arrival, by Requester ID and tag
+  tlp cpl_held_req[$];
+  tlp cpl_held_exp[$];
+
+  // Take the given number of held requests off the partner, which then leaves their answers to the test
+  task automatic cpl_take_requests(string where, int count);
+    int waited;
+    waited = 0;
+    while (u_partner.answers.size() < count && waited < 2000) begin
+      @(posedge tl_clk);
+      waited++;
+    end
+    cpl_held_req.delete();
+    cpl_held_exp.delete();
+    if (u_partner.answers.size() != count) begin
+      fail($sformatf("%s: %0d requests on the link, expected %0d", where, u_partner.answers.size(), count));
+      return;
+    end
+    foreach (u_partner.answers[i]) begin
+      cpl_held_req.push_back(u_partner.answers[i].req);
+      cpl_held_exp.push_back(u_partner.answers[i].exp);
+    end
+    u_partner.answers.delete();
+  endtask
+
+  // Wait until the partner has sent everything queued for dl_rx
+  task automatic cpl_wait_sent();
+    int waited;
+    waited = 0;
+    while ((u_partner.send_q.size() > 0 || u_partner.cur_busy) && waited < 2000) begin
+      @(posedge tl_clk);
+      waited++;
+    end
+  endtask
+
+  function automatic tlp cpl_filler(logic [15:0] requester, logic [7:0] tag, int dws, int byte_count);
+    logic [31:0] data[$];
+    repeat (dws) data.push_back(32'hDEAD_BEEF);
+    return make_cpl(PARTNER_ID, CPL_SC, byte_count, requester, tag, 7'd0, data);
+  endfunction
+
+  // Oversize completions ahead of the right one: a read, a configuration write and a configuration read
+  task automatic cpl_oversize_cases();
+    cpu_req       r;
+    logic [127:0] data[$];
+    logic [15:0]  strb[$];
+    logic [63:0]  cfg_addr;
+    watchdog_cycles = tl_cycle + 20000;
+    note("errors: completions with more data than the request");
+    u_partner.cpl_hold = 1;
+
+    // Send 8 DW for a read of 4 DW, then the right completion
+    r = mmio_read(MMIO32 + 64'hA00, 1, 4'h2);
+    cpl_take_requests("errors oversize read", 1);
+    if (cpl_held_req.size() == 1) begin
+      u_partner.send(cpl_filler(PORT_ID, cpl_held_req[0].tag(), 8, 32));
+      cpl_wait_sent();
+      u_partner.answer(cpl_held_req[0], cpl_held_exp[0]);
+    end
+    u_cpu.wait_done(r, 3000);
+    if (r.resp != RESP_OKAY) fail($sformatf("errors oversize read: response %0d, expected OKAY", r.resp));
+
+    // Send a CplD of one DW for a configuration write, and 40 cycles later its Cpl
+    cfg_addr = ECAM_BASE + 64'h0010_0000 + 64'h18;
+    data.push_back(128'h5A5A_0001 << 64);
+    strb.push_back(16'h0F00);
+    r = u_cpu.post_write(cfg_addr, data, strb, 2, 4'h1);
+    cpl_take_requests("errors oversize configuration write", 1);
+    if (cpl_held_req.size() == 1) begin
+      u_partner.send(cpl_filler(PORT_ID, cpl_held_req[0].tag(), 1, 4));
+      cpl_wait_sent();
+      repeat (40) @(posedge tl_clk);
+      u_partner.answer(cpl_held_req[0], cpl_held_exp[0]);
+    end
+    u_cpu.wait_done(r, 3000);
+    if (r.resp != RESP_OKAY) fail($sformatf("errors oversize configuration write: BRESP %0d, expected OKAY", r.resp));
+
+    // Send 2 DW with Byte Count 8 for a 4-byte configuration read, then the right completion
+    r = u_cpu.post_read(cfg_addr, 0, 2, 4'h2);
+    cpl_take_requests("errors oversize configuration read", 1);
+    if (cpl_held_req.size() == 1) begin
+      u_partner.send(cpl_filler(PORT_ID, cpl_held_req[0].tag(), 2, 8));
+      cpl_wait_sent();
+      u_partner.answer(cpl_held_req[0], cpl_held_exp[0]);
+    end
+    u_cpu.wait_done(r, 3000);
+    if (r.resp != RESP_OKAY) fail($sformatf("errors oversize configuration read: RRESP %0d, expected OKAY", r.resp));
+
+    u_partner.cpl_hold = 0;
+    unc_expect[UNC_UNEXP_CPL] = 1;
+    quiesce("errors oversize completions");
+    check_aer("errors oversize completions");
+  endtask
+
+  // A second completion for a finished read arrives while its R beat is held, and the address is read again as
+  // the completion enters the port, so the second read takes the tag a few cycles after the completion arrived
+  task automatic cpl_stale_after_read();
+    cpu_req     first;
+    cpu_req     again;
+    logic [7:0] tag;
+    int         sent;
+    watchdog_cycles = tl_cycle + 20000;
+    note("errors: second completion for a read whose R beat waits");
+    u_cpu.rready_pct   = 0;
+    u_partner.cpl_hold = 1;
+    first = mmio_read(MMIO32 + 64'hA40, 1, 4'h3);
+    cpl_take_requests("errors stale completion", 1);
+    u_partner.cpl_hold = 0;
+    sent = u_partner.np_seen;
+    if (cpl_held_req.size() == 1) begin
+      tag = cpl_held_req[0].tag();
+      u_partner.answer(cpl_held_req[0], cpl_held_exp[0]);
+      while (!s_axi_rvalid) @(posedge fab_clk);
+      u_partner.send(cpl_filler(PORT_ID, tag, 4, 16));
+      while (!u_partner.cur_busy) @(posedge tl_clk);
+    end
+    again = mmio_read(MMIO32 + 64'hA40, 1, 4'h3);
+    cpl_wait_sent();
+    repeat (40) @(posedge tl_clk);
+    u_cpu.rready_pct = 100;
+    u_cpu.wait_done(first, 3000);
+    u_cpu.wait_done(again, 3000);
+    if (again.resp != RESP_OKAY) fail($sformatf("errors stale completion: second read got %0d, expected OKAY", again.resp));
+    if (u_partner.np_seen == sent) fail("errors stale completion: second read answered without its MRd on dl_tx");
+    unc_expect[UNC_UNEXP_CPL] = 1;
+    quiesce("errors stale completion");
+    check_aer("errors stale completion");
+  endtask
+
+  // Two reads on the link, answered out of order with an unexpected completion between the two answers
+  // The reads are two single-beat bursts, which leave as two MRds just as the beats of a WRAP burst do.
+  task automatic cpl_unexpected_between(bit late);
+    cpu_req     r;
+    cpu_req     second;
+    cpu_req     lost;
+    logic [7:0] stray;
+    string      where;
+    watchdog_cycles = tl_cycle + 20000;
+    where = late ? "errors late completion between answers" : "errors unknown tag between answers";
+    note(where);
+    stray = 8'h15;
+
+    // Time a read out first, so that its tag is late
+    if (late) begin
+      pcr_wr(PCR_CPL_TIMEOUT, 32'd1);
+      u_partner.cpl_hold = 1;
+      lost = mmio_read(MMIO32 + 64'hA80, 1, 4'h4);
+      lost.any_resp = 1;
+      cpl_take_requests(where, 1);
+      if (cpl_held_req.size() == 1) stray = cpl_held_req[0].tag();
+      u_cpu.wait_done(lost, 4000);
+      if (lost.resp != RESP_SLVERR) fail($sformatf("%s: read without an answer got %0d, expected SLVERR", where, lost.resp));
+      unc_expect[UNC_CPL_TIMEOUT] = 1;
+    end else begin
+      pcr_wr(PCR_CPL_TIMEOUT, 32'd2);
+    end
+
+    u_partner.cpl_hold = 1;
+    r      = mmio_read(MMIO32 + 64'hA90, 1, 4'h5);
+    second = mmio_read(MMIO32 + 64'hAA0, 1, 4'h5);
+    cpl_take_requests(where, 2);
+    u_partner.cpl_hold = 0;
+    if (cpl_held_req.size() == 2) begin
+      u_partner.answer(cpl_held_req[1], cpl_held_exp[1]);
+      u_partner.send(cpl_filler(PORT_ID, stray, 4, 16));
+      u_partner.answer(cpl_held_req[0], cpl_held_exp[0]);
+    end
+    u_cpu.wait_done(r, 6000);
+    u_cpu.wait_done(second, 6000);
+    if (second.resp != RESP_OKAY) fail($sformatf("%s: read answered first got %0d, expected OKAY", where, second.resp));
+    if (r.resp != RESP_OKAY) begin
+      fail($sformatf("%s: read got %0d after %0d cycles, expected OKAY", where, r.resp, r.done_cycle - r.accept_cycle));
+    end else begin
+      note($sformatf("%s: read returned after %0d cycles", where, r.done_cycle - r.accept_cycle));
+    end
+    pcr_wr(PCR_CPL_TIMEOUT, 32'd1000);
+    unc_expect[UNC_UNEXP_CPL] = 1;
+    unc_allow[UNC_CPL_TIMEOUT] = 1;
+    quiesce(where);
+    check_aer(where);
+  endtask
+
+  // A completion for another requester with an outstanding tag
+  task automatic cpl_foreign_requester();
+    cpu_req r;
+    watchdog_cycles = tl_cycle + 20000;
+    note("errors: completion for another requester");
+    u_partner.cpl_hold = 1;
+    r = mmio_read(MMIO32 + 64'hAC0, 1, 4'h6);
+    cpl_take_requests("errors foreign requester", 1);
+    u_partner.cpl_hold = 0;
+    if (cpl_held_req.size() == 1) begin
+      u_partner.send(cpl_filler(PARTNER_ID, cpl_held_req[0].tag(), 4, 16));
+      cpl_wait_sent();
+      repeat (40) @(posedge tl_clk);
+      u_partner.answer(cpl_held_req[0], cpl_held_exp[0]);
+    end
+    u_cpu.wait_done(r, 3000);
+    if (r.resp != RESP_OKAY) fail($sformatf("errors foreign requester: read got %0d, expected OKAY", r.resp));
+    unc_expect[UNC_UNEXP_CPL] = 1;
+    quiesce("errors foreign requester");
+    check_aer("errors foreign requester");
+  endtask
+
+  // A completion taken k cycles before dl_link_up falls matched its read, so it is not unexpected
+  task automatic linkdown_cpl_before_fall();
+    cpu_req      r;
+    logic [31:0] unc;
+    int          taken;
+    int          logged[$];
+    watchdog_cycles = tl_cycle + 30000;
+    note("linkdown: completion taken just before the fall");
+    for (int k = 0; k < 24; k++) begin
+      u_partner.cpl_hold = 1;
+      r = mmio_read(MMIO32 + 64'hB00 + 64'(16 * (k % 8)), 1, 4'h7);
+      r.any_resp = 1;
+      cpl_take_requests("linkdown completion before the fall", 1);
+      u_partner.cpl_hold = 0;
+      if (cpl_held_req.size() != 1) break;
+      taken = u_partner.rx_tlps_accepted;
+      u_partner.answer(cpl_held_req[0], cpl_held_exp[0]);
+      while (u_partner.rx_tlps_accepted == taken || u_partner.cur_busy) @(posedge tl_clk);
+      repeat (k) @(posedge tl_clk);
+
+      // Take the link down for about 20 cycles
+      u_partner.init_delay = 16;
+      link_unsure = 1;
+      rxfc_settling = 1;
+      u_partner.start_link();
+      u_partner.link_down();
+      while (dl_link_up) @(posedge tl_clk);
+      on_link_down();
+      while (!dl_link_up) @(posedge tl_clk);
+      u_partner.init_delay = 8;
+      repeat (16) @(posedge tl_clk);
+      rxfc_settling = 0;
+      wait_link_usable();
+      u_cpu.wait_done(r, 2000);
+
+      // Check and clear the unexpected completion status
+      cfg_rd(AER_UNC_STATUS, unc);
+      if (unc[UNC_UNEXP_CPL]) begin
+        logged.push_back(k);
+        cfg_wr(AER_UNC_STATUS, 32'(1) << UNC_UNEXP_CPL);
+        cfg_wr(AER_ROOT_STATUS, 32'h0000_007F);
+      end
+      discarded_tlps.delete();
+    end
+    if (logged.size() > 0) begin
+      fail($sformatf("linkdown: completion taken k cycles before the fall logged as unexpected for k = %p", logged));
+    end else begin
+      note("linkdown: no completion taken before the fall logged as unexpected");
+    end
+    quiesce("linkdown completion before the fall");
+    check_aer("linkdown completion before the fall");
+  endtask
+
   // Read PCR_STATUS and check that the link side reads as in reset
   task automatic check_link_side_closed(string where, string phase);
     logic [31:0] v;
@@ -4486,6 +4743,11 @@ module natron_tl_tb;
     @(posedge tl_clk);
     if (test_name == "errors") begin
       test_errors();
+      cpl_oversize_cases();
+      cpl_stale_after_read();
+      cpl_unexpected_between(0);
+      cpl_unexpected_between(1);
+      cpl_foreign_requester();
       end_run();
     end
   end
@@ -4524,6 +4786,7 @@ module natron_tl_tb;
     @(posedge tl_clk);
     if (test_name == "linkdown") begin
       test_linkdown();
+      linkdown_cpl_before_fall();
       end_run();
     end
   end
