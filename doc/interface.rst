@@ -206,8 +206,9 @@ reappear in ``dl_rxfc_*`` without any action by the fabric side.
    * - CplD or Cpl for an outstanding CPU read or configuration request
      - Written into the CPU-read completion queue and returned on ``s_axi`` when every earlier posted write
        has its response (unless the completion has RO set).
-   * - Completion with an unknown tag or more data than the request
-     - Dropped, unexpected completion logged.
+   * - Completion with an unknown Requester ID or tag, or more data than the request
+     - Dropped whole, unexpected completion logged. A completion is judged whole when it arrives, against the
+       request then outstanding with its tag, so a wrong one never ends a request or becomes its data.
    * - IORd, IOWr, CfgRd0/1, CfgWr0/1, any other non-posted request
      - Answered with a Cpl of status UR (completer ID 16'h0000, the request's requester ID, tag, TC and
        attributes, Byte Count 4, Lower Address 0), unsupported request logged, credits return. The block
@@ -905,7 +906,7 @@ file is reached only at data bits 0 and 1, and a column number that the queue do
    * - 5
      - CPU-read completion
      - 0 to 127 (data), 128 to 136 (data check bits), 137 to 155 (meta word: tag 137 to 144, status 145
-       to 147, poisoned 148, first 149, last 150, DW count 151 to 154, truncated 155), 156 to 161 (meta
+       to 147, poisoned 148, first 149, last 150, DW count 151 to 154, end of request 155), 156 to 161 (meta
        check bits)
    * - 6
      - UR completion

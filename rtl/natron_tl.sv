@@ -337,6 +337,7 @@ module natron_tl #(
   logic           cplq_wr_first;
   logic           cplq_wr_last;
   logic [3:0]     cplq_wr_dw_count;
+  logic [6:0]     cplq_wr_length;
   logic [7:0]     cplq_wr_posted_tag;
   logic           cplq_wr_ordered;
 
@@ -457,6 +458,7 @@ module natron_tl #(
     .cplq_wr_first       (cplq_wr_first),
     .cplq_wr_last        (cplq_wr_last),
     .cplq_wr_dw_count    (cplq_wr_dw_count),
+    .cplq_wr_length      (cplq_wr_length),
     .cplq_wr_posted_tag  (cplq_wr_posted_tag),
     .cplq_wr_ordered     (cplq_wr_ordered),
     .urq_wr_valid        (urq_wr_valid),
@@ -665,6 +667,7 @@ module natron_tl #(
   ) u_fab_bridge (
     .clk_fab             (fab_clk_root),
     .clk_rx              (clk_rx),
+    .clk_tl_free         (clk_tl_free),
     .fab_rst_n           (fab_logic_rst_n),
     .fab_own_rst_n       (fab_own_rst_n),
     .tl_rst_fab_n        (tl_rst_fab_n),
@@ -771,6 +774,7 @@ module natron_tl #(
     .cplq_wr_first       (cplq_wr_first),
     .cplq_wr_last        (cplq_wr_last),
     .cplq_wr_dw_count    (cplq_wr_dw_count),
+    .cplq_wr_length      (cplq_wr_length),
     .cplq_wr_posted_tag  (cplq_wr_posted_tag),
     .cplq_wr_ordered     (cplq_wr_ordered),
     .cpl_pend_valid      (rx_cpl_pend_valid),

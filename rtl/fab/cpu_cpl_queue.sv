@@ -4,6 +4,7 @@ module cpu_cpl_queue #(
 ) (
   // Link side, rx region
   input  logic         clk_rx,
+  input  logic         clk_tl_free,
   input  logic         tl_rst_n,
   input  logic         fab_rst_tl_n,
   input  logic         rx_clk_en,
@@ -17,6 +18,7 @@ module cpu_cpl_queue #(
   input  logic         cplq_wr_first,
   input  logic         cplq_wr_last,
   input  logic [3:0]   cplq_wr_dw_count,
+  input  logic [6:0]   cplq_wr_length,
   input  logic [7:0]   cplq_wr_posted_tag,
   input  logic         cplq_wr_ordered,
   output logic         cpl_pend_valid,
@@ -67,9 +69,9 @@ module cpu_cpl_queue #(
   localparam int MCHK_W  = 6;
   localparam int DCHK_W  = 9;
 
-  // Meta word: {trunc, dw_count, last, first, poisoned, status, tag}
+  // Meta word: {ends, dw_count, last, first, poisoned, status, tag}
   typedef struct packed {
-    logic       trunc;
+    logic       ends;
     logic [3:0] dw_count;
     logic       last;
     logic       first;
@@ -108,8 +110,8 @@ module cpu_cpl_queue #(
   logic [PW:0]       rd_gray_tl;
   logic [PW:0]       rd_seen;
   logic [7:0]        pend_seq;
-  logic [PW:0]       tlp_beats;
   logic              dropping;
+  logic              ends_held;
   logic              idle_tail;
   logic [DEPTH-1:0]  tl_last;
   logic [7:0]        tl_posted_tag [DEPTH];
@@ -121,10 +123,10 @@ module cpu_cpl_queue #(
   logic [7:0]        inj_second_q;
 
   logic              queue_full;
+  logic              take_beat;
   logic              write_beat;
-  logic              drop_beat;
-  logic [PW:0]       tlp_beats_next;
-  logic              truncate;
+  logic              drop_now;
+  logic              drop_first;
   logic              tlp_found;
   logic [PW:0]       tlp_end;
   logic [PW:0]       unpublished;
@@ -149,12 +151,86 @@ module cpu_cpl_queue #(
   assign rd_seen    = from_gray(rd_gray_tl);
   assign queue_full = ((wr_ptr - rd_seen) == (PW + 1)'(DEPTH));
 
-  // Cut a completion longer than the queue at the queue size and drop its rest, because it could never be published whole
-  assign cplq_wr_ready = tl_ok & (dropping | ~queue_full);
-  assign write_beat    = cplq_wr_valid & cplq_wr_ready & ~dropping;
-  assign drop_beat     = cplq_wr_valid & cplq_wr_ready & dropping;
-  assign tlp_beats_next = cplq_wr_first ? (PW + 1)'(1) : tlp_beats + 1'b1;
-  assign truncate       = ~cplq_wr_last & (tlp_beats_next == (PW + 1)'(DEPTH));
+  // Tag table of the link end
+  // A completion is judged whole at its first beat against the request that its tag names at that moment, so a
+  // wrong one never takes a slot that a reservation counts on. The fabric end opens a tag with a toggle, which
+  // also makes this end load the reserved DW count, and holds it owed while the read is live. A tag opened and
+  // no longer owed belongs to a read that has ended, whose late completions are dropped here and reported back
+  // once they are done. Only a link-side reset clears the table, because the partner still answers the reads
+  // that a fabric reset leaves held.
+  logic [7:0]        open_toggle;
+  logic [7:0]        tag_owed;
+  logic [5:0]        tag_dw     [8];
+  logic [7:0]        open_sync;
+  logic [7:0]        owed_sync;
+  logic [7:0]        open_seen;
+  logic [7:0]        tag_open;
+  logic [5:0]        tag_left   [8];
+  logic [7:0]        late_done;
+  logic [2:0]        wr_tag;
+  logic [5:0]        left_now;
+  logic              tag_known;
+  logic              late;
+  logic              admit;
+  logic              ends_now;
+
+  natron_sync #(.WIDTH(16)) u_tag_sync (
+    .clk   (clk_tl_free),
+    .rst_n (tl_rst_n),
+    .d     ({tag_owed, open_toggle}),
+    .q     ({owed_sync, open_sync})
+  );
+
+  assign wr_tag    = cplq_wr_tag[2:0];
+  assign left_now  = tag_left[wr_tag];
+  assign tag_known = (cplq_wr_tag[7:3] == 5'd0) & tag_open[wr_tag];
+  assign late      = tag_known & ~owed_sync[wr_tag];
+  assign admit     = tag_known & owed_sync[wr_tag] & (cplq_wr_length <= {1'b0, left_now});
+  assign ends_now  = (cplq_wr_status != 3'd0) | (cplq_wr_length >= {1'b0, left_now});
+
+  // Drop every beat of a completion that the judge refuses
+  assign drop_now      = cplq_wr_first ? ~admit : dropping;
+  assign cplq_wr_ready = tl_ok & (drop_now | ~queue_full);
+  assign take_beat     = cplq_wr_valid & cplq_wr_ready;
+  assign write_beat    = take_beat & ~drop_now;
+  assign drop_first    = take_beat & cplq_wr_first & ~admit;
+
+  always_ff @(posedge clk_rx) begin
+    if (!tl_ok) begin
+      dropping <= 1'b0;
+    end else if (take_beat) begin
+      dropping <= drop_now & ~cplq_wr_last;
+    end
+  end
+
+  always_ff @(posedge clk_rx) begin
+    if (!tl_rst_n) begin
+      open_seen <= '0;
+      tag_open  <= '0;
+      late_done <= '0;
+    end else begin
+      // Take the completion's data off what its request still expects
+      if (take_beat && cplq_wr_first && (admit || late)) begin
+        tag_left[wr_tag] <= left_now - cplq_wr_length[5:0];
+        ends_held        <= ends_now;
+        if (ends_now) begin
+          tag_open[wr_tag] <= 1'b0;
+        end
+        if (late && ends_now) begin
+          late_done[wr_tag] <= ~late_done[wr_tag];
+        end
+      end
+
+      // Load each newly reserved tag
+      open_seen <= open_sync;
+      for (int t = 0; t < 8; t++) begin
+        if (open_sync[t] != open_seen[t]) begin
+          tag_open[t] <= 1'b1;
+          tag_left[t] <= tag_dw[t];
+        end
+      end
+    end
+  end
 
   // Encode data and meta
   natron_ecc_enc #(.DATA_W(128), .CHECK_W(DCHK_W)) u_data_enc (
@@ -162,7 +238,7 @@ module cpu_cpl_queue #(
     .check (wr_dchk)
   );
 
-  assign wr_meta = {truncate, cplq_wr_dw_count, cplq_wr_last | truncate, cplq_wr_first,
+  assign wr_meta = {cplq_wr_first ? ends_now : ends_held, cplq_wr_dw_count, cplq_wr_last, cplq_wr_first,
                     cplq_wr_poisoned, cplq_wr_status, cplq_wr_tag};
 
   natron_ecc_enc #(.DATA_W(META_W), .CHECK_W(MCHK_W)) u_meta_enc (
@@ -208,8 +284,6 @@ module cpu_cpl_queue #(
       pub_step  <= '0;
       pub_gray  <= '0;
       pend_seq  <= rel_cpl_count;
-      tlp_beats <= '0;
-      dropping  <= 1'b0;
       idle_tail <= 1'b1;
       tl_last   <= '0;
       inj_seen  <= inj_toggle_tl;
@@ -233,12 +307,8 @@ module cpu_cpl_queue #(
       end
 
       if (write_beat) begin
-        wr_ptr                    <= wr_ptr + 1'b1;
-        tlp_beats                 <= tlp_beats_next;
-        dropping                  <= truncate;
-        tl_last[wr_ptr[PW-1:0]]   <= cplq_wr_last | truncate;
-      end else if (drop_beat && cplq_wr_last) begin
-        dropping <= 1'b0;
+        wr_ptr                  <= wr_ptr + 1'b1;
+        tl_last[wr_ptr[PW-1:0]] <= cplq_wr_last;
       end
 
       if (publish) begin
@@ -273,8 +343,8 @@ module cpu_cpl_queue #(
     end
   end
 
-  // Keep the region clocked while entries wait or the read pointer can still move
-  assign tl_busy   = (wr_ptr != rd_seen) | (pub_step != pub_ptr) | dropping | cplq_wr_valid;
+  // Keep the region clocked while entries wait, the read pointer can still move or a tag is to be loaded
+  assign tl_busy   = (wr_ptr != rd_seen) | (pub_step != pub_ptr) | dropping | cplq_wr_valid | (open_sync != open_seen);
   assign cplq_wake = ~tl_ok | tl_busy | idle_tail;
 
   assign cpl_pend_valid   = tlp_found & tl_ok & rx_clk_en;
@@ -307,7 +377,6 @@ module cpu_cpl_queue #(
   logic [DEPTH-1:0]   meta_double;
   logic [DEPTH-1:0]   meta_take;
   logic [1:0]         tag_state  [8];
-  logic [5:0]         dw_left    [8];
   logic [3:0]         beats_left [8];
   logic [2:0]         state;
   logic [PW-1:0]      sel;
@@ -329,12 +398,14 @@ module cpu_cpl_queue #(
   logic               free_slot;
   logic [5:0]         committed;
   logic [2:0]         ptag;
-  logic               ptag_known;
   logic [1:0]         pstate;
-  logic               over_data;
   logic               proc_fail;
-  logic [5:0]         dw_after;
   logic               proc_end;
+  logic [7:0]         done_sync;
+  logic [7:0]         done_seen;
+  logic               done_found;
+  logic [2:0]         done_tag;
+  logic               done_take;
 
   assign fab_ok = fab_rst_n & tl_rst_fab_n;
 
@@ -346,6 +417,16 @@ module cpu_cpl_queue #(
   );
 
   assign pub_seen = from_gray(pub_gray_fab);
+
+  // Log a refused completion once
+  natron_pulse_sync u_unexpected_sync (
+    .src_clk   (clk_rx),
+    .src_rst_n (tl_ok),
+    .src_pulse (drop_first),
+    .dst_clk   (clk_fab),
+    .dst_rst_n (fab_ok),
+    .dst_pulse (ev_unexpected)
+  );
 
   // Decode each slot's meta word a cycle before the slot becomes visible
   for (genvar s = 0; s < DEPTH; s++) begin : g_meta
@@ -387,7 +468,7 @@ module cpu_cpl_queue #(
       logic          live;
       slot = rd_ptr[PW-1:0] + PW'(i);
       tag  = meta_q[slot].tag;
-      live = (tag[7:3] == 5'd0) && (tag_state[tag[2:0]] == TAG_LIVE);
+      live = tag_state[tag[2:0]] == TAG_LIVE;
       if ((PW + 1)'(i) < visible && !consumed[slot] &&
           (meta_double[slot] || !live || want_mask[tag[2:0]])) begin
         pick_found = 1'b1;
@@ -408,14 +489,11 @@ module cpu_cpl_queue #(
     .double_err (data_double)
   );
 
-  // Judge the beat against its tag
-  assign ptag       = cur_meta.tag[2:0];
-  assign ptag_known = (cur_meta.tag[7:3] == 5'd0) & ~cur_meta_double;
-  assign pstate     = ptag_known ? tag_state[ptag] : TAG_IDLE;
-  assign over_data  = {2'b00, cur_meta.dw_count} > dw_left[ptag];
-  assign dw_after   = dw_left[ptag] - {2'b00, cur_meta.dw_count};
-  assign proc_fail  = cur_meta.trunc | (cur_meta.status != 3'd0) | over_data;
-  assign proc_end   = ~proc_fail & (dw_after == 6'd0);
+  // Hand the beat to its read, which the link end has already matched it with
+  assign ptag      = cur_meta.tag[2:0];
+  assign pstate    = cur_meta_double ? TAG_IDLE : tag_state[ptag];
+  assign proc_fail = cur_meta.status != 3'd0;
+  assign proc_end  = ~proc_fail & cur_meta.last & cur_meta.ends;
 
   always_ff @(posedge clk_fab) begin
     if (!fab_ok) begin
@@ -428,20 +506,18 @@ module cpu_cpl_queue #(
       sel       <= '0;
       cpl_valid <= 1'b0;
       tag_idle_valid <= 1'b0;
+      tag_owed  <= '0;
       ev_single <= 1'b0;
       ev_double <= 1'b0;
-      ev_unexpected <= 1'b0;
       ev_ur     <= 1'b0;
       ev_ca     <= 1'b0;
       cpl_lost  <= 1'b0;
-      // Keep a tag that may still be owed a completion late across a fabric reset, as the tag table does, with
-      // the data it is still owed
+      // Keep a tag that may still be owed a completion late across a fabric reset, as the tag table does
       for (int t = 0; t < 8; t++) begin
         if (tl_rst_fab_n && (tag_state[t] == TAG_LIVE || tag_state[t] == TAG_LATE)) begin
           tag_state[t] <= TAG_LATE;
         end else begin
           tag_state[t] <= TAG_IDLE;
-          dw_left[t]   <= '0;
         end
         beats_left[t] <= '0;
       end
@@ -451,7 +527,6 @@ module cpu_cpl_queue #(
       tag_idle_valid  <= 1'b0;
       ev_single       <= 1'b0;
       ev_double       <= 1'b0;
-      ev_unexpected   <= 1'b0;
       ev_ur           <= 1'b0;
       ev_ca           <= 1'b0;
       cpl_lost        <= 1'b0;
@@ -493,7 +568,6 @@ module cpu_cpl_queue #(
                 beats_left[ptag] <= beats_left[ptag] - 1'b1;
                 charged[sel]     <= 1'b1;
               end
-              dw_left[ptag] <= dw_after;
               cpl_tag       <= ptag;
               cpl_data      <= cur_data_fixed;
               cpl_dw_count  <= cur_meta.dw_count[2:0];
@@ -502,7 +576,6 @@ module cpu_cpl_queue #(
               cpl_fail      <= proc_fail;
               cpl_valid     <= 1'b1;
               state         <= ST_OUT;
-              ev_unexpected <= cur_meta.trunc | (over_data & (cur_meta.status == 3'd0));
               ev_ur         <= cur_meta.first & (cur_meta.status == 3'b001);
               ev_ca         <= cur_meta.first & (cur_meta.status == 3'b100);
               if (proc_fail || proc_end) begin
@@ -519,25 +592,19 @@ module cpu_cpl_queue #(
                 tag_idle_valid  <= 1'b1;
                 tag_idle_tag    <= ptag;
               end
-              ev_unexpected <= cur_meta.dw_count != 4'd0;
             end
 
-            // Free a late tag only once its last completion is discarded, so that the rest of a split
-            // completion cannot become data of the tag's next read
+            // Drop what arrived before the read ended, and free a late tag only once its last completion is
+            // gone, so that the rest of a split completion cannot become data of the tag's next read
             TAG_LATE: begin
-              if (!over_data) begin
-                dw_left[ptag] <= dw_after;
-              end
-              if (cur_meta.last && (proc_fail || dw_after == 6'd0)) begin
+              if (cur_meta.last && (proc_fail || cur_meta.ends)) begin
                 tag_state[ptag] <= TAG_IDLE;
                 tag_idle_valid  <= 1'b1;
                 tag_idle_tag    <= ptag;
               end
-              ev_unexpected <= cur_meta.first;
             end
 
             default: begin
-              ev_unexpected <= cur_meta.first & ~cur_meta_double;
             end
           endcase
         end
@@ -553,6 +620,13 @@ module cpu_cpl_queue #(
           state <= ST_PICK;
         end
       endcase
+
+      // Free a late tag whose last completion the link end has dropped
+      if (done_take && tag_state[done_tag] == TAG_LATE) begin
+        tag_state[done_tag] <= TAG_IDLE;
+        tag_idle_valid      <= 1'b1;
+        tag_idle_tag        <= done_tag;
+      end
 
       // Report no idle tag that a new reservation takes in the same cycle
       if (state == ST_PROC && resv_valid && resv_tag == ptag) begin
@@ -570,9 +644,54 @@ module cpu_cpl_queue #(
       // A new reservation overrides whatever the tag held
       if (resv_valid) begin
         tag_state[resv_tag]  <= TAG_LIVE;
-        dw_left[resv_tag]    <= resv_dw;
         beats_left[resv_tag] <= resv_beats;
       end
+
+      for (int t = 0; t < 8; t++) begin
+        tag_owed[t] <= tag_state[t] == TAG_LIVE;
+      end
+    end
+  end
+
+  // Open each reserved tag at the link end, and take back the late tags it reports done, one a cycle
+  // Both ends keep these across a fabric reset, as the tag table does.
+  natron_sync #(.WIDTH(8)) u_done_sync (
+    .clk   (clk_fab),
+    .rst_n (tl_rst_fab_n),
+    .d     (late_done),
+    .q     (done_sync)
+  );
+
+  always_comb begin
+    done_found = 1'b0;
+    done_tag   = '0;
+    for (int t = 7; t >= 0; t--) begin
+      if (done_sync[t] != done_seen[t]) begin
+        done_found = 1'b1;
+        done_tag   = 3'(t);
+      end
+    end
+  end
+
+  assign done_take = fab_ok & done_found & (state != ST_PROC) & ~(resv_valid & (resv_tag == done_tag));
+
+  always_ff @(posedge clk_fab) begin
+    if (!tl_rst_fab_n) begin
+      open_toggle <= '0;
+      done_seen   <= '0;
+    end else begin
+      if (resv_valid) begin
+        open_toggle[resv_tag] <= ~open_toggle[resv_tag];
+      end
+      if (done_take) begin
+        done_seen[done_tag] <= done_sync[done_tag];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_fab) begin
+    if (resv_valid) begin
+      tag_dw[resv_tag] <= resv_dw;
     end
   end
 

@@ -5,6 +5,7 @@ module fab_bridge #(
   // Clocks and resets
   input  logic         clk_fab,
   input  logic         clk_rx,
+  input  logic         clk_tl_free,
   input  logic         fab_rst_n,
   input  logic         fab_own_rst_n,
   input  logic         tl_rst_fab_n,
@@ -121,6 +122,7 @@ module fab_bridge #(
   input  logic         cplq_wr_first,
   input  logic         cplq_wr_last,
   input  logic [3:0]   cplq_wr_dw_count,
+  input  logic [6:0]   cplq_wr_length,
   input  logic [7:0]   cplq_wr_posted_tag,
   input  logic         cplq_wr_ordered,
   output logic         cpl_pend_valid,
@@ -345,6 +347,7 @@ module fab_bridge #(
     .CPU_QUEUE_DEPTH (CPU_QUEUE_DEPTH)
   ) u_cpu_cpl_queue (
     .clk_rx             (clk_rx),
+    .clk_tl_free        (clk_tl_free),
     .tl_rst_n           (tl_own_rst_n),
     .fab_rst_tl_n       (fab_rst_tl_n),
     .rx_clk_en          (rx_clk_en),
@@ -358,6 +361,7 @@ module fab_bridge #(
     .cplq_wr_first      (cplq_wr_first),
     .cplq_wr_last       (cplq_wr_last),
     .cplq_wr_dw_count   (cplq_wr_dw_count),
+    .cplq_wr_length     (cplq_wr_length),
     .cplq_wr_posted_tag (cplq_wr_posted_tag),
     .cplq_wr_ordered    (cplq_wr_ordered),
     .cpl_pend_valid     (cpl_pend_valid),

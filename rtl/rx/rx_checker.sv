@@ -46,6 +46,7 @@ module rx_checker (
   output logic         cplq_wr_first,
   output logic         cplq_wr_last,
   output logic [3:0]   cplq_wr_dw_count,
+  output logic [6:0]   cplq_wr_length,
   output logic [7:0]   cplq_wr_posted_tag,
   output logic         cplq_wr_ordered,
 
@@ -62,6 +63,9 @@ module rx_checker (
 );
 
   import natron_pkg::*;
+
+  // Requester ID of the port, which every completion for it must carry
+  localparam logic [15:0] PORT_ID = 16'h0000;
 
   // Beat stage
   logic         s1_valid;
@@ -85,6 +89,7 @@ module rx_checker (
   logic         c_ep;
   logic         c_ordered;
   logic [1:0]   c_len_low;
+  logic [6:0]   c_cpl_length;
   logic [8:0]   c_credits;
   logic [4:0]   c_rows;
   logic [10:0]  c_expected;
@@ -331,6 +336,7 @@ module rx_checker (
     if (s2_load_beat & s2_free & s1_sop) begin
       c_hdr      <= {fmt[0] ? dw3 : 32'd0, dw2, dw1, dw0};
       c_len_low  <= len_dw[1:0];
+      c_cpl_length <= fmt[1] ? len_dw[6:0] : 7'd0;
       c_credits  <= credits;
       c_rows     <= credits[4:0];
       c_expected <= expected;
@@ -369,7 +375,7 @@ module rx_checker (
       c_class_p   <= fmt_ok & ((t_mem & fmt[1]) | t_msg);
       c_class_np  <= fmt_ok & ((t_mem & ~fmt[1]) | t_memlk | t_io | t_cfg | t_atomic);
       c_store     <= ~hdr_bad & q_rst_n & fmt[1] & ((t_mem & ~dw0[14]) | t_cpl);
-      c_cpl_write <= ~hdr_bad & q_rst_n & t_cpl;
+      c_cpl_write <= ~hdr_bad & q_rst_n & t_cpl & (dw2[31:16] == PORT_ID);
     end
   end
 
@@ -537,6 +543,7 @@ module rx_checker (
       events[EV_RX_OVERFLOW]   <= decide & no_room;
       events[EV_UNSUPPORTED]   <= decide & (take_ur | (~malformed & (c_msg_ur | (c_mwr & ~cfg_bme))));
       events[EV_POISONED]      <= decide & ~malformed & c_ep & ((c_mwr & cfg_bme) | c_cpl);
+      events[EV_UNEXPECTED_CPL] <= decide & ~malformed & c_cpl & (c_hdr[95:80] != PORT_ID);
     end
   end
 
@@ -575,6 +582,7 @@ module rx_checker (
     logic         first;
     logic         last;
     logic [3:0]   dw_count;
+    logic [6:0]   length;
     logic [7:0]   posted_tag;
     logic         ordered;
   } cpl_write_t;
@@ -595,6 +603,7 @@ module rx_checker (
   always_comb begin
     cpl_push_word            = '0;
     cpl_push_word.tag        = c_hdr[79:72];
+    cpl_push_word.length     = c_cpl_length;
     cpl_push_word.status     = c_hdr[47:45];
     cpl_push_word.posted_tag = posted_count;
     cpl_push_word.ordered    = c_ordered;
@@ -656,6 +665,7 @@ module rx_checker (
   assign cplq_wr_first      = cpl_entry[cpl_rd_index].first;
   assign cplq_wr_last       = cpl_entry[cpl_rd_index].last;
   assign cplq_wr_dw_count   = cpl_entry[cpl_rd_index].dw_count;
+  assign cplq_wr_length     = cpl_entry[cpl_rd_index].length;
   assign cplq_wr_posted_tag = cpl_entry[cpl_rd_index].posted_tag;
   assign cplq_wr_ordered    = cpl_entry[cpl_rd_index].ordered;
 

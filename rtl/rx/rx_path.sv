@@ -52,6 +52,7 @@ module rx_path (
   output logic         cplq_wr_first,
   output logic         cplq_wr_last,
   output logic [3:0]   cplq_wr_dw_count,
+  output logic [6:0]   cplq_wr_length,
   output logic [7:0]   cplq_wr_posted_tag,
   output logic         cplq_wr_ordered,
 
@@ -172,6 +173,7 @@ module rx_path (
     .cplq_wr_first      (cplq_wr_first),
     .cplq_wr_last       (cplq_wr_last),
     .cplq_wr_dw_count   (cplq_wr_dw_count),
+    .cplq_wr_length     (cplq_wr_length),
     .cplq_wr_posted_tag (cplq_wr_posted_tag),
     .cplq_wr_ordered    (cplq_wr_ordered),
     .urq_wr_valid       (urq_wr_valid),
