@@ -154,9 +154,9 @@ module cpu_cpl_queue #(
   // Tag table of the link end
   // A completion is judged whole at its first beat against the request that its tag names at that moment, so a
   // wrong one never takes a slot that a reservation counts on. The fabric end opens a tag with a toggle, which
-  // also makes this end load the reserved DW count, and holds it owed while the read is live. A tag opened and
-  // no longer owed belongs to a read that has ended, whose late completions are dropped here and reported back
-  // once they are done. Only a link-side reset clears the table, because the partner still answers the reads
+  // also makes this end load the reserved DW count, and holds it owed while the read is live. A tag seen owed
+  // and no longer owed belongs to a read that has ended, whose late completions are dropped here and reported
+  // back once they are done. Only a link-side reset clears the table, because the partner still answers the reads
   // that a fabric reset leaves held.
   logic [7:0]        open_toggle;
   logic [7:0]        tag_owed;
@@ -165,6 +165,7 @@ module cpu_cpl_queue #(
   logic [7:0]        owed_sync;
   logic [7:0]        open_seen;
   logic [7:0]        tag_open;
+  logic [7:0]        tag_live;
   logic [5:0]        tag_left   [8];
   logic [7:0]        late_done;
   logic [2:0]        wr_tag;
@@ -184,7 +185,7 @@ module cpu_cpl_queue #(
   assign wr_tag    = cplq_wr_tag[2:0];
   assign left_now  = tag_left[wr_tag];
   assign tag_known = (cplq_wr_tag[7:3] == 5'd0) & tag_open[wr_tag];
-  assign late      = tag_known & ~owed_sync[wr_tag];
+  assign late      = tag_known & tag_live[wr_tag] & ~owed_sync[wr_tag];
   assign admit     = tag_known & owed_sync[wr_tag] & (cplq_wr_length <= {1'b0, left_now});
   assign ends_now  = (cplq_wr_status != 3'd0) | (cplq_wr_length >= {1'b0, left_now});
 
@@ -207,8 +208,11 @@ module cpu_cpl_queue #(
     if (!tl_rst_n) begin
       open_seen <= '0;
       tag_open  <= '0;
+      tag_live  <= '0;
       late_done <= '0;
     end else begin
+      tag_live <= tag_live | (tag_open & owed_sync);
+
       // Take the completion's data off what its request still expects
       if (take_beat && cplq_wr_first && (admit || late)) begin
         tag_left[wr_tag] <= left_now - cplq_wr_length[5:0];
@@ -226,6 +230,7 @@ module cpu_cpl_queue #(
       for (int t = 0; t < 8; t++) begin
         if (open_sync[t] != open_seen[t]) begin
           tag_open[t] <= 1'b1;
+          tag_live[t] <= 1'b0;
           tag_left[t] <= tag_dw[t];
         end
       end
