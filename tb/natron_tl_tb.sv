@@ -3302,6 +3302,7 @@ module natron_tl_tb;
   // A completion for another requester with an outstanding tag
   task automatic cpl_foreign_requester();
     cpu_req r;
+    tlp     t;
     watchdog_cycles = tl_cycle + 20000;
     note("errors: completion for another requester");
     u_partner.cpl_hold = 1;
@@ -3319,6 +3320,14 @@ module natron_tl_tb;
     unc_expect[UNC_UNEXP_CPL] = 1;
     quiesce("errors foreign requester");
     check_aer("errors foreign requester");
+
+    // A malformed completion for another requester is logged as malformed only
+    t = cpl_filler(PARTNER_ID, 8'h03, 4, 16);
+    void'(t.dw.pop_back());
+    u_partner.send(t);
+    unc_expect[UNC_MALFORMED] = 1;
+    quiesce("errors malformed foreign completion");
+    check_aer("errors malformed foreign completion");
   endtask
 
   // A completion taken k cycles before dl_link_up falls matched its read, so it is not unexpected
