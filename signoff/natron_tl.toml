@@ -106,8 +106,8 @@ gated_by = ["u_tl_rst_bridge.applied", "u_tl_rst_bridge.request", "u_tl_rst_brid
 # Event and injection toggles
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_event_sync[*].u_*_event.toggle", "u_fab_bridge.u_cfg_space.inj_ecc_toggle",
-        "u_fab_bridge.u_cfg_space.inj_lockstep_toggle"]
+from = ["g_event_sync[*].u_*_event.toggle", "u_fab_bridge.u_cpu_cpl_queue.u_unexpected_sync.toggle",
+        "u_fab_bridge.u_cfg_space.inj_ecc_toggle", "u_fab_bridge.u_cfg_space.inj_lockstep_toggle"]
 reason = "single-bit toggles, which natron_pulse_sync and the injecting queues turn back into one pulse for each change"
 gated_by = ["u_tl_rst_bridge.applied", "u_tl_rst_bridge.request", "u_tl_rst_bridge.u_ack_sync.stage2",
             "u_fab_rst_bridge.applied", "u_fab_rst_bridge.request", "u_fab_rst_bridge.u_ack_sync.stage2"]
@@ -126,6 +126,15 @@ gated_by = ["u_tl_rst_bridge.applied", "u_tl_rst_bridge.request", "u_tl_rst_brid
 scheme = "synchroniser"
 from = ["u_fab_bridge.u_axi_slave.tag_cancel"]
 reason = "one level per tag, raised when a queued request's read times out and cleared when the link side reports the request dropped; each bit is read alone by the head that carries its tag, so a cycle of skew between bits is harmless (Natron-TL interface specification, CPU slave, Reads)"
+gated_by = ["u_tl_rst_bridge.applied", "u_tl_rst_bridge.request", "u_tl_rst_bridge.u_ack_sync.stage2",
+            "u_fab_rst_bridge.applied", "u_fab_rst_bridge.request", "u_fab_rst_bridge.u_ack_sync.stage2"]
+
+# Open toggles, live flags and late-done toggles of CPU-read completion tags
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fab_bridge.u_cpu_cpl_queue.open_toggle", "u_fab_bridge.u_cpu_cpl_queue.tag_owed",
+        "u_fab_bridge.u_cpu_cpl_queue.late_done"]
+reason = "per tag, a toggle flipped when a read reserves the tag and a level held while the read is live, which the link end reads alone for the tag of each arriving completion, long after the request was handed over, and a toggle flipped when the link end drops the last late completion of the tag, which the fabric end takes one tag at a time; a cycle of skew between bits is harmless (Natron-TL interface specification, CPU slave, Reads)"
 gated_by = ["u_tl_rst_bridge.applied", "u_tl_rst_bridge.request", "u_tl_rst_bridge.u_ack_sync.stage2",
             "u_fab_rst_bridge.applied", "u_fab_rst_bridge.request", "u_fab_rst_bridge.u_ack_sync.stage2"]
 
@@ -175,6 +184,12 @@ from = ["u_fab_bridge.u_cpu_cpl_queue.meta_mem", "u_fab_bridge.u_cpu_cpl_queue.m
 to = ["u_fab_bridge.u_cpu_cpl_queue.meta_q", "u_fab_bridge.u_cpu_cpl_queue.meta_single",
       "u_fab_bridge.u_cpu_cpl_queue.meta_double"]
 reason = "each slot's decoded meta word is taken on the cycle that the synchronized publish pointer first covers the slot, after the tl end has written it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fab_bridge.u_cpu_cpl_queue.tag_dw"]
+to = ["u_fab_bridge.u_cpu_cpl_queue.tag_left"]
+reason = "each tag's reserved DW count is written with the tag's open toggle and held until the tag is reserved again, and the link end loads it only once the synchronized toggle has changed"
 
 [[crossing]]
 scheme = "qualified"
