@@ -286,11 +286,11 @@ UpdateFC and gives the new limit for its type. An UpdateFC for an infinite type 
 ``dl_link_up`` falls, every limit is cleared and the consumed counts restart at 0, so nothing is sent until
 the next InitFC. No TLP is sent while ``dl_link_up`` is 0. Every TLP queued for the link when ``dl_link_up``
 falls (MMIO writes, CPU reads, configuration requests, completions and UR completions), and every one queued
-while it stays 0, is discarded in order and never appears on ``dl_tx``, provided ``dl_link_up`` stays 0 for
-at least 512 ``tl_clk`` cycles. A TLP whose first beat was already on ``dl_tx`` when the link went down is
-finished, and the data link layer must keep taking its beats and discard it. DMA master, Reads gives what
-happens to DMA reads received before the fall. After the next InitFC values and the rise of ``dl_link_up``,
-the port sends only new TLPs, checked against the new limits from consumed counts of 0.
+while it stays 0, is discarded in order and never appears on ``dl_tx``, however short the link-down. A TLP
+whose first beat was already on ``dl_tx`` when the link went down is finished, and the data link layer must
+keep taking its beats and discard it. DMA master, Reads gives what happens to DMA reads received before the
+fall. After the next InitFC values and the rise of ``dl_link_up``, the port sends only new TLPs, checked
+against the new limits from consumed counts of 0.
 
 A TLP of a type is sent only when ``(limit - (consumed + required)) mod 2^N <= 2^(N-1)`` for its header and
 for its data, with N = 8 for headers and N = 12 for data. A TLP needs one header credit, and ceil(bytes/16)
@@ -624,8 +624,8 @@ yet: the fall releases it from that wait at once, and it is dropped. The posted 
 written and retire as usual. Completions that left before the fall are not affected, and reads received
 after the rise are served normally. A read released from its wait by the fall is never issued, however short
 the link-down. Every other read received before the fall is dropped when the link-down lasts at least 512
-``tl_clk`` cycles, as for the transmit queues, also when it waits on the fabric side behind an earlier read
-across the whole link-down. This holds for any number of link-downs in a row.
+``tl_clk`` cycles, also when it waits on the fabric side behind an earlier read across the whole link-down.
+This holds for any number of link-downs in a row.
 
 The block never issues an AR for a non-posted request, and never returns CPU read data, until every posted
 write received before it has its response, unless the request has RO set.

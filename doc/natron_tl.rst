@@ -246,14 +246,22 @@ reset). A link-down leaves them as they are. Instead, every TLP queued for the l
 falls, and every one queued while it stays 0, is discarded through the pick: the engine picks the eligible
 heads by the ordering rules without a credit check and commits each with ``commit_discard`` = 1, and
 ``tx_framer`` pops the head and its payload rows without driving ``dl_tx``. The pick counts, the head indices
-and the posted entry count therefore stay consistent with the queues. A pick that waits in the framer's pick
-FIFO while the link is down is discarded too, and so is a TLP whose first beat waits in the framer's skid
-register behind a held ``dl_tx_ready``, because it has not reached ``dl_tx``. A pick made while the link is
-down stays a discard even if the link is up again when it commits. The partner's limits, the infinite flags
-and the consumed counts are cleared at the fall, before any InitFC value is taken, and the receive side's
-``received`` counts restart at 0 (Credit return).
+and the posted entry count therefore stay consistent with the queues.
 
-The pick discards only what is queued while the link is down, so the fabric side drops the completions of
+The link may be up again before the engine has reached every such TLP, so each one is marked as dropped
+before the rise. While the link is down, or its fall has not yet been taken by the transmit region, every
+transmit head is marked and each queue records its write pointer as seen on the link side. Entries read
+ahead of that pointer carry the mark through the read pipeline into their heads. A marked head of any class
+is picked like a dropped non-posted head, without the credit and ordering checks, and spends no credit. The
+fall event is held until both the primary engine and ``clk_tx`` have been clocked with it, and the engine
+discards every pick until then, so no head is picked for sending before it is marked. A pick that waits in
+the framer's pick FIFO while the link is down is discarded too, and so is a TLP whose first beat waits in the
+framer's skid register behind a held ``dl_tx_ready``, because it has not reached ``dl_tx``. A pick made while
+the link is down stays a discard even if the link is up again when it commits. The partner's limits, the
+infinite flags and the consumed counts are cleared at the fall, before any InitFC value is taken, and the
+receive side's ``received`` counts restart at 0 (Credit return).
+
+The pick discards only what is queued for the link before the rise, so the fabric side drops the completions of
 DMA reads that the link lost before they are queued. While ``dl_link_up``, synchronized into the fabric
 domain, is 0, ``axi_master`` marks every read burst it has issued and drops every read that waits in its
 decode stage without issuing it. A read leaves that stage only when no AR waits on ``m_axi``, so none is held

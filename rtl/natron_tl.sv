@@ -310,6 +310,7 @@ module natron_tl #(
   logic [7:0]     posted_retired_fab;
   logic [7:0]     posted_retired_tl;
   logic           link_up_tl;
+  logic           link_down_tl;
   logic           lockstep_err;
 
   logic           rxp_hdr_valid;
@@ -516,6 +517,7 @@ module natron_tl #(
     .commit_class        (commit_class),
     .commit_discard      (commit_discard),
     .link_up             (link_up_tl),
+    .link_down           (link_down_tl),
     .tx_start_hold       (tx_start_hold),
     .tx_tlp_open         (tx_tlp_open),
     .urq_wr_valid        (urq_wr_valid),
@@ -615,6 +617,7 @@ module natron_tl #(
     .tl_arst_n           (tl_arst_n),
     .oce_p_clk_en        (oce_p_clk_en),
     .oce_s_clk_en        (oce_s_clk_en),
+    .tx_clk_en           (tx_clk_en),
     .oce_p_wake          (oce_p_wake),
     .oce_s_wake          (oce_s_wake),
     .dl_fc_valid         (dl_fc_valid),
@@ -657,6 +660,7 @@ module natron_tl #(
     .rel_np_lost         (rel_np_lost),
     .inj_toggle          (inj_lockstep_toggle_tl),
     .link_up             (link_up_tl),
+    .link_down           (link_down_tl),
     .lockstep_err        (lockstep_err),
     .events              (engine_events)
   );

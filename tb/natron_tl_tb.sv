@@ -4936,6 +4936,163 @@ module natron_tl_tb;
     check_aer(where);
   endtask
 
+  // Take the link down for a few cycles, with InitFC at the default limits, and wait until it is usable again
+  task automatic short_link_down(string where, int init_delay);
+    longint fall_cycle;
+    u_partner.auto_link  = 0;
+    u_partner.init_hdr   = '{32, 32, 0};
+    u_partner.init_data  = '{1024, 64, 0};
+    u_partner.init_delay = init_delay;
+    link_unsure   = 1;
+    rxfc_settling = 1;
+    u_partner.start_link();
+    u_partner.link_down();
+    while (dl_link_up) @(posedge tl_clk);
+    fall_cycle = tl_cycle;
+    on_link_down();
+    for (int c = FC_P; c <= FC_CPL; c++) u_partner.hold_class[c] = 0;
+    while (!dl_link_up) @(posedge tl_clk);
+    note($sformatf("%s: dl_link_up low for %0d tl_clk cycles", where, tl_cycle - fall_cycle));
+    u_partner.init_delay = 8;
+    u_partner.auto_link  = 1;
+    repeat (16) @(posedge tl_clk);
+    rxfc_settling = 0;
+    wait_link_usable();
+  endtask
+
+  // Six DMA read completions queued behind a completion credit held at 0, then a link-down of about 20 cycles
+  // The engine discards only a few of them while the link is down, and none of the rest may be sent after the
+  // rise against the new credits.
+  task automatic linkdown_queued_completions();
+    tlp    first;
+    int    reads_before;
+    int    cpl_before;
+    int    waited;
+    string where;
+    where = "linkdown queued completions";
+    watchdog_cycles = tl_cycle + 12000;
+    u_partner.init_hdr  = '{32, 32, 1};
+    u_partner.init_data = '{1024, 64, 64};
+    restart(128);
+
+    // Spend the one completion header credit, with its return held
+    u_partner.hold_class[FC_CPL] = 1;
+    cpl_before = u_partner.cpl_seen;
+    first = dma_read(host_alloc(16, 0, 1), 16);
+    waited = 0;
+    while (u_partner.cpl_seen == cpl_before && waited < 2000) begin
+      @(posedge tl_clk);
+      waited++;
+    end
+    if (reads.exists(first.tag())) reads.delete(first.tag());
+
+    // Queue three 256-byte reads, two completions each, and wait until all their data is back
+    note($sformatf("%s: three 256-byte DMA reads queued behind a completion credit of 0", where));
+    reads_before = u_mem.reads_done;
+    for (int i = 0; i < 3; i++) begin
+      void'(dma_read(host_alloc(256, 0, 1), 256));
+    end
+    waited = 0;
+    while (u_mem.reads_done < reads_before + 3 && waited < 4000) begin
+      @(posedge tl_clk);
+      waited++;
+    end
+    repeat (200) @(posedge tl_clk);
+    cpl_before = u_partner.cpl_seen;
+
+    // Take the link down for about 20 cycles, with completion credit given at the rise
+    short_link_down(where, 16);
+    repeat (400) @(posedge tl_clk);
+    if (u_partner.cpl_seen != cpl_before) begin
+      fail($sformatf("%s: %0d completions sent after the rise for reads received before the fall, expected none",
+                     where, u_partner.cpl_seen - cpl_before));
+    end else begin
+      note($sformatf("%s: no completion sent after the rise", where));
+    end
+
+    // New traffic runs
+    foreach (reads[i]) if (reads[i].discarded) reads.delete(i);
+    discarded_tlps.delete();
+    start_traffic(2);
+    quiesce({where, " after"});
+    check_aer(where);
+  endtask
+
+  // MMIO writes, CPU reads and UR completions queued behind credits held at 0, then a link-down of 6 cycles
+  // Every one of them was queued for the link before the fall and must be discarded, although the engine
+  // reaches only a few of them before the rise.
+  task automatic linkdown_queued_requests();
+    cpu_req      first;
+    cpu_req      batch[$];
+    tlp          t;
+    logic [31:0] none[$];
+    int          posted_before;
+    int          np_before;
+    int          cpl_before;
+    int          waited;
+    string       where;
+    where = "linkdown queued requests";
+    watchdog_cycles = tl_cycle + 12000;
+    u_partner.init_hdr  = '{1, 1, 1};
+    u_partner.init_data = '{1024, 64, 64};
+    restart(256);
+
+    // Spend one credit of each type, with the returns held
+    for (int c = FC_P; c <= FC_CPL; c++) u_partner.hold_class[c] = 1;
+    cpl_before = u_partner.cpl_seen;
+    batch.push_back(mmio_write_random(MMIO32 + 64'h3000, 1, 16'h000F, 4'h1));
+    first = mmio_read(MMIO32 + 64'h3100, 1, 4'h2);
+    void'(dma_read(host_alloc(16, 0, 1), 16));
+    u_cpu.wait_done(batch[0]);
+    u_cpu.wait_done(first);
+    waited = 0;
+    while (u_partner.cpl_seen == cpl_before && waited < 2000) begin
+      @(posedge tl_clk);
+      waited++;
+    end
+    foreach (reads[i]) reads.delete(i);
+
+    // Queue five MMIO writes, three CPU reads and two unsupported requests behind the spent credits
+    note($sformatf("%s: MMIO writes, CPU reads and UR completions queued behind credits of 0", where));
+    posted_before = u_partner.posted_seen;
+    np_before     = u_partner.np_seen;
+    cpl_before    = u_partner.cpl_seen;
+    for (int i = 0; i < 5; i++) begin
+      batch.push_back(mmio_write_random(MMIO32 + 64'h3010 + 64'(16 * i), 1, 16'h000F, 4'h1));
+    end
+    foreach (batch[i]) u_cpu.wait_done(batch[i]);
+    for (int i = 0; i < 3; i++) begin
+      batch.push_back(mmio_read(MMIO32 + 64'h3200 + 64'(16 * i), 1, 4'(3 + i)));
+    end
+    for (int i = 0; i < 2; i++) begin
+      t = make_np(FMT_3DW, TYPE_IO, 32'h0000_3000, free_tag(), none);
+      expect_ur_completion(t);
+      u_partner.send(t);
+    end
+    unc_expect[UNC_UNSUPPORTED] = 1;
+    repeat (300) @(posedge tl_clk);
+
+    // Take the link down for 6 cycles, with every credit given at the rise
+    short_link_down(where, 2);
+    foreach (batch[i]) u_cpu.wait_done(batch[i], 4000);
+    repeat (400) @(posedge tl_clk);
+    if (u_partner.posted_seen != posted_before || u_partner.np_seen != np_before
+        || u_partner.cpl_seen != cpl_before) begin
+      fail($sformatf("%s: %0d MWr, %0d MRd and %0d completions sent after the rise, expected none", where,
+                     u_partner.posted_seen - posted_before, u_partner.np_seen - np_before,
+                     u_partner.cpl_seen - cpl_before));
+    end else begin
+      note($sformatf("%s: nothing queued before the fall sent after the rise", where));
+    end
+
+    // New traffic runs
+    foreach (reads[i]) if (reads[i].discarded) reads.delete(i);
+    discarded_tlps.delete();
+    start_traffic(2);
+    quiesce({where, " after"});
+    check_aer(where);
+  endtask
+
   // Random mix of every kind of traffic under random backpressure
   bit intx_level [4];
 
@@ -5129,6 +5286,8 @@ module natron_tl_tb;
       linkdown_reads_behind_held_ar();
       linkdown_committed(0);
       linkdown_committed(1);
+      linkdown_queued_completions();
+      linkdown_queued_requests();
       end_run();
     end
   end

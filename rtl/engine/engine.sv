@@ -11,6 +11,7 @@ module engine
   input  logic                tl_arst_n,
   input  logic                oce_p_clk_en,
   input  logic                oce_s_clk_en,
+  input  logic                tx_clk_en,
   output logic                oce_p_wake,
   output logic                oce_s_wake,
   input  logic                dl_fc_valid,
@@ -53,12 +54,13 @@ module engine
   output logic                rel_np_lost,
   input  logic                inj_toggle,
   output logic                link_up,
+  output logic                link_down,
   output logic                lockstep_err,
   output logic [7:0]          events
 );
 
   // Sample flow control on the free clock
-  logic             link_down;
+  logic             link_down_taken;
   logic             fc_update;
   logic [2:0][7:0]  limit_hdr;
   logic [2:0][11:0] limit_data;
@@ -73,7 +75,7 @@ module engine
     .dl_fc_hdr       (dl_fc_hdr),
     .dl_fc_data      (dl_fc_data),
     .dl_link_up      (dl_link_up),
-    .link_down_taken (oce_p_clk_en),
+    .link_down_taken (link_down_taken),
     .link_up         (link_up),
     .link_down       (link_down),
     .fc_update       (fc_update),
@@ -82,6 +84,25 @@ module engine
     .infinite_hdr    (infinite_hdr),
     .infinite_data   (infinite_data)
   );
+
+  // Hold the link-down event until both the primary engine and the transmit region have been clocked with it
+  // The transmit region marks its queued TLPs at that edge, and the engine discards every pick until then.
+  logic link_fall;
+  logic down_primary_seen;
+  logic down_tx_seen;
+
+  assign link_fall       = link_up & ~dl_link_up;
+  assign link_down_taken = (oce_p_clk_en | down_primary_seen) & (tx_clk_en | down_tx_seen);
+
+  always_ff @(posedge clk_tl_free) begin
+    if (!tl_rst_n) begin
+      down_primary_seen <= 1'b0;
+      down_tx_seen      <= 1'b0;
+    end else begin
+      down_primary_seen <= link_down & ~link_down_taken & ~link_fall & (down_primary_seen | oce_p_clk_en);
+      down_tx_seen      <= link_down & ~link_down_taken & ~link_fall & (down_tx_seen | tx_clk_en);
+    end
+  end
 
   // Register the fabric reset, so that the primary and the delay line read one level
   // It reads 1 out of reset, because the transmit queue ends are reset only later in the reset handshake and

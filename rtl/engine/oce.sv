@@ -111,11 +111,12 @@ module oce
 
     // Hold an ordered head until every posted entry enqueued before it is picked
     // A posted head marked ordered stands for a dropped MMIO entry. It sends nothing and spends no
-    // credit, and is picked only so that the entry is counted.
+    // credit, and is picked only so that the entry is counted. A dropped head of any class was queued
+    // before the link went down, or cannot be sent, and is picked as a discard.
     if (s / 2 == int'(CLASS_P)) begin : g_posted
       assign order_ok[s]  = 1'b1;
-      assign slot_void[s] = heads[s].ordered;
-      assign slot_drop[s] = 1'b0;
+      assign slot_void[s] = heads[s].ordered | heads[s].drop;
+      assign slot_drop[s] = heads[s].drop;
     end else begin : g_ordered
       logic [7:0] posted_gap;
 

@@ -19,12 +19,14 @@ module mmio_queue #(
   input  logic          clk_tx,
   input  logic          clk_tl_free,
   input  logic          tl_end_rst_n,
+  input  logic          link_lost,
   output logic          ent_valid,
   input  logic          ent_pop,
   output logic [63:0]   ent_addr,
   output logic [15:0]   ent_be,
   output logic [127:0]  ent_data,
   output logic          ent_double,
+  output logic          ent_stale,
   output logic [7:0]    visible_count,
   output logic          pending,
   output logic          single_err,
@@ -189,6 +191,40 @@ module mmio_queue #(
     if (raw_advance) begin
       {ent_addr, ent_be, ent_data} <= fixed_word;
       ent_double                   <= fixed_double;
+    end
+  end
+
+  // Mark the entries queued before the link was lost, up to the write pointer seen while it is lost
+  logic [PTR_W-1:0] stale_end;
+  logic             stale_open;
+  logic             raw_stale;
+  logic             read_stale;
+
+  assign read_stale = link_lost | (stale_open & (rd_ptr != stale_end));
+
+  always_ff @(posedge clk_tx) begin
+    if (!tl_end_rst_n) begin
+      stale_open <= 1'b0;
+    end else if (link_lost) begin
+      stale_open <= 1'b1;
+    end else if (rd_ptr == stale_end) begin
+      stale_open <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_tx) begin
+    if (link_lost) begin
+      stale_end <= wr_ptr_tl;
+    end
+    if (raw_load) begin
+      raw_stale <= read_stale;
+    end else begin
+      raw_stale <= raw_stale | link_lost;
+    end
+    if (raw_advance) begin
+      ent_stale <= raw_stale | link_lost;
+    end else begin
+      ent_stale <= ent_stale | link_lost;
     end
   end
 

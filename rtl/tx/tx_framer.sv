@@ -12,6 +12,7 @@ module tx_framer (
   input  logic [1:0]                 commit_class,
   input  logic                       commit_discard,
   input  logic                       link_up,
+  input  logic                       link_lost,
 
   // Non-posted requests whose reads have timed out, by tag, and the non-posted heads that have left
   input  logic [7:0]                 np_cancel,
@@ -29,6 +30,7 @@ module tx_framer (
   input  logic [15:0]                mmio_be,
   input  logic [127:0]               mmio_data,
   input  logic                       mmio_double,
+  input  logic                       mmio_stale,
 
   // Header queue
   input  logic                       np_available,
@@ -41,6 +43,7 @@ module tx_framer (
   input  logic [7:0]                 hdr_rsp_tag,
   input  logic                       hdr_rsp_payload,
   input  logic                       hdr_rsp_double,
+  input  logic                       hdr_rsp_stale,
 
   // Completion payload rows
   input  logic                       row_valid,
@@ -55,6 +58,7 @@ module tx_framer (
   output logic                       ur_pop,
   input  logic [95:0]                ur_hdr,
   input  logic [7:0]                 ur_stamp,
+  input  logic                       ur_stale,
   output logic                       ur_heads_empty,
 
   // Data link layer
@@ -78,6 +82,8 @@ module tx_framer (
   logic           p_valid1;
   logic [P_W-1:0] p_data0;
   logic [P_W-1:0] p_data1;
+  logic           p_stale0;
+  logic           p_stale1;
   logic           p_push;
   logic [P_W-1:0] p_push_data;
   logic           p_pop;
@@ -197,10 +203,14 @@ module tx_framer (
     .pop         (p_pop),
     .update      (1'b0),
     .update_data ('0),
+    .push_stale  (mmio_stale),
+    .mark_stale  (link_lost),
     .valid0      (p_valid0),
     .valid1      (p_valid1),
     .data0       (p_data0),
-    .data1       (p_data1)
+    .data1       (p_data1),
+    .stale0      (p_stale0),
+    .stale1      (p_stale1)
   );
 
   // Non-posted and completion heads from the header queue
@@ -212,6 +222,8 @@ module tx_framer (
   logic            np_valid1;
   logic [NP_W-1:0] np_data0;
   logic [NP_W-1:0] np_data1;
+  logic            np_stale0;
+  logic            np_stale1;
   logic            np_push;
   logic            np_pop;
   logic [1:0]      np_in_flight;
@@ -220,6 +232,8 @@ module tx_framer (
   logic             cpl_valid1;
   logic [CPL_W-1:0] cpl_data0;
   logic [CPL_W-1:0] cpl_data1;
+  logic             cpl_stale0;
+  logic             cpl_stale1;
   logic             cpl_push;
   logic             cpl_pop;
   logic             cpl_update;
@@ -273,10 +287,14 @@ module tx_framer (
     .pop         (np_pop),
     .update      (1'b0),
     .update_data ('0),
+    .push_stale  (hdr_rsp_stale),
+    .mark_stale  (link_lost),
     .valid0      (np_valid0),
     .valid1      (np_valid1),
     .data0       (np_data0),
-    .data1       (np_data1)
+    .data1       (np_data1),
+    .stale0      (np_stale0),
+    .stale1      (np_stale1)
   );
 
   // Completion head: skip count, tag, ordered, credits, data flag, header DW0..DW2
@@ -299,10 +317,14 @@ module tx_framer (
     .pop         (cpl_pop),
     .update      (cpl_update),
     .update_data (cpl_update_data),
+    .push_stale  (hdr_rsp_stale),
+    .mark_stale  (link_lost),
     .valid0      (cpl_valid0),
     .valid1      (cpl_valid1),
     .data0       (cpl_data0),
-    .data1       (cpl_data1)
+    .data1       (cpl_data1),
+    .stale0      (cpl_stale0),
+    .stale1      (cpl_stale1)
   );
 
   // UR completion heads
@@ -313,6 +335,8 @@ module tx_framer (
   logic            ur_valid1;
   logic [UR_W-1:0] ur_data0;
   logic [UR_W-1:0] ur_data1;
+  logic            ur_stale0;
+  logic            ur_stale1;
   logic            ur_pop_head;
 
   assign ur_pop         = ur_valid & ~ur_valid1;
@@ -326,10 +350,14 @@ module tx_framer (
     .pop         (ur_pop_head),
     .update      (1'b0),
     .update_data ('0),
+    .push_stale  (ur_stale),
+    .mark_stale  (link_lost),
     .valid0      (ur_valid0),
     .valid1      (ur_valid1),
     .data0       (ur_data0),
-    .data1       (ur_data1)
+    .data1       (ur_data1),
+    .stale0      (ur_stale0),
+    .stale1      (ur_stale1)
   );
 
   // Heads as the engine sees them
@@ -338,25 +366,28 @@ module tx_framer (
   logic       np_drop0;
   logic       np_drop1;
 
-  // Drop a head with a double-bit error, or one whose tag the fabric side has cancelled (tag from header DW1)
-  assign np_drop0 = np_data0[138] | np_cancel[np_data0[42:40]];
-  assign np_drop1 = np_data1[138] | np_cancel[np_data1[42:40]];
+  // Drop a head queued before the link was lost, one with a double-bit error, or one whose tag the fabric side
+  // has cancelled (tag from header DW1)
+  assign np_drop0 = np_stale0 | np_data0[138] | np_cancel[np_data0[42:40]];
+  assign np_drop1 = np_stale1 | np_data1[138] | np_cancel[np_data1[42:40]];
 
   always_comb begin
-    tx_heads[0] = '{valid: p_valid0, data_credits: {4'd0, ~p_data0[209]}, ordered: p_data0[209], drop: 1'b0,
+    tx_heads[0] = '{valid: p_valid0, data_credits: {4'd0, ~p_data0[209]}, ordered: p_data0[209], drop: p_stale0,
                     posted_tag: {7'd0, p_data0[208]}};
-    tx_heads[1] = '{valid: p_valid1, data_credits: {4'd0, ~p_data1[209]}, ordered: p_data1[209], drop: 1'b0,
+    tx_heads[1] = '{valid: p_valid1, data_credits: {4'd0, ~p_data1[209]}, ordered: p_data1[209], drop: p_stale1,
                     posted_tag: {7'd0, p_data1[208]}};
     tx_heads[2] = '{valid: np_valid0, data_credits: {4'd0, np_data0[129]}, ordered: 1'b1, drop: np_drop0,
                     posted_tag: np_data0[137:130]};
     tx_heads[3] = '{valid: np_valid1, data_credits: {4'd0, np_data1[129]}, ordered: 1'b1, drop: np_drop1,
                     posted_tag: np_data1[137:130]};
     tx_heads[4] = '{valid: cpl_valid0 & (cpl_data0[113:111] == 3'd0), data_credits: cpl_data0[101:97],
-                    ordered: cpl_data0[102], drop: 1'b0, posted_tag: cpl_data0[110:103]};
+                    ordered: cpl_data0[102], drop: cpl_stale0, posted_tag: cpl_data0[110:103]};
     tx_heads[5] = '{valid: cpl_valid1 & (cpl_data1[113:111] == 3'd0), data_credits: cpl_data1[101:97],
-                    ordered: cpl_data1[102], drop: 1'b0, posted_tag: cpl_data1[110:103]};
-    tx_heads[6] = '{valid: ur_valid0, data_credits: 5'd0, ordered: 1'b1, drop: 1'b0, posted_tag: ur_data0[103:96]};
-    tx_heads[7] = '{valid: ur_valid1, data_credits: 5'd0, ordered: 1'b1, drop: 1'b0, posted_tag: ur_data1[103:96]};
+                    ordered: cpl_data1[102], drop: cpl_stale1, posted_tag: cpl_data1[110:103]};
+    tx_heads[6] = '{valid: ur_valid0, data_credits: 5'd0, ordered: 1'b1, drop: ur_stale0,
+                    posted_tag: ur_data0[103:96]};
+    tx_heads[7] = '{valid: ur_valid1, data_credits: 5'd0, ordered: 1'b1, drop: ur_stale1,
+                    posted_tag: ur_data1[103:96]};
   end
 
   assign tx_head_seq = {head_seq[3], head_seq[2], head_seq[1], head_seq[0]};
@@ -594,14 +625,14 @@ module tx_framer (
     end
   end
 
-  // Turn every waiting pick into a discard while the link is down
+  // Turn every waiting pick into a discard while the link is lost
   // A pick committed before a short link-down would otherwise start after the rise, with the old link's credit.
   always_ff @(posedge clk_tx) begin
     for (int i = 0; i < 8; i++) begin
       if (pick_push && pick_wr_index == 3'(i)) begin
         pick_class[i]   <= commit_class;
-        pick_discard[i] <= commit_discard | ~link_up;
-      end else if (!link_up) begin
+        pick_discard[i] <= commit_discard | link_lost;
+      end else if (link_lost) begin
         pick_discard[i] <= 1'b1;
       end
     end

@@ -19,6 +19,7 @@ module tx_hdr_queue (
   input  logic          clk_tx,
   input  logic          clk_tl_free,
   input  logic          tl_end_rst_n,
+  input  logic          link_lost,
   output logic          np_available,
   output logic          cpl_available,
   input  logic          rd_issue,
@@ -29,6 +30,7 @@ module tx_hdr_queue (
   output logic [7:0]    rsp_tag,
   output logic          rsp_payload,
   output logic          rsp_double,
+  output logic          rsp_stale,
   output logic          pending,
   output logic          single_err,
   output logic          double_err
@@ -279,6 +281,46 @@ module tx_hdr_queue (
       rsp_payload          <= raw_payload;
       rsp_double           <= fixed_double;
     end
+  end
+
+  // Mark the headers queued before the link was lost, up to the write pointers seen while it is lost
+  logic [5:0] np_stale_end;
+  logic [5:0] cpl_stale_end;
+  logic       np_stale_open;
+  logic       cpl_stale_open;
+  logic       read_stale;
+  logic       issue_stale;
+  logic       raw_stale;
+
+  assign read_stale = rd_region ? cpl_stale_open & (cpl_rd_ptr != cpl_stale_end)
+                                : np_stale_open & (np_rd_ptr != np_stale_end);
+
+  always_ff @(posedge clk_tx) begin
+    if (!tl_end_rst_n) begin
+      np_stale_open  <= 1'b0;
+      cpl_stale_open <= 1'b0;
+    end else if (link_lost) begin
+      np_stale_open  <= 1'b1;
+      cpl_stale_open <= 1'b1;
+    end else begin
+      if (np_rd_ptr == np_stale_end) begin
+        np_stale_open <= 1'b0;
+      end
+      if (cpl_rd_ptr == cpl_stale_end) begin
+        cpl_stale_open <= 1'b0;
+      end
+    end
+  end
+
+  // Carry the mark along the read pipeline
+  always_ff @(posedge clk_tx) begin
+    if (link_lost) begin
+      np_stale_end  <= np_wr_ptr_tl;
+      cpl_stale_end <= cpl_wr_ptr_tl;
+    end
+    issue_stale <= link_lost | read_stale;
+    raw_stale   <= link_lost | issue_stale;
+    rsp_stale   <= link_lost | raw_stale;
   end
 
   assign pending = issue_valid | raw_valid | rsp_valid | single_err | double_err;

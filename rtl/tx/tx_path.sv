@@ -29,6 +29,7 @@ module tx_path #(
   input  logic [1:0]                 commit_class,
   input  logic                       commit_discard,
   input  logic                       link_up,
+  input  logic                       link_down,
   input  logic                       tx_start_hold,
   output logic                       tx_tlp_open,
 
@@ -93,6 +94,11 @@ module tx_path #(
 
   assign fab_end_rst_n = fab_own_rst_n & tl_rst_fab_n;
   assign tl_end_rst_n  = tl_own_rst_n & fab_rst_tl_n;
+
+  // Mark what is queued while the link is down, or before its fall has been taken here
+  logic link_lost;
+
+  assign link_lost = ~link_up | link_down;
 
   // Fabric side
 
@@ -192,6 +198,7 @@ module tx_path #(
   logic [15:0]  mmio_ent_be;
   logic [127:0] mmio_ent_data;
   logic         mmio_ent_double;
+  logic         mmio_ent_stale;
   logic [7:0]   mmio_visible_count;
   logic         mmio_pending;
   logic         mmio_single_err;
@@ -214,12 +221,14 @@ module tx_path #(
     .clk_tx        (clk_tx),
     .clk_tl_free   (clk_tl_free),
     .tl_end_rst_n  (tl_end_rst_n),
+    .link_lost     (link_lost),
     .ent_valid     (mmio_ent_valid),
     .ent_pop       (mmio_ent_pop),
     .ent_addr      (mmio_ent_addr),
     .ent_be        (mmio_ent_be),
     .ent_data      (mmio_ent_data),
     .ent_double    (mmio_ent_double),
+    .ent_stale     (mmio_ent_stale),
     .visible_count (mmio_visible_count),
     .pending       (mmio_pending),
     .single_err    (mmio_single_err),
@@ -236,6 +245,7 @@ module tx_path #(
   logic [7:0]   hdr_rsp_tag;
   logic         hdr_rsp_payload;
   logic         hdr_rsp_double;
+  logic         hdr_rsp_stale;
   logic         hdr_pending;
   logic         hdr_single_err;
   logic         hdr_double_err;
@@ -257,6 +267,7 @@ module tx_path #(
     .clk_tx        (clk_tx),
     .clk_tl_free   (clk_tl_free),
     .tl_end_rst_n  (tl_end_rst_n),
+    .link_lost     (link_lost),
     .np_available  (np_available),
     .cpl_available (cpl_available),
     .rd_issue      (hdr_issue),
@@ -267,6 +278,7 @@ module tx_path #(
     .rsp_tag       (hdr_rsp_tag),
     .rsp_payload   (hdr_rsp_payload),
     .rsp_double    (hdr_rsp_double),
+    .rsp_stale     (hdr_rsp_stale),
     .pending       (hdr_pending),
     .single_err    (hdr_single_err),
     .double_err    (hdr_double_err)
@@ -313,6 +325,7 @@ module tx_path #(
   logic        ur_pop;
   logic [95:0] ur_hdr;
   logic [7:0]  ur_stamp;
+  logic        ur_stale;
   logic        ur_pending;
   logic        ur_queue_empty;
   logic        ur_heads_empty;
@@ -333,10 +346,12 @@ module tx_path #(
     .inj_second   (inj_second),
     .inj_toggle   (inj_toggle_tl),
     .clk_tx       (clk_tx),
+    .link_lost    (link_lost),
     .ent_valid    (ur_valid),
     .ent_pop      (ur_pop),
     .ent_hdr      (ur_hdr),
     .ent_stamp    (ur_stamp),
+    .ent_stale    (ur_stale),
     .pending      (ur_pending),
     .empty        (ur_queue_empty),
     .single_err   (ur_single_err),
@@ -379,6 +394,7 @@ module tx_path #(
     .commit_class    (commit_class),
     .commit_discard  (commit_discard),
     .link_up         (link_up),
+    .link_lost       (link_lost),
     .np_cancel       (np_cancel),
     .np_left_count   (np_left_count),
     .np_left_sent    (np_left_sent),
@@ -390,6 +406,7 @@ module tx_path #(
     .mmio_be         (mmio_ent_be),
     .mmio_data       (mmio_ent_data),
     .mmio_double     (mmio_ent_double),
+    .mmio_stale      (mmio_ent_stale),
     .np_available    (np_available),
     .cpl_available   (cpl_available),
     .hdr_issue       (hdr_issue),
@@ -400,6 +417,7 @@ module tx_path #(
     .hdr_rsp_tag     (hdr_rsp_tag),
     .hdr_rsp_payload (hdr_rsp_payload),
     .hdr_rsp_double  (hdr_rsp_double),
+    .hdr_rsp_stale   (hdr_rsp_stale),
     .row_valid       (row_valid),
     .row_pop         (row_pop),
     .row_data        (row_data),
@@ -410,6 +428,7 @@ module tx_path #(
     .ur_pop          (ur_pop),
     .ur_hdr          (ur_hdr),
     .ur_stamp        (ur_stamp),
+    .ur_stale        (ur_stale),
     .ur_heads_empty  (ur_heads_empty),
     .dl_tx_valid     (dl_tx_valid),
     .dl_tx_ready     (dl_tx_ready),
@@ -435,11 +454,11 @@ module tx_path #(
     end
   end
 
-  // Keep the region clocked for one cycle after the last activity
+  // Keep the region clocked for one cycle after the last activity, and while the link is lost
   logic activity;
   logic activity_seen;
 
-  assign activity = framer_pending | mmio_pending | hdr_pending | pl_pending | ur_pending | (|events_tl);
+  assign activity = framer_pending | mmio_pending | hdr_pending | pl_pending | ur_pending | (|events_tl) | link_lost;
 
   always_ff @(posedge clk_tx) begin
     if (!tl_end_rst_n) begin

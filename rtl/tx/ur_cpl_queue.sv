@@ -16,10 +16,12 @@ module ur_cpl_queue (
 
   // Transmit region read end
   input  logic         clk_tx,
+  input  logic         link_lost,
   output logic         ent_valid,
   input  logic         ent_pop,
   output logic [95:0]  ent_hdr,
   output logic [7:0]   ent_stamp,
+  output logic         ent_stale,
   output logic         pending,
   output logic         empty,
   output logic         single_err,
@@ -144,6 +146,31 @@ module ur_cpl_queue (
   always_ff @(posedge clk_tx) begin
     if (load) begin
       {ent_stamp, ent_hdr} <= fixed_word;
+    end
+  end
+
+  // Mark the entries queued before the link was lost, up to the write pointer seen while it is lost
+  logic [1:0] stale_end;
+  logic       stale_open;
+
+  always_ff @(posedge clk_tx) begin
+    if (!tl_end_rst_n) begin
+      stale_open <= 1'b0;
+    end else if (link_lost) begin
+      stale_open <= 1'b1;
+    end else if (rd_ptr == stale_end) begin
+      stale_open <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_tx) begin
+    if (link_lost) begin
+      stale_end <= wr_ptr;
+    end
+    if (load) begin
+      ent_stale <= link_lost | (stale_open & (rd_ptr != stale_end));
+    end else begin
+      ent_stale <= ent_stale | link_lost;
     end
   end
 
