@@ -4936,12 +4936,17 @@ module natron_tl_tb;
     check_aer(where);
   endtask
 
-  // Take the link down for a few cycles, with InitFC at the default limits, and wait until it is usable again
-  task automatic short_link_down(string where, int init_delay);
+  // Take the link down for a few cycles and wait until it is usable again
+  // InitFC gives the default limits, or a header limit of hdr_limit for every type when it is set.
+  task automatic short_link_down(string where, int init_delay, int hdr_limit = 0);
     longint fall_cycle;
     u_partner.auto_link  = 0;
     u_partner.init_hdr   = '{32, 32, 0};
     u_partner.init_data  = '{1024, 64, 0};
+    if (hdr_limit > 0) begin
+      u_partner.init_hdr  = '{hdr_limit, hdr_limit, hdr_limit};
+      u_partner.init_data = '{1024, 64, 64};
+    end
     u_partner.init_delay = init_delay;
     link_unsure   = 1;
     rxfc_settling = 1;
@@ -5020,7 +5025,8 @@ module natron_tl_tb;
 
   // MMIO writes, CPU reads and UR completions queued behind credits held at 0, then a link-down of 6 cycles
   // Every one of them was queued for the link before the fall and must be discarded, although the engine
-  // reaches only a few of them before the rise.
+  // reaches only a few of them before the rise. The new link gives one header credit of each type, so a
+  // discard that spent credit would stop the traffic after it.
   task automatic linkdown_queued_requests();
     cpu_req      first;
     cpu_req      batch[$];
@@ -5072,8 +5078,8 @@ module natron_tl_tb;
     unc_expect[UNC_UNSUPPORTED] = 1;
     repeat (300) @(posedge tl_clk);
 
-    // Take the link down for 6 cycles, with every credit given at the rise
-    short_link_down(where, 2);
+    // Take the link down for 6 cycles, with one header credit of each type given at the rise
+    short_link_down(where, 2, 1);
     foreach (batch[i]) u_cpu.wait_done(batch[i], 4000);
     repeat (400) @(posedge tl_clk);
     if (u_partner.posted_seen != posted_before || u_partner.np_seen != np_before
@@ -5085,12 +5091,14 @@ module natron_tl_tb;
       note($sformatf("%s: nothing queued before the fall sent after the rise", where));
     end
 
-    // New traffic runs
+    // New traffic runs on the one credit of each type
     foreach (reads[i]) if (reads[i].discarded) reads.delete(i);
     discarded_tlps.delete();
     start_traffic(2);
     quiesce({where, " after"});
     check_aer(where);
+    u_partner.init_hdr  = '{32, 32, 0};
+    u_partner.init_data = '{1024, 64, 0};
   endtask
 
   // Random mix of every kind of traffic under random backpressure
