@@ -33,7 +33,7 @@ package natron_pkg;
   localparam int EV_RX_OVERFLOW    = 7;
 
   // One transmit class head as the engine sees it
-  // A non-posted head with drop set is picked without credit or ordering and committed as a discard
+  // A head with drop set is picked without credit or ordering and committed as a discard
   typedef struct packed {
     logic       valid;
     logic [4:0] data_credits;
