@@ -282,7 +282,9 @@ Flow control
 ~~~~~~~~~~~~
 
 While ``dl_link_up`` is 0, a ``dl_fc_valid`` pulse is an InitFC value for its type. A field of 0 makes that
-credit type infinite, and any other value is the initial limit. Once ``dl_link_up`` is 1, a pulse is an
+credit type infinite, and any other value is the initial limit. An InitFC pulse is taken in any cycle while
+``dl_link_up`` is 0 from the second ``tl_clk`` edge after ``tl_rst_n`` rises. A pulse while ``tl_rst_n`` is
+low, or at the first edge after it rises, is lost. Once ``dl_link_up`` is 1, a pulse is an
 UpdateFC and gives the new limit for its type. An UpdateFC for an infinite type is ignored. When
 ``dl_link_up`` falls, every limit is cleared and the consumed counts restart at 0, so nothing is sent until
 the next InitFC. No TLP is sent while ``dl_link_up`` is 0. Every TLP queued for the link when ``dl_link_up``
