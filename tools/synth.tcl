@@ -52,8 +52,7 @@ set_dont_touch [get_cells {*u_scan_port.u_and *clk_mux.u_mux *clk_mux.u_sel_inv 
 # Build and write
 # The highest effort takes about three minutes. It keeps the starting utilization of the fixed outline within
 # the floorplan target after the ECC injection columns added about 250 um2 at the default effort. Area is the
-# goal beside the constraints, because the outline is fixed: with the balanced goal the medium-effort build
-# can rate better and stand, 145 um2 larger on the release 1.3 RTL.
+# goal beside the constraints, because the outline is fixed.
 synthesize -effort max -goal area -stages $out_dir/stages
 write_netlist -flat -paths $out_dir/natron_tl.v
 report_results
