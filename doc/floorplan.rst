@@ -50,9 +50,12 @@ Outline
    * - Utilization at the start, release 1.1
      - 80,591 cells, from the floorplan check
      - 55.0%
-   * - Utilization of release 1.2 synthesized alone
-     - 80,690 cells, (12,122.5 + 2,621.7) / (143.208 x 186.300)
-     - 55.26%
+   * - Core since release 1.3
+     - die less 0.27 um (1 row) on every side
+     - 144.828 x 187.920 um (27,216 um2)
+   * - Utilization at the start, release 1.3
+     - 81,558 cells, (12,307.0 + 2,621.7) / (144.828 x 187.920)
+     - 54.85%
 
 Utilization counts standard cells and macros over the whole core. Once the halos are taken out, the cells
 fill about 51% of the area left to them.
@@ -71,9 +74,11 @@ put the starting utilization at 55.40%, outside that 1%. Synthesis now runs at i
 builds the same RTL in 80,591 cells and 14,666.9 um2, 54.97% of the core. The outline stays as it was fixed,
 because the die-area goal leaves no room to widen it, so 0.03% of the allowance is left.
 
-Release 1.2 is built as an ECO on the layout of release 1.1, so it keeps that start. Synthesized alone, its
-RTL has 99 more cells and 55.5 um2 more cell area, which would start a new implementation at 55.26%, 0.26%
-outside the allowance (``make outline`` would widen the core to 144.936 um).
+The RTL of release 1.2 alone would start at 55.27% of that core, and release 1.3 adds cells to it. The die
+stays as it was fixed, so release 1.3 narrows the margin between core and die from 1.08 um (four rows) to
+0.27 um (one row) on every side, which gives the core 2.0% more area. The power grid's strap offsets count
+from the core edge and grew by the same 0.81 um, so every strap stays where it was on the die, under the bump
+points of the sign-off configuration.
 
 
 Macro rows
@@ -98,14 +103,14 @@ it) and west for the transmit row (the fabric side writes it).
      - 5 x 8.36 um of macros plus 3 channels of 18 um
      - 95.8 um
    * - Margin at each end of a row
-     - (143.21 - 95.8) / 2
-     - 23.7 um
+     - (144.83 - 95.8) / 2
+     - 24.5 um
    * - Row band height
      - 33.6 um macro plus 2 um halo
      - 35.6 um
    * - Middle band
-     - 186.30 - 2 x 35.6
-     - 115.1 um
+     - 187.92 - 2 x 35.6
+     - 116.7 um
 
 The first macro from the writing end faces a channel of its own at that end, and the other four share two
 channels. The macros sit flush with their core edge, on the manufacturing grid, with 2 um halos.
@@ -113,7 +118,7 @@ channels. The macros sit flush with their core edge, on the manufacturing grid, 
 A channel holds the interface registers of the macros that face it. At about 144 registered signals a macro
 these come to about 85 um2 of flops for two macros, with about 60 um2 of hold buffers at roughly five per
 input pin. That is a quarter of the 470 um2 of tapped rows in a channel, and the rest takes the ECC stages and the buffers of the
-macro clock pins. The pins of the east and west edges that lie beside a macro row leave through the 23.7 um
+macro clock pins. The pins of the east and west edges that lie beside a macro row leave through the 24.5 um
 end margin.
 
 
@@ -131,10 +136,10 @@ Regions and fences
    * - Transmit macros
      - Row along the south edge, written from the west end, read from the east end
    * - Fabric logic
-     - West 40% of the middle band (x below 58.4 um): ``axi_master`` and the ``s_axi_r*`` return in the north,
+     - West 40% of the middle band (x below 58.2 um): ``axi_master`` and the ``s_axi_r*`` return in the north,
        ``axi_slave``, ``cfg_space``, ``tx_header_gen`` and the MMIO write queue in the south
    * - Link logic
-     - East 40% of the middle band (x above 87.0 um): ``rx_checker`` north-east, ``tx_framer`` south-east
+     - East 40% of the middle band (x above 87.2 um): ``rx_checker`` north-east, ``tx_framer`` south-east
    * - Engine fences
      - Between the two, on the horizontal center line, ``u_engine/u_oce_primary`` north and
        ``u_engine/u_oce_shadow`` south, with the compare and commit logic, the ``tl_clk`` taps and the
@@ -151,25 +156,25 @@ buffers go in the 1.08 um channels left at each side.
      - Derivation
      - Value
    * - Fence width
-     - 20% of 143.21 um less two 1.08 um side channels
-     - 26.48 um
+     - 20% of 144.83 um less two 1.08 um side channels
+     - 26.81 um
    * - Gap between the fences
      - 6 um each side of the center line, rounded up to whole rows
      - 12.42 um
    * - Fence height, ``u_oce_primary``
-     - 2,388 cells at 55% density over 26.48 um, rounded up to whole rows (``126f5c9``)
-     - 23.22 um (86 rows)
-   * - Fence height, ``u_oce_shadow``
-     - 2,454 cells at 55% density over 26.48 um, rounded up to whole rows (``126f5c9``)
+     - 2,483 cells at 55% density over 26.81 um, rounded up to whole rows (release 1.3)
      - 23.76 um (88 rows)
+   * - Fence height, ``u_oce_shadow``
+     - 2,558 cells at 55% density over 26.81 um, rounded up to whole rows (release 1.3)
+     - 24.57 um (91 rows)
    * - Room beside the center line
-     - 93.15 - 35.6 - 6.21
-     - 51.34 um
+     - 93.96 - 35.6 - 6.21
+     - 52.15 um
    * - Largest engine that fits
-     - 51.34 x 26.48 x 0.55 / 0.14 um2
-     - about 5,300 cells
+     - 52.15 x 26.81 x 0.55 / 0.14 um2
+     - about 5,500 cells
 
-The gap of 12.42 um meets the rule of at least 10 um between the fences. An engine above about 5,300 cells
+The gap of 12.42 um meets the rule of at least 10 um between the fences. An engine above about 5,500 cells
 no longer fits at 55% density, and the floorplan script then stops with the figures.
 
 
