@@ -508,11 +508,11 @@ in cycle 5 and any TLP by cycle 7, and that the pick FIFO never overflows.
      - Verdict
    * - ``natron_ordering.m``
      - 28,900,676
-     - 124 s
+     - 569 s
      - no error, no deadlock
    * - ``natron_ordering.m``, non-posted data variant
      - 11,114,110
-     - 39 s
+     - 339 s
      - no error, no deadlock
    * - ``natron_ordering.m``, posted counts of 2 bits
      - 28,900,676
@@ -520,7 +520,7 @@ in cycle 5 and any TLP by cycle 7, and that the pick FIFO never overflows.
      - no error, no deadlock
    * - ``natron_pipeline.m``
      - 8,400,719
-     - 182 s
+     - 903 s
      - no error, no deadlock
 
 The non-posted data variant, which ``make -C model`` builds from the ordering model, lets both unsupported
@@ -528,9 +528,9 @@ requests carry data on a port that advertises one non-posted data credit, with o
 run short. The port holds the data credit until no UR completion is left and asserts that no request ever
 arrives beyond it. ``make -C model npd-stuck`` runs the same variant with the credit never freed and must end
 in a deadlock. ``make -C model wrap`` runs the ordering model with the posted counts cut to 2 bits, so that
-two later writes take a waiting request half the count range behind. The figures of the first two ordering
-runs are from the model of release 1.2, and those of the wrap run from the model with the ordering marks of
-Transmit pick, each run with 4 threads.
+two later writes take a waiting request half the count range behind. Every figure is from the models with
+the ordering marks of Transmit pick. ``make -C model`` ran the first two and the pipeline model with 2
+threads beside other jobs, and the wrap run had 4 threads.
 
 Both models leave out resets, link-down, ECC errors, configuration requests, data credits of posted TLPs (the
 same rule as header credits) and TLPs longer than one beat. The pipeline model has three
