@@ -123,7 +123,7 @@ The planned figures at SS in ``func`` follow from the clock tree stage of a tria
 on placement wire estimates, where the trunk arrival was 93 ps and the leaves lay 242 to 272 ps
 (``tl_clk``) and 234 to 282 ps (``fab_clk``). The figures for ``shift`` and for FF follow from that trial
 layout once routed, timed on its extracted parasitics (Runs, Sixth sign-off). The measured columns come
-from ``make latency-report`` on the layout of release 1.1 (Runs, Sixth sign-off).
+from ``make latency-report`` on the layout of release 1.3 (Runs, Release 1.3 layout).
 
 .. list-table::
    :header-rows: 1
@@ -137,34 +137,34 @@ from ``make latency-report`` on the layout of release 1.1 (Runs, Sixth sign-off)
      - Leaves (register file pins)
    * - ``rg_rx``
      - 90 ps
-     - 89.4 ps
+     - 88.7 ps
      - 270 ps
-     - 248.7 to 281.8 ps
-     - 3,358 (5)
+     - 235.7 to 270.7 ps
+     - 3,497 (5)
    * - ``rg_tx``
      - 90 ps
-     - 89.6 ps
+     - 88.6 ps
      - 270 ps
-     - 252.2 to 271.4 ps
-     - 5,165 (5)
+     - 247.7 to 263.5 ps
+     - 5,199 (5)
    * - ``rg_oce_p``
      - 90 ps
-     - 89.7 ps
+     - 88.9 ps
      - 270 ps
-     - 258.2 to 262.2 ps
-     - 362 (0)
+     - 255.2 to 259.2 ps
+     - 373 (0)
    * - ``rg_oce_s``
      - 90 ps
-     - 89.7 ps
+     - 88.9 ps
      - 270 ps
-     - 247.3 to 254.1 ps
-     - 1,038 (0)
+     - 246.0 to 251.0 ps
+     - 1,063 (0)
    * - ``rb_free``
      - 90 ps
-     - 89.6 ps
+     - 88.8 ps
      - 284 ps
-     - 271.3 to 278.1 ps
-     - 445 (0)
+     - 273.3 to 276.8 ps
+     - 494 (0)
 
 Every tap has the same planned arrival, so the local trees all build to one leaf target and the skew between
 gated and ungated flops stays within the 80 ps limit. The post-tree step delays the smaller trees to the
@@ -186,8 +186,8 @@ leaf target.
      - Measured leaf insertion
    * - ``fab_clk``, ``func``
      - 75 ps
-     - 73.6 ps
-     - 236.3 to 270.8 ps
+     - 72.9 ps
+     - 228.5 to 265.9 ps
 
 In ``shift`` both muxes select ``scan_clk``. It joins both trees about 20 ps after the functional clocks, the
 delay of its port buffer, so every leaf lies about 20 ps later than in ``func``, at most about 300 ps.
@@ -202,28 +202,28 @@ delay of its port buffer, so every leaf lies about 20 ps later than in ``func``,
      - Measured leaf insertion
    * - ``rg_rx``
      - 108 ps
-     - 108.0 ps
-     - 268.9 to 302.0 ps
+     - 107.4 ps
+     - 256.2 to 291.2 ps
    * - ``rg_tx``
      - 108 ps
-     - 108.1 ps
-     - 272.4 to 291.5 ps
+     - 107.4 ps
+     - 268.1 to 284.0 ps
    * - ``rg_oce_p``
      - 108 ps
-     - 108.3 ps
-     - 278.4 to 282.4 ps
+     - 107.7 ps
+     - 275.7 to 279.6 ps
    * - ``rg_oce_s``
      - 108 ps
-     - 108.2 ps
-     - 267.5 to 274.3 ps
+     - 107.7 ps
+     - 266.5 to 271.4 ps
    * - ``rb_free``
      - 108 ps
-     - 108.1 ps
-     - 291.4 to 298.2 ps
+     - 107.6 ps
+     - 293.7 to 297.3 ps
    * - fabric mux
      - 90 ps
-     - 89.9 ps
-     - 253.1 to 287.6 ps
+     - 89.7 ps
+     - 245.9 to 283.3 ps
 
 At FF every stage is faster, and the plan holds the trunk arrival there too.
 
@@ -238,29 +238,29 @@ At FF every stage is faster, and the plan holds the trunk arrival there too.
      - Measured, ``shift`` FF
    * - ``rg_rx``
      - 57 ps
-     - 56.8 ps
+     - 56.3 ps
      - 68 ps
-     - 68.4 ps
+     - 68.0 ps
    * - ``rg_tx``
      - 57 ps
-     - 57.0 ps
+     - 56.3 ps
      - 68 ps
-     - 68.5 ps
+     - 68.0 ps
    * - ``rg_oce_p``
      - 57 ps
-     - 57.2 ps
+     - 56.7 ps
      - 68 ps
-     - 68.7 ps
+     - 68.4 ps
    * - ``rg_oce_s``
      - 57 ps
-     - 57.1 ps
+     - 56.6 ps
      - 68 ps
-     - 68.7 ps
+     - 68.3 ps
    * - ``rb_free``
      - 57 ps
-     - 57.0 ps
+     - 56.5 ps
      - 68 ps
-     - 68.6 ps
+     - 68.2 ps
 
 Gate enables
 ~~~~~~~~~~~~
@@ -271,7 +271,7 @@ trunk (90 ps), so the enable path loses 194 ps of its cycle. With the setup unce
 1176 - 194 - 35 = 947 ps before the ICG's own setup, about 910 ps in all.
 
 ``make check-gate-enables`` times every enable pin in both modes at both corners, one session each, on the
-final layout's parasitics. On the layout of release 1.1 (Runs, Sixth sign-off) the worst figures are:
+final layout's parasitics. On the layout of release 1.3 (Runs, Release 1.3 layout) the worst figures are:
 
 .. list-table::
    :header-rows: 1
@@ -283,25 +283,25 @@ final layout's parasitics. On the layout of release 1.1 (Runs, Sixth sign-off) t
      - Setup, ``shift`` SS
      - Hold, ``shift`` FF
    * - ``rg_rx``
-     - 721.1 ps
-     - 189.1 ps
-     - 9280.0 ps
-     - 189.1 ps
+     - 662.7 ps
+     - 204.6 ps
+     - 9221.6 ps
+     - 204.6 ps
    * - ``rg_tx``
-     - 755.2 ps
-     - 170.4 ps
-     - 9314.1 ps
-     - 170.4 ps
+     - 811.8 ps
+     - 137.7 ps
+     - 9370.7 ps
+     - 137.7 ps
    * - ``rg_oce_p``
-     - 684.1 ps
-     - 196.6 ps
-     - 9243.0 ps
-     - 196.6 ps
+     - 773.2 ps
+     - 153.7 ps
+     - 9332.1 ps
+     - 153.7 ps
    * - ``rg_oce_s``
-     - 772.6 ps
-     - 163.3 ps
-     - 9331.5 ps
-     - 163.3 ps
+     - 791.6 ps
+     - 147.1 ps
+     - 9350.5 ps
+     - 147.1 ps
 
 Setup is worst at SS and hold at FF in both modes; the other corner of each has more slack. In ``shift``
 ``scan_en`` holds every gate open through its test enable, and the enable path keeps its check.
