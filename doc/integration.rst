@@ -5,8 +5,8 @@ Integration guide
 instance faces its data link layer on the east edge and the SoC fabric on the west edge, carries its scan
 ports on the south edge and takes its supplies on M9 straps from the bumps above it. The four instances are
 identical and independent of each other. Coordinates are in um from the lower-left corner of the die in the R0
-orientation. Figures come from the full sign-off of ``887e5c3``, the layout of release 1.1
-(``runs/sixth_signoff.rst``), unless a row or sentence names another source.
+orientation. Figures come from the full sign-off of ``232c219``, the layout of release 1.3
+(``runs/release_1_3_layout.rst``), unless a row or sentence names another source.
 
 
 Outline and keep-outs
@@ -21,16 +21,16 @@ Outline and keep-outs
    * - Die
      - 145.368 x 188.460 um (27,396 um2)
    * - Core
-     - 143.208 x 186.300 um from (1.08, 1.08), 690 rows of 0.27 um
+     - 144.828 x 187.920 um from (0.27, 0.27), 696 rows of 0.27 um
    * - Register files
      - Five along the north core edge and five along the south core edge, each with a 2 um halo
    * - Layers used
      - M1 to M7 for signals and the power grid, M8 and M9 for the power grid only, over the whole outline
    * - Inner margin
-     - Cells and supply shapes stay at least 0.9 um inside the die edge
+     - Cells and supply shapes stay at least 0.24 um inside the die edge
 
 The outline is derived in Floorplan and power grid, Outline. The block needs no placement halo of its own,
-because its cells stand 1.08 um inside the die edge. It uses every layer up to M9 over its whole area, so no
+because its cells stand 0.27 um inside the die edge. It uses every layer up to M9 over its whole area, so no
 chip wire may cross an instance, and its pins are reached only from beside the edges. Leave routing room on
 M4 east and west of each instance for the 339 and 955 pins of those edges, and on M5 below it for the scan
 pins. The north edge carries no pins.
@@ -56,7 +56,7 @@ span the pins stand 0.096 um apart in bus order. Each signal pin is a 0.024 um w
      - east
      - M4
      - 136
-     - 62.028 to 74.988
+     - 61.932 to 74.892
    * - ``tl_rst_n``
      - east
      - M4
@@ -76,22 +76,22 @@ span the pins stand 0.096 um apart in bus order. Each signal pin is a 0.024 um w
      - east
      - M4
      - 24
-     - 95.628 to 97.836
+     - 95.916 to 98.124
    * - ``dl_rxfc_*``
      - east
      - M4
      - 40
-     - 97.932 to 101.676
+     - 98.220 to 101.964
    * - ``dl_rx_*``
      - east
      - M4
      - 136
-     - 154.764 to 167.724
+     - 169.740 to 182.700
    * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``
      - west
      - M4
      - 337
-     - 22.860 to 55.116
+     - 31.788 to 64.044
    * - ``m_axi_r*``
      - west
      - M4
@@ -116,7 +116,7 @@ span the pins stand 0.096 um apart in bus order. Each signal pin is a 0.024 um w
      - west
      - M4
      - 337
-     - 137.772 to 170.028
+     - 145.644 to 177.900
    * - ``scan_in[7:5]``, ``scan_out[7:5]``
      - south
      - M5
@@ -184,7 +184,7 @@ Supplies and bumps
 ------------------
 
 ``VDD`` and ``VSS`` are the only supply pins. Each is a set of 20 vertical M9 straps, 2.0 um wide, running
-from y = 1.071 to 187.389. The VDD straps are centered at x = 6.08 + 7.2k and the VSS straps at
+from y = 0.261 to 188.199. The VDD straps are centered at x = 6.08 + 7.2k and the VSS straps at
 x = 2.48 + 7.2k, for k = 0 to 19, so the rails alternate every 3.6 um. The chip connects to these straps
 directly, and the block has no ring. Place each instance at an x where its VDD straps land on the VDD
 pattern of your grid or bumps.
@@ -219,7 +219,7 @@ Power
 -----
 
 Power is taken at TT over the testbench's workload run, which streams 256-byte DMA writes and reads for
-4,249 ns.
+4,249 ns. The figures below come from the full sign-off of release 1.1 (Runs, Sixth sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -251,7 +251,8 @@ IR drop
 The sign-off IR check solves the block's own grid from ideal sources at the pad points of the bump plan,
 with the workload power and a 0.7 V supply. Its limit of 2.5% per rail covers only the drop inside the block,
 from the M9 straps to the cell rails. The drop in the bumps, the package and your grid comes on top of it, so
-the share of your budget left for them is the total less the block's drop below.
+the share of your budget left for them is the total less the block's drop below. The figures come from the
+full sign-off of release 1.1 (Runs, Sixth sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -285,8 +286,9 @@ that selects ``scan_clk`` in shift. ``tl_clk`` then runs along the planned trunk
 ``fab_clk`` feeds one tree (Clocks, resets and scan). The two clocks are asynchronous to each other.
 
 The insertion below runs from the clock pin to the register clock pins, midway between early and late
-arrival unless the row says otherwise. The means come from the sign-off clocks check, the latest register
-and the skew from the clock target check, all on the layout of release 1.1.
+arrival unless the row says otherwise. The latest register and the skew come from the clock target check on
+the layout of release 1.3, and the means from the sign-off clocks check of release 1.1 (Runs, Sixth
+sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -305,11 +307,11 @@ and the skew from the clock target check, all on the layout of release 1.1.
      - 150.0 ps
      - 151.4 ps
    * - Latest register, SS with late derate
-     - 281.8 ps
-     - 270.8 ps
+     - 276.8 ps
+     - 265.9 ps
    * - Skew, SS
-     - 31.7 ps
-     - 30.9 ps
+     - 38.1 ps
+     - 32.8 ps
 
 The ``dl_*`` and AXI budgets count from the mean insertion at the block's registers (Clocks, resets and
 scan, Timing budgets), and the outside share of each budget assumes that its own registers see the same edge.
@@ -317,11 +319,11 @@ Build your ``tl_clk`` tree so that the data link layer's registers are clocked a
 instance's ``tl_clk`` pin plus the mean insertion above, and your ``fab_clk`` tree so that the AXI
 interconnect's registers are clocked at the ``fab_clk`` pin arrival plus its mean insertion, at each corner.
 Any difference between the two comes out of one side's budget. The block has little to lend, because its
-worst setup path starts at ``dl_fc_type[0]`` with 60.7 ps of slack.
+worst setup path on the layout of release 1.1 started at ``dl_fc_type[0]`` with 60.7 ps of slack.
 
 Every input was timed as driven by a ``BUFx2_ASAP7_75t_L`` and every output with a 4 fF load. A weaker driver
-or a larger load uses up the same budgets. In shift, ``scan_clk`` reaches the registers 259.2 ps after its
-pin at SS on average, and 302.0 ps at the latest.
+or a larger load uses up the same budgets. In shift, ``scan_clk`` reaches the registers 297.3 ps after its
+pin at SS at the latest, and 259.2 ps on average on the layout of release 1.1.
 
 
 Resets
@@ -353,8 +355,8 @@ Scan
 Scan uses eight chains from ``scan_in[n]`` to ``scan_out[n]``. You shift them on ``scan_clk`` at up to 100 MHz
 with ``scan_mode`` and ``scan_en`` at 1. The port budgets in shift and the inversion at every stage are given
 in Clocks, resets and scan (Timing budgets and Scan). The chains are stitched by location after placement, so
-their lengths change with each build. The lengths below are those of the stitch of release 1.1, from the
-floorplan check.
+their lengths change with each build. The lengths below are those of the stitch of release 1.3, as reported
+at global placement.
 
 .. list-table::
    :header-rows: 1
@@ -366,39 +368,39 @@ floorplan check.
      - Pattern at ``scan_out``
    * - 0
      - ``tl_clk``
-     - 2,071
-     - inverted
+     - 2,122
+     - as shifted in
    * - 1
      - ``tl_clk``
-     - 2,071
+     - 2,123
      - inverted
    * - 2
      - ``tl_clk``
-     - 2,071
+     - 2,123
      - inverted
    * - 3
      - ``tl_clk``
-     - 2,071
+     - 2,123
      - inverted
    * - 4
      - ``tl_clk``
-     - 2,072
-     - as shifted in
+     - 2,123
+     - inverted
    * - 5
      - ``fab_clk``
-     - 3,176
-     - as shifted in
+     - 3,193
+     - inverted
    * - 6
      - ``fab_clk``
-     - 3,176
+     - 3,194
      - as shifted in
    * - 7
      - ``fab_clk``
-     - 3,176
+     - 3,194
      - as shifted in
 
-The chains hold all 19,884 scan flops. The four reset synchronizer flops stay outside them. A full load takes
-3,176 shifts, 31.8 us at 100 MHz.
+The chains hold all 20,195 scan flops. The four reset synchronizer flops stay outside them. A full load takes
+3,194 shifts, 31.9 us at 100 MHz.
 
 
 Views
@@ -449,40 +451,40 @@ models every port is timed against ``scan_clk``, which lets you time the chains 
      - Earliest, fall
      - Latest, fall
    * - ``tl_clk``, SS
-     - 218.2 ps
-     - 263.9 ps
-     - 218.9 ps
-     - 281.8 ps
+     - 216.7 ps
+     - 259.5 ps
+     - 216.4 ps
+     - 274.8 ps
    * - ``fab_clk``, SS
-     - 214.5 ps
-     - 246.1 ps
-     - 220.2 ps
-     - 254.9 ps
+     - 198.5 ps
+     - 241.6 ps
+     - 204.0 ps
+     - 251.3 ps
    * - ``scan_clk`` in ``shift``, SS
-     - 230.1 ps
-     - 275.4 ps
-     - 232.5 ps
-     - 296.5 ps
+     - 214.9 ps
+     - 271.2 ps
+     - 221.8 ps
+     - 289.5 ps
    * - ``tl_clk``, FF
-     - 136.1 ps
-     - 163.2 ps
-     - 136.8 ps
-     - 169.6 ps
+     - 135.4 ps
+     - 166.1 ps
+     - 136.4 ps
+     - 175.5 ps
    * - ``fab_clk``, FF
-     - 136.0 ps
-     - 156.8 ps
-     - 138.1 ps
-     - 163.1 ps
+     - 127.3 ps
+     - 155.2 ps
+     - 130.4 ps
+     - 161.6 ps
    * - ``scan_clk`` in ``shift``, FF
-     - 144.2 ps
-     - 170.9 ps
-     - 145.3 ps
-     - 178.9 ps
+     - 138.3 ps
+     - 173.9 ps
+     - 141.9 ps
+     - 184.9 ps
 
 ``make check-abstract`` compares each model with the flat block, timed on the same parasitics, for each
 interface group: the worst setup and hold constraint at the inputs, the clock-to-output at the outputs and
-the insertion at the clock pins, which must agree within 1% or 2 ps. On the layout of release 1.1 all 110
-items agree in both modes at SS and FF (Runs, Sixth sign-off). On the layout of release 1.0 nine inputs
+the insertion at the clock pins, which must agree within 1% or 2 ps. On the layout of release 1.3 all 110
+items agree in both modes at SS and FF (Runs, Release 1.3 layout). On the layout of release 1.0 nine inputs
 were also timed in the sign-off timer on the same parasitics (``func`` at SS). It read setup within 0.3 ps of the model and hold 1.0 ps (``tl_clk`` inputs) to 2.0 ps (``fab_clk``
 inputs) above it, so leave 2 ps of hold margin at the ports when you time the instances from the models.
 
