@@ -219,7 +219,7 @@ Power
 -----
 
 Power is taken at TT over the testbench's workload run, which streams 256-byte DMA writes and reads for
-4,249 ns. The figures below come from the full sign-off of release 1.1 (Runs, Sixth sign-off).
+4,249 ns.
 
 .. list-table::
    :header-rows: 1
@@ -230,17 +230,17 @@ Power is taken at TT over the testbench's workload run, which streams 256-byte D
    * - Register files
      - 54.9 mW
    * - Sequential cells
-     - 20.0 mW
+     - 20.3 mW
    * - Clock network
-     - 7.6 mW
+     - 7.7 mW
    * - Combinational cells
      - 2.4 mW
    * - Total
-     - 84.8 mW
+     - 85.2 mW
    * - Leakage, within the total
      - 1.5 mW
 
-Four busy instances draw about 339 mW. The register files' power comes from their Liberty views, and the
+Four busy instances draw about 341 mW. The register files' power comes from their Liberty views, and the
 switching activity from a simulation without cell delays, so the register file share is an estimate and
 glitch power is left out.
 
@@ -251,8 +251,7 @@ IR drop
 The sign-off IR check solves the block's own grid from ideal sources at the pad points of the bump plan,
 with the workload power and a 0.7 V supply. Its limit of 2.5% per rail covers only the drop inside the block,
 from the M9 straps to the cell rails. The drop in the bumps, the package and your grid comes on top of it, so
-the share of your budget left for them is the total less the block's drop below. The figures come from the
-full sign-off of release 1.1 (Runs, Sixth sign-off).
+the share of your budget left for them is the total less the block's drop below.
 
 .. list-table::
    :header-rows: 1
@@ -264,18 +263,18 @@ full sign-off of release 1.1 (Runs, Sixth sign-off).
      - Average drop
      - Worst point
    * - VDD
-     - 15.5 mV
-     - 2.21%
-     - 3.4 mV
-     - (35.7, 185.5)
+     - 15.8 mV
+     - 2.26%
+     - 3.55 mV
+     - (49.0, 186.3)
    * - VSS
-     - 11.2 mV
-     - 1.60%
-     - 2.3 mV
-     - (22.6, 170.6)
+     - 9.0 mV
+     - 1.29%
+     - 2.31 mV
+     - (15.0, 183.3)
 
 Both worst points lie in the north-west, beside the receive register files and away from the nearest pads of
-their rail. The VDD point is a register-file clock buffer and the VSS point a clock tree leaf buffer.
+their rail. Both points are OAI22x1 logic cells.
 
 
 Clocks
@@ -286,9 +285,8 @@ that selects ``scan_clk`` in shift. ``tl_clk`` then runs along the planned trunk
 ``fab_clk`` feeds one tree (Clocks, resets and scan). The two clocks are asynchronous to each other.
 
 The insertion below runs from the clock pin to the register clock pins, midway between early and late
-arrival unless the row says otherwise. The latest register and the skew come from the clock target check on
-the layout of release 1.3, and the means from the sign-off clocks check of release 1.1 (Runs, Sixth
-sign-off).
+arrival unless the row says otherwise. The means come from the sign-off clocks check, the latest register
+and the skew from the clock target check, all on the layout of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -298,14 +296,14 @@ sign-off).
      - ``tl_clk``
      - ``fab_clk``
    * - Mean insertion at the registers, SS
-     - 242.4 ps
-     - 241.0 ps
+     - 236.3 ps
+     - 234.5 ps
    * - Mean insertion at the registers, TT
-     - 182.4 ps
-     - 182.5 ps
+     - 178.6 ps
+     - 177.6 ps
    * - Mean insertion at the registers, FF
-     - 150.0 ps
-     - 151.4 ps
+     - 147.9 ps
+     - 147.4 ps
    * - Latest register, SS with late derate
      - 276.8 ps
      - 265.9 ps
@@ -319,11 +317,11 @@ Build your ``tl_clk`` tree so that the data link layer's registers are clocked a
 instance's ``tl_clk`` pin plus the mean insertion above, and your ``fab_clk`` tree so that the AXI
 interconnect's registers are clocked at the ``fab_clk`` pin arrival plus its mean insertion, at each corner.
 Any difference between the two comes out of one side's budget. The block has little to lend, because its
-worst setup path on the layout of release 1.1 started at ``dl_fc_type[0]`` with 60.7 ps of slack.
+worst setup path starts at ``dl_rx_valid`` with 44.5 ps of slack.
 
 Every input was timed as driven by a ``BUFx2_ASAP7_75t_L`` and every output with a 4 fF load. A weaker driver
-or a larger load uses up the same budgets. In shift, ``scan_clk`` reaches the registers 297.3 ps after its
-pin at SS at the latest, and 259.2 ps on average on the layout of release 1.1.
+or a larger load uses up the same budgets. In shift, ``scan_clk`` reaches the registers 253.4 ps after its
+pin at SS on average, and 297.3 ps at the latest.
 
 
 Resets
