@@ -404,3 +404,48 @@ global route after repair, the DRC count is the detailed router's, and area coun
      - not recorded
      - 0
      - 15,068 (cells)
+   * - ``release_1_3_layout``, RTL of release 1.2, first core margin
+     - ``60b4401`` with the flow of ``167b6d9``
+     - GDS
+     - +45.6 ps
+     - 0
+     - +12.7 ps
+     - not recorded
+     - 0
+     - not recorded
+   * - ``release_1_3_layout``, same netlist, 0.54 um core margin
+     - ``968496f``
+     - GDS, sign-off placement, macros, grid, routing, IR and slack checks
+     - +43.9 ps (sign-off)
+     - 0
+     - +10.1 ps (sign-off)
+     - not recorded
+     - 0
+     - 17,640
+   * - ``release_1_3_layout``, fixes of faults 1, 2, 5, 6, 8 and 10, part of 7
+     - ``b2a2575``
+     - GDS
+     - +41.2 ps
+     - 0
+     - +9.2 ps
+     - not recorded
+     - 0
+     - not recorded
+   * - ``release_1_3_layout``, release 1.3 RTL, 0.27 um core margin
+     - ``232c219``
+     - GDS and views
+     - +44.0 ps
+     - 0
+     - +11.6 ps
+     - 1 edge over its adjusted capacity by 1 track, with free tracks
+     - 0
+     - 17,743
+   * - ``release_1_3_layout``, eighth sign-off, full sign-off of release 1.3
+     - ``232c219``
+     - sign-off, ``SIGNOFF PASS``
+     - +44.5 ps
+     - 0
+     - +11.2 ps
+     - not recorded
+     - 0
+     - 14,999.6 (cells)
