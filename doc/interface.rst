@@ -1088,7 +1088,8 @@ Link-side reset (``tl_rst_n`` low, ``fab_rst_n`` high)
      - Stays live. No new write address is issued once the reset is seen, except that of the one write
        whose address was already waiting in the output buffer, which may still be issued (both bursts when it
        meets a 4 KB boundary). Every write burst whose address was already issued is finished with its real
-       data and WLAST. Responses are taken and not counted.
+       data and WLAST. Responses are taken and not counted. DMA reads received before the reset are handled
+       as at a fall of ``dl_link_up`` (DMA master, Reads).
    * - ``irq_intx``
      - Cleared.
 
