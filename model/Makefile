@@ -37,18 +37,39 @@ model: $(addprefix $(BUILD)/,$(MODELS)) $(BUILD)/natron_ordering_npd
 	$(call run_model,natron_ordering_npd)
 	$(call run_model,natron_pipeline)
 
-# Run the ordering model with the posted counts cut to 2 bits, so that they wrap while a request waits
-wrap: $(BUILD)/natron_ordering_wrap
+# Run the ordering model with the posted counts cut to 2 bits, so that they wrap while two CPU reads wait,
+# then the posted hold and the met non-posted count each in its old state, which must deadlock
+wrap: $(BUILD)/natron_ordering_wrap $(BUILD)/natron_ordering_wrap_hold $(BUILD)/natron_ordering_wrap_unmet
 	$(call run_model,natron_ordering_wrap)
+	$(call run_model,natron_ordering_wrap_hold,1)
+	$(call run_model,natron_ordering_wrap_unmet,1)
 
 # The ordering model ends in a quiescent state, so a state with no enabled rule is a deadlock
 $(BUILD)/natron_ordering.c: $(MODEL_DIR)/natron_ordering.m | $(BUILD)
 	$(RUMUR) --quiet --threads $(THREADS) --deadlock-detection stuck --output $@ $<
 
+# Two CPU reads, one behind the non-posted head, with one DMA write and no message to stay under five minutes
 $(BUILD)/natron_ordering_wrap.m: $(MODEL_DIR)/natron_ordering.m | $(BUILD)
-	sed -e 's/^\(  TX_COUNT_MOD  *\): 8;/\1: 4;/' -e 's/^\(  TX_COUNT_HALF *\): 4;/\1: 2;/' $< > $@
+	sed -e 's/^\(  TX_COUNT_MOD  *\): 8;/\1: 4;/' -e 's/^\(  TX_COUNT_HALF *\): 4;/\1: 2;/' \
+	  -e 's/^\(  CPU_READS *\): 1;/\1: 2;/' -e 's/^\(  TX_NP_DEPTH *\): 1;/\1: 2;/' \
+	  -e 's/^\(  CPL_QUEUE_BEATS *\): 1;/\1: 2;/' \
+	  -e 's/^\(  DMA_WRITES *\): 2;/\1: 1;/' -e 's/^\(  DMA_MESSAGES *\): 1;/\1: 0;/' $< > $@
 
-$(BUILD)/natron_ordering_wrap.c: $(BUILD)/natron_ordering_wrap.m
+# Hold posted picks while the read behind the head is 112 of 256 counts behind, scaled to the cut count
+$(BUILD)/natron_ordering_wrap_hold.m: $(BUILD)/natron_ordering_wrap.m
+	sed -e 's|^  mmio_used > 0 & credit_ok(tx_limit\[PH\], tx_consumed\[PH\], 1)$$|& \& !(tx_np_used > 1\
+	  \& tx_passed(posted_picked, tx_np[1].posted_tag)\
+	  \& (posted_picked + TX_COUNT_MOD - tx_np[1].posted_tag) % TX_COUNT_MOD >= TX_COUNT_HALF * 7 / 8)|' $< > $@
+	! cmp -s $< $@
+
+# Never count the non-posted entries that a picked MMIO entry has met
+$(BUILD)/natron_ordering_wrap_unmet.m: $(BUILD)/natron_ordering_wrap.m
+	sed -e '/^      np_met_ahead := mmio\[0\].np_mark - np_picked;$$/d' $< > $@
+	! cmp -s $< $@
+
+WRAP_MODELS := natron_ordering_wrap natron_ordering_wrap_hold natron_ordering_wrap_unmet
+
+$(WRAP_MODELS:%=$(BUILD)/%.c): %.c: %.m
 	$(RUMUR) --quiet --threads $(THREADS) --deadlock-detection stuck --output $@ $<
 
 # Two requests with data on the one non-posted data credit, with one write each way to stay under five minutes
@@ -81,6 +102,8 @@ $(BUILD)/%: $(BUILD)/%.c
 $(BUILD):
 	mkdir -p $@
 
+VARIANTS := natron_ordering_npd natron_ordering_npd_stuck $(WRAP_MODELS)
+
 clean:
-	rm -f $(foreach name,$(MODELS) natron_ordering_wrap,$(BUILD)/$(name) $(BUILD)/$(name).c $(BUILD)/$(name).log) \
-	  $(BUILD)/natron_ordering_wrap.m
+	rm -f $(foreach name,$(MODELS) $(VARIANTS),$(BUILD)/$(name) $(BUILD)/$(name).c $(BUILD)/$(name).log) \
+	  $(foreach name,$(VARIANTS),$(BUILD)/$(name).m)

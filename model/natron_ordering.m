@@ -56,6 +56,7 @@ type
   HostValue   : 0..DMA_WRITES;
   PostedIndex : 0..DMA_WRITES+DMA_MESSAGES;
   EntryIndex  : 0..CPU_WRITES;
+  NpIndex     : 0..CPU_READS;
 
   CreditType : enum { PH, NPH, CPLH, CPLD };
   RxType     : enum { RX_PH, RX_NPH, RX_NPD };
@@ -71,9 +72,10 @@ type
     value    : DeviceValue;
     split    : boolean;
     tlps_out : 0..1;
+    np_mark  : NpIndex;
   end;
 
-  -- An ordered entry keeps passed once every MMIO entry before it has been picked
+  -- A head keeps passed once every MMIO entry before it has been picked. The model has one non-posted head.
   TxNpEntry : record
     posted_tag : TxCount;
     passed     : boolean;
@@ -153,6 +155,7 @@ var
   mmio_entries  : EntryIndex;
   tx_np        : array [0..TX_NP_DEPTH-1] of TxNpEntry;
   tx_np_used   : 0..TX_NP_DEPTH;
+  np_enqueued  : NpIndex;
   tx_cpl       : array [0..TX_CPL_DEPTH-1] of TxCplEntry;
   tx_cpl_used  : 0..TX_CPL_DEPTH;
   ur_queue     : array [0..UR_DEPTH-1] of UrEntry;
@@ -160,6 +163,8 @@ var
 
   -- Transmit pick state of the engine
   posted_picked : TxCount;
+  np_picked     : NpIndex;
+  np_met_ahead  : 0..TX_NP_DEPTH;
   tx_limit      : array [CreditType] of Credit;
   tx_consumed   : array [CreditType] of Credit;
 
@@ -192,8 +197,8 @@ var
   rx_posted_used : 0..PORT_PH;
   rx_np          : array [0..PORT_NPH-1] of RxNpEntry;
   rx_np_used     : 0..PORT_NPH;
-  cpu_cpl        : CpuCplEntry;
-  cpu_cpl_valid  : boolean;
+  cpu_cpl        : array [0..CPL_QUEUE_BEATS-1] of CpuCplEntry;
+  cpu_cpl_used   : 0..CPL_QUEUE_BEATS;
 
   -- AXI master and host memory
   axi_writes      : array [0..AXI_WRITES-1] of AxiWrite;
@@ -273,6 +278,28 @@ begin
   mmio_used := mmio_used - 1;
 end;
 
+procedure pop_tx_np();
+begin
+  for i : 0..TX_NP_DEPTH-1 do
+    if i < TX_NP_DEPTH-1 then
+      tx_np[i] := tx_np[i+1];
+    end;
+  end;
+  undefine tx_np[TX_NP_DEPTH-1];
+  tx_np_used := tx_np_used - 1;
+end;
+
+procedure pop_cpu_cpl();
+begin
+  for i : 0..CPL_QUEUE_BEATS-1 do
+    if i < CPL_QUEUE_BEATS-1 then
+      cpu_cpl[i] := cpu_cpl[i+1];
+    end;
+  end;
+  undefine cpu_cpl[CPL_QUEUE_BEATS-1];
+  cpu_cpl_used := cpu_cpl_used - 1;
+end;
+
 procedure pop_rx_posted();
 begin
   for i : 0..PORT_PH-2 do
@@ -330,6 +357,7 @@ ruleset split : boolean do
     mmio[mmio_used].value := cpu_writes_issued;
     mmio[mmio_used].split := split;
     mmio[mmio_used].tlps_out := 0;
+    mmio[mmio_used].np_mark := np_enqueued;
     mmio_used := mmio_used + 1;
     mmio_enqueued := (mmio_enqueued + 1) % TX_COUNT_MOD;
     mmio_entries := mmio_entries + 1;
@@ -346,10 +374,13 @@ begin
   cpu_reads_issued := cpu_reads_issued + 1;
   cpu_reserved := cpu_reserved + 1;
   tx_np[tx_np_used].posted_tag := mmio_enqueued;
-  tx_np[tx_np_used].passed := tx_passed(posted_picked, mmio_enqueued);
+  if tx_np_used = 0 then
+    tx_np[0].passed := tx_passed(posted_picked, mmio_enqueued);
+  end;
   tx_np[tx_np_used].ghost_mmio := mmio_entries;
   tx_np[tx_np_used].min_value := cpu_acked_value;
   tx_np_used := tx_np_used + 1;
+  np_enqueued := np_enqueued + 1;
 end;
 
 ------------------------------------------------------------------------
@@ -377,6 +408,11 @@ begin
   if last then
     posted_picked := (posted_picked + 1) % TX_COUNT_MOD;
     partner_entries := partner_entries + 1;
+
+    -- Every non-posted entry queued before this one has now met its ordering
+    if mmio[0].np_mark > np_picked + np_met_ahead then
+      np_met_ahead := mmio[0].np_mark - np_picked;
+    end;
     pop_mmio();
     mark_passed();
   else
@@ -384,9 +420,10 @@ begin
   end;
 end;
 
+-- The head's index equals np_picked, so it is inside the met entries whenever np_met_ahead > 0
 rule "pick non-posted"
   tx_np_used > 0
-  & tx_np[0].passed
+  & (tx_np[0].passed | np_met_ahead > 0)
   & credit_ok(tx_limit[NPH], tx_consumed[NPH], 1)
 ==>
 begin
@@ -395,8 +432,16 @@ begin
   assert !partner_read_pending "partner holds a second read";
   partner_read_pending := true;
   partner_read_min := tx_np[0].min_value;
-  undefine tx_np[0];
-  tx_np_used := 0;
+  pop_tx_np();
+  np_picked := np_picked + 1;
+  if np_met_ahead > 0 then
+    np_met_ahead := np_met_ahead - 1;
+  end;
+
+  -- Test the stamp of the new head
+  if tx_np_used > 0 then
+    tx_np[0].passed := tx_passed(posted_picked, tx_np[0].posted_tag);
+  end;
 end;
 
 rule "pick completion"
@@ -450,8 +495,10 @@ begin
   partner_occupied[CPLD] := 0;
 end;
 
+-- The earlier request completes only once every queued MMIO write has arrived, as when the partner waits
+-- for a flag that those writes set. Posted writes must pass the reads that wait for its buffer.
 rule "partner frees an earlier request"
-  partner_np_held > 0
+  partner_np_held > 0 & mmio_used = 0
 ==>
 begin
   partner_np_held := partner_np_held - 1;
@@ -597,14 +644,14 @@ begin
     end;
 
   case RX_CPLD:
-    if cpu_reserved = 0 | cpu_cpl_valid | cpu_reads_issued = cpu_reads_done then
+    if cpu_cpl_used >= cpu_reserved then
       error "completion without reserved space";
     end;
-    cpu_cpl.data := rx_in.device;
-    cpu_cpl.posted_tag := rx_posted_count;
-    cpu_cpl.ghost_posted := rx_posted_ghost;
-    cpu_cpl.released := false;
-    cpu_cpl_valid := true;
+    cpu_cpl[cpu_cpl_used].data := rx_in.device;
+    cpu_cpl[cpu_cpl_used].posted_tag := rx_posted_count;
+    cpu_cpl[cpu_cpl_used].ghost_posted := rx_posted_ghost;
+    cpu_cpl[cpu_cpl_used].released := false;
+    cpu_cpl_used := cpu_cpl_used + 1;
 
   else
     error "unexpected TLP kind";
@@ -693,23 +740,33 @@ begin
   axi_read_valid := false;
 end;
 
+function cpu_cpl_unreleased() : 0..CPL_QUEUE_BEATS;
+begin
+  for i : 0..CPL_QUEUE_BEATS-1 do
+    if i < cpu_cpl_used & !cpu_cpl[i].released then
+      return i;
+    end;
+  end;
+  return CPL_QUEUE_BEATS;
+end;
+
 rule "release CPU-read completion"
-  cpu_cpl_valid & !cpu_cpl.released & count_passed(posted_retired, cpu_cpl.posted_tag)
+  cpu_cpl_unreleased() < cpu_cpl_used
+  & count_passed(posted_retired, cpu_cpl[cpu_cpl_unreleased()].posted_tag)
 ==>
 begin
-  cpu_cpl.released := true;
+  cpu_cpl[cpu_cpl_unreleased()].released := true;
 end;
 
 rule "CPU read data"
-  cpu_cpl_valid & cpu_cpl.released
+  cpu_cpl_used > 0 & cpu_cpl[0].released
 ==>
 begin
-  assert retired_ghost >= cpu_cpl.ghost_posted "CPU read data passed a DMA write";
+  assert retired_ghost >= cpu_cpl[0].ghost_posted "CPU read data passed a DMA write";
   assert cpu_reads_done < cpu_reads_issued "read data for no CPU read";
   cpu_reads_done := cpu_reads_done + 1;
   cpu_reserved := cpu_reserved - 1;
-  undefine cpu_cpl;
-  cpu_cpl_valid := false;
+  pop_cpu_cpl();
 end;
 
 -- Free the non-posted data credits once no UR completion is left
@@ -747,7 +804,7 @@ invariant "every credit returns at the end"
     (port_allocated(RX_PH) = (partner_rx_consumed[RX_PH] + PORT_PH) % CREDIT_MOD
      & port_allocated(RX_NPH) = (partner_rx_consumed[RX_NPH] + PORT_NPH) % CREDIT_MOD
      & port_allocated(RX_NPD) = (partner_rx_consumed[RX_NPD] + PORT_NPD) % CREDIT_MOD
-     & irq_intx & host_memory = DMA_WRITES);
+     & irq_intx = (DMA_MESSAGES > 0) & host_memory = DMA_WRITES);
 
 startstate "link up, queues empty"
 begin
@@ -774,11 +831,14 @@ begin
   mmio_enqueued := 0;
   mmio_entries := 0;
   tx_np_used := 0;
+  np_enqueued := 0;
   tx_cpl_used := 0;
   ur_used := 0;
 
   -- InitFC values are the partner capacities
   posted_picked := 0;
+  np_picked := 0;
+  np_met_ahead := 0;
   for t : CreditType do
     tx_limit[t] := partner_capacity(t);
     tx_consumed[t] := 0;
@@ -812,7 +872,7 @@ begin
   rx_posted_ghost := 0;
   rx_posted_used := 0;
   rx_np_used := 0;
-  cpu_cpl_valid := false;
+  cpu_cpl_used := 0;
 
   axi_writes_used := 0;
   axi_read_valid := false;
