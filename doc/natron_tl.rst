@@ -560,11 +560,18 @@ The models settled these points, which the RTL must follow.
 * An ordered request keeps its ordering once every MMIO entry before it has been picked. With the test of
   ``(posted_picked - tag) mod 256`` alone, a request that waits for credit while half the count range of
   later entries is picked reads as not yet passed, and a CPU waiting for that read writes no more, so the port
-  stops.
-  ``make -C model wrap``, with the posted counts cut to 2 bits, ends in that deadlock without the marks of
-  Transmit pick and with no error and no deadlock with them. Its queues hold one request of each class, so it
-  covers the marks of the heads but not the posted hold that keeps the stamps of the requests behind them in
-  range.
+  stops. A waiting non-posted request must not hold MMIO writes back either, because the partner may keep
+  its non-posted buffer until those writes arrive. The heads therefore keep marks, and a non-posted entry
+  behind them is let go by ``np_met_ahead`` rather than kept in range by a posted hold (Transmit pick).
+  ``make -C model wrap`` cuts the posted counts to 2 bits and queues two CPU reads, the second behind the
+  non-posted head, while the partner keeps its non-posted buffer until every queued MMIO write has arrived.
+  Run at commit 0b56657, it ended with no error and no deadlock in 13,252,772 states (65 s with 4
+  threads). The same target then runs two altered copies, and each must end in a deadlock. The first holds
+  posted picks while the read behind the head is 112 of 256 counts behind (1 of 4 at 2 bits), so the
+  second MMIO write waits for the reads and the reads wait for that write. The second never raises
+  ``np_met_ahead``, so the second read reaches the head two counts behind and never goes. The run has one
+  non-posted head where the RTL has two, one DMA write and no message. It leaves out the posted hold that
+  the RTL keeps for DMA read and UR completions, because their queues hold one entry each in the model.
 
 Each pipeline point was found by running the pipeline model without it and reading the shortest
 counterexample. The ordering rules were checked the same way. With any one of the release, pick order,
