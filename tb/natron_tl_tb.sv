@@ -2724,7 +2724,7 @@ module natron_tl_tb;
   endtask
 
   // Every column of the queues held in flops, through the column fields of PCR_ECC_INJECT
-  localparam int ECC_MMIO_COLUMNS = 217;
+  localparam int ECC_MMIO_COLUMNS = 225;
   localparam int ECC_CPL_COLUMNS  = 162;
   localparam int ECC_UR_COLUMNS   = 113;
   localparam logic [2:0] ECC_Q_RX_HEADER = 3'd1;
@@ -2761,7 +2761,7 @@ module natron_tl_tb;
     pcr_wr(PCR_ECC_INJECT, 32'h0000_0000);
   endtask
 
-  // MMIO write queue: data, byte enables, address and check bits of one entry
+  // MMIO write queue: data, byte enables, address, non-posted count and check bits of one entry
   task automatic ecc_mmio_columns();
     cpu_req r;
     int     pairs [$][2];
@@ -2776,10 +2776,11 @@ module natron_tl_tb;
     ecc_flop_settle("ecc flop columns MMIO write");
 
     // Pair each check bit with a data bit, and span the field boundaries
-    for (int j = 0; j < 9; j++) pairs.push_back('{110 + j, 97});
+    for (int j = 0; j < 9; j++) pairs.push_back('{110 + j, 105});
     pairs.push_back('{143, 0});
     pairs.push_back('{207, 0});
-    pairs.push_back('{208, 7});
+    pairs.push_back('{215, 0});
+    pairs.push_back('{216, 7});
     note($sformatf("ecc flop columns: %0d double-bit errors in the MMIO write queue", pairs.size()));
     foreach (pairs[i]) begin
       ecc_arm(ECC_Q_MMIO, 1, pairs[i][0], pairs[i][1]);
@@ -5048,32 +5049,35 @@ module natron_tl_tb;
     u_partner.init_data = '{1024, 64, 0};
   endtask
 
-  // Two CPU reads held for credit while MMIO writes pass them
-  // Exactly 112 MMIO entries may pass the second of two waiting requests of one kind, after which the writes
-  // wait until the requests have left.
+  // Two DMA read completions held for credit while MMIO writes pass them
+  // Exactly 112 MMIO entries may pass the second of two waiting completions, after which the writes wait
+  // until the completions have left.
   task automatic ordering_posted_hold();
-    cpu_req first;
-    cpu_req reads_held[$];
     cpu_req writes[$];
-    int     np_before;
+    int     cpl_before;
     int     posted_before;
     int     sent;
     int     waited;
     string  where;
     where = "ordering posted hold";
     watchdog_cycles = tl_cycle + 30000;
-    u_partner.init_hdr  = '{32, 1, 0};
-    u_partner.init_data = '{1024, 64, 0};
+    u_partner.init_hdr  = '{32, 32, 1};
+    u_partner.init_data = '{1024, 64, 64};
     restart(256);
 
-    // Spend the one non-posted header credit, with the return held, and queue two reads behind it
-    note($sformatf("%s: two CPU reads held by spent non-posted credit, then 120 MMIO writes", where));
-    u_partner.hold_class[FC_NP] = 1;
-    first = mmio_read(MMIO32 + 64'hF00, 1, 4'h6);
-    u_cpu.wait_done(first);
-    np_before = u_partner.np_seen;
+    // Spend the one completion header credit, with the return held, and queue two completions behind it
+    note($sformatf("%s: two DMA read completions held by spent completion credit, then 120 MMIO writes", where));
+    u_partner.hold_class[FC_CPL] = 1;
+    cpl_before = u_partner.cpl_seen;
+    void'(dma_read(host_alloc(16, 0, 1), 16));
+    waited = 0;
+    while (u_partner.cpl_seen == cpl_before && waited < 2000) begin
+      @(posedge tl_clk);
+      waited++;
+    end
+    cpl_before = u_partner.cpl_seen;
     for (int i = 0; i < 2; i++) begin
-      reads_held.push_back(mmio_read(MMIO32 + 64'hF40 + 64'(16 * i), 1, 4'(7 + i)));
+      void'(dma_read(host_alloc(16, 0, 1), 16));
     end
     repeat (300) @(posedge tl_clk);
 
@@ -5089,24 +5093,190 @@ module natron_tl_tb;
       repeat (100) @(posedge tl_clk);
       waited++;
     end
-    if (sent != 112 || u_partner.np_seen != np_before) begin
-      fail($sformatf("%s: %0d MWr and %0d MRd sent with two reads held, expected 112 and none", where, sent,
-                     u_partner.np_seen - np_before));
+    if (sent != 112 || u_partner.cpl_seen != cpl_before) begin
+      fail($sformatf("%s: %0d MWr and %0d completions sent with two completions held, expected 112 and none", where,
+                     sent, u_partner.cpl_seen - cpl_before));
     end else begin
-      note($sformatf("%s: 112 MWr passed the held reads, the rest wait", where));
+      note($sformatf("%s: 112 MWr passed the held completions, the rest wait", where));
     end
 
-    // Give the credit back: both reads leave, then the rest of the writes
+    // Give the credit back: both completions leave, then the rest of the writes
+    u_partner.hold_class[FC_CPL] = 0;
+    u_partner.release_held(FC_CPL, u_partner.held_hdr[FC_CPL], u_partner.held_data[FC_CPL]);
+    foreach (writes[i]) u_cpu.wait_done(writes[i], 4000);
+    quiesce(where, 4000);
+    if (u_partner.posted_seen - posted_before != 120 || u_partner.cpl_seen - cpl_before != 2) begin
+      fail($sformatf("%s: %0d MWr and %0d completions sent in all, expected 120 and 2", where,
+                     u_partner.posted_seen - posted_before, u_partner.cpl_seen - cpl_before));
+    end
+    check_aer(where);
+    u_partner.init_hdr  = '{32, 32, 0};
+    u_partner.init_data = '{1024, 64, 0};
+  endtask
+
+  // Wait until MMIO writes stop leaving on dl_tx, or until count of them have left, and return how many left
+  task automatic wait_posted_sent(int base, int count, output int sent);
+    int still;
+    still = 0;
+    sent  = u_partner.posted_seen - base;
+    while (sent < count && still < 4) begin
+      repeat (100) @(posedge tl_clk);
+      still = (u_partner.posted_seen - base == sent) ? still + 1 : 0;
+      sent  = u_partner.posted_seen - base;
+    end
+  endtask
+
+  // Two CPU reads held for non-posted credit while 300 MMIO writes pass them
+  // Every write must leave while the reads wait, and the reads must follow once credit comes back.
+  task automatic ordering_posted_pass_np();
+    cpu_req answered[$];
+    cpu_req reads_held[$];
+    cpu_req writes[$];
+    int     np_before;
+    int     posted_before;
+    int     sent;
+    string  where;
+    where = "ordering posted pass np";
+    watchdog_cycles = tl_cycle + 40000;
+    u_partner.init_hdr  = '{64, 4, 0};
+    u_partner.init_data = '{1024, 64, 0};
+    restart(256);
+
+    // Spend the four non-posted header credits on answered reads, with the returns held
+    note($sformatf("%s: four answered reads spend the non-posted credit, two more wait, then 300 MMIO writes", where));
+    u_partner.hold_class[FC_NP] = 1;
+    for (int i = 0; i < 4; i++) begin
+      answered.push_back(mmio_read(MMIO32 + 64'hF00 + 64'(16 * i), 1, 4'h6));
+    end
+    foreach (answered[i]) u_cpu.wait_done(answered[i]);
+    np_before = u_partner.np_seen;
+    for (int i = 0; i < 2; i++) begin
+      reads_held.push_back(mmio_read(MMIO32 + 64'hF40 + 64'(16 * i), 1, 4'(7 + i)));
+    end
+    repeat (300) @(posedge tl_clk);
+
+    // Pass them with 300 single-beat MMIO writes
+    posted_before = u_partner.posted_seen;
+    for (int i = 0; i < 300; i++) begin
+      writes.push_back(mmio_write_random(MMIO32 + 64'h3_0000 + 64'(16 * i), 1, 16'h00FF, 4'h1));
+    end
+    wait_posted_sent(posted_before, 300, sent);
+    if (sent != 300 || u_partner.np_seen != np_before) begin
+      fail($sformatf("%s: %0d MWr and %0d MRd sent with two reads held, expected 300 and none", where, sent,
+                     u_partner.np_seen - np_before));
+    end else begin
+      note($sformatf("%s: 300 MWr passed the held reads", where));
+    end
+
+    // Give the credit back: both reads leave and return their data
     u_partner.hold_class[FC_NP] = 0;
     u_partner.release_held(FC_NP, u_partner.held_hdr[FC_NP], u_partner.held_data[FC_NP]);
     foreach (writes[i]) u_cpu.wait_done(writes[i], 4000);
     foreach (reads_held[i]) begin
       u_cpu.wait_done(reads_held[i], 4000);
-      if (reads_held[i].resp != RESP_OKAY) fail($sformatf("%s: held read %0d got %0d, expected OKAY", where, i, reads_held[i].resp));
+      if (reads_held[i].resp != RESP_OKAY) begin
+        fail($sformatf("%s: held read %0d got %0d, expected OKAY", where, i, reads_held[i].resp));
+      end
     end
     quiesce(where, 4000);
-    if (u_partner.posted_seen - posted_before != 120) begin
-      fail($sformatf("%s: %0d MWr sent in all, expected 120", where, u_partner.posted_seen - posted_before));
+    if (u_partner.posted_seen - posted_before != 300 || u_partner.np_seen - np_before != 2) begin
+      fail($sformatf("%s: %0d MWr and %0d MRd sent in all, expected 300 and 2", where,
+                     u_partner.posted_seen - posted_before, u_partner.np_seen - np_before));
+    end else begin
+      note($sformatf("%s: both reads left once credit came back", where));
+    end
+    check_aer(where);
+    u_partner.init_hdr  = '{32, 32, 0};
+    u_partner.init_data = '{1024, 64, 0};
+  endtask
+
+  // CPU reads queued between MMIO writes while the writes pass them, more than 256 entries in all
+  // One read per completion queue beat waits, each queued after the writes before it have left and passed by
+  // 130 writes or more. Then posted credit stops with two writes queued, the first read leaves and one more
+  // read is queued behind those writes. With non-posted credit back, the held reads must leave and the last
+  // one must wait until the writes have left. Above two beats, reads wait behind the two heads as well.
+  task automatic ordering_reads_between_writes();
+    cpu_req answered[$];
+    cpu_req reads[$];
+    cpu_req writes[$];
+    int     np_before;
+    int     posted_before;
+    int     sent;
+    string  where;
+    where = "ordering reads between writes";
+    watchdog_cycles = tl_cycle + 40000;
+    u_partner.init_hdr  = '{8, 2, 0};
+    u_partner.init_data = '{1024, 64, 0};
+    restart(256);
+
+    // Spend the two non-posted header credits on answered reads, with the returns held
+    note($sformatf("%s: %0d reads, each followed by 130 or more MMIO writes", where, CPU_QUEUE_DEPTH));
+    u_partner.hold_class[FC_NP] = 1;
+    for (int i = 0; i < 2; i++) begin
+      answered.push_back(mmio_read(MMIO32 + 64'hF00 + 64'(16 * i), 1, 4'h6));
+    end
+    foreach (answered[i]) u_cpu.wait_done(answered[i]);
+    np_before     = u_partner.np_seen;
+    posted_before = u_partner.posted_seen;
+
+    // Queue each read after the writes before it have their responses and have left
+    for (int step = 0; step < CPU_QUEUE_DEPTH; step++) begin
+      reads.push_back(mmio_read(MMIO32 + 64'hF40 + 64'(16 * step), 1, 4'(7 + step)));
+      repeat (100) @(posedge tl_clk);
+      for (int i = 0; i < 130 + 10 * step; i++) begin
+        writes.push_back(mmio_write_random(MMIO32 + 64'h4_0000 + 64'(16 * writes.size()), 1, 16'h00FF, 4'h1));
+      end
+      wait_posted_sent(posted_before, writes.size(), sent);
+    end
+    if (sent != writes.size() || u_partner.np_seen != np_before) begin
+      fail($sformatf("%s: %0d MWr and %0d MRd sent with the reads held, expected %0d and none", where, sent,
+                     u_partner.np_seen - np_before, writes.size()));
+    end
+
+    // Stop posted credit with two writes queued
+    note($sformatf("%s: posted credit held with two writes queued, the first read leaves, one more read queued", where));
+    repeat (100) @(posedge tl_clk);
+    u_partner.hold_class[FC_P] = 1;
+    posted_before = u_partner.posted_seen;
+    for (int i = 0; i < 10; i++) begin
+      writes.push_back(mmio_write_random(MMIO32 + 64'h5_0000 + 64'(16 * i), 1, 16'h000F, 4'h1));
+    end
+    foreach (writes[i]) u_cpu.wait_done(writes[i], 4000);
+    wait_posted_sent(posted_before, 10, sent);
+    if (sent != 8) begin
+      fail($sformatf("%s: %0d of 10 MWr sent with 8 posted credits, expected 8", where, sent));
+    end
+
+    // Let the first read leave, then queue one more
+    u_partner.release_held(FC_NP, 1, 0);
+    u_cpu.wait_done(reads[0], 4000);
+    np_before = u_partner.np_seen;
+    reads.push_back(mmio_read(MMIO32 + 64'hFF0, 1, 4'hF));
+    repeat (300) @(posedge tl_clk);
+
+    // Give non-posted credit back for every read: only the reads before the queued writes may leave
+    u_partner.hold_class[FC_NP] = 0;
+    u_partner.release_held(FC_NP, CPU_QUEUE_DEPTH, 0);
+    repeat (300) @(posedge tl_clk);
+    if (u_partner.np_seen - np_before != CPU_QUEUE_DEPTH - 1 || u_partner.posted_seen - posted_before != 8) begin
+      fail($sformatf("%s: %0d MRd and %0d MWr sent with two writes queued ahead of the last read, expected %0d and 8",
+                     where, u_partner.np_seen - np_before, u_partner.posted_seen - posted_before,
+                     CPU_QUEUE_DEPTH - 1));
+    end else begin
+      note($sformatf("%s: the held reads left and the last waits behind the queued writes", where));
+    end
+
+    // Give posted credit back: the two writes leave, then the last read
+    u_partner.hold_class[FC_P] = 0;
+    u_partner.release_held(FC_P, u_partner.held_hdr[FC_P], u_partner.held_data[FC_P]);
+    foreach (reads[i]) begin
+      u_cpu.wait_done(reads[i], 4000);
+      if (reads[i].resp != RESP_OKAY) fail($sformatf("%s: read %0d got %0d, expected OKAY", where, i, reads[i].resp));
+    end
+    quiesce(where, 4000);
+    if (u_partner.np_seen - np_before != CPU_QUEUE_DEPTH || u_partner.posted_seen - posted_before != 10) begin
+      fail($sformatf("%s: %0d MRd and %0d MWr sent in all, expected %0d and 10", where,
+                     u_partner.np_seen - np_before, u_partner.posted_seen - posted_before, CPU_QUEUE_DEPTH));
     end
     check_aer(where);
     u_partner.init_hdr  = '{32, 32, 0};
@@ -5497,6 +5667,8 @@ module natron_tl_tb;
       test_ordering();
       ordering_held_heads();
       ordering_posted_hold();
+      ordering_posted_pass_np();
+      ordering_reads_between_writes();
       end_run();
     end
   end

@@ -7,6 +7,7 @@ package bundle_pkg;
     logic [3:0]                 ur_npd;
     natron_pkg::tx_head_t [7:0] tx_heads;
     logic [31:0]                tx_head_seq;
+    logic [1:0][7:0]            posted_marks;
     logic                       np_pend_valid;
     logic [7:0]                 np_pend_seq;
     logic [7:0]                 np_pend_tag;

@@ -15,6 +15,7 @@ module oce
   logic [3:0][7:0]  class_count;
   logic [3:0][7:0]  class_count_prev;
   logic [7:0]       posted_picked;
+  logic [7:0]       np_met_ahead;
   logic [2:0][7:0]  consumed_hdr;
   logic [2:0][11:0] consumed_data;
   logic [3:0]       rr_after;
@@ -40,6 +41,10 @@ module oce
   logic [7:0][11:0] data_sum;
   logic [7:0]       data_ok;
   logic [7:0]       order_ok;
+  logic [7:0]       np_met;
+  logic [1:0][7:0]  mark_gap;
+  logic [1:0]       mark_ahead;
+  logic             mark_load;
   logic [7:0]       slot_void;
   logic [7:0]       slot_drop;
   logic [7:0]       slot_ready;
@@ -57,7 +62,7 @@ module oce
   logic             posted_entry_done;
   logic [7:2]       order_seen;
   logic [7:0]       order_kept;
-  logic [3:1]       second_far;
+  logic [3:2]       second_far;
   logic             posted_hold;
 
   assign heads = oce_in.tx_heads;
@@ -121,7 +126,7 @@ module oce
       logic [7:0] posted_gap;
 
       assign posted_gap   = posted_picked - heads[s].posted_tag;
-      assign order_ok[s]  = ~heads[s].ordered | ~posted_gap[7] | order_kept[s];
+      assign order_ok[s]  = ~heads[s].ordered | ~posted_gap[7] | order_kept[s] | np_met[s];
       assign slot_void[s] = heads[s].drop;
       assign slot_drop[s] = heads[s].drop;
     end
@@ -139,21 +144,42 @@ module oce
 
   for (genvar c = 1; c < 4; c++) begin : g_order_kept
     logic [1:0] started;
-    logic [7:0] second_gap;
 
     assign started             = oce_in.tx_head_seq[8*c +: 2] - head_index_seen[c];
     assign order_kept[2*c]     = (started == 2'd0) ? order_seen[2*c] : (started == 2'd1) & order_seen[2*c + 1];
     assign order_kept[2*c + 1] = (started == 2'd0) & order_seen[2*c + 1];
+  end
 
-    // Find a second head whose stamp the posted count is about to leave behind by half its range
-    // The entries queued behind it are compared only once they are heads, and their stamps are no older.
+  // Find a second completion head whose stamp the posted count is about to leave behind by half its range
+  // The entries queued behind it are compared only once they are heads, and their stamps are no older.
+  for (genvar c = 2; c < 4; c++) begin : g_second_far
+    logic [7:0] second_gap;
+
     assign second_gap    = posted_picked - heads[2*c + 1].posted_tag;
     assign second_far[c] = heads[2*c + 1].valid & (second_gap[7:4] == 4'b0111);
   end
 
   // Hold posted picks at 112 entries past such a stamp
-  // The margin covers the picks made while an entry moves up from its queue to the heads.
+  // The margin covers the picks made while an entry moves up from its queue to the heads. Non-posted
+  // requests need no hold, because the marks of the posted entries cover those behind the heads.
   assign posted_hold = |second_far;
+
+  // Mark the non-posted heads whose ordering the posted picks have met
+  // np_met_ahead counts from the candidate, so the second slot needs two while the first is not yet picked.
+  assign np_met[1:0] = '0;
+  assign np_met[2]   = np_met_ahead != 8'd0;
+  assign np_met[3]   = turn_first[CLASS_NP] ? (np_met_ahead[7:1] != 7'd0) : (np_met_ahead != 8'd0);
+  assign np_met[7:4] = '0;
+
+  // Compare the non-posted mark of each posted head with the non-posted candidate
+  // Only dropped requests are picked past a waiting entry, so a mark behind the candidate reads as negative.
+  for (genvar s = 0; s < 2; s++) begin : g_mark
+    assign mark_gap[s]   = oce_in.posted_marks[s] - class_count[CLASS_NP];
+    assign mark_ahead[s] = slot_grant[s] & heads[s].posted_tag[0] & ~slot_void[s] & ~mark_gap[s][7]
+                         & (mark_gap[s] > np_met_ahead);
+  end
+
+  assign mark_load = |mark_ahead;
 
   // Discard instead of sending from the fall of the link until it is up again
   // The held fall event counts as well, because a gated primary can miss a short drop of link_up.
@@ -281,6 +307,7 @@ module oce
       class_count        <= '0;
       class_count_prev   <= '1;
       posted_picked      <= '0;
+      np_met_ahead       <= '0;
       consumed_hdr       <= '0;
       consumed_data      <= '0;
       head_index_seen    <= '0;
@@ -311,6 +338,15 @@ module oce
         posted_picked <= '0;
       end else if (posted_entry_done) begin
         posted_picked <= posted_picked + 8'd1;
+      end
+
+      // Move the count of met non-posted entries with the posted and non-posted picks
+      if (oce_in.fab_reset) begin
+        np_met_ahead <= '0;
+      end else if (mark_load) begin
+        np_met_ahead <= mark_ahead[1] ? mark_gap[1] : mark_gap[0];
+      end else if (grant[CLASS_NP] && np_met_ahead != 8'd0) begin
+        np_met_ahead <= np_met_ahead - 8'd1;
       end
 
       // Track the head indices and the picks whose credits a link-down cleared

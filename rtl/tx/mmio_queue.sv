@@ -10,6 +10,7 @@ module mmio_queue #(
   input  logic [63:0]   wr_addr,
   input  logic [15:0]   wr_be,
   input  logic [127:0]  wr_data,
+  input  logic [7:0]    wr_np_mark,
   input  logic          inj_arm,
   input  logic          inj_double,
   input  logic [7:0]    inj_first,
@@ -25,6 +26,7 @@ module mmio_queue #(
   output logic [63:0]   ent_addr,
   output logic [15:0]   ent_be,
   output logic [127:0]  ent_data,
+  output logic [7:0]    ent_np_mark,
   output logic          ent_double,
   output logic          ent_stale,
   output logic [7:0]    visible_count,
@@ -35,7 +37,7 @@ module mmio_queue #(
 
   localparam int INDEX_W = $clog2(DEPTH);
   localparam int PTR_W   = INDEX_W + 1;
-  localparam int WORD_W  = 208;
+  localparam int WORD_W  = 216;
 
   logic [WORD_W-1:0] entry_word  [DEPTH];
   logic [8:0]        entry_check [DEPTH];
@@ -53,7 +55,7 @@ module mmio_queue #(
   logic [WORD_W+8:0] inj_mask;
 
   // Encode the whole entry with one code
-  assign wr_word = {wr_addr, wr_be, wr_data};
+  assign wr_word = {wr_np_mark, wr_addr, wr_be, wr_data};
 
   natron_ecc_enc #(
     .DATA_W  (WORD_W),
@@ -189,7 +191,7 @@ module mmio_queue #(
 
   always_ff @(posedge clk_tx) begin
     if (raw_advance) begin
-      {ent_addr, ent_be, ent_data} <= fixed_word;
+      {ent_np_mark, ent_addr, ent_be, ent_data} <= fixed_word;
       ent_double                   <= fixed_double;
     end
   end

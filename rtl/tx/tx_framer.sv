@@ -8,6 +8,7 @@ module tx_framer (
   // Engine
   output natron_pkg::tx_head_t [7:0] tx_heads,
   output logic [31:0]                tx_head_seq,
+  output logic [1:0][7:0]            tx_posted_marks,
   input  logic                       commit_valid,
   input  logic [1:0]                 commit_class,
   input  logic                       commit_discard,
@@ -29,6 +30,7 @@ module tx_framer (
   input  logic [63:0]                mmio_addr,
   input  logic [15:0]                mmio_be,
   input  logic [127:0]               mmio_data,
+  input  logic [7:0]                 mmio_np_mark,
   input  logic                       mmio_double,
   input  logic                       mmio_stale,
 
@@ -76,7 +78,7 @@ module tx_framer (
 
   // Posted heads: one MWr per head, built from the MMIO entry
 
-  localparam int P_W = 210;
+  localparam int P_W = 218;
 
   logic           p_valid0;
   logic           p_valid1;
@@ -180,7 +182,7 @@ module tx_framer (
       endcase
     end
 
-    p_push_data = {void_head, last_tlp, keep1[3:1], two_beats, beat1, beat0, is_4dw, length, last_be,
+    p_push_data = {mmio_np_mark, void_head, last_tlp, keep1[3:1], two_beats, beat1, beat0, is_4dw, length, last_be,
                    first_be};
     mmio_pop    = p_push & last_tlp;
   end
@@ -391,6 +393,9 @@ module tx_framer (
   end
 
   assign tx_head_seq = {head_seq[3], head_seq[2], head_seq[1], head_seq[0]};
+
+  // Count of non-posted requests queued before the MMIO entry of each posted head
+  assign tx_posted_marks = {p_data1[217:210], p_data0[217:210]};
 
   // Pick FIFO
 

@@ -25,6 +25,7 @@ module tx_path #(
 
   output natron_pkg::tx_head_t [7:0] tx_heads,
   output logic [31:0]                tx_head_seq,
+  output logic [1:0][7:0]            tx_posted_marks,
   input  logic                       commit_valid,
   input  logic [1:0]                 commit_class,
   input  logic                       commit_discard,
@@ -118,6 +119,19 @@ module tx_path #(
     end
   end
 
+  // Count non-posted requests as they take their posted stamp
+  // An MMIO entry stores the count before its own cycle, because a request taken in the same cycle is
+  // stamped behind that entry.
+  logic [7:0] np_count;
+
+  always_ff @(posedge clk_fab) begin
+    if (!fab_end_rst_n) begin
+      np_count <= '0;
+    end else if (npreq_valid && npreq_ready) begin
+      np_count <= np_count + 8'd1;
+    end
+  end
+
   // Decode injection requests for the fabric-written queues
   logic inj_mmio;
   logic inj_header;
@@ -197,6 +211,7 @@ module tx_path #(
   logic [63:0]  mmio_ent_addr;
   logic [15:0]  mmio_ent_be;
   logic [127:0] mmio_ent_data;
+  logic [7:0]   mmio_ent_np_mark;
   logic         mmio_ent_double;
   logic         mmio_ent_stale;
   logic [7:0]   mmio_visible_count;
@@ -214,6 +229,7 @@ module tx_path #(
     .wr_addr       (mmio_addr),
     .wr_be         (mmio_be),
     .wr_data       (mmio_data),
+    .wr_np_mark    (np_count),
     .inj_arm       (inj_mmio),
     .inj_double    (inj_double),
     .inj_first     (inj_first),
@@ -227,6 +243,7 @@ module tx_path #(
     .ent_addr      (mmio_ent_addr),
     .ent_be        (mmio_ent_be),
     .ent_data      (mmio_ent_data),
+    .ent_np_mark   (mmio_ent_np_mark),
     .ent_double    (mmio_ent_double),
     .ent_stale     (mmio_ent_stale),
     .visible_count (mmio_visible_count),
@@ -390,6 +407,7 @@ module tx_path #(
     .tl_arst_n       (tl_arst_n),
     .tx_heads        (tx_heads),
     .tx_head_seq     (tx_head_seq),
+    .tx_posted_marks (tx_posted_marks),
     .commit_valid    (commit_valid),
     .commit_class    (commit_class),
     .commit_discard  (commit_discard),
@@ -405,6 +423,7 @@ module tx_path #(
     .mmio_addr       (mmio_ent_addr),
     .mmio_be         (mmio_ent_be),
     .mmio_data       (mmio_ent_data),
+    .mmio_np_mark    (mmio_ent_np_mark),
     .mmio_double     (mmio_ent_double),
     .mmio_stale      (mmio_ent_stale),
     .np_available    (np_available),
