@@ -920,7 +920,8 @@ file is reached only at data bits 0 and 1, and a column number that the queue do
      - 0 and 1 (header bits 0 and 1), 128 to 135 (tag), 136 to 144 (check bits)
    * - 4
      - MMIO write
-     - 0 to 127 (data), 128 to 143 (byte enables), 144 to 207 (address), 208 to 216 (check bits)
+     - 0 to 127 (data), 128 to 143 (byte enables), 144 to 207 (address), 208 to 215 (non-posted count),
+       216 to 224 (check bits)
    * - 5
      - CPU-read completion
      - 0 to 127 (data), 128 to 136 (data check bits), 137 to 155 (meta word: tag 137 to 144, status 145
@@ -1011,9 +1012,9 @@ outcome, or says that the order is free, in which case the testbench must accept
    * - A non-posted request blocked on credit and a completion ready to go
      - The completion passes the non-posted request.
    * - An MMIO write and a blocked non-posted request or completion
-     - The write passes them. Once 112 MMIO entries have been sent after the second oldest waiting request of
-       one kind (CPU read or configuration request, DMA read completion, UR completion) was queued, later
-       MMIO writes wait until that request has left.
+     - The write passes them, and it never waits for a CPU read or configuration request. Once 112 MMIO
+       entries have been sent after the second oldest waiting completion of one kind (DMA read completion or
+       UR completion) was queued, later MMIO writes wait until that completion has left.
    * - A flow-control update offered in the same cycle that the engine picks a TLP of that type
      - A pick uses the limit registered at the edge before it, so that pick uses the old limit and the next
        one uses the new limit.

@@ -138,7 +138,7 @@ Memories and queues
      - 9 per header, in fab flops
    * - MMIO write
      - flops
-     - ``CPU_QUEUE_DEPTH`` beats (address, byte enables, 128 data bits)
+     - ``CPU_QUEUE_DEPTH`` beats (address, byte enables, 128 data bits, non-posted count)
      - fab / tl
      - per entry
    * - CPU-read completion
@@ -235,10 +235,25 @@ the next. The pick reads the partner's limits straight from the ungated register
 The posted entry count is 8 bits wide and read over half its range, so a head that waits for credit while 128
 later entries are picked would read as not yet passed. The engine therefore keeps for each head of the NP, CPL
 and UR classes a mark that its ordering has been met. The mark moves with the head to the first slot and is
-dropped when the head starts. Entries behind the two heads are compared only when they become heads, so the
-engine holds P picks while the second head of any of those classes has a stamp 112 or more entries behind the
-posted count. Their stamps are no older than the second head's, and the margin of 16 covers the picks made
-while an entry moves up to the heads.
+dropped when the head starts.
+
+Entries behind the two heads are compared only when they become heads, so for non-posted requests the MMIO
+entries carry a second count. The fabric side counts non-posted requests as they take their posted stamp, and
+each MMIO entry stores in its coded word the count when it is enqueued. A request taken in the same cycle is
+stamped behind the entry and is not included. The count is reset with the queue pointers, so it follows the
+engine's NP pick count. Every request below the count of a picked entry has met its ordering. The engine keeps
+the number of such requests from its NP candidate on in ``np_met_ahead``. A picked entry whose count is
+further ahead loads it, each NP pick lowers it by one, and an NP head within that number of the candidate is
+ordered. A request enqueued after the last picked entry has a stamp at most a few entries ahead of the posted
+count, so its own stamp test is exact. The count of an entry dropped for a double-bit error is not used. The
+differences are read over half their range, which holds because at most 35 non-posted requests are queued and
+fewer than 128 dropped requests are picked while one MMIO entry waits for credit. MMIO writes therefore never
+wait for a CPU read or configuration request.
+
+A posted request may wait for a completion (PCI Express Base Specification, Transaction Ordering), so for
+completions the engine holds P picks while the second head of the CPL or UR class has a stamp 112 or more
+entries behind the posted count. The stamps of the completions behind it are no older, and the margin of 16
+covers the picks made while an entry moves up to the heads.
 
 The engine's pick counts and posted entry count follow the transmit queues, whose head indices and stored
 tags they are compared with, so they are reset only when those queues are reset (by ``tl_rst_n`` or a fabric
@@ -308,7 +323,8 @@ at that moment.
 Running counts are 8 bits wide and are compared over half their range, so no more than 127 posted TLPs may
 be between receipt and retirement. ``axi_master`` tracks at most 8 posted TLPs between leaving the posted
 region and retiring, so with the 32 headers of the region at most 40 are in flight. The transmit side keeps
-its count within range with the ordering marks and the posted hold of Transmit pick.
+its count within range with the ordering marks, the non-posted counts of the MMIO entries and the posted hold
+for completions of Transmit pick.
 
 Credit return
 ~~~~~~~~~~~~~
@@ -563,8 +579,8 @@ The models settled these points, which the RTL must follow.
   stops.
   ``make -C model wrap``, with the posted counts cut to 2 bits, ends in that deadlock without the marks of
   Transmit pick and with no error and no deadlock with them. Its queues hold one request of each class, so it
-  covers the marks of the heads but not the posted hold that keeps the stamps of the requests behind them in
-  range.
+  covers the marks of the heads but not the non-posted counts of the MMIO entries or the posted hold for
+  completions, which keep the stamps of the requests behind the heads in range.
 
 Each pipeline point was found by running the pipeline model without it and reading the shortest
 counterexample. The ordering rules were checked the same way. With any one of the release, pick order,
