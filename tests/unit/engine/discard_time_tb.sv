@@ -78,6 +78,7 @@ module discard_time_tb #(
   // Engine and transmit path
   tx_head_t [7:0] tx_heads;
   logic [31:0]    tx_head_seq;
+  logic [1:0][7:0] tx_posted_marks;
   logic           commit_valid;
   logic [1:0]     commit_class;
   logic           commit_discard;
@@ -108,6 +109,7 @@ module discard_time_tb #(
     .dl_rxfc_npd         (dl_rxfc_npd),
     .tx_heads            (tx_heads),
     .tx_head_seq         (tx_head_seq),
+    .tx_posted_marks     (tx_posted_marks),
     .commit_valid        (commit_valid),
     .commit_class        (commit_class),
     .commit_discard      (commit_discard),
@@ -184,6 +186,7 @@ module discard_time_tb #(
     .dl_tx_keep        (dl_tx_keep),
     .tx_heads          (tx_heads),
     .tx_head_seq       (tx_head_seq),
+    .tx_posted_marks   (tx_posted_marks),
     .commit_valid      (commit_valid),
     .commit_class      (commit_class),
     .commit_discard    (commit_discard),

@@ -58,6 +58,7 @@ module engine_tb;
   logic [11:0]    dl_rxfc_npd;
   tx_head_t [7:0] tx_heads;
   logic [31:0]    tx_head_seq;
+  logic [1:0][7:0] tx_posted_marks;
   logic           commit_valid;
   logic [1:0]     commit_class;
   logic           commit_discard;
@@ -108,6 +109,7 @@ module engine_tb;
     .dl_rxfc_npd         (dl_rxfc_npd),
     .tx_heads            (tx_heads),
     .tx_head_seq         (tx_head_seq),
+    .tx_posted_marks     (tx_posted_marks),
     .commit_valid        (commit_valid),
     .commit_class        (commit_class),
     .commit_discard      (commit_discard),
@@ -150,6 +152,7 @@ module engine_tb;
   logic       q_ordered [4][DEPTH];
   bit         q_void [4][DEPTH];
   logic [7:0] q_tag [4][DEPTH];
+  logic [7:0] q_mark [DEPTH];
   bit         q_charged [4][DEPTH];
   bit         q_discarded [4][DEPTH];
   int         posted_enqueued;
@@ -179,6 +182,9 @@ module engine_tb;
         tx_heads[2*c + k].posted_tag   = q_tag[c][index % DEPTH];
       end
     end
+    for (int k = 0; k < 2; k++) begin
+      tx_posted_marks[k] = q_mark[(started[0] + k) % DEPTH];
+    end
   end
 
   task automatic enqueue(input int c, input int credits, input bit ordered, input bit last);
@@ -188,6 +194,9 @@ module engine_tb;
     q_ordered[c][index] = ordered;
     q_void[c][index]    = 1'b0;
     q_tag[c][index]     = (c == 0) ? 8'(last) : 8'(posted_enqueued);
+    if (c == 0) begin
+      q_mark[index] = 8'(total[1]);
+    end
     q_charged[c][index]   = 1'b0;
     q_discarded[c][index] = 1'b0;
     total[c]++;
@@ -204,6 +213,7 @@ module engine_tb;
     q_ordered[0][index] = 1'b0;
     q_void[0][index]    = 1'b1;
     q_tag[0][index]     = 8'd1;
+    q_mark[index]       = 8'(total[1]);
     q_charged[0][index]   = 1'b0;
     q_discarded[0][index] = 1'b0;
     total[0]++;
