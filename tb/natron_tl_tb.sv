@@ -5194,13 +5194,15 @@ module natron_tl_tb;
   // One read per completion queue beat waits, each queued after the writes before it have left and passed by
   // 130 writes or more. Then posted credit stops with two writes queued, the first read leaves and one more
   // read is queued behind those writes. With non-posted credit back, the held reads must leave and the last
-  // one must wait until the writes have left. Above two beats, reads wait behind the two heads as well.
+  // one must wait until the writes have left. Above two beats, reads wait behind the two heads as well. The
+  // first write after each read has sparse strobes, so that its entry ends with the second posted head.
   task automatic ordering_reads_between_writes();
     cpu_req answered[$];
     cpu_req reads[$];
     cpu_req writes[$];
     int     np_before;
     int     posted_before;
+    int     expected;
     int     sent;
     string  where;
     where = "ordering reads between writes";
@@ -5218,19 +5220,22 @@ module natron_tl_tb;
     foreach (answered[i]) u_cpu.wait_done(answered[i]);
     np_before     = u_partner.np_seen;
     posted_before = u_partner.posted_seen;
+    expected      = 0;
 
     // Queue each read after the writes before it have their responses and have left
     for (int step = 0; step < CPU_QUEUE_DEPTH; step++) begin
       reads.push_back(mmio_read(MMIO32 + 64'hF40 + 64'(16 * step), 1, 4'(7 + step)));
       repeat (100) @(posedge tl_clk);
       for (int i = 0; i < 130 + 10 * step; i++) begin
-        writes.push_back(mmio_write_random(MMIO32 + 64'h4_0000 + 64'(16 * writes.size()), 1, 16'h00FF, 4'h1));
+        writes.push_back(mmio_write_random(MMIO32 + 64'h4_0000 + 64'(16 * writes.size()), 1,
+                                           (i == 0) ? 16'hF00F : 16'h00FF, 4'h1));
+        expected += (i == 0) ? 2 : 1;
       end
-      wait_posted_sent(posted_before, writes.size(), sent);
+      wait_posted_sent(posted_before, expected, sent);
     end
-    if (sent != writes.size() || u_partner.np_seen != np_before) begin
+    if (sent != expected || u_partner.np_seen != np_before) begin
       fail($sformatf("%s: %0d MWr and %0d MRd sent with the reads held, expected %0d and none", where, sent,
-                     u_partner.np_seen - np_before, writes.size()));
+                     u_partner.np_seen - np_before, expected));
     end
 
     // Stop posted credit with two writes queued
