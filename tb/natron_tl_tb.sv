@@ -3597,6 +3597,188 @@ module natron_tl_tb;
     check_aer(where);
   endtask
 
+  // Completions for every tag while a read waits for non-posted credit
+  // The read holds its tag and its completion space, but its MRd has not left, so no completion can be its data.
+  task automatic cpl_before_request();
+    cpu_req r;
+    int     spare;
+    int     sent;
+    string  where;
+    watchdog_cycles = tl_cycle + 20000;
+    where = "errors completions before the request";
+    note($sformatf("%s: spend non-posted credit", where));
+    u_partner.hold_class[FC_NP] = 1;
+    spare = (u_partner.dut_hdr[FC_NP] - u_partner.used_hdr[FC_NP]) & 8'hFF;
+    for (int i = 0; i < spare; i++) begin
+      r = mmio_read(MMIO32 + 64'hB00 + 64'(16 * i), 1, 4'h4);
+      u_cpu.wait_done(r);
+    end
+    repeat (64) @(posedge tl_clk);
+
+    // Queue the read, then send a completion with each tag
+    sent = u_partner.np_seen;
+    r = mmio_read(MMIO32, 1, 4'h5);
+    repeat (200) @(posedge tl_clk);
+    note($sformatf("%s: eight completions while the MRd waits", where));
+    for (int tag = 0; tag < 8; tag++) begin
+      u_partner.send(cpl_filler(PORT_ID, 8'(tag), 4, 16));
+    end
+    cpl_wait_sent();
+    repeat (200) @(posedge tl_clk);
+    if (r.done) fail($sformatf("%s: read returned %0d before its MRd left", where, r.resp));
+    if (u_partner.np_seen != sent) fail($sformatf("%s: the MRd left without non-posted credit", where));
+
+    // Give credit back, so that the MRd leaves and the device answers it
+    u_partner.hold_class[FC_NP] = 0;
+    u_partner.release_held(FC_NP, u_partner.held_hdr[FC_NP], u_partner.held_data[FC_NP]);
+    u_cpu.wait_done(r, 4000);
+    if (r.resp != RESP_OKAY) fail($sformatf("%s: read got %0d, expected OKAY", where, r.resp));
+    if (u_partner.np_seen == sent) fail($sformatf("%s: read answered without its MRd on dl_tx", where));
+    unc_expect[UNC_UNEXP_CPL] = 1;
+    quiesce(where);
+    check_aer(where);
+  endtask
+
+  // Start of the first completion of each tag on dl_rx and the first R beat of each ID, in tl_clk cycles
+  bit     window_watch = 0;
+  longint window_cpl_start [logic [7:0]];
+  longint window_r_cycle   [logic [3:0]];
+
+  always @(posedge tl_clk) begin
+    if (window_watch && dl_rx_valid && dl_rx_ready && dl_rx_sop && dl_rx_data[28:24] == TYPE_CPL
+        && !window_cpl_start.exists(dl_rx_data[79:72])) begin
+      window_cpl_start[dl_rx_data[79:72]] = tl_cycle;
+    end
+  end
+
+  always @(posedge fab_clk) begin
+    if (window_watch && s_axi_rvalid && s_axi_rready && !window_r_cycle.exists(s_axi_rid)) begin
+      window_r_cycle[s_axi_rid] = tl_cycle;
+    end
+  end
+
+  // One read A times out while its completion arrives, with read P on the link and read C waiting for A's space
+  // The start is taken at a fixed phase of the timeout prescaler, so A times out at the same cycle each time.
+  // A calibration start leaves P and C out and sends A's completion once A has ended.
+  task automatic cpl_window_case(int phase, bit calibrate, int lead, longint span, output longint slverr_after);
+    cpu_req      a;
+    cpu_req      p;
+    cpu_req      c;
+    cpu_req      both;
+    tlp          a_req;
+    tlp          a_exp;
+    tlp          p_req;
+    tlp          p_exp;
+    longint      start;
+    longint      a_start;
+    logic [31:0] unc;
+    int          waited;
+    string       where;
+    where = calibrate ? "errors timeout window, calibration" : $sformatf("errors timeout window, lead %0d", lead);
+    slverr_after = 0;
+    pcr_wr(PCR_CPL_TIMEOUT, 32'd1);
+    while (fab_cycle % 1024 != phase) @(posedge fab_clk);
+    start = tl_cycle;
+    window_cpl_start.delete();
+    window_r_cycle.delete();
+    window_watch = 1;
+    u_partner.cpl_hold = 1;
+    a = mmio_read(MMIO32 + 64'hC00, 1, 4'h7);
+    a.any_resp = 1;
+    cpl_take_requests(where, 1);
+    if (cpl_held_req.size() != 1) return;
+    a_req = cpl_held_req[0];
+    a_exp = cpl_held_exp[0];
+
+    if (!calibrate) begin
+      // Fill the completion space with P, so that C waits for A's
+      while (tl_cycle < start + span - 400) @(posedge tl_clk);
+      p = mmio_read(MMIO32 + 64'hC40, 1, 4'h8);
+      cpl_take_requests(where, 1);
+      if (cpl_held_req.size() != 1) return;
+      p_req = cpl_held_req[0];
+      p_exp = cpl_held_exp[0];
+      c = mmio_read(MMIO32 + 64'hC80, 1, 4'h9);
+
+      // Start A's completion the lead before A's SLVERR, allowing two cycles for the partner to take it
+      while (tl_cycle < start + span - lead - 2) @(posedge tl_clk);
+      u_partner.answer(a_req, a_exp);
+      u_cpu.wait_done(a, 4000);
+
+      // C takes A's space at once, before P is answered
+      waited = 0;
+      while (u_partner.answers.size() == 0 && waited < 400) begin
+        @(posedge tl_clk);
+        waited++;
+      end
+      if (u_partner.answers.size() == 0) begin
+        fail($sformatf("%s: read C still waits for space %0d cycles after read A ended", where, waited));
+      end
+      cpl_take_requests(where, 1);
+      if (cpl_held_req.size() == 1) u_partner.answer(cpl_held_req[0], cpl_held_exp[0]);
+      u_partner.answer(p_req, p_exp);
+      u_partner.cpl_hold = 0;
+      u_cpu.wait_done(c, 4000);
+      u_cpu.wait_done(p, 4000);
+      if (c.resp != RESP_OKAY) fail($sformatf("%s: read C got %0d, expected OKAY", where, c.resp));
+      if (p.resp != RESP_OKAY) fail($sformatf("%s: read P got %0d, expected OKAY", where, p.resp));
+    end else begin
+      u_partner.cpl_hold = 0;
+      u_cpu.wait_done(a, 4000);
+      repeat (30) @(posedge tl_clk);
+      u_partner.answer(a_req, a_exp);
+      cpl_wait_sent();
+    end
+    repeat (100) @(posedge tl_clk);
+    window_watch = 0;
+
+    // Report where A's completion started against A's response
+    if (window_r_cycle.exists(4'h7)) slverr_after = window_r_cycle[4'h7] - start;
+    a_start = window_cpl_start.exists(a_req.tag()) ? window_cpl_start[a_req.tag()] : 0;
+    note($sformatf("%s: A got %0d %0d cycles after the start, its completion started %0d cycles before that", where,
+                   a.resp, slverr_after, start + slverr_after - a_start));
+
+    // A timed-out read's completion is dropped and logged
+    if (a.resp == RESP_SLVERR) begin
+      cfg_rd(AER_UNC_STATUS, unc);
+      if (!unc[UNC_UNEXP_CPL]) fail($sformatf("%s: A ended with SLVERR, but its completion was not logged as unexpected", where));
+      unc_expect[UNC_UNEXP_CPL]   = 1;
+      unc_expect[UNC_CPL_TIMEOUT] = 1;
+    end else if (a.resp != RESP_OKAY) begin
+      fail($sformatf("%s: read A got %0d, expected OKAY or SLVERR", where, a.resp));
+    end
+
+    // Nothing is left open: a read of the whole completion space still passes
+    pcr_wr(PCR_CPL_TIMEOUT, 32'd1000);
+    both = mmio_read(MMIO32 + 64'hD00, 2, 4'hA);
+    u_cpu.wait_done(both, 4000);
+    if (both.resp != RESP_OKAY) fail($sformatf("%s: read of the whole completion space got %0d, expected OKAY", where, both.resp));
+    quiesce(where);
+    check_aer(where);
+  endtask
+
+  // Sweep A's completion over the cycles around A's timeout, each from a fresh start
+  task automatic cpl_timeout_window();
+    int     leads[$];
+    int     phase;
+    longint span;
+    watchdog_cycles = tl_cycle + 60000;
+    note("errors: completion around its read's timeout");
+
+    // Find A's timeout at one phase, then move the start later so that A times out about 1150 cycles after it
+    cpl_window_case(0, 1, 0, 0, span);
+    phase = int'(span * 1176 / 1000) - 1150;
+    if (phase < 0) phase = 0;
+    phase = phase % 1024;
+    cpl_window_case(phase, 1, 0, 0, span);
+    leads = '{25, 22, 21, 20, 19, 16, 12, 8, 4, 0, -3};
+    foreach (leads[i]) begin
+      longint took;
+      watchdog_cycles = tl_cycle + 20000;
+      cpl_window_case(phase, 0, leads[i], span, took);
+    end
+  endtask
+
   // A completion for another requester with an outstanding tag
   task automatic cpl_foreign_requester();
     cpu_req r;
@@ -5520,6 +5702,8 @@ module natron_tl_tb;
       cpl_stale_after_read();
       cpl_unexpected_between(0);
       cpl_unexpected_between(1);
+      cpl_before_request();
+      cpl_timeout_window();
       cpl_foreign_requester();
       end_run();
     end
