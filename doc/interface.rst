@@ -209,7 +209,9 @@ reappear in ``dl_rxfc_*`` without any action by the fabric side.
        has its response (unless the completion has RO set).
    * - Completion with an unknown Requester ID or tag, or more data than the request
      - Dropped whole, unexpected completion logged. A completion is judged whole when it arrives, against the
-       request then outstanding with its tag, so a wrong one never ends a request or becomes its data.
+       request then outstanding with its tag, so a wrong one never ends a request or becomes its data. A request
+       is outstanding from the start of its first beat on ``dl_tx``, so a completion that arrives while the
+       request still waits to be sent is unexpected.
    * - IORd, IOWr, CfgRd0/1, CfgWr0/1, any other non-posted request
      - Answered with a Cpl of status UR (completer ID 16'h0000, the request's requester ID, tag, TC and
        attributes, Byte Count 4, Lower Address 0), unsupported request logged, credits return. The block
@@ -488,9 +490,13 @@ bursts were accepted, whatever their IDs, and each beat carries its own response
 Each outstanding read has a completion timer of ``PCR_CPL_TIMEOUT`` x 1024 ``fab_clk`` cycles. The timer
 starts when the read's request is queued for the link, also while credit holds it back, and it expires
 between ``PCR_CPL_TIMEOUT`` x 1024 and (``PCR_CPL_TIMEOUT`` + 1) x 1024 cycles later. When it expires the read
-ends with SLVERR, also when its R beats are queued behind an earlier read, the completion timeout status bit
-is set and its reserved space is released. A read that waits for completion space is queued for the link as
-soon as the space is released and a tag is free, and its timer then runs as for any other read.
+ends with SLVERR, also when its R beats are queued behind an earlier read, and the completion timeout status
+bit is set. Its reserved space is released about 12 ``fab_clk`` cycles later, once the link side has stopped
+taking its completions. A completion of the read that arrives up to then, or that arrived earlier but has not
+been returned on ``s_axi``, is discarded and logged as an unexpected completion, and it keeps its space in the
+queue until it has been discarded. A read that waits for
+completion space is queued for the link as soon as the space is released and a tag is free, and its timer then
+runs as for any other read.
 
 A tag is never granted again while a request that holds it can still be sent. A request whose timer expires
 before the request has been picked for the link is dropped from the transmit queue, so it is never sent and
@@ -500,7 +506,8 @@ therefore still sent, keeps its tag until its late completions have been discard
 period has passed after the later of its timeout and its sending. Its late completions are done when they
 have carried all of the read's remaining data, or when one of them ends the read with a status other than
 Successful Completion, so the rest of a split completion never becomes data of the tag's next read. Note that a tag is also kept from a new
-read until every R beat of the read that last held it has left. Tags of requests that a link-down or a
+read until every R beat of the read that last held it has left, and for about 12 ``fab_clk`` cycles after that
+read ended, until the link side has stopped taking its completions. Tags of requests that a link-down or a
 lockstep error ends are held as after a completion timeout.
 
 A fabric reset alone does not free a tag whose request may still be answered. Every tag that is held by an
@@ -976,8 +983,8 @@ one to ``PCR_ECC_UNCORRECTED``, and the word takes the outcome of its queue.
 A few flags that the queues keep beside their coded words are not covered by any code: the payload flag of
 each transmit completion header, the has-data flag of each received posted header, the posted-write stamp
 and ordering flag of each received non-posted request and CPU-read completion beat, and the link-side end
-flag of each CPU-read completion beat. An error in one of them is neither corrected nor counted, and the
-register does not reach them.
+flag and the tag copy that counts the space of each CPU-read completion beat. An error in one of them is
+neither corrected nor counted, and the register does not reach them.
 
 
 Where requests meet

@@ -368,6 +368,7 @@ module natron_tl #(
   logic [31:0]    npreq_data;
   logic [3:0]     np_left_count;
   logic [7:0]     np_left_sent;
+  logic [7:0]     np_open;
   logic [7:0]     tag_cancel;
 
   logic           dcpl_req_valid;
@@ -543,6 +544,7 @@ module natron_tl #(
     .np_cancel_fab       (tag_cancel),
     .np_left_fab         (np_left_count),
     .np_left_sent        (np_left_sent),
+    .np_open             (np_open),
     .dcpl_req_valid      (dcpl_req_valid),
     .dcpl_req_ready      (dcpl_req_ready),
     .dcpl_requester_id   (dcpl_requester_id),
@@ -789,6 +791,7 @@ module natron_tl #(
     .cpl_pend_tag        (rx_cpl_pend_tag),
     .cpl_pend_ordered    (rx_cpl_pend_ordered),
     .rel_cpl_count       (rel_cpl_end),
+    .tag_sent            (np_open),
     .mmio_valid          (mmio_valid),
     .mmio_ready          (mmio_ready),
     .mmio_addr           (mmio_addr),

@@ -129,12 +129,12 @@ reason = "one level per tag, raised when a queued request's read times out and c
 gated_by = ["u_tl_rst_bridge.applied", "u_tl_rst_bridge.request", "u_tl_rst_bridge.u_ack_sync.stage2",
             "u_fab_rst_bridge.applied", "u_fab_rst_bridge.request", "u_fab_rst_bridge.u_ack_sync.stage2"]
 
-# Open toggles, live flags and late-done toggles of CPU-read completion tags
+# Owed flags and late-done toggles of CPU-read completion tags
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fab_bridge.u_cpu_cpl_queue.open_toggle", "u_fab_bridge.u_cpu_cpl_queue.tag_owed",
+from = ["u_fab_bridge.u_cpu_cpl_queue.tag_owed", "u_fab_bridge.u_cpu_cpl_queue.owed_seen",
         "u_fab_bridge.u_cpu_cpl_queue.late_done"]
-reason = "per tag, a toggle flipped when a read reserves the tag and a level held while the read is live, which the link end reads alone for the tag of each arriving completion, long after the request was handed over, and a toggle flipped when the link end drops the last late completion of the tag, which the fabric end takes one tag at a time; a cycle of skew between bits is harmless (Natron-TL interface specification, CPU slave, Reads)"
+reason = "per tag, a level held while the read is live, which the link end follows for each tag alone, the same level as the link end has taken it, which the fabric end reads back for each tag alone, and a toggle flipped when the link end drops the last late completion of the tag, which the fabric end takes one tag at a time; a cycle of skew between bits is harmless (Natron-TL interface specification, CPU slave, Reads)"
 gated_by = ["u_tl_rst_bridge.applied", "u_tl_rst_bridge.request", "u_tl_rst_bridge.u_ack_sync.stage2",
             "u_fab_rst_bridge.applied", "u_fab_rst_bridge.request", "u_fab_rst_bridge.u_ack_sync.stage2"]
 
@@ -189,7 +189,19 @@ reason = "each slot's decoded meta word is taken on the cycle that the synchroni
 scheme = "qualified"
 from = ["u_fab_bridge.u_cpu_cpl_queue.tag_dw"]
 to = ["u_fab_bridge.u_cpu_cpl_queue.tag_left"]
-reason = "each tag's reserved DW count is written with the tag's open toggle and held until the tag is reserved again, and the link end loads it only once the synchronized toggle has changed"
+reason = "each tag's reserved DW count is written at the reservation and held until the tag is reserved again, which happens only after the link end has passed the fall of the tag's owed flag back and its request has left, and the link end loads it when the request leaves on dl_tx, long after the reservation"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fab_bridge.u_cpu_cpl_queue.tag_written"]
+to = ["u_fab_bridge.u_cpu_cpl_queue.beats_left"]
+reason = "each tag's count of written beats changes only while the link end sees the tag owed, and the fabric end takes it only while its own owed flag and the synchronized flag passed back are both low"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fab_bridge.u_cpu_cpl_queue.tl_tag"]
+to = ["u_fab_bridge.u_cpu_cpl_queue.cur_count_tag"]
+reason = "each beat's tag copy is written with the beat and stays in tl flops until the synchronized publish pointer passes the slot, and the fabric picker selects the slot"
 
 [[crossing]]
 scheme = "qualified"

@@ -2432,8 +2432,10 @@ module natron_tl_tb;
     end
     foreach (held[i]) begin
 
-      // Add a configuration write once the last pair has taken its tags
+      // Add a configuration write once the last pair has taken its tags, which it does when the space of the pair
+      // before it is released, a few cycles after that pair's SLVERR
       if (i == 6) begin
+        repeat (64) @(posedge fab_clk);
         data.push_back(128'h0000_0000_0000_0000_0000_0000_1234_5678);
         strb.push_back(16'h000F);
         cfg = u_cpu.post_write(ECAM_BASE + 64'h0010_0010, data, strb, 2, 4'h1);

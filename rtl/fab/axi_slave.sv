@@ -84,6 +84,8 @@ module axi_slave #(
   output logic [5:0]   resv_dw,
   output logic [7:0]   expire_mask,
   output logic [7:0]   want_mask,
+  output logic         expire_timer,
+  input  logic [7:0]   tag_hold,
   input  logic [3:0]   free_beats,
   input  logic         cpl_valid,
   output logic         cpl_ready,
@@ -365,7 +367,7 @@ module axi_slave #(
     tag_found = 1'b0;
     tag_free  = 3'd0;
     for (int t = 7; t >= 0; t--) begin
-      if (tag_state[t] == TAG_FREE && !tag_owned[t]) begin
+      if (tag_state[t] == TAG_FREE && !tag_owned[t] && !tag_hold[t]) begin
         tag_found = 1'b1;
         tag_free  = 3'(t);
       end
@@ -388,6 +390,7 @@ module axi_slave #(
       tag_queued     <= '0;
       tag_cancel     <= '0;
       expire_mask    <= '0;
+      expire_timer   <= 1'b0;
       ev_cpl_timeout <= 1'b0;
       // Hold a tag that may still be owed a completion across a fabric reset
       // The link partner keeps the completion of a read that was sent, so such a tag leaves the reset as late
@@ -404,6 +407,7 @@ module axi_slave #(
       prescale       <= prescale + 1'b1;
       tick           <= (prescale == 10'h3FF);
       expire_mask    <= '0;
+      expire_timer   <= link_usable & ~cpl_lost;
       ev_cpl_timeout <= |timeout_mask;
 
       for (int t = 0; t < 8; t++) begin

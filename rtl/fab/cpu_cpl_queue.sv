@@ -26,6 +26,7 @@ module cpu_cpl_queue #(
   output logic [7:0]   cpl_pend_tag,
   output logic         cpl_pend_ordered,
   input  logic [7:0]   rel_cpl_count,
+  input  logic [7:0]   tag_sent,
   input  logic [2:0]   inj_queue,
   input  logic         inj_double,
   input  logic [7:0]   inj_first,
@@ -42,6 +43,8 @@ module cpu_cpl_queue #(
   input  logic [5:0]   resv_dw,
   input  logic [7:0]   expire_mask,
   input  logic [7:0]   want_mask,
+  input  logic         expire_timer,
+  output logic [7:0]   tag_hold,
   output logic [3:0]   free_beats,
   output logic         cpl_valid,
   input  logic         cpl_ready,
@@ -153,21 +156,26 @@ module cpu_cpl_queue #(
 
   // Tag table of the link end
   // A completion is judged whole at its first beat against the request that its tag names at that moment, so a
-  // wrong one never takes a slot that a reservation counts on. The fabric end opens a tag with a toggle, which
-  // also makes this end load the reserved DW count, and holds it owed while the read is live. A tag seen owed
-  // and no longer owed belongs to a read that has ended, whose late completions are dropped here and reported
-  // back once they are done. Only a link-side reset clears the table, because the partner still answers the reads
-  // that a fabric reset leaves held.
-  logic [7:0]        open_toggle;
+  // wrong one never takes a slot that a reservation counts on. A tag opens when the framer sends its request, and
+  // this end then loads the reserved DW count. The fabric end holds the tag owed while the read is live, and this
+  // end admits completions only while it sees the tag owed. When the flag falls, or when a request leaves after
+  // its read has ended, the tag is late, and its late completions are dropped here and reported back once they are
+  // done. The flag is passed back once no completion of the tag is being written, so that the fabric end can then
+  // take the count of beats written. Only a link-side reset clears the table, because the partner still answers the reads that a
+  // fabric reset leaves held.
   logic [7:0]        tag_owed;
-  logic [5:0]        tag_dw     [8];
-  logic [7:0]        open_sync;
+  logic [5:0]        tag_dw      [8];
   logic [7:0]        owed_sync;
+  logic [7:0]        owed_seen;
   logic [7:0]        open_seen;
   logic [7:0]        tag_open;
-  logic [7:0]        tag_live;
-  logic [5:0]        tag_left   [8];
+  logic [7:0]        tag_late;
+  logic [5:0]        tag_left    [8];
   logic [7:0]        late_done;
+  logic [PW:0]       tag_written [8];
+  logic [2:0]        tl_tag      [DEPTH];
+  logic              writing;
+  logic [2:0]        writing_tag;
   logic [2:0]        wr_tag;
   logic [5:0]        left_now;
   logic              tag_known;
@@ -175,18 +183,18 @@ module cpu_cpl_queue #(
   logic              admit;
   logic              ends_now;
 
-  natron_sync #(.WIDTH(16)) u_tag_sync (
+  natron_sync #(.WIDTH(8)) u_tag_sync (
     .clk   (clk_tl_free),
     .rst_n (tl_rst_n),
-    .d     ({tag_owed, open_toggle}),
-    .q     ({owed_sync, open_sync})
+    .d     (tag_owed),
+    .q     (owed_sync)
   );
 
   assign wr_tag    = cplq_wr_tag[2:0];
   assign left_now  = tag_left[wr_tag];
-  assign tag_known = (cplq_wr_tag[7:3] == 5'd0) & tag_open[wr_tag];
-  assign late      = tag_known & tag_live[wr_tag] & ~owed_sync[wr_tag];
-  assign admit     = tag_known & owed_sync[wr_tag] & (cplq_wr_length <= {1'b0, left_now});
+  assign tag_known = cplq_wr_tag[7:3] == 5'd0;
+  assign late      = tag_known & tag_late[wr_tag];
+  assign admit     = tag_known & tag_open[wr_tag] & owed_seen[wr_tag] & (cplq_wr_length <= {1'b0, left_now});
   assign ends_now  = (cplq_wr_status != 3'd0) | (cplq_wr_length >= {1'b0, left_now});
 
   // Drop every beat of a completion that the judge refuses
@@ -199,19 +207,42 @@ module cpu_cpl_queue #(
   always_ff @(posedge clk_rx) begin
     if (!tl_ok) begin
       dropping <= 1'b0;
-    end else if (take_beat) begin
-      dropping <= drop_now & ~cplq_wr_last;
+      writing  <= 1'b0;
+      for (int t = 0; t < 8; t++) begin
+        tag_written[t] <= '0;
+      end
+    end else begin
+      if (take_beat) begin
+        dropping <= drop_now & ~cplq_wr_last;
+      end
+
+      // Count the beats written for each tag
+      if (write_beat) begin
+        writing                 <= ~cplq_wr_last;
+        writing_tag             <= wr_tag;
+        tag_written[wr_tag]     <= tag_written[wr_tag] + 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk_rx) begin
     if (!tl_rst_n) begin
       open_seen <= '0;
+      owed_seen <= '0;
       tag_open  <= '0;
-      tag_live  <= '0;
+      tag_late  <= '0;
       late_done <= '0;
     end else begin
-      tag_live <= tag_live | (tag_open & owed_sync);
+      // Follow the owed flags, but not for a tag whose completion is being written
+      for (int t = 0; t < 8; t++) begin
+        if (!((writing && writing_tag == 3'(t)) || (write_beat && !cplq_wr_last && wr_tag == 3'(t)))) begin
+          owed_seen[t] <= owed_sync[t];
+          if (owed_seen[t] && !owed_sync[t]) begin
+            tag_open[t] <= 1'b0;
+            tag_late[t] <= tag_open[t];
+          end
+        end
+      end
 
       // Take the completion's data off what its request still expects
       if (take_beat && cplq_wr_first && (admit || late)) begin
@@ -219,18 +250,20 @@ module cpu_cpl_queue #(
         ends_held        <= ends_now;
         if (ends_now) begin
           tag_open[wr_tag] <= 1'b0;
+          tag_late[wr_tag] <= 1'b0;
         end
         if (late && ends_now) begin
           late_done[wr_tag] <= ~late_done[wr_tag];
         end
       end
 
-      // Load each newly reserved tag
-      open_seen <= open_sync;
+      // Open each tag whose request has left
+      // The owed flag rises at the reservation, several cycles ahead of the request on dl_tx.
+      open_seen <= tag_sent;
       for (int t = 0; t < 8; t++) begin
-        if (open_sync[t] != open_seen[t]) begin
-          tag_open[t] <= 1'b1;
-          tag_live[t] <= 1'b0;
+        if (tag_sent[t] != open_seen[t]) begin
+          tag_open[t] <= owed_sync[t];
+          tag_late[t] <= ~owed_sync[t];
           tag_left[t] <= tag_dw[t];
         end
       end
@@ -344,12 +377,15 @@ module cpu_cpl_queue #(
       meta_mem[wr_ptr[PW-1:0]]      <= wr_meta ^ inj_mask[155:137];
       mchk_mem[wr_ptr[PW-1:0]]      <= wr_mchk ^ inj_mask[161:156];
       tl_posted_tag[wr_ptr[PW-1:0]] <= cplq_wr_posted_tag;
+      tl_tag[wr_ptr[PW-1:0]]        <= wr_tag;
       tl_ordered[wr_ptr[PW-1:0]]    <= cplq_wr_ordered;
     end
   end
 
-  // Keep the region clocked while entries wait, the read pointer can still move or a tag is to be loaded
-  assign tl_busy   = (wr_ptr != rd_seen) | (pub_step != pub_ptr) | dropping | cplq_wr_valid | (open_sync != open_seen);
+  // Keep the region clocked while entries wait, the read pointer can still move or a tag is to be updated
+  // The framer's toggles come from another regional gate of the same clock, and they hold until taken.
+  assign tl_busy   = (wr_ptr != rd_seen) | (pub_step != pub_ptr) | dropping | cplq_wr_valid | (tag_sent != open_seen)
+                   | (owed_sync != owed_seen);
   assign cplq_wake = ~tl_ok | tl_busy | idle_tail;
 
   assign cpl_pend_valid   = tlp_found & tl_ok & rx_clk_en;
@@ -383,6 +419,16 @@ module cpu_cpl_queue #(
   logic [DEPTH-1:0]   meta_take;
   logic [1:0]         tag_state  [8];
   logic [3:0]         beats_left [8];
+  logic [PW:0]        tag_processed [8];
+  logic [PW:0]        tag_unread    [8];
+  logic [7:0]         ack_sync;
+  logic [2:0]         cur_count_tag;
+  logic               late_logged;
+  logic [7:0]         tag_timed_out;
+  logic               handed;
+  logic               expiring;
+  logic               out_lost;
+  logic               drop_logged;
   logic [2:0]         state;
   logic [PW-1:0]      sel;
   logic [127:0]       raw_data;
@@ -430,8 +476,11 @@ module cpu_cpl_queue #(
     .src_pulse (drop_first),
     .dst_clk   (clk_fab),
     .dst_rst_n (fab_ok),
-    .dst_pulse (ev_unexpected)
+    .dst_pulse (drop_logged)
   );
+
+  // Log also a completion that the link end admitted but that is processed after its read has ended
+  assign ev_unexpected = drop_logged | late_logged;
 
   // Decode each slot's meta word a cycle before the slot becomes visible
   for (genvar s = 0; s < DEPTH; s++) begin : g_meta
@@ -495,8 +544,12 @@ module cpu_cpl_queue #(
   );
 
   // Hand the beat to its read, which the link end has already matched it with
+  // A beat processed as its read times out is late, and so is one handed over just then, because the read
+  // side then fails the read
   assign ptag      = cur_meta.tag[2:0];
-  assign pstate    = cur_meta_double ? TAG_IDLE : tag_state[ptag];
+  assign expiring  = expire_mask[ptag] & (tag_state[ptag] == TAG_LIVE);
+  assign pstate    = cur_meta_double ? TAG_IDLE : (expiring ? TAG_LATE : tag_state[ptag]);
+  assign out_lost  = ((state == ST_OUT) | handed) & cur_meta.first & expire_mask[cpl_tag] & expire_timer;
   assign proc_fail = cur_meta.status != 3'd0;
   assign proc_end  = ~proc_fail & cur_meta.last & cur_meta.ends;
 
@@ -517,15 +570,20 @@ module cpu_cpl_queue #(
       ev_ur     <= 1'b0;
       ev_ca     <= 1'b0;
       cpl_lost  <= 1'b0;
-      // Keep a tag that may still be owed a completion late across a fabric reset, as the tag table does
+      late_logged <= 1'b0;
+      handed    <= 1'b0;
+      // Keep a tag that may still be owed a completion late across a fabric reset, as the tag table does, with its
+      // space until the link end has passed the fall of its owed flag back
       for (int t = 0; t < 8; t++) begin
         if (tl_rst_fab_n && (tag_state[t] == TAG_LIVE || tag_state[t] == TAG_LATE)) begin
           tag_state[t] <= TAG_LATE;
         end else begin
-          tag_state[t] <= TAG_IDLE;
+          tag_state[t]  <= TAG_IDLE;
+          beats_left[t] <= '0;
         end
-        beats_left[t] <= '0;
+        tag_processed[t] <= '0;
       end
+      tag_timed_out <= '0;
     end else begin
       pub_vis         <= pub_seen;
       rd_gray_fab_out <= to_gray(rd_ptr);
@@ -535,6 +593,8 @@ module cpu_cpl_queue #(
       ev_ur           <= 1'b0;
       ev_ca           <= 1'b0;
       cpl_lost        <= 1'b0;
+      late_logged     <= out_lost;
+      handed          <= cpl_valid & cpl_ready;
 
       if (free_slot) begin
         consumed[rd_ptr[PW-1:0]] <= 1'b0;
@@ -567,12 +627,15 @@ module cpu_cpl_queue #(
           // A beat whose meta word is lost may belong to any read, so every read waiting for data is failed
           cpl_lost  <= cur_meta_double;
 
+          // Move the beat from its tag's count to its slot, in every state, by the tag copy kept beside the meta word
+          if (beats_left[cur_count_tag] != 4'd0) begin
+            beats_left[cur_count_tag] <= beats_left[cur_count_tag] - 1'b1;
+            charged[sel]              <= 1'b1;
+          end
+          tag_processed[cur_count_tag] <= tag_processed[cur_count_tag] + 1'b1;
+
           case (pstate)
             TAG_LIVE: begin
-              if (beats_left[ptag] != 4'd0) begin
-                beats_left[ptag] <= beats_left[ptag] - 1'b1;
-                charged[sel]     <= 1'b1;
-              end
               cpl_tag       <= ptag;
               cpl_data      <= cur_data_fixed;
               cpl_dw_count  <= cur_meta.dw_count[2:0];
@@ -584,7 +647,9 @@ module cpu_cpl_queue #(
               ev_ur         <= cur_meta.first & (cur_meta.status == 3'b001);
               ev_ca         <= cur_meta.first & (cur_meta.status == 3'b100);
               if (proc_fail || proc_end) begin
-                beats_left[ptag] <= '0;
+                if (cur_meta.last) begin
+                  beats_left[ptag] <= '0;
+                end
                 tag_state[ptag]  <= cur_meta.last ? TAG_IDLE : TAG_DRAIN;
                 tag_idle_valid   <= cur_meta.last;
                 tag_idle_tag     <= ptag;
@@ -602,6 +667,7 @@ module cpu_cpl_queue #(
             // Drop what arrived before the read ended, and free a late tag only once its last completion is
             // gone, so that the rest of a split completion cannot become data of the tag's next read
             TAG_LATE: begin
+              late_logged <= cur_meta.first & (tag_timed_out[ptag] | (expiring & expire_timer));
               if (cur_meta.last && (proc_fail || cur_meta.ends)) begin
                 tag_state[ptag] <= TAG_IDLE;
                 tag_idle_valid  <= 1'b1;
@@ -638,33 +704,53 @@ module cpu_cpl_queue #(
         tag_idle_valid <= 1'b0;
       end
 
-      // A timeout or a link failure turns a live tag late and returns its space
+      // A timeout or a link failure turns a live tag late, and its space stays counted until the link end has
+      // stopped writing the tag
+      // A completion that the link end took for a read that then timed out is logged when it is processed, but
+      // one taken before a link failure matched its read.
       for (int t = 0; t < 8; t++) begin
         if (expire_mask[t] && tag_state[t] == TAG_LIVE) begin
-          tag_state[t]  <= TAG_LATE;
-          beats_left[t] <= '0;
+          tag_state[t]     <= TAG_LATE;
+          tag_timed_out[t] <= expire_timer;
+        end
+      end
+
+      // Count exactly the beats still in the queue for a tag that the link end no longer writes
+      for (int t = 0; t < 8; t++) begin
+        if (tag_state[t] != TAG_LIVE && !tag_owed[t] && !ack_sync[t]) begin
+          beats_left[t] <= 4'(tag_unread[t]);
         end
       end
 
       // A new reservation overrides whatever the tag held
       if (resv_valid) begin
-        tag_state[resv_tag]  <= TAG_LIVE;
-        beats_left[resv_tag] <= resv_beats;
+        tag_state[resv_tag]     <= TAG_LIVE;
+        beats_left[resv_tag]    <= resv_beats;
+        tag_timed_out[resv_tag] <= 1'b0;
       end
 
+      // Owe a tag while its read is live, and until the link end has seen that
       for (int t = 0; t < 8; t++) begin
-        tag_owed[t] <= tag_state[t] == TAG_LIVE;
+        tag_owed[t] <= (tag_state[t] == TAG_LIVE) | (tag_owed[t] & ~ack_sync[t]);
       end
     end
   end
 
-  // Open each reserved tag at the link end, and take back the late tags it reports done, one a cycle
+  // Keep a tag from a new reservation until the link end has stopped writing it and its beats are processed
+  always_comb begin
+    for (int t = 0; t < 8; t++) begin
+      tag_hold[t]   = tag_owed[t] | ack_sync[t] | (beats_left[t] != 4'd0);
+      tag_unread[t] = tag_written[t] - tag_processed[t];
+    end
+  end
+
+  // Take back the owed flags as the link end has seen them, and the late tags it reports done, one a cycle
   // Both ends keep these across a fabric reset, as the tag table does.
-  natron_sync #(.WIDTH(8)) u_done_sync (
+  natron_sync #(.WIDTH(16)) u_done_sync (
     .clk   (clk_fab),
     .rst_n (tl_rst_fab_n),
-    .d     (late_done),
-    .q     (done_sync)
+    .d     ({owed_seen, late_done}),
+    .q     ({ack_sync, done_sync})
   );
 
   always_comb begin
@@ -682,12 +768,8 @@ module cpu_cpl_queue #(
 
   always_ff @(posedge clk_fab) begin
     if (!tl_rst_fab_n) begin
-      open_toggle <= '0;
-      done_seen   <= '0;
+      done_seen <= '0;
     end else begin
-      if (resv_valid) begin
-        open_toggle[resv_tag] <= ~open_toggle[resv_tag];
-      end
       if (done_take) begin
         done_seen[done_tag] <= done_sync[done_tag];
       end
@@ -709,6 +791,7 @@ module cpu_cpl_queue #(
       cur_meta        <= meta_q[sel];
       cur_meta_single <= meta_single[sel];
       cur_meta_double <= meta_double[sel];
+      cur_count_tag   <= tl_tag[sel];
     end
     if (state == ST_DECODE) begin
       cur_data_fixed  <= fixed_data;

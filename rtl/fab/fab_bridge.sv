@@ -131,6 +131,7 @@ module fab_bridge #(
   output logic [7:0]   cpl_pend_tag,
   output logic         cpl_pend_ordered,
   input  logic [7:0]   rel_cpl_count,
+  input  logic [7:0]   tag_sent,
 
   // Requests to the transmit path
   output logic         mmio_valid,
@@ -229,6 +230,8 @@ module fab_bridge #(
   logic [5:0]   resv_dw;
   logic [7:0]   expire_mask;
   logic [7:0]   want_mask;
+  logic         expire_timer;
+  logic [7:0]   tag_hold;
   logic [3:0]   free_beats;
   logic         cpl_valid;
   logic         cpl_ready;
@@ -329,6 +332,8 @@ module fab_bridge #(
     .resv_dw        (resv_dw),
     .expire_mask    (expire_mask),
     .want_mask      (want_mask),
+    .expire_timer   (expire_timer),
+    .tag_hold       (tag_hold),
     .free_beats     (free_beats),
     .cpl_valid      (cpl_valid),
     .cpl_ready      (cpl_ready),
@@ -370,6 +375,7 @@ module fab_bridge #(
     .cpl_pend_tag       (cpl_pend_tag),
     .cpl_pend_ordered   (cpl_pend_ordered),
     .rel_cpl_count      (rel_cpl_count),
+    .tag_sent           (tag_sent),
     .inj_queue          (inj_queue),
     .inj_double         (inj_double),
     .inj_first          (inj_first),
@@ -384,6 +390,8 @@ module fab_bridge #(
     .resv_dw            (resv_dw),
     .expire_mask        (expire_mask),
     .want_mask          (want_mask),
+    .expire_timer       (expire_timer),
+    .tag_hold           (tag_hold),
     .free_beats         (free_beats),
     .cpl_valid          (cpl_valid),
     .cpl_ready          (cpl_ready),

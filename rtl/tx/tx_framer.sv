@@ -18,6 +18,7 @@ module tx_framer (
   input  logic [7:0]                 np_cancel,
   output logic [3:0]                 np_left_count,
   output logic [7:0]                 np_left_sent,
+  output logic [7:0]                 np_open,
 
   // Reset handshake
   input  logic                       tx_start_hold,
@@ -646,6 +647,16 @@ module tx_framer (
   end
 
   assign np_left_count = head_seq[CLASS_NP][3:0];
+
+  // Flip the tag's open toggle for each non-posted request that is sent
+  // Only a link-side reset clears the toggles, as it clears the tag table of the CPU-read completion queue.
+  always_ff @(posedge clk_tx) begin
+    if (!link_rst_n) begin
+      np_open <= '0;
+    end else if (start && start_class == CLASS_NP && !start_discard) begin
+      np_open[np_data0[42:40]] <= ~np_open[np_data0[42:40]];
+    end
+  end
 
   // Output register with a skid register behind it
 

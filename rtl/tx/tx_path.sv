@@ -56,6 +56,7 @@ module tx_path #(
   input  logic [7:0]                 np_cancel_fab,
   output logic [3:0]                 np_left_fab,
   output logic [7:0]                 np_left_sent,
+  output logic [7:0]                 np_open,
 
   input  logic                       dcpl_req_valid,
   output logic                       dcpl_req_ready,
@@ -398,6 +399,7 @@ module tx_path #(
     .np_cancel       (np_cancel),
     .np_left_count   (np_left_count),
     .np_left_sent    (np_left_sent),
+    .np_open         (np_open),
     .tx_start_hold   (tx_start_hold),
     .tx_tlp_open     (tx_tlp_open),
     .mmio_valid      (mmio_ent_valid),
