@@ -245,10 +245,12 @@ engine's NP pick count. Every request below the count of a picked entry has met 
 the number of such requests from its NP candidate on in ``np_met_ahead``. A picked entry whose count is
 further ahead loads it, each NP pick lowers it by one, and an NP head within that number of the candidate is
 ordered. A request enqueued after the last picked entry has a stamp at most a few entries ahead of the posted
-count, so its own stamp test is exact. The count of an entry dropped for a double-bit error is not used. The
-differences are read over half their range, which holds because at most 35 non-posted requests are queued and
-fewer than 128 dropped requests are picked while one MMIO entry waits for credit. MMIO writes therefore never
-wait for a CPU read or configuration request.
+count, so its own stamp test is exact. The count of an entry dropped for a double-bit error is not used. A dropped
+request is picked without its ordering, so it can pass MMIO entries that still wait, and their counts then lie
+behind the NP pick count. From the pick of such a request on, the engine loads no count until every MMIO entry
+stamped before that request has been picked. The differences are then no larger than the 35 non-posted requests
+that can be queued, well within half their range. MMIO writes never wait for a CPU read or configuration
+request.
 
 A posted request may wait for a completion (PCI Express Base Specification, Transaction Ordering), so for
 completions the engine holds P picks while the second head of the CPL or UR class has a stamp 112 or more

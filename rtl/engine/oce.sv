@@ -171,12 +171,25 @@ module oce
   assign np_met[3]   = turn_first[CLASS_NP] ? (np_met_ahead[7:1] != 7'd0) : (np_met_ahead != 8'd0);
   assign np_met[7:4] = '0;
 
+  // Fence off the marks of the MMIO entries that a dropped request has passed
+  // A dropped head is picked without its ordering, so it can pass entries that still wait, and their marks then
+  // lie behind the candidate. After 128 such picks they would read as ahead, so no mark loads until every entry
+  // stamped before the last such request has been picked.
+  logic       np_fence_valid;
+  logic [7:0] np_fence;
+  logic [3:2] np_passed;
+  logic       fence_set;
+  logic       fence_reached;
+
+  assign np_passed     = slot_grant[3:2] & slot_drop[3:2] & ~order_ok[3:2];
+  assign fence_set     = |np_passed;
+  assign fence_reached = posted_entry_done & ((posted_picked + 8'd1) == np_fence);
+
   // Compare the non-posted mark of each posted head with the non-posted candidate
-  // Only dropped requests are picked past a waiting entry, so a mark behind the candidate reads as negative.
   for (genvar s = 0; s < 2; s++) begin : g_mark
     assign mark_gap[s]   = oce_in.posted_marks[s] - class_count[CLASS_NP];
-    assign mark_ahead[s] = slot_grant[s] & heads[s].posted_tag[0] & ~slot_void[s] & ~mark_gap[s][7]
-                         & (mark_gap[s] > np_met_ahead);
+    assign mark_ahead[s] = slot_grant[s] & heads[s].posted_tag[0] & ~slot_void[s] & ~np_fence_valid
+                         & ~mark_gap[s][7] & (mark_gap[s] > np_met_ahead);
   end
 
   assign mark_load = |mark_ahead;
@@ -308,6 +321,8 @@ module oce
       class_count_prev   <= '1;
       posted_picked      <= '0;
       np_met_ahead       <= '0;
+      np_fence_valid     <= 1'b0;
+      np_fence           <= '0;
       consumed_hdr       <= '0;
       consumed_data      <= '0;
       head_index_seen    <= '0;
@@ -338,6 +353,15 @@ module oce
         posted_picked <= '0;
       end else if (posted_entry_done) begin
         posted_picked <= posted_picked + 8'd1;
+      end
+
+      if (oce_in.fab_reset) begin
+        np_fence_valid <= 1'b0;
+      end else if (fence_set) begin
+        np_fence_valid <= 1'b1;
+        np_fence       <= np_passed[3] ? heads[3].posted_tag : heads[2].posted_tag;
+      end else if (fence_reached) begin
+        np_fence_valid <= 1'b0;
       end
 
       // Move the count of met non-posted entries with the posted and non-posted picks
