@@ -36,10 +36,10 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* D
 # The outline holds the synthesis at 54% utilization, with the east and west sides 1.3 times the others
 # (flow/outline.tcl prints these figures for a netlist). It was sized again when the completion staging
 # buffer and the reset bridges raised the count from 72,202 to 79,648 cells. The die has stayed fixed since,
-# because the die-area goal leaves no room. The core keeps 0.27 um (one row) to the die on every side, a
-# quarter of the first margin, so that the cells of release 1.3 still start within 1% of 54% utilization.
+# because the die-area goal leaves no room. The core fills the die, so that the cells of release 1.4 still
+# start within 1% of 54% utilization.
 export DIE_AREA = 0 0 145.368 188.460
-export CORE_AREA = 0.270 0.270 145.098 188.190
+export CORE_AREA = 0.000 0.000 145.368 188.460
 export FOOTPRINT_TCL = $(NATRON_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(NATRON_ROOT)/flow/floorplan.tcl
 export IO_PLACER_H = M4

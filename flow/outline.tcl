@@ -6,7 +6,7 @@
 
 set utilization 0.54
 set aspect 1.3
-set margin 0.27
+set margin 0.0
 set row_pair 0.54
 set site 0.054
 
