@@ -526,19 +526,19 @@ in cycle 5 and any TLP by cycle 7, and that the pick FIFO never overflows.
      - Verdict
    * - ``natron_ordering.m``
      - 28,900,676
-     - 569 s
+     - 138 s
      - no error, no deadlock
    * - ``natron_ordering.m``, non-posted data variant
      - 11,114,110
-     - 339 s
+     - 46 s
      - no error, no deadlock
-   * - ``natron_ordering.m``, posted counts of 2 bits
-     - 28,900,676
-     - 136 s
+   * - ``natron_ordering.m``, posted counts of 2 bits and two CPU reads
+     - 13,252,772
+     - 65 s
      - no error, no deadlock
    * - ``natron_pipeline.m``
      - 8,400,719
-     - 903 s
+     - 197 s
      - no error, no deadlock
 
 The non-posted data variant, which ``make -C model`` builds from the ordering model, lets both unsupported
@@ -546,9 +546,9 @@ requests carry data on a port that advertises one non-posted data credit, with o
 run short. The port holds the data credit until no UR completion is left and asserts that no request ever
 arrives beyond it. ``make -C model npd-stuck`` runs the same variant with the credit never freed and must end
 in a deadlock. ``make -C model wrap`` runs the ordering model with the posted counts cut to 2 bits, so that
-two later writes take a waiting request half the count range behind. Every figure is from the models with
-the ordering marks of Transmit pick. ``make -C model`` ran the first two and the pipeline model with 2
-threads beside other jobs, and the wrap run had 4 threads.
+two later writes take a waiting request half the count range behind (Model results). Every figure is from
+``make -C model`` and ``make -C model wrap`` with 4 threads at commit 0b56657, with the ordering marks and the
+non-posted counts of Transmit pick.
 
 Both models leave out resets, link-down, ECC errors, configuration requests, data credits of posted TLPs (the
 same rule as header credits) and TLPs longer than one beat. The pipeline model has three
