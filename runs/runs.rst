@@ -449,3 +449,21 @@ global route after repair, the DRC count is the detailed router's, and area coun
      - not recorded
      - 0
      - 14,999.6 (cells)
+   * - ``release_1_4_layout``, release 1.4 RTL, core filling the die
+     - ``dbff1e0``
+     - GDS and views
+     - +44.5 ps
+     - 0
+     - +12.3 ps
+     - 4 edges over their adjusted capacity by 4 tracks, with free tracks
+     - 0
+     - 17,918
+   * - ``release_1_4_layout``, ninth sign-off, full sign-off of release 1.4
+     - ``ba22447``
+     - sign-off, ``SIGNOFF PASS``
+     - +44.6 ps
+     - 0
+     - +10.4 ps
+     - not recorded
+     - 0
+     - 15,175 (cells)
