@@ -50,12 +50,18 @@ Outline
    * - Utilization at the start, release 1.1
      - 80,591 cells, from the floorplan check
      - 55.0%
-   * - Core since release 1.3
+   * - Core in release 1.3
      - die less 0.27 um (1 row) on every side
      - 144.828 x 187.920 um (27,216 um2)
    * - Utilization at the start, release 1.3
      - 81,558 cells, (12,307.0 + 2,621.7) / (144.828 x 187.920)
      - 54.85%
+   * - Core since release 1.4
+     - the whole die
+     - 145.368 x 188.460 um (27,396 um2)
+   * - Utilization at the start, release 1.4
+     - 82,729 cells, (12,422.8 + 2,621.7) / (145.368 x 188.460)
+     - 54.92%
 
 Utilization counts standard cells and macros over the whole core. Once the halos are taken out, the cells
 fill about 51% of the area left to them.
@@ -76,9 +82,13 @@ because the die-area goal leaves no room to widen it, so 0.03% of the allowance 
 
 The RTL of release 1.2 alone would start at 55.27% of that core, and release 1.3 adds cells to it. The die
 stays as it was fixed, so release 1.3 narrows the margin between core and die from 1.08 um (four rows) to
-0.27 um (one row) on every side, which gives the core 2.0% more area. The power grid's strap offsets count
-from the core edge and grew by the same 0.81 um, so every strap stays where it was on the die, under the bump
-points of the sign-off configuration.
+0.27 um (one row) on every side, which gives the core 2.0% more area. The fixes of release 1.4 would start at
+55.28% of that core, so the core now fills the die. The power grid's strap offsets count from the core edge and
+grew by the same 1.08 um in all, so every strap stays where it was on the die, under the bump points of the
+sign-off configuration. With no margin, the implant of the north and south edge rows reaches 23 nm beyond the
+die, and the half rails on those edges and the ends of the M9 straps 9 nm (Integration guide, Outline and
+keep-outs). A trial with a 27 nm margin, on a die one site narrower and 54 nm taller within the die-area
+goal, left the detailed router between 2 and 11 violations from its sixth iteration on, and was stopped.
 
 
 Macro rows

@@ -5,8 +5,8 @@ Integration guide
 instance faces its data link layer on the east edge and the SoC fabric on the west edge, carries its scan
 ports on the south edge and takes its supplies on M9 straps from the bumps above it. The four instances are
 identical and independent of each other. Coordinates are in um from the lower-left corner of the die in the R0
-orientation. Figures come from the full sign-off of ``232c219``, the layout of release 1.3
-(``runs/release_1_3_layout.rst``), unless a row or sentence names another source.
+orientation. Figures come from the full sign-off of ``ba22447``, the layout of release 1.4
+(``runs/release_1_4_layout.rst``), unless a row or sentence names another source.
 
 
 Outline and keep-outs
@@ -21,16 +21,20 @@ Outline and keep-outs
    * - Die
      - 145.368 x 188.460 um (27,396 um2)
    * - Core
-     - 144.828 x 187.920 um from (0.27, 0.27), 696 rows of 0.27 um
+     - the whole die, 698 rows of 0.27 um
    * - Register files
      - Five along the north core edge and five along the south core edge, each with a 2 um halo
    * - Layers used
      - M1 to M7 for signals and the power grid, M8 and M9 for the power grid only, over the whole outline
-   * - Inner margin
-     - Cells and supply shapes stay at least 0.24 um inside the die edge
+   * - Outer margin
+     - Shapes reach up to 23 nm beyond the north and south edges (see below)
 
-The outline is derived in Floorplan and power grid, Outline. The block needs no placement halo of its own,
-because its cells stand 0.27 um inside the die edge. It uses every layer up to M9 over its whole area, so no
+The outline is derived in Floorplan and power grid, Outline. The core fills the die, so the cell rows run to
+every edge. The threshold-voltage implant of the north and south edge rows reaches 23 nm beyond those edges,
+and the half rails on them and the ends of the M9 straps 9 nm. The M1, M2, M6 and M8 rails and straps end on
+the east and west edges, and the M5 and M7 straps on the north and south edges, and the LEF abstract carries
+those ends as shapes of the ``VDD`` and ``VSS`` pins. Keep at least 0.1 um between an instance and any other
+instance or cell, so that none of these shapes meets another. It uses every layer up to M9 over its whole area, so no
 chip wire may cross an instance, and its pins are reached only from beside the edges. Leave routing room on
 M4 east and west of each instance for the 339 and 955 pins of those edges, and on M5 below it for the scan
 pins. The north edge carries no pins.
@@ -184,7 +188,7 @@ Supplies and bumps
 ------------------
 
 ``VDD`` and ``VSS`` are the only supply pins. Each is a set of 20 vertical M9 straps, 2.0 um wide, running
-from y = 0.261 to 188.199. The VDD straps are centered at x = 6.08 + 7.2k and the VSS straps at
+from y = -0.009 to 188.469. The VDD straps are centered at x = 6.08 + 7.2k and the VSS straps at
 x = 2.48 + 7.2k, for k = 0 to 19, so the rails alternate every 3.6 um. The chip connects to these straps
 directly, and the block has no ring. Place each instance at an x where its VDD straps land on the VDD
 pattern of your grid or bumps.
@@ -230,15 +234,15 @@ Power is taken at TT over the testbench's workload run, which streams 256-byte D
    * - Register files
      - 54.9 mW
    * - Sequential cells
-     - 20.3 mW
+     - 20.5 mW
    * - Clock network
-     - 7.7 mW
+     - 7.6 mW
    * - Combinational cells
-     - 2.4 mW
+     - 2.3 mW
    * - Total
-     - 85.2 mW
+     - 85.4 mW
    * - Leakage, within the total
-     - 1.5 mW
+     - 1.4 mW
 
 Four busy instances draw about 341 mW. The register files' power comes from their Liberty views, and the
 switching activity from a simulation without cell delays, so the register file share is an estimate and
@@ -263,18 +267,18 @@ the share of your budget left for them is the total less the block's drop below.
      - Average drop
      - Worst point
    * - VDD
-     - 15.8 mV
-     - 2.26%
-     - 3.55 mV
-     - (49.0, 186.3)
+     - 15.5 mV
+     - 2.21%
+     - 3.57 mV
+     - (35.7, 186.6)
    * - VSS
-     - 9.0 mV
-     - 1.29%
-     - 2.31 mV
-     - (15.0, 183.3)
+     - 10.3 mV
+     - 1.47%
+     - 2.33 mV
+     - (35.7, 186.3)
 
 Both worst points lie in the north-west, beside the receive register files and away from the nearest pads of
-their rail. Both points are OAI22x1 logic cells.
+their rail. Both are clock buffers of the receive register files.
 
 
 Clocks
@@ -286,7 +290,7 @@ that selects ``scan_clk`` in shift. ``tl_clk`` then runs along the planned trunk
 
 The insertion below runs from the clock pin to the register clock pins, midway between early and late
 arrival unless the row says otherwise. The means come from the sign-off clocks check, the latest register
-and the skew from the clock target check, all on the layout of release 1.3.
+and the skew from the clock target check, all on the layout of release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -296,20 +300,20 @@ and the skew from the clock target check, all on the layout of release 1.3.
      - ``tl_clk``
      - ``fab_clk``
    * - Mean insertion at the registers, SS
-     - 236.3 ps
-     - 234.5 ps
+     - 241.4 ps
+     - 230.0 ps
    * - Mean insertion at the registers, TT
-     - 178.6 ps
-     - 177.6 ps
+     - 182.0 ps
+     - 175.2 ps
    * - Mean insertion at the registers, FF
-     - 147.9 ps
-     - 147.4 ps
+     - 149.7 ps
+     - 145.6 ps
    * - Latest register, SS with late derate
-     - 276.8 ps
-     - 265.9 ps
+     - 283.6 ps
+     - 258.8 ps
    * - Skew, SS
-     - 38.1 ps
-     - 32.8 ps
+     - 53.0 ps
+     - 17.7 ps
 
 The ``dl_*`` and AXI budgets count from the mean insertion at the block's registers (Clocks, resets and
 scan, Timing budgets), and the outside share of each budget assumes that its own registers see the same edge.
@@ -317,11 +321,11 @@ Build your ``tl_clk`` tree so that the data link layer's registers are clocked a
 instance's ``tl_clk`` pin plus the mean insertion above, and your ``fab_clk`` tree so that the AXI
 interconnect's registers are clocked at the ``fab_clk`` pin arrival plus its mean insertion, at each corner.
 Any difference between the two comes out of one side's budget. The block has little to lend, because its
-worst setup path starts at ``dl_rx_valid`` with 44.5 ps of slack.
+worst setup path starts at ``dl_fc_data[3]`` with 44.6 ps of slack.
 
 Every input was timed as driven by a ``BUFx2_ASAP7_75t_L`` and every output with a 4 fF load. A weaker driver
-or a larger load uses up the same budgets. In shift, ``scan_clk`` reaches the registers 253.4 ps after its
-pin at SS on average, and 297.3 ps at the latest.
+or a larger load uses up the same budgets. In shift, ``scan_clk`` reaches the registers 254.0 ps after its
+pin at SS on average, and 304.2 ps at the latest.
 
 
 Resets
@@ -353,8 +357,8 @@ Scan
 Scan uses eight chains from ``scan_in[n]`` to ``scan_out[n]``. You shift them on ``scan_clk`` at up to 100 MHz
 with ``scan_mode`` and ``scan_en`` at 1. The port budgets in shift and the inversion at every stage are given
 in Clocks, resets and scan (Timing budgets and Scan). The chains are stitched by location after placement, so
-their lengths change with each build. The lengths below are those of the stitch of release 1.3, as reported
-at global placement.
+their lengths change with each build. The lengths below are those of the stitch of release 1.4, as the scan flush check
+of CI traced them at global placement.
 
 .. list-table::
    :header-rows: 1
@@ -366,39 +370,39 @@ at global placement.
      - Pattern at ``scan_out``
    * - 0
      - ``tl_clk``
-     - 2,122
-     - as shifted in
+     - 2,147
+     - inverted
    * - 1
      - ``tl_clk``
-     - 2,123
-     - inverted
+     - 2,148
+     - as shifted in
    * - 2
      - ``tl_clk``
-     - 2,123
+     - 2,147
      - inverted
    * - 3
      - ``tl_clk``
-     - 2,123
-     - inverted
+     - 2,148
+     - as shifted in
    * - 4
      - ``tl_clk``
-     - 2,123
-     - inverted
+     - 2,148
+     - as shifted in
    * - 5
      - ``fab_clk``
-     - 3,193
-     - inverted
+     - 3,214
+     - as shifted in
    * - 6
      - ``fab_clk``
-     - 3,194
+     - 3,214
      - as shifted in
    * - 7
      - ``fab_clk``
-     - 3,194
-     - as shifted in
+     - 3,215
+     - inverted
 
-The chains hold all 20,195 scan flops. The four reset synchronizer flops stay outside them. A full load takes
-3,194 shifts, 31.9 us at 100 MHz.
+The chains hold all 20,381 scan flops. The four reset synchronizer flops stay outside them. A full load takes
+3,215 shifts, 32.2 us at 100 MHz.
 
 
 Views
@@ -449,40 +453,40 @@ models every port is timed against ``scan_clk``, which lets you time the chains 
      - Earliest, fall
      - Latest, fall
    * - ``tl_clk``, SS
-     - 216.7 ps
-     - 259.5 ps
-     - 216.4 ps
-     - 274.8 ps
+     - 219.9 ps
+     - 265.7 ps
+     - 219.4 ps
+     - 284.6 ps
    * - ``fab_clk``, SS
-     - 198.5 ps
-     - 241.6 ps
-     - 204.0 ps
-     - 251.3 ps
+     - 207.6 ps
+     - 234.8 ps
+     - 210.4 ps
+     - 242.5 ps
    * - ``scan_clk`` in ``shift``, SS
-     - 214.9 ps
-     - 271.2 ps
-     - 221.8 ps
-     - 289.5 ps
+     - 223.6 ps
+     - 277.4 ps
+     - 227.5 ps
+     - 299.4 ps
    * - ``tl_clk``, FF
-     - 135.4 ps
-     - 166.1 ps
-     - 136.4 ps
-     - 175.5 ps
+     - 137.4 ps
+     - 162.2 ps
+     - 138.7 ps
+     - 167.7 ps
    * - ``fab_clk``, FF
-     - 127.3 ps
-     - 155.2 ps
-     - 130.4 ps
-     - 161.6 ps
+     - 130.9 ps
+     - 150.7 ps
+     - 132.1 ps
+     - 156.5 ps
    * - ``scan_clk`` in ``shift``, FF
-     - 138.3 ps
-     - 173.9 ps
-     - 141.9 ps
-     - 184.9 ps
+     - 141.5 ps
+     - 170.0 ps
+     - 143.0 ps
+     - 177.1 ps
 
 ``make check-abstract`` compares each model with the flat block, timed on the same parasitics, for each
 interface group: the worst setup and hold constraint at the inputs, the clock-to-output at the outputs and
-the insertion at the clock pins, which must agree within 1% or 2 ps. On the layout of release 1.3 all 110
-items agree in both modes at SS and FF (Runs, Release 1.3 layout). On the layout of release 1.0 nine inputs
+the insertion at the clock pins, which must agree within 1% or 2 ps. On the layout of release 1.4 all 110
+items agree in both modes at SS and FF (Runs, Release 1.4 layout). On the layout of release 1.0 nine inputs
 were also timed in the sign-off timer on the same parasitics (``func`` at SS). It read setup within 0.3 ps of the model and hold 1.0 ps (``tl_clk`` inputs) to 2.0 ps (``fab_clk``
 inputs) above it, so leave 2 ps of hold margin at the ports when you time the instances from the models.
 

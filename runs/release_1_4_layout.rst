@@ -29,8 +29,22 @@ positions, which snap to the track period, are unchanged.
      - 54.92% (floorplan check 54.9%, flow's floorplan stage 55.1%)
      - +44.5 ps, +12.3 ps
      - 0
+   * - Same netlist, 27 nm margin, die 145.314 x 188.514 um, 8 threads
+     - 145.260 x 188.460 um
+     - 54.96%
+     - not reached
+     - 2 to 11 after 35 iterations, stopped
 
-The trial ran from synthesis to GDS in 6.5 minutes on 8 threads. Global routing after repair left 4 gcell
+With no margin, shapes of the edge rows stand beyond the die: the threshold-voltage implant by 23 nm and
+the half rails and the ends of the M9 straps by 9 nm on the north and south edges, and the LEF abstract carries
+the rail and strap ends on every edge as supply pin shapes. A second trial (below) tried to keep them inside
+with a 27 nm margin, on a die of 145.314 x 188.514 um (27,394 um2, one site narrower and 54 nm taller), where
+the netlist starts at 54.96%. It placed and built the clock trees, but the detailed router went from 7,179
+violations to 20 in five iterations and then moved between 2 and 11 for thirty more, on M4, V4 and M5, with two
+V4 cut-spacing faults at (59.7, 18.1) in the report of the last pass. It was stopped after about 18 minutes
+of detailed routing, and the flow was left as in ``dbff1e0``.
+
+The first trial ran from synthesis to GDS in 6.5 minutes on 8 threads. Global routing after repair left 4 gcell
 edges over their adjusted capacity by 4 tracks, all with free tracks, and inserted 977 hold buffers. Its
 final DEF (MD5 ``038d7ce153e44542e95ce8c03c3dcb39``) is the one that the clean clone of the sign-off below
 rebuilt.

@@ -467,3 +467,12 @@ global route after repair, the DRC count is the detailed router's, and area coun
      - not recorded
      - 0
      - 15,175 (cells)
+   * - ``release_1_4_layout``, same netlist, 27 nm core margin
+     - ``dbff1e0`` with the outline changed in the working tree
+     - detailed routing, stopped
+     - not reached
+     - not reached
+     - not reached
+     - 2 edges over their adjusted capacity by 2 tracks, with free tracks
+     - 2 to 11, not converging
+     - not recorded
