@@ -109,8 +109,19 @@ and corner pairs, gate enables 8 of 8 in each of the four, the latency report, a
      - 26 of 30, 15 of 20
 
 The ``tl_clk`` skew grew from 38.1 to 53.0 ps, between a receive payload macro's write clock at 210.7 ps
-and a receive header pointer synchronizer at 263.7 ps, within the 80 ps limit. The release run of the
-sign-off command (``--release``) was not run on this commit.
+and a receive header pointer synchronizer at 263.7 ps, within the 80 ps limit.
+
+The release run of the sign-off command, ``signoff run signoff/natron_tl.toml --release``, then ran in the
+same clone on the same build, at a lower scheduling priority beside a CI run, in 66 minutes:
+
+::
+
+   PASS  rtl          7 of 7 items passed, 2858 s
+   PASS  clocks       13 of 13 items passed, 3964 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS natron_tl: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+Its record check compared the run's figures with ``runs/signoff.csv`` as written by the run above.
 
 Cases at a deeper queue
 -----------------------

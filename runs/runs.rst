@@ -476,3 +476,12 @@ global route after repair, the DRC count is the detailed router's, and area coun
      - 2 edges over their adjusted capacity by 2 tracks, with free tracks
      - 2 to 11, not converging
      - not recorded
+   * - ``release_1_4_layout``, release run of the sign-off command
+     - ``ba22447``
+     - sign-off ``--release``, ``SIGNOFF PASS``
+     - +44.6 ps
+     - 0
+     - +10.4 ps
+     - not recorded
+     - 0
+     - 15,175 (cells)
