@@ -1365,6 +1365,34 @@ module natron_tl_tb;
     check_aer("dma");
   endtask
 
+  // DMA writes and reads with each address bit set alone, in 3DW and 4DW headers, under the backpressure that
+  // test_dma leaves
+  // Addresses from host_alloc stay below bit 31 of the low DW and set only bit 33 of the high DW.
+  task automatic dma_address_bits();
+    logic [63:0] addrs[$];
+    watchdog_cycles = tl_cycle + 30000;
+
+    // Set each bit of the low DW alone in 3DW headers, then with bit 32 in 4DW headers, then each upper bit
+    for (int k = 2; k < 32; k++) begin
+      addrs.push_back(64'd1 << k);
+    end
+    for (int k = 2; k < 32; k++) begin
+      addrs.push_back((64'd1 << 32) | (64'd1 << k));
+    end
+    for (int k = 32; k < 64; k++) begin
+      addrs.push_back(64'd1 << k);
+    end
+
+    // Write 4 bytes at each address, then read each back
+    note($sformatf("dma: 4-byte writes at %0d addresses with one address bit set in each DW", addrs.size()));
+    foreach (addrs[i]) void'(dma_write(addrs[i], 4));
+    quiesce("dma address bits, writes");
+    note($sformatf("dma: 4-byte reads of the same %0d addresses", addrs.size()));
+    foreach (addrs[i]) void'(dma_read(addrs[i], 4));
+    quiesce("dma address bits, reads");
+    check_aer("dma address bits");
+  endtask
+
   // Message retirement and the other passing rules
   task automatic test_ordering();
     logic [63:0] area;
@@ -5846,6 +5874,7 @@ module natron_tl_tb;
     @(posedge tl_clk);
     if (test_name == "dma") begin
       test_dma();
+      dma_address_bits();
       end_run();
     end
   end
