@@ -668,8 +668,8 @@ Configuration space
 -------------------
 
 The port's own Type 1 configuration space is reached through the ECAM window at bus 0, device 0, function 0.
-Every register resets with ``fab_rst_n``. Registers not listed read 0 and ignore writes. RW1C bits clear where
-a 1 is written.
+Every register resets with ``fab_rst_n``, and a field without a stated reset value resets to 0. Registers not
+listed read 0 and ignore writes. RW1C bits clear where a 1 is written.
 
 Type 1 header
 ~~~~~~~~~~~~~
@@ -754,8 +754,9 @@ PCI Express capability
      - Device Control, Device Status
      - RW, RW1C
      - Control [7:5] Max_Payload_Size (000 128 B, 001 256 B, larger values act as 256 B), [4] Enable Relaxed
-       Ordering, [11] Enable No Snoop, [14:12] Max_Read_Request_Size, reset 0x2810. [3:0] are stored and
-       have no effect. Status [3:0] error detected bits, set whatever the AER mask registers hold, RW1C.
+       Ordering, [11] Enable No Snoop, [14:12] Max_Read_Request_Size, reset 0x2810. [3:0] and [8] are
+       stored and have no effect. Status [3:0] error detected bits, set whatever the AER mask registers
+       hold, RW1C.
    * - 0x4C
      - Link Capabilities
      - RO

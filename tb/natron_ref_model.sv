@@ -29,6 +29,7 @@ package natron_ref_model;
   localparam logic [11:0] CFG_PREF_LIMIT_UPPER = 12'h02C;
   localparam logic [11:0] CFG_DEV_CTRL   = 12'h048;
   localparam logic [11:0] CFG_LINK_CTRL  = 12'h050;
+  localparam logic [11:0] CFG_LINK_CTRL2 = 12'h070;
   localparam logic [11:0] AER_UNC_STATUS = 12'h104;
   localparam logic [11:0] AER_UNC_MASK   = 12'h108;
   localparam logic [11:0] AER_UNC_SEV    = 12'h10C;
@@ -172,9 +173,11 @@ package natron_ref_model;
       return cfg_written[off];
     end
     case (off)
-      CFG_DEV_CTRL: return 32'h0000_2810;
-      AER_UNC_MASK: return 32'h0040_0000;
-      AER_UNC_SEV:  return 32'h0046_0000;
+      CFG_DEV_CTRL:  return 32'h0000_2810;
+      CFG_LINK_CTRL2: return 32'h0000_0004;
+      AER_UNC_MASK:  return 32'h0040_0000;
+      AER_UNC_SEV:   return 32'h0046_0000;
+      AER_COR_MASK:  return 32'h0000_4000;
       default:      return 32'd0;
     endcase
   endfunction
@@ -284,20 +287,20 @@ package natron_ref_model;
       12'h03C: value = w & 32'h0043_00FF;
       12'h040: value = 32'h0042_0010;
       12'h044: value = 32'h0000_8001;
-      12'h048: begin value = w & 32'h0000_78F0; mask = 32'h0000_FFFF; end
+      12'h048: begin value = w & 32'h0000_79FF; mask = 32'h0000_FFFF; end
       12'h04C: value = 32'h0010_0044;
       12'h050: begin
         value = (w & 32'h0000_00D8) | 32'h0004_0000 | (link_usable ? 32'h2040_0000 : 32'h0);
         if (link_unsure) mask = 32'h0000_FFFF;
       end
-      12'h05C: value = w & 32'h0000_0007;
+      12'h05C: value = w & 32'h0000_000F;
       12'h06C: value = 32'h0000_001E;
       12'h070: value = w & 32'h0000_000F;
       12'h100: value = 32'h0002_0001;
       12'h104, 12'h110, 12'h130, 12'h134, 12'h118: mask = 32'd0;
       12'h108: value = w & 32'h0057_5000;
       12'h10C: value = w & 32'h0057_5000;
-      12'h114: begin value = w & 32'h0000_4000; mask = cfg_written.exists(off) ? 32'h0000_4000 : 32'h0; end
+      12'h114: value = w & 32'h0000_4000;
       12'h12C: value = w & 32'h0000_0007;
       default: value = 32'd0;
     endcase

@@ -5172,6 +5172,72 @@ module natron_tl_tb;
     u_partner.init_hdr = '{32, 32, 0};
   endtask
 
+  // Every writable register field returns to its reset value on fab_rst_n
+  // Each register is written with the complement of its reset value and read back, then the fabric side is
+  // reset and every register is read before anything is written again. RW1C status bits are not set here.
+  task automatic cfg_reset_values();
+    logic [11:0] offsets [18];
+    logic        is_pcr [18];
+    logic [31:0] reset_values [18];
+    logic [31:0] written [18];
+    logic [31:0] masks [18];
+    logic [31:0] v;
+    string       where;
+    where = "resets register values";
+    watchdog_cycles = tl_cycle + 20000;
+    restart(256);
+    offsets      = '{12'h004, 12'h00C, 12'h018, 12'h020, 12'h024, 12'h028, 12'h02C, 12'h03C, 12'h048, 12'h050,
+                     12'h05C, 12'h070, 12'h108, 12'h10C, 12'h114, 12'h12C, PCR_ECC_INJECT, PCR_CPL_TIMEOUT};
+    is_pcr       = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1};
+    reset_values = '{32'h0010_0000, 32'h0001_0000, 32'h0000_0000, 32'h0000_0000, 32'h0001_0001, 32'h0000_0000,
+                     32'h0000_0000, 32'h0000_0000, 32'h0000_2810, 32'h0000_0000, 32'h0000_0000, 32'h0000_0004,
+                     32'h0040_0000, 32'h0046_0000, 32'h0000_4000, 32'h0000_0000, 32'h0000_0000, 32'h0000_03E8};
+    written      = '{32'h0010_0546, 32'h0001_00FF, 32'h00FF_FFFF, 32'hFFF0_FFF0, 32'hFFF1_FFF1, 32'hFFFF_FFFF,
+                     32'hFFFF_FFFF, 32'h0043_00FF, 32'h0000_51EF, 32'h0000_00D8, 32'h0000_000F, 32'h0000_000B,
+                     32'h0017_5000, 32'h0011_5000, 32'h0000_0000, 32'h0000_0007, 32'h7FFF_0107, 32'h0000_FC17};
+    masks        = '{32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
+                     32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0000_FFFF, 32'h0000_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
+                     32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
+
+    // Write the complement of each reset value, leaving the arm bit of PCR_ECC_INJECT at 0
+    note($sformatf("%s: %0d registers written with the complement of their reset values", where, $size(offsets)));
+    foreach (offsets[i]) begin
+      if (is_pcr[i]) pcr_wr(offsets[i], ~reset_values[i] & 32'h7FFF_FFFF);
+      else cfg_wr(offsets[i], ~reset_values[i]);
+    end
+    foreach (offsets[i]) begin
+      if (is_pcr[i]) pcr_rd(offsets[i], v);
+      else cfg_rd(offsets[i], v);
+      if ((v & masks[i]) != written[i]) begin
+        fail($sformatf("%s: %s %h reads %h after the write, expected %h", where, is_pcr[i] ? "PCR" : "configuration",
+                       offsets[i], v & masks[i], written[i]));
+      end
+    end
+
+    // Reset the fabric side, then read every register before any write
+    pulse_fab_reset(6, 0.4);
+    foreach (offsets[i]) begin
+      if (is_pcr[i]) pcr_rd(offsets[i], v);
+      else cfg_rd(offsets[i], v);
+      if ((v & masks[i]) != reset_values[i]) begin
+        fail($sformatf("%s: %s %h reads %h after fab_rst_n, expected its reset value %h", where,
+                       is_pcr[i] ? "PCR" : "configuration", offsets[i], v & masks[i], reset_values[i]));
+      end
+    end
+    for (int off = 0; off < 12'h74; off += 4) begin
+      cfg_rd(12'(off), v);
+    end
+    for (int off = 12'h100; off < 12'h138; off += 4) begin
+      cfg_rd(12'(off), v);
+    end
+    note($sformatf("%s: every register read its reset value after fab_rst_n", where));
+
+    // Program the port again and prove that traffic is exact
+    repeat (20) @(posedge fab_clk);
+    setup_port(256, 0);
+    quiesce_after_reset(where);
+  endtask
+
   // A CPU read, a DMA read completion and a UR completion held for credit while 200 MMIO writes pass them
   // The posted entry count moves on by more than half its range while they wait, and each must still leave
   // once its credit comes back.
@@ -5945,6 +6011,7 @@ module natron_tl_tb;
       test_reset_phase();
       test_reset_held_tags();
       tl_reset_stale_heads();
+      cfg_reset_values();
       end_run();
     end
   end
