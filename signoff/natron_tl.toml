@@ -243,3 +243,14 @@ built = "build/natron_tl/views/natron_tl.lef"
 [[rebuilt]]
 committed = "views/natron_tl_*.lib"
 built = "build/natron_tl/views/natron_tl_*.lib"
+
+# Faults that the testbench must show at the ports
+[[fault]]
+name = "rx_dw3_bit31"
+patch = "tests/cases/faults/rx_dw3_bit31.patch"
+fails = "bench:run/test=dma"
+
+[[fault]]
+name = "cfg_pf_limit_reset"
+patch = "tests/cases/faults/cfg_pf_limit_reset.patch"
+fails = "bench:run/test=resets,verilator+rand+reset+2"
