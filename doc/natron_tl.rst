@@ -425,7 +425,8 @@ values once two edges of the reset have passed, up to the second edge after it. 
    * - ``cpu``
      - MMIO writes with sparse strobes, reads, configuration type 0 and 1, DECERR, queue limits
    * - ``dma``
-     - DMA writes at odd offsets, reads at RCB 64 and 128 B with the completion count per request
+     - DMA writes at odd offsets, reads at RCB 64 and 128 B with the completion count per request. A
+       4-byte write and read at each of 92 addresses that set one address bit alone, in 3DW and 4DW headers
    * - ``ordering``
      - Writes, then a message, then a read, with the write responses held
    * - ``credits``
@@ -448,7 +449,8 @@ values once two edges of the reset have passed, up to the second edge after it. 
        ``fab_rst_n`` at beat 5 of a 17-beat completion and ``tl_rst_n`` after 5 of 16 W beats, each finished
        with its real data. Each reset at 16 phases of the other clock while TLPs stream. The receive gate
        closing after each fabric reset, and ``PCR_STATUS`` and MMIO writes while a link-side reset waits for
-       a held DMA write burst
+       a held DMA write burst. Every writable register written with the complement of its reset value, then
+       read at its reset value after ``fab_rst_n`` before any write
    * - ``linkdown``
      - Every class queued behind spent credits and posted writes held in the receive queue, then the link
        down for 600 cycles: nothing queued is sent, SLVERR while down (for two outstanding CPU reads as
