@@ -485,3 +485,30 @@ global route after repair, the DRC count is the detailed router's, and area coun
      - not recorded
      - 0
      - 15,175 (cells)
+   * - ``address_and_reset_cases``, fault check on the testbench of ``6b4e5d1``
+     - ``6b4e5d1`` with the ``[[fault]]`` entries of ``5d4a2ef``
+     - fault check, 0 of 2 caught
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - not recorded
+   * - ``address_and_reset_cases``, tenth sign-off, full sign-off with the new cases
+     - ``5d4a2ef``
+     - sign-off, ``SIGNOFF PASS``
+     - +44.6 ps
+     - 0
+     - +10.4 ps
+     - not recorded
+     - 0
+     - 15,175 (cells)
+   * - ``address_and_reset_cases``, release run of the sign-off command
+     - ``5d4a2ef``
+     - sign-off ``--release``, ``SIGNOFF PASS``
+     - +44.6 ps
+     - 0
+     - +10.4 ps
+     - not recorded
+     - 0
+     - 15,175 (cells)
